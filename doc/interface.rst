@@ -37,9 +37,9 @@ The clock, reset and scan ports are listed in the following table.
 Port             Dir   Function
 ================ ===== ====================================================
 ``clk``          in    core clock, 1.0 GHz
-``rst_n``        in    core reset, asynchronous assertion, active low
+``rst_n``        in    core reset, asynchronous input, active low
 ``apb_clk``      in    APB clock, 200 MHz, asynchronous to ``clk``
-``apb_rst_n``    in    APB reset, asynchronous assertion, active low
+``apb_rst_n``    in    APB reset, asynchronous input, active low
 ``scan_en``      in    scan shift enable, 0 in functional operation
 ``scan_in[39:0]``  in  scan chain inputs
 ``scan_out[39:0]`` out scan chain outputs
@@ -310,12 +310,15 @@ Reset           Effect
                 Core registers, the table and traffic are unaffected.
 =============== ===========================================================
 
-Both resets assert asynchronously and are released in their own domain
-through a two-flop synchronizer, so the first access after a reset can be
-made in the first cycle after the release is seen: the APB port answers an
-access that starts in the first ``apb_clk`` cycle after ``apb_rst_n``
-rises, and the core port accepts its first lookup in the cycle that
-``lkp_ready`` rises.
+Each reset is an asynchronous input, sampled in its own domain by a
+two-flop synchronizer and then applied synchronously, so both its assertion
+and its release take effect two to three cycles of that domain's clock after
+the pin changes. A lookup or install that transfers in those cycles after
+``rst_n`` falls is dropped like any other in flight. The first access after
+a reset can be made in the first cycle after the release is seen. An APB
+access whose setup phase starts at the third rising edge of ``apb_clk``
+after ``apb_rst_n`` rises completes normally, and the core port accepts its
+first lookup in the cycle in which ``lkp_ready`` rises.
 
 6 Registers
 ===========
