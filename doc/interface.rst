@@ -33,17 +33,17 @@ rejected.
 
 The clock, reset and scan ports are listed in the following table.
 
-================ ===== ====================================================
-Port             Dir   Function
-================ ===== ====================================================
-``clk``          in    core clock, 1.0 GHz
-``rst_n``        in    core reset, asynchronous input, active low
-``apb_clk``      in    APB clock, 200 MHz, asynchronous to ``clk``
-``apb_rst_n``    in    APB reset, asynchronous input, active low
-``scan_en``      in    scan shift enable, 0 in functional operation
-``scan_in[39:0]``  in  scan chain inputs
-``scan_out[39:0]`` out scan chain outputs
-================ ===== ====================================================
+================== ===== ==================================================
+Port               Dir   Function
+================== ===== ==================================================
+``clk``            in    core clock, 1.0 GHz
+``rst_n``          in    core reset, asynchronous input, active low
+``apb_clk``        in    APB clock, 200 MHz, asynchronous to ``clk``
+``apb_rst_n``      in    APB reset, asynchronous input, active low
+``scan_en``        in    scan shift enable, 0 in functional operation
+``scan_in[39:0]``  in    scan chain inputs
+``scan_out[39:0]`` out   scan chain outputs
+================== ===== ==================================================
 
 Scan chains 0 to 31 run through the partitions (chain ``8p + c`` is chain
 ``c`` of partition ``p``), chains 32 to 38 through the core-domain flops of
@@ -55,15 +55,15 @@ the top and chain 39 through the APB-domain flops. In functional operation
 
 The lookup request port follows.
 
-================= ===== ===================================================
-Port              Dir   Function
-================= ===== ===================================================
-``lkp_valid``     in    request valid
-``lkp_ready``     out   block can take a request at this edge
-``lkp_key[383:0]`` in   key: metadata [31:0], L2 [159:32], L3 [319:160],
-                        L4 [383:320]
-``lkp_tag[15:0]`` in    tag, returned unchanged with the result
-================= ===== ===================================================
+================== ===== ==================================================
+Port               Dir   Function
+================== ===== ==================================================
+``lkp_valid``      in    request valid
+``lkp_ready``      out   block can take a request at this edge
+``lkp_key[383:0]`` in    key: metadata [31:0], L2 [159:32], L3 [319:160],
+                         L4 [383:320]
+``lkp_tag[15:0]``  in    tag, returned unchanged with the result
+================== ===== ==================================================
 
 ``lkp_ready`` is low during a core reset and the initialization sweep, in
 each cycle whose slot an install takes (two per insert or remove), and
@@ -78,15 +78,15 @@ The result port is credit controlled. The action stage holds a receive
 buffer of 32 results, and the block starts with 32 credits after a core
 reset.
 
-================== ===== ==================================================
-Port               Dir   Function
-================== ===== ==================================================
-``res_valid``      out   one result in this cycle
-``res_hit``        out   a subtable matched
-``res_index[13:0]`` out  entry index of the best-ranked match, 0 on a miss
-``res_tag[15:0]``  out   tag of the request
-``res_credit``     in    one credit returned at this edge
-================== ===== ==================================================
+=================== ===== =================================================
+Port                Dir   Function
+=================== ===== =================================================
+``res_valid``       out   one result in this cycle
+``res_hit``         out   a subtable matched
+``res_index[13:0]`` out   entry index of the best-ranked match, 0 on a miss
+``res_tag[15:0]``   out   tag of the request
+``res_credit``      in    one credit returned at this edge
+=================== ===== =================================================
 
 Results leave in request order. A request that transfers at edge t has its
 result on the port in the cycle that starts at edge t+12, so ``res_valid``

@@ -6,6 +6,296 @@ Maipo-MFC Specification
 .. specification.rst  design specification of Maipo-MFC
 .. ---------------------------------------------------------------------------
 
+1 Design
+========
+
+1.1 Function
+------------
+
+Maipo-MFC is the wildcard megaflow lookup cache of a 400 GbE NIC, one
+instance per port, on ASAP7 at 1.0 GHz. It sits behind the NIC's exact-match
+cache and takes one lookup per cycle. A lookup carries a 384-bit key and a
+16-bit tag, and is answered with a hit flag and a 14-bit entry index.
+
+The key is made of four field groups, listed in the following table.
+
+=========== ========= =====
+Field group Key bits  Width
+=========== ========= =====
+metadata    31:0      32
+L2          159:32    128
+L3          319:160   160
+L4          383:320   64
+=========== ========= =====
+
+The top level (``mfc_top``) registers the key, broadcasts it to four
+identical subtable-engine partitions (``mfc_partition``) and merges their
+answers. Each partition holds four subtables. A subtable masks the key,
+hashes it (section 4) and probes its structures in order: a metadata filter,
+an L2 filter, an L3 filter and a bucket of four 32-bit signature slots. A
+filter miss ends the probe, and the later macro reads of that subtable are
+not issued. The hit of the subtable with the lowest rank value wins, and
+equal ranks go to the lower global subtable number. The block does not
+compare keys, so the action stage verifies the full key of each hit.
+
+The top also holds the install sequencer (insert, remove, flush), the
+registers behind an APB3 slave, and one hit bit per entry. Ports,
+registers and the outcome of each request are specified in the Maipo-MFC
+Interface and Register Reference, which this document does not repeat.
+
+1.2 Capacity
+------------
+
+The table sizes follow. ``SUBTABLES`` is set to 3 or 4 after the first
+synthesis (section 10.1), and the figures are given for 4.
+
+=================== ============= ===========================================
+Item                Count         Structure
+=================== ============= ===========================================
+partitions          4             ``u_partition0`` to ``u_partition3``
+subtables           4 a partition ``SUBTABLES`` in ``mfc_pkg``
+metadata filter     256 bits      flops, one per subtable
+L2 and L3 filters   8,192 bits    one 128 x 64 macro each, per subtable
+buckets             256           one 256 x 64 macro pair per subtable
+slots               4 a bucket    32-bit signatures, zero marks an empty slot
+entries             16,384        4 x 4 x 256 x 4
+=================== ============= ===========================================
+
+An entry index is ``{partition[1:0], subtable[1:0], bucket[7:0],
+slot[1:0]}``. With ``SUBTABLES`` = 3 the capacity is 12,288 entries and the
+throughput is unchanged.
+
+2 Clocks, Modes and Resets
+==========================
+
+2.1 Levels and clocks
+---------------------
+
+The design is signed off at two levels. The partition is hardened once and
+placed four times. Clocks and modes are listed in the following table.
+
+===== =========== ========== =========== =====================
+Clock Port        ``func``   ``shift``   Relation
+===== =========== ========== =========== =====================
+core  ``clk``     1.0 ns     10 ns       asynchronous to APB
+APB   ``apb_clk`` 5.0 ns     10 ns       asynchronous to core
+===== =========== ========== =========== =====================
+
+The mode ``shift`` holds ``scan_en`` at 1 by case analysis. Clock
+uncertainty is 30 ps for setup and 8 ps for hold in both modes. Timing is
+signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+2.2 Resets
+----------
+
+``rst_n`` (core) and ``apb_rst_n`` (APB) are asynchronous inputs, active low.
+Each is sampled by two plain flops in its own domain (``mfc_reset_sync``)
+and then applied synchronously, because ASAP7 has no scan flop with an
+asynchronous reset. The partitions receive the synchronized core reset on
+their ``rst_n`` port. Every flop that a reset must clear is on an ungated
+clock, or its clock gate is forced open while the reset is asserted,
+because a synchronous reset does not reach a flop whose clock is stopped.
+
+The effect of each reset alone is given below. The outcomes seen at the
+ports are given in the Maipo-MFC Interface and Register Reference, section
+5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect inside the block
+   * - ``rst_n``
+     - Pipeline valid bits, the install sequencer, the credit counter, the
+       enables and the counters are cleared. Masks and ranks have no reset.
+       The result link resets as a pair with the action stage's receive
+       buffer, so the credit counter restarts at 32, and ``res_credit`` is
+       ignored until the initialization sweep (section 6.5) ends. The APB
+       crossing answers an access that reaches the core domain during the
+       reset or the sweep with an error and read data zero.
+   * - ``apb_rst_n``
+     - The APB slave returns to idle. An access that the core domain has
+       already started is finished there, and its acknowledge is discarded
+       on the APB side. Core registers, the table and traffic are not
+       affected.
+
+3 Units and Pipeline
+====================
+
+3.1 Units
+---------
+
+The RTL units are listed in the following table, one module per file.
+``SUBTABLES`` is a localparam in ``mfc_pkg``, because a hardened block is
+instantiated without a parameter override.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Unit
+     - Level
+     - Function
+   * - ``mfc_pkg``
+     - both
+     - widths, ``SUBTABLES``, codes and the hash matrix
+   * - ``mfc_top``
+     - top
+     - top level, partition instances and port registers
+   * - ``mfc_lookup_port``
+     - top
+     - request register and ``lkp_ready``
+   * - ``mfc_broadcast``
+     - top
+     - slot selection between lookups and install slots, broadcast
+       registers
+   * - ``mfc_install_seq``
+     - top
+     - insert, remove, flush and the initialization sweep
+   * - ``mfc_merge``
+     - top
+     - best-ranked hit of the four partitions
+   * - ``mfc_result_port``
+     - top
+     - result credits and output register
+   * - ``mfc_hit_bits``
+     - top
+     - hit-bit set, snapshot and clear
+   * - ``mfc_apb_slave``
+     - top
+     - APB3 slave and handshake crossing into the core domain
+   * - ``mfc_regs``
+     - top
+     - core-domain registers and counters
+   * - ``mfc_partition``
+     - partition
+     - partition level, input and output registers
+   * - ``mfc_partition_cfg``
+     - partition
+     - masks, ranks and enables, flush and sweep clearing
+   * - ``mfc_hash``
+     - partition
+     - key mask and fixed XOR matrix of one subtable
+   * - ``mfc_subtable``
+     - partition
+     - probe pipeline, signature compare, install read-modify-write
+   * - ``mfc_meta_filter``
+     - partition
+     - 256-bit metadata filter in flops
+   * - ``mfc_filter_ram``, ``mfc_bucket_ram``
+     - partition
+     - filter word and bucket pair around the SRAM wrappers
+   * - ``mfc_partition_merge``
+     - partition
+     - best-ranked hit of the partition
+   * - ``mfc_sram_256x64``, ``mfc_sram_128x64``, ``mfc_regfile_128x64``
+     - both
+     - SRAM wrappers
+   * - ``mfc_clock_gate``, ``mfc_sync``, ``mfc_reset_sync``
+     - both
+     - clock gate, two-flop synchronizer, reset synchronizer
+
+3.2 Pipeline
+------------
+
+The pipeline is counted in clock edges after the edge that accepts a
+request (edge 0). Every stage holds one slot and no stage stalls. A macro
+read is issued at the edge at which the macro samples its address, and its
+data is used in the cycle that follows.
+
+===== ================= ======================================================
+Edge  Place             Registered result
+===== ================= ======================================================
+0     top, west         request register
+1     top, spine centre broadcast register, one copy for each pair of
+                        partitions
+2     partition         command register, enables sampled
+3     partition         masked hash of each subtable
+4     partition         metadata filter bit checked, L2 filter read issued
+                        if it passed
+5     partition         L2 filter bit registered
+6     partition         L3 filter read issued if L2 passed
+7     partition         L3 filter bit registered
+8     partition         bucket pair read issued if L3 passed
+9     partition         four signature compares in the read cycle, hit and
+                        slot registered
+10    partition         best-ranked hit of the partition, answer register
+11    top, east         best-ranked hit of the four partitions
+12    top, east         result output register
+===== ================= ======================================================
+
+A slot that passes the command register at edge 2 uses the filter macros at
+edges 4 and 6 and the bucket pair at edge 8, that is 2, 4 and 6 cycles
+later.
+
+3.3 Install slots
+-----------------
+
+Inserts and removes take two slots of the pipeline, and one install, remove
+or flush is in progress at a time. The read slot follows the transfer by one
+cycle and reads the filter words and the bucket pair at the stages at which
+a lookup reads them. Its subtable compares the new signature with all four
+slots. A match completes as exists with the index of the matching slot.
+Otherwise the lowest empty slot is chosen, or the insert completes as full.
+The target partition keeps the updated L2 word, L3 word and bucket pair in
+an install buffer (256 flops).
+
+The write slot is issued in the cycle in which the install completes. It
+writes the metadata filter bit, both filter words and the bucket pair from
+the install buffer at the stages at which a lookup reads them. A lookup
+ahead of the write slot therefore reads the old table at all stages, one
+behind it reads the new table at all stages, and none sees part of an
+entry. A remove uses the same pair of slots at the bucket stage alone and
+leaves the filter bits set. For full, exists and a remove of an empty slot
+the write slot writes nothing. An insert or remove to a disabled or absent
+subtable is rejected by the sequencer and takes no slot.
+
+3.4 Subtable enable and flush
+-----------------------------
+
+Each subtable has an enable bit in its partition, sampled by each slot at
+the command register and carried with it, so a slot sees one state of the
+subtable at all stages. A disabled subtable answers no lookup and reads no
+macro. Masks and ranks can be written only while their subtable is
+disabled, because a mask rewritten under traffic would hash installs and
+lookups under a mix of old and new words.
+
+An APB write to ``ENABLE`` is held in the core domain while an insert or
+remove is in progress, until its write slot has passed the partition's
+command register. Without the hold, a subtable disabled between the read
+and the write slot would lose an install that reports done.
+
+A flush costs no lookup slot. The sequencer accepts it only for a disabled
+subtable and starts it with a write of configuration word 14 to the
+partition. The partition's flush engine then waits ``FLUSH_DRAIN`` (8)
+cycles before it clears anything. The wait covers the 6 cycles from the
+command register to the bucket read with 2 to spare, so a lookup that
+sampled the subtable as enabled just before the disable has passed all its
+macro reads. The engine then clears the 256 bucket addresses, the 128 words
+of each filter macro and the metadata filter flops, and the sequencer
+completes the flush ``FLUSH_CYCLES`` (280) cycles after it was accepted. An
+``ENABLE`` write that sets the bit of the subtable being flushed ends with
+an error, so lookups and the flush do not share a macro.
+
+3.5 Hit bits
+------------
+
+The hit bits lie in two 1R1W ``fakeregfile_128x64`` macros in the top.
+Index bit 13 selects the macro, bits 12:6 the word and bits 5:0 the bit. A
+result with a hit sets its bit through the write mask, which can happen in
+each cycle, so APB reads and clears do not use the write port. Instead each
+of the 256 words has a cleared flag in flops.
+
+A low-half APB read reads the word through the read port into a 64-bit
+snapshot register and sets the word's flag in the same core cycle. A word
+whose flag is set reads as zero. The next hit to a flagged word writes the
+whole word with only its own bit and clears the flag. A hit to the word in
+the cycle of the snapshot is written the same way and leaves the flag
+clear, so it is kept for the next snapshot. Hits still in the write path
+when the read port is used are forwarded into the snapshot. A high-half
+read returns bits 63:32 of the snapshot register.
+
 4 Hash
 ======
 
@@ -62,3 +352,442 @@ and L3 indices select word ``index[12:6]`` of the 128-word filter macro and
 bit ``index[5:0]`` of that word. The bucket selects one of 256 addresses of
 the bucket pair. Slots 0 and 1 lie in bank 0 (bits 31:0 and 63:32) and
 slots 2 and 3 in bank 1.
+
+5 Latency and Throughput
+========================
+
+5.1 Latency
+-----------
+
+A request accepted at edge 0 leaves the result output register at edge 12,
+so the latency is 12 cycles against the specification's bound of 17.
+Credits are reserved at acceptance (section 5.3), so a result does not wait
+and the latency does not depend on traffic. The 5 spare cycles are kept
+for register stages in the spine, should placement call for them. Each
+such stage adds one cycle at the result port.
+
+5.2 Throughput
+--------------
+
+The pipeline takes one slot per cycle. Lookups lose slots only to the read
+and write slots of inserts and removes. A flush, and an install rejected at
+acceptance, take none. With one install for every 1,000 lookups, 1,000
+lookups take 1,002 cycles::
+
+    1000 / 1002 x 1000 per us = 998 lookups per us
+
+The requirement is 595 Mpps of minimum 400 GbE frames plus two thirds
+recirculated, 595 x 5/3 = 992 lookups per us. The rate stays at or above
+992 per us up to one install for every 248 lookups.
+
+5.3 Result credits
+------------------
+
+The block starts with 32 credits. A credit is reserved when a request is
+accepted and spent when its result leaves, and the action stage holds a
+receive buffer of 32 results, so the block needs no result FIFO. The
+following table counts the cycles for which a credit is out of use in the
+workload run.
+
+========================================= ======
+Step                                      Cycles
+========================================= ======
+acceptance to result output register      12
+action stage, result to ``res_credit``    4
+``res_credit`` into the credit register   1
+credit register to ``lkp_ready``          1
+loop                                      18
+========================================= ======
+
+One lookup per cycle needs as many credits as the loop has cycles. With 32
+credits the full rate holds while the action stage returns each credit
+within 18 cycles of taking its result, against the 4 that it takes.
+
+Fewer credits would limit the rate. With 16 the cap is 16/18 of a lookup
+per cycle (889 per us), and even a ready taken straight from the counter,
+which shortens the loop to 17 cycles, gives only 16/17 (941 per us). Both
+are below 992.
+
+6 Memories
+==========
+
+6.1 Memory plan
+---------------
+
+The memories and macros are listed in the following table.
+
+========== ============= ======================== ============ =====
+Memory     Logical shape Macro                    Per subtable Total
+========== ============= ======================== ============ =====
+L2 filter  128 x 64      ``fakeram7_128x64``      1            16
+L3 filter  128 x 64      ``fakeram7_128x64``      1            16
+buckets    256 x 128     ``fakeram_256x64``       2            32
+hit bits   2 x 128 x 64  ``fakeregfile_128x64``   in the top   2
+========== ============= ======================== ============ =====
+
+The total is 16 + 16 + 32 + 2 = 66 macros. With ``SUBTABLES`` = 3 it is
+12 + 12 + 24 + 2 = 50.
+
+6.2 Rebanked buckets
+--------------------
+
+The buckets were planned on one ``fakeram_256x128`` per subtable. The
+current memory release withdraws that shape, so each bucket is split over a
+pair of ``fakeram_256x64`` macros, with slots 0 and 1 in bank 0 and slots 2
+and 3 in bank 1 (section 4.4). Both banks take the same address, chip
+enable and write enable in the same cycle, so the pair reads and writes
+128 bits at one address like the withdrawn macro, and capacity and latency
+are unchanged. The pair also has the withdrawn macro's area (2 x 16.72 x
+42.0 = 16.72 x 84.0 = 1,404 um2). It costs a second set of macro pins in
+each slice's channel (section 7.3).
+
+The kit set-up script copies the installed ASAP7 platform into the build
+folder without the ``fakeram_256x128`` views and fails if any remain, so no
+step of the flow can use the withdrawn shape.
+
+6.3 Read-modify-write
+---------------------
+
+The single-port macros have no write mask, so setting a filter bit or a
+slot rewrites the whole 64-bit word. The read slot of an install reads the
+words, and the partition computes the new words into its install buffer
+(64 bits of L2 word, 64 of L3 word and 128 of bucket pair). The write slot
+writes them back. Because one install is in progress at a time, and the
+next read slot follows the last write slot, the buffer cannot hold a stale
+word.
+
+6.4 Models and timing views
+---------------------------
+
+The project writes behavioural models of the three macros, because
+the kit ships none for ``fakeram7_128x64`` and a ``fakeregfile_128x64``
+model with other ports. Read data is unknown after a write and after a
+cycle without a read, so each use of it is qualified by the read that
+produced it. Each macro has one typical-only timing view, so any timing
+figure that depends on a macro path is an estimate.
+
+6.5 Initialization
+------------------
+
+After a core reset the install sequencer writes configuration word 14 with
+bit 0 set to all partitions. Each partition's flush engine then clears
+all bucket addresses, filter words and metadata filter flops of its
+subtables in 256 cycles, while the top sets all 256 hit-bit
+cleared flags. ``lkp_ready`` and ``ins_ready`` rise when the sweep ends,
+and ``res_credit`` is ignored until then. An APB reset alone starts no
+sweep.
+
+7 Floorplan
+===========
+
+7.1 Partition outline
+---------------------
+
+The partition's macro area is derived in the following table.
+
+=================== ================ ===== ============
+Macro               Size             Count Area
+=================== ================ ===== ============
+``fakeram_256x64``  16.72 x 42.0 um  8     5,617.9 um2
+``fakeram7_128x64`` 16.72 x 21.6 um  8     2,889.2 um2
+total                                16    8,507.1 um2
+=================== ================ ===== ============
+
+The 24,000 cells of a partition are estimated at about 3,400 um2 (0.14 um2
+a cell). At the specification's starting utilization of 54% the core
+needs (8,507 + 3,400) / 0.54 = 22,050 um2. It is set to 200 x 110 um
+(22,000 um2, 54.1%).
+
+7.2 Slices and channels
+-----------------------
+
+The four subtables stand side by side as slices. In each slice, bucket
+bank 0 (orientation MY) and bank 1 (R0) lie flush with the north core edge,
+with their pin edges facing one channel between them. The L2 filter (MY)
+and the L3 filter (R0) lie below them with the same channel. A slice is
+16.72 + 12 + 16.72 = 45.44 um wide, and four take 181.76 um of the 200 um
+width. The remaining 18.24 um is divided between the gaps beside the
+slices, each below 12 um.
+
+The macro columns are 42.0 + 21.6 = 63.6 um tall, which leaves a band of
+46.4 um along the south edge. The hash, the metadata filter flops, the
+compares and the partition merge fill this band under their slice,
+and the key pins take the middle of the south edge.
+
+The channel is held to the specification's 12 um. Rows as short as the
+channel's get no taps from the stock tap step, so the floorplan script
+places the channel's taps itself, within the sign-off distance of 30 um.
+
+7.3 Channel load
+----------------
+
+Each slice has 554 macro pins, all on M4 at the channel walls
+(2 x 139 for the bucket banks and 2 x 138 for the filters). The two bucket
+banks share 11 address and control nets, so 543 nets run south past the
+filter row. The channel gives 333 M3 tracks (36 nm pitch) and 250 M5 tracks
+(48 nm), 583 in all, which these nets alone would fill to 93%. The macros
+block M1 to M4 only, so M5 over the two filters adds 2 x 348 tracks. The
+slice then offers 1,279 vertical tracks at the filter row, and the macro
+nets use about 42% of them before the power straps take their share.
+
+7.4 Partition pins
+------------------
+
+Every partition pin is on its south edge, which faces the spine. The pin
+count follows.
+
+=============== ====
+Group           Pins
+=============== ====
+clock and reset 2
+command         401
+configuration   73
+answer          20
+scan            17
+total           513
+=============== ====
+
+The 200 um edge holds 4,166 M5 tracks. With one pin per four tracks the
+513 pins take about 99 um, of which the key's 384 take 74 um in the middle.
+
+7.5 Top outline
+---------------
+
+Two rows of two partitions face a horizontal spine of 44 um. The north row
+is placed in R0 (west) and MY (east) and the south row in MX and R180, so
+the south edge of each partition faces the spine and one pin order serves
+all four. The outline is derived as follows::
+
+    width   2 x 200 + 12 + 2 x 6 = 424 um   (channel 12 um, margins 6 um)
+    height  2 x 110 + 44 + 2 x 2 = 268 um   (spine 44 um, margins 2 um)
+
+The ratio is 1.58:1 and the area 113,632 um2. The channel between the two
+partitions of a row is 12 um. The spine holds the request registers at its
+west end, the broadcast registers, install sequencer, APB slave and
+registers at its centre, and the merge, result port, hit-bit macros and
+output registers at its east end. The hit-bit macros (8.36 x 33.6 um) set
+the spine's height with 5.2 um above and below. The top's 15,000 cells take
+about 2,100 um2 of the spine's 18,656 um2, so its height is not set by cell
+area.
+
+7.6 Top pins and layers
+-----------------------
+
+The top's pins are counted by edge in the following table.
+
+============================ ================================== ====
+Edge                         Interfaces                         Pins
+============================ ================================== ====
+west, within the spine       lookup request                     402
+east, within the spine       result, scan                       114
+north, at the centre         install, completion, APB, clocks   509
+============================ ================================== ====
+
+On alternate M4 and M6 tracks the spine's 44 um offer 801 pin slots for
+the 402 west pins. The 509 north pins lie on M7 and take 65 um of the edge
+at two tracks (128 nm) a pin. Their wires run south on M7 over the channel
+and the north partitions.
+
+The routing layers are assigned as follows.
+
+========= ============ =============================================
+Level     Signals      Power
+========= ============ =============================================
+partition M1 to M6     M1 and M2 rails, M5 and M6 straps, pins on M6
+top       M2 to M7     M7 stripes to the partitions' M6 pins, M8, M9
+========= ============ =============================================
+
+7.7 Clocks
+----------
+
+``clk`` enters at the north centre and drives a balanced trunk along the
+spine to the four partition clock pins and to the register groups at the
+west end, centre and east end of the spine. The top's tree reaches each
+partition clock pin earlier by the partition's insertion delay, as the
+partition's timing views give it, so the partitions' registers and the
+top's port registers are clocked together. The hit-bit macros are clocked
+from the register tree. ``apb_clk`` enters beside ``clk`` and drives only
+the APB slave's registers at the spine centre.
+
+8 Timing Budgets
+================
+
+8.1 Ports
+---------
+
+Port budgets are external input and output delays in ``func``, counted from
+the mean clock arrival at the port registers. The time left inside the
+block is the period less the budget and the setup uncertainty.
+
+================== ========= ========= ==========
+Interface          Period    Budget    Inside
+================== ========= ========= ==========
+lookup request     1,000 ps  450 ps    520 ps
+result             1,000 ps  650 ps    320 ps
+install            1,000 ps  400 ps    570 ps
+APB                5,000 ps  2,500 ps  2,470 ps
+every port, shift  10,000 ps 4,000 ps  5,970 ps
+================== ========= ========= ==========
+
+Each output leaves a flop and each input enters one through at most a
+buffer. The ``res_*`` outputs come straight from the output register at the
+east edge and ``res_credit`` goes straight into the credit register,
+because 320 ps leave no room for logic. The install handshakes are exempt
+from this rule. ``ins_valid`` and ``ins_done_ready`` gate the next state of
+``ins_ready`` and ``ins_done_valid`` directly, within the 570 ps left, so
+that each install and each completion transfers once.
+
+8.2 Partition boundary
+----------------------
+
+Each partition input enters a register and each output leaves one. The
+partition's constraints put 600 ps (60% of the cycle) of input and output
+delay on its data ports. The top therefore has 600 ps for each path between
+one of its registers and a partition pin, and the partition has
+1,000 - 600 - 30 = 370 ps between a pin and its register. The longest
+top path is the answer of a west partition to the merge at the east end of
+the spine. If it misses, a spine register stage is added from the spare
+latency of section 5.1.
+
+8.3 Macro paths
+---------------
+
+The signature compares and the install buffer update ride the bucket read
+cycle (edge 8 to 9), and are the partition's tightest macro paths. Their
+slack rests on the typical-only macro views and is an estimate until the
+sign-off run.
+
+9 Power Grid and IR Drop
+========================
+
+9.1 Budget
+----------
+
+Static drop is limited to 3% per rail, 18.9 mV at 0.63 V. The drops of the
+two levels add, so the limit is split into 0.5% (3.15 mV) for the partition
+and 2.5% (15.75 mV) for the top. The partition is fed along its M6 pins over
+its whole area and needs little. The top carries all current through
+ASAP7's thin M8 and M9.
+
+9.2 Macro power
+---------------
+
+The specification's macro powers are summed in the following table.
+
+======================== ======== ===== =========
+Macro                    Power    Count Total
+======================== ======== ===== =========
+``fakeram_256x64``       2.0 mW   32    64.0 mW
+``fakeram7_128x64``      1.5 mW   32    48.0 mW
+``fakeregfile_128x64``   2.5 mW   2     5.0 mW
+total                                   117.0 mW
+======================== ======== ===== =========
+
+A slice draws 2 x 2.0 + 2 x 1.5 = 7.0 mW over 45.44 x 63.6 = 2,890 um2
+(2.4 W/mm2), and a partition 28 mW over its 200 x 63.6 um macro band
+(2.2 W/mm2), so the macro bands draw about 2.3 W/mm2 from the macros alone.
+The cells' power comes from the workload run of the testbench. The top's
+grid is sized for 2.8 W/mm2 to cover it.
+
+9.3 Top grid and bump pitch
+---------------------------
+
+The top is fed over pad footprints on its M9 straps that model the chip's
+bumps above it. Each rail has a square lattice of 16 um pads at a pitch of
+50 um, and the VDD and VSS lattices are offset by 25 um in both directions.
+The feed points lie on the rail's M9 straps inside each footprint. M8 and
+M9 carry straps 1.6 um wide, one of each rail every 8 um, so each layer
+covers a fraction f = 0.2 of the area for each rail. The pitch is derived
+from the current density at 2.8 W/mm2 and M9's sheet resistance of about
+0.4 ohm per square in the sign-off extraction, with M8 taken the same::
+
+    J     = 2.8 W/mm2 / 0.63 V              = 4.44 uA/um2
+    drop  = J x 0.4 ohm x p^2 / (8 f)
+    p = 50 um:   4.44e-6 x 0.4 x 2500 / 1.6 = 2.8 mV  (0.44%)
+    p = 100 um:                             = 11.1 mV (1.8%)
+
+The formula is the midpoint drop of a strap between two pads of its rail,
+gathering the current of one strap pitch. A sheet model of the mesh
+(2.0 ohm per square in each direction) fed at the 16 um pads gives 2.4 mV at
+50 um. At 50 um the mesh takes under a fifth of the top's 15.75 mV, and the
+rest is left for the vias and M7 stripes down to the partitions' M6 pins
+and for the spine's cell grid. At 100 um less than 5 mV would be left.
+Each pad carries 50 x 50 um2 x 4.44 uA/um2 = 11 mA, and the top holds about
+45 pads of each rail. The grid scripts and the feed points of the IR check
+follow this lattice. The figures are estimates until the early grid-only
+run of the top with the stated macro powers and the IR check of the sign-off
+command on both levels.
+
+10 Size and Test Structures
+===========================
+
+10.1 Cells
+----------
+
+The cell estimates follow. SLVT cells are at most 28% of each level's
+cells.
+
+========== ======= =========================================================
+Level      Cells   Contents of note
+========== ======= =========================================================
+partition  24,000  1,536 mask flops, 1,024 metadata filter flops, 256
+                   install buffer flops
+top logic  15,000  request and broadcast registers, sequencer, merge,
+                   registers, 256 hit-bit flags
+block      111,000 4 x 24,000 + 15,000, with 66 macros
+========== ======= =========================================================
+
+``SUBTABLES`` is set to 3 or 4 after the first synthesis, whichever brings a
+partition nearest 24,000 cells. The first synthesis has not been run, and
+the count and the choice will be recorded in the run records.
+
+10.2 Scan
+---------
+
+All flops are scan flops, and no chain exceeds 1,200 flops. A partition has
+8 chains, declared in its RTL and tied low until they are stitched. The top
+stitches its core-domain flops in 7 chains and its APB-domain flops in 1, so
+no chain crosses between clocks, and brings out 40 chains in all
+(Maipo-MFC Interface and Register Reference, section 2.1). Chains are
+stitched by location after a first placement. Both clocks shift at
+100 MHz.
+
+10.3 Clock gates
+----------------
+
+Clock gates are ICG cells behind ``mfc_clock_gate``, on the masks, the
+filter flops and the pipeline stages. Their test enable is ``scan_en``, so
+gated flops shift. Where a gated flop needs the reset, the gate's
+enable is forced while the reset is asserted.
+
+11 Sign-off Figures
+===================
+
+The testbench prints the following lines, whose names the locked limits
+use. No run has produced them yet.
+
+=================================== ========== ===========================
+Line                                Run        Bound
+=================================== ========== ===========================
+``FIGURE lookups_per_us N``         workload   at least 992
+``FIGURE latency_max_cycles N``     workload   at most 17
+``FIGURE capacity_entries N``       capacity   the configured capacity,
+                                               at least 12,288
+=================================== ========== ===========================
+
+The workload run offers a lookup in every cycle with one install for every
+1,000 lookups and returns each credit 4 cycles after its result. The
+capacity run fills all slots of all buckets of all subtables and looks
+each entry up. The other runs are listed below.
+
+=========== ===============================================================
+Run         Cases
+=========== ===============================================================
+ordering    installs against lookups of the same entry, duplicate
+            signatures, install and completion handshakes
+control     enables, masks and ranks, flushes under load
+credits     withheld and late credits, at most 32 results outstanding
+apb_hits    hit-bit snapshots and clears under hits to the same macro
+core_reset  core reset alone in mid-traffic, first access after it
+apb_reset   APB reset alone in mid-access, first access after it
+=========== ===============================================================
