@@ -1,0 +1,61 @@
+{
+  "top": "mfc_top",
+  "files": [
+    "rtl/mfc_pkg.sv",
+    "rtl/mfc_sync.sv",
+    "rtl/mfc_reset_sync.sv",
+    "rtl/mfc_clock_gate.sv",
+    "rtl/mfc_sram_256x64.sv",
+    "rtl/mfc_sram_128x64.sv",
+    "rtl/mfc_regfile_128x64.sv",
+    "rtl/mfc_hash.sv",
+    "rtl/mfc_meta_filter.sv",
+    "rtl/mfc_filter_ram.sv",
+    "rtl/mfc_bucket_ram.sv",
+    "rtl/mfc_subtable.sv",
+    "rtl/mfc_partition_cfg.sv",
+    "rtl/mfc_partition_merge.sv",
+    "rtl/mfc_partition.sv",
+    "rtl/mfc_lookup_port.sv",
+    "rtl/mfc_broadcast.sv",
+    "rtl/mfc_install_seq.sv",
+    "rtl/mfc_merge.sv",
+    "rtl/mfc_result_port.sv",
+    "rtl/mfc_hit_bits.sv",
+    "rtl/mfc_apb_slave.sv",
+    "rtl/mfc_regs.sv",
+    "rtl/mfc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "apb_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "mfc_tb",
+    "files": [
+      "macros/fakeram_256x64.v",
+      "macros/fakeram7_128x64.v",
+      "macros/fakeregfile_128x64.v",
+      "tb/mfc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["mfc_partition", "fakeram_256x64", "fakeram7_128x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/top.mk",
+    "sdc": ["constraints/mfc_top.func.sdc"]
+  },
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# abstract.tcl  partition LEF abstract and Liberty timing views
+# ----------------------------------------------------------------------------
+
+# Settings
+foreach name {KIT_DIR PARTITION_DB PARTITION_SDC ABSTRACT_DIR CORNER VIEW} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "abstract: environment variable $name is not set"
+  }
+}
+set platform  $::env(KIT_DIR)
+set corner    $::env(CORNER)
+set view      $::env(VIEW)
+set directory $::env(ABSTRACT_DIR)
+if {$corner ni {SS TT FF}} { error "abstract: corner $corner is not one of SS TT FF" }
+if {$view ni {lef liberty}} { error "abstract: view $view is not lef or liberty" }
+file mkdir $directory
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+# Libraries of one corner
+# ----------------------------------------------------------------------------
+
+# One session holds one corner. With several loaded, every view takes the
+# slow corner's clock-to-output, which hides hold misses at the top.
+set stamps {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach vt {RVT LVT SLVT} {
+  foreach {group stamp} $stamps {
+    set pattern $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib*
+    set found [glob -nocomplain $pattern]
+    if {[llength $found] != 1} { error "abstract: no single Liberty file matches $pattern" }
+    read_liberty [lindex $found 0]
+  }
+}
+foreach macro {fakeram_256x64 fakeram7_128x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_db $::env(PARTITION_DB)
+set block [ord::get_db_block]
+if {[$block getName] ne "mfc_partition"} {
+  error "abstract: $::env(PARTITION_DB) holds [$block getName], not mfc_partition"
+}
+
+# ----------------------------------------------------------------------------
+# LEF abstract
+# ----------------------------------------------------------------------------
+
+# Every layer that the partition uses is blocked over its whole outline, so
+# the top routes over it on M7 alone and never lands inside it.
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $directory/mfc_partition.lef
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The driving cell on the clock port would be counted into every arc of the
+# view (about 25 ps), so the view is written from a copy without any
+# set_driving_cell command.
+set source [open $::env(PARTITION_SDC)]
+set text [string map [list "\\\n" " "] [read $source]]
+close $source
+set kept {}
+set dropped 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+if {$dropped == 0} { error "abstract: $::env(PARTITION_SDC) has no set_driving_cell command to drop" }
+set copy $directory/mfc_partition.$corner.sdc
+set sink [open $copy w]
+puts $sink [join $kept "\n"]
+close $sink
+
+# A built tree drives no register straight from the clock port. With a tree
+# the SDC takes its port budgets from the mean clock arrival.
+set sinks [all_registers -clock_pins]
+set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+if {[llength $loads] == 0} { error "abstract: the clock port drives nothing" }
+set has_tree 1
+foreach pin $loads {
+  if {[lsearch -exact $sinks $pin] >= 0} { set has_tree 0 }
+}
+set ::clock_tree_built $has_tree
+puts "abstract: [expr {$has_tree ? "a clock tree is built" : "no clock tree is built yet"}]"
+read_sdc $copy
+if {$has_tree} { set_propagated_clock [all_clocks] }
+
+# The top applies its own derates and uncertainty to every arc of the view.
+unset_timing_derate
+unset_clock_uncertainty -setup -hold [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+source $platform/setRC.tcl
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  puts "abstract: the partition is not routed, so its parasitics are estimated from placement"
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Liberty view
+# ----------------------------------------------------------------------------
+
+write_timing_model -library_name mfc_partition_$corner -cell_name mfc_partition \
+  $directory/mfc_partition_$corner.lib

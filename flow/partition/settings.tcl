@@ -1,0 +1,186 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  partition flow settings by stage
+# ----------------------------------------------------------------------------
+
+set design   mfc_partition
+set kit      [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit/asap7"}]
+set work     [expr {[info exists ::env(PARTITION_DIR)] ? $::env(PARTITION_DIR) : "build/partition"}]
+set vt_list  [expr {[info exists ::env(FLOW_VT)] ? $::env(FLOW_VT) : "LVT RVT"}]
+set netlist  $work/synth/$design.v
+set func_sdc constraints/$design.func.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site            asap7sc7p5t
+set row_height      0.270
+set site_width      0.054
+set utilization     0.54
+set die_margin      1.08
+
+# Ceiling after placement, which leaves room for the clock tree and the
+# repairs of routing
+set placed_ceiling  0.66
+
+# Four slices of two macro columns around a 12 um channel, and an edge strip
+# on either side for the taps and the band's cells.
+set channel_width   12.0
+set edge_strip      9.12
+
+# ----------------------------------------------------------------------------
+# Macros and keep-outs
+# ----------------------------------------------------------------------------
+
+set bucket_master   fakeram_256x64
+set filter_master   fakeram7_128x64
+
+# Rows stop this far from a macro, which keeps the M4 pin edges free for
+# access.
+set macro_halo      1.08
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer       M5
+set key_share       0.4
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The partition's share of the static drop is 0.5%. With M5 straps every
+# 5.4 um the placed partition dropped 0.50% on VSS at 41 mW, 28 mW of it in
+# the SRAMs, and 0.30% with straps every 2.7 um.
+set rail_width      0.018
+set strap_m5_width  0.120
+set strap_m5_pitch  2.700
+set strap_m6_width  0.288
+set strap_m6_pitch  5.400
+
+# Stated SRAM powers in W, which the drop estimate adds to the cells' own
+set macro_power     {fakeram_256x64 0.0020 fakeram7_128x64 0.0015}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains     8
+set chain_limit     1200
+
+# ----------------------------------------------------------------------------
+# Placement and routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers   M2-M6
+set clock_layers    M4-M6
+set place_density   0.62
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
+
+# ----------------------------------------------------------------------------
+# Libraries and databases
+# ----------------------------------------------------------------------------
+
+proc read_libraries {} {
+  global kit vt_list bucket_master filter_master
+  read_lef $kit/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_list {
+    set tag [string map {LVT L RVT R SLVT SL} $vt]
+    read_lef $kit/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  read_lef $kit/lef/$bucket_master.lef
+  read_lef $kit/lef/$filter_master.lef
+
+  set groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+  foreach vt $vt_list {
+    foreach {group stamp} $groups {
+      set found [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${stamp}.lib*]
+      if {[llength $found] != 1} { error "no $group $vt SS library in $kit" }
+      read_liberty $found
+    }
+  }
+  read_liberty $kit/lib/NLDM/$bucket_master.lib
+  read_liberty $kit/lib/NLDM/$filter_master.lib
+}
+
+# Reads the constraints and stops at any warning, so that a name that
+# matches nothing cannot pass unseen.
+proc read_constraints {} {
+  global func_sdc
+  tee -variable messages [list read_sdc $func_sdc]
+  set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $messages]
+  if {[llength $faults]} {
+    foreach fault $faults { puts "constraint fault: $fault" }
+    error "$func_sdc gave [llength $faults] warnings"
+  }
+}
+
+# Every endpoint timed, every register clocked and no loop
+proc check_setup_clean {} {
+  tee -variable messages {check_setup -verbose}
+  set faults [regexp -all -inline -line {^.*(?:Warning|WARNING|Error|ERROR).*$} $messages]
+  if {[llength $faults]} {
+    foreach fault $faults { puts "setup fault: $fault" }
+    error "check_setup found [llength $faults] faults"
+  }
+}
+
+# Every macro fixed, inside the core, on the manufacturing grid and clear of
+# the others.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set grid  [[ord::get_db_tech] getManufacturingGrid]
+  set faults 0
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box  [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      puts "macro fault: $name is not fixed"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro fault: $name lies outside the core"
+      incr faults
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      puts "macro fault: $name is off the manufacturing grid"
+      incr faults
+    }
+    foreach {other lx ly ux uy} $boxes {
+      if {[$box xMin] < $ux && $lx < [$box xMax] && [$box yMin] < $uy && $ly < [$box yMax]} {
+        puts "macro fault: $name overlaps $other"
+        incr faults
+      }
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  if {$faults} { error "$faults macro placement faults" }
+}
+
+proc open_stage {stage} {
+  global work kit signal_layers clock_layers dont_use_cells
+  read_libraries
+  read_db $work/$stage.odb
+  read_constraints
+  source $kit/setRC.tcl
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc save_stage {stage {views {}}} {
+  global work
+  write_db $work/$stage.odb
+  if {"def" in $views} { write_def $work/$stage.def }
+  if {"verilog" in $views} { write_verilog $work/$stage.v }
+}

@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# power.tcl  power grid of the top
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+
+load_stage 4_taps
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# Layer  Width   Pitch per rail  Use
+# M1 M2  0.018   0.54            cell rails
+# M5     0.12    5.4             spine, down to the rails
+# M6     0.288   5.4             spine
+# M7     0.544   10.8            spine and down to the partitions' M6 pins
+# M8     1.6     10.0            spreading across the die
+# M9     1.6     10.0            bump straps, four per rail under each 40 um bump pitch
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.000
+
+# The grid starts with VSS. The M9 offset puts a VDD strap 2.5 um west and a
+# VSS strap 2.5 um east of every bump column (x = 20 + 40 i), so each 16 um
+# pad of the bump model covers two straps of its own rail.
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 1.420
+
+# The default via arrays between M6 and M7 and between M8 and M9 put cuts
+# closer than the kit's spacing rules allow, so both get a wider cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# The core grid's M7 stripes cross every partition and land on its M6 pins.
+define_pdn_grid -name partition -macro -cells mfc_partition -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# ----------------------------------------------------------------------------
+# Hit-bit macros
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+  -halo {1 1 1 1}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.300
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+
+pdngen
+
+save_stage 5_power
