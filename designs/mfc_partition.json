@@ -18,9 +18,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "mfc_tb",
     "files": [
@@ -37,22 +45,45 @@
       "macros/fakeram_256x64.v",
       "macros/fakeram7_128x64.v",
       "macros/fakeregfile_128x64.v",
+      "model/mfc_model.sv",
       "tb/mfc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_partition0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=capacity",
+      "+test=ordering",
+      "+test=control",
+      "+test=credits",
+      "+test=apb_hits",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "model": "model/mfc_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/partition/settings.tcl",
-    "sdc": ["constraints/mfc_partition.func.sdc"]
+    "sdc": [
+      "constraints/mfc_partition.func.sdc"
+    ]
   },
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -28,12 +28,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mfc_tb",
@@ -41,21 +57,46 @@
       "macros/fakeram_256x64.v",
       "macros/fakeram7_128x64.v",
       "macros/fakeregfile_128x64.v",
+      "model/mfc_model.sv",
       "tb/mfc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=capacity",
+      "+test=ordering",
+      "+test=control",
+      "+test=credits",
+      "+test=apb_hits",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
-  "macros": ["mfc_partition", "fakeram_256x64", "fakeram7_128x64", "fakeregfile_128x64"],
+  "model": "model/mfc_model.sv",
+  "macros": [
+    "mfc_partition",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/top/top.mk",
-    "sdc": ["constraints/mfc_top.func.sdc"]
+    "sdc": [
+      "constraints/mfc_top.func.sdc"
+    ]
   },
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -95,7 +95,10 @@ specification's bound of 17, and does not depend on traffic or credits.
 
 A credit is reserved when a request transfers and is spent when its result
 leaves, so a result never waits and the block holds no result FIFO.
-``res_credit`` high at an edge returns one credit. The block never has more
+``res_credit`` high at an edge returns one credit. After a core reset,
+``res_credit`` is ignored at every edge before the first edge at which
+``lkp_ready`` is sampled high, so credits held across the reset are never
+counted twice. The block never has more
 than 32 results outstanding that the action stage has not returned. A
 credit returned 4 cycles after its result leaves the loop at 18 cycles,
 below 32, so credits do not limit the rate at one request per cycle.
@@ -118,7 +121,8 @@ Port                  Dir   Function
 
 One install is in progress at a time. ``ins_ready`` is high only when no
 install is in progress, the sweep is over, and the completion of the last
-install has transferred. It falls at the edge after a transfer.
+install has transferred. It is low in the cycle that follows a transfer,
+and while an ``ENABLE`` write is being applied.
 
 2.5 Install completion port
 ---------------------------
@@ -153,10 +157,11 @@ Code   Name       Meaning and ``ins_done_index``
 
 ``ins_done_valid`` stays high, with status and index unchanged, until it
 transfers. The install handshakes are exempt from the rule that inputs enter
-a flop through at most a buffer: ``ins_valid`` and ``ins_done_ready`` gate
-the next state of ``ins_ready`` and ``ins_done_valid`` directly, so that
-each install and each completion transfers exactly once. The 400 ps budget
-leaves 570 ps for this logic.
+a flop through at most a buffer: ``ins_valid``, ``ins_op`` and
+``ins_done_ready`` gate the next state of ``ins_ready``, ``ins_done_valid``,
+the install sequencer and ``lkp_ready`` directly, so that each install and
+each completion transfers exactly once and the read slot can take the next
+lookup position. The 400 ps budget leaves 570 ps for this logic.
 
 2.6 APB port
 ------------
@@ -187,15 +192,17 @@ keys, so a hit is a candidate for the action stage to verify.
 3.2 Insert
 ----------
 
-An insert takes two lookup slots: a read slot, one cycle after it
-transfers, and a write slot, in the cycle in which it completes. The read
+An insert takes two lookup slots. For an insert that transfers at edge i,
+``lkp_ready`` is sampled low at edge i+1 (the read slot) and at edge i+12
+(the write slot), and ``ins_done_valid`` rises at edge i+12. The write slot
+is taken whatever the read slot found. The read
 slot reads the key's filter words and bucket. If a slot of the bucket holds
 the key's signature, the insert completes as exists. Otherwise the lowest
 empty slot is chosen, or the insert completes as full. The write slot sets
 the metadata filter bit, the L2 and L3 filter bits and writes the signature
-to the chosen slot. An insert to a disabled or absent subtable completes as
-rejected without taking any slot, no earlier than two cycles after it
-transfers. An insert completes at most 16 cycles after it transfers.
+to the chosen slot. An insert or remove to a disabled or absent subtable
+completes as rejected at edge i+2 and takes only the read slot position,
+which is not used. A flush and a reserved ``ins_op`` take no lookup slot.
 
 3.3 Remove
 ----------
@@ -264,7 +271,7 @@ Flush while lookups flow                   The subtable must be disabled.
                                            no slot. Its entries miss until
                                            it is enabled again.
 Enable write during an insert or remove    The APB write is held until the
-to that subtable                           install's write slot has entered
+                                           install's write slot has entered
                                            the partition. The install
                                            completes as it would have
                                            without the write.
@@ -330,9 +337,13 @@ registers and reads of write-only registers end with ``apb_pslverr``.
 Address    Name           Type  Contents
 ========== ============== ===== ===========================================
 0x000      ``ID``         RO    0x4D46_4301
-0x004      ``STATUS``     RO    bit 0 install in progress, bit 1 flush in
-                                progress, bits 7:4 subtable being flushed
-0x008      ``ENABLE``     RW    bit s: global subtable s enabled
+0x004      ``STATUS``     RO    bit 0 install in progress (from transfer
+                                until its completion transfers), bit 1
+                                flush in progress, bits 7:4 subtable being
+                                flushed (0 when none)
+0x008      ``ENABLE``     RW    bit s: global subtable s enabled. Bits
+                                of absent subtables and bits 31:16 are
+                                ignored
 0x00C      ``CONFIG``     RO    bits 3:0 ``SUBTABLES``, bits 7:4
                                 partitions (4), bits 15:8 credits (32)
 0x010      ``LOOKUPS``    RO    lookups accepted since core reset, wraps
@@ -347,8 +358,11 @@ Address    Name           Type  Contents
                                 snapshot
 ========== ============== ===== ===========================================
 
-A high-half read whose word is not that of the latest low-half read ends
-with ``apb_pslverr``.
+A high-half read whose word is not that of the latest low-half read, or
+with no low-half read since the core reset, ends with ``apb_pslverr``. An
+``ENABLE`` write is applied one subtable at a time (one cycle each), and
+each subtable's enable changes in the partition and in the top in the same
+slot position.
 
 7 Partition Ports
 =================
