@@ -1,0 +1,223 @@
+# ----------------------------------------------------------------------------
+# checks.mk  targets, scan shift, four-state and flat timing checks
+# ----------------------------------------------------------------------------
+
+CHECKS := $(BUILD)/checks
+
+# Inputs, which later runs point at the routed databases
+CHECK_PARTITION_DB     ?= $(BUILD)/partition/3_3_detailed.odb
+CHECK_TOP_DB           ?= $(BUILD)/top/7_detail.odb
+CHECK_ABSTRACT_DIR     ?= $(BUILD)/top/abstract
+CHECK_PARTITION_SYNTH  ?= $(BUILD)/partition/synth/mfc_partition.v
+CHECK_TOP_SYNTH        ?= $(BUILD)/synth/mfc_top/mfc_top.v
+CHECK_PARTITION_CONFIG ?= signoff/mfc_partition.toml
+CHECK_TOP_CONFIG       ?= signoff/mfc_top.toml
+
+# Netlists and estimated parasitics written from the databases
+PARTITION_VIEWS := $(CHECKS)/views/mfc_partition
+TOP_VIEWS       := $(CHECKS)/views/mfc_top
+CHECK_PARTITION_NETLIST ?= $(PARTITION_VIEWS)/mfc_partition.v
+CHECK_TOP_NETLIST       ?= $(TOP_VIEWS)/mfc_top.v
+
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+MACRO_MODELS := macros/fakeram_256x64.v macros/fakeram7_128x64.v macros/fakeregfile_128x64.v
+
+# A failed session is counted and the next one still runs, so every item
+# is reported.
+check_step = ( $(1) ) > /dev/null || status=1
+
+.PHONY: check-targets scan-shift four-state flat-timing
+.PHONY: check-targets-bad scan-shift-bad four-state-bad flat-timing-bad
+
+check-targets scan-shift four-state flat-timing check-views: THREADS := 4
+check-targets scan-shift four-state flat-timing check-views: export ABSTRACT_DIR := $(CHECK_ABSTRACT_DIR)
+check-targets scan-shift four-state flat-timing check-views: export TOP_SDC := constraints/mfc_top.func.sdc
+
+# ----------------------------------------------------------------------------
+# Level views
+# ----------------------------------------------------------------------------
+
+# The views are written afresh by every check, because the databases belong
+# to the flow, whose rules a prerequisite here would run.
+.PHONY: check-views
+check-views:
+	mkdir -p $(PARTITION_VIEWS) $(TOP_VIEWS)
+	CHECK_LEVEL=mfc_partition CHECK_DB=$(CHECK_PARTITION_DB) CHECK_OUT=$(PARTITION_VIEWS) \
+	  $(call layout,checks/level_views.tcl,$(PARTITION_VIEWS)/views.log)
+	CHECK_LEVEL=mfc_top CHECK_DB=$(CHECK_TOP_DB) CHECK_OUT=$(TOP_VIEWS) \
+	  $(call layout,checks/level_views.tcl,$(TOP_VIEWS)/views.log)
+	python3 checks/cell_models.py $(KIT)/verilog/stdcell $(CELL_MODELS)
+
+# ----------------------------------------------------------------------------
+# Targets of the specification
+# ----------------------------------------------------------------------------
+
+TARGETS_DIR := $(CHECKS)/targets
+
+check-targets: check-views
+	rm -rf $(TARGETS_DIR) && mkdir -p $(TARGETS_DIR)
+	status=0; \
+	$(call check_step,CHECK_STAGE=$(basename $(notdir $(CHECK_PARTITION_DB))) PARTITION_DIR=$(dir $(CHECK_PARTITION_DB)) \
+	  $(call layout,flow/check_floorplan.tcl,$(TARGETS_DIR)/floorplan.log)); \
+	$(call check_step,python3 checks/targets.py floorplan --log $(TARGETS_DIR)/floorplan.log > $(TARGETS_DIR)/floorplan.txt); \
+	$(call check_step,CHECK_LEVEL=mfc_partition CHECK_DB=$(CHECK_PARTITION_DB) CHECK_PART=layout \
+	  $(call layout,checks/targets.tcl,$(TARGETS_DIR)/partition.log)); \
+	$(call check_step,CHECK_LEVEL=mfc_top CHECK_DB=$(CHECK_TOP_DB) CHECK_PART=layout CHECK_LOG=$(TARGETS_DIR)/top.log \
+	  $(call layout,checks/targets.tcl,$(TARGETS_DIR)/top.log)); \
+	for mode in func shift; do \
+	  budget=$$(python3 checks/targets.py budget --mode $$mode \
+	    --partition-config $(CHECK_PARTITION_CONFIG) --top-config $(CHECK_TOP_CONFIG)) || { status=1; continue; }; \
+	  $(call check_step,env $$budget CHECK_SHARE=0.6 CHECK_MODE=$$mode CHECK_LEVEL=mfc_top CHECK_DB=$(CHECK_TOP_DB) \
+	    CHECK_PART=budget CHECK_LOG=$(TARGETS_DIR)/budget_$$mode.log \
+	    $(call layout,checks/targets.tcl,$(TARGETS_DIR)/budget_$$mode.log)); \
+	done; \
+	$(call check_step,python3 checks/targets.py netlists \
+	  --partition-synth $(CHECK_PARTITION_SYNTH) --partition-placed $(CHECK_PARTITION_NETLIST) \
+	  --top-synth $(CHECK_TOP_SYNTH) --top-placed $(CHECK_TOP_NETLIST) > $(TARGETS_DIR)/netlists.txt); \
+	cat $(TARGETS_DIR)/floorplan.txt $(TARGETS_DIR)/netlists.txt; \
+	grep -h -E '^check_targets: (PASS|FAIL|NOTE|COUNT) ' $(TARGETS_DIR)/*.log | grep -v -E '^check_targets: (PASS|FAIL) \S+ (layout|budget)' ; \
+	if [ $$status -ne 0 ]; then echo "check_targets: FAIL"; exit 1; fi; \
+	echo "check_targets: PASS"
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_DIR    := $(CHECKS)/scan
+SCAN_LEVELS ?= mfc_partition mfc_top
+SCAN_LIMIT  := 1200
+scan_netlists_mfc_partition = $(CHECK_PARTITION_NETLIST)
+scan_netlists_mfc_top       = $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)
+
+scan-shift: check-views
+	status=0; \
+	for level in $(SCAN_LEVELS); do \
+	  case $$level in \
+	    mfc_partition) netlists="$(scan_netlists_mfc_partition)" ;; \
+	    mfc_top)       netlists="$(scan_netlists_mfc_top)" ;; \
+	    *)             echo "scan_shift: FAIL unknown level $$level"; status=1; continue ;; \
+	  esac; \
+	  directory=$(SCAN_DIR)/$$level; \
+	  rm -rf $$directory && mkdir -p $$directory; \
+	  python3 checks/scan_chains.py --top $$level --limit $(SCAN_LIMIT) --out $$directory $$netlists \
+	    | sed "s/^scan_chains: /scan_chains: $$level /" || status=1; \
+	  [ -s $$directory/scan_setup.svh ] || { echo "scan_shift: FAIL $$level no bench set-up"; status=1; continue; }; \
+	  { echo "+incdir+$$directory"; \
+	    for model in $(CELL_MODELS) $(MACRO_MODELS); do echo "-v $$model"; done; \
+	    for netlist in $$netlists; do echo $$netlist; done; \
+	    echo checks/scan_shift_tb.sv; } > $$directory/files.f; \
+	  $(call check_step,$(call check_simulation,$$directory/files.f,scan_shift_tb,$$directory/simulation.log)); \
+	  grep -E '^(scan_shift:|ERROR|BENCH)' $$directory/simulation.log | sed "s/^scan_shift: /scan_shift: $$level /" \
+	    || { echo "scan_shift: FAIL $$level simulation gave no result"; tail -5 $$directory/simulation.log; status=1; }; \
+	  grep -q '^BENCH PASS' $$directory/simulation.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "scan_shift: FAIL"; exit 1; fi; \
+	echo "scan_shift: PASS"
+
+# ----------------------------------------------------------------------------
+# Four-state simulation after reset
+# ----------------------------------------------------------------------------
+
+FOUR_STATE_DIR  := $(CHECKS)/four_state
+FOUR_STATE_RUNS ?= rtl netlist
+FOUR_STATE_RTL  ?= $(call design_files,designs/mfc_top.json)
+four_state_files_rtl     = $(FOUR_STATE_RTL)
+four_state_files_netlist = $(CHECK_PARTITION_SYNTH) $(CHECK_TOP_SYNTH)
+
+four-state: check-views
+	status=0; \
+	for run in $(FOUR_STATE_RUNS); do \
+	  case $$run in \
+	    rtl)     files="$(four_state_files_rtl)" ;; \
+	    netlist) files="$(four_state_files_netlist)" ;; \
+	    *)       echo "four_state: FAIL unknown run $$run"; status=1; continue ;; \
+	  esac; \
+	  directory=$(FOUR_STATE_DIR)/$$run; \
+	  rm -rf $$directory && mkdir -p $$directory; \
+	  { for model in $(CELL_MODELS) $(MACRO_MODELS); do echo "-v $$model"; done; \
+	    for file in $$files; do echo $$file; done; \
+	    echo checks/four_state_tb.sv; } > $$directory/files.f; \
+	  $(call check_step,$(call check_simulation,$$directory/files.f,four_state_tb,$$directory/simulation.log)); \
+	  grep -E '^(four_state:|ERROR|BENCH)' $$directory/simulation.log | sed "s/^four_state: /four_state: $$run /" \
+	    || { echo "four_state: FAIL $$run simulation gave no result"; tail -5 $$directory/simulation.log; status=1; }; \
+	  grep -q '^BENCH PASS' $$directory/simulation.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "four_state: FAIL"; exit 1; fi; \
+	echo "four_state: PASS"
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top with its partitions
+# ----------------------------------------------------------------------------
+
+# Without extracted SPEF the run takes the placement estimates and says so.
+FLAT_DIR               := $(CHECKS)/flat_timing
+FLAT_CORNERS           ?= SS FF
+FLAT_MODES             ?= func shift
+FLAT_TOP_SPEF          ?=
+FLAT_PARTITION_SPEF    ?=
+FLAT_PARASITICS        := $(if $(FLAT_TOP_SPEF)$(FLAT_PARTITION_SPEF),extracted,estimated)
+FLAT_CLOCKS            ?= $(if $(filter extracted,$(FLAT_PARASITICS)),propagated,ideal)
+flat_top_spef           = $(or $(FLAT_TOP_SPEF),$(TOP_VIEWS)/mfc_top.estimated.spef)
+flat_partition_spef     = $(or $(FLAT_PARTITION_SPEF),$(PARTITION_VIEWS)/mfc_partition.estimated.spef)
+
+flat-timing: export FLAT_TOP_NETLIST       = $(CHECK_TOP_NETLIST)
+flat-timing: export FLAT_PARTITION_NETLIST = $(CHECK_PARTITION_NETLIST)
+flat-timing: export FLAT_TOP_SPEF_FILE     = $(flat_top_spef)
+flat-timing: export FLAT_PARTITION_SPEF_FILE = $(flat_partition_spef)
+flat-timing: export FLAT_PARASITICS := $(FLAT_PARASITICS)
+flat-timing: export FLAT_CLOCKS := $(FLAT_CLOCKS)
+flat-timing: check-views
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    log=$(FLAT_DIR)/$$corner.$$mode.log; \
+	    $(call check_step,FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_SPEF=$$FLAT_TOP_SPEF_FILE \
+	      FLAT_PARTITION_SPEF=$$FLAT_PARTITION_SPEF_FILE $(call layout,checks/flat_timing.tcl,$$log)); \
+	    grep -h -E '^flat_timing: (PASS|FAIL|NOTE) ' $$log \
+	      || { echo "flat_timing: FAIL $$corner $$mode gave no result"; tail -5 $$log; status=1; }; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat_timing: FAIL"; exit 1; fi; \
+	echo "flat_timing: PASS"
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Each check runs on its case under tests/cases/ and must fail, with the
+# items that the case breaks among its failures.
+BAD_DIR := $(CHECKS)/bad
+
+# $(call expect_failure,LOG,COMMAND,PATTERN...)
+define expect_failure
+	mkdir -p $(BAD_DIR)
+	if $(2) > $(1) 2>&1; then cat $(1); echo "the check passed a bad input"; exit 1; fi
+	$(foreach pattern,$(3),grep -E '$(pattern)' $(1) || { cat $(1); echo "no line matching $(pattern) in $(1)"; exit 1; };)
+	echo "the check failed as it must"
+endef
+
+check-targets-bad:
+	$(call expect_failure,$(BAD_DIR)/check_targets.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets \
+	    CHECK_PARTITION_SYNTH=tests/cases/check_targets_bad.v CHECK_TOP_SYNTH=tests/cases/check_targets_bad.v \
+	    CHECK_PARTITION_CONFIG=tests/cases/check_targets_bad.toml,\
+	  FAIL.mfc_partition[[:space:]]+slvt_synthesized FAIL.mfc_top[[:space:]]+slvt_synthesized \
+	  FAIL.mfc_top[[:space:]]+budget_in_func)
+
+scan-shift-bad:
+	$(call expect_failure,$(BAD_DIR)/scan_shift.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift SCAN_LEVELS=mfc_partition \
+	    CHECK_PARTITION_NETLIST=tests/cases/scan_shift_bad.v,\
+	  PASS.chain.0\b FAIL.chain.1\b FAIL.chain.2\b)
+
+four-state-bad:
+	$(call expect_failure,$(BAD_DIR)/four_state.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) four-state FOUR_STATE_RUNS=rtl FOUR_STATE_RTL=tests/cases/four_state_bad.sv,\
+	  rtl.PASS.lkp_ready rtl.FAIL.res_valid rtl.FAIL.apb_pslverr)
+
+flat-timing-bad:
+	$(call expect_failure,$(BAD_DIR)/flat_timing.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_CORNERS=SS FLAT_MODES=func \
+	    FLAT_PARTITION_SPEF=tests/cases/flat_timing_bad.spef FLAT_TOP_SPEF=$(TOP_VIEWS)/mfc_top.estimated.spef,\
+	  spef.fault flat_timing:.FAIL$$)

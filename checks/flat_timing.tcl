@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl  top and partition netlists timed as one design
+# ----------------------------------------------------------------------------
+
+foreach name {KIT_DIR FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST
+              FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_PARASITICS FLAT_CLOCKS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "flat_timing: $name is not set" }
+}
+set kit        $::env(KIT_DIR)
+set corner     $::env(FLAT_CORNER)
+set mode       $::env(FLAT_MODE)
+set parasitics $::env(FLAT_PARASITICS)
+set sdc        constraints/mfc_top.$mode.sdc
+set tag        "$corner $mode"
+
+foreach file [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_PARTITION_NETLIST) \
+                   $::env(FLAT_TOP_SPEF) $::env(FLAT_PARTITION_SPEF) $sdc] {
+  if {![file isfile $file] || [file size $file] == 0} { error "flat_timing: no file $file" }
+}
+if {$corner ni {SS FF}} { error "flat_timing: unknown corner $corner" }
+if {$parasitics ni {estimated extracted}} { error "flat_timing: parasitics must be estimated or extracted" }
+if {$::env(FLAT_CLOCKS) ni {ideal propagated}} { error "flat_timing: clocks must be ideal or propagated" }
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+# Libraries of the corner
+# ----------------------------------------------------------------------------
+
+set stamps {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach vt {RVT LVT SLVT} {
+  foreach {group stamp} $stamps {
+    set found [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib*]
+    if {[llength $found] != 1} { error "flat_timing: no single $group $vt $corner library in $kit" }
+    read_liberty [lindex $found 0]
+  }
+}
+
+# The SRAM views are typical only and serve every corner.
+set memories {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
+foreach memory $memories {
+  read_liberty $kit/lib/NLDM/$memory.lib
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design mfc_top
+
+set partitions [get_cells -filter "ref_name == mfc_partition"]
+if {[llength $partitions] != 4} { error "flat_timing: [llength $partitions] partitions in the top netlist, 4 expected" }
+
+# Every SPEF line that the reader cannot place is a fault of the run. Two
+# partition ports that the top ties to one net (cmd_select and cmd_valid)
+# give that net two entries, which are rightly summed (STA-3280).
+proc read_parasitics {arguments} {
+  tee -variable messages [list read_spef {*}$arguments]
+  set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $messages]
+  set faults [lsearch -all -inline -not $faults {*STA-3280*}]
+  if {[llength $faults]} {
+    foreach fault [lrange $faults 0 9] { puts "flat_timing: spef fault: $fault" }
+    error "flat_timing: read_spef $arguments gave [llength $faults] faults"
+  }
+}
+
+read_parasitics [list $::env(FLAT_TOP_SPEF)]
+foreach partition $partitions {
+  read_parasitics [list -path [get_full_name $partition] $::env(FLAT_PARTITION_SPEF)]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+if {$::env(FLAT_CLOCKS) eq "propagated"} { set ::clock_tree_built 1 }
+read_sdc $sdc
+if {$::env(FLAT_CLOCKS) eq "propagated"} { set_propagated_clock [all_clocks] }
+
+# The partition's own constraints derate its SRAMs by 10%, which the top's
+# SDC does not name, so every typical-only view gets it here.
+foreach memory $memories {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$memory]
+  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$memory]
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# Drivers without parasitics, counted only where their net has a load
+tee -variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
+        $annotation -> count listing partial]} {
+  puts $annotation
+  error "flat_timing: parasitic annotation report not understood"
+}
+set drivers [regexp -all -inline -line {^\s*\S+\s*$} $listing]
+if {[llength $drivers] != $count} { error "flat_timing: $count unannotated drivers reported, [llength $drivers] listed" }
+set unannotated 0
+foreach driver $drivers {
+  set driver [string trim $driver]
+  set pins [get_pins -quiet $driver]
+  set objects [expr {[llength $pins] ? $pins : [get_ports -quiet $driver]}]
+  if {![llength $objects]} { error "flat_timing: unannotated driver $driver not found" }
+  set net [get_nets -quiet -of_objects $objects]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr unannotated
+  }
+}
+
+set failed 0
+proc verdict {ok item text} {
+  global failed tag
+  puts [format "flat_timing: %-4s %-12s %-9s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $tag $text]
+  if {!$ok} { incr failed }
+}
+
+# Placement estimates leave out a few short nets, so only extracted
+# parasitics are held to full annotation.
+set annotated_ok [expr {$unannotated == 0 && $partial == 0}]
+if {$parasitics eq "estimated" && !$annotated_ok} {
+  puts "flat_timing: NOTE         $tag $unannotated loaded nets and $partial partly without estimated parasitics"
+} else {
+  verdict $annotated_ok parasitics "$unannotated loaded nets and $partial partly without parasitics, $parasitics"
+}
+
+foreach {item path} {setup max hold min} {
+  set worst [expr {[sta::worst_slack_cmd $path] * 1e9}]
+  set total [expr {[sta::total_negative_slack_cmd $path] * 1e9}]
+  verdict [expr {$worst >= 0}] $item [format "WNS %.3f ns, TNS %.3f ns" $worst $total]
+}
+
+if {$parasitics eq "estimated"} {
+  puts "flat_timing: NOTE         $tag parasitics estimated from placement, so these figures are an estimate"
+}
+if {$::env(FLAT_CLOCKS) eq "ideal"} {
+  puts "flat_timing: NOTE         $tag clocks ideal, no clock tree is timed"
+}
+if {$failed} {
+  puts "flat_timing: FAIL $failed items at $tag"
+  exit 1
+}
+puts "flat_timing: PASS all items at $tag"
