@@ -10,6 +10,7 @@ SHELL       := /bin/bash
 BUILD       := build
 KIT         := $(BUILD)/kit/asap7
 FLOW_HOME   ?= /opt/orfs/flow
+PYTHON_EXE  ?= python3
 
 # Threshold voltages of the standard cells
 VT          := LVT RVT
@@ -69,6 +70,14 @@ PLACE_STAGES := 3_1_global 3_2_stitch 3_3_detailed
 3_2_stitch_script   := scan_stitch
 3_3_detailed_script := detailed_place
 
+# Clock tree, routing, ECO and filler stages
+ROUTE_STAGES := 4_1_cts 5_1_global_route 5_2_detailed_route 5_3_eco 6_final
+4_1_cts_script            := clock_tree
+5_1_global_route_script   := global_route
+5_2_detailed_route_script := detailed_route
+5_3_eco_script            := eco
+6_final_script            := final
+
 $(PARTITION_DIR)/2_1_floorplan.odb: $(PARTITION_SYNTH) $(PARTITION_SDC)
 $(PARTITION_DIR)/2_2_macros.odb:    $(PARTITION_DIR)/2_1_floorplan.odb
 $(PARTITION_DIR)/2_3_pins.odb:      $(PARTITION_DIR)/2_2_macros.odb
@@ -78,13 +87,18 @@ $(PARTITION_DIR)/2_6_scan.odb:      $(PARTITION_DIR)/2_5_power.odb
 $(PARTITION_DIR)/3_1_global.odb:    $(PARTITION_DIR)/2_6_scan.odb
 $(PARTITION_DIR)/3_2_stitch.odb:    $(PARTITION_DIR)/3_1_global.odb
 $(PARTITION_DIR)/3_3_detailed.odb:  $(PARTITION_DIR)/3_2_stitch.odb
+$(PARTITION_DIR)/4_1_cts.odb:            $(PARTITION_DIR)/3_3_detailed.odb
+$(PARTITION_DIR)/5_1_global_route.odb:   $(PARTITION_DIR)/4_1_cts.odb
+$(PARTITION_DIR)/5_2_detailed_route.odb: $(PARTITION_DIR)/5_1_global_route.odb
+$(PARTITION_DIR)/5_3_eco.odb:            $(PARTITION_DIR)/5_2_detailed_route.odb
+$(PARTITION_DIR)/6_final.odb:            $(PARTITION_DIR)/5_3_eco.odb
 
 $(PARTITION_DIR)/%.odb: $(PARTITION_FLOW)
 	$(call layout,flow/partition/$($*_script).tcl,$(PARTITION_DIR)/$*.log)
 	test -s $@
 
 # Every stage script is a prerequisite of its own database only.
-$(foreach stage,$(FLOORPLAN_STAGES) $(PLACE_STAGES),\
+$(foreach stage,$(FLOORPLAN_STAGES) $(PLACE_STAGES) $(ROUTE_STAGES),\
   $(eval $(PARTITION_DIR)/$(stage).odb: flow/partition/$($(stage)_script).tcl))
 
 floorplan-partition: $(PARTITION_DIR)/2_6_scan.odb
@@ -100,6 +114,35 @@ $(PARTITION_DIR)/reports/timing.txt: $(PARTITION_DIR)/3_3_detailed.odb flow/part
 $(PARTITION_DIR)/placed.png: $(PARTITION_DIR)/3_3_detailed.odb flow/partition/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/partition/picture.tcl \
 	  > $(PARTITION_DIR)/picture.log 2>&1 || { tail -20 $(PARTITION_DIR)/picture.log; exit 1; }
+	test -s $@
+
+.PHONY: cts-partition route-partition final-partition
+cts-partition: $(PARTITION_DIR)/4_1_cts.odb
+
+route-partition: $(PARTITION_DIR)/5_2_detailed_route.odb
+
+final-partition: $(PARTITION_DIR)/6_final.gds
+
+# GDS merge by the kit's KLayout script. The SRAMs have LEF views only, so
+# their cells stay empty in the GDS.
+PARTITION_LYT := $(PARTITION_DIR)/gds/klayout.lyt
+
+$(PARTITION_LYT): $(KIT_STAMP)
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(realpath $(KIT))/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,$(VT),$(realpath $(KIT))/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+	    $(foreach macro,$(PARTITION_MACROS),$(realpath $(KIT))/lef/$(macro).lef) \
+	  --reference-dir $(realpath $(PARTITION_DIR))
+
+$(PARTITION_DIR)/6_final.gds: $(PARTITION_DIR)/6_final.odb $(PARTITION_LYT)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(PARTITION) \
+	  -rd in_def=$(PARTITION_DIR)/6_final.def \
+	  -rd in_files="$(foreach vt,$(VT),$(KIT)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(PARTITION_LYT) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PARTITION_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(PARTITION_DIR)/gds.log; exit 1; }
 	test -s $@
 
 check-floorplan-partition: export CHECK_STAGE := 3_3_detailed
@@ -163,3 +206,29 @@ ci-flow: $(PARTITION_DIR)/reports/timing.txt
 .PHONY: clean-partition
 clean-partition:
 	rm -rf $(PARTITION_DIR)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+include checks/checks.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration, the README's test command
+# ----------------------------------------------------------------------------
+
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-early-top
+ci-function:
+	signoff run signoff/$(PARTITION).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_$(PARTITION)
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_$(TOP)
+
+# The top is not placed in CI, so its early run reads the synthesized netlist.
+ci-early-top: $(TOP_SYNTH)
+	signoff run signoff/$(TOP).toml --early $(TOP_SYNTH) --out $(BUILD)/signoff/ci_$(TOP).early
+
+ci:
+	$(MAKE) ci-flow
+	$(MAKE) ci-early-top
+	$(MAKE) ci-function

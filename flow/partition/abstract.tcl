@@ -91,10 +91,25 @@ set has_tree 1
 foreach pin $loads {
   if {[lsearch -exact $sinks $pin] >= 0} { set has_tree 0 }
 }
-set ::clock_tree_built $has_tree
-puts "abstract: [expr {$has_tree ? "a clock tree is built" : "no clock tree is built yet"}]"
+source $platform/setRC.tcl
 read_sdc $copy
-if {$has_tree} { set_propagated_clock [all_clocks] }
+
+# Without a tree the clock pin carries every register of the partition (about
+# 0.77 pF) and no insertion delay, which no top can balance against. The view
+# then gets a provisional tree, built in this session alone and never saved,
+# so its clock pin load and latency are estimates until the partition's own
+# tree is built.
+if {!$has_tree} {
+  puts "abstract: no clock tree is built yet, so a provisional one is built for the view"
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -max_skew 25
+}
+set ::clock_tree_built 1
+read_sdc $copy
+set_propagated_clock [all_clocks]
 
 # The top applies its own derates and uncertainty to every arc of the view.
 unset_timing_derate
@@ -104,7 +119,6 @@ unset_clock_uncertainty -setup -hold [all_clocks]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-source $platform/setRC.tcl
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {

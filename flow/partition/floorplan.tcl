@@ -42,6 +42,20 @@ set core_height [expr {($macro_area + $cell_area) / $utilization / $core_width}]
 
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows  [expr {int(ceil($core_height / $row_height))}]
+
+# The bucket banks lie flush with the north core edge, and their M4 pins
+# must fall on M4 tracks, so rows are added until the core's top edge does.
+set bucket    [[ord::get_db] findMaster $bucket_master]
+set pin_box   [lindex [[lindex [[$bucket findMTerm clk] getMPins] 0] getGeometry] 0]
+set pin_depth [ord::dbu_to_microns [expr {[$bucket getHeight] - ([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+lassign $m4_tracks m4_offset m4_pitch
+proc off_track {y offset pitch} {
+  set steps [expr {($y - $offset) / $pitch}]
+  expr {abs($steps - round($steps)) > 1e-6}
+}
+while {[off_track [expr {$die_margin + $rows * $row_height - $pin_depth}] $m4_offset $m4_pitch]} {
+  incr rows
+}
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

@@ -10,7 +10,8 @@ check_macros
 # one drive and one load on all four copies.
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density \
+  -routability_target_rc_metric $place_rc_target -pad_left $place_padding -pad_right $place_padding
 
 estimate_parasitics -placement
 

@@ -44,12 +44,18 @@ if {[llength $placements] != 4 * [$subtables getValue]} {
 # Slices
 # ----------------------------------------------------------------------------
 
-# Bucket banks lie flush with the north core edge and the filters flush
-# under them, so the only gaps between macros are the channels.
+# Bucket banks lie flush with the north core edge and the filters just
+# under them, so the only wide gaps between macros are the channels.
 set bucket        [[ord::get_db] findMaster $bucket_master]
 set bucket_height [ord::dbu_to_microns [$bucket getHeight]]
 set macro_width   [ord::dbu_to_microns [$bucket getWidth]]
 set slice_width   [expr {2 * $macro_width + $channel_width}]
+
+# The SRAM pins are horizontal M4 stubs, and the router reaches only those
+# on an M4 track, so each macro moves down until its pins lie on tracks.
+set m4_grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_start [lindex [$m4_grid getGridY] 0]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_start}]
 
 foreach placement $placements {
   lassign $placement inst subtable column row orientation
@@ -59,8 +65,11 @@ foreach placement $placements {
   if {$row == 0} {
     set y [expr {$core_top - $height}]
   } else {
-    set y [expr {$core_top - $bucket_height - $height}]
+    set y [expr {$core_top - $bucket_height - $macro_row_gap - $height}]
   }
+  set pin_box [lindex [[lindex [[$master findMTerm clk] getMPins] 0] getGeometry] 0]
+  set pin_y [expr {[ord::microns_to_dbu $y] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set y [ord::dbu_to_microns [expr {[ord::microns_to_dbu $y] - ($pin_y - $m4_start) % $m4_pitch}]]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

@@ -35,9 +35,17 @@ set edge_strip      9.12
 set bucket_master   fakeram_256x64
 set filter_master   fakeram7_128x64
 
+# M4 track offset and pitch of the kit's track file, on which the SRAM pins
+# must lie
+set m4_tracks       {0.012 0.048}
+
 # Rows stop this far from a macro, which keeps the M4 pin edges free for
 # access.
 set macro_halo      1.08
+
+# Gap between the filter and bucket rows. With the rows abutted, the router
+# left M4 spacing faults at the top pin of every filter.
+set macro_row_gap   0.288
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -83,13 +91,43 @@ set chain_limit     1200
 set signal_layers   M2-M6
 set clock_layers    M4-M6
 set place_density   0.62
+
+# The hash networks, filter reads and install words crowd the band beside
+# the key pins, so global placement pads every cell by one site on each side
+# and swells cells where routes pass 85% of the tracks.
+set place_padding   1
+set place_rc_target 0.85
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Clock wires are priced on M5, where the tree is routed, in place of the
+# platform's average of all layers.
+set clock_wire_layer  M5
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_sram_buffer BUFx4_ASAP7_75t_R
+
+# Hold is repaired at the fast corner to this margin (ps). Flat timing at the
+# top reads hold inside a block 4 to 6 ps worse than the block alone.
+set hold_margin       10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment  0.25
+set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # Libraries and databases
 # ----------------------------------------------------------------------------
 
-proc read_libraries {} {
+# With both corners, setup is timed at SS and hold at both. The SRAMs have
+# one typical view, which serves both corners under the SDC's derates.
+proc read_libraries {{corners {SS}}} {
   global kit vt_list bucket_master filter_master
   read_lef $kit/lef/asap7_tech_1x_201209.lef
   foreach vt $vt_list {
@@ -99,24 +137,31 @@ proc read_libraries {} {
   read_lef $kit/lef/$bucket_master.lef
   read_lef $kit/lef/$filter_master.lef
 
+  if {[llength $corners] > 1} { define_corners {*}$corners }
   set groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-  foreach vt $vt_list {
-    foreach {group stamp} $groups {
-      set found [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${stamp}.lib*]
-      if {[llength $found] != 1} { error "no $group $vt SS library in $kit" }
-      read_liberty $found
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt $vt_list {
+      foreach {group stamp} $groups {
+        set found [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib*]
+        if {[llength $found] != 1} { error "no $group $vt $corner library in $kit" }
+        read_liberty {*}$option $found
+      }
     }
+    read_liberty {*}$option $kit/lib/NLDM/$bucket_master.lib
+    read_liberty {*}$option $kit/lib/NLDM/$filter_master.lib
   }
-  read_liberty $kit/lib/NLDM/$bucket_master.lib
-  read_liberty $kit/lib/NLDM/$filter_master.lib
 }
 
 # Reads the constraints and stops at any warning, so that a name that
-# matches nothing cannot pass unseen.
+# matches nothing cannot pass unseen. STA-1122 is let through: the kit's FF
+# view of the XOR and XNOR cells lacks arcs that its SS view has, and the
+# timer reports it at the first read in a session with both corners.
 proc read_constraints {} {
   global func_sdc
   tee -variable messages [list read_sdc $func_sdc]
   set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $messages]
+  set faults [lsearch -all -inline -not -regexp $faults {STA-1122}]
   if {[llength $faults]} {
     foreach fault $faults { puts "constraint fault: $fault" }
     error "$func_sdc gave [llength $faults] warnings"
@@ -168,9 +213,9 @@ proc check_macros {} {
   if {$faults} { error "$faults macro placement faults" }
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners {SS}}} {
   global work kit signal_layers clock_layers dont_use_cells
-  read_libraries
+  read_libraries $corners
   read_db $work/$stage.odb
   read_constraints
   source $kit/setRC.tcl

@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl  clock tree, timing and hold repair
+# ----------------------------------------------------------------------------
+
+source flow/partition/settings.tcl
+open_stage 3_3_detailed {SS FF}
+
+set block [ord::get_db_block]
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ----------------------------------------------------------------------------
+# SRAMs off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the registers around them. Their clock pins are taken off
+# the clock net here and fed from the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_pins $iterm
+  }
+}
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+puts "clock tree: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels
+
+# Leaf nets of the ungated tree: reached from the clock port through tree
+# buffers alone, and driving register clock pins.
+set leaves {}
+set queue [list $clock_net]
+while {[llength $queue]} {
+  set net   [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    } elseif {[string match SDF* $master]} {
+      incr sinks
+    }
+  }
+  if {$sinks > 0} { lappend leaves $net }
+}
+if {[llength $leaves] == 0} { error "clock tree: no leaf net of the register tree" }
+
+# Each SRAM's clock pin lies at the top of its channel wall, up to 60 um from
+# the nearest leaf, so it gets a buffer of its own beside the pin.
+set sram_buffer [[ord::get_db] findMaster $clock_sram_buffer]
+set index 0
+foreach iterm $sram_pins {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance inf
+  foreach net $leaves {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$index"]
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x [expr {$pin_y - 4 * [ord::microns_to_dbu $row_height]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+  incr index
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Timing behind the tree
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival once the tree is built,
+# so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Scan enable is a constant under the functional case analysis, so the
+# repair would pass its tree by, while sign-off holds its slew to the limit.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_setup_clean
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+save_stage 4_1_cts {def verilog}

@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  last timing repairs on the routed partition
+# ----------------------------------------------------------------------------
+
+source flow/partition/settings.tcl
+set ::clock_tree_built 1
+open_stage 5_2_detailed_route {SS FF}
+set_propagated_clock [all_clocks]
+
+set reports $work/reports
+file mkdir $reports
+
+proc routed_slacks {} {
+  global kit
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+  set hold  [expr {1e12 * [sta::worst_slack_cmd min]}]
+  puts [format "eco: setup %.1f ps, hold %.1f ps" $setup $hold]
+  list $setup $hold
+}
+
+# ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+
+# Only a routed miss starts a round. Repair cells are placed, the touched
+# nets are routed again, and every other wire stays.
+lassign [routed_slacks] setup hold
+if {$setup < 0 || $hold < 0} {
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+    -output_drc $reports/eco_drc.rpt -verbose 1
+  lassign [routed_slacks] setup hold
+}
+
+tee -file $reports/routed_setup.txt {report_checks -path_delay max -group_path_count 10 -digits 1}
+tee -file $reports/routed_hold.txt {report_checks -path_delay min -group_path_count 10 -digits 1}
+
+save_stage 5_3_eco
