@@ -169,30 +169,6 @@ module mfc_partition
   // Subtables
   // --------------------------------------------------------------------------
 
-  logic                                  buffer_armed;
-  logic [META_BITS-1:0]                  buffer_meta_index;
-  logic [6:0]                            buffer_l2_address;
-  logic [63:0]                           buffer_l2_word;
-  logic [6:0]                            buffer_l3_address;
-  logic [63:0]                           buffer_l3_word;
-  logic [BUCKET_BITS-1:0]                buffer_bucket;
-  logic [127:0]                          buffer_pair;
-  logic [1:0]                            buffer_remove_slot;
-
-  logic [SUBTABLES-1:0]                  install_stage1;
-  logic [SUBTABLES-1:0][META_BITS-1:0]   install_meta_index;
-  logic [SUBTABLES-1:0][6:0]             install_l2_address;
-  logic [SUBTABLES-1:0]                  install_stage2;
-  logic [SUBTABLES-1:0][63:0]            install_l2_word;
-  logic [SUBTABLES-1:0]                  install_stage3;
-  logic [SUBTABLES-1:0][6:0]             install_l3_address;
-  logic [SUBTABLES-1:0]                  install_stage4;
-  logic [SUBTABLES-1:0][63:0]            install_l3_word;
-  logic [SUBTABLES-1:0]                  install_stage5;
-  logic [SUBTABLES-1:0][BUCKET_BITS-1:0] install_bucket;
-  logic [SUBTABLES-1:0]                  install_stage6;
-  logic [SUBTABLES-1:0][127:0]           install_pair;
-
   logic [SUBTABLES-1:0]                  answer_hit;
   logic [SUBTABLES-1:0]                  answer_install;
   logic [SUBTABLES-1:0][1:0]             answer_status;
@@ -212,140 +188,18 @@ module mfc_partition
       .slot_enable        (slot_enable[subtable]),
       .slot_key           (slot_key),
       .slot_remove_bucket (slot_index[9:2]),
+      .slot_remove_slot   (slot_index[1:0]),
       .mask               (mask[subtable]),
       .flush_bucket       (flush_bucket[subtable]),
       .flush_filter       (flush_filter[subtable]),
       .flush_meta         (flush_meta[subtable]),
       .flush_address      (flush_address[subtable]),
-      .buffer_armed       (buffer_armed),
-      .buffer_meta_index  (buffer_meta_index),
-      .buffer_l2_address  (buffer_l2_address),
-      .buffer_l2_word     (buffer_l2_word),
-      .buffer_l3_address  (buffer_l3_address),
-      .buffer_l3_word     (buffer_l3_word),
-      .buffer_bucket      (buffer_bucket),
-      .buffer_pair        (buffer_pair),
-      .buffer_remove_slot (buffer_remove_slot),
-      .install_stage1     (install_stage1[subtable]),
-      .install_meta_index (install_meta_index[subtable]),
-      .install_l2_address (install_l2_address[subtable]),
-      .install_stage2     (install_stage2[subtable]),
-      .install_l2_word    (install_l2_word[subtable]),
-      .install_stage3     (install_stage3[subtable]),
-      .install_l3_address (install_l3_address[subtable]),
-      .install_stage4     (install_stage4[subtable]),
-      .install_l3_word    (install_l3_word[subtable]),
-      .install_stage5     (install_stage5[subtable]),
-      .install_bucket     (install_bucket[subtable]),
-      .install_stage6     (install_stage6[subtable]),
-      .install_pair       (install_pair[subtable]),
       .answer_hit         (answer_hit[subtable]),
       .answer_install     (answer_install[subtable]),
       .answer_status      (answer_status[subtable]),
       .answer_slot        (answer_slot[subtable]),
       .answer_bucket      (answer_bucket[subtable])
     );
-  end
-
-  // --------------------------------------------------------------------------
-  // Install buffer
-  // --------------------------------------------------------------------------
-
-  // Every field is loaded at the stage where the read slot has it and kept
-  // until the next read slot reaches that stage. The write slot must enter
-  // the partition at least seven edges after its read slot, so that it
-  // finds the buffer armed.
-  logic [META_BITS-1:0]   next_meta_index;
-  logic [6:0]             next_l2_address;
-  logic [63:0]            next_l2_word;
-  logic [6:0]             next_l3_address;
-  logic [63:0]            next_l3_word;
-  logic [BUCKET_BITS-1:0] next_bucket;
-  logic [127:0]           next_pair;
-  logic                   read_done;
-
-  always_comb begin
-    next_meta_index = '0;
-    next_l2_address = '0;
-    next_l2_word    = '0;
-    next_l3_address = '0;
-    next_l3_word    = '0;
-    next_bucket     = '0;
-    next_pair       = '0;
-    read_done       = 1'b0;
-    for (int subtable = 0; subtable < SUBTABLES; subtable++) begin
-      next_meta_index = next_meta_index | ({META_BITS{install_stage1[subtable]}} & install_meta_index[subtable]);
-      next_l2_address = next_l2_address | ({7{install_stage1[subtable]}} & install_l2_address[subtable]);
-      next_l2_word    = next_l2_word | ({64{install_stage2[subtable]}} & install_l2_word[subtable]);
-      next_l3_address = next_l3_address | ({7{install_stage3[subtable]}} & install_l3_address[subtable]);
-      next_l3_word    = next_l3_word | ({64{install_stage4[subtable]}} & install_l3_word[subtable]);
-      next_bucket     = next_bucket | ({BUCKET_BITS{install_stage5[subtable]}} & install_bucket[subtable]);
-      next_pair       = next_pair | ({128{install_stage6[subtable]}} & install_pair[subtable]);
-      read_done       = read_done | (answer_install[subtable] & (answer_status[subtable] == STATUS_DONE));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      buffer_armed <= 1'b0;
-    end else if (slot_read) begin
-      buffer_armed <= 1'b0;
-    end else if (read_done) begin
-      buffer_armed <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (slot_read) begin
-      buffer_remove_slot <= slot_index[1:0];
-    end
-    if (install_stage1 != '0) begin
-      buffer_meta_index <= next_meta_index;
-      buffer_l2_address <= next_l2_address;
-    end
-    if (install_stage3 != '0) begin
-      buffer_l3_address <= next_l3_address;
-    end
-    if (install_stage5 != '0) begin
-      buffer_bucket <= next_bucket;
-    end
-  end
-
-  logic l2_word_clock;
-  logic l3_word_clock;
-  logic pair_clock;
-
-  mfc_clock_gate u_l2_word_gate (
-    .clk     (clk),
-    .enable  (install_stage2 != '0),
-    .scan_en (scan_en),
-    .gclk    (l2_word_clock)
-  );
-
-  mfc_clock_gate u_l3_word_gate (
-    .clk     (clk),
-    .enable  (install_stage4 != '0),
-    .scan_en (scan_en),
-    .gclk    (l3_word_clock)
-  );
-
-  mfc_clock_gate u_pair_gate (
-    .clk     (clk),
-    .enable  (install_stage6 != '0),
-    .scan_en (scan_en),
-    .gclk    (pair_clock)
-  );
-
-  always_ff @(posedge l2_word_clock) begin
-    buffer_l2_word <= next_l2_word;
-  end
-
-  always_ff @(posedge l3_word_clock) begin
-    buffer_l3_word <= next_l3_word;
-  end
-
-  always_ff @(posedge pair_clock) begin
-    buffer_pair <= next_pair;
   end
 
   // --------------------------------------------------------------------------

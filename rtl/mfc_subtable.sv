@@ -18,6 +18,7 @@ module mfc_subtable
   input  logic                   slot_enable,
   input  logic [KEY_BITS-1:0]    slot_key,
   input  logic [BUCKET_BITS-1:0] slot_remove_bucket,
+  input  logic [1:0]             slot_remove_slot,
 
   // Configuration and flush
   input  logic [KEY_BITS-1:0]    mask,
@@ -25,32 +26,6 @@ module mfc_subtable
   input  logic                   flush_filter,
   input  logic                   flush_meta,
   input  logic [BUCKET_BITS-1:0] flush_address,
-
-  // Install buffer contents
-  input  logic                   buffer_armed,
-  input  logic [META_BITS-1:0]   buffer_meta_index,
-  input  logic [6:0]             buffer_l2_address,
-  input  logic [63:0]            buffer_l2_word,
-  input  logic [6:0]             buffer_l3_address,
-  input  logic [63:0]            buffer_l3_word,
-  input  logic [BUCKET_BITS-1:0] buffer_bucket,
-  input  logic [127:0]           buffer_pair,
-  input  logic [1:0]             buffer_remove_slot,
-
-  // Install buffer loads
-  output logic                   install_stage1,
-  output logic [META_BITS-1:0]   install_meta_index,
-  output logic [6:0]             install_l2_address,
-  output logic                   install_stage2,
-  output logic [63:0]            install_l2_word,
-  output logic                   install_stage3,
-  output logic [6:0]             install_l3_address,
-  output logic                   install_stage4,
-  output logic [63:0]            install_l3_word,
-  output logic                   install_stage5,
-  output logic [BUCKET_BITS-1:0] install_bucket,
-  output logic                   install_stage6,
-  output logic [127:0]           install_pair,
 
   // Answer
   output logic                   answer_hit,
@@ -105,6 +80,17 @@ module mfc_subtable
       remove_write[5:3] <= remove_write[4:2];
     end
   end
+
+  // Install buffer
+  logic                   buffer_armed;
+  logic [META_BITS-1:0]   buffer_meta_index;
+  logic [6:0]             buffer_l2_address;
+  logic [63:0]            buffer_l2_word;
+  logic [6:0]             buffer_l3_address;
+  logic [63:0]            buffer_l3_word;
+  logic [BUCKET_BITS-1:0] buffer_bucket;
+  logic [127:0]           buffer_pair;
+  logic [1:0]             buffer_remove_slot;
 
   // --------------------------------------------------------------------------
   // Stage 1: masked hash
@@ -203,17 +189,14 @@ module mfc_subtable
     signature2   <= signature1;
   end
 
-  assign install_stage1     = insert_read[1];
-  assign install_meta_index = meta_index1;
-  assign install_l2_address = l2_index1[12:6];
-
   // --------------------------------------------------------------------------
   // Stage 3: L2 bit
   // --------------------------------------------------------------------------
 
   assign l2_bit = l2_data[l2_position2];
 
-  assign install_stage2  = insert_read[2];
+  logic [63:0] install_l2_word;
+
   assign install_l2_word = l2_data | (64'd1 << l2_position2);
 
   logic [FILTER_BITS-1:0] l3_index3;
@@ -244,9 +227,6 @@ module mfc_subtable
     .read_data     (l3_data)
   );
 
-  assign install_stage3     = insert_read[3];
-  assign install_l3_address = l3_index3[12:6];
-
   logic [5:0]             l3_position4;
   logic [BUCKET_BITS-1:0] bucket4;
   logic [SIG_BITS-1:0]    signature4;
@@ -263,7 +243,8 @@ module mfc_subtable
 
   assign l3_bit = l3_data[l3_position4];
 
-  assign install_stage4  = insert_read[4];
+  logic [63:0] install_l3_word;
+
   assign install_l3_word = l3_data | (64'd1 << l3_position4);
 
   logic [BUCKET_BITS-1:0] bucket5;
@@ -292,9 +273,6 @@ module mfc_subtable
     .read_data     (pair_data)
   );
 
-  assign install_stage5 = insert_read[5] | remove_read[5];
-  assign install_bucket = bucket5;
-
   logic [BUCKET_BITS-1:0] bucket6;
   logic [SIG_BITS-1:0]    signature6;
 
@@ -316,6 +294,7 @@ module mfc_subtable
   logic [1:0]               lowest_empty;
   logic [3:0]               replace;
   logic [3:0]               remove;
+  logic [127:0]             install_pair;
 
   assign slot_signature = pair_data;
 
@@ -337,8 +316,6 @@ module mfc_subtable
 
     assign install_pair[SIG_BITS*slot +: SIG_BITS] = replace[slot] ? signature6 : (remove[slot] ? '0 : slot_signature[slot]);
   end
-
-  assign install_stage6 = insert_read[6] | remove_read[6];
 
   logic [1:0] status;
   logic [1:0] slot_choice;
@@ -368,7 +345,7 @@ module mfc_subtable
       answer_install <= 1'b0;
     end else begin
       answer_hit     <= lookup[6] & any_match;
-      answer_install <= install_stage6;
+      answer_install <= insert_read[6] | remove_read[6];
     end
   end
 
@@ -376,6 +353,78 @@ module mfc_subtable
     answer_status <= status;
     answer_slot   <= slot_choice;
     answer_bucket <= bucket6;
+  end
+
+  // --------------------------------------------------------------------------
+  // Install buffer
+  // --------------------------------------------------------------------------
+
+  // Every field is loaded at the stage where the read slot has it and kept
+  // until the next read slot of this subtable. The write slot must enter the
+  // partition at least seven edges after its read slot to find the buffer
+  // armed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_armed <= 1'b0;
+    end else if (slot_insert_read | slot_remove_read) begin
+      buffer_armed <= 1'b0;
+    end else if (answer_install & (answer_status == STATUS_DONE)) begin
+      buffer_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_remove_read) begin
+      buffer_remove_slot <= slot_remove_slot;
+    end
+    if (insert_read[1]) begin
+      buffer_meta_index <= meta_index1;
+      buffer_l2_address <= l2_index1[12:6];
+    end
+    if (insert_read[3]) begin
+      buffer_l3_address <= l3_index3[12:6];
+    end
+    if (insert_read[5] | remove_read[5]) begin
+      buffer_bucket <= bucket5;
+    end
+  end
+
+  // Gated words
+  logic l2_word_clock;
+  logic l3_word_clock;
+  logic pair_clock;
+
+  mfc_clock_gate u_l2_word_gate (
+    .clk     (clk),
+    .enable  (insert_read[2]),
+    .scan_en (scan_en),
+    .gclk    (l2_word_clock)
+  );
+
+  mfc_clock_gate u_l3_word_gate (
+    .clk     (clk),
+    .enable  (insert_read[4]),
+    .scan_en (scan_en),
+    .gclk    (l3_word_clock)
+  );
+
+  mfc_clock_gate u_pair_gate (
+    .clk     (clk),
+    .enable  (insert_read[6] | remove_read[6]),
+    .scan_en (scan_en),
+    .gclk    (pair_clock)
+  );
+
+  always_ff @(posedge l2_word_clock) begin
+    buffer_l2_word <= install_l2_word;
+  end
+
+  always_ff @(posedge l3_word_clock) begin
+    buffer_l3_word <= install_l3_word;
+  end
+
+  always_ff @(posedge pair_clock) begin
+    buffer_pair <= install_pair;
   end
 
 endmodule
