@@ -238,8 +238,10 @@ cycle and reads the filter words and the bucket pair at the stages at which
 a lookup reads them. Its subtable compares the new signature with all four
 slots. A match completes as exists with the index of the matching slot.
 Otherwise the lowest empty slot is chosen, or the insert completes as full.
-The target partition keeps the updated L2 word, L3 word and bucket pair in
-an install buffer (256 flops).
+The target subtable keeps the updated L2 word, L3 word and bucket pair in
+its own install buffer (289 flops with the addresses). Each subtable has
+its own copy next to its macros, so that no filter or bucket word crosses
+the partition's cell band (run record 003).
 
 The write slot is issued in the cycle in which the install completes. It
 writes the metadata filter bit, both filter words and the bucket pair from
@@ -450,8 +452,8 @@ step of the flow can use the withdrawn shape.
 
 The single-port macros have no write mask, so setting a filter bit or a
 slot rewrites the whole 64-bit word. The read slot of an install reads the
-words, and the partition computes the new words into its install buffer
-(64 bits of L2 word, 64 of L3 word and 128 of bucket pair). The write slot
+words, and the target subtable computes the new words into its install
+buffer (64 bits of L2 word, 64 of L3 word and 128 of bucket pair). The write slot
 writes them back. Because one install is in progress at a time, and the
 next read slot follows the last write slot, the buffer cannot hold a stale
 word.
@@ -730,16 +732,16 @@ cells.
 ========== ======= =========================================================
 Level      Cells   Contents of note
 ========== ======= =========================================================
-partition  24,000  1,536 mask flops, 1,024 metadata filter flops, 256
-                   install buffer flops
+partition  24,000  1,536 mask flops, 1,024 metadata filter flops, 1,156
+                   install buffer flops (four copies)
 top logic  15,000  request and broadcast registers, sequencer, merge,
                    registers, 256 hit-bit flags
 block      111,000 4 x 24,000 + 15,000, with 66 macros
 ========== ======= =========================================================
 
 ``SUBTABLES`` is set to 3 or 4 after the first synthesis, whichever brings a
-partition nearest 24,000 cells. The first synthesis has not been run, and
-the count and the choice will be recorded in the run records.
+partition nearest 24,000 cells. The first synthesis gave 23,681 cells with
+4 subtables and 18,132 with 3 (run record 001), so ``SUBTABLES`` is 4.
 
 10.2 Scan
 ---------
