@@ -127,7 +127,10 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # The extraction reaches the timer only through a SPEF file.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $directory/mfc_partition_$corner.spef
+  read_spef $directory/mfc_partition_$corner.spef
 } else {
   puts "abstract: the partition is not routed, so its parasitics are estimated from placement"
   estimate_parasitics -placement

@@ -10,9 +10,18 @@ set_propagated_clock [all_clocks]
 set reports $work/reports
 file mkdir $reports
 
+# The extraction reaches the timer through a SPEF file only, one read for
+# each corner. The constraints are read again afterwards, so that the port
+# budgets count from the routed mean clock arrival, as sign-off reads them.
 proc routed_slacks {} {
-  global kit
+  global kit work
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $work/5_3_eco.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $work/5_3_eco.spef
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
   set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
   set hold  [expr {1e12 * [sta::worst_slack_cmd min]}]
   puts [format "eco: setup %.1f ps, hold %.1f ps" $setup $hold]
@@ -23,13 +32,14 @@ proc routed_slacks {} {
 # Repair round
 # ----------------------------------------------------------------------------
 
-# Only a routed miss starts a round. Repair cells are placed, the touched
-# nets are routed again, and every other wire stays.
+# A setup miss or hold under its margin starts a round. Repair cells are
+# placed, the touched nets are routed again, and every other wire stays.
 lassign [routed_slacks] setup hold
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < $hold_margin} {
   global_route -start_incremental
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

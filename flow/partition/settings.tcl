@@ -92,11 +92,12 @@ set signal_layers   M2-M6
 set clock_layers    M4-M6
 set place_density   0.62
 
-# The hash networks, filter reads and install words crowd the band beside
-# the key pins, so global placement pads every cell by one site on each side
-# and swells cells where routes pass 85% of the tracks.
+# The key register and the masked key of all four subtables crowd the band
+# beside the key pins, so global placement pads every cell by one site on
+# each side and swells cells where routes pass 80% of the tracks. At 85% no
+# cell swelled, and global routing overflowed there.
 set place_padding   1
-set place_rc_target 0.85
+set place_rc_target 0.80
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
 
 # ----------------------------------------------------------------------------
@@ -113,6 +114,12 @@ set clock_sram_buffer BUFx4_ASAP7_75t_R
 # Hold is repaired at the fast corner to this margin (ps). Flat timing at the
 # top reads hold inside a block 4 to 6 ps worse than the block alone.
 set hold_margin       10
+
+# Hold repair may use the HB delay cells, which the dont-use list bars with
+# every other xp cell. With plain buffers alone it took twice as many cells
+# (about 11,000) and stopped at its buffer limit after the clock tree.
+set hold_cells        {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_buffer_share 40
 
 # ----------------------------------------------------------------------------
 # Routing
