@@ -86,3 +86,9 @@ define simulate
 	$(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 	grep -q 'BENCH PASS' $(4) || { tail -30 $(4); echo "no BENCH PASS in $(4)"; exit 1; }
 endef
+
+# $(call check_simulation,FILELIST,TOP,LOG)
+# One shell command for the project's check benches, which read their own
+# logs. Timing checks of the cell models are off, as the benches run without
+# delays.
+check_simulation = $(SIM_TOOL) sim -nospecify -f $(1) --top $(2) --seed 1 > $(3) 2>&1
