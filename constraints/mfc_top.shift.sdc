@@ -38,29 +38,50 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock  [at_mean_arrival apb_clk]
 
-# Core domain ports, scan ports and the core reset
+# Core domain ports, the core reset and scan chains 0 to 38, which run
+# through the partitions and the core-domain flops of the top
 set core_inputs [get_ports {
   rst_n lkp_valid lkp_key[*] lkp_tag[*] res_credit
   ins_valid ins_op[*] ins_subtable[*] ins_key[*] ins_index[*] ins_done_ready
-  scan_in[*]
 }]
 set core_outputs [get_ports {
   lkp_ready res_valid res_hit res_index[*] res_tag[*]
   ins_ready ins_done_valid ins_done_status[*] ins_done_index[*]
-  scan_out[*]
 }]
+for {set chain 0} {$chain <= 38} {incr chain} {
+  lappend core_inputs  [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay  {*}$core_clock -max 4000 $core_inputs
 set_input_delay  {*}$core_clock -min 0    $core_inputs
 set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0    $core_outputs
 
-# APB domain ports and the APB reset
-set apb_inputs  [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# APB domain ports, the APB reset and scan chain 39 through the APB flops
+set apb_inputs  [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[39]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[39]}]
 set_input_delay  {*}$apb_clock -max 4000 $apb_inputs
 set_input_delay  {*}$apb_clock -min 0    $apb_inputs
 set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0    $apb_outputs
+
+# ----------------------------------------------------------------------------
+# APB crossing
+# ----------------------------------------------------------------------------
+
+# The scan flops keep their data pin checks while scan_en is 1, so the APB
+# handshake is timed here as in the functional mode. No chain crosses between
+# the clocks, so no shift path is among these.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+
+# Held APB data cannot change while the core domain captures it.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+
+# Each path back into the APB domain is bounded to one core period as well.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+
+# Held read data cannot change while the APB domain captures it.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
 # ----------------------------------------------------------------------------
 # Derates

@@ -13,7 +13,9 @@ Before the clock tree is built, clocks are ideal and wires are estimated
 from placement, so those slacks are estimates. Routed slacks come from
 extracted parasitics. Overflow counts global route edges over the adjusted
 capacity at a layer adjustment of 0.25. Area counts cells and macros, and
-cells are counted without fill and taps.
+cells are counted without fill and taps. Rows of the top leave the
+partitions out of area and cells, and give the sign-off command's slacks,
+the worst over both modes.
 
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
@@ -28,4 +30,18 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 8     partition   detailed route     n/a      n/a       n/a      n/a       11      n/a         n/a      004-partition-route
 9     partition   GDS                +13.5    0         +10.5    1,159     0       13,521      33,359   004-partition-route
 10    partition   GDS                +27.2    0         +10.9    1,866     0       13,635      34,103   004-partition-route
+11    top         GDS                +52.3    0         -288.3   13        0       2,562       14,845   005-top-route
+12    top         GDS                +50.9    0         -5.8     24        0       2,970       19,855   005-top-route
+13    top         GDS                -8.9     -8.9      +5.9     24        0       2,974       19,894   005-top-route
+14    top         GDS                +50.9    0         +5.9     24        0       2,973       19,885   005-top-route
+15    partition   synthesis          +1       0         n/a      n/a       n/a     12,097      22,880   006-partition-subtable-fences
+16    partition   global route       +27.8    0         +11.6    46        n/a     n/a         n/a      006-partition-subtable-fences
+17    partition   global route       -30.2    -61.1     +12.2    1,844     n/a     n/a         n/a      006-partition-subtable-fences
+18    partition   global placement   -254.8   -3,987.4  n/a      n/a       n/a     n/a         n/a      006-partition-subtable-fences
+19    partition   global route       +23.8    0         +11.1    44        n/a     n/a         n/a      007-partition-hold-cells-route
+20    partition   GDS                +64.2    0         +4.7     1         0       13,549      30,107   007-partition-hold-cells-route
+21    partition   global route       +28.7    0         +12.6    1         n/a     n/a         n/a      007-partition-hold-cells-route
+22    partition   GDS                +64.4    0         +14.3    1         0       13,642      31,541   007-partition-hold-cells-route
+23    top         GDS                +34.1    0         -20.7    14        0       2,912       19,304   005-top-route
+24    top         GDS                +34.1    0         +4.3     14        0       2,912       19,306   005-top-route
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================

@@ -32,7 +32,7 @@ sdc  = ["constraints/mfc_top.shift.sdc"]
 [[macro]]
 name = "mfc_partition"
 lef  = "$partition/mfc_partition.lef"
-gds  = "build/partition/final.gds"
+gds  = "build/partition/6_final.gds"
 lib  = { SS = "$partition/mfc_partition_SS.lib", TT = "$partition/mfc_partition_TT.lib", FF = "$partition/mfc_partition_FF.lib" }
 
 [[macro]]

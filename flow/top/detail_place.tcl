@@ -4,10 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 6_global
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+load_stage 8_stitch
 
 # ----------------------------------------------------------------------------
 # Legalization and repair
@@ -15,6 +12,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 detailed_placement
 estimate_parasitics -placement
+repair_design
 repair_timing -setup
 detailed_placement
 optimize_mirroring
@@ -28,5 +26,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
-save_stage 7_detail
+save_stage 9_detail
 write_def $results/placed.def

@@ -4,10 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 5_power
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+load_stage 6_scan
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -18,12 +15,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 global_placement -timing_driven -routability_driven -density 0.55
 
 # ----------------------------------------------------------------------------
-# Repair
+# Ports and repair
 # ----------------------------------------------------------------------------
+
+# Every switching port gets its own buffer at the pin. scan_en is held by case
+# analysis and gets its tree when the chains are stitched.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+puts "global_place: ports without a buffer: [hold_port_buffers]"
 
 estimate_parasitics -placement
 repair_design
 report_worst_slack -max
 report_tns
 
-save_stage 6_global
+save_stage 7_global

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 7_detail
+load_stage 9_detail
 set block [ord::get_db_block]
 
 # The kit gives M8 and M9 no resistance. These values match the sign-off

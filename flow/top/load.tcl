@@ -30,6 +30,15 @@ set margin_y 2.16
 set inset    1.08
 
 # ----------------------------------------------------------------------------
+# Cells and layers
+# ----------------------------------------------------------------------------
+
+# Scan flops enter only by the swap, and clock gates only from the RTL.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+
+# ----------------------------------------------------------------------------
 # Physical views
 # ----------------------------------------------------------------------------
 
@@ -44,39 +53,88 @@ proc read_physical_views {} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views at SS
+# Timing views
 # ----------------------------------------------------------------------------
 
-proc read_timing_views {} {
+# Placement works at SS alone. From the clock tree on, FF is loaded beside it
+# so that hold is repaired where it is tightest.
+proc read_timing_views {{corners SS}} {
   global platform partition
+  if {[llength $corners] > 1} { define_corners {*}$corners }
   set stamps {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-  foreach vt {RVT LVT SLVT} {
-    foreach {group stamp} $stamps {
-      set file $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${stamp}.lib
-      set found [glob -nocomplain $file $file.gz]
-      if {[llength $found] != 1} { error "top flow: no single Liberty file for $file" }
-      read_liberty [lindex $found 0]
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+      foreach {group stamp} $stamps {
+        set file $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib
+        set found [glob -nocomplain $file $file.gz]
+        if {[llength $found] != 1} { error "top flow: no single Liberty file for $file" }
+        read_liberty {*}$scope [lindex $found 0]
+      }
     }
+    # The register file has one typical view for every corner.
+    read_liberty {*}$scope $platform/lib/NLDM/fakeregfile_128x64.lib
+    read_liberty {*}$scope $partition/mfc_partition_$corner.lib
   }
-  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-  read_liberty $partition/mfc_partition_SS.lib
 }
 
 # ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------
 
-proc load_stage {name} {
+proc load_stage {name {corners SS}} {
   global results platform
-  read_timing_views
+  read_timing_views $corners
   read_db $results/$name.odb
-  read_sdc $::env(TOP_SDC)
+  read_constraints
   source $platform/setRC.tcl
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Once the tree stands, the SDC takes its port budgets from the mean clock
+# arrival at the port registers, so it is read again after every change to
+# the tree.
+proc read_constraints {} {
+  read_sdc $::env(TOP_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {name} {
   global results
   write_db $results/$name.odb
+}
+
+# Extracts the routed wires and hands them to the timer through a SPEF file,
+# because the extraction alone does not annotate the timing graph.
+proc extract_for_timing {name} {
+  global platform results
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/$name.spef
+  read_spef $results/$name.spef
+}
+
+# Marks the buffer on every port as dont-touch, so that later repairs keep
+# it, and returns the ports that meet logic with no buffer between. The
+# clocks, scan_en, which case analysis holds, and ports that drive nothing
+# are left out.
+proc hold_port_buffers {} {
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk apb_clk scan_en}} continue
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] == 0} continue
+    set inst [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : ""}]
+    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+      lappend missing $name
+      continue
+    }
+    $inst setDoNotTouch 1
+  }
+  return $missing
 }
 
 # Partition and spine boxes, in microns

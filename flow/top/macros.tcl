@@ -67,13 +67,21 @@ set result_room 40.0
 set die_width   [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set spine_low   [expr {$margin_y + $height}]
 set regfile_y   [expr {$spine_low + ($spine - $regfile_height) / 2}]
-set regfile_y   [expr {round($regfile_y / 0.27) * 0.27}]
+# The pins are 24 nm squares on M4 whose centres lie 12 nm off a multiple of
+# 48 nm from the macro's corner. A corner on the 48 nm grid puts every pin on
+# an M4 track, without which the mirrored copy has no pin access.
+set regfile_y   [expr {round($regfile_y / 0.048) * 0.048}]
 set regfile_x   [expr {$die_width - $margin_x - $result_room - 2 * $regfile_width}]
 set regfile_x   [expr {round($regfile_x / 0.054) * 0.054}]
 
 place_macro -macro_name [lindex $regfiles 0] -location [list $regfile_x $regfile_y] -orientation R0 -exact
+# The mirrored copy stands half an M3 pitch (18 nm) further east. Its pins
+# then hold no M3 track and are entered along M4, where vias from M3 crowded
+# the macro's own M4 supply straps and left 220 routing violations at its
+# edge.
+set mirror_offset 0.018
 place_macro -macro_name [lindex $regfiles 1] \
-  -location [list [expr {$regfile_x + $regfile_width}] $regfile_y] -orientation MY -exact
+  -location [list [expr {$regfile_x + $regfile_width + $mirror_offset}] $regfile_y] -orientation MY -exact
 foreach name $regfiles {
   [$block findInst $name] setPlacementStatus FIRM
 }

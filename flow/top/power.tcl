@@ -31,7 +31,18 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+
+# The M6 pairs are centred in the spine, because the M5 straps run on to the
+# outermost pair. A pair at the spine's edge drew the M5 straps up to the
+# partitions' M5 pins and left 56 routing violations there.
+lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+set pair    [expr {2 * 0.288 + 0.096}]
+set pairs   [expr {int(($spine_y1 - $spine_y0 - 2 * 1.08 - $pair) / 5.4) + 1}]
+set first   [expr {$spine_y0 + ($spine_y1 - $spine_y0 - ($pairs - 1) * 5.4 - $pair) / 2}]
+set core_y0 [ord::dbu_to_microns [[ord::get_db_core] yMin]]
+set offset  [expr {round(fmod($first - $core_y0, 5.4) / 0.004) * 0.004}]
+puts [format "power: %d M6 pairs in the spine, offset %.3f um" $pairs $offset]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.000
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.000
 

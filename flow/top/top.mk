@@ -9,7 +9,8 @@ TOP_BUILD := $(BUILD)/top
 # ----------------------------------------------------------------------------
 
 ABSTRACT_DIR   := $(TOP_BUILD)/abstract
-ABSTRACT_DB    ?= $(PARTITION_DIR)/3_3_detailed.odb
+# The routed partition once it exists, else the placed one
+ABSTRACT_DB    ?= $(firstword $(wildcard $(PARTITION_DIR)/6_final.odb) $(PARTITION_DIR)/3_3_detailed.odb)
 ABSTRACT_LIBS  := $(foreach corner,SS TT FF,$(ABSTRACT_DIR)/mfc_partition_$(corner).lib)
 ABSTRACT_VIEWS := $(ABSTRACT_DIR)/mfc_partition.lef $(ABSTRACT_LIBS)
 
@@ -39,37 +40,61 @@ $(ABSTRACT_DIR)/mfc_partition_%.lib: $(ABSTRACT_DB) $(PARTITION_SDC) flow/partit
 # Stages
 # ----------------------------------------------------------------------------
 
+TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_LOGS    := $(TOP_BUILD)/logs
 
-TOP_FLOORPLAN_STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_power
-TOP_PLACE_STAGES     := 6_global 7_detail
-1_floorplan_top := floorplan
-2_macros_top    := macros
-3_pins_top      := pins
-4_taps_top      := taps
-5_power_top     := power
-6_global_top    := global_place
-7_detail_top    := detail_place
+TOP_FLOORPLAN_STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_power 6_scan
+TOP_PLACE_STAGES     := 7_global 8_stitch 9_detail
+TOP_ROUTE_STAGES     := 10_clock 11_route_global 12_route_detail 13_eco 14_eco_shift 15_fill
+1_floorplan_top     := floorplan
+2_macros_top        := macros
+3_pins_top          := pins
+4_taps_top          := taps
+5_power_top         := power
+6_scan_top          := scan_swap
+7_global_top        := global_place
+8_stitch_top        := scan_stitch
+9_detail_top        := detail_place
+10_clock_top        := clock
+11_route_global_top := route_global
+12_route_detail_top := route_detail
+13_eco_top          := eco
+14_eco_shift_top    := eco
+15_fill_top         := fill
 
-TOP_STAGE_DBS := $(foreach stage,$(TOP_FLOORPLAN_STAGES) $(TOP_PLACE_STAGES),$(TOP_BUILD)/$(stage).odb)
+TOP_STAGES    := $(TOP_FLOORPLAN_STAGES) $(TOP_PLACE_STAGES) $(TOP_ROUTE_STAGES)
+TOP_STAGE_DBS := $(foreach stage,$(TOP_STAGES),$(TOP_BUILD)/$(stage).odb)
 
-$(TOP_STAGE_DBS) $(TOP_REPORTS)/summary.txt $(TOP_BUILD)/mfc_top.bumps.toml: export ABSTRACT_DIR := $(ABSTRACT_DIR)
-$(TOP_STAGE_DBS) $(TOP_REPORTS)/summary.txt $(TOP_BUILD)/mfc_top.bumps.toml: export TOP_NETLIST  := $(TOP_SYNTH)
-$(TOP_STAGE_DBS) $(TOP_REPORTS)/summary.txt $(TOP_BUILD)/mfc_top.bumps.toml: export TOP_SDC      := $(TOP_SDC)
-$(TOP_STAGE_DBS) $(TOP_REPORTS)/summary.txt $(TOP_BUILD)/mfc_top.bumps.toml: export RESULTS_DIR  := $(TOP_BUILD)
-$(TOP_STAGE_DBS) $(TOP_REPORTS)/summary.txt $(TOP_BUILD)/mfc_top.bumps.toml: export REPORTS_DIR  := $(TOP_REPORTS)
+$(TOP_STAGE_DBS) $(TOP_REPORTS)/summary.txt $(TOP_REPORTS)/clock.txt $(TOP_BUILD)/mfc_top.bumps.toml: export ABSTRACT_DIR := $(ABSTRACT_DIR)
+$(TOP_STAGE_DBS) $(TOP_REPORTS)/summary.txt $(TOP_REPORTS)/clock.txt $(TOP_BUILD)/mfc_top.bumps.toml: export TOP_NETLIST  := $(TOP_SYNTH)
+$(TOP_STAGE_DBS) $(TOP_REPORTS)/summary.txt $(TOP_REPORTS)/clock.txt $(TOP_BUILD)/mfc_top.bumps.toml: export TOP_SDC      := $(TOP_SDC)
+$(TOP_STAGE_DBS): export TOP_SHIFT_SDC := $(TOP_SHIFT_SDC)
+$(TOP_STAGE_DBS) $(TOP_REPORTS)/summary.txt $(TOP_REPORTS)/clock.txt $(TOP_BUILD)/mfc_top.bumps.toml: export RESULTS_DIR  := $(TOP_BUILD)
+$(TOP_STAGE_DBS) $(TOP_REPORTS)/summary.txt $(TOP_REPORTS)/clock.txt $(TOP_BUILD)/mfc_top.bumps.toml: export REPORTS_DIR  := $(TOP_REPORTS)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_SYNTH) $(TOP_SDC) $(ABSTRACT_VIEWS)
 $(TOP_BUILD)/2_macros.odb:    $(TOP_BUILD)/1_floorplan.odb
 $(TOP_BUILD)/3_pins.odb:      $(TOP_BUILD)/2_macros.odb
 $(TOP_BUILD)/4_taps.odb:      $(TOP_BUILD)/3_pins.odb
 $(TOP_BUILD)/5_power.odb:     $(TOP_BUILD)/4_taps.odb
-$(TOP_BUILD)/6_global.odb:    $(TOP_BUILD)/5_power.odb
-$(TOP_BUILD)/7_detail.odb:    $(TOP_BUILD)/6_global.odb
+$(TOP_BUILD)/6_scan.odb:      $(TOP_BUILD)/5_power.odb
+$(TOP_BUILD)/7_global.odb:    $(TOP_BUILD)/6_scan.odb
+$(TOP_BUILD)/8_stitch.odb:    $(TOP_BUILD)/7_global.odb
+$(TOP_BUILD)/9_detail.odb:    $(TOP_BUILD)/8_stitch.odb
+$(TOP_BUILD)/10_clock.odb:    $(TOP_BUILD)/9_detail.odb
+$(TOP_BUILD)/11_route_global.odb: $(TOP_BUILD)/10_clock.odb
+$(TOP_BUILD)/12_route_detail.odb: $(TOP_BUILD)/11_route_global.odb
+$(TOP_BUILD)/13_eco.odb:      $(TOP_BUILD)/12_route_detail.odb
+$(TOP_BUILD)/14_eco_shift.odb: $(TOP_BUILD)/13_eco.odb $(TOP_SHIFT_SDC)
+$(TOP_BUILD)/15_fill.odb:     $(TOP_BUILD)/14_eco_shift.odb
+
+# The ECO runs once for each mode.
+$(TOP_BUILD)/13_eco.odb:       export ECO_MODE := func
+$(TOP_BUILD)/14_eco_shift.odb: export ECO_MODE := shift
 
 # Every stage script is a prerequisite of its own database only.
-$(foreach stage,$(TOP_FLOORPLAN_STAGES) $(TOP_PLACE_STAGES),\
+$(foreach stage,$(TOP_STAGES),\
   $(eval $(TOP_BUILD)/$(stage).odb: flow/top/$($(stage)_top).tcl flow/top/load.tcl))
 
 $(TOP_STAGE_DBS):
@@ -110,7 +135,7 @@ grid-drop-top: export ABSTRACT_DIR       := $(ABSTRACT_DIR)
 grid-drop-top: export TOP_SDC            := $(TOP_SDC)
 grid-drop-top: export RESULTS_DIR        := $(TOP_BUILD)
 grid-drop-top: export REPORTS_DIR        := $(TOP_REPORTS)
-grid-drop-top: $(TOP_BUILD)/7_detail.odb flow/top/grid_drop.tcl check-bumps-top
+grid-drop-top: $(TOP_BUILD)/9_detail.odb flow/top/grid_drop.tcl check-bumps-top
 	mkdir -p $(TOP_LOGS)
 	$(call layout,flow/top/grid_drop.tcl,$(TOP_LOGS)/grid_drop.log)
 	grep -E '^grid_drop:|^Net |^Worstcase IR drop|^Percentage drop' $(TOP_LOGS)/grid_drop.log
@@ -119,7 +144,7 @@ grid-drop-top: $(TOP_BUILD)/7_detail.odb flow/top/grid_drop.tcl check-bumps-top
 # Reports and pictures
 # ----------------------------------------------------------------------------
 
-$(TOP_REPORTS)/summary.txt: $(TOP_BUILD)/7_detail.odb flow/top/report.tcl flow/top/load.tcl
+$(TOP_REPORTS)/summary.txt: $(TOP_BUILD)/9_detail.odb flow/top/report.tcl flow/top/load.tcl
 	mkdir -p $(TOP_LOGS)
 	$(call layout,flow/top/report.tcl,$(TOP_LOGS)/report.log)
 	cat $@
@@ -128,20 +153,62 @@ $(TOP_BUILD)/pictures/placement.png: export KIT_DIR      := $(KIT)
 $(TOP_BUILD)/pictures/placement.png: export ABSTRACT_DIR := $(ABSTRACT_DIR)
 $(TOP_BUILD)/pictures/placement.png: export PICTURE_DEF  := $(TOP_BUILD)/placed.def
 $(TOP_BUILD)/pictures/placement.png: export PICTURE_DIR  := $(TOP_BUILD)/pictures
-$(TOP_BUILD)/pictures/placement.png: $(TOP_BUILD)/7_detail.odb flow/top/picture.tcl
+$(TOP_BUILD)/pictures/placement.png: $(TOP_BUILD)/9_detail.odb flow/top/picture.tcl
 	mkdir -p $(TOP_LOGS)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 4 -exit flow/top/picture.tcl \
 	  > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 	test -s $@
 
 # ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# Insertion delay and skew at the port registers and the partition pins
+$(TOP_REPORTS)/clock.txt: $(TOP_BUILD)/14_eco_shift.odb flow/top/clock_report.tcl flow/top/load.tcl
+	mkdir -p $(TOP_LOGS)
+	CLOCK_CORNER=SS $(call layout,flow/top/clock_report.tcl,$(TOP_LOGS)/clock_report_SS.log)
+	CLOCK_CORNER=FF $(call layout,flow/top/clock_report.tcl,$(TOP_LOGS)/clock_report_FF.log)
+	cat $(TOP_REPORTS)/clock_SS.txt $(TOP_REPORTS)/clock_FF.txt > $@
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/15_fill.odb
+	test -s $@
+
+# The partition's GDS is merged once its routed layout exists. Until then its
+# cell stays empty in the top's GDS, and the log says so. The register files
+# have no layout in the kit.
+PARTITION_GDS   := $(wildcard $(PARTITION_DIR)/6_final.gds)
+TOP_CELL_GDS     = $(wildcard $(KIT)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
+TOP_LEFS         = $(KIT)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(KIT)/lef/fakeregfile_128x64.lef $(ABSTRACT_DIR)/mfc_partition.lef
+TOP_EMPTY_CELLS := fakeregfile_128x64 $(if $(PARTITION_GDS),,mfc_partition)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/top/gds.py $(PARTITION_GDS)
+	mkdir -p $(TOP_LOGS)
+	klayout -zz -r flow/top/gds.py -rd design=$< -rd out=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS) $(PARTITION_GDS)" -rd allow_empty="$(TOP_EMPTY_CELLS)" \
+	  > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+	grep '^gds:' $(TOP_LOGS)/gds.log
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan-top place-top early-top clean-top
+.PHONY: floorplan-top place-top route-top slack-top early-top clean-top
 floorplan-top: $(TOP_BUILD)/5_power.odb
 
-place-top: $(TOP_BUILD)/7_detail.odb $(TOP_REPORTS)/summary.txt $(TOP_BUILD)/pictures/placement.png check-bumps-top
+place-top: $(TOP_BUILD)/9_detail.odb $(TOP_REPORTS)/summary.txt $(TOP_BUILD)/pictures/placement.png check-bumps-top
+
+route-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_REPORTS)/clock.txt
+
+# Slack and electrical checks of the routed top, in a folder of their own
+slack-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(ABSTRACT_VIEWS)
+	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff_top_slack
 
 # Constraints and taps against the sign-off limits, on the placed DEF or,
 # with EARLY_TOP_INPUT=$(TOP_SYNTH), on the synthesized netlist.
@@ -149,8 +216,8 @@ EARLY_TOP_INPUT ?= $(TOP_BUILD)/placed.def
 early-top: $(EARLY_TOP_INPUT) $(ABSTRACT_VIEWS)
 	signoff run signoff/$(TOP).toml --early $(EARLY_TOP_INPUT)
 
-$(TOP_BUILD)/placed.def: $(TOP_BUILD)/7_detail.odb
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/9_detail.odb
 	test -s $@
 
 clean-top:
-	rm -rf $(TOP_BUILD)/*.odb $(TOP_BUILD)/placed.def $(TOP_REPORTS) $(TOP_LOGS) $(TOP_BUILD)/pictures
+	rm -rf $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.spef $(TOP_BUILD)/placed.def $(TOP_BUILD)/final.* $(TOP_REPORTS) $(TOP_LOGS) $(TOP_BUILD)/pictures

@@ -1,0 +1,157 @@
+# ----------------------------------------------------------------------------
+# clock.tcl  clock trees of the top and repair behind them
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+
+load_stage 9_detail {SS FF}
+set block [ord::get_db_block]
+
+# Clock wires are estimated on M5, where the trunk runs, in place of the
+# platform's default for clock nets.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Register files off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder puts macros with the partitions on a tree of their own and
+# clocks them far from the flops that they talk to. Their clock pins are taken
+# off before the tree and hung on the register tree after it.
+set regfile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  foreach name {rclk wclk} {
+    set pin [$inst findITerm $name]
+    if {[[$pin getNet] getName] ne "clk"} { error "clock: [$inst getName]/$name is not on clk" }
+    $pin disconnect
+    lappend regfile_pins $pin
+  }
+}
+if {[llength $regfile_pins] != 4} { error "clock: [llength $regfile_pins] register file clock pins, not 4" }
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# One tree for each clock port. The partitions' clock pins are sinks whose
+# insertion delay the tree builder reads from the partition's timing view
+# (max_clock_tree_path), so each is reached that much earlier than the top's
+# own registers. The skew bound keeps the port registers within the
+# specification's window.
+clock_tree_synthesis \
+  -root_buf  BUFx12f_ASAP7_75t_R \
+  -buf_list  {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  -max_skew 25
+
+# ----------------------------------------------------------------------------
+# Register files on the tree
+# ----------------------------------------------------------------------------
+
+# Each register file gets a buffer of its own beside the leaf buffer of the
+# nearest core flop whose clock is not gated, fed from the same net, so that
+# it is clocked with the hit-bit flops around it. Its two clock pins load
+# 50 fF, which on the leaf net itself slowed that leaf's edge to 265 ps.
+proc ungated_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {[ungated_port $net] ne "clk" || [net_driver $net] eq ""} continue
+  lassign [$inst getLocation] x y
+  lappend leaves [list $net $x $y]
+}
+
+set regfile_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set index 0
+foreach inst [lsort -unique [lmap pin $regfile_pins {$pin getInst}]] {
+  lassign [[lindex [lmap pin $regfile_pins {expr {[$pin getInst] eq $inst ? $pin : [continue]}}] 0] getAvgXY] - px py
+  set best ""
+  set distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set here [expr {abs($x - $px) + abs($y - $py)}]
+    if {$here < $distance} {
+      set distance $here
+      set best $net
+    }
+  }
+  if {$best eq ""} { error "clock: no ungated leaf net for [$inst getName]" }
+  set parent [[[net_driver $best] findITerm A] getNet]
+
+  set net    [odb::dbNet_create $block "regfile_clock_$index"]
+  set buffer [odb::dbInst_create $block $regfile_buffer "regfile_clock_buffer_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $regfile_pins {
+    if {[$pin getInst] eq $inst} { $pin connect $net }
+  }
+  $buffer setLocation [expr {round($px)}] [expr {round($py)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s on %s beside %s, %.1f um from its nearest flop" [$inst getName] \
+    [$net getName] [$best getName] [ord::dbu_to_microns $distance]]
+  incr index
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup
+
+# Hold is repaired with scan_en free, so that the shift paths from each flop
+# to the next one's scan input are padded at FF too. Their timing is set
+# in the shift mode, which holds scan_en at 1 and cannot be loaded beside
+# the functional one.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+read_constraints
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_clock_skew
+
+save_stage 10_clock

@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  timing repair on the routed top, one mode a stage
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+
+# The functional round repairs setup and hold. The shift round repairs hold
+# alone, on the paths from the scan inputs to the chains' first flops, which
+# the functional constraints leave without a hold check.
+set mode $::env(ECO_MODE)
+switch -- $mode {
+  func {
+    set from 12_route_detail
+    set to   13_eco
+  }
+  shift {
+    set from 13_eco
+    set to   14_eco_shift
+    set ::env(TOP_SDC) $::env(TOP_SHIFT_SDC)
+  }
+  default { error "eco: mode $mode is not func or shift" }
+}
+
+set ::clock_tree_built 1
+load_stage $from {SS FF}
+set block [ord::get_db_block]
+
+extract_for_timing ${to}_before
+set setup_before [sta::worst_slack -max]
+set hold_before  [sta::worst_slack -min]
+puts [format "eco: %s before, setup %.1f ps, hold %.1f ps" $mode $setup_before $hold_before]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The pins of every net, with the place of each, so that the nets that the
+# repair touches can be found and routed again.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set list [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]
+    }]
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+set hold_margin 10
+if {($mode eq "func" && $setup_before < 0) || $hold_before < $hold_margin} {
+  set before [net_pins]
+  global_route -start_incremental
+  if {$mode eq "func"} {
+    repair_timing -setup
+
+    # Shift paths are padded with the functional ones, as after the tree.
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
+    read_constraints
+  } else {
+    # Only the scan paths and the resets' first synchronizer stages are padded
+    # here, which the functional constraints leave without a hold check. The
+    # other data pins keep the hold of the functional round, and a pad on them
+    # could break a functional setup that this session does not see
+    # (res_credit lost 9 ps that way).
+    set data_pins {}
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      if {[regexp {reset_sync\W*first} [$inst getName]]} continue
+      lappend data_pins [get_pins "[$inst getName]/D"]
+    }
+    set_false_path -hold -to $data_pins
+    repair_timing -hold -hold_margin $hold_margin
+  }
+
+  detailed_placement
+  set after [net_pins]
+  set touched 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+  }
+  puts "eco: $touched nets routed again"
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $reports/${to}_drc.rpt \
+    -verbose 1
+} else {
+  puts "eco: $mode timing is met, nothing to repair"
+}
+
+save_stage $to
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+extract_for_timing $to
+puts [format "eco: %s after, setup %.1f ps, hold %.1f ps" $mode [sta::worst_slack -max] [sta::worst_slack -min]]
+report_tns

@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# gds.py  GDS of the top, merged with its cells and partitions
+# ----------------------------------------------------------------------------
+
+# Run as: klayout -zz -r flow/top/gds.py -rd design=DEF -rd out=... -rd tech=...
+#   -rd lefs="a.lef b.lef" -rd gds="a.gds b.gds" -rd allow_empty="name ..."
+# Every cell that the DEF places must end with a layout of its own, except
+# those named in allow_empty, which are reported.
+
+import os
+import sys
+import pya
+
+names = ("design", "out", "tech", "lefs", "gds", "allow_empty")
+missing = [name for name in names if name not in globals()]
+if missing:
+    sys.exit("gds: missing settings " + " ".join(missing))
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+
+# The reader's settings come back as a copy, which is written back whole. It
+# takes relative LEF paths from the DEF's folder, so every path is made
+# absolute. Cells come from their GDS, so the LEF macros stand as empty cells.
+config = options.lefdef_config
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
+config.read_lef_with_def = False
+config.macro_resolution_mode = 1
+options.lefdef_config = config
+
+layout = pya.Layout()
+layout.read(design, options)
+top_cells = layout.top_cells()
+if len(top_cells) != 1:
+    sys.exit("gds: the DEF gave %d top cells" % len(top_cells))
+top = top_cells[0]
+
+# ----------------------------------------------------------------------------
+# Cells and partitions
+# ----------------------------------------------------------------------------
+
+# A cell that is already filled keeps its first layout, so that the cells
+# inside the partition's GDS are not drawn a second time over the kit's.
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+for path in gds.split():
+    layout.read(path, merge)
+    print("gds: merged %s" % path)
+
+# Cells that the merge brought and the design does not use
+unused = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+layout.delete_cells(unused)
+layout.cleanup()
+
+used = [layout.cell(index) for index in top.called_cells()]
+empty = sorted(cell.name for cell in used if cell.bbox().empty())
+allowed = set(allow_empty.split())
+unknown = [name for name in empty if name not in allowed]
+for name in empty:
+    print("gds: %s has no layout%s" % (name, "" if name in allowed else ", which is not allowed"))
+if unknown:
+    sys.exit("gds: %d cells have no layout" % len(unknown))
+
+layout.write(out)
+print("gds: wrote %s with %d cells" % (out, layout.cells()))

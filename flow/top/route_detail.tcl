@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# route_detail.tcl  detailed routing of the top
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+
+set ::clock_tree_built 1
+load_stage 11_route_global {SS FF}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $reports/route_drc.rpt \
+  -verbose 1
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+save_stage 12_route_detail
+
+extract_for_timing 12_route_detail
+report_worst_slack -max
+report_tns
+report_worst_slack -min

@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------------
+# route_global.tcl  global routing and repair on its wires
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+
+set ::clock_tree_built 1
+load_stage 10_clock {SS FF}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+
+# Shift paths are padded with the functional ones, as after the tree.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+read_constraints
+
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+save_stage 11_route_global
