@@ -4,9 +4,9 @@
 
 CHECKS := $(BUILD)/checks
 
-# Inputs, which later runs point at the routed databases
-CHECK_PARTITION_DB     ?= $(BUILD)/partition/3_3_detailed.odb
-CHECK_TOP_DB           ?= $(BUILD)/top/7_detail.odb
+# Inputs: the routed databases of both levels
+CHECK_PARTITION_DB     ?= $(BUILD)/partition/6_final.odb
+CHECK_TOP_DB           ?= $(BUILD)/top/15_fill.odb
 CHECK_ABSTRACT_DIR     ?= $(BUILD)/top/abstract
 CHECK_PARTITION_SYNTH  ?= $(BUILD)/partition/synth/mfc_partition.v
 CHECK_TOP_SYNTH        ?= $(BUILD)/synth/mfc_top/mfc_top.v

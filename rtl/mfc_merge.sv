@@ -51,29 +51,42 @@ module mfc_merge
   end
 
   // --------------------------------------------------------------------------
-  // Final pick and merge register
+  // Pair register
   // --------------------------------------------------------------------------
 
-  logic                  best_low;
-  logic [INDEX_BITS-1:0] best_index;
-
-  assign best_low   = pair_hit[0] && (!pair_hit[1] || pair_rank[0] <= pair_rank[1]);
-  assign best_index = best_low ? pair_index[0] : pair_index[1];
+  // Only the pairwise compare lies between the partitions' answer pins and
+  // a register, so that the top keeps within its share of the cycle at the
+  // partition boundary. The final pick runs in the next cycle.
+  logic [1:0]                 held_hit;
+  logic [1:0][RANK_BITS-1:0]  held_rank;
+  logic [1:0][INDEX_BITS-1:0] held_index;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       merged_valid <= 1'b0;
-      merged_hit   <= 1'b0;
+      held_hit     <= '0;
     end else begin
       merged_valid <= lookup_valid;
-      merged_hit   <= |hit;
+      held_hit     <= pair_hit;
     end
   end
 
-  // A miss reports index 0
   always_ff @(posedge clk) begin
-    merged_index <= (|hit) ? best_index : '0;
-    merged_tag   <= lookup_tag;
+    held_rank  <= pair_rank;
+    held_index <= pair_index;
+    merged_tag <= lookup_tag;
   end
+
+  // --------------------------------------------------------------------------
+  // Final pick
+  // --------------------------------------------------------------------------
+
+  logic best_low;
+
+  assign best_low     = held_hit[0] && (!held_hit[1] || held_rank[0] <= held_rank[1]);
+  assign merged_hit   = merged_valid & (|held_hit);
+
+  // A miss reports index 0
+  assign merged_index = !merged_hit ? '0 : (best_low ? held_index[0] : held_index[1]);
 
 endmodule
