@@ -44,4 +44,6 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 22    partition   GDS                +64.4    0         +14.3    1         0       13,642      31,541   007-partition-hold-cells-route
 23    top         GDS                +34.1    0         -20.7    14        0       2,912       19,304   005-top-route
 24    top         GDS                +34.1    0         +4.3     14        0       2,912       19,306   005-top-route
+25    top         GDS                n/a      n/a       n/a      n/a       n/a     n/a         n/a      008-top-outline-boundary
+26    top         GDS                +40.3    0         +11.4    46        0       n/a         n/a      008-top-outline-boundary
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
