@@ -62,7 +62,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=filters"
     ]
   },
   "spec": "doc/specification.rst",
