@@ -50,6 +50,7 @@ module mfc_subtable
   logic meta_bit;
   logic l2_bit;
   logic l3_bit;
+  logic buffer_armed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,7 +83,6 @@ module mfc_subtable
   end
 
   // Install buffer
-  logic                   buffer_armed;
   logic [META_BITS-1:0]   buffer_meta_index;
   logic [6:0]             buffer_l2_address;
   logic [63:0]            buffer_l2_word;
