@@ -217,7 +217,7 @@ include checks/checks.mk
 # Continuous integration, the README's test command
 # ----------------------------------------------------------------------------
 
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early-top
 ci-function:
