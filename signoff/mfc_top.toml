@@ -58,12 +58,6 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "apb_rst_n"]
-modes  = ["shift"]
-reason = "the tester holds both resets steady while the chains shift, and they are timed as ordinary inputs"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_slave.request", "u_regs.acknowledge", "core_reset_n"]
 reason = "APB request and core acknowledge levels of the four-phase handshake, and the core reset state seen by the APB slave, each into a two-flop synchronizer"
@@ -88,3 +82,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits of the APB port, which carries 32-bit word accesses only"

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Run as: klayout -zz -r flow/top/gds.py -rd design=DEF -rd out=... -rd tech=...
-#   -rd lefs="a.lef b.lef" -rd gds="a.gds b.gds" -rd allow_empty="name ..."
+#   -rd lefs="a.lef b.lef" -rd blocks="block.gds" -rd gds="a.gds b.gds"
+#   -rd allow_empty="name ..."
 # Every cell that the DEF places must end with a layout of its own, except
 # those named in allow_empty, which are reported.
 
@@ -11,7 +12,7 @@ import os
 import sys
 import pya
 
-names = ("design", "out", "tech", "lefs", "gds", "allow_empty")
+names = ("design", "out", "tech", "lefs", "blocks", "gds", "allow_empty")
 missing = [name for name in names if name not in globals()]
 if missing:
     sys.exit("gds: missing settings " + " ".join(missing))
@@ -44,12 +45,26 @@ top = top_cells[0]
 # Cells and partitions
 # ----------------------------------------------------------------------------
 
-# A cell that is already filled keeps its first layout, so that the cells
-# inside the partition's GDS are not drawn a second time over the kit's.
-merge = pya.LoadLayoutOptions()
-merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+# The DEF reader draws each LEF macro as its abstract. Those drawings are
+# cleared, so that every cell takes its layout from a GDS file.
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index():
+        continue
+    if cell.name.startswith("VIA_") or cell.name.endswith("_DEF_FILL"):
+        continue
+    cell.clear()
+
+# Hardened blocks first, into the empty cells. The kit's libraries then
+# replace every cell that they hold, so that a standard cell inside a block
+# is drawn once, as the kit draws it.
+for path in blocks.split():
+    layout.read(path)
+    print("gds: merged %s" % path)
+
+library = pya.LoadLayoutOptions()
+library.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in gds.split():
-    layout.read(path, merge)
+    layout.read(path, library)
     print("gds: merged %s" % path)
 
 # Cells that the merge brought and the design does not use

@@ -180,18 +180,19 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/15_fill.odb
 
 # The partition's GDS is merged once its routed layout exists. Until then its
 # cell stays empty in the top's GDS, and the log says so. The register files
-# have no layout in the kit.
+# have no layout in the kit, nor do the SRAMs inside the partition.
 PARTITION_GDS   := $(wildcard $(PARTITION_DIR)/6_final.gds)
 TOP_CELL_GDS     = $(wildcard $(KIT)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
 TOP_LEFS         = $(KIT)/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(KIT)/lef/fakeregfile_128x64.lef $(ABSTRACT_DIR)/mfc_partition.lef
-TOP_EMPTY_CELLS := fakeregfile_128x64 $(if $(PARTITION_GDS),,mfc_partition)
+TOP_EMPTY_CELLS := fakeregfile_128x64 $(if $(PARTITION_GDS),fakeram_256x64 fakeram7_128x64,mfc_partition)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/top/gds.py $(PARTITION_GDS)
 	mkdir -p $(TOP_LOGS)
 	klayout -zz -r flow/top/gds.py -rd design=$< -rd out=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
-	  -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS) $(PARTITION_GDS)" -rd allow_empty="$(TOP_EMPTY_CELLS)" \
+	  -rd lefs="$(TOP_LEFS)" -rd blocks="$(PARTITION_GDS)" -rd gds="$(TOP_CELL_GDS)" \
+	  -rd allow_empty="$(TOP_EMPTY_CELLS)" \
 	  > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
 	grep '^gds:' $(TOP_LOGS)/gds.log
 
