@@ -19,8 +19,9 @@ of the plan found six more cases, R9 to R14, which were fixed in the same
 way. No requirement was eased.
 
 Each finding is covered by a run of the testbench or by a check of the
-layout. None of these has been run yet, so every status below is planned.
-The table is updated as the runs are made.
+layout. The status column gives the result of that run in the project's
+run records and in the sign-off command's bench check, which runs every
+testbench run on the RTL.
 
 2 Findings
 ==========
@@ -47,7 +48,7 @@ those of the Maipo-MFC Specification.
        and the write slot is issued in the cycle in which the install
        completes. One install, remove or flush is in progress at a time.
      - ordering run
-     - planned
+     - passes
    * - R2
      - A flush that clears one address per free slot gives a torn view. A
        lookup of an entry in bucket 200 whose L2 bit lies in word 10 misses
@@ -58,7 +59,7 @@ those of the Maipo-MFC Specification.
        command register. A flush is accepted only for a disabled subtable
        and clears its macros in the background while lookups skip it.
      - control run
-     - planned
+     - passes
    * - R3
      - With every credit held by the action stage, a lone core reset
        restores the credit counter, and the action stage then returns its
@@ -70,7 +71,7 @@ those of the Maipo-MFC Specification.
        reset until the initialization sweep ends, and the counter restarts
        at 32.
      - core_reset run
-     - planned
+     - passes
    * - R4
      - A pipeline stage gated by the previous stage's valid holds a lone
        lookup when the reset is asserted. Its clock is stopped, so the
@@ -81,7 +82,7 @@ those of the Maipo-MFC Specification.
        clocks, or their clock gate is forced open while the reset is
        asserted.
      - core_reset run
-     - planned
+     - passes
    * - R5
      - Hits to partitions 0 and 1 in every cycle keep the write port of
        hit-bit macro 0 busy. An APB clear of another word of that macro
@@ -92,7 +93,7 @@ those of the Maipo-MFC Specification.
        without a write, a flagged word reads as zero, and the next hit to
        it writes the whole word with only its own bit.
      - apb_hits run
-     - planned
+     - passes
    * - R6
      - A 384-bit mask takes 12 APB writes of at least 15 ns each, so for
        about 180 cycles it is neither old nor new. An install in that
@@ -103,7 +104,7 @@ those of the Maipo-MFC Specification.
        disabled, and other writes end with ``apb_pslverr``. Installs to a
        disabled subtable are rejected.
      - control run
-     - planned
+     - passes
    * - R7
      - With the first split of the static drop (1.0% partition, 2.0% top)
        and the top fed at single points on its thin M8 and M9, the top's
@@ -115,7 +116,7 @@ those of the Maipo-MFC Specification.
        section 9.3, and its straps are sized for 2.8 W/mm2.
      - IR drop check of the sign-off command on both levels, and an early
        grid-only run of the top with the specification's macro powers
-     - planned
+     - partition passes (0.5% share); top fails at 6.1% (run record 009)
    * - R8
      - Each slice was 16.72 + 14 + 16.72 um, a 14 um channel against the
        specification's 12 um limit, kept for tap rows that the sign-off tap
@@ -124,7 +125,7 @@ those of the Maipo-MFC Specification.
      - The channels are 12 um and the floorplan script places their taps.
        The channel's pin load and track use are derived in section 7.3.
      - floorplan check script, every gap between macros against 12 um
-     - planned
+     - passes: widest gap 12.00 um in the partition, 11.88 um in the top
    * - R9
      - Lookups accepted without a credit overflow the action stage's buffer,
        or wait in a result FIFO and miss the 17-cycle bound. With 16
@@ -136,7 +137,7 @@ those of the Maipo-MFC Specification.
        credits against the action stage's receive buffer of 32 results, and
        holds no result FIFO.
      - credits run
-     - planned
+     - passes
    * - R10
      - A subtable is disabled between the read and write slots of an
        install. The write slot skips it, so an insert that reports done is
@@ -146,7 +147,7 @@ those of the Maipo-MFC Specification.
      - An APB write to ``ENABLE`` is held until the write slot of the
        insert or remove in progress has entered the partition.
      - control run
-     - planned
+     - passes
    * - R11
      - Under the port-register rule the registered ``ins_done_ready`` is
        seen one cycle late, so each completion transfers twice, and
@@ -157,7 +158,7 @@ those of the Maipo-MFC Specification.
        ``ins_done_valid`` directly, within the 570 ps that remain after the
        400 ps budget and 30 ps of uncertainty.
      - ordering run
-     - planned
+     - passes
    * - R12
      - A flush and lookups use the same single-port macros at once. This
        happens when a subtable is enabled during its flush, or when a
@@ -169,7 +170,7 @@ those of the Maipo-MFC Specification.
        ``FLUSH_DRAIN`` (8) cycles before clearing, so every lookup that
        sampled the subtable as enabled has passed its bucket read.
      - control run
-     - planned
+     - passes
    * - R13
      - A 64-bit hit word is read and cleared over a 32-bit APB in separate
        accesses, and a hit that lands between them is lost.
@@ -178,7 +179,7 @@ those of the Maipo-MFC Specification.
        in one core cycle, and the high half is returned from the snapshot.
        A hit in the cycle of the snapshot is kept for the next one.
      - apb_hits run
-     - planned
+     - passes
    * - R14
      - An insert whose signature is already in the bucket is written to a
        second slot and reports done with that index, but a lookup returns
@@ -188,4 +189,23 @@ those of the Maipo-MFC Specification.
        match completes with status exists and the index of the existing
        entry, and nothing is written.
      - ordering run
-     - planned
+     - passes
+
+3 Changes After the Review
+==========================
+
+Two changes were made to the implementation after the review, both for
+layout and neither to ports, pipeline edges or outcomes. They had no
+separate review reading. Each is covered by every run of the testbench.
+
+================================ =========================================
+Change                           Reason
+================================ =========================================
+One install buffer in each       The shared buffer drew every subtable's
+subtable, in place of one for    filter and bucket words across the
+the partition                    partition's cell band (run record 003)
+Merge compares the partitions    Less logic after the partitions' answer
+in pairs before a register and   pins, against the partition's output
+picks the best pair in the next  budget (run record 008). The result
+cycle                            still leaves at edge 12
+================================ =========================================

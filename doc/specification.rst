@@ -221,8 +221,8 @@ Edge  Place             Registered result
 9     partition         four signature compares in the read cycle, hit and
                         slot registered
 10    partition         best-ranked hit of the partition, answer register
-11    top, east         best-ranked hit of the four partitions
-12    top, east         result output register
+11    top, east         best-ranked hit of each pair of partitions
+12    top, east         best pair picked, result output register
 ===== ================= ======================================================
 
 A slot that passes the command register at edge 2 uses the filter macros at
@@ -354,6 +354,15 @@ and L3 indices select word ``index[12:6]`` of the 128-word filter macro and
 bit ``index[5:0]`` of that word. The bucket selects one of 256 addresses of
 the bucket pair. Slots 0 and 1 lie in bank 0 (bits 31:0 and 63:32) and
 slots 2 and 3 in bank 1.
+
+4.5 Parity
+----------
+
+Every column has three ones in each group, so the XOR of all bucket bits
+equals the XOR of all raw signature bits for any key. Two keys in one
+bucket therefore never have signatures that differ in exactly one bit, and
+a slot carries 31 bits of information about its key. The rate of false
+candidates that the action stage rejects is set by those 31 bits.
 
 5 Latency and Throughput
 ========================
@@ -766,7 +775,8 @@ enable is forced while the reset is asserted.
 ===================
 
 The testbench prints the following lines, whose names the locked limits
-use. No run has produced them yet.
+use. The values measured are given in the README with the commit that
+produced them.
 
 =================================== ========== ===========================
 Line                                Run        Bound
@@ -792,4 +802,8 @@ credits     withheld and late credits, at most 32 results outstanding
 apb_hits    hit-bit snapshots and clears under hits to the same macro
 core_reset  core reset alone in mid-traffic, first access after it
 apb_reset   APB reset alone in mid-access, first access after it
+mixed       random installs, register accesses, enable changes, credit
+            holds and hit-bit reads under full traffic (two seeds)
+filters     exact-match subtables, the zero-signature substitute, keys one
+            index bit away from an entry, every metadata index
 =========== ===============================================================
