@@ -232,3 +232,26 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) ci-early-top
 	$(MAKE) ci-function
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level from a clean checkout
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command on each, and the project's own
+# checks, flat timing on the sign-off extraction of each corner. Every step
+# runs and the target fails at the end if any step failed.
+SIGNOFF_DIR := $(BUILD)/signoff
+
+.PHONY: signoff
+signoff:
+	$(MAKE) final-partition
+	$(MAKE) route-top
+	status=0; \
+	signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_DIR)/$(PARTITION) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(MAKE) check-targets || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) flat-timing FLAT_TOP_SPEF=$(SIGNOFF_DIR)/$(TOP)/parasitics/@CORNER@.spef \
+	  FLAT_PARTITION_SPEF=$(SIGNOFF_DIR)/$(PARTITION)/parasitics/@CORNER@.spef || status=1; \
+	exit $$status

@@ -13,8 +13,13 @@ set parasitics $::env(FLAT_PARASITICS)
 set sdc        constraints/mfc_top.$mode.sdc
 set tag        "$corner $mode"
 
+# A parasitics path may hold @CORNER@, which stands for the corner timed, so
+# that each corner reads its own extraction.
+set top_spef       [string map [list @CORNER@ $corner] $::env(FLAT_TOP_SPEF)]
+set partition_spef [string map [list @CORNER@ $corner] $::env(FLAT_PARTITION_SPEF)]
+
 foreach file [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_PARTITION_NETLIST) \
-                   $::env(FLAT_TOP_SPEF) $::env(FLAT_PARTITION_SPEF) $sdc] {
+                   $top_spef $partition_spef $sdc] {
   if {![file isfile $file] || [file size $file] == 0} { error "flat_timing: no file $file" }
 }
 if {$corner ni {SS FF}} { error "flat_timing: unknown corner $corner" }
@@ -65,9 +70,9 @@ proc read_parasitics {arguments} {
   }
 }
 
-read_parasitics [list $::env(FLAT_TOP_SPEF)]
+read_parasitics [list $top_spef]
 foreach partition $partitions {
-  read_parasitics [list -path [get_full_name $partition] $::env(FLAT_PARTITION_SPEF)]
+  read_parasitics [list -path [get_full_name $partition] $partition_spef]
 }
 
 # ----------------------------------------------------------------------------

@@ -4,13 +4,19 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 9_detail
+load_stage [expr {[info exists ::env(GRID_STAGE)] ? $::env(GRID_STAGE) : "9_detail"}]
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 
-# The kit gives M8 and M9 no resistance. These values match the sign-off
-# reading of 0.4 ohm a square at the least width.
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
+# Sheet resistances in ohm a square (layers) and ohm a cut (vias), those of
+# the kit's extraction that the sign-off IR check applies. The technology
+# LEF gives none for M8 and M9.
+set ohms {
+  M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8
+  M5 0.463 V5 11.8 M6 0.38  V6 8.2  M7 0.401 V7 8.2  M8 0.401 V8 6.3
+  M9 0.401
+}
+dict for {layer value} $ohms { [$tech findLayer $layer] setResistance $value }
 
 # ----------------------------------------------------------------------------
 # Powers
@@ -21,6 +27,7 @@ set_layer_rc -layer M9 -resistance 0.01
 # Top logic  spread evenly over the spine's cells
 # The logic figures are estimates until the workload gives the real ones.
 set partition_mw  [expr {8 * 2.0 + 8 * 1.5 + $::env(PARTITION_LOGIC_MW)}]
+if {[info exists ::env(PARTITION_MW)] && $::env(PARTITION_MW) ne ""} { set partition_mw $::env(PARTITION_MW) }
 set regfile_mw    2.5
 set top_logic_mw  $::env(TOP_LOGIC_MW)
 

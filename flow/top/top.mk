@@ -125,11 +125,14 @@ check-bumps-top: $(TOP_BUILD)/mfc_top.bumps.toml
 # the grid. The partition and top logic powers are estimates until the
 # workload gives the real ones.
 PARTITION_LOGIC_MW ?= 46
+# The partition's whole power from its own sign-off run, where given
+PARTITION_MW       ?=
 TOP_LOGIC_MW       ?= 18
 
 .PHONY: grid-drop-top
 grid-drop-top: export BUMPS_FILE         := signoff/mfc_top.bumps.toml
 grid-drop-top: export PARTITION_LOGIC_MW := $(PARTITION_LOGIC_MW)
+grid-drop-top: export PARTITION_MW       := $(PARTITION_MW)
 grid-drop-top: export TOP_LOGIC_MW       := $(TOP_LOGIC_MW)
 grid-drop-top: export ABSTRACT_DIR       := $(ABSTRACT_DIR)
 grid-drop-top: export TOP_SDC            := $(TOP_SDC)
@@ -222,3 +225,12 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/9_detail.odb
 
 clean-top:
 	rm -rf $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.spef $(TOP_BUILD)/placed.def $(TOP_BUILD)/final.* $(TOP_REPORTS) $(TOP_LOGS) $(TOP_BUILD)/pictures
+
+# ----------------------------------------------------------------------------
+# Picture of the routed top for the README
+# ----------------------------------------------------------------------------
+
+.PHONY: layout-picture
+layout-picture: $(TOP_BUILD)/final.gds flow/layout_picture.py
+	mkdir -p doc/images
+	klayout -zz -r flow/layout_picture.py -rd gds=$< -rd out=doc/images/layout.png -rd width=900
