@@ -1,0 +1,104 @@
+# Maipo-MFC
+
+Maipo-MFC is the wildcard megaflow lookup cache of a 400 GbE NIC, one per
+port. It takes one 384-bit lookup key per cycle at 1.0 GHz, masks and
+hashes it in sixteen subtables spread over four identical hardened
+partitions, probes a metadata filter, an L2 and an L3 filter and a bucket
+pair in each, and returns the best-ranked 14-bit entry index 12 cycles
+later. It holds 16,384 entries in 66 SRAM macros on ASAP7 (the buckets
+rebanked onto 256x64 pairs after the 256x128 shape was withdrawn), and is
+built at two levels: `mfc_partition`, placed four times, and `mfc_top`.
+
+![Routed partition (left) and top with its four partitions (right)](doc/images/layout.png)
+
+The design is specified in [doc/specification.rst](doc/specification.rst)
+and its ports and registers in [doc/interface.rst](doc/interface.rst).
+[doc/integration.rst](doc/integration.rst) holds the notes for chip
+integration and [doc/design_review.rst](doc/design_review.rst) the review
+of the plan. Every build run is listed in [runs/index.rst](runs/index.rst),
+with a record of each run that decided something.
+
+## Status
+
+Figures below come from commit c2b1110, built from a clean build folder by
+`make final-partition` and `make route-top` (about 12 minutes on 8 threads)
+and judged by `signoff run` on each level (runs recorded in
+runs/signoff.csv). Nothing is signed off yet: no level has SIGNOFF PASS.
+
+RTL freeze: the RTL is frozen at commit 17aeea7 (the last RTL change, the
+subtable's declaration order, is 9e7fbb5). A later RTL change needs a reason
+from a report, a review or a failing test, written in its commit message.
+
+**Closed**
+
+- Full-size RTL, reference model and testbench: BENCH PASS in every run at
+  both levels; coverage at the top 97.9% of lines and 97.0% of branches,
+  in CI with the mutants.
+- Both levels routed to GDS by make from committed files, with scan chains
+  stitched by location, clock trees, ECO and fill.
+- Partition sign-off: every check passes but mutants (SIGNOFF OPEN).
+- Top sign-off: every check passes but IR drop, and levels, which follows
+  the partition's open mutants: timing, clocks, electrical, DRC, LVS,
+  structure, crossings, equivalence, gate-level simulation, power, grid,
+  routing, macros and mutants pass (SIGNOFF FAIL on IR drop alone).
+- The six cases of the second review of the plan (R9 to R14 in
+  doc/design_review.rst), each with its test.
+
+**Open**
+
+| Item | Figure | Reason |
+|---|---|---|
+| `mfc_partition:mutants:all` | 24 of 30 caught, 26 needed | six survivors that change nothing at the top's ports (listed in tb/pending with each reason); the equivalence proof does not finish on the partition |
+| `mfc_top:ir:drop/VDD`, `drop/VSS` | 6.13% and 5.77% against 2.5% | the sign-off solver loads each partition's whole 124 mA on one node of each M6 pin strap along the partition's centre line; with the partitions' power left out the grid reads 1.76% and 2.11%, and the project's own grid estimate (`make grid-drop-top PARTITION_MW=78.37 TOP_LOGIC_MW=9`, partition power spread over its pins) reads 1.23% and 1.89%. Listed as a fault of the sign-off model; a heavier M8 and M9 mesh over the partitions was not tried |
+| `mfc_top:levels` | partition OPEN | follows the partition's mutants |
+| own check `top_share_out_func` | 0.799 ns against 0.600 ns | the top's share of the partition's output paths, at `u_partition3/rsp_rank[1]`, from hold padding at the answer pins (run record 008) |
+| flat timing on extracted parasitics | not run on this build | `make flat-timing` with each corner's sign-off extraction (`make signoff` runs it); the last figures were estimates from placement |
+| scan shift and four-state simulations | not run on this build | last run before the routed top was rebuilt: chains of both levels shifted clean, no control output unknown after reset |
+| CI on a clean clone | not rerun after this commit | `.ci/run` passed its flow stage on the previous commit; the function checks were still running |
+
+
+## Targets and Results
+
+The specification's targets are listed below against the measured results.
+Figures come from commit c2b1110, from the runs named in the last column. Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
+setup uncertainty, hold also at FF. Every path through an SRAM, and the
+power and drop of the SRAMs, rest on the kit's typical-only views, so those
+figures are estimates.
+
+| Target (specification) | Result | Run |
+|---|---|---|
+| 1.0 GHz at SS, 5% OCV, 30 ps uncertainty: partition setup / hold | +64.4 ps / +14.3 ps | sign-off, mfc_partition, c2b1110 |
+| top setup / hold, func and shift | +51.6 ps / +11.1 ps | sign-off, mfc_top, c2b1110 |
+| one lookup per cycle | 998 lookups/us | bench workload run |
+| latency at most 17 cycles | 12 cycles | bench workload run |
+| 16,384 entries | 16,384 | bench capacity run |
+| 66 SRAM macros | 64 in the partitions, 2 at the top | check-targets macro_count |
+| partition IR drop at most 0.5% | passes | sign-off, mfc_partition |
+| top IR drop at most 2.5% | 6.13% VDD, 5.77% VSS (open, see above) | sign-off, mfc_top |
+| power | 78.4 mW a partition, 338.6 mW the top | sign-off power check |
+| cells | 22,864 a partition, 7,112 top logic at synthesis | sign-off size |
+| top outline about 1.6:1, channels at most 12 um | 1.595:1, widest channel 11.88 um | check-targets |
+| partition port budget 60% | inputs 0.495 ns, outputs 0.799 ns of 0.600 ns | check-targets (outputs open) |
+| coverage at least 90% | 97.9% lines, 97.0% branches | sign-off coverage, mfc_top |
+
+
+## Building
+
+The repository builds from its own checkout and the installed tools, with
+`make`. The project needs the sign-off command `signoff`, OpenROAD-flow-scripts
+with its ASAP7 platform (`FLOW_HOME`), OpenROAD, Yosys, Verilator, KLayout,
+Python 3 and Tcl, and the four team tools described in
+[tools/README.rst](tools/README.rst). The kit set-up script
+(`flow/kit_setup.tcl`) copies the installed ASAP7 platform into `build/kit`
+without the withdrawn 256x128 views and fails if any remain.
+
+| Command | What it does |
+|---|---|
+| `.ci/run` | the test command: installs what it needs and runs `make ci` |
+| `make ci` | partition synthesis and placement with the flow's checks, the floorplan check, equivalence, early sign-off of both levels, and the testbench, coverage and mutants of both levels |
+| `make final-partition` | partition from RTL to routed database and GDS |
+| `make route-top` | top from RTL to routed database and GDS, on the partition's views (`make abstract-partition`) |
+| `make check-targets scan-shift four-state flat-timing` | the project's checks of what sign-off does not measure |
+| `signoff run signoff/mfc_partition.toml`, then `signoff/mfc_top.toml` | sign-off of each level |
+| `make signoff` | both levels to GDS, sign-off of each, and the project's own checks |
+| `make layout-picture` | the picture above, from the routed top's GDS |
