@@ -52,7 +52,7 @@ from a report, a review or a failing test, written in its commit message.
 | `mfc_top:ir:drop/VDD`, `drop/VSS` | 6.13% and 5.77% against 2.5% | the sign-off solver loads each partition's whole 124 mA on one node of each M6 pin strap along the partition's centre line; with the partitions' power left out the grid reads 1.76% and 2.11%, and the project's own grid estimate (`make grid-drop-top PARTITION_MW=78.37 TOP_LOGIC_MW=9`, partition power spread over its pins) reads 1.23% and 1.89%. Listed as a fault of the sign-off model; a heavier M8 and M9 mesh over the partitions was not tried |
 | `mfc_top:levels` | partition OPEN | follows the partition's mutants |
 | own check `top_share_out_func` | 0.799 ns against 0.600 ns | the top's share of the partition's output paths, at `u_partition3/rsp_rank[1]`, from hold padding at the answer pins (run record 008) |
-| flat timing on extracted parasitics | not run on this build | `make flat-timing` with each corner's sign-off extraction (`make signoff` runs it); the last figures were estimates from placement |
+| flat timing of the top with the four partitions, on each corner's sign-off extraction (`make flat-timing` with `FLAT_TOP_SPEF` and `FLAT_PARTITION_SPEF` at `build/signoff/LEVEL/parasitics/@CORNER@.spef`, run on c2b1110) | func at SS: setup -64 ps (TNS -0.92 ns), hold -74 ps; func at FF: hold -37 ps; shift: hold -74 ps at SS, -38 ps at FF | fails: sign-off at the top times the partitions by their Liberty views and passes, so the views hide misses at the boundary. The paths have not yet been read; the partition's views are written one corner a session and without set_driving_cell, so the difference lies elsewhere (clock latency of the views against the routed tree is the first suspect) |
 | scan shift and four-state simulations | not run on this build | last run before the routed top was rebuilt: chains of both levels shifted clean, no control output unknown after reset |
 | CI on a clean clone | not rerun after this commit | `.ci/run` passed its flow stage on the previous commit; the function checks were still running |
 
