@@ -44,6 +44,8 @@ from a report, a review or a failing test, written in its commit message.
 - The six cases of the second review of the plan (R9 to R14 in
   doc/design_review.rst), each with its test.
 
+CI (`.ci/run`) passed on a clean clone of commit 61119e7 with an empty HOME.
+
 **Open**
 
 | Item | Figure | Reason |
@@ -54,7 +56,6 @@ from a report, a review or a failing test, written in its commit message.
 | own check `top_share_out_func` | 0.799 ns against 0.600 ns | the top's share of the partition's output paths, at `u_partition3/rsp_rank[1]`, from hold padding at the answer pins (run record 008) |
 | flat timing of the top with the four partitions, on each corner's sign-off extraction (`make flat-timing` with `FLAT_TOP_SPEF` and `FLAT_PARTITION_SPEF` at `build/signoff/LEVEL/parasitics/@CORNER@.spef`, run on c2b1110) | func at SS: setup -64 ps (TNS -0.92 ns), hold -74 ps; func at FF: hold -37 ps; shift: hold -74 ps at SS, -38 ps at FF | fails: sign-off at the top times the partitions by their Liberty views and passes, so the views hide misses at the boundary. The paths have not yet been read; the partition's views are written one corner a session and without set_driving_cell, so the difference lies elsewhere (clock latency of the views against the routed tree is the first suspect) |
 | scan shift and four-state simulations | not run on this build | last run before the routed top was rebuilt: chains of both levels shifted clean, no control output unknown after reset |
-| CI on a clean clone | not rerun after this commit | `.ci/run` passed its flow stage on the previous commit; the function checks were still running |
 
 
 ## Targets and Results
