@@ -172,7 +172,7 @@ flat-timing: check-views
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
 	    log=$(FLAT_DIR)/$$corner.$$mode.log; \
-	    $(call check_step,FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_SPEF=$$FLAT_TOP_SPEF_FILE \
+	    $(call check_step,FLAT_DIR=$(FLAT_DIR) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_SPEF=$$FLAT_TOP_SPEF_FILE \
 	      FLAT_PARTITION_SPEF=$$FLAT_PARTITION_SPEF_FILE $(call layout,checks/flat_timing.tcl,$$log)); \
 	    grep -h -E '^flat_timing: (PASS|FAIL|NOTE) ' $$log \
 	      || { echo "flat_timing: FAIL $$corner $$mode gave no result"; tail -5 $$log; status=1; }; \

@@ -2,7 +2,7 @@
 # flat_timing.tcl  top and partition netlists timed as one design
 # ----------------------------------------------------------------------------
 
-foreach name {KIT_DIR FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST
+foreach name {KIT_DIR FLAT_DIR FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST
               FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_PARASITICS FLAT_CLOCKS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "flat_timing: $name is not set" }
 }
@@ -80,7 +80,49 @@ foreach partition $partitions {
 # ----------------------------------------------------------------------------
 
 if {$::env(FLAT_CLOCKS) eq "propagated"} { set ::clock_tree_built 1 }
-read_sdc $sdc
+
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers (specification, Ports), which is what the top's sign-off measures
+# with the partitions as hardened blocks. Timed flat, the partitions' 9,000 or
+# so registers would join that mean and pull the reference about 60 ps early,
+# which moves every port budget. The SDC is therefore read from a copy in
+# which, once it has sourced the sign-off command's clock arrival procedures,
+# the registers inside the partitions are left out of the mean.
+set prefixes [lmap partition $partitions { string cat [get_full_name $partition] / }]
+set source [open $sdc]
+set text [read $source]
+close $source
+set hook {source /opt/signoff/sdc.tcl}
+if {[string first $hook $text] < 0} { error "flat_timing: $sdc does not source the clock arrival procedures" }
+set filter [string map [list @PREFIXES@ $prefixes] {
+# Added by checks/flat_timing.tcl: the partitions' registers are left out of
+# the mean clock arrival. The procedures differ between the timer and the
+# layout tool, so whichever set the session has is filtered.
+proc ::clock_arrival::outside_partitions {pins} {
+  dict filter $pins script {pin value} {
+    set name [sta::get_full_name $pin]
+    set inside 0
+    foreach prefix {@PREFIXES@} { if {[string match $prefix* $name]} { set inside 1 } }
+    expr {!$inside}
+  }
+}
+foreach procedure {latencies sinks} {
+  if {[info commands ::clock_arrival::$procedure] eq ""} continue
+  if {[info commands ::clock_arrival::${procedure}_with_partitions] eq ""} {
+    rename ::clock_arrival::$procedure ::clock_arrival::${procedure}_with_partitions
+  }
+  proc ::clock_arrival::$procedure {args} [string map [list @PROCEDURE@ $procedure] {
+    set found [::clock_arrival::@PROCEDURE@_with_partitions {*}$args]
+    dict map {key pins} $found { ::clock_arrival::outside_partitions $pins }
+  }]
+}
+}]
+set copy [file join $::env(FLAT_DIR) [file rootname [file tail $sdc]].$corner.sdc]
+set sink [open $copy w]
+puts $sink [string map [list $hook "$hook
+$filter"] $text]
+close $sink
+read_sdc $copy
 if {$::env(FLAT_CLOCKS) eq "propagated"} { set_propagated_clock [all_clocks] }
 
 # The partition's own constraints derate its SRAMs by 10%, which the top's
@@ -135,6 +177,16 @@ foreach {item path} {setup max hold min} {
   set worst [expr {[sta::worst_slack_cmd $path] * 1e9}]
   set total [expr {[sta::total_negative_slack_cmd $path] * 1e9}]
   verdict [expr {$worst >= 0}] $item [format "WNS %.3f ns, TNS %.3f ns" $worst $total]
+}
+
+# The worst endpoints of each kind and the worst paths in full, so that a
+# miss can be read in the log.
+foreach path {max min} {
+  puts "flat_timing: worst $path endpoints at $tag"
+  report_checks -path_delay $path -group_path_count 20 -endpoint_path_count 1 -format end
+  puts "flat_timing: worst $path paths at $tag"
+  report_checks -path_delay $path -group_path_count 3 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1
 }
 
 if {$parasitics eq "estimated"} {
