@@ -59,7 +59,23 @@ if {$part eq "budget"} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "targets: $name is not set" }
   }
   set mode $::env(CHECK_MODE)
+
+  # Once the top's tree is built, the clock port drives clock buffers and no
+  # register. The budgets then count from the mean clock arrival at the top's
+  # registers, as the specification defines them (Ports), and every register
+  # is timed at its own clock arrival, so that a capture register clocked
+  # late is not charged for the hold buffers that its lateness calls for.
+  # Before the tree, clocks are ideal and shares count from the clock edge.
+  set sinks [all_registers -clock_pins]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+  if {![llength $loads]} { error "targets: the clock port drives nothing" }
+  set tree 1
+  foreach pin $loads {
+    if {[lsearch -exact $sinks $pin] >= 0} { set tree 0 }
+  }
+  if {$tree} { set ::clock_tree_built 1 }
   read_sdc constraints/mfc_top.$mode.sdc
+  if {$tree} { set_propagated_clock [all_clocks] }
   source $::env(KIT_DIR)/setRC.tcl
   estimate_parasitics -placement
 
@@ -134,8 +150,11 @@ if {$part eq "budget"} {
     verdict [expr {$share <= $limit($side) + 1e-13}] "top_share_${side}_$mode" \
       [format "worst %.3f ns at %s, budget %.3f ns" [expr {$share * 1e9}] $name [expr {$limit($side) * 1e9}]]
   }
-  if {$mean == 0.0} {
-    puts "check_targets: NOTE $level $mode clocks ideal, shares count from the clock edge"
+  if {!$tree} {
+    puts "check_targets: NOTE $level $mode no clock tree, clocks ideal, shares count from the clock edge"
+  } else {
+    puts [format "check_targets: NOTE %s %s clock tree built, clocks propagated, shares count from the mean clock arrival %.1f ps" \
+      $level $mode [expr {$mean * 1e12}]]
   }
   finish
   exit 0

@@ -23,9 +23,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 M2  0.018   0.54            cell rails
 # M5     0.12    5.4             spine, down to the rails
 # M6     0.288   5.4             spine
-# M7     0.544   10.8            spine and down to the partitions' M6 pins
-# M8     1.6     10.0            spreading across the die
-# M9     1.6     10.0            bump straps, four per rail under each 40 um bump pitch
+# M7     0.544   5.4             spine and down to the partitions' M6 pins
+# M8     1.6     8.0             spreading across the die
+# M9     1.6     8.0             bump straps, two per rail under each 16 um pad
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -43,13 +43,16 @@ set core_y0 [ord::dbu_to_microns [[ord::get_db_core] yMin]]
 set offset  [expr {round(fmod($first - $core_y0, 5.4) / 0.004) * 0.004}]
 puts [format "power: %d M6 pairs in the spine, offset %.3f um" $pairs $offset]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.000
+# The partitions draw their current along their M6 pins, so the M7 stripes
+# cross those pins at 5.4 um for each rail: no point of a pin lies more than
+# 2.7 um of thin M6 away from a via up to M7.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.000
 
-# The grid starts with VSS. The M9 offset puts a VDD strap 2.5 um west and a
-# VSS strap 2.5 um east of every bump column (x = 20 + 40 i), so each 16 um
-# pad of the bump model covers two straps of its own rail.
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 1.420
+# M8 and M9 carry one 1.6 um strap of each rail every 8 um, as the
+# specification's bump pitch derivation takes them, so each 16 um pad of the
+# bump model covers two straps of its own rail wherever it stands.
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 1.420
 
 # The default via arrays between M6 and M7 and between M8 and M9 put cuts
 # closer than the kit's spacing rules allow, so both get a wider cut pitch.
