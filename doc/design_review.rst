@@ -116,7 +116,10 @@ those of the Maipo-MFC Specification.
        section 9.3, and its straps are sized for 2.8 W/mm2.
      - IR drop check of the sign-off command on both levels, and an early
        grid-only run of the top with the specification's macro powers
-     - partition passes (0.5% share); top fails at 6.1% (run record 009)
+     - partition passes (0.5% share); top open: the sign-off solver reads
+       3.32% (VDD) and 4.28% (VSS) with each partition's current loaded at
+       its centre line, 1.33% and 1.41% at the worst point outside the
+       partitions, and the grid estimate 0.64% and 1.34% (run record 009)
    * - R8
      - Each slice was 16.72 + 14 + 16.72 um, a 14 um channel against the
        specification's 12 um limit, kept for tap rows that the sign-off tap

@@ -15,7 +15,7 @@ returns a hit flag and an entry index to the action stage.
 The flow-offload engine installs and removes entries, and software reaches
 the registers and hit bits over APB3.
 
-The block is delivered as the hardened top ``mfc_top`` (424 x 268 um),
+The block is delivered as the hardened top ``mfc_top`` (452.52 x 283.77 um),
 which contains four placed copies of the hardened partition
 ``mfc_partition`` and 66 SRAM macros. It is built on ASAP7 for 1.0 GHz.
 Its ports, registers and the outcome of each request are specified in the
@@ -149,9 +149,12 @@ across the block.
 The block has one supply pair, ``VDD`` and ``VSS``. Its grid is fed from
 the chip's bumps above it, modelled as 16 um pads on the block's M9 straps,
 on a square lattice of 50 um for each rail, with the ``VDD`` and ``VSS``
-lattices offset by 25 um in both directions. The chip's bump plan over the
-block must feed it at least that densely, or the block's drop figures do
-not hold.
+lattices offset by 25 um in both directions: ``VDD`` pads are centred at
+(25 + 50 i, 25 + 50 j) um and ``VSS`` pads at (50 + 50 i, 50 + 50 j) um from
+the block's lower left corner, 54 and 45 pads in all. Each pad lands on two
+of its rail's M9 straps, which are 1.6 um wide, one of each rail every 8 um,
+as on M8. The chip's bump plan over the block must feed it at least that
+densely, or the block's drop figures do not hold.
 
 The static drop inside the block is limited to 3% per rail, split into 2.5%
 for the top and 0.5% for the partition. Any drop above the M9 pads comes on
@@ -162,7 +165,11 @@ powers (2.0 mW per ``fakeram_256x64``, 1.5 mW per ``fakeram7_128x64`` and
 9 Sign-off Status
 =================
 
-Neither level is signed off yet, and no check has been run on a layout.
-The sign-off status and each open item are kept in the README and in
-``signoff/pending``. Views handed over before sign-off come from the best
-routed database, and the README states that they are not signed off.
+Neither level is signed off yet. Both levels have been routed to GDS and
+run through every check of the sign-off command; the partition is open on
+its mutants alone, and the top on IR drop, as computed with each
+partition's current loaded at its centre line, and on the partition's
+status. The sign-off status and each open item, with its figure, are kept
+in the README and in ``tb/pending``. Views handed over before sign-off come
+from the best routed database, and the README states that they are not
+signed off.

@@ -723,6 +723,9 @@ gathering the current of one strap pitch. A sheet model of the mesh
 50 um. At 50 um the mesh takes under a fifth of the top's 15.75 mV, and the
 rest is left for the vias and M7 stripes down to the partitions' M6 pins
 and for the spine's cell grid. At 100 um less than 5 mV would be left.
+M7 carries a 0.544 um stripe of each rail every 5.4 um, so that no point of
+a partition's 0.288 um M6 pin lies more than 2.7 um of M6 from a via up to
+M7.
 Each pad carries 50 x 50 um2 x 4.44 uA/um2 = 11 mA, and the top holds about
 45 pads of each rail. The grid scripts and the feed points of the IR check
 follow this lattice. The figures are estimates until the early grid-only

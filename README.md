@@ -20,10 +20,12 @@ with a record of each run that decided something.
 
 ## Status
 
-Figures below come from commit c2b1110, built from a clean build folder by
-`make final-partition` and `make route-top` (about 12 minutes on 8 threads)
-and judged by `signoff run` on each level (runs recorded in
-runs/signoff.csv). Nothing is signed off yet: no level has SIGNOFF PASS.
+Figures below come from the layout built at commit bc2cbbc (later commits
+change checks' reports and documents only): the partition by
+`make final-partition` and the top by `make route-top`, from a clean build
+folder in about 8 minutes on 8 threads, judged by `signoff run` on each
+level (figures recorded in runs/signoff.csv) and by the project's own
+checks. Nothing is signed off yet: no level has SIGNOFF PASS.
 
 RTL freeze: the RTL is frozen at commit 17aeea7 (the last RTL change, the
 subtable's declaration order, is 9e7fbb5). A later RTL change needs a reason
@@ -40,7 +42,15 @@ from a report, a review or a failing test, written in its commit message.
 - Top sign-off: every check passes but IR drop, and levels, which follows
   the partition's open mutants: timing, clocks, electrical, DRC, LVS,
   structure, crossings, equivalence, gate-level simulation, power, grid,
-  routing, macros and mutants pass (SIGNOFF FAIL on IR drop alone).
+  routing, macros and mutants pass. With the IR rows listed as tool rows
+  the verdict is SIGNOFF OPEN.
+- The top's grid and bump model as the specification gives them: a 50 um
+  lattice of 16 um pads for each rail, M8 and M9 straps every 8 um, M7
+  every 5.4 um (run record 009).
+- Flat timing of the top with the four partitions on each corner's sign-off
+  extraction passes in both modes at SS and FF (run record 009).
+- Scan shift through every chain of both levels and the four-state
+  simulation pass on this layout.
 - The six cases of the second review of the plan (R9 to R14 in
   doc/design_review.rst), each with its test.
 
@@ -50,36 +60,36 @@ CI (`.ci/run`) passed on a clean clone of commit 61119e7 with an empty HOME.
 
 | Item | Figure | Reason |
 |---|---|---|
-| `mfc_partition:mutants:all` | 24 of 30 caught, 26 needed | six survivors that change nothing at the top's ports (listed in tb/pending with each reason); the equivalence proof does not finish on the partition |
-| `mfc_top:ir:drop/VDD`, `drop/VSS` | 6.13% and 5.77% against 2.5% | the sign-off solver loads each partition's whole 124 mA on one node of each M6 pin strap along the partition's centre line; with the partitions' power left out the grid reads 1.76% and 2.11%, and the project's own grid estimate (`make grid-drop-top PARTITION_MW=78.37 TOP_LOGIC_MW=9`, partition power spread over its pins) reads 1.23% and 1.89%. Listed as a fault of the sign-off model; a heavier M8 and M9 mesh over the partitions was not tried |
+| `mfc_partition:mutants:all` | 24 of 30 caught, 26 needed | six survivors that change nothing at the top's ports (listed in tb/pending with each reason); the equivalence proof does not finish on the partition. Listed as a tool row; a better test for each has not been found |
+| `mfc_top:ir:drop/VDD`, `drop/VSS` | 3.32% and 4.28% against 2.5% | the sign-off solver loads each partition's whole current on the middle node of each of its M6 pin straps, along the partition's centre line, where the partition draws it over its whole area. In the same run the worst point outside the partitions reads 1.33% and 1.41%, and the project's grid estimate (`make grid-drop-top PARTITION_MW=78.37 TOP_LOGIC_MW=20 GRID_STAGE=15_fill`, each partition's power spread over its pins) reads 0.64% and 1.34%. Listed as tool rows; the own estimate stands in |
 | `mfc_top:levels` | partition OPEN | follows the partition's mutants |
-| own check `top_share_out_func` | 0.799 ns against 0.600 ns | the top's share of the partition's output paths, at `u_partition3/rsp_rank[1]`, from hold padding at the answer pins (run record 008) |
-| flat timing of the top with the four partitions, on each corner's sign-off extraction (`make flat-timing` with `FLAT_TOP_SPEF` and `FLAT_PARTITION_SPEF` at `build/signoff/LEVEL/parasitics/@CORNER@.spef`, run on c2b1110) | func at SS: setup -64 ps (TNS -0.92 ns), hold -74 ps; func at FF: hold -37 ps; shift: hold -74 ps at SS, -38 ps at FF | fails: sign-off at the top times the partitions by their Liberty views and passes, so the views hide misses at the boundary. The paths have not yet been read; the partition's views are written one corner a session and without set_driving_cell, so the difference lies elsewhere (clock latency of the views against the routed tree is the first suspect) |
-| scan shift and four-state simulations | not run on this build | last run before the routed top was rebuilt: chains of both levels shifted clean, no control output unknown after reset |
+| own check `top_share_out_func` | 0.843 ns against 0.600 ns | the top's share of the partition's output paths, at `u_partition3/rsp_rank[1]`, timed with propagated clocks: up to five load buffers on the wire from the answer pins to the merge registers and two or three hold buffers that FF calls for (run records 008 and 009) |
 
 
 ## Targets and Results
 
 The specification's targets are listed below against the measured results.
-Figures come from commit c2b1110, from the runs named in the last column. Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
+Figures come from the layout of commit bc2cbbc, from the runs named in the
+last column. Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
 setup uncertainty, hold also at FF. Every path through an SRAM, and the
 power and drop of the SRAMs, rest on the kit's typical-only views, so those
 figures are estimates.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| 1.0 GHz at SS, 5% OCV, 30 ps uncertainty: partition setup / hold | +64.4 ps / +14.3 ps | sign-off, mfc_partition, c2b1110 |
-| top setup / hold, func and shift | +51.6 ps / +11.1 ps | sign-off, mfc_top, c2b1110 |
+| 1.0 GHz at SS, 5% OCV, 30 ps uncertainty: partition setup / hold | +64.4 ps / +14.3 ps | sign-off, mfc_partition |
+| top setup / hold, func and shift | +60.1 ps / +14.1 ps | sign-off, mfc_top |
+| top and partitions timed flat, func (SS setup / SS hold / FF hold) | +61.6 ps / +27.2 ps / +14.1 ps | make flat-timing |
 | one lookup per cycle | 998 lookups/us | bench workload run |
 | latency at most 17 cycles | 12 cycles | bench workload run |
 | 16,384 entries | 16,384 | bench capacity run |
 | 66 SRAM macros | 64 in the partitions, 2 at the top | check-targets macro_count |
 | partition IR drop at most 0.5% | passes | sign-off, mfc_partition |
-| top IR drop at most 2.5% | 6.13% VDD, 5.77% VSS (open, see above) | sign-off, mfc_top |
-| power | 78.4 mW a partition, 338.6 mW the top | sign-off power check |
+| top IR drop at most 2.5% | 3.32% VDD, 4.28% VSS in sign-off (open, see above); 0.64% and 1.34% in the grid estimate | sign-off, mfc_top; make grid-drop-top |
+| power | 78.4 mW a partition, 338.2 mW the top | sign-off power check |
 | cells | 22,864 a partition, 7,112 top logic at synthesis | sign-off size |
 | top outline about 1.6:1, channels at most 12 um | 1.595:1, widest channel 11.88 um | check-targets |
-| partition port budget 60% | inputs 0.495 ns, outputs 0.799 ns of 0.600 ns | check-targets (outputs open) |
+| partition port budget 60% | inputs 0.496 ns, outputs 0.843 ns of 0.600 ns | check-targets (outputs open) |
 | coverage at least 90% | 97.9% lines, 97.0% branches | sign-off coverage, mfc_top |
 
 
