@@ -9,7 +9,7 @@ later. It holds 16,384 entries in 66 SRAM macros on ASAP7 (the buckets
 rebanked onto 256x64 pairs after the 256x128 shape was withdrawn), and is
 built at two levels: `mfc_partition`, placed four times, and `mfc_top`.
 
-![Routed partition (left) and top with its four partitions (right)](doc/images/layout.png)
+![Routed top with its four partitions, the spine between them](doc/images/layout.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst)
 and its ports and registers in [doc/interface.rst](doc/interface.rst).
@@ -54,7 +54,7 @@ from a report, a review or a failing test, written in its commit message.
 - The six cases of the second review of the plan (R9 to R14 in
   doc/design_review.rst), each with its test.
 
-CI (`.ci/run`) passed on a clean clone of commit 61119e7 with an empty HOME.
+CI (`.ci/run`) passed on a clean clone of commit e3af772 with an empty HOME.
 
 **Open**
 
