@@ -25,8 +25,14 @@ Specification.
 2 Hand-off Views
 ================
 
-The Makefile builds the following views from a clean checkout, for both
-levels.
+``make handoff`` builds the following views from a clean checkout, for both
+levels, and collects them in ``build/handoff/mfc_top`` and
+``build/handoff/mfc_partition``. Each Liberty view is written in a session
+that holds its corner alone, from the functional SDC without its
+``set_driving_cell`` command and without derates or clock uncertainty, so
+the chip applies its own. The SDCs take their port budgets from the mean
+clock arrival at the block's registers, through the clock arrival
+procedures of the sign-off installation that they source.
 
 ========== ==================================================================
 View       Contents

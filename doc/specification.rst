@@ -616,7 +616,11 @@ spine to the four partition clock pins and to the register groups at the
 west end, centre and east end of the spine. The top's tree reaches each
 partition clock pin earlier by the partition's insertion delay, as the
 partition's timing views give it, so the partitions' registers and the
-top's port registers are clocked together. The hit-bit macros are clocked
+top's port registers are clocked together. The tree builder takes the
+view's largest insertion delay, while the partition's registers spread over
+about 150 ps below it and its answer registers sit at the early end, so two
+buffers at each partition clock pin delay it by about 70 ps at SS. The
+hit-bit macros are clocked
 from the register tree. ``apb_clk`` enters beside ``clk`` and drives only
 the APB slave's registers at the spine centre.
 

@@ -234,3 +234,55 @@ clean-top:
 layout-picture: $(TOP_BUILD)/final.gds flow/layout_picture.py
 	mkdir -p doc/images
 	klayout -zz -r flow/layout_picture.py -rd gds=$< -rd out=doc/images/layout.png -rd width=900
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF abstract, Liberty and extracted parasitics at SS, TT and FF, final
+# netlist and the SDC of each mode, for each level. Each Liberty view is
+# written in a session of its own corner.
+HANDOFF_DIR    := $(BUILD)/handoff
+TOP_VIEWS_DIR  := $(TOP_BUILD)/views
+TOP_VIEW_LIBS  := $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/mfc_top_$(corner).lib)
+
+$(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export ABSTRACT_DIR := $(ABSTRACT_DIR)
+$(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export TOP_NETLIST  := $(TOP_SYNTH)
+$(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export TOP_SDC      := $(TOP_SDC)
+$(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export RESULTS_DIR  := $(TOP_BUILD)
+$(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export REPORTS_DIR  := $(TOP_REPORTS)
+$(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export VIEWS_DIR    := $(TOP_VIEWS_DIR)
+
+$(TOP_VIEWS_DIR)/mfc_top.lef: export VIEW   := lef
+$(TOP_VIEWS_DIR)/mfc_top.lef: export CORNER := SS
+$(TOP_VIEWS_DIR)/mfc_top.lef: $(TOP_BUILD)/15_fill.odb flow/top/views.tcl flow/top/load.tcl
+	mkdir -p $(TOP_VIEWS_DIR)
+	$(call layout,flow/top/views.tcl,$(TOP_VIEWS_DIR)/lef.log)
+	test -s $@
+
+$(TOP_VIEWS_DIR)/mfc_top_%.lib: export VIEW   := liberty
+$(TOP_VIEWS_DIR)/mfc_top_%.lib: export CORNER  = $*
+$(TOP_VIEWS_DIR)/mfc_top_%.lib: $(TOP_BUILD)/15_fill.odb $(TOP_SDC) flow/top/views.tcl flow/top/load.tcl
+	mkdir -p $(TOP_VIEWS_DIR)
+	$(call layout,flow/top/views.tcl,$(TOP_VIEWS_DIR)/liberty_$*.log)
+	test -s $@
+
+.PHONY: handoff
+handoff: route-top $(ABSTRACT_VIEWS) $(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/$(PARTITION) $(HANDOFF_DIR)/$(TOP)
+	cp $(PARTITION_DIR)/6_final.gds $(HANDOFF_DIR)/$(PARTITION)/$(PARTITION).gds
+	cp $(PARTITION_DIR)/6_final.v $(HANDOFF_DIR)/$(PARTITION)/$(PARTITION).v
+	cp $(ABSTRACT_DIR)/$(PARTITION).lef $(HANDOFF_DIR)/$(PARTITION)/
+	for corner in SS TT FF; do \
+	  cp $(ABSTRACT_DIR)/$(PARTITION)_$$corner.lib $(ABSTRACT_DIR)/$(PARTITION)_$$corner.spef $(HANDOFF_DIR)/$(PARTITION)/ || exit 1; \
+	  cp $(TOP_VIEWS_DIR)/$(TOP)_$$corner.lib $(TOP_VIEWS_DIR)/$(TOP)_$$corner.spef $(HANDOFF_DIR)/$(TOP)/ || exit 1; \
+	done
+	cp $(TOP_BUILD)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
+	cp $(TOP_BUILD)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
+	cp $(TOP_VIEWS_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)/
+	for mode in func shift; do \
+	  cp constraints/$(PARTITION).$$mode.sdc $(HANDOFF_DIR)/$(PARTITION)/ || exit 1; \
+	  cp constraints/$(TOP).$$mode.sdc $(HANDOFF_DIR)/$(TOP)/ || exit 1; \
+	done
+	ls -l $(HANDOFF_DIR)/$(PARTITION) $(HANDOFF_DIR)/$(TOP)
