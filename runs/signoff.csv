@@ -21,16 +21,16 @@ mfc_top,bench_latency_max_cycles,12
 mfc_top,bench_lookups_per_us,998
 mfc_top,bench_window_end_ns,31706
 mfc_top,bench_window_start_ns,10706
-mfc_top,cell_area_um2,2539.08
+mfc_top,cell_area_um2,2480
 mfc_top,core_area_um2,18847.6
 mfc_top,die_area_um2,128412
 mfc_top,excepted_endpoints,480
 mfc_top,exceptions,18
-mfc_top,hold_slack_ns,0.014073
+mfc_top,hold_slack_ns,0.011997
 mfc_top,max_delays_ns,6
 mfc_top,period_ns,1
-mfc_top,power_mw,338.205
-mfc_top,setup_slack_ns,0.060129
+mfc_top,power_mw,338.076
+mfc_top,setup_slack_ns,0.057382
 mfc_top,synth_cells,7112
 mfc_top,timed_endpoints,14822
-mfc_top,wire_length_um,408177
+mfc_top,wire_length_um,405249

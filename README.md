@@ -20,8 +20,8 @@ with a record of each run that decided something.
 
 ## Status
 
-Figures below come from the layout built at commit bc2cbbc (later commits
-change checks' reports and documents only): the partition by
+Figures below come from the layout built at commit af2bd15 (later commits
+change documents only): the partition by
 `make final-partition` and the top by `make route-top`, from a clean build
 folder in about 8 minutes on 8 threads, judged by `signoff run` on each
 level (figures recorded in runs/signoff.csv) and by the project's own
@@ -48,7 +48,8 @@ from a report, a review or a failing test, written in its commit message.
   lattice of 16 um pads for each rail, M8 and M9 straps every 8 um, M7
   every 5.4 um (run record 009).
 - Flat timing of the top with the four partitions on each corner's sign-off
-  extraction passes in both modes at SS and FF (run record 009).
+  extraction passes in both modes at SS and FF (run records 009 and 010).
+- Hand-off views of both levels by `make handoff` (run record 010).
 - Scan shift through every chain of both levels and the four-state
   simulation pass on this layout.
 - The six cases of the second review of the plan (R9 to R14 in
@@ -63,13 +64,13 @@ CI (`.ci/run`) passed on a clean clone of commit e3af772 with an empty HOME.
 | `mfc_partition:mutants:all` | 24 of 30 caught, 26 needed | six survivors that change nothing at the top's ports (listed in tb/pending with each reason); the equivalence proof does not finish on the partition. Listed as a tool row; a better test for each has not been found |
 | `mfc_top:ir:drop/VDD`, `drop/VSS` | 3.32% and 4.28% against 2.5% | the sign-off solver loads each partition's whole current on the middle node of each of its M6 pin straps, along the partition's centre line, where the partition draws it over its whole area. In the same run the worst point outside the partitions reads 1.33% and 1.41%, and the project's grid estimate (`make grid-drop-top PARTITION_MW=78.37 TOP_LOGIC_MW=20 GRID_STAGE=15_fill`, each partition's power spread over its pins) reads 0.64% and 1.34%. Listed as tool rows; the own estimate stands in |
 | `mfc_top:levels` | partition OPEN | follows the partition's mutants |
-| own check `top_share_out_func` | 0.843 ns against 0.600 ns | the top's share of the partition's output paths, at `u_partition3/rsp_rank[1]`, timed with propagated clocks: up to five load buffers on the wire from the answer pins to the merge registers and two or three hold buffers that FF calls for (run records 008 and 009) |
+| own check `top_share_out_func` | 0.747 ns against 0.600 ns | the top's share of the partition's output paths, at `u_partition3/rsp_rank[1]`, timed with propagated clocks. The partition's answer registers sit at the early end of its 150 ps spread of insertion delay, while the top's tree aligns the partition by the view's largest, so hold repair at FF pads the answer paths. A 71 ps delay at each partition clock pin took the share from 0.843 ns to 0.747 ns; more would break the input budget (0.565 ns of 0.600 ns). The remedy left is a partition tree that brings its port registers to one insertion delay (run records 008 to 010) |
 
 
 ## Targets and Results
 
 The specification's targets are listed below against the measured results.
-Figures come from the layout of commit bc2cbbc, from the runs named in the
+Figures come from the layout of commit af2bd15, from the runs named in the
 last column. Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
 setup uncertainty, hold also at FF. Every path through an SRAM, and the
 power and drop of the SRAMs, rest on the kit's typical-only views, so those
@@ -78,18 +79,18 @@ figures are estimates.
 | Target (specification) | Result | Run |
 |---|---|---|
 | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty: partition setup / hold | +64.4 ps / +14.3 ps | sign-off, mfc_partition |
-| top setup / hold, func and shift | +60.1 ps / +14.1 ps | sign-off, mfc_top |
-| top and partitions timed flat, func (SS setup / SS hold / FF hold) | +61.6 ps / +27.2 ps / +14.1 ps | make flat-timing |
+| top setup / hold, func and shift | +57.4 ps / +12.0 ps | sign-off, mfc_top |
+| top and partitions timed flat, func (SS setup / SS hold / FF hold) | +57.3 ps / +34.0 ps / +12.0 ps | make flat-timing |
 | one lookup per cycle | 998 lookups/us | bench workload run |
 | latency at most 17 cycles | 12 cycles | bench workload run |
 | 16,384 entries | 16,384 | bench capacity run |
 | 66 SRAM macros | 64 in the partitions, 2 at the top | check-targets macro_count |
 | partition IR drop at most 0.5% | passes | sign-off, mfc_partition |
 | top IR drop at most 2.5% | 3.32% VDD, 4.28% VSS in sign-off (open, see above); 0.64% and 1.34% in the grid estimate | sign-off, mfc_top; make grid-drop-top |
-| power | 78.4 mW a partition, 338.2 mW the top | sign-off power check |
+| power | 78.4 mW a partition, 338.1 mW the top | sign-off power check |
 | cells | 22,864 a partition, 7,112 top logic at synthesis | sign-off size |
 | top outline about 1.6:1, channels at most 12 um | 1.595:1, widest channel 11.88 um | check-targets |
-| partition port budget 60% | inputs 0.496 ns, outputs 0.843 ns of 0.600 ns | check-targets (outputs open) |
+| partition port budget 60% | inputs 0.565 ns, outputs 0.747 ns of 0.600 ns | check-targets (outputs open) |
 | coverage at least 90% | 97.9% lines, 97.0% branches | sign-off coverage, mfc_top |
 
 
@@ -112,4 +113,8 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make check-targets scan-shift four-state flat-timing` | the project's checks of what sign-off does not measure |
 | `signoff run signoff/mfc_partition.toml`, then `signoff/mfc_top.toml` | sign-off of each level |
 | `make signoff` | both levels to GDS, sign-off of each, and the project's own checks |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode) in `build/handoff` |
+| `make grid-drop-top PARTITION_MW=... TOP_LOGIC_MW=...` | the project's own static drop estimate of the top's grid, each partition's power spread over its pins |
+| `make bumps-top` | the bump feed points of the sign-off configuration, generated from the top's grid |
+| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad` | each of the project's checks on a bad input case, which it must fail |
 | `make layout-picture` | the picture above, from the routed top's GDS |
