@@ -288,10 +288,26 @@ if {$level eq "mfc_top"} {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr routed
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      set layer [$shape getTechLayer]
-      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $lowest} { lappend low [$net getName]; break }
+    # A path starts on the layer of a cell's pin, which is M1, and leaves it
+    # by a via; a second point before the next via is a wire on that layer.
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points 0
+    set layer ""
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                       $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set points 0
+        set layer [$decoder getLayer]
+      } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        incr points
+        if {$points >= 2 && $layer ne "NULL" && $layer ne "" && [$layer getRoutingLevel] < $lowest} {
+          lappend low [$net getName]
+          break
+        }
+      }
     }
   }
   if {$routed} {

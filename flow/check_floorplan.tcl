@@ -62,6 +62,8 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Fill cells take the room that is left, so they count as free.
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
