@@ -48,4 +48,6 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 26    top         GDS                +40.3    0         +11.4    46        0       n/a         n/a      008-top-outline-boundary
 27    top         GDS                +60.1    0         +14.1    10        0       2,539       n/a      009-top-grid-flat-timing
 28    top         GDS                +57.4    0         +12.0    8         0       2,480       n/a      010-top-partition-clock-handoff
+29    partition   GDS                +53.0    0         +13.7    n/a       0       n/a         n/a      011-partition-answer-clock
+30    top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      011-partition-answer-clock
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
