@@ -21,7 +21,7 @@ with a record of each run that decided something.
 ## Status
 
 Figures below come from the layout built at commit af2bd15 (later commits
-change documents only): the partition by
+change documents and the target check only): the partition by
 `make final-partition` and the top by `make route-top`, from a clean build
 folder in about 8 minutes on 8 threads, judged by `signoff run` on each
 level (figures recorded in runs/signoff.csv) and by the project's own
@@ -64,7 +64,7 @@ CI (`.ci/run`) passed on a clean clone of commit b98853a with an empty HOME.
 | `mfc_partition:mutants:all` | 24 of 30 caught, 26 needed | six survivors that change nothing at the top's ports (listed in tb/pending with each reason); the equivalence proof does not finish on the partition. Listed as a tool row; a better test for each has not been found |
 | `mfc_top:ir:drop/VDD`, `drop/VSS` | 3.32% and 4.28% against 2.5% | the sign-off solver loads each partition's whole current on the middle node of each of its M6 pin straps, along the partition's centre line, where the partition draws it over its whole area. In the same run the worst point outside the partitions reads 1.33% and 1.41%, and the project's grid estimate (`make grid-drop-top PARTITION_MW=78.37 TOP_LOGIC_MW=20 GRID_STAGE=15_fill`, each partition's power spread over its pins) reads 0.64% and 1.34%. Listed as tool rows; the own estimate stands in |
 | `mfc_top:levels` | partition OPEN | follows the partition's mutants |
-| own check `top_share_out_func` | 0.747 ns against 0.600 ns | the top's share of the partition's output paths, at `u_partition3/rsp_rank[1]`, timed with propagated clocks. The partition's answer registers sit at the early end of its 150 ps spread of insertion delay, while the top's tree aligns the partition by the view's largest, so hold repair at FF pads the answer paths. A 71 ps delay at each partition clock pin took the share from 0.843 ns to 0.747 ns; more would break the input budget (0.565 ns of 0.600 ns). The remedy left is a partition tree that brings its port registers to one insertion delay (run records 008 to 010) |
+| own check `top_share_out_func` | 0.747 ns against 0.600 ns | the top's share of the partition's output paths, at `u_partition3/rsp_rank[1]`, timed with propagated clocks. The top's tree aligns each partition's clock pin by the view's largest insertion delay (about 380 ps at SS, registers behind the partition's clock gates), while its port registers sit at a mean of 268 ps, so hold repair at FF pads the answer paths. Tried: a 71 ps delay at each partition clock pin (kept: 0.843 to 0.747 ns, input share 0.496 to 0.565 ns); the answer registers clocked later inside the partition (both budgets met, 0.597 and 0.573 ns, but the partition's port skew failed at 108 ps against 50 ps, rejected). Both budgets at once need the top's boundary paths shortened as well (run records 008 to 011) |
 
 
 ## Targets and Results
@@ -89,6 +89,8 @@ figures are estimates.
 | top IR drop at most 2.5% | 3.32% VDD, 4.28% VSS in sign-off (open, see above); 0.64% and 1.34% in the grid estimate | sign-off, mfc_top; make grid-drop-top |
 | power | 78.4 mW a partition, 338.1 mW the top | sign-off power check |
 | cells | 22,864 a partition, 7,112 top logic at synthesis | sign-off size |
+| SLVT cells at most 28% of each level | partition 0.0%, top 4.3% of placed cells | check-targets |
+| partition starting utilization 54% | 53.4% at the floorplan, 59.0% placed | check-targets |
 | top outline about 1.6:1, channels at most 12 um | 1.595:1, widest channel 11.88 um | check-targets |
 | partition port budget 60% | inputs 0.565 ns, outputs 0.747 ns of 0.600 ns | check-targets (outputs open) |
 | coverage at least 90% | 97.9% lines, 97.0% branches | sign-off coverage, mfc_top |
