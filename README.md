@@ -22,8 +22,8 @@ with a record of each run that decided something.
 
 Figures below come from the layout built at commit af2bd15 (later commits
 change documents and the target check only): the partition by
-`make final-partition` and the top by `make route-top`, from a clean build
-folder in about 8 minutes on 8 threads, judged by `signoff run` on each
+`make final-partition` and the top by `make route-top` (about 8 minutes
+from a clean build folder on 8 threads), judged by `signoff run` on each
 level (figures recorded in runs/signoff.csv) and by the project's own
 checks. Nothing is signed off yet: no level has SIGNOFF PASS.
 
