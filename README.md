@@ -55,7 +55,7 @@ from a report, a review or a failing test, written in its commit message.
 - The six cases of the second review of the plan (R9 to R14 in
   doc/design_review.rst), each with its test.
 
-CI (`.ci/run`) passed on a clean clone of commit b98853a with an empty HOME.
+CI (`.ci/run`) passed on a clean clone of commit dcc0266 with an empty HOME.
 
 **Open**
 
