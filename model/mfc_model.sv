@@ -12,7 +12,7 @@ package mfc_model_pkg;
   localparam int ENTRIES          = 16384;
   localparam int KEY_BITS         = 384;
   localparam int HASH_GROUPS      = 5;
-  localparam int HASH_TAPS        = 3;
+  localparam int HASH_TAPS_MAX    = 4;
   localparam int MAX_ROWS         = 80;
 
   localparam bit [31:0] HASH_SEED        = 32'h2545_F491;
@@ -119,7 +119,7 @@ package mfc_model_pkg;
 
     function void build_matrix();
       bit [31:0] x;
-      int        found [HASH_TAPS];
+      int        found [HASH_TAPS_MAX];
       int        count;
       int        row;
       bit        seen;
@@ -132,7 +132,7 @@ package mfc_model_pkg;
       for (int group = 0; group < HASH_GROUPS; group++) begin
         for (int i = 0; i < group_cover(group); i++) begin
           count = 0;
-          while (count < HASH_TAPS) begin
+          while (count < group_taps(group, i)) begin
             x   = xorshift(x);
             row = int'(x % group_width(group));
             seen = 1'b0;
@@ -147,6 +147,17 @@ package mfc_model_pkg;
           end
         end
       end
+    endfunction
+
+    // Signature columns take 2, 3, 4, 3 taps in turn, the other groups 3
+    function int group_taps(int group, int i);
+      if (group != 4)
+        return 3;
+      case (i % 4)
+        0:       return 2;
+        2:       return 4;
+        default: return 3;
+      endcase
     endfunction
 
     function bit parity(key_t value, int group, int row);

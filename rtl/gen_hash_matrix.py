@@ -8,7 +8,6 @@ import pathlib
 import sys
 
 KEY_BITS = 384
-TAPS = 3
 SEED = 0x2545F491
 BEGIN = "  // BEGIN GENERATED HASH MATRIX"
 END = "  // END GENERATED HASH MATRIX"
@@ -21,6 +20,15 @@ GROUPS = [
     ("HASH_BUCKET_ROWS", 8, 384),
     ("HASH_SIG_ROWS", 32, 384),
 ]
+
+# Deepest XOR tree of each group, as row weights, from the first draw
+WEIGHT_LIMITS = {
+    "HASH_META_ROWS": 15,
+    "HASH_L2_ROWS": 44,
+    "HASH_L3_ROWS": 88,
+    "HASH_BUCKET_ROWS": 155,
+    "HASH_SIG_ROWS": 48,
+}
 
 # Package constants for the output widths
 WIDTH_NAMES = {
@@ -40,6 +48,16 @@ def xorshift32(state):
         yield state
 
 
+# With three taps in every column of two groups that cover the whole key,
+# the XOR of each group's rows is the parity of the key, and one row of the
+# matrix follows from the others. The signature group therefore takes two
+# taps in every column i with i mod 4 = 0 and four where i mod 4 = 2.
+def taps(name, column):
+    if name == "HASH_SIG_ROWS":
+        return {0: 2, 2: 4}.get(column % 4, 3)
+    return 3
+
+
 def draw_matrix():
     generator = xorshift32(SEED)
     matrix = {}
@@ -47,7 +65,7 @@ def draw_matrix():
         rows = [0] * width
         for column in range(covered):
             taken = []
-            while len(taken) < TAPS:
+            while len(taken) < taps(name, column):
                 row = next(generator) % width
                 if row not in taken:
                     taken.append(row)
@@ -62,9 +80,23 @@ def check_matrix(matrix):
         rows = matrix[name]
         for column in range(KEY_BITS):
             ones = sum((row >> column) & 1 for row in rows)
-            expected = TAPS if column < covered else 0
+            expected = taps(name, column) if column < covered else 0
             if ones != expected:
                 sys.exit(f"error: {name} column {column} has {ones} ones, expected {expected}")
+        weight = max(bin(row).count("1") for row in rows)
+        if weight > WEIGHT_LIMITS[name]:
+            sys.exit(f"error: {name} has a row of {weight} taps, more than {WEIGHT_LIMITS[name]}")
+
+    # Every output must be free of the others, over all groups at once
+    basis = {}
+    for name, width, covered in GROUPS:
+        for index, row in enumerate(matrix[name]):
+            value = row
+            while value and (value.bit_length() - 1) in basis:
+                value ^= basis[value.bit_length() - 1]
+            if not value:
+                sys.exit(f"error: {name} row {index} is the XOR of other rows of the matrix")
+            basis[value.bit_length() - 1] = value
 
 
 def emit_section(matrix):
