@@ -316,13 +316,15 @@ Group Name        Width   Key bits covered  Taps
 1     L2 index    13      0 to 159          3
 2     L3 index    13      0 to 319          3
 3     bucket      8       0 to 383          3
-4     signature   32      0 to 383          3
+4     signature   32      0 to 383          3, 2, 3, 4
 ===== =========== ======= ================= ====
 
 Output bit j of a group is the XOR of the masked key bits i whose column has
-a 1 in row j. Every column of a group has exactly three ones, so each key
-bit feeds three outputs of each group that covers it. The same matrix
-serves every subtable of every partition.
+a 1 in row j. Every column of groups 0 to 3 has exactly three ones, so each
+key bit feeds three outputs of each of these groups that covers it. In the
+signature group, column i has two ones where i mod 4 is 1, four where it is
+3 and three otherwise, which keeps the average at three (section 4.5). The
+same matrix serves every subtable of every partition.
 
 4.2 Drawing the matrix
 ----------------------
@@ -336,9 +338,15 @@ The matrix is drawn from a 32-bit xorshift generator with the state
 
 and yields the new x. Groups are drawn in order 0 to 4, and within a group
 the columns in order of key bit i from 0. For each column, steps are taken
-until three different rows are found: each step yields row ``x mod width``,
-which is kept unless the column already has it. The generator is not
-restarted between columns or groups.
+until as many different rows are found as the column has ones: each step
+yields row ``x mod width``, which is kept unless the column already has it.
+The generator is not restarted between columns or groups.
+
+The generator script of the package checks each column's count of ones, that
+no row of a group is heavier than in the first draw (15, 44, 88, 155 and 48
+taps for groups 0 to 4, so the XOR trees are no deeper), that the 74 rows of
+the five groups are linearly independent, and that no two or three key bits
+have bucket and signature columns whose XOR is zero.
 
 4.3 Signature zero
 ------------------
@@ -355,14 +363,26 @@ bit ``index[5:0]`` of that word. The bucket selects one of 256 addresses of
 the bucket pair. Slots 0 and 1 lie in bank 0 (bits 31:0 and 63:32) and
 slots 2 and 3 in bank 1.
 
-4.5 Parity
-----------
+4.5 Independence
+----------------
 
-Every column has three ones in each group, so the XOR of all bucket bits
-equals the XOR of all raw signature bits for any key. Two keys in one
-bucket therefore never have signatures that differ in exactly one bit, and
-a slot carries 31 bits of information about its key. The rate of false
-candidates that the action stage rejects is set by those 31 bits.
+With three ones in every column of two groups that cover the whole key, the
+XOR of all bucket bits and the XOR of all signature bits would both equal the
+parity of the masked key. One of the 40 bucket and signature bits would then
+follow from the others. The mixed counts of the signature group break that
+tie, since the XOR of its bits is the parity of the key bits with even i
+alone. Over the whole key all 74 rows of the matrix are linearly independent,
+so two keys in one bucket can have signatures that differ in any one chosen
+bit, and a slot carries 32 bits about its key.
+
+A subtable's mask removes key bits before the hash. What a slot carries is
+then the rank of the bucket and signature rows restricted to the kept bits,
+which can be less than 40 for a narrow mask. Two different masked keys with
+one bucket and one signature in one subtable cannot be told apart: the second
+insert completes as ``exists`` with the first entry's index (Maipo-MFC
+Interface and Register Reference). No two or three key bits have bucket and
+signature columns whose XOR is zero, so keys that differ in up to three kept
+bits never meet in this way.
 
 5 Latency and Throughput
 ========================
@@ -791,7 +811,7 @@ Line                                Run        Bound
 ``FIGURE lookups_per_us N``         workload   at least 992
 ``FIGURE latency_max_cycles N``     workload   at most 17
 ``FIGURE capacity_entries N``       capacity   the configured capacity,
-                                               at least 12,288
+                                               at least 16,384
 =================================== ========== ===========================
 
 The workload run offers a lookup in every cycle with one install for every

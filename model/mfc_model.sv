@@ -149,13 +149,13 @@ package mfc_model_pkg;
       end
     endfunction
 
-    // Signature columns take 2, 3, 4, 3 taps in turn, the other groups 3
+    // Signature columns take 3, 2, 3, 4 taps in turn, the other groups 3
     function int group_taps(int group, int i);
       if (group != 4)
         return 3;
       case (i % 4)
-        0:       return 2;
-        2:       return 4;
+        1:       return 2;
+        3:       return 4;
         default: return 3;
       endcase
     endfunction

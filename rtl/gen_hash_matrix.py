@@ -51,10 +51,10 @@ def xorshift32(state):
 # With three taps in every column of two groups that cover the whole key,
 # the XOR of each group's rows is the parity of the key, and one row of the
 # matrix follows from the others. The signature group therefore takes two
-# taps in every column i with i mod 4 = 0 and four where i mod 4 = 2.
+# taps in every column i with i mod 4 = 1 and four where i mod 4 = 3.
 def taps(name, column):
     if name == "HASH_SIG_ROWS":
-        return {0: 2, 2: 4}.get(column % 4, 3)
+        return {1: 2, 3: 4}.get(column % 4, 3)
     return 3
 
 
@@ -97,6 +97,28 @@ def check_matrix(matrix):
             if not value:
                 sys.exit(f"error: {name} row {index} is the XOR of other rows of the matrix")
             basis[value.bit_length() - 1] = value
+
+    # Two keys that differ in two or three bits must not share both bucket
+    # and signature, or the second of them could never be installed in an
+    # exact-match subtable.
+    columns = []
+    for column in range(KEY_BITS):
+        value = 0
+        for name in ("HASH_BUCKET_ROWS", "HASH_SIG_ROWS"):
+            for row in matrix[name]:
+                value = (value << 1) | ((row >> column) & 1)
+        columns.append(value)
+    seen = {}
+    for first in range(KEY_BITS):
+        for second in range(first + 1, KEY_BITS):
+            pair = columns[first] ^ columns[second]
+            if pair == 0:
+                sys.exit(f"error: key bits {first} and {second} share bucket and signature")
+            seen.setdefault(pair, (first, second))
+    for third in range(KEY_BITS):
+        if columns[third] in seen and third not in seen[columns[third]]:
+            first, second = seen[columns[third]]
+            sys.exit(f"error: key bits {first}, {second} and {third} share bucket and signature")
 
 
 def emit_section(matrix):
