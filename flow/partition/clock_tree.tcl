@@ -59,7 +59,15 @@ if {[llength $leaves] == 0} { error "clock tree: no leaf net of the register tre
 
 # Each SRAM's clock pin lies at the top of its channel wall, up to 60 um from
 # the nearest leaf, so it gets a buffer of its own beside the pin.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 set sram_buffer [[ord::get_db] findMaster $clock_sram_buffer]
+set sram_buffers {}
 set index 0
 foreach iterm $sram_pins {
   set box [$iterm getBBox]
@@ -87,11 +95,70 @@ foreach iterm $sram_pins {
   $iterm connect $net
   $buffer setLocation $pin_x [expr {$pin_y - 4 * [ord::microns_to_dbu $row_height]}]
   $buffer setPlacementStatus PLACED
+  lappend sram_buffers $buffer
   puts [format "clock tree: %s from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
     [ord::dbu_to_microns $best_distance]]
   incr index
 }
 global_connect
+
+# ----------------------------------------------------------------------------
+# SRAM clocks in the registers' window
+# ----------------------------------------------------------------------------
+
+# Behind a leaf, the SRAM buffer and its long wire put each SRAM about
+# 110 ps after the registers at SS. The partition's timing view then gives
+# that as its insertion delay, and the top balances the partition's clock pin
+# by it, ahead of the port registers. Each SRAM buffer is therefore moved up
+# the tree, one level at a time, while that brings its SRAM closer to the
+# registers' mean clock arrival.
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene SS -digits 2 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock tree: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  lappend arrivals [clock_arrival $pin]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "clock tree: register mean clock arrival %.1f ps at SS, %d registers" $register_mean [llength $arrivals]]
+
+foreach buffer $sram_buffers {
+  set sram_pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
+  set sram_pin [lindex $sram_pin 0]
+  set arrival [clock_arrival $sram_pin]
+  set start $arrival
+  while {1} {
+    set feed   [[$buffer findITerm A] getNet]
+    set driver [net_driver $feed]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set parent [[$driver findITerm A] getNet]
+    if {$parent eq "NULL"} break
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+    estimate_parasitics -placement
+    set moved [clock_arrival $sram_pin]
+    if {abs($moved - $register_mean) >= abs($arrival - $register_mean)} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $moved
+  }
+  puts [format "clock tree: %s from %s, clock arrival %.1f ps, was %.1f ps" [get_full_name $sram_pin] \
+    [[[$buffer findITerm A] getNet] getName] $arrival $start]
+}
 
 # ----------------------------------------------------------------------------
 # Timing behind the tree

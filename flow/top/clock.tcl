@@ -37,8 +37,9 @@ if {[llength $regfile_pins] != 4} { error "clock: [llength $regfile_pins] regist
 # One tree for each clock port. The partitions' clock pins are sinks whose
 # insertion delay the tree builder reads from the partition's timing view
 # (max_clock_tree_path), so each is reached that much earlier than the top's
-# own registers. The skew bound keeps the port registers within the
-# specification's window.
+# own registers. The partition's tree keeps its SRAMs in its registers'
+# window, so that delay is also that of its port registers. The skew bound
+# keeps the port registers within the specification's window.
 clock_tree_synthesis \
   -root_buf  BUFx12f_ASAP7_75t_R \
   -buf_list  {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
@@ -115,36 +116,6 @@ foreach inst [lsort -unique [lmap pin $regfile_pins {$pin getInst}]] {
   incr index
 }
 
-# ----------------------------------------------------------------------------
-# Partition clock pins
-# ----------------------------------------------------------------------------
-
-# The tree builder reaches each partition's clock pin earlier by the largest
-# insertion delay of the partition's view (max_clock_tree_path, about 380 ps
-# at SS), but the partition's registers spread from about 230 ps to 380 ps,
-# and its answer registers sit at the early end. They then fired about
-# 110 ps before the top's merge registers, whose hold repair at FF padded
-# every answer path with about 400 ps of hold buffers at SS (run record 009).
-# A chain of two buffers at each partition's clock pin, on the spine side,
-# delays it by about 70 ps at SS and moves the partition's registers towards
-# the top's. More delay would break the budget of the partition's inputs,
-# whose share of the cycle grew from 0.496 ns to 0.565 ns of 0.600 ns.
-set partition_clock_cells {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "mfc_partition"} continue
-  lassign [[$inst findITerm clk] getAvgXY] - px py
-  set step [expr {$py > $die_middle ? -1.0 : 1.0}]
-  set index 0
-  foreach cell $partition_clock_cells {
-    incr index
-    set x [ord::dbu_to_microns $px]
-    set y [expr {[ord::dbu_to_microns $py] + $step * 1.5 * $index}]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/clk] -location [list $x $y] \
-      -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay
-  }
-  puts "clock: [llength $partition_clock_cells] buffers ahead of [$inst getName]/clk"
-}
 detailed_placement
 
 # ----------------------------------------------------------------------------
