@@ -134,7 +134,8 @@ those of the Maipo-MFC Specification.
        or wait in a result FIFO and miss the 17-cycle bound. With 16
        credits the loop of at least 17 cycles (12 to the result, 4 in the
        action stage, 1 into the credit register) caps the rate at 16/17, or
-       941 lookups per us, against 992.
+       941 lookups per us, against 992. With the later spine register
+       stage the loop is 20 cycles (specification section 5.3).
      - high
      - A credit is reserved when a request is accepted. The block grants 32
        credits against the action stage's receive buffer of 32 results, and
@@ -210,5 +211,127 @@ the partition                    partition's cell band (run record 003)
 Merge compares the partitions    Less logic after the partitions' answer
 in pairs before a register and   pins, against the partition's output
 picks the best pair in the next  budget (run record 008). The result
-cycle                            still leaves at edge 12
+cycle                            still left at edge 12
 ================================ =========================================
+
+4 Reviews of Later Changes
+==========================
+
+Two later changes touch the architecture: a new draw of the hash matrix and
+a spine register stage. Each was read as the plan was, by a reader who had
+no part in it, working concrete cases through the change, and each finding
+was fixed before the layout was rebuilt.
+
+4.1 Hash matrix
+---------------
+
+With three ones in every column of every group, the XOR of the bucket bits
+equalled the XOR of the signature bits for every key, so a slot carried 31
+bits about its key. The signature group was redrawn with a mixed count of
+ones by column (specification section 4). The reading worked the rank, the
+row weights and XOR depth, the model's own drawing against the package, a
+redraw from the specification's text alone, the signature-zero substitution,
+the false-candidate rate, every mask of the testbench and the filters. Its
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - The testbench still built keys for the old parity. Its filters run
+       failed on the new draw (a zero-signature twin built wrong, and a
+       case built for one outcome that ended with another).
+     - high
+     - The testbench steers all 74 rows of the matrix.
+     - filters run
+     - passes
+   * - H2
+     - The first redraw (2, 3, 4, 3 ones by column) gave key bits 89 and 213
+       identical bucket and signature columns. A key and the key with both
+       bits flipped met in one bucket with one signature, so in an
+       exact-match subtable the second could never be installed.
+     - medium
+     - Signature columns take 3, 2, 3, 4 ones. The generator fails if any
+       two or three key bits have bucket and signature columns whose XOR
+       is zero, and was seen to fail on the first redraw.
+     - generator check, collision run
+     - passes
+   * - H3
+     - Section 4.5 stated 32 bits a slot without condition, but a narrow
+       mask leaves fewer independent bucket and signature rows (mask
+       profile 0 of the testbench has no tap in signature row 1).
+     - low
+     - Section 4.5 holds the claim to the whole key and states that a
+       masked subtable carries the rank of its kept rows, and that the
+       block cannot tell a signature collision from a duplicate.
+     - none (document)
+     - fixed
+   * - H4
+     - The package and the model were changed in one commit and the
+       specification's drawing rule in a later one, so the text alone gave
+       the old matrix in between.
+     - low
+     - The draw's later fix changed the generator, package, model and
+       specification in one commit.
+     - generator ``--check``
+     - fixed
+
+
+4.2 Spine register stage
+------------------------
+
+Each partition's answer enters a spine register beside its pins before the
+compares of the merge, and the result leaves at edge 13 (specification
+section 8.2). The reading traced a lookup cycle by cycle through the merge,
+ran the merge against a reference over 200,000 cycles of ties, misses and
+back-to-back lookups, and worked the credits, the hit bits, install
+ordering, a core reset in each stage, scan and clock gating, and every
+statement of the latency in the documents. Its findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The mixed run with seed 2 read ENABLE as 0xa088 against 0x8088. An
+       ENABLE write predicted to fail met the end of a flush, succeeded,
+       and the testbench's model kept the old enables. The fault was in
+       the testbench (HEAD failed the same way with seed 21), and the
+       shift of one cycle moved seed 2 into its window.
+     - high
+     - The model follows every ENABLE write that ends without an error.
+     - mixed run, seeds 1 and 2
+     - passes
+   * - S2
+     - During an ENABLE write the testbench accepted only the old or the
+       new set of enables, but the block applies the write one subtable a
+       cycle. A lookup in the control run with seed 3 met an intermediate
+       set and was failed though right.
+     - medium
+     - Every intermediate set, in ascending subtable order, is accepted
+       during the write.
+     - control run
+     - passes
+   * - S3
+     - Section 5.3 left out the cycle from the result register to the
+       action stage, so the credit return that keeps full rate was stated
+       one cycle too long (17 cycles, where 17 gave 969 lookups per us).
+     - medium
+     - The loop is 20 cycles, full rate holds with credits returned within
+       16 cycles, and the caps with 16 credits are 16/20 and 16/19.
+     - workload run
+     - fixed

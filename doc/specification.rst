@@ -221,8 +221,10 @@ Edge  Place             Registered result
 9     partition         four signature compares in the read cycle, hit and
                         slot registered
 10    partition         best-ranked hit of the partition, answer register
-11    top, east         best-ranked hit of each pair of partitions
-12    top, east         best pair picked, result output register
+11    top, spine        spine register of each partition's answer, beside
+                        its pins
+12    top, east         best-ranked hit of each pair of partitions
+13    top, east         best pair picked, result output register
 ===== ================= ======================================================
 
 A slot that passes the command register at edge 2 uses the filter macros at
@@ -390,12 +392,13 @@ bits never meet in this way.
 5.1 Latency
 -----------
 
-A request accepted at edge 0 leaves the result output register at edge 12,
-so the latency is 12 cycles against the specification's bound of 17.
+A request accepted at edge 0 leaves the result output register at edge 13,
+so the latency is 13 cycles against the specification's bound of 17.
 Credits are reserved at acceptance (section 5.3), so a result does not wait
-and the latency does not depend on traffic. The 5 spare cycles are kept
-for register stages in the spine, should placement call for them. Each
-such stage adds one cycle at the result port.
+and the latency does not depend on traffic. One of the 5 spare cycles went
+to the spine register stage of edge 11 (section 8.2). The 4 left are kept
+for further register stages, each of which adds one cycle at the result
+port.
 
 5.2 Throughput
 --------------
@@ -423,20 +426,21 @@ workload run.
 ========================================= ======
 Step                                      Cycles
 ========================================= ======
-acceptance to result output register      12
+acceptance to result output register      13
+result register to the action stage       1
 action stage, result to ``res_credit``    4
 ``res_credit`` into the credit register   1
 credit register to ``lkp_ready``          1
-loop                                      18
+loop                                      20
 ========================================= ======
 
 One lookup per cycle needs as many credits as the loop has cycles. With 32
 credits the full rate holds while the action stage returns each credit
-within 18 cycles of taking its result, against the 4 that it takes.
+within 16 cycles of taking its result, against the 4 that it takes.
 
-Fewer credits would limit the rate. With 16 the cap is 16/18 of a lookup
-per cycle (889 per us), and even a ready taken straight from the counter,
-which shortens the loop to 17 cycles, gives only 16/17 (941 per us). Both
+Fewer credits would limit the rate. With 16 the cap is 16/20 of a lookup
+per cycle (800 per us), and even a ready taken straight from the counter,
+which shortens the loop to 19 cycles, gives only 16/19 (842 per us). Both
 are below 992.
 
 6 Memories
@@ -637,12 +641,13 @@ west end, centre and east end of the spine. The top's tree reaches each
 partition clock pin earlier by the partition's insertion delay, as the
 partition's timing views give it, so the partitions' registers and the
 top's port registers are clocked together. The tree builder takes the
-view's largest insertion delay, while the partition's registers spread over
-about 150 ps below it and its answer registers sit at the early end, so two
-buffers at each partition clock pin delay it by about 70 ps at SS. The
-hit-bit macros are clocked
-from the register tree. ``apb_clk`` enters beside ``clk`` and drives only
-the APB slave's registers at the spine centre.
+view's largest insertion delay. The partition's tree therefore hangs each
+SRAM's clock buffer at the level of its own tree that brings the SRAM
+nearest the registers' mean clock arrival, so the largest insertion delay
+is within a few tens of picoseconds of the port registers' own. The
+hit-bit macros are clocked from the register tree. ``apb_clk`` enters
+beside ``clk`` and drives only the APB slave's registers at the spine
+centre.
 
 8 Timing Budgets
 ================
@@ -681,8 +686,12 @@ delay on its data ports. The top therefore has 600 ps for each path between
 one of its registers and a partition pin, and the partition has
 1,000 - 600 - 30 = 370 ps between a pin and its register. The longest
 top path is the answer of a west partition to the merge at the east end of
-the spine. If it misses, a spine register stage is added from the spare
-latency of section 5.1.
+the spine. With the compare of each pair of partitions between the pins and
+the merge registers, that path took 0.713 ns of the top's 0.600 ns, so each
+partition's answer (valid, hit, rank and index) enters a spine register
+beside its pins at edge 11, and the compares run in the next cycle. The
+install sequencer still takes the answer's status and index from the pins,
+within the budget.
 
 8.3 Macro paths
 ---------------

@@ -22,6 +22,31 @@ module mfc_merge
 );
 
   // --------------------------------------------------------------------------
+  // Spine registers
+  // --------------------------------------------------------------------------
+
+  // Each partition's answer enters a register beside its pins, so that the
+  // wire along the spine and the compares run in the next cycle.
+  logic [PARTITIONS-1:0]                       spine_valid;
+  logic [PARTITIONS-1:0]                       spine_hit;
+  logic [PARTITIONS-1:0][RANK_BITS-1:0]        spine_rank;
+  logic [PARTITIONS-1:0][PART_INDEX_BITS-1:0]  spine_index;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      spine_valid <= '0;
+    end else begin
+      spine_valid <= rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spine_hit   <= rsp_hit;
+    spine_rank  <= rsp_rank;
+    spine_index <= rsp_index;
+  end
+
+  // --------------------------------------------------------------------------
   // Pairwise compare
   // --------------------------------------------------------------------------
 
@@ -29,7 +54,7 @@ module mfc_merge
   // subtable numbers.
   logic [PARTITIONS-1:0] hit;
 
-  assign hit = rsp_valid & rsp_hit & {PARTITIONS{lookup_valid}};
+  assign hit = spine_valid & spine_hit & {PARTITIONS{lookup_valid}};
 
   logic [1:0]                 pair_hit;
   logic [1:0][RANK_BITS-1:0]  pair_rank;
@@ -38,14 +63,14 @@ module mfc_merge
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       logic low_wins;
-      low_wins = hit[2*pair] && (!hit[2*pair+1] || rsp_rank[2*pair] <= rsp_rank[2*pair+1]);
+      low_wins = hit[2*pair] && (!hit[2*pair+1] || spine_rank[2*pair] <= spine_rank[2*pair+1]);
       pair_hit[pair] = hit[2*pair] || hit[2*pair+1];
       if (low_wins) begin
-        pair_rank[pair]  = rsp_rank[2*pair];
-        pair_index[pair] = {2'(2*pair), rsp_index[2*pair]};
+        pair_rank[pair]  = spine_rank[2*pair];
+        pair_index[pair] = {2'(2*pair), spine_index[2*pair]};
       end else begin
-        pair_rank[pair]  = rsp_rank[2*pair+1];
-        pair_index[pair] = {2'(2*pair+1), rsp_index[2*pair+1]};
+        pair_rank[pair]  = spine_rank[2*pair+1];
+        pair_index[pair] = {2'(2*pair+1), spine_index[2*pair+1]};
       end
     end
   end
@@ -54,9 +79,7 @@ module mfc_merge
   // Pair register
   // --------------------------------------------------------------------------
 
-  // Only the pairwise compare lies between the partitions' answer pins and
-  // a register, so that the top keeps within its share of the cycle at the
-  // partition boundary. The final pick runs in the next cycle.
+  // The final pick runs in the next cycle.
   logic [1:0]                 held_hit;
   logic [1:0][RANK_BITS-1:0]  held_rank;
   logic [1:0][INDEX_BITS-1:0] held_index;

@@ -196,8 +196,9 @@ module mfc_top
   // Tag pipeline
   // --------------------------------------------------------------------------
 
-  // Stages 1 to 10 carry each lookup's valid and tag beside the partitions
-  localparam int TAG_STAGES = 10;
+  // Stages 1 to 11 carry each lookup's valid and tag beside the partitions
+  // and the spine registers
+  localparam int TAG_STAGES = 11;
 
   logic [TAG_STAGES-1:0]               stage_valid;
   logic [TAG_STAGES-1:0][TAG_BITS-1:0] stage_tag;
