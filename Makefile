@@ -32,6 +32,19 @@ $(KIT_STAMP): flow/kit_setup.tcl
 	tclsh flow/kit_setup.tcl $(FLOW_HOME)/platforms/asap7 $(KIT)
 	touch $@
 
+# The script's own check must fail on a copy that holds a withdrawn view
+# again, here the installed platform's LEF of the 256x128 shape.
+KIT_BAD = $(BAD_DIR)/kit
+
+.PHONY: kit-setup-bad
+kit-setup-bad: $(KIT_STAMP)
+	rm -rf $(KIT_BAD) && mkdir -p $(dir $(KIT_BAD))
+	cp -a $(KIT) $(KIT_BAD)
+	cp $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(KIT_BAD)/lef/
+	$(call expect_failure,$(BAD_DIR)/kit_setup.log,tclsh flow/kit_setup.tcl -check $(KIT_BAD),\
+	  still.present.in.*lef/fakeram_256x128.lef files.in.*still.name.the.withdrawn.shape)
+	rm -rf $(KIT_BAD)
+
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------

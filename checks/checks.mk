@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk  targets, scan shift, four-state and flat timing checks
+# checks.mk  targets, scan shift, four-state, flat timing and hand-off checks
 # ----------------------------------------------------------------------------
 
 CHECKS := $(BUILD)/checks
@@ -221,3 +221,77 @@ flat-timing-bad:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_CORNERS=SS FLAT_MODES=func \
 	    FLAT_PARTITION_SPEF=tests/cases/flat_timing_bad.spef FLAT_TOP_SPEF=$(TOP_VIEWS)/mfc_top.estimated.spef,\
 	  spef.fault flat_timing:.FAIL$$)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each hand-off SDC is read alone into a fresh timing session with its
+# level's hand-off netlist, Liberty and parasitics. The manifest must list
+# every file with its checksum, and every text view must name its commit.
+HANDOFF_CHECK_DIR    ?= $(BUILD)/handoff
+HANDOFF_CHECK_LEVELS ?= mfc_partition mfc_top
+HANDOFF_CHECK_MODES  ?= func shift
+HANDOFF_CHECK_SDC    ?=
+HANDOFF_CHECK_LOGS   := $(CHECKS)/handoff
+HANDOFF_TEXT_VIEWS   := v lef lib spef sdc
+
+.PHONY: handoff-check handoff-check-bad
+handoff-check: THREADS := 4
+handoff-check:
+	rm -rf $(HANDOFF_CHECK_LOGS) && mkdir -p $(HANDOFF_CHECK_LOGS)
+	status=0; \
+	manifest=$(HANDOFF_CHECK_DIR)/MANIFEST; \
+	if [ ! -s $$manifest ]; then \
+	  echo "handoff_check: FAIL manifest no file $$manifest"; status=1; \
+	else \
+	  grep -v '^#' $$manifest | sed 's/^[0-9a-f]*  //' | sort > $(HANDOFF_CHECK_LOGS)/listed.txt; \
+	  (cd $(HANDOFF_CHECK_DIR) && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort) > $(HANDOFF_CHECK_LOGS)/present.txt; \
+	  comm -3 $(HANDOFF_CHECK_LOGS)/listed.txt $(HANDOFF_CHECK_LOGS)/present.txt > $(HANDOFF_CHECK_LOGS)/unlisted.txt; \
+	  if [ -s $(HANDOFF_CHECK_LOGS)/unlisted.txt ]; then \
+	    sed 's/^\s*/handoff_check: FAIL manifest listed or present alone: /' $(HANDOFF_CHECK_LOGS)/unlisted.txt; status=1; \
+	  fi; \
+	  if (cd $(HANDOFF_CHECK_DIR) && grep -v '^#' MANIFEST | sha256sum --check --strict --quiet) > $(HANDOFF_CHECK_LOGS)/sums.txt 2>&1; then \
+	    echo "handoff_check: PASS manifest $$(wc -l < $(HANDOFF_CHECK_LOGS)/listed.txt) checksums"; \
+	  else \
+	    sed 's/^/handoff_check: FAIL manifest /' $(HANDOFF_CHECK_LOGS)/sums.txt; status=1; \
+	  fi; \
+	  grep -E '^# commit  [0-9a-f]{40}$$' $$manifest > /dev/null \
+	    || { echo "handoff_check: FAIL manifest names no commit"; status=1; }; \
+	fi; \
+	for file in $(foreach view,$(HANDOFF_TEXT_VIEWS),$(HANDOFF_CHECK_DIR)/*/*.$(view)); do \
+	  head -n 12 $$file | grep -E '^\S+ commit  [0-9a-f]{40}, tree ' > /dev/null \
+	    || { echo "handoff_check: FAIL header $$file names no commit"; status=1; }; \
+	done; \
+	for level in $(HANDOFF_CHECK_LEVELS); do \
+	  for mode in $(HANDOFF_CHECK_MODES); do \
+	    log=$(HANDOFF_CHECK_LOGS)/$$level.$$mode.log; \
+	    sdc=$(or $(HANDOFF_CHECK_SDC),$(HANDOFF_CHECK_DIR)/$$level/$$level.$$mode.sdc); \
+	    $(call check_step,HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CHECK_LEVEL=$$level \
+	      HANDOFF_CHECK_MODE=$$mode HANDOFF_CHECK_SDC=$$sdc $(call layout,checks/handoff.tcl,$$log)); \
+	    grep -h -E '^handoff_check: (PASS|FAIL|NOTE) ' $$log \
+	      || { echo "handoff_check: FAIL $$level $$mode gave no result"; tail -5 $$log; status=1; }; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "handoff_check: FAIL"; exit 1; fi; \
+	echo "handoff_check: PASS"
+
+handoff-check-bad:
+	$(call expect_failure,$(BAD_DIR)/handoff_check.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check HANDOFF_CHECK_LEVELS=mfc_partition \
+	    HANDOFF_CHECK_MODES=func HANDOFF_CHECK_SDC=tests/cases/handoff_bad.sdc,\
+	  FAIL.mfc_partition.func.sdc.*CKL.*not.found FAIL.mfc_partition.func.reference.*CKL handoff_check:.FAIL$$)
+
+# ----------------------------------------------------------------------------
+# Cell counts
+# ----------------------------------------------------------------------------
+
+# The routed netlists of the flow, read as they stand, with no timer.
+COUNT_PARTITION_PLACED ?= $(BUILD)/partition/6_final.v
+COUNT_TOP_PLACED       ?= $(BUILD)/top/final.v
+
+.PHONY: cell-count
+cell-count:
+	python3 checks/cell_count.py \
+	  --partition-synth $(CHECK_PARTITION_SYNTH) --partition-placed $(COUNT_PARTITION_PLACED) \
+	  --top-synth $(CHECK_TOP_SYNTH) --top-placed $(COUNT_TOP_PLACED)

@@ -227,13 +227,23 @@ clean-top:
 	rm -rf $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.spef $(TOP_BUILD)/placed.def $(TOP_BUILD)/final.* $(TOP_REPORTS) $(TOP_LOGS) $(TOP_BUILD)/pictures
 
 # ----------------------------------------------------------------------------
-# Picture of the routed top for the README
+# Pictures of the routed levels for the README
 # ----------------------------------------------------------------------------
 
-.PHONY: layout-picture
+# SRAM colours follow the order of the LEF files, so both pictures list the
+# partition's masters first.
+PICTURE_LEFS := $(foreach macro,$(PARTITION_MACROS) $(TOP_MACROS),$(KIT)/lef/$(macro).lef)
+
+.PHONY: layout-picture layout-picture-partition
 layout-picture: $(TOP_BUILD)/final.gds flow/layout_picture.py
 	mkdir -p doc/images
-	klayout -zz -r flow/layout_picture.py -rd gds=$< -rd out=doc/images/layout.png -rd width=900
+	klayout -zz -r flow/layout_picture.py -rd gds=$< -rd out=doc/images/layout.png -rd width=1200 \
+	  -rd lefs="$(PICTURE_LEFS)"
+
+layout-picture-partition: $(PARTITION_DIR)/6_final.gds flow/layout_picture.py
+	mkdir -p doc/images
+	klayout -zz -r flow/layout_picture.py -rd gds=$< -rd out=doc/images/partition.png -rd width=1200 \
+	  -rd lefs="$(PICTURE_LEFS)" -rd groups='g_subtable\[(\d+)\]'
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -267,22 +277,83 @@ $(TOP_VIEWS_DIR)/mfc_top_%.lib: $(TOP_BUILD)/15_fill.odb $(TOP_SDC) flow/top/vie
 	$(call layout,flow/top/views.tcl,$(TOP_VIEWS_DIR)/liberty_$*.log)
 	test -s $@
 
+# Every text view opens with the commit and the layout run that it came
+# from, in a comment of its own format. The GDS has no room for one, so the
+# manifest holds the checksum of every file.
+HANDOFF_LOGS    := $(TOP_LOGS)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+handoff_header   = $(HANDOFF_LOGS)/$(1).header
+
+liberty_comment := s|.*|/* & */|
+slash_comment   := s|^|// |
+hash_comment    := s|^|\# |
+
+# $(call handoff_copy,LEVEL,SOURCE,TARGET,COMMENT)
+handoff_copy = { sed -e '$(4)' $(call handoff_header,$(1)) && cat $(2); } > $(3)
+
+# $(call handoff_run,LEVEL,DATABASE)
+define handoff_run
+	{ echo "Maipo-MFC $(1) hand-off view, written by make handoff"; \
+	  echo "commit  $$(cat $(HANDOFF_LOGS)/commit), tree $$(cat $(HANDOFF_LOGS)/tree)"; \
+	  echo "run     layout $(2) of $$(date -u -r $(2) '+%Y-%m-%d %H:%M:%S UTC')"; } > $(call handoff_header,$(1))
+endef
+
+# The SDC of each mode is written on the final layout with its clock
+# reference resolved, then read alone on that layout and held to the
+# constraints that the project's SDC gives.
+# $(call handoff_sdc,LEVEL,MODE,DATABASE,SPEF)
+handoff_sdc_env = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_DB=$(3) HANDOFF_SPEF='$(4)' \
+  HANDOFF_HEADER=$(call handoff_header,$(1)) HANDOFF_OUT=$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc \
+  HANDOFF_AS_READ=$(HANDOFF_LOGS)/$(1).$(2).as_read.sdc ABSTRACT_DIR=$(ABSTRACT_DIR)
+
+define handoff_sdc
+	HANDOFF_STEP=write $(call handoff_sdc_env,$(1),$(2),$(3),$(4)) \
+	  $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1).$(2).log)
+	HANDOFF_STEP=compare $(call handoff_sdc_env,$(1),$(2),$(3),$(4)) \
+	  $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1).$(2).compare.log)
+	grep -h '^handoff_sdc:' $(HANDOFF_LOGS)/$(1).$(2).log $(HANDOFF_LOGS)/$(1).$(2).compare.log
+
+endef
+
+PARTITION_FINAL := $(PARTITION_DIR)/6_final
+TOP_FINAL       := $(TOP_BUILD)/15_fill
+
 .PHONY: handoff
-handoff: route-top $(ABSTRACT_VIEWS) $(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/$(PARTITION) $(HANDOFF_DIR)/$(TOP)
-	cp $(PARTITION_DIR)/6_final.gds $(HANDOFF_DIR)/$(PARTITION)/$(PARTITION).gds
-	cp $(PARTITION_DIR)/6_final.v $(HANDOFF_DIR)/$(PARTITION)/$(PARTITION).v
-	cp $(ABSTRACT_DIR)/$(PARTITION).lef $(HANDOFF_DIR)/$(PARTITION)/
-	for corner in SS TT FF; do \
-	  cp $(ABSTRACT_DIR)/$(PARTITION)_$$corner.lib $(ABSTRACT_DIR)/$(PARTITION)_$$corner.spef $(HANDOFF_DIR)/$(PARTITION)/ || exit 1; \
-	  cp $(TOP_VIEWS_DIR)/$(TOP)_$$corner.lib $(TOP_VIEWS_DIR)/$(TOP)_$$corner.spef $(HANDOFF_DIR)/$(TOP)/ || exit 1; \
+handoff: route-top $(PARTITION_FINAL).gds $(ABSTRACT_VIEWS) $(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_DIR)/$(PARTITION) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_LOGS)
+	git rev-parse HEAD > $(HANDOFF_LOGS)/commit
+	if [ -z "$$(git status --porcelain)" ]; then echo clean; else echo "with local changes"; fi > $(HANDOFF_LOGS)/tree
+	$(call handoff_run,$(PARTITION),$(PARTITION_FINAL).odb)
+	$(call handoff_run,$(TOP),$(TOP_FINAL).odb)
+
+# Partition
+	cp $(PARTITION_FINAL).gds $(HANDOFF_DIR)/$(PARTITION)/$(PARTITION).gds
+	$(call handoff_copy,$(PARTITION),$(PARTITION_FINAL).v,$(HANDOFF_DIR)/$(PARTITION)/$(PARTITION).v,$(slash_comment))
+	$(call handoff_copy,$(PARTITION),$(ABSTRACT_DIR)/$(PARTITION).lef,$(HANDOFF_DIR)/$(PARTITION)/$(PARTITION).lef,$(hash_comment))
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_copy,$(PARTITION),$(ABSTRACT_DIR)/$(PARTITION)_$$corner.lib,$(HANDOFF_DIR)/$(PARTITION)/$(PARTITION)_$$corner.lib,$(liberty_comment)) || exit 1; \
+	  $(call handoff_copy,$(PARTITION),$(ABSTRACT_DIR)/$(PARTITION)_$$corner.spef,$(HANDOFF_DIR)/$(PARTITION)/$(PARTITION)_$$corner.spef,$(slash_comment)) || exit 1; \
 	done
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(PARTITION),$(mode),$(PARTITION_FINAL).odb,$(ABSTRACT_DIR)/$(PARTITION)_@CORNER@.spef))
+
+# Top
 	cp $(TOP_BUILD)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
-	cp $(TOP_BUILD)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
-	cp $(TOP_VIEWS_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)/
-	for mode in func shift; do \
-	  cp constraints/$(PARTITION).$$mode.sdc $(HANDOFF_DIR)/$(PARTITION)/ || exit 1; \
-	  cp constraints/$(TOP).$$mode.sdc $(HANDOFF_DIR)/$(TOP)/ || exit 1; \
+	$(call handoff_copy,$(TOP),$(TOP_BUILD)/final.v,$(HANDOFF_DIR)/$(TOP)/$(TOP).v,$(slash_comment))
+	$(call handoff_copy,$(TOP),$(TOP_VIEWS_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)/$(TOP).lef,$(hash_comment))
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_copy,$(TOP),$(TOP_VIEWS_DIR)/$(TOP)_$$corner.lib,$(HANDOFF_DIR)/$(TOP)/$(TOP)_$$corner.lib,$(liberty_comment)) || exit 1; \
+	  $(call handoff_copy,$(TOP),$(TOP_VIEWS_DIR)/$(TOP)_$$corner.spef,$(HANDOFF_DIR)/$(TOP)/$(TOP)_$$corner.spef,$(slash_comment)) || exit 1; \
 	done
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(TOP),$(mode),$(TOP_FINAL).odb,$(TOP_VIEWS_DIR)/$(TOP)_@CORNER@.spef))
+
+# Manifest
+	{ echo "# Maipo-MFC hand-off views, written by make handoff"; \
+	  echo "# commit  $$(cat $(HANDOFF_LOGS)/commit)"; \
+	  echo "# tree    $$(cat $(HANDOFF_LOGS)/tree)"; \
+	  sed -n 's|^run  *|# run     |p' $(call handoff_header,$(PARTITION)) $(call handoff_header,$(TOP)); \
+	  cd $(HANDOFF_DIR) && sha256sum $(PARTITION)/* $(TOP)/*; } > $(HANDOFF_DIR)/MANIFEST.part
+	mv $(HANDOFF_DIR)/MANIFEST.part $(HANDOFF_DIR)/MANIFEST
 	ls -l $(HANDOFF_DIR)/$(PARTITION) $(HANDOFF_DIR)/$(TOP)
+	grep '^#' $(HANDOFF_DIR)/MANIFEST
