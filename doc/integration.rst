@@ -11,28 +11,245 @@ Maipo-MFC Integration Notes
 
 Maipo-MFC is the wildcard megaflow lookup cache of the 400 GbE NIC, one
 instance per port. It takes one lookup per cycle from the parser and
-returns a hit flag and an entry index to the action stage.
-The flow-offload engine installs and removes entries, and software reaches
-the registers and hit bits over APB3.
+returns a hit flag and an entry index to the action stage. The flow-offload
+engine installs and removes entries, and software reaches the registers
+and hit bits over APB3.
 
 The block is delivered as the hardened top ``mfc_top`` (452.52 x 283.77 um),
 which contains four placed copies of the hardened partition
-``mfc_partition`` and 66 SRAM macros. It is built on ASAP7 for 1.0 GHz.
-Its ports, registers and the outcome of each request are specified in the
-Maipo-MFC Interface and Register Reference, and its design in the Maipo-MFC
-Specification.
+``mfc_partition`` (202.176 x 117.72 um) and 66 SRAM macros. It is built on
+ASAP7 for 1.0 GHz. Its ports, registers and the outcome of each request are
+specified in the Maipo-MFC Interface and Register Reference, and its design
+in the Maipo-MFC Specification.
 
-2 Hand-off Views
-================
+2 Placement
+===========
 
-``make handoff`` builds the following views from a clean checkout, for both
-levels, and collects them in ``build/handoff/mfc_top`` and
-``build/handoff/mfc_partition``. Each Liberty view is written in a session
-that holds its corner alone, from the functional SDC without its
-``set_driving_cell`` command and without derates or clock uncertainty, so
-the chip applies its own. The SDCs take their port budgets from the mean
-clock arrival at the block's registers, through the clock arrival
-procedures of the sign-off installation that they source.
+The four partitions stand in two rows around a horizontal spine of
+44.01 um, with a channel of 11.88 um between the two partitions of a row.
+Every partition's pins lie on its south edge. The north row is placed with
+its pins turned down and the south row with its pins turned up, and all
+four meet the spine with the same pin order. The positions of their
+lower left corners in ``mfc_top`` and their orientations follow.
+
+================ ===================== ============ =====================
+Instance         Position (um)         Orientation  Place
+================ ===================== ============ =====================
+``u_partition0`` 18.144, 163.890       R0 (N)       north row, west
+``u_partition1`` 18.144, 2.160         MX (FS)      south row, west
+``u_partition2`` 232.200, 163.890      MY (FN)      north row, east
+``u_partition3`` 232.200, 2.160        R180 (S)     south row, east
+================ ===================== ============ =====================
+
+The spine holds the request registers at its west end, the broadcast
+registers, install sequencer, registers and APB slave at its centre, and
+the merge, result port and the two hit-bit macros at its east end. The
+hit-bit macros stand back to back at (377.676, 125.088) in R0 and at
+(386.054, 125.088) in MY. Every position is fixed in the floorplan scripts
+and found by instance name.
+
+3 Pins and Layers
+=================
+
+The pins of ``mfc_top`` are grouped on three edges, as listed in the
+following table. Exact positions are those of the LEF.
+
+======================== ====================================== ===== ==========
+Edge                     Interfaces                             Pins  Layers
+======================== ====================================== ===== ==========
+west, within the spine   lookup request                         402   M4, M6
+east, within the spine   result, scan                           114   M4, M6
+north, within 64 um of   install, install completion, APB,      509   M7
+the centre               clocks and resets
+======================== ====================================== ===== ==========
+
+``clk`` sits at the middle of the north edge. The south edge has no pins.
+The partition's 513 pins lie on M5 along its south edge, facing the spine,
+and its supply pins are M6 straps across its width.
+
+The routing layers of the two levels follow.
+
+========= =============== ========== ===========================================
+Level     Signals         Clocks     Power
+========= =============== ========== ===========================================
+partition M2 to M6        M4 to M6   rails on M1 and M2, straps on M5 and M6,
+                                     pins on M6
+top       M2 to M7        M4 to M7   M7 stripes down to the partitions' M6
+                                     pins, M8 and M9 over the whole outline
+========= =============== ========== ===========================================
+
+M1 carries only the cells' own pins and rails at both levels, within the
+specification's layers of M1 to M6 for the partition and up to M7 for the
+top.
+
+The top's LEF blocks every layer over its whole outline, and chip signals
+cannot be routed across the block.
+
+4 Clocks
+========
+
+The block has two clocks with no phase relation. ``clk`` runs at 1.0 GHz
+and ``apb_clk`` at 200 MHz, and both run at 10 ns in the ``shift`` mode.
+The block synchronizes every signal that crosses between them, and the
+chip needs no synchronizer of its own at these ports.
+
+Each Liberty view gives the insertion delay of each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path``. A chip tree reaches
+the block's clock pin earlier by that delay, as the top's own tree does at
+each partition's ``clk`` pin, where the tree builder takes the partition's
+``max_clock_tree_path`` as the pin's insertion delay. The partition's tree
+keeps its SRAMs' clock pins within its registers' window of arrival times,
+so that delay is that of its registers, port registers included. The
+figures at zero input slew follow. The partition's come from the build of
+22 December 2026 at 23:07 UTC, made after run 30, and the top's from the
+hand-off set of run 28.
+
+========================= ============= ==============
+Clock pin                 SS            FF
+========================= ============= ==============
+``mfc_partition`` ``clk`` 234 to 298 ps 123 to 166 ps
+``mfc_top`` ``clk``       444 to 599 ps 243 to 325 ps
+``mfc_top`` ``apb_clk``   76 to 84 ps   49 to 54 ps
+========================= ============= ==============
+
+The port budgets of the Maipo-MFC Specification, section 8.1, count from
+the mean clock arrival at the port registers of each level.
+
+5 Resets
+========
+
+``rst_n`` and ``apb_rst_n`` are asynchronous inputs, active low. Each is
+sampled by two plain flops in its own domain and then applied
+synchronously, so assertion and release take effect two to three cycles of
+that domain's clock after the pin changes. Each reset can be applied alone.
+
+A core reset alone drops every lookup and install in flight without an
+answer, restarts the credit count and clears the table in the
+initialization sweep. Lookups and installs are accepted from the cycle in
+which ``lkp_ready`` and ``ins_ready`` rise at the end of the sweep. An APB
+reset alone returns the APB slave to idle and leaves the core, its
+registers and the traffic as they are. An APB access whose setup phase
+starts at the third rising edge of ``apb_clk`` after ``apb_rst_n`` rises
+completes normally. The outcomes at every port are given in the Interface
+and Register Reference, section 5.
+
+The result link resets as a pair. The action stage's receive buffer must be
+reset by the same ``rst_n`` assertion as the block, because the block
+restarts its credit count and ignores ``res_credit`` until the sweep ends.
+
+Inside the block, the top drives each partition's ``rst_n`` port from one
+register of its synchronized core reset. The top logic and the four
+partitions therefore leave reset at the same edge.
+
+6 Result Link
+=============
+
+The result port is credit controlled and has no backpressure. The block
+starts with 32 credits after a core reset, reserves one when it accepts a
+lookup and sends each result without waiting. The action stage must hold a
+receive buffer of 32 results and return one credit on ``res_credit`` for
+each result that it has taken. Full rate is kept while each credit returns
+within 16 cycles of its result, and the design assumes 4.
+
+7 APB Port
+==========
+
+The APB3 slave has a 12-bit byte address and 32-bit data, and uses
+``apb_pready``. Each access is carried into the core domain and back and
+takes several ``apb_clk`` cycles. An access that ends with
+``apb_pslverr`` returns zero and writes nothing. The cases that end with an
+error are listed below with the section of the Interface and Register
+Reference that specifies them.
+
+=========================================================== =========
+Case                                                        Section
+=========================================================== =========
+reserved address, write to a read-only register             6
+mask or rank write to an enabled subtable                   4
+``ENABLE`` write that sets the bit of a subtable being      4
+flushed
+access while the core domain is in reset or sweeping        4, 5
+high-half hit-bit read of another word than the last        6
+low-half read
+=========================================================== =========
+
+8 Scan
+======
+
+The block has full scan in 40 chains of at most 1,200 flops each.
+
+=================== =====================================================
+Port                Use
+=================== =====================================================
+``scan_en``         shift enable, 0 in functional operation
+``scan_in[39:0]``   chain inputs
+``scan_out[39:0]``  chain outputs
+=================== =====================================================
+
+Chains 0 to 31 run through the partitions (chain ``8p + c`` is chain ``c``
+of ``u_partition`` p), chains 32 to 38 through the top's core-domain flops,
+and chain 39 through its APB-domain flops, which shift on ``apb_clk``.
+Shift runs at 100 MHz on both clocks. Clock gates take their test enable
+from ``scan_en``. The scan ports are on the east edge and have 4.0 ns of
+input and output delay in ``shift``.
+
+9 Power
+=======
+
+The block has one supply pair, ``VDD`` and ``VSS``. The top's grid is fed
+from the chip's bumps above it, which its drop analysis models as pads on
+its M9 straps. The lattice of those pads, their size and the strap widths
+and pitches are given in the Maipo-MFC Specification, section 9. The chip's
+bump plan over the block must feed it at least as densely, or the block's
+drop figures do not hold.
+
+The static drop inside the block is limited to 3% per rail. The drops of
+the two levels add, and the limit is shared between them as 2.5% for the
+top and 0.5% for the partition, which is fed along its M6 pins over its
+whole area. Any drop
+above the M9 pads comes on top of the 3%. The drop analysis takes the
+macro powers of the Specification, section 6.1, and the cells' power from
+the testbench's workload run.
+
+10 Partition Views and Boundary Budgets
+=======================================
+
+A chip that places ``mfc_top`` as one block needs only the top's views.
+The partition's views serve a rebuild of the top and a flat timing run of
+both levels. The LEF gives the partition's outline, its pins and its
+blockages on M1 to M6, over which the top routes on M7 alone. The Liberty
+view gives the partition's port arcs and clock insertion delay, without
+derates or clock uncertainty, which the top applies.
+
+Every partition input enters a register and every output leaves one. The
+partition's constraints put 600 ps of input and output delay on its data
+ports in ``func``, counted from the mean clock arrival at its port
+registers. The top therefore has 600 ps for each path between one of its
+registers and a partition pin, and the partition keeps
+1,000 - 600 - 30 = 370 ps between a pin and its register. In ``shift`` the
+partition's ports have 6,000 ps. A flat timing run of both levels reads
+each level's netlist and SPEF and times every path across the boundary
+whole.
+
+11 Figures on Typical SRAM Views
+================================
+
+The kit gives each SRAM macro one timing view, at the typical corner, and
+both levels use it at every corner with a derate of 10% on the macros in
+place of 5%. No port arc of either level passes through a macro, because
+every port meets a register. Inside the block, the slack of every path to
+or from a macro pin, the hold buffers at macro pins, the clock arrival at
+the macros' clock pins and the drop figures rest on those views or on the
+specified macro powers. These figures are estimates. The list is given in
+the Maipo-MFC Specification, section 6.6.
+
+12 Hand-off Set
+===============
+
+``make handoff`` builds the views of both levels from the routed databases
+and collects them in ``build/handoff/mfc_top`` and
+``build/handoff/mfc_partition``, with ``build/handoff/MANIFEST`` listing the
+checksum of every file. The views are listed in the following table.
 
 ========== ==================================================================
 View       Contents
@@ -47,135 +264,23 @@ SPEF       extracted parasitics of each level, one file a corner
 SDC        constraints by mode, ``func`` and ``shift``
 ========== ==================================================================
 
-The memory plan is given in the Maipo-MFC Specification, section 6. The
-current memory release withdraws ``fakeram_256x128``, and the kit set-up
-script removes its views from the build's copy of the ASAP7 platform and
-fails if any remain. A chip build that reads the block's views should run
-the same script, so that no view of the withdrawn shape is picked up. Each
-macro has a typical-only timing view, so macro paths in the SS and FF
-views rest on typical timing and are estimates.
+Each Liberty view is written in a session that holds its corner alone,
+from the functional SDC without its ``set_driving_cell`` command and
+without derates or clock uncertainty, which the chip applies itself. The SDCs
+stand alone. Each is written on the final layout, and each port budget in
+it counts from the clock pin of one named register, the one that stays
+nearest the mean clock arrival at the port registers at SS, TT and FF.
 
-3 Clocks and Resets
-===================
+The current memory release withdraws ``fakeram_256x128``, and the kit
+set-up script removes its views from the build's copy of the ASAP7 platform
+and fails if any remain. A chip build that reads the block's views should
+run the same script, so that no view of the withdrawn shape is picked up.
 
-The block has two clocks with no phase relation. ``clk`` runs at 1.0 GHz
-and ``apb_clk`` at 200 MHz. Both run at 10 ns in the ``shift`` mode. The
-block synchronizes every signal that crosses between them, so the chip
-needs no synchronizer of its own at these ports.
-
-``rst_n`` and ``apb_rst_n`` are asynchronous inputs, active low. Each is
-sampled by two plain flops in its own domain and then applied
-synchronously, so assertion and release take effect two to three cycles of
-that domain's clock after the pin changes. Each reset can be applied alone,
-with the effects given in the Interface and Register Reference, section 5.
-An APB access whose setup phase starts at the third rising edge of
-``apb_clk`` after ``apb_rst_n`` rises completes normally. Lookups and
-installs are accepted from the cycle in which ``lkp_ready`` and
-``ins_ready`` rise, at the end of the initialization sweep that follows
-each core reset.
-
-The result link resets as a pair. The action stage's receive buffer must be
-reset by the same ``rst_n`` assertion as the block, because the block
-restarts its credit count and ignores ``res_credit`` until the sweep ends.
-
-4 Result Link
-=============
-
-The result port is credit controlled and has no backpressure. The block
-starts with 32 credits after a core reset, reserves one when it accepts a
-lookup and sends each result without waiting. The action stage must hold a
-receive buffer of 32 results and return one credit on ``res_credit`` for
-each result that it has taken. Full rate is kept while each credit returns
-within 18 cycles of its result, and the design assumes 4.
-
-5 APB Port
-==========
-
-The APB3 slave has a 12-bit byte address and 32-bit data, and uses
-``apb_pready``. Each access is carried into the core domain and back, so it
-takes several ``apb_clk`` cycles. An access that ends with
-``apb_pslverr`` returns zero and writes nothing. The cases that end with an
-error are listed below with the section of the Interface and Register
-Reference that specifies them.
-
-=========================================================== =========
-Case                                                        Section
-=========================================================== =========
-reserved address, write to a read-only register, read of a  6
-write-only register
-mask or rank write to an enabled subtable                   4
-``ENABLE`` write that sets the bit of a subtable being      4
-flushed
-access while the core domain is in reset or sweeping        4, 5
-high-half hit-bit read of another word than the last        6
-low-half read
-=========================================================== =========
-
-6 Scan
-======
-
-The block has full scan in 40 chains of at most 1,200 flops each.
-
-=================== =====================================================
-Port                Use
-=================== =====================================================
-``scan_en``         shift enable, 0 in functional operation
-``scan_in[39:0]``   chain inputs
-``scan_out[39:0]``  chain outputs
-=================== =====================================================
-
-Chains 0 to 31 run through the partitions, chains 32 to 38 through the
-top's core-domain flops, and chain 39 through its APB-domain flops, which
-shift on ``apb_clk``. Shift runs at 100 MHz on both clocks. Clock gates
-take their test enable from ``scan_en``. The scan ports are on the east edge
-and have 4.0 ns of input and output delay in ``shift``.
-
-7 Pins and Layers
-=================
-
-The pins are grouped on three edges as follows. Exact positions and layers
-are those of the LEF.
-
-=================================== ======================================
-Edge                                Interfaces
-=================================== ======================================
-west, within the central spine      lookup request
-east, within the central spine      result, scan
-north, at the centre                install, install completion, APB,
-                                    clocks and resets
-=================================== ======================================
-
-The top routes signals on M2 to M7 and the partitions on M1 to M6. Power is
-on M8 and M9 over the whole outline, so chip signals should not be routed
-across the block.
-
-8 Power
-=======
-
-The block has one supply pair, ``VDD`` and ``VSS``. Its grid is fed from
-the chip's bumps above it, modelled as 16 um pads on the block's M9 straps,
-on a square lattice of 50 um for each rail, with the ``VDD`` and ``VSS``
-lattices offset by 25 um in both directions: ``VDD`` pads are centred at
-(25 + 50 i, 25 + 50 j) um and ``VSS`` pads at (50 + 50 i, 50 + 50 j) um from
-the block's lower left corner, 54 and 45 pads in all. Each pad lands on two
-of its rail's M9 straps, which are 1.6 um wide, one of each rail every 8 um,
-as on M8. The chip's bump plan over the block must feed it at least that
-densely, or the block's drop figures do not hold.
-
-The static drop inside the block is limited to 3% per rail, split into 2.5%
-for the top and 0.5% for the partition. Any drop above the M9 pads comes on
-top of this. The grid is sized for 2.8 W/mm2, and the specification's macro
-powers (2.0 mW per ``fakeram_256x64``, 1.5 mW per ``fakeram7_128x64`` and
-2.5 mW per ``fakeregfile_128x64``) are used in the drop analysis.
-
-9 Sign-off Status
-=================
+13 Sign-off Status
+==================
 
 Neither level is signed off yet. Both levels have been routed to GDS and
-run through every check of the sign-off command; the partition is open on
-its mutants alone, and the top on IR drop, as computed with each
-partition's current loaded at its centre line, and on the partition's
-status. The sign-off status and each open item, with its figure, are kept
-in the README and in ``tb/pending``. Views handed over before sign-off come
-from the best routed database, and the README states that they are not
-signed off.
+run through every check of the sign-off command. The sign-off status and
+each open item, with its figure, are kept in the README and in
+``tb/pending``. Views handed over before sign-off come from the best routed
+database, and the README states that they are not signed off.

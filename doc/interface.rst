@@ -89,19 +89,19 @@ Port                Dir   Function
 =================== ===== =================================================
 
 Results leave in request order. A request that transfers at edge t has its
-result on the port in the cycle that starts at edge t+12, so ``res_valid``
-is sampled high at edge t+13. The latency is 12 cycles, against the
+result on the port in the cycle that starts at edge t+13, and ``res_valid``
+is sampled high at edge t+14. The latency is 13 cycles, against the
 specification's bound of 17, and does not depend on traffic or credits.
 
 A credit is reserved when a request transfers and is spent when its result
-leaves, so a result never waits and the block holds no result FIFO.
+leaves. A result therefore never waits, and the block holds no result FIFO.
 ``res_credit`` high at an edge returns one credit. After a core reset,
 ``res_credit`` is ignored at every edge before the first edge at which
-``lkp_ready`` is sampled high, so credits held across the reset are never
-counted twice. The block never has more
-than 32 results outstanding that the action stage has not returned. A
-credit returned 4 cycles after its result leaves the loop at 18 cycles,
-below 32, so credits do not limit the rate at one request per cycle.
+``lkp_ready`` is sampled high, so that credits held across the reset are
+not counted twice. The block never has more than 32 results outstanding
+that the action stage has not returned. A credit returned 4 cycles after
+its result closes the loop in 20 cycles, below 32, and credits do not limit
+the rate at one request per cycle.
 
 2.4 Install port
 ----------------
@@ -148,11 +148,13 @@ Code   Name       Meaning and ``ins_done_index``
                   subtable cleared, index 0.
 1      full       insert: all four slots of the bucket hold other
                   signatures, nothing written, index 0
-2      rejected   subtable disabled or absent, flush of an enabled
-                  subtable, remove of an empty slot, reserved ``ins_op``.
-                  Nothing written, index 0
+2      rejected   insert or remove to a disabled or absent subtable,
+                  flush of an enabled or absent subtable, remove of an
+                  empty slot, reserved ``ins_op``. Nothing written,
+                  index 0
 3      exists     insert: a slot of the bucket already holds the key's
-                  signature. Nothing written, index of that slot
+                  signature, whether or not the bucket is full. Nothing
+                  written, index of that slot
 ====== ========== =========================================================
 
 ``ins_done_valid`` stays high, with status and index unchanged, until it
@@ -166,13 +168,26 @@ lookup position. The 400 ps budget leaves 570 ps for this logic.
 2.6 APB port
 ------------
 
-The APB3 slave runs on ``apb_clk``. Ports are ``apb_psel``, ``apb_penable``,
-``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` (inputs) and
-``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` (outputs). Addresses
-are byte addresses of 32-bit words, and ``apb_paddr[1:0]`` is ignored.
-Every access is carried into the core domain and back, so an access takes
-several ``apb_clk`` cycles. An access that ends with ``apb_pslverr`` returns
-zero read data and writes nothing.
+The APB3 slave runs on ``apb_clk``. Its ports are listed in the following
+table.
+
+===================== ===== ================================================
+Port                  Dir   Function
+===================== ===== ================================================
+``apb_psel``          in    slave selected
+``apb_penable``       in    access phase
+``apb_pwrite``        in    1 write, 0 read
+``apb_paddr[11:0]``   in    byte address of a 32-bit word, bits 1:0 ignored
+``apb_pwdata[31:0]``  in    write data
+``apb_prdata[31:0]``  out   read data, valid with ``apb_pready``
+``apb_pready``        out   high for one cycle at the end of each access
+``apb_pslverr``       out   access failed, valid with ``apb_pready``
+===================== ===== ================================================
+
+Every access is carried into the core domain and back, which takes several
+``apb_clk`` cycles. One access is in progress at a time, as APB3
+allows. A write returns zero read data. An access that ends with
+``apb_pslverr`` returns zero read data and writes nothing.
 
 3 Operation
 ===========
@@ -188,6 +203,10 @@ The result is the hit of the subtable with the lowest rank value. Equal
 ranks go to the lower global subtable number. A disabled subtable never
 hits. ``res_index`` names the matching slot. The block does not compare
 keys, so a hit is a candidate for the action stage to verify.
+
+The filter bits of a subtable are shared by all its entries, and a remove
+leaves them set. A lookup therefore passes a filter whose bit any entry has
+set, and the signature compare decides the hit.
 
 3.2 Insert
 ----------
@@ -228,9 +247,9 @@ subtable completes as rejected.
 Every slot samples the enable bits when it enters the partition and sees the
 same state of each subtable at every stage. A disabled subtable answers no
 lookup and reads no macro. Masks and ranks can be written only while their
-subtable is disabled. Mask, rank and enable values keep their state through
-a core reset except the enables, which are cleared. Masks and ranks have no
-reset value and must be written before a subtable is first enabled.
+subtable is disabled, and can be read at any time. A core reset clears the
+enables, and masks and ranks keep their values through it. Masks and ranks
+have no reset value and must be written before a subtable is first enabled.
 
 3.6 Hit bits
 ------------
@@ -247,50 +266,80 @@ set in the cycle of the snapshot is kept for the next one.
 ========================
 
 Requests can meet on one address or resource in the cases listed below,
-with the outcome in each.
+with the outcome of each. Edges are those of ``clk``.
 
-========================================== ================================
-Case                                       Outcome
-========================================== ================================
-Insert or remove against a lookup of the   A lookup that transfers at an
-same entry                                 edge at which ``ins_done_valid``
-                                           is sampled low sees the table
-                                           before the install. One that
-                                           transfers at a later edge sees
-                                           it after. No lookup sees part of
-                                           an entry.
-Two installs into one bucket or filter     The second read slot follows the
-word                                       first write slot, so it sees the
-                                           first install in full.
-Insert of a signature already in the       completes as exists, nothing is
-bucket                                     written
-Remove of an empty slot                    completes as rejected
-Flush while lookups flow                   The subtable must be disabled.
-                                           Lookups skip it from the cycle
-                                           the disable takes effect and lose
-                                           no slot. Its entries miss until
-                                           it is enabled again.
-Enable write during an insert or remove    The APB write is held until the
-                                           install's write slot has entered
-                                           the partition. The install
-                                           completes as it would have
-                                           without the write.
-Enable write that sets the bit of a        ends with ``apb_pslverr``, no
-subtable being flushed                     enable changes
-Mask or rank write to an enabled           ends with ``apb_pslverr``,
-subtable                                   nothing changes
-Insert to a subtable disabled after its    cannot happen, see the enable
-read slot                                  write row
-Hit and low-half read of one hit-bit word  The hit is either in the
-in one cycle                               snapshot or stays set for the
-                                           next one, never lost
-Hits to one hit-bit macro in every cycle   no effect on APB: reads and
-while APB reads other words of it          clears take no write cycle
-Credit returned while the counter is full  cannot happen: at most 32 are
-                                           outstanding
-APB access during a core reset or sweep    ends with ``apb_pslverr``, read
-                                           data 0, nothing written
-========================================== ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Insert or remove against a lookup of the same entry
+     - A lookup that transfers before the first edge at which
+       ``ins_done_valid`` is sampled high sees the table as it was before
+       the install. A lookup that transfers at that edge or later sees the
+       whole install. No lookup sees part of an entry.
+   * - Two installs into one bucket or filter word
+     - The second read slot follows the first write slot, so it sees the
+       first install in full.
+   * - Insert of a key whose bucket and signature in the subtable equal
+       those of an entry already there, whether the masked keys are equal
+       or differ
+     - Completes as exists with the index of that entry, and writes
+       nothing. The block cannot tell a signature collision from a
+       duplicate. Where the masked keys differ, the new key's filter bits
+       are not set, so a later lookup of it misses at the first of its
+       filter bits that no entry has set. If all three are set, it hits the
+       earlier entry, and the action stage's key compare rejects the hit.
+   * - Lookup of a key that agrees with an entry of a subtable in every
+       hash group but one
+     - A different metadata, L2 or L3 index ends the probe of that subtable
+       at its filter, unless another entry has set the same bit. The probe
+       then goes on and hits the entry's slot, a candidate that the action
+       stage rejects. A different bucket or signature ends the probe at the
+       signature compare, which hits only where a slot of the bucket read
+       holds the key's signature.
+   * - Insert into a full bucket that holds the key's signature
+     - Completes as exists, because the signatures are compared first.
+   * - Remove of an empty slot
+     - Completes as rejected.
+   * - Flush while lookups flow
+     - The subtable must be disabled. Lookups skip it from the cycle in
+       which the disable takes effect and lose no slot. Its entries miss
+       until it is enabled again.
+   * - ``ENABLE`` write during an insert or remove
+     - The APB write is held until the install's write slot has entered
+       the partition. The install completes as it would have without the
+       write.
+   * - ``ENABLE`` write during a flush
+     - Applied at once if it leaves the bit of the subtable being flushed
+       clear. If it sets that bit, it ends with ``apb_pslverr`` and no
+       enable changes.
+   * - Mask or rank write to an enabled subtable
+     - Ends with ``apb_pslverr``, and nothing changes.
+   * - Mask or rank write to a subtable being flushed
+     - Written, because the subtable is disabled. The flush clears only the
+       filters and buckets.
+   * - Mask or rank access and the start of a flush, on the partitions'
+       configuration port in one cycle
+     - The flush goes first and the access follows one cycle later. Both
+       take effect.
+   * - Insert to a subtable disabled after its read slot
+     - Cannot happen, see the ``ENABLE`` write during an insert.
+   * - Hit and low-half read of one hit-bit word in one cycle
+     - The hit is either in the snapshot or stays set for the next one, and
+       is never lost.
+   * - Hits to one hit-bit macro in every cycle while APB reads other words
+       of it
+     - No effect on APB, because reads and clears take no write cycle.
+   * - Remove or flush of entries whose hit bits are set
+     - The hit bits stay set. A hit bit belongs to an index, and a later
+       entry at that index reports the earlier entry's unread hits until
+       its word is read.
+   * - Credit returned while the counter is full
+     - Cannot happen, because at most 32 results are outstanding.
+   * - APB access during a core reset or sweep
+     - Ends with ``apb_pslverr`` and read data 0, and writes nothing.
 
 5 Resets
 ========
@@ -330,15 +379,18 @@ first lookup in the cycle in which ``lkp_ready`` rises.
 6 Registers
 ===========
 
-The register map follows. Reserved addresses, writes to read-only
-registers and reads of write-only registers end with ``apb_pslverr``.
+The register map follows. An access to a reserved address ends with
+``apb_pslverr``, and so does a write to a read-only register. The reserved
+addresses are 0x018 to 0x3FC, and offsets 0x34 to 0x3C of each subtable's
+configuration block, ``0x400 + 0x100 p + 0x40 s``.
 
 ========== ============== ===== ===========================================
 Address    Name           Type  Contents
 ========== ============== ===== ===========================================
 0x000      ``ID``         RO    0x4D46_4301
-0x004      ``STATUS``     RO    bit 0 install in progress (from transfer
-                                until its completion transfers), bit 1
+0x004      ``STATUS``     RO    bit 0 insert, remove or flush in progress
+                                (from its transfer until its completion
+                                transfers), bit 1
                                 flush in progress, bits 7:4 subtable being
                                 flushed (0 when none)
 0x008      ``ENABLE``     RW    bit s: global subtable s enabled. Bits

@@ -449,57 +449,173 @@ are below 992.
 6.1 Memory plan
 ---------------
 
-The memories and macros are listed in the following table.
+The block holds 66 macros. They are listed in the following table with the
+power that each is taken to draw in the drop analysis of section 9 and its
+instance name, in which s is the subtable (0 to 3). Partition instances are
+named below ``mfc_partition``, and seen from the top they take the prefix
+``u_partitionP/`` of their partition P (0 to 3). The RTL, the synthesized
+netlists and the routed netlists of both levels use the same names.
 
-========== ============= ======================== ============ =====
-Memory     Logical shape Macro                    Per subtable Total
-========== ============= ======================== ============ =====
-L2 filter  128 x 64      ``fakeram7_128x64``      1            16
-L3 filter  128 x 64      ``fakeram7_128x64``      1            16
-buckets    256 x 128     ``fakeram_256x64``       2            32
-hit bits   2 x 128 x 64  ``fakeregfile_128x64``   in the top   2
-========== ============= ======================== ============ =====
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 10 9 7 8 34
 
-The total is 16 + 16 + 32 + 2 = 66 macros. With ``SUBTABLES`` = 3 it is
-12 + 12 + 24 + 2 = 50.
+   * - Memory
+     - Macro
+     - Words x bits
+     - Per subtable
+     - Total
+     - Power each
+     - Instances
+   * - L2 filter
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - 1
+     - 16
+     - 1.5 mW
+     - ``g_subtable[s].u_subtable.u_l2_filter.u_sram.u_macro``
+   * - L3 filter
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - 1
+     - 16
+     - 1.5 mW
+     - ``g_subtable[s].u_subtable.u_l3_filter.u_sram.u_macro``
+   * - buckets
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 2
+     - 32
+     - 2.0 mW
+     - ``g_subtable[s].u_subtable.u_bucket.u_bank0.u_macro`` and
+       ``g_subtable[s].u_subtable.u_bucket.u_bank1.u_macro``
+   * - hit bits
+     - ``fakeregfile_128x64``, 1R1W with write mask
+     - 128 x 64
+     - in the top
+     - 2
+     - 2.5 mW
+     - ``u_hit_bits.gen_bank[0].u_regfile.u_macro`` and
+       ``u_hit_bits.gen_bank[1].u_regfile.u_macro``
 
-6.2 Rebanked buckets
+Each macro sits behind a wrapper (``mfc_sram_128x64``, ``mfc_sram_256x64``
+or ``mfc_regfile_128x64``), in which it is the instance ``u_macro``. A
+partition holds 16 macros, which draw 28 mW, and the top holds 2. The total
+is 4 x 16 + 2 = 66 macros. With ``SUBTABLES`` = 3 it would be
+4 x 12 + 2 = 50.
+
+6.2 Addresses and bits
+----------------------
+
+The address and data bits of each macro follow from the hash outputs of
+section 4 and from the entry index, as listed in the following table. A
+slot that holds zero is empty (section 4.3).
+
+=============== ============================ =================================
+Macro           Address                      Data
+=============== ============================ =================================
+L2 filter       L2 index bits 12:6           filter bit at ``L2 index[5:0]``
+L3 filter       L3 index bits 12:6           filter bit at ``L3 index[5:0]``
+bucket bank 0   bucket, 8 bits               slot 0 in bits 31:0, slot 1 in
+                                             bits 63:32
+bucket bank 1   bucket, 8 bits               slot 2 in bits 31:0, slot 3 in
+                                             bits 63:32
+hit bits        entry index bits 12:6, in    hit bit at ``index[5:0]``
+                the macro of ``index[13]``
+=============== ============================ =================================
+
+An entry's bucket is bits 9:2 of its index and its slot bits 1:0, and a
+remove addresses the bucket pair by them. The 256 bits of the metadata
+filter lie in flops and are selected by the 8-bit metadata index.
+
+6.3 Access timing
+-----------------
+
+Each macro samples its address, chip enable and write enable at a rising
+edge of ``clk`` and drives its read data through the following cycle. The
+read data goes into no register directly. The logic of that cycle selects
+from it or updates it, and the result enters a register at the next edge.
+The reads of a slot are listed in the following table, with edges counted
+as in section 3.2.
+
+=========== ===== =========================== ================================
+Macro       Read  Issued for                  Registered at the next edge
+            edge
+=========== ===== =========================== ================================
+L2 filter   4     a lookup that passed the    filter bit into the lookup's
+                  metadata filter, and every  stage flag (edge 5), updated
+                  read slot of an insert      word into the install buffer
+L3 filter   6     a lookup that passed the    filter bit into the stage flag
+                  L2 filter, and every read   (edge 7), updated word into the
+                  slot of an insert           install buffer
+bucket pair 8     a lookup that passed the    hit, slot and install outcome of
+                  L3 filter, and every read   the four signature compares
+                  slot of an insert or        (edge 9), updated pair into the
+                  remove                      install buffer
+=========== ===== =========================== ================================
+
+A lookup that misses a filter issues no later read in that subtable. The
+read slot of an insert reads all three macros whatever the filter bits,
+because it needs their words to update them, and the read slot of a remove
+reads the bucket pair alone.
+
+Writes use the same edges. The write slot of an insert that found a slot
+writes the L2 word at edge 4, the L3 word at edge 6 and the bucket pair at
+edge 8, all from the install buffer, and sets the metadata filter bit at
+edge 4. Each structure
+therefore changes between the read of the lookup ahead of the write slot and
+the read of the lookup behind it. A remove writes the bucket pair alone.
+
+The single-port macros have no write mask, so a filter bit or a slot is set
+by rewriting its whole word. The read slot computes each new word from the
+word that it read (64 bits of L2 word, 64 of L3 word and 128 of bucket
+pair), and the write slot writes it back. Because one install is in
+progress at a time, and the next read slot follows the last write slot, the
+buffer cannot hold a stale word. A flush writes zero to one address of each
+macro of a disabled subtable in every cycle (section 3.4). Because lookups
+skip a disabled subtable, the flush meets no read or write.
+
+A result that hits is registered in the hit-bit write register at the edge
+at which it enters the result output register, and its macro takes the
+write through the write mask at the next edge. A low-half APB read of a
+hit-bit word is registered in the read register, the macro samples the
+read address at the next edge, and the snapshot register takes the word at
+the edge after that (section 3.5).
+
+6.4 Rebanked buckets
 --------------------
 
-The buckets were planned on one ``fakeram_256x128`` per subtable. The
-current memory release withdraws that shape, so each bucket is split over a
-pair of ``fakeram_256x64`` macros, with slots 0 and 1 in bank 0 and slots 2
-and 3 in bank 1 (section 4.4). Both banks take the same address, chip
-enable and write enable in the same cycle, so the pair reads and writes
-128 bits at one address like the withdrawn macro, and capacity and latency
-are unchanged. The pair also has the withdrawn macro's area (2 x 16.72 x
-42.0 = 16.72 x 84.0 = 1,404 um2). It costs a second set of macro pins in
-each slice's channel (section 7.3).
+The buckets were planned on one ``fakeram_256x128`` per subtable, a macro of
+256 words of four 32-bit slots. The current memory release withdraws that
+shape. Each bucket is now held by a pair of ``fakeram_256x64`` macros, a
+shape that the release lists, with slots 0 and 1 in bank 0 and slots 2 and 3
+in bank 1. The wrapper ``mfc_bucket_ram`` drives both banks with one
+address, one chip enable and one write enable, on the same clock. The pair
+therefore reads and writes 128 bits at one address in one cycle, as the
+withdrawn macro did. The two are compared in the following table, with the
+timing of the kit's typical views.
+
+==================== ====================== ===============================
+Property             ``fakeram_256x128``    two ``fakeram_256x64``
+==================== ====================== ===============================
+words x bits         256 x 128              256 x 64 in each bank
+clock to read data   218 ps                 218 ps in each bank
+setup and hold       50 ps and 50 ps        50 ps and 50 ps
+footprint            16.72 x 84.0 um        2 x (16.72 x 42.0 um)
+pins                 267                    2 x 139 = 278
+==================== ====================== ===============================
+
+Capacity stays at 256 buckets of four slots in each subtable, 16,384
+entries in all. Latency stays the same, because both banks are read at
+edge 8 and their four slots are compared in the same cycle, where the
+single macro's would have been. The footprint is the same, and the 32
+bucket macros give the 66 macros of section 6.1. The cost is the second
+bank's 139 pins in each slice's channel (section 7.3), 11 of them on the
+address, control and clock signals that the banks share.
 
 The kit set-up script copies the installed ASAP7 platform into the build
 folder without the ``fakeram_256x128`` views and fails if any remain, so no
 step of the flow can use the withdrawn shape.
-
-6.3 Read-modify-write
----------------------
-
-The single-port macros have no write mask, so setting a filter bit or a
-slot rewrites the whole 64-bit word. The read slot of an install reads the
-words, and the target subtable computes the new words into its install
-buffer (64 bits of L2 word, 64 of L3 word and 128 of bucket pair). The write slot
-writes them back. Because one install is in progress at a time, and the
-next read slot follows the last write slot, the buffer cannot hold a stale
-word.
-
-6.4 Models and timing views
----------------------------
-
-The project writes behavioural models of the three macros, because
-the kit ships none for ``fakeram7_128x64`` and a ``fakeregfile_128x64``
-model with other ports. Read data is unknown after a write and after a
-cycle without a read, so each use of it is qualified by the read that
-produced it. Each macro has one typical-only timing view, so any timing
-figure that depends on a macro path is an estimate.
 
 6.5 Initialization
 ------------------
@@ -511,6 +627,28 @@ subtables in 256 cycles, while the top sets all 256 hit-bit
 cleared flags. ``lkp_ready`` and ``ins_ready`` rise when the sweep ends,
 and ``res_credit`` is ignored until then. An APB reset alone starts no
 sweep.
+
+6.6 Models and timing views
+---------------------------
+
+The project writes behavioural models of the three macros, because the kit
+ships none for ``fakeram7_128x64`` and a ``fakeregfile_128x64`` model with
+other ports. Read data is unknown after a write and after a cycle without a
+read, so each use of it is qualified by the read that produced it.
+
+The kit gives each macro one timing view, at the typical corner (0.7 V,
+25 C), and the flow uses that view at SS, TT and FF alike. The constraints
+derate the macros' delays by 10% where the cells take 5%. The following
+figures rest on those views and are estimates:
+
+- the slack of every path to or from a macro pin, at every corner (the
+  signature compares and the install buffer updates of section 8.3 are the
+  tightest)
+- the hold buffers on paths into macro pins (section 10.1)
+- the clock arrival at the macros' clock pins, and with it the insertion
+  delay of the partition's timing views
+- the drop figures of section 9, which take the macro powers of section 6.1
+  in place of power tables
 
 7 Floorplan
 ===========
@@ -787,6 +925,97 @@ block      111,000 4 x 24,000 + 15,000, with 66 macros
 ``SUBTABLES`` is set to 3 or 4 after the first synthesis, whichever brings a
 partition nearest 24,000 cells. The first synthesis gave 23,681 cells with
 4 subtables and 18,132 with 3 (run record 001), so ``SUBTABLES`` is 4.
+
+The cells of both levels are counted by ``make cell-count``, which reads the
+synthesized and the routed netlist of each level without a timer. It sorts
+every instance by its cell and by the name that the layout steps give it,
+finds the clock tree by tracing back from the clock pins, and leaves fill,
+tap and decap cells out. The counts of the layouts of runs 34 and 35
+follow. Every build changes them, and ``make cell-count`` prints them for
+the netlists in the build folder, with the time at which each was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Kind
+     - Partition, synthesis
+     - Partition, routed
+     - Top's own, synthesis
+     - Top's own, routed
+   * - logic
+     - 18,142
+     - 18,089
+     - 4,456
+     - 4,447
+   * - flops
+     - 5,721
+     - 5,721
+     - 2,685
+     - 2,685
+   * - clock gates
+     - 117
+     - 117
+     - 4
+     - 4
+   * - clock tree
+     - 0
+     - 504
+     - 0
+     - 226
+   * - port buffers
+     - 0
+     - 501
+     - 0
+     - 551
+   * - hold buffers
+     - 0
+     - 4,919
+     - 0
+     - 4,502
+   * - repair buffers
+     - 0
+     - 1,616
+     - 0
+     - 8,326
+   * - cells, total
+     - 23,980
+     - 31,467
+     - 7,145
+     - 20,741
+
+As placed, the block has 4 x 31,467 + 20,741 = 146,609 cells, against the
+estimate of 111,000.
+
+A partition at synthesis is within 0.1% of its estimate, and layout adds
+about 7,500 cells to it, nearly all of them buffers. Most are hold buffers
+on three kinds of short path: scan paths from one flop to the next (1,924),
+paths into the SRAMs' address and data pins (1,929), whose hold time comes
+from the typical views, and paths into flops' data inputs (800, of which 625
+end in the key register behind the command pins). The largest groups of
+repair buffers lie on the key register's fan-out to the four hash networks
+and on the scan enable.
+
+The top's own logic is 7,145 cells at synthesis, about half its estimate.
+Of its 2,685 flops, 1,536 hold the key (the request register, two broadcast
+copies and the install key) and 256 are the hit-bit cleared flags. About
+1,800 of its logic cells are inverters at flop outputs, because the flops
+that synthesis uses have only an inverted output. The rest is a two-way
+multiplexer on each key bit ahead of the broadcast registers, the merge's
+rank compares, the register decode and the counters. The estimate was made
+when the plan still held a result FIFO at the east end and left room for
+register stages of the key along the spine. The RTL has neither,
+because credits are reserved at acceptance and no result waits
+(section 5.3), and the key reaches the partitions within the cycle from the
+broadcast registers.
+
+Layout adds 13,596 cells to the top, more than its logic. Of the 8,326
+repair buffers, 5,145 are repeaters on the 384-bit key, on its way from the
+lookup and install ports along the spine to the broadcast registers at the
+centre and from there to the four partitions' pins. Of the 4,502 hold
+buffers, 3,114 lie on the paths from the ``lkp_key`` and ``ins_key`` ports
+into their registers. As placed, the top's own cells therefore exceed its
+estimate.
 
 10.2 Scan
 ---------
