@@ -15,7 +15,7 @@ returns a hit flag and an entry index to the action stage. The flow-offload
 engine installs and removes entries, and software reaches the registers
 and hit bits over APB3.
 
-The block is delivered as the hardened top ``mfc_top`` (452.52 x 283.77 um),
+The block is delivered as the hardened top ``mfc_top`` (451.656 x 283.77 um),
 which contains four placed copies of the hardened partition
 ``mfc_partition`` (202.176 x 117.72 um) and 66 SRAM macros. It is built on
 ASAP7 for 1.0 GHz. Its ports, registers and the outcome of each request are
@@ -26,7 +26,7 @@ in the Maipo-MFC Specification.
 ===========
 
 The four partitions stand in two rows around a horizontal spine of
-44.01 um, with a channel of 11.88 um between the two partitions of a row.
+44.01 um, with a channel of 11.016 um between the two partitions of a row.
 Every partition's pins lie on its south edge. The north row is placed with
 its pins turned down and the south row with its pins turned up, and all
 four meet the spine with the same pin order. The positions of their
@@ -37,15 +37,15 @@ Instance         Position (um)         Orientation  Place
 ================ ===================== ============ =====================
 ``u_partition0`` 18.144, 163.890       R0 (N)       north row, west
 ``u_partition1`` 18.144, 2.160         MX (FS)      south row, west
-``u_partition2`` 232.200, 163.890      MY (FN)      north row, east
-``u_partition3`` 232.200, 2.160        R180 (S)     south row, east
+``u_partition2`` 231.336, 163.890      MY (FN)      north row, east
+``u_partition3`` 231.336, 2.160        R180 (S)     south row, east
 ================ ===================== ============ =====================
 
 The spine holds the request registers at its west end, the broadcast
 registers, install sequencer, registers and APB slave at its centre, and
 the merge, result port and the two hit-bit macros at its east end. The
-hit-bit macros stand back to back at (377.676, 125.088) in R0 and at
-(386.054, 125.088) in MY. Every position is fixed in the floorplan scripts
+hit-bit macros stand back to back at (376.812, 125.088) in R0 and at
+(385.190, 125.088) in MY. Every position is fixed in the floorplan scripts
 and found by instance name.
 
 3 Pins and Layers

@@ -729,19 +729,24 @@ The 200 um edge holds 4,166 M5 tracks. With one pin per four tracks the
 Two rows of two partitions face a horizontal spine of 44 um. The north row
 is placed in R0 (west) and MY (east) and the south row in MX and R180, so
 the south edge of each partition faces the spine and one pin order serves
-all four. The outline is derived as follows::
+all four. The outline follows from the routed partition (202.176 x
+117.72 um) as derived below::
 
-    width   2 x 200 + 12 + 2 x 6 = 424 um   (channel 12 um, margins 6 um)
-    height  2 x 110 + 44 + 2 x 2 = 268 um   (spine 44 um, margins 2 um)
+    width   2 x 202.176 + 11.016 + 2 x 18.144 = 451.656 um
+    height  2 x 117.72  + 44.01  + 2 x 2.16   = 283.77 um
 
-The ratio is 1.58:1 and the area 113,632 um2. The channel between the two
-partitions of a row is 12 um. The spine holds the request registers at its
-west end, the broadcast registers, install sequencer, APB slave and
-registers at its centre, and the merge, result port, hit-bit macros and
-output registers at its east end. The hit-bit macros (8.36 x 33.6 um) set
-the spine's height with 5.2 um above and below. The top's 15,000 cells take
-about 2,100 um2 of the spine's 18,656 um2, so its height is not set by cell
-area.
+The ratio is 1.592:1 and the area 128,166 um2, within the 129,500 um2 of
+the limits. The west and east margins of 18.144 um lengthen the spine
+towards the requirements' 1.6:1. The channel of 11.016 um between the two
+partitions of a row puts the two columns' centre lines 213.192 um apart,
+2.592 um more than a multiple of the 5.4 um pitch of the M7 supply stripes,
+so that both centre lines can lie near the middle between a VDD and a VSS
+stripe (section 9.3). The spine holds the request registers at its west
+end, the broadcast registers, install sequencer, APB slave and registers at
+its centre, and the merge, result port, hit-bit macros and output registers
+at its east end. The hit-bit macros (8.36 x 33.6 um) set the spine's height
+with 5.2 um above and below. The top's own cells take about 2,500 um2 of the
+spine, so its height is not set by cell area.
 
 7.6 Top pins and layers
 -----------------------
@@ -875,33 +880,76 @@ grid is sized for 2.8 W/mm2 to cover it.
 ---------------------------
 
 The top is fed over pad footprints on its M9 straps that model the chip's
-bumps above it. Each rail has a square lattice of 16 um pads at a pitch of
-50 um, and the VDD and VSS lattices are offset by 25 um in both directions.
-The feed points lie on the rail's M9 straps inside each footprint. M8 and
-M9 carry straps 1.6 um wide, one of each rail every 8 um, so each layer
-covers a fraction f = 0.2 of the area for each rail. The pitch is derived
-from the current density at 2.8 W/mm2 and M9's sheet resistance of about
-0.4 ohm per square in the sign-off extraction, with M8 taken the same::
+bumps above it. The pads are 16 um squares, and the feed points lie on the
+rail's M9 straps inside each footprint. M8 and M9 carry straps 1.6 um wide,
+one of each rail every 8 um, so each layer covers a fraction f = 0.2 of the
+area for each rail. The spacing p of a rail's pads is derived from the
+current density at 2.8 W/mm2 and M9's sheet resistance of about 0.4 ohm per
+square in the sign-off extraction, with M8 taken the same::
 
     J     = 2.8 W/mm2 / 0.63 V              = 4.44 uA/um2
     drop  = J x 0.4 ohm x p^2 / (8 f)
     p = 50 um:   4.44e-6 x 0.4 x 2500 / 1.6 = 2.8 mV  (0.44%)
+    p = 54 um:   4.44e-6 x 0.4 x 2906 / 1.6 = 3.2 mV  (0.51%)
     p = 100 um:                             = 11.1 mV (1.8%)
 
 The formula is the midpoint drop of a strap between two pads of its rail,
 gathering the current of one strap pitch. A sheet model of the mesh
 (2.0 ohm per square in each direction) fed at the 16 um pads gives 2.4 mV at
-50 um. At 50 um the mesh takes under a fifth of the top's 15.75 mV, and the
-rest is left for the vias and M7 stripes down to the partitions' M6 pins
-and for the spine's cell grid. At 100 um less than 5 mV would be left.
+50 um. At 50 to 54 um the mesh takes about a fifth of the top's 15.75 mV,
+and the rest is left for the vias and M7 stripes down to the partitions' M6
+pins and for the spine's cell grid. At 100 um less than 5 mV would be left.
 M7 carries a 0.544 um stripe of each rail every 5.4 um, so that no point of
 a partition's 0.288 um M6 pin lies more than 2.7 um of M6 from a via up to
-M7.
-Each pad carries 50 x 50 um2 x 4.44 uA/um2 = 11 mA, and the top holds about
-45 pads of each rail. The grid scripts and the feed points of the IR check
-follow this lattice. The figures are estimates until the early grid-only
-run of the top with the stated macro powers and the IR check of the sign-off
-command on both levels.
+M7. The stripes are placed so that each partition's vertical centre line
+lies 1.40 um from the nearest VDD stripe and 1.30 um from the nearest VSS
+stripe. The drop analysis loads each partition's current at the middle of
+each of its M6 pins, and where those distances were 0.89 um and 1.81 um the
+VSS drop read 2.86% against 2.44% for VDD.
+
+The pads stand on a checkerboard that is fitted to the partitions, with VDD
+and VSS alternating along every row and every column. A column runs through
+the centre of every partition, and the 213.192 um between the west and east
+partition centres hold five column pitches of 42.638 um. Every partition
+centre lies midway between two rows, and the 161.73 um between the south and
+north partition centres hold six row pitches of 26.955 um. A rail's nearest
+pads are therefore 50.44 um apart on the diagonals and 53.91 um apart along
+a column, close to the 50 um of the derivation. Each partition centre has a
+pad of one rail 13.48 um north of it and a pad of the other rail 13.48 um
+south of it, on its own vertical centre line, and mirroring the pads about
+the partition's horizontal centre line exchanges the rails. The die's
+vertical centre line falls midway between two columns, and mirroring about
+it exchanges the rails as well, so both rails have the same number of pads.
+Every row and every column holds both rails, so the die's edges cut both
+rails' pads alike. A lattice of each rail that is placed without regard to
+the partitions brings one rail's pads nearer to a partition than the
+other's, and can leave one rail a row short on the die.
+
+The bump map over the top's 451.656 x 283.77 um die is given in the following
+table. Pad centres are measured from the die's lower left corner, with
+columns counted by i from the west and rows by j from the south.
+
+================================ ===========================================
+Item                             Value
+================================ ===========================================
+columns                          x = 33.955 + 42.638 i um, i = 0 to 9
+rows                             y = 20.588 + 26.955 j um, j = 0 to 9
+VDD pads                         50, where i + j is even
+VSS pads                         50, where i + j is odd
+partition centres                on columns 2 and 7, midway between rows 1
+                                 and 2 and between rows 7 and 8
+nearest pads of one rail         50.44 um on the diagonal, 53.91 um along a
+                                 column
+nearest pads of the two rails    26.955 um along a column
+partition centre to its pads     13.48 um, one pad of each rail
+current per pad                  10.2 mA at 2.8 W/mm2
+================================ ===========================================
+
+Each pad gathers the current of 2 x 42.638 x 26.955 = 2,299 um2. The feed
+points of the IR check are generated from this map and the top's M9 straps,
+with two straps of the pad's rail under every pad and four points on each.
+The figures are estimates until the early grid-only run of the top with the
+stated macro powers and the IR check of the sign-off command on both levels.
 
 10 Size and Test Structures
 ===========================

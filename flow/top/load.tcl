@@ -24,10 +24,13 @@ set_thread_count 4
 # margin_y  die edge to partition, north and south
 # inset     die edge to core, which keeps the grid clear of the pins
 #
-# The west and east margins lengthen the spine until the outline is 1.6:1
-# with the partition's routed height (117.72 um). They are multiples of
-# 0.864 um, so the partitions stay on the site and M4 to M7 track grids.
-set channel  11.88
+# The west and east margins lengthen the spine until the outline is about
+# 1.6:1 with the partition's routed height (117.72 um). They are multiples of
+# 0.864 um, so the partitions stay on the site and M4 to M7 track grids. The
+# channel puts the two partition columns' centre lines 2.592 um apart modulo
+# the 5.4 um pitch of the M7 supply stripes, so that each centre line lies
+# near the middle between a VDD and a VSS stripe (power.tcl).
+set channel  11.016
 set spine    44.01
 set margin_x 18.144
 set margin_y 2.16
