@@ -901,11 +901,14 @@ and the rest is left for the vias and M7 stripes down to the partitions' M6
 pins and for the spine's cell grid. At 100 um less than 5 mV would be left.
 M7 carries a 0.544 um stripe of each rail every 5.4 um, so that no point of
 a partition's 0.288 um M6 pin lies more than 2.7 um of M6 from a via up to
-M7. The stripes are placed so that each partition's vertical centre line
-lies 1.40 um from the nearest VDD stripe and 1.30 um from the nearest VSS
-stripe. The drop analysis loads each partition's current at the middle of
-each of its M6 pins, and where those distances were 0.89 um and 1.81 um the
-VSS drop read 2.86% against 2.44% for VDD.
+M7. The drop analysis loads each partition's current at the middle of each
+of its M6 pins, on the partition's vertical centre line. The stripes are
+placed so that each centre line lies 1.40 um from the nearest VDD stripe and
+1.30 um from the nearest VSS stripe (where those distances were 0.89 um and
+1.81 um the VSS drop read 2.86% against 2.44% for VDD), and a further pair of
+M7 stripes straddles each centre line 0.42 um to each side. With the 5.4 um
+stripes alone the drop at the centre lines read 2.74% on VDD and 2.70% on
+VSS.
 
 The pads stand on a checkerboard that is fitted to the partitions, with VDD
 and VSS alternating along every row and every column. A column runs through

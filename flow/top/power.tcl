@@ -50,6 +50,24 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 # stripes. The drop analysis loads a partition's current at the middle of
 # each pin, and with 0.89 and 1.81 um there VSS read 2.86% against 2.44%.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 0.648
+
+# A pair of M7 stripes straddles each partition column's centre line, 0.42 um
+# to each side, where the drop analysis loads the partition's current on the
+# middle of every M6 pin. With the 5.4 um stripes alone the drop there read
+# 2.74% on VDD and 2.70% on VSS.
+set block   [ord::get_db_block]
+set core_x0 [ord::dbu_to_microns [[ord::get_db_core] xMin]]
+set centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mfc_partition"} continue
+  set box [$inst getBBox]
+  lappend centres [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set centres [lsort -real -unique $centres]
+if {[llength $centres] != 2} { error "power: partition centres at $centres, two columns expected" }
+lassign $centres west east
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.296 -pitch [expr {$east - $west}] \
+  -offset [expr {$west - 0.42 - $core_x0}] -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.000
 
 # M8 and M9 carry one 1.6 um strap of each rail every 8 um, as the
