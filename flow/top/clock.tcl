@@ -132,7 +132,11 @@ report_worst_slack -min
 # Repair
 # ----------------------------------------------------------------------------
 
+# Scan enable is a constant under the functional case analysis, so the
+# repair would pass its tree by, while sign-off holds its slew to the limit.
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_constraints
 repair_timing -setup
 
 # Hold is repaired with scan_en free, so that the shift paths from each flop

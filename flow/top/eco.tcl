@@ -50,7 +50,8 @@ proc net_pins {} {
 }
 
 set hold_margin 10
-if {($mode eq "func" && $setup_before < 0) || $hold_before < $hold_margin} {
+set port_hold_margin 25
+if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} {
   set before [net_pins]
   global_route -start_incremental
   if {$mode eq "func"} {
@@ -59,6 +60,14 @@ if {($mode eq "func" && $setup_before < 0) || $hold_before < $hold_margin} {
     # Shift paths are padded with the functional ones, as after the tree.
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin
+    read_constraints
+
+    # Paths from input ports get a wider margin. Their budgets count from the
+    # register nearest the mean clock arrival, which sign-off picks for each
+    # corner alone and this session over SS and FF at once, and res_credit
+    # missed hold by 0.8 ps at TT where this session saw it met.
+    set_false_path -hold -from [all_registers -clock_pins]
+    repair_timing -hold -hold_margin $port_hold_margin
     read_constraints
   } else {
     # Only the scan paths and the resets' first synchronizer stages are padded

@@ -23,7 +23,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
+# Scan enable is a constant under the functional case analysis, so the
+# repair would pass its tree by, while sign-off holds its slew to the limit.
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_constraints
 repair_timing -setup
 
 # Shift paths are padded with the functional ones, as after the tree.
