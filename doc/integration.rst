@@ -206,10 +206,24 @@ drop figures do not hold.
 The static drop inside the block is limited to 3% per rail. The drops of
 the two levels add, and the limit is shared between them as 2.5% for the
 top and 0.5% for the partition, which is fed along its M6 pins over its
-whole area. Any drop
-above the M9 pads comes on top of the 3%. The drop analysis takes the
-macro powers of the Specification, section 6.1, and the cells' power from
-the testbench's workload run.
+whole area. Any drop above the M9 pads comes on top of the 3%. The drop
+analysis takes the macro powers of the Specification, section 6.1, and the
+cells' power from the testbench's workload run.
+
+The drops in the sign-off runs (partition on run 34, top on run 38) are
+listed in the following table. Both levels' figures rest on the typical-only
+SRAM views for the macros' currents.
+
+====== ========= ========= =========== ================
+Rail   Partition Top       Sum         Limit per rail
+====== ========= ========= =========== ================
+VDD    0.36%     1.83%     2.18%       3%
+VSS    0.36%     1.94%     2.30%       3%
+====== ========= ========= =========== ================
+
+The top's drop analysis loads each partition's current at the middle of
+each of its M6 pins, so the top's worst points lie on the partitions' centre
+lines, and the partition's own worst points are at its L3 filter SRAMs.
 
 10 Partition Views and Boundary Budgets
 =======================================
@@ -279,8 +293,9 @@ run the same script, so that no view of the withdrawn shape is picked up.
 13 Sign-off Status
 ==================
 
-Neither level is signed off yet. Both levels have been routed to GDS and
-run through every check of the sign-off command. The sign-off status and
-each open item, with its figure, are kept in the README and in
-``tb/pending``. Views handed over before sign-off come from the best routed
-database, and the README states that they are not signed off.
+Both levels end SIGNOFF PASS in the sign-off command on the layouts of
+runs 34 (partition) and 38 (top), with nothing on a pending list. The
+README names the release commit, the verdicts of its own ``make signoff``
+run and of ``signoff run --release`` on each level, and the known weaknesses
+that the checks leave. The hand-off views are built from that run's
+databases by ``make handoff``.

@@ -981,7 +981,7 @@ The cells of both levels are counted by ``make cell-count``, which reads the
 synthesized and the routed netlist of each level without a timer. It sorts
 every instance by its cell and by the name that the layout steps give it,
 finds the clock tree by tracing back from the clock pins, and leaves fill,
-tap and decap cells out. The counts of the layouts of runs 34 and 35
+tap and decap cells out. The counts of the layouts of runs 34 and 38
 follow. Every build changes them, and ``make cell-count`` prints them for
 the netlists in the build folder, with the time at which each was written.
 
@@ -998,7 +998,7 @@ the netlists in the build folder, with the time at which each was written.
      - 18,142
      - 18,089
      - 4,456
-     - 4,447
+     - 4,448
    * - flops
      - 5,721
      - 5,721
@@ -1013,29 +1013,29 @@ the netlists in the build folder, with the time at which each was written.
      - 0
      - 504
      - 0
-     - 226
+     - 194
    * - port buffers
      - 0
      - 501
      - 0
-     - 551
+     - 499
    * - hold buffers
      - 0
      - 4,919
      - 0
-     - 4,502
+     - 4,735
    * - repair buffers
      - 0
      - 1,616
      - 0
-     - 8,326
+     - 8,532
    * - cells, total
      - 23,980
      - 31,467
      - 7,145
-     - 20,741
+     - 21,097
 
-As placed, the block has 4 x 31,467 + 20,741 = 146,609 cells, against the
+As placed, the block has 4 x 31,467 + 21,097 = 146,965 cells, against the
 estimate of 111,000.
 
 A partition at synthesis is within 0.1% of its estimate, and layout adds
@@ -1060,13 +1060,15 @@ because credits are reserved at acceptance and no result waits
 (section 5.3), and the key reaches the partitions within the cycle from the
 broadcast registers.
 
-Layout adds 13,596 cells to the top, more than its logic. Of the 8,326
-repair buffers, 5,145 are repeaters on the 384-bit key, on its way from the
-lookup and install ports along the spine to the broadcast registers at the
-centre and from there to the four partitions' pins. Of the 4,502 hold
-buffers, 3,114 lie on the paths from the ``lkp_key`` and ``ins_key`` ports
-into their registers. As placed, the top's own cells therefore exceed its
-estimate.
+Layout adds 13,952 cells to the top, more than its logic. Of the 8,532
+repair buffers, 4,594 are repeaters on the 384-bit key behind the request
+register (1,888) and the broadcast registers (2,706), on its way along the
+spine to the centre and from there to the four partitions' pins. Of the
+4,735 hold buffers, 3,252 lie on the paths from the ``lkp_key`` and
+``ins_key`` ports into their registers, which the layout pads to a hold
+margin of 25 ps because the ports' budgets count from a register whose
+choice differs between corners. As placed, the top's own cells therefore
+exceed its estimate.
 
 10.2 Scan
 ---------

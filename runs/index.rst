@@ -50,4 +50,12 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 28    top         GDS                +57.4    0         +12.0    8         0       2,480       n/a      010-top-partition-clock-handoff
 29    partition   GDS                +53.0    0         +13.7    n/a       0       n/a         n/a      011-partition-answer-clock
 30    top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      011-partition-answer-clock
+31    partition   GDS                +41.2    0         +14.5    n/a       0       13,516      n/a      012-partition-clock-spine-stage
+32    top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      012-partition-clock-spine-stage
+33    top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      012-partition-clock-spine-stage
+34    partition   GDS                +95.2    0         +13.7    n/a       0       13,509      31,467   012-partition-clock-spine-stage
+35    top         GDS                +66.1    0         +7.7     11        0       2,528       20,741   012-partition-clock-spine-stage
+36    top         GDS                +74.3    0         +11.8    11        0       2,569       n/a      013-top-bumps-m7-stripes
+37    top         GDS                +105.6   0         -0.8     6         0       2,449       n/a      013-top-bumps-m7-stripes
+38    top         GDS                +56.5    0         +8.8     7         0       2,550       21,097   013-top-bumps-m7-stripes
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
