@@ -1123,5 +1123,9 @@ apb_reset   APB reset alone in mid-access, first access after it
 mixed       random installs, register accesses, enable changes, credit
             holds and hit-bit reads under full traffic (two seeds)
 filters     exact-match subtables, the zero-signature substitute, keys one
-            index bit away from an entry, every metadata index
+            hash output bit away from an entry (every bit of every group),
+            keys that share all or all but one hash group of an entry,
+            flushes probed with keys that only a stale filter bit could
+            pass, and every metadata index of each subtable of partition 0
+            looked up right after its insert
 =========== ===============================================================

@@ -4,105 +4,114 @@ Maipo-MFC is the wildcard megaflow lookup cache of a 400 GbE NIC, one per
 port. It takes one 384-bit lookup key per cycle at 1.0 GHz, masks and
 hashes it in sixteen subtables spread over four identical hardened
 partitions, probes a metadata filter, an L2 and an L3 filter and a bucket
-pair in each, and returns the best-ranked 14-bit entry index 12 cycles
+pair in each, and returns the best-ranked 14-bit entry index 13 cycles
 later. It holds 16,384 entries in 66 SRAM macros on ASAP7 (the buckets
 rebanked onto 256x64 pairs after the 256x128 shape was withdrawn), and is
 built at two levels: `mfc_partition`, placed four times, and `mfc_top`.
 
-![Routed top with its four partitions, the spine between them](doc/images/layout.png)
+![Routed top: four partitions (dark blue) in two rows facing the spine, bucket SRAMs red, L2 and L3 filter SRAMs violet, partition cells green, the top's own cells amber along the spine, hit-bit register files cyan at its east end; supply mesh, routing and fill not drawn](doc/images/layout.png)
 
-The design is specified in [doc/specification.rst](doc/specification.rst)
-and its ports and registers in [doc/interface.rst](doc/interface.rst).
-[doc/integration.rst](doc/integration.rst) holds the notes for chip
-integration and [doc/design_review.rst](doc/design_review.rst) the review
-of the plan. Every build run is listed in [runs/index.rst](runs/index.rst),
-with a record of each run that decided something.
+The design is specified in [doc/specification.rst](doc/specification.rst),
+its ports and registers in [doc/interface.rst](doc/interface.rst), and the
+notes for chip integration are in [doc/integration.rst](doc/integration.rst).
+[doc/design_review.rst](doc/design_review.rst) holds the reviews of the
+plan and of later architecture changes, and [runs/index.rst](runs/index.rst)
+lists every build run, with a record of each run that decided something.
+The partition is drawn in [doc/images/partition.png](doc/images/partition.png).
 
 ## Status
 
-Figures below come from the layout built at commit af2bd15 (later commits
-change documents and the target check only): the partition by
-`make final-partition` and the top by `make route-top` (about 8 minutes
-from a clean build folder on 8 threads), judged by `signoff run` on each
-level (figures recorded in runs/signoff.csv) and by the project's own
-checks. Nothing is signed off yet: no level has SIGNOFF PASS.
+Release 1.0 is commit cd4b476. Every figure below comes from one `make signoff`
+run on a clean checkout of that commit with an empty build folder
+(26 minutes on 8 threads): both levels routed to GDS, the sign-off
+command on each level, and the project's own checks. The sign-off command
+was then run with `--release` on each level of the same build. Later
+commits change only the README and the specification's run table.
 
-RTL freeze: the RTL is frozen at commit 17aeea7 (the last RTL change, the
-subtable's declaration order, is 9e7fbb5). A later RTL change needs a reason
-from a report, a review or a failing test, written in its commit message.
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `mfc_partition` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
+| `mfc_top` | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) |
+
+In the same run the project's own checks pass: the target check, scan shift
+through every chain, the four-state simulation and flat timing of both
+levels at SS and FF in both modes. `make handoff` and `make handoff-check`
+pass on the same build. The figures match the recorded runs 34 (partition)
+and 38 (top) of runs/index.rst.
+
+CI (`.ci/run`) passed on a clean clone of commit cd4b476 in 11 minutes
+with an empty HOME.
 
 **Closed**
 
-- Full-size RTL, reference model and testbench: BENCH PASS in every run at
-  both levels; coverage at the top 97.9% of lines and 97.0% of branches,
-  in CI with the mutants.
-- Both levels routed to GDS by make from committed files, with scan chains
-  stitched by location, clock trees, ECO and fill.
-- Partition sign-off: every check passes but mutants (SIGNOFF OPEN).
-- Top sign-off: every check passes but IR drop, and levels, which follows
-  the partition's open mutants: timing, clocks, electrical, DRC, LVS,
-  structure, crossings, equivalence, gate-level simulation, power, grid,
-  routing, macros and mutants pass. With the IR rows listed as tool rows
-  the verdict is SIGNOFF OPEN.
-- The top's grid and bump model as the specification gives them: a 50 um
-  lattice of 16 um pads for each rail, M8 and M9 straps every 8 um, M7
-  every 5.4 um (run record 009).
-- Flat timing of the top with the four partitions on each corner's sign-off
-  extraction passes in both modes at SS and FF (run records 009 and 010).
-- Hand-off views of both levels by `make handoff` (run record 010).
-- Scan shift through every chain of both levels and the four-state
-  simulation pass on this layout.
-- The six cases of the second review of the plan (R9 to R14 in
-  doc/design_review.rst), each with its test.
+- Full-size RTL, reference model and testbench at both levels: every bench
+  run passes, coverage at the top 98.0% of lines and 97.0% of branches,
+  mutants 26 of 30 caught at the partition and 30 of 30 at the top.
+- Both levels routed to GDS by make from committed files, and signed off
+  (table above).
+- Boundary between the partitions and the top: the partition's tree keeps
+  its SRAMs in its registers' window, so the top balances each partition
+  clock pin to the port registers' latency, and a spine register stage takes
+  each partition's answer beside its pins (run record 012). Top's share of
+  the partition's paths 0.543 ns out and 0.569 ns in, against 0.600 ns; the
+  partition's port skew 28 ps against 50 ps.
+- Hash matrix with all 74 output rows independent and no two or three key
+  bits that meet in bucket and signature (specification section 4).
+- IR drop of the top within 2.5% after the bump lattice was fitted to the
+  partitions and M7 stripes were added over their centre lines (run record
+  013).
+- Flat timing of the top with its partitions, scan shift through every
+  chain and the four-state simulation pass on the release layout.
+- Hand-off views of both levels by `make handoff`, with stand-alone SDCs
+  checked in a fresh timing session by `make handoff-check`.
 
-CI (`.ci/run`) passed on a clean clone of commit dcc0266 with an empty HOME.
+**Open and known weaknesses**
 
-**Open**
-
-| Item | Figure | Reason |
-|---|---|---|
-| `mfc_partition:mutants:all` | 24 of 30 caught, 26 needed | six survivors that change nothing at the top's ports (listed in tb/pending with each reason); the equivalence proof does not finish on the partition. Listed as a tool row; a better test for each has not been found |
-| `mfc_top:ir:drop/VDD`, `drop/VSS` | 3.32% and 4.28% against 2.5% | the sign-off solver loads each partition's whole current on the middle node of each of its M6 pin straps, along the partition's centre line, where the partition draws it over its whole area. In the same run the worst point outside the partitions reads 1.33% and 1.41%, and the project's grid estimate (`make grid-drop-top PARTITION_MW=78.37 TOP_LOGIC_MW=20 GRID_STAGE=15_fill`, each partition's power spread over its pins) reads 0.64% and 1.34%. Listed as tool rows; the own estimate stands in |
-| `mfc_top:levels` | partition OPEN | follows the partition's mutants |
-| own check `top_share_out_func` | 0.747 ns against 0.600 ns | the top's share of the partition's output paths, at `u_partition3/rsp_rank[1]`, timed with propagated clocks. The top's tree aligns each partition's clock pin by the view's largest insertion delay (about 380 ps at SS, registers behind the partition's clock gates), while its port registers sit at a mean of 268 ps, so hold repair at FF pads the answer paths. Tried: a 71 ps delay at each partition clock pin (kept: 0.843 to 0.747 ns, input share 0.496 to 0.565 ns); the answer registers clocked later inside the partition (both budgets met, 0.597 and 0.573 ns, but the partition's port skew failed at 108 ps against 50 ps, rejected). Both budgets at once need the top's boundary paths shortened as well (run records 008 to 011) |
-
+- The partition's mutant check passes with 26 of 30, the least it accepts.
+  Four mutants survive: the metadata filter's clear term inverted twice
+  (the filter is then cleared in cycles 1 to 255 of a flush instead of 0,
+  while the subtable is disabled, which no port can see), the L3 index bit 4
+  of one subtable inverted and the L3 filter's clear address bit 6 inverted
+  (each a fixed reordering of bits or words that the command cannot decide).
+- The top's boundary shares keep within 0.600 ns with 31 ps to spare on
+  the inputs (a partition's reset) and 57 ps on the outputs (the install
+  sequencer's status path), and the top's hold slack is +8.8 ps.
+- The flow scripts of the two levels repeat each other in places (scan swap
+  and stitch, the timing views), as the project's duplicate check shows.
+- Every path through an SRAM, and the SRAMs' power and drop, rest on the
+  kit's typical-only views, so those figures are estimates.
 
 ## Targets and Results
 
-The specification's targets are listed below against the measured results.
-Figures come from the layout of commit af2bd15, from the runs named in the
-last column. Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
-setup uncertainty, hold also at FF. Every path through an SRAM, and the
-power and drop of the SRAMs, rest on the kit's typical-only views, so those
-figures are estimates.
+The specification's targets are listed below against the release run's
+results. Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
+uncertainty, hold also at FF.
 
-| Target (specification) | Result | Run |
+| Target (specification) | Result | Source |
 |---|---|---|
-| 1.0 GHz at SS, 5% OCV, 30 ps uncertainty: partition setup / hold | +64.4 ps / +14.3 ps | sign-off, mfc_partition |
-| top setup / hold, func and shift | +57.4 ps / +12.0 ps | sign-off, mfc_top |
-| top and partitions timed flat, func (SS setup / SS hold / FF hold) | +57.3 ps / +34.0 ps / +12.0 ps | make flat-timing |
+| 1.0 GHz: partition setup / hold | +95.2 ps / +13.7 ps | sign-off, mfc_partition |
+| 1.0 GHz: top setup / hold, func and shift | +56.5 ps / +8.8 ps | sign-off, mfc_top |
+| top and partitions timed flat (SS setup / SS hold / FF hold) | +60 ps / +36 ps / +13 ps | make flat-timing |
 | one lookup per cycle | 998 lookups/us | bench workload run |
-| latency at most 17 cycles | 12 cycles | bench workload run |
+| latency at most 17 cycles | 13 cycles | bench workload run |
 | 16,384 entries | 16,384 | bench capacity run |
-| 66 SRAM macros | 64 in the partitions, 2 at the top | check-targets macro_count |
-| partition IR drop at most 0.5% | passes | sign-off, mfc_partition |
-| top IR drop at most 2.5% | 3.32% VDD, 4.28% VSS in sign-off (open, see above); 0.64% and 1.34% in the grid estimate | sign-off, mfc_top; make grid-drop-top |
-| power | 78.4 mW a partition, 338.1 mW the top | sign-off power check |
-| cells | 22,864 a partition, 7,112 top logic at synthesis | sign-off size |
-| SLVT cells at most 28% of each level | partition 0.0%, top 4.3% of placed cells | check-targets |
-| partition starting utilization 54% | 53.4% at the floorplan, 59.0% placed | check-targets |
-| top outline about 1.6:1, channels at most 12 um | 1.595:1, widest channel 11.88 um | check-targets |
-| partition port budget 60% | inputs 0.565 ns, outputs 0.747 ns of 0.600 ns | check-targets (outputs open) |
-| coverage at least 90% | 97.9% lines, 97.0% branches | sign-off coverage, mfc_top |
-
+| 66 SRAM macros | 64 in the partitions, 2 at the top | check-targets |
+| IR drop within 3% per rail (partition + top) | VDD 0.36% + 1.83% = 2.18%, VSS 0.36% + 1.94% = 2.30% | sign-off ir, both levels |
+| power | 78.3 mW a partition, 338.1 mW the top | sign-off power |
+| cells, about 111,000 as placed | 146,965 (31,467 a partition, 21,097 of the top's own; 23,980 and 7,145 at synthesis) | make cell-count |
+| SLVT cells at most 28% | partition 0.0%, top 4.1% of placed cells | check-targets |
+| partition outline at 54% starting utilization, at most 24,000 um2 | 53.5% at the floorplan, 23,800 um2 | check-targets, sign-off goals |
+| top outline about 1.6:1, at most 129,500 um2, channels at most 12 um | 1.592:1, 128,170 um2, widest channel 11.02 um | check-targets, sign-off goals |
+| partition port budget 60% (0.600 ns for the top) | outputs 0.543 ns, inputs 0.569 ns | check-targets |
+| coverage at least 90% | 98.0% lines, 97.0% branches | sign-off coverage, mfc_top |
 
 ## Building
 
 The repository builds from its own checkout and the installed tools, with
-`make`. The project needs the sign-off command `signoff`, OpenROAD-flow-scripts
-with its ASAP7 platform (`FLOW_HOME`), OpenROAD, Yosys, Verilator, KLayout,
-Python 3 and Tcl, and the four team tools described in
-[tools/README.rst](tools/README.rst). The kit set-up script
+`make`. The project needs the sign-off command `signoff`,
+OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD,
+Yosys, Verilator, KLayout, Python 3 and Tcl, and the four team tools
+described in [tools/README.rst](tools/README.rst). The kit set-up script
 (`flow/kit_setup.tcl`) copies the installed ASAP7 platform into `build/kit`
 without the withdrawn 256x128 views and fails if any remain.
 
@@ -110,13 +119,11 @@ without the withdrawn 256x128 views and fails if any remain.
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
 | `make ci` | partition synthesis and placement with the flow's checks, the floorplan check, equivalence, early sign-off of both levels, and the testbench, coverage and mutants of both levels |
-| `make final-partition` | partition from RTL to routed database and GDS |
-| `make route-top` | top from RTL to routed database and GDS, on the partition's views (`make abstract-partition`) |
+| `make signoff` | both levels to GDS, sign-off of each level, and the project's own checks |
+| `make final-partition`, `make route-top` | the partition, then the top on the partition's views, to routed database and GDS |
 | `make check-targets scan-shift four-state flat-timing` | the project's checks of what sign-off does not measure |
-| `signoff run signoff/mfc_partition.toml`, then `signoff/mfc_top.toml` | sign-off of each level |
-| `make signoff` | both levels to GDS, sign-off of each, and the project's own checks |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode) in `build/handoff` |
-| `make grid-drop-top PARTITION_MW=... TOP_LOGIC_MW=...` | the project's own static drop estimate of the top's grid, each partition's power spread over its pins |
-| `make bumps-top` | the bump feed points of the sign-off configuration, generated from the top's grid |
-| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad` | each of the project's checks on a bad input case, which it must fail |
-| `make layout-picture` | the picture above, from the routed top's GDS |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session |
+| `make cell-count` | instance counts of both levels by kind, at synthesis and as placed |
+| `make grid-drop-top`, `make bumps-top` | the project's own drop estimate of the top's grid, and the bump feed points of the sign-off configuration |
+| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad` | each of the project's checks on a bad input, which it must fail |
+| `make layout-picture layout-picture-partition` | the pictures, from the routed GDS |
