@@ -36,6 +36,10 @@ endef
 # Place and route
 # ----------------------------------------------------------------------------
 
+# Settings of the place and route tool beyond OpenROAD's commands, which
+# the top's stages source on load
+export LAYOUT_SETTINGS := tools/layout_settings.tcl
+
 # $(call layout,SCRIPT,LOG)
 define layout
 	$(PNR_TOOL) -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 \
