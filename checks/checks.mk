@@ -295,3 +295,55 @@ cell-count:
 	python3 checks/cell_count.py \
 	  --partition-synth $(CHECK_PARTITION_SYNTH) --partition-placed $(COUNT_PARTITION_PLACED) \
 	  --top-synth $(CHECK_TOP_SYNTH) --top-placed $(COUNT_TOP_PLACED)
+
+# ----------------------------------------------------------------------------
+# Buffer census
+# ----------------------------------------------------------------------------
+
+# Each stage database is read in a session of its own for its instance
+# names, and each corner is timed alone on its sign-off parasitics.
+CENSUS_DIR            := $(CHECKS)/census
+CENSUS_KIT            ?= $(KIT)
+CENSUS_PARTITION_DIR  ?= $(BUILD)/partition
+CENSUS_TOP_DIR        ?= $(BUILD)/top
+CENSUS_ABSTRACT_DIR   ?= $(CENSUS_TOP_DIR)/abstract
+CENSUS_SIGNOFF_DIR    ?= $(BUILD)/signoff
+CENSUS_CORNERS        ?= SS FF
+census_stages_mfc_partition := 3_1_global 3_2_stitch 3_3_detailed 4_1_cts 5_1_global_route 5_3_eco 6_final
+census_stages_mfc_top       := 7_global 8_stitch 9_detail 10_clock 11_route_global 13_eco 14_eco_shift 15_fill
+census_logs_mfc_partition    = $(foreach stage,3_1_global 3_3_detailed 4_1_cts 5_1_global_route 5_3_eco,$(CENSUS_PARTITION_DIR)/$(stage).log)
+census_logs_mfc_top          = $(foreach stage,7_global 9_detail 10_clock 11_route_global 13_eco 14_eco_shift,$(CENSUS_TOP_DIR)/logs/$(stage).log)
+
+.PHONY: buffer-census
+buffer-census: THREADS := 4
+buffer-census:
+	rm -rf $(CENSUS_DIR) && mkdir -p $(CENSUS_DIR)
+	status=0; \
+	for level in mfc_partition mfc_top; do \
+	  case $$level in \
+	    mfc_partition) databases=$(CENSUS_PARTITION_DIR); stages="$(census_stages_mfc_partition)"; logs="$(census_logs_mfc_partition)" ;; \
+	    mfc_top)       databases=$(CENSUS_TOP_DIR);       stages="$(census_stages_mfc_top)";       logs="$(census_logs_mfc_top)" ;; \
+	  esac; \
+	  directory=$(CENSUS_DIR)/$$level; \
+	  mkdir -p $$directory/names; \
+	  for stage in $$stages; do \
+	    log=$$directory/names/$$stage.log; \
+	    $(call check_step,KIT_DIR=$(CENSUS_KIT) CENSUS_PART=names CENSUS_LEVEL=$$level CENSUS_DB=$$databases/$$stage.odb \
+	      CENSUS_OUT=$$directory/names/$$stage.tsv $(call layout,checks/buffer_census.tcl,$$log)); \
+	    grep -h -E '^(buffer_census:|Error)' $$log || { echo "buffer_census: FAIL $$level $$stage gave no result"; status=1; }; \
+	  done; \
+	  final=$$databases/$${stages##* }.odb; \
+	  for corner in $(CENSUS_CORNERS); do \
+	    log=$$directory/$$corner.log; \
+	    $(call check_step,KIT_DIR=$(CENSUS_KIT) CENSUS_PART=timing CENSUS_LEVEL=$$level CENSUS_DB=$$final \
+	      CENSUS_CORNER=$$corner CENSUS_MODE=func CENSUS_SPEF=$(CENSUS_SIGNOFF_DIR)/$$level/parasitics/$$corner.spef \
+	      CENSUS_ABSTRACT_DIR=$(CENSUS_ABSTRACT_DIR) CENSUS_OUT=$$directory $(call layout,checks/buffer_census.tcl,$$log)); \
+	    grep -h -E '^(buffer_census:|Error)' $$log || { echo "buffer_census: FAIL $$level $$corner gave no result"; status=1; }; \
+	  done; \
+	  python3 checks/buffer_census.py --dir $$directory --level $$level --stages "$$stages" \
+	    --corners "$(CENSUS_CORNERS)" $$(for file in $$logs; do echo "--log $$(basename $$file .log)=$$file"; done) \
+	    > $$directory/summary.log || status=1; \
+	  grep -h '^buffer_census: ' $$directory/summary.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "buffer_census: FAIL"; exit 1; fi; \
+	echo "buffer_census: PASS, tables in $(CENSUS_DIR)/*/census.txt"
