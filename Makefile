@@ -106,7 +106,7 @@ $(PARTITION_DIR)/5_2_detailed_route.odb: $(PARTITION_DIR)/5_1_global_route.odb
 $(PARTITION_DIR)/5_3_eco.odb:            $(PARTITION_DIR)/5_2_detailed_route.odb
 $(PARTITION_DIR)/6_final.odb:            $(PARTITION_DIR)/5_3_eco.odb
 
-$(PARTITION_DIR)/%.odb: $(PARTITION_FLOW)
+$(PARTITION_DIR)/%.odb: $(PARTITION_FLOW) $(LAYOUT_SETTINGS)
 	$(call layout,flow/partition/$($*_script).tcl,$(PARTITION_DIR)/$*.log)
 	test -s $@
 

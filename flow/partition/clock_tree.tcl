@@ -34,6 +34,17 @@ puts "clock tree: [llength $sram_pins] SRAM clock pins taken off the tree"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels
 
+# ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+
+source flow/scan_order.tcl
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chains $chain
+}
+reorder_scan_chains $chains
+
 # Leaf nets of the ungated tree: reached from the clock port through tree
 # buffers alone, and driving register clock pins.
 set leaves {}
@@ -103,15 +114,15 @@ foreach iterm $sram_pins {
 global_connect
 
 # ----------------------------------------------------------------------------
-# SRAM clocks in the registers' window
+# SRAM clocks ahead of the registers
 # ----------------------------------------------------------------------------
 
 # Behind a leaf, the SRAM buffer and its long wire put each SRAM about
-# 110 ps after the registers at SS. The partition's timing view then gives
-# that as its insertion delay, and the top balances the partition's clock pin
-# by it, ahead of the port registers. Each SRAM buffer is therefore moved up
-# the tree, one level at a time, while that brings its SRAM closer to the
-# registers' mean clock arrival.
+# 110 ps after the registers at SS. The partition's timing view would then
+# give that as its insertion delay, and every SRAM input would need 50 ps of
+# hold padding and more. Each SRAM buffer is therefore moved up the tree,
+# one level at a time, while that brings its SRAM closer to the lead ahead of
+# the registers' mean clock arrival.
 proc clock_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene SS -digits 2 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -132,6 +143,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "clock tree: register mean clock arrival %.1f ps at SS, %d registers" $register_mean [llength $arrivals]]
+set sram_target [expr {$register_mean - $sram_clock_lead}]
 
 foreach buffer $sram_buffers {
   set sram_pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
@@ -148,7 +160,7 @@ foreach buffer $sram_buffers {
     [$buffer findITerm A] connect $parent
     estimate_parasitics -placement
     set moved [clock_arrival $sram_pin]
-    if {abs($moved - $register_mean) >= abs($arrival - $register_mean)} {
+    if {abs($moved - $sram_target) >= abs($arrival - $sram_target)} {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $feed
       estimate_parasitics -placement
@@ -178,7 +190,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+repair_timing -hold -hold_margin $hold_margin_placed -max_buffer_percent $hold_buffer_share {*}$hold_repair_options
 
 detailed_placement
 optimize_mirroring

@@ -35,11 +35,11 @@ proc routed_slacks {} {
 # A setup miss or hold under its margin starts a round. Repair cells are
 # placed, the touched nets are routed again, and every other wire stays.
 lassign [routed_slacks] setup hold
-if {$setup < 0 || $hold < $hold_margin} {
+if {$setup < 0 || $hold < $hold_margin_routed} {
   global_route -start_incremental
   repair_timing -setup
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+  repair_timing -hold -hold_margin $hold_margin_routed -max_buffer_percent $hold_buffer_share {*}$hold_repair_options
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

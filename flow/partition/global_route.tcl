@@ -25,7 +25,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+repair_timing -hold -hold_margin $hold_margin_placed -max_buffer_percent $hold_buffer_share {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -111,9 +111,19 @@ set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_sram_buffer BUFx4_ASAP7_75t_R
 
-# Hold is repaired at the fast corner to this margin (ps). Flat timing at the
-# top reads hold inside a block 4 to 6 ps worse than the block alone.
-set hold_margin       10
+# The SRAMs are clocked this much (ps, SS) ahead of the registers' mean
+# arrival. Their inputs need 50 ps of hold, and their read paths have more
+# setup slack than their write paths.
+set sram_clock_lead   50
+
+# Hold is repaired at SS and FF together. Before routing, only misses on
+# the estimated wires are padded, since padding placed on estimates stays in
+# the layout. On the routed partition the margin covers the difference
+# between the flow's extraction and sign-off's (0.5 ps on the 1.0 layout)
+# and the 4 to 6 ps by which flat timing at the top reads hold inside a
+# block worse than the block alone.
+set hold_margin_placed 0
+set hold_margin_routed 8
 
 # Hold repair may use the HB delay cells, which the dont-use list bars with
 # every other xp cell. With plain buffers alone it took twice as many cells
@@ -224,6 +234,9 @@ proc open_stage {stage {corners {SS}}} {
   global work kit signal_layers clock_layers dont_use_cells
   read_libraries $corners
   read_db $work/$stage.odb
+  if {![info exists ::env(LAYOUT_SETTINGS)]} { error "partition flow: environment variable LAYOUT_SETTINGS is not set" }
+  set ::layout_level partition
+  uplevel #0 [list source $::env(LAYOUT_SETTINGS)]
   read_constraints
   source $kit/setRC.tcl
   set_dont_use $dont_use_cells
