@@ -48,6 +48,14 @@ clock_tree_synthesis \
   -max_skew 25
 
 # ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 31 run through the partitions and are wired in the RTL.
+source [file dirname [info script]]/../scan_order.tcl
+reorder_scan_chains {32 33 34 35 36 37 38 39}
+
+# ----------------------------------------------------------------------------
 # Register files on the tree
 # ----------------------------------------------------------------------------
 
@@ -144,7 +152,14 @@ repair_timing -setup
 # in the shift mode, which holds scan_en at 1 and cannot be loaded beside
 # the functional one.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+unset_dont_use $hold_cells
+
+# Input port paths are padded on the routed top alone, since padding on
+# estimates stacked up to four delay cells on each of about 800 ports. The
+# false path serves this repair only, and the constraints are read again
+# below.
+set_false_path -hold -from [all_inputs]
+repair_timing -hold -hold_margin $hold_margin_placed {*}$hold_repair_options
 read_constraints
 
 detailed_placement

@@ -49,25 +49,24 @@ proc net_pins {} {
   return $pins
 }
 
-set hold_margin 10
-set port_hold_margin 25
 if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} {
   set before [net_pins]
   global_route -start_incremental
+  unset_dont_use $hold_cells
   if {$mode eq "func"} {
     repair_timing -setup
 
     # Shift paths are padded with the functional ones, as after the tree.
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin_routed {*}$hold_repair_options
     read_constraints
 
     # Paths from input ports get a wider margin. Their budgets count from the
     # register nearest the mean clock arrival, which sign-off picks for each
-    # corner alone and this session over SS and FF at once, and res_credit
-    # missed hold by 0.8 ps at TT where this session saw it met.
+    # corner alone, and on the 1.0 layout sign-off read their hold up to
+    # 11.8 ps below this session's.
     set_false_path -hold -from [all_registers -clock_pins]
-    repair_timing -hold -hold_margin $port_hold_margin
+    repair_timing -hold -hold_margin $port_hold_margin {*}$hold_repair_options
     read_constraints
   } else {
     # Only the scan paths and the resets' first synchronizer stages are padded
@@ -82,7 +81,7 @@ if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} 
       lappend data_pins [get_pins "[$inst getName]/D"]
     }
     set_false_path -hold -to $data_pins
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin_routed {*}$hold_repair_options
   }
 
   detailed_placement

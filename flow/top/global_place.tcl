@@ -19,12 +19,15 @@ global_placement -timing_driven -routability_driven -density 0.55
 # ----------------------------------------------------------------------------
 
 # Every switching port gets its own buffer at the pin. scan_en is held by case
-# analysis and gets its tree when the chains are stitched.
+# analysis, which is lifted for the design repair so that it gets a buffer
+# tree by fanout and load.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 puts "global_place: ports without a buffer: [hold_port_buffers]"
 
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_constraints
 report_worst_slack -max
 report_tns
 

@@ -46,6 +46,24 @@ set signal_layers  M2-M7
 set clock_layers   M4-M7
 
 # ----------------------------------------------------------------------------
+# Hold margins, in ps
+# ----------------------------------------------------------------------------
+
+# Before routing, only misses on the estimated wires are padded, since
+# padding placed on estimates stays in the layout. The routed margin covers
+# the flow's extraction against sign-off's, as at the partition. Paths from
+# input ports read up to 11.8 ps less hold at SS in sign-off than in the
+# flow on the 1.0 layout (5.6 ps at FF), and get a wider margin (eco.tcl).
+set hold_margin_placed 0
+set hold_margin_routed 6
+set port_hold_margin   12
+
+# Hold repair may use the HB delay cells, which the dont-use list bars with
+# every other xp cell. With plain buffers alone the top took 4,735 hold
+# cells in release 1.0, against 4,919 in a partition that has twice the flops.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
 # Physical views
 # ----------------------------------------------------------------------------
 
@@ -93,6 +111,9 @@ proc load_stage {name {corners SS}} {
   global results platform
   read_timing_views $corners
   read_db $results/$name.odb
+  if {![info exists ::env(LAYOUT_SETTINGS)]} { error "top flow: environment variable LAYOUT_SETTINGS is not set" }
+  set ::layout_level top
+  uplevel #0 [list source $::env(LAYOUT_SETTINGS)]
   read_constraints
   source $platform/setRC.tcl
   set_dont_use $::dont_use_cells
@@ -124,9 +145,10 @@ proc extract_for_timing {name} {
 }
 
 # Marks the buffer on every port as dont-touch, so that later repairs keep
-# it, and returns the ports that meet logic with no buffer between. The
-# clocks, scan_en, which case analysis holds, and ports that drive nothing
-# are left out.
+# it, and returns the ports that meet logic with no buffer between. A hold
+# delay cell that the repair puts between a port and its buffer counts as
+# the port's buffer. The clocks, scan_en, which case analysis holds, and
+# ports that drive nothing are left out.
 proc hold_port_buffers {} {
   set missing {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -135,7 +157,7 @@ proc hold_port_buffers {} {
     set iterms [[$bterm getNet] getITerms]
     if {[llength $iterms] == 0} continue
     set inst [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : ""}]
-    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+    if {$inst eq "" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       lappend missing $name
       continue
     }

@@ -32,7 +32,14 @@ repair_timing -setup
 
 # Shift paths are padded with the functional ones, as after the tree.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+unset_dont_use $hold_cells
+
+# Input port paths are padded on the routed top alone, since padding on
+# estimates stacked up to four delay cells on each of about 800 ports. The
+# false path serves this repair only, and the constraints are read again
+# below.
+set_false_path -hold -from [all_inputs]
+repair_timing -hold -hold_margin $hold_margin_placed {*}$hold_repair_options
 read_constraints
 
 detailed_placement

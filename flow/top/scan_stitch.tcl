@@ -187,9 +187,10 @@ dict for {chain ordered} $chains {
 # Scan enable tree
 # ----------------------------------------------------------------------------
 
-# Design repair after global placement has built scan_en into a buffer tree
-# by fanout and load. The tree is walked here to see that it reaches every
-# scan flop and clock gate and that no net of it is too wide.
+# Design repair after global placement has built scan_en into a tree of
+# buffers or inverter pairs by fanout and load. The tree is walked here to
+# see that it reaches every scan flop and clock gate and that no net of it
+# is too wide.
 set widest 0
 set depth 0
 set reached 0
@@ -202,7 +203,8 @@ while {[llength $nets]} {
       if {[$iterm isOutputSignal]} continue
       incr loads
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
         lappend next [[$inst findITerm Y] getNet]
       } else {
         incr reached

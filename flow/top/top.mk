@@ -95,7 +95,7 @@ $(TOP_BUILD)/14_eco_shift.odb: export ECO_MODE := shift
 
 # Every stage script is a prerequisite of its own database only.
 $(foreach stage,$(TOP_STAGES),\
-  $(eval $(TOP_BUILD)/$(stage).odb: flow/top/$($(stage)_top).tcl flow/top/load.tcl))
+  $(eval $(TOP_BUILD)/$(stage).odb: flow/top/$($(stage)_top).tcl flow/top/load.tcl $(LAYOUT_SETTINGS)))
 
 $(TOP_STAGE_DBS):
 	mkdir -p $(TOP_LOGS)
