@@ -98,8 +98,9 @@ Each Liberty view gives the insertion delay of each clock pin as
 the block's clock pin earlier by that delay, as the top's own tree does at
 each partition's ``clk`` pin, where the tree builder takes the partition's
 ``max_clock_tree_path`` as the pin's insertion delay. The partition's tree
-keeps its SRAMs' clock pins within its registers' window of arrival times,
-so that delay is that of its registers, port registers included. The
+clocks its SRAMs about 50 ps ahead of its registers at SS, so
+``min_clock_tree_path`` is that of the SRAMs and ``max_clock_tree_path``
+that of its registers, port registers included. The
 figures at zero input slew follow. The partition's come from the build of
 22 December 2026 at 23:07 UTC, made after run 30, and the top's from the
 hand-off set of run 28.

@@ -786,8 +786,9 @@ partition's timing views give it, so the partitions' registers and the
 top's port registers are clocked together. The tree builder takes the
 view's largest insertion delay. The partition's tree therefore hangs each
 SRAM's clock buffer at the level of its own tree that brings the SRAM
-nearest the registers' mean clock arrival, so the largest insertion delay
-is within a few tens of picoseconds of the port registers' own. The
+nearest 50 ps (SS) ahead of the registers' mean clock arrival, which
+spares the hold padding of the SRAM inputs, and the largest insertion
+delay stays that of the registers, port registers included. The
 hit-bit macros are clocked from the register tree. ``apb_clk`` enters
 beside ``clk`` and drives only the APB slave's registers at the spine
 centre.
@@ -982,70 +983,74 @@ synthesized and the routed netlist of each level without a timer. It sorts
 every instance by its cell and by the name that the layout steps give it,
 finds the clock tree by tracing back from the clock pins, and leaves fill,
 tap and decap cells out. The counts of the layouts of runs 34 and 38
-follow. Every build changes them, and ``make cell-count`` prints them for
-the netlists in the build folder, with the time at which each was written.
+follow for release 1.0 and for release 1.1 (runs 42 and 49). Every build
+changes them, and ``make cell-count`` prints them for the netlists in the
+build folder, with the time at which each was written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 20 20 20 20 20
 
    * - Kind
      - Partition, synthesis
-     - Partition, routed
+     - Partition, routed 1.0 / 1.1
      - Top's own, synthesis
-     - Top's own, routed
+     - Top's own, routed 1.0 / 1.1
    * - logic
      - 18,142
-     - 18,089
+     - 18,089 / 18,086
      - 4,456
-     - 4,448
+     - 4,448 / 4,514
    * - flops
      - 5,721
-     - 5,721
+     - 5,721 / 5,721
      - 2,685
-     - 2,685
+     - 2,685 / 2,685
    * - clock gates
      - 117
-     - 117
+     - 117 / 117
      - 4
-     - 4
+     - 4 / 4
    * - clock tree
      - 0
-     - 504
+     - 504 / 504
      - 0
-     - 194
+     - 194 / 202
    * - port buffers
      - 0
-     - 501
+     - 501 / 501
      - 0
-     - 499
+     - 499 / 938
    * - hold buffers
      - 0
-     - 4,919
+     - 4,919 / 528
      - 0
-     - 4,735
+     - 4,735 / 1,019
    * - repair buffers
      - 0
-     - 1,616
+     - 1,616 / 1,619
      - 0
-     - 8,532
+     - 8,532 / 3,235
    * - cells, total
      - 23,980
-     - 31,467
+     - 31,467 / 27,076
      - 7,145
-     - 21,097
+     - 21,097 / 12,597
 
-As placed, the block has 4 x 31,467 + 21,097 = 146,965 cells, against the
-estimate of 111,000.
+As placed, release 1.1 has 4 x 27,076 + 12,597 = 120,901 cells, against
+the estimate of 111,000 and 146,965 in release 1.0.
 
 A partition at synthesis is within 0.1% of its estimate, and layout adds
-about 7,500 cells to it, nearly all of them buffers. Most are hold buffers
-on three kinds of short path: scan paths from one flop to the next (1,924),
-paths into the SRAMs' address and data pins (1,929), whose hold time comes
-from the typical views, and paths into flops' data inputs (800, of which 625
-end in the key register behind the command pins). The largest groups of
-repair buffers lie on the key register's fan-out to the four hash networks
-and on the scan enable.
+about 3,100 cells to it, nearly all of them buffers. In release 1.0 it added
+7,500, most of them hold buffers on scan hops (1,924), on paths into the
+SRAMs' address and data pins (1,929) and on paths into flops' data inputs
+(800). Release 1.1 regroups the scan chains by clock tree leaf once the tree
+is built, clocks the SRAMs 50 ps ahead of the registers, pads hold before
+routing only where the estimates miss, and on the routed partition to 8 ps
+(run record 015). Of the 528 hold buffers left, 380 pad the paths from the
+command pins into the key register. The largest groups of repair buffers
+lie on the key register's fan-out to the four hash networks and on the scan
+enable.
 
 The top's own logic is 7,145 cells at synthesis, about half its estimate.
 Of its 2,685 flops, 1,536 hold the key (the request register, two broadcast
@@ -1060,15 +1065,18 @@ because credits are reserved at acceptance and no result waits
 (section 5.3), and the key reaches the partitions within the cycle from the
 broadcast registers.
 
-Layout adds 13,952 cells to the top, more than its logic. Of the 8,532
-repair buffers, 4,594 are repeaters on the 384-bit key behind the request
-register (1,888) and the broadcast registers (2,706), on its way along the
-spine to the centre and from there to the four partitions' pins. Of the
-4,735 hold buffers, 3,252 lie on the paths from the ``lkp_key`` and
-``ins_key`` ports into their registers, which the layout pads to a hold
-margin of 25 ps because the ports' budgets count from a register whose
-choice differs between corners. As placed, the top's own cells therefore
-exceed its estimate.
+Layout adds 5,452 cells to the top in release 1.1 (13,952 in release 1.0).
+Of release 1.0's 8,532 repair buffers, 5,071 were put on nets into and over
+the partitions against crosstalk, which no sign-off limit asks for, and of
+its 4,735 hold buffers 3,475 padded the input port paths with plain buffers
+to a margin of 25 ps. Release 1.1 turns that repair off, pads with delay
+cells, and pads the input ports on the routed top alone, to 12 ps, the
+largest difference between the flow's timing of those paths and sign-off's
+on the release 1.0 layout (run records 014 and 015). Of its 1,019 hold
+buffers, 881 lie on the paths from the ``lkp_key`` and ``ins_key`` ports
+into their registers, about one delay cell each, and 1,821 of its 3,235
+repair buffers on the key behind the request and broadcast registers. As
+placed, the top's own cells are within its estimate.
 
 10.2 Scan
 ---------
@@ -1078,8 +1086,10 @@ All flops are scan flops, and no chain exceeds 1,200 flops. A partition has
 stitches its core-domain flops in 7 chains and its APB-domain flops in 1, so
 no chain crosses between clocks, and brings out 40 chains in all
 (Maipo-MFC Interface and Register Reference, section 2.1). Chains are
-stitched by location after a first placement. Both clocks shift at
-100 MHz.
+stitched by location after a first placement and regrouped once the
+clock tree is built, so that each chain visits its flops leaf by leaf and a
+hop between two flops of one leaf buffer needs no hold padding. Both clocks
+shift at 100 MHz.
 
 10.3 Clock gates
 ----------------

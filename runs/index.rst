@@ -17,6 +17,11 @@ cells are counted without fill and taps. Rows of the top leave the
 partitions out of area and cells, and give the sign-off command's slacks,
 the worst over both modes.
 
+Runs 39 to 41 and 43 to 48 give the flow's slacks on its own routed
+extraction, but for run 41, which was timed by the sign-off command. Runs 29
+and 31 were built from scripts that no commit holds, so their overflow is
+not known; run 34's is read from the global route log of the 1.0 build.
+
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
@@ -53,9 +58,20 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 31    partition   GDS                +41.2    0         +14.5    n/a       0       13,516      n/a      012-partition-clock-spine-stage
 32    top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      012-partition-clock-spine-stage
 33    top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      012-partition-clock-spine-stage
-34    partition   GDS                +95.2    0         +13.7    n/a       0       13,509      31,467   012-partition-clock-spine-stage
+34    partition   GDS                +95.2    0         +13.7    14        0       13,509      31,467   012-partition-clock-spine-stage
 35    top         GDS                +66.1    0         +7.7     11        0       2,528       20,741   012-partition-clock-spine-stage
 36    top         GDS                +74.3    0         +11.8    11        0       2,569       n/a      013-top-bumps-m7-stripes
 37    top         GDS                +105.6   0         -0.8     6         0       2,449       n/a      013-top-bumps-m7-stripes
 38    top         GDS                +56.5    0         +8.8     7         0       2,550       21,097   013-top-bumps-m7-stripes
+39    partition   final database     +39.7    0         +6.2     13        0       13,394      n/a      015-hold-repair-buffers
+40    partition   final database     +48.2    0         +10.2    18        0       13,379      n/a      015-hold-repair-buffers
+41    partition   final database     +54.8    0         +11.6    40        0       13,316      n/a      015-hold-repair-buffers
+42    partition   GDS                +39.5    0         +5.8     39        0       13,221      27,076   015-hold-repair-buffers
+43    top         final database     +55.2    0         +15.7    n/a       n/a     n/a         n/a      015-hold-repair-buffers
+44    top         ECO                +45.9    0         +15.2    n/a       n/a     n/a         n/a      015-hold-repair-buffers
+45    top         GDS                +74.2    0         +15.2    8         0       n/a         n/a      015-hold-repair-buffers
+46    top         GDS                +66.5    0         +15.2    8         0       n/a         n/a      015-hold-repair-buffers
+47    top         GDS                +52.2    0         +15.2    8         0       n/a         n/a      015-hold-repair-buffers
+48    top         GDS                +66.5    0         +8.3     8         0       n/a         n/a      015-hold-repair-buffers
+49    top         GDS                +66.4    0         +5.7     2         0       1,863       12,597   015-hold-repair-buffers
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================

@@ -64,4 +64,4 @@ model = ["macros/fakeram7_128x64.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
+reason = "scan flops replace the flops after the floorplan, the chains are stitched after global placement and regrouped by clock leaf after the tree"

@@ -81,7 +81,7 @@ reason = "scan inputs are static in functional operation, and scan_en holds ever
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and the chains stitched after the first global placement"
+reason = "scan flops are swapped in and the chains stitched after the first global placement and regrouped by clock leaf after the tree"
 
 # ----------------------------------------------------------------------------
 # Structure
