@@ -101,16 +101,15 @@ each partition's ``clk`` pin, where the tree builder takes the partition's
 clocks its SRAMs about 50 ps ahead of its registers at SS, so
 ``min_clock_tree_path`` is that of the SRAMs and ``max_clock_tree_path``
 that of its registers, port registers included. The
-figures at zero input slew follow. The partition's come from the build of
-22 December 2026 at 23:07 UTC, made after run 30, and the top's from the
-hand-off set of run 28.
+figures at zero input slew follow, from the hand-off set of release 1.1
+(runs 42 and 49).
 
 ========================= ============= ==============
 Clock pin                 SS            FF
 ========================= ============= ==============
-``mfc_partition`` ``clk`` 234 to 298 ps 123 to 166 ps
-``mfc_top`` ``clk``       444 to 599 ps 243 to 325 ps
-``mfc_top`` ``apb_clk``   76 to 84 ps   49 to 54 ps
+``mfc_partition`` ``clk`` 173 to 323 ps 100 to 181 ps
+``mfc_top`` ``clk``       375 to 545 ps 220 to 308 ps
+``mfc_top`` ``apb_clk``   75 to 83 ps   48 to 53 ps
 ========================= ============= ==============
 
 The port budgets of the Maipo-MFC Specification, section 8.1, count from
