@@ -148,6 +148,20 @@ def census(directory, level, stages, corners, logs):
         if set(hold_rows[corner]) != set(holds):
             raise CensusError(f"{level} {corner}: hold buffers of the timing session differ from the final database")
 
+        # Buffers and chains that no functional path constrains take the
+        # shift mode's path.
+        shift_holds = {row["buffer"]: row for row in read_table(
+            directory / f"hold.{corner}.shift.tsv", ["buffer", "master", "chain", "class", "start", "end", "slack"])}
+        shift_chains = {row["chain"]: row for row in read_table(
+            directory / f"chains.{corner}.shift.tsv",
+            ["chain", "buffers", "on_path", "class", "start", "end", "slack", "delay", "without", "slack_clock_underated"])}
+        for name, row in hold_rows[corner].items():
+            if row["class"] == "none" and shift_holds.get(name, {}).get("class", "none") != "none":
+                hold_rows[corner][name] = dict(shift_holds[name], **{"class": shift_holds[name]["class"] + " (shift)"})
+        for chain, row in chain_rows[corner].items():
+            if row["class"] == "none" and shift_chains.get(chain, {}).get("class", "none") != "none":
+                chain_rows[corner][chain] = dict(shift_chains[chain], **{"class": shift_chains[chain]["class"] + " (shift)"})
+
     # Classes, taken at the first corner
     reference = corners[0]
     faults = [name for name, row in hold_rows[reference].items() if row["class"] in ("none", "unclassified")]

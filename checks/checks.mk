@@ -301,7 +301,9 @@ cell-count:
 # ----------------------------------------------------------------------------
 
 # Each stage database is read in a session of its own for its instance
-# names, and each corner is timed alone on its sign-off parasitics.
+# names, and each corner and mode is timed alone on its sign-off
+# parasitics. A hold buffer that no functional path constrains, such as
+# one on a scan input's first hop, is classed by the shift mode.
 CENSUS_DIR            := $(CHECKS)/census
 CENSUS_KIT            ?= $(KIT)
 CENSUS_PARTITION_DIR  ?= $(BUILD)/partition
@@ -334,11 +336,13 @@ buffer-census:
 	  done; \
 	  final=$$databases/$${stages##* }.odb; \
 	  for corner in $(CENSUS_CORNERS); do \
-	    log=$$directory/$$corner.log; \
-	    $(call check_step,KIT_DIR=$(CENSUS_KIT) CENSUS_PART=timing CENSUS_LEVEL=$$level CENSUS_DB=$$final \
-	      CENSUS_CORNER=$$corner CENSUS_MODE=func CENSUS_SPEF=$(CENSUS_SIGNOFF_DIR)/$$level/parasitics/$$corner.spef \
-	      CENSUS_ABSTRACT_DIR=$(CENSUS_ABSTRACT_DIR) CENSUS_OUT=$$directory $(call layout,checks/buffer_census.tcl,$$log)); \
-	    grep -h -E '^(buffer_census:|Error)' $$log || { echo "buffer_census: FAIL $$level $$corner gave no result"; status=1; }; \
+	    for mode in func shift; do \
+	      log=$$directory/$$corner.$$mode.log; \
+	      $(call check_step,KIT_DIR=$(CENSUS_KIT) CENSUS_PART=timing CENSUS_LEVEL=$$level CENSUS_DB=$$final \
+	        CENSUS_CORNER=$$corner CENSUS_MODE=$$mode CENSUS_SPEF=$(CENSUS_SIGNOFF_DIR)/$$level/parasitics/$$corner.spef \
+	        CENSUS_ABSTRACT_DIR=$(CENSUS_ABSTRACT_DIR) CENSUS_OUT=$$directory $(call layout,checks/buffer_census.tcl,$$log)); \
+	      grep -h -E '^(buffer_census:|Error)' $$log || { echo "buffer_census: FAIL $$level $$corner $$mode gave no result"; status=1; }; \
+	    done; \
 	  done; \
 	  python3 checks/buffer_census.py --dir $$directory --level $$level --stages "$$stages" \
 	    --corners "$(CENSUS_CORNERS)" $$(for file in $$logs; do echo "--log $$(basename $$file .log)=$$file"; done) \

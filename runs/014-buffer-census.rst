@@ -245,8 +245,8 @@ repair of nets into or over the partitions.
 =============
 
 The slack without a chain keeps the chain's load and wire on its driver.
-The shift mode was not timed, because every hold buffer has a constrained
-functional path with ``scan_en`` free. A name removed at one stage and made
+The shift mode classes only the hold buffers that no functional path
+constrains, and on the 1.0 layouts there are none. A name removed at one stage and made
 again at a later one counts at its first stage. The net classes of the
 repair buffers follow the names of their root drivers and loads, and no
 repair buffer was timed. TT was not timed, and every SRAM and register file

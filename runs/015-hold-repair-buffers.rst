@@ -177,7 +177,38 @@ since delay cells on the write data no longer hold it back. Flat timing,
 scan shift through every chain, the four-state simulation and the target
 check pass on this build.
 
-4 Not Done
+4 Census of Release 1.1
+=======================
+
+``make buffer-census`` on the build of runs 42 and 49 classes the hold
+buffers that are left as follows. Two of the top's buffers pad paths that
+only the shift mode constrains (a scan input's first hop and a reset's
+first synchronizer stage). The first run of the census on this build
+stopped on them as unclassified, and the census now classes such buffers by
+the shift mode.
+
+================================= ================ ================
+Path                              Partition        Top
+                                  buffers (chains) buffers (chains)
+================================= ================ ================
+port input                        448 (435)        969 (764)
+scan hop                          38 (36)          3 (3)
+SRAM or register file input       20 (13)          3 (3)
+register to register              22 (22)          0
+partition output to top register  n/a              44 (22)
+all                               528 (506)        1,019 (792)
+================================= ================ ================
+
+No chain of the partition keeps 10 ps or more at its binding corner
+without its buffers, and 101 of the top's 792 chains do (115 buffers).
+
+The clock arrivals moved with the SRAM buffers. The partition's registers
+spread over 56.8 ps at SS (48.9 ps in 1.0), and its SRAMs lie 58.6 ps ahead
+of the registers' mean on average. The top's registers sit at a mean of
+580.3 ps at SS (533.0 ps in 1.0), because the partition's largest insertion
+delay rose with that spread.
+
+5 Not Done
 ==========
 
 The census also showed that the top's registers sit 533 ps behind its
@@ -187,8 +218,9 @@ latency with no common path credited. A trunk along the spine with a late
 split would shorten that latency. It was not built, because the targets of
 this release were met without it: the input ports now carry about one
 delay cell each (881 of the top's 1,019 hold buffers end in the request and
-install key registers). The partition's register skew stays at 49 ps at
-SS, since its tree builder settings are unchanged.
+install key registers). The partition's register spread was not brought
+under 49 ps; it rose to 56.8 ps at SS with the SRAM buffers that now hang
+on the upper levels of its tree, while its port skew stays at 29.9 ps.
 
 Runs 43 and 44 were built in the main build folder and overwritten, so
 their overflow and some counts are not known, and run 44 did not reach the
