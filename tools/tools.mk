@@ -37,7 +37,7 @@ endef
 # ----------------------------------------------------------------------------
 
 # Settings of the place and route tool beyond OpenROAD's commands, which
-# the top's stages source on load
+# the stages of both levels source on load
 export LAYOUT_SETTINGS := tools/layout_settings.tcl
 
 # $(call layout,SCRIPT,LOG)
