@@ -4,7 +4,7 @@
 
 # Flops on one leaf net of the clock tree take their edge from the same
 # buffer, so a scan hop between two of them needs no hold padding. After the
-# tree is built each chain keeps its flops and both ends, and visits its
+# tree is built each chain keeps its flops and its two ports, and visits its
 # flops leaf by leaf, the leaves in the order of their first flop in the
 # chain and the flops of a leaf in their earlier order. Each scan input is
 # then wired to the output of the flop before it, and repair cells that
@@ -102,10 +102,14 @@ proc reorder_scan_chains {chains} {
     }
     set ordered [concat {*}[dict values $leaves]]
 
-    # A chain must not end on the first stage of a synchronizer.
+    # A chain must not end on the first stage of a synchronizer, so such a
+    # flop moves to the head of its chain.
     set last [lindex $ordered end]
-    if {[regexp {sync} [$last getName]] && [llength $ordered] > 1} {
-      set ordered [linsert [lrange $ordered 0 end-1] end-1 $last]
+    if {[regexp {sync\W*first} [$last getName]]} {
+      set ordered [linsert [lrange $ordered 0 end-1] 0 $last]
+    }
+    if {[regexp {sync\W*first} [[lindex $ordered end] getName]]} {
+      error "scan order: chain $chain ends on [[lindex $ordered end] getName]"
     }
 
     # Stitching

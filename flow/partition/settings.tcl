@@ -111,17 +111,19 @@ set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_sram_buffer BUFx4_ASAP7_75t_R
 
-# The SRAMs are clocked this much (ps, SS) ahead of the registers' mean
-# arrival. Their inputs need 50 ps of hold, and their read paths have more
-# setup slack than their write paths.
+# The SRAMs are clocked about this much (ps, SS) ahead of the registers'
+# mean arrival. Their inputs need 50 ps of hold, and their read paths have
+# more setup slack than their write paths. A buffer moves a whole tree level
+# at a time, so on the routed 1.1 partition the SRAMs lead by 36 to 105 ps
+# at SS and by 6 to 46 ps at FF, where hold binds.
 set sram_clock_lead   50
 
 # Hold is repaired at SS and FF together. Before routing, only misses on
 # the estimated wires are padded, since padding placed on estimates stays in
 # the layout. On the routed partition the margin covers the difference
-# between the flow's extraction and sign-off's (0.5 ps on the 1.0 layout)
-# and the 4 to 6 ps by which flat timing at the top reads hold inside a
-# block worse than the block alone.
+# between the flow's extraction and sign-off's (0.5 ps on the 1.0 layout,
+# 2.5 ps on 1.1) and up to 6 ps by which flat timing at the top can read
+# hold inside a block worse than the block alone (under 0.1 ps on 1.1).
 set hold_margin_placed 0
 set hold_margin_routed 8
 

@@ -156,10 +156,11 @@ unset_dont_use $hold_cells
 
 # Input port paths are padded on the routed top alone, since padding on
 # estimates stacked up to four delay cells on each of about 800 ports. The
-# false path serves this repair only, and the constraints are read again
-# below.
+# false path serves this repair only. Reading the constraints again keeps
+# it, so it is removed by name.
 set_false_path -hold -from [all_inputs]
 repair_timing -hold -hold_margin $hold_margin_placed {*}$hold_repair_options
+unset_path_exceptions -hold -from [all_inputs]
 read_constraints
 
 detailed_placement

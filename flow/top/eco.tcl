@@ -67,6 +67,7 @@ if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} 
     # 11.8 ps below this session's.
     set_false_path -hold -from [all_registers -clock_pins]
     repair_timing -hold -hold_margin $port_hold_margin {*}$hold_repair_options
+    unset_path_exceptions -hold -from [all_registers -clock_pins]
     read_constraints
   } else {
     # Only the scan paths and the resets' first synchronizer stages are padded
@@ -82,6 +83,7 @@ if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} 
     }
     set_false_path -hold -to $data_pins
     repair_timing -hold -hold_margin $hold_margin_routed {*}$hold_repair_options
+    unset_path_exceptions -hold -to $data_pins
   }
 
   detailed_placement

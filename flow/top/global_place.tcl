@@ -18,9 +18,10 @@ global_placement -timing_driven -routability_driven -density 0.55
 # Ports and repair
 # ----------------------------------------------------------------------------
 
-# Every switching port gets its own buffer at the pin. scan_en is held by case
-# analysis, which is lifted for the design repair so that it gets a buffer
-# tree by fanout and load.
+# Every switching port gets its own buffer, which placement then moves
+# towards its loads (up to 122 um from the pin on the install key). scan_en
+# is held by case analysis, which is lifted for the design repair so that it
+# gets a buffer tree by fanout and load.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 puts "global_place: ports without a buffer: [hold_port_buffers]"
 
