@@ -220,7 +220,10 @@ cycle                            still left at edge 12
 Two later changes touch the architecture: a new draw of the hash matrix and
 a spine register stage. Each was read as the plan was, by a reader who had
 no part in it, working concrete cases through the change, and each finding
-was fixed before the layout was rebuilt.
+was fixed before the layout was rebuilt. The buffer recovery of release
+1.1 changes the clocking of the partition's SRAMs and the layout flow, and
+was read in the same way after its sign-off. Its open findings are listed
+in the README.
 
 4.1 Hash matrix
 ---------------
@@ -335,3 +338,116 @@ following table.
        16 cycles, and the caps with 16 credits are 16/20 and 16/19.
      - workload run
      - fixed
+
+4.3 Buffer recovery of release 1.1
+----------------------------------
+
+Release 1.1 changes the layout flow alone: SRAM clocks ahead of the
+partition's registers, scan chains regrouped by clock leaf, hold margins
+measured against sign-off, delay cells and routed-only padding of the top's
+input ports, and no buffering against crosstalk (run record 015). The
+reading timed the build of runs 42 and 49 in sessions of one corner on the
+sign-off extraction, traced the flow's scripts on concrete inputs, and
+checked the figures of the README, the run record and the documents against
+the sign-off reports. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - Reading the constraints again keeps the exceptions that the flow sets
+       for one repair round. The top's ECO logged hold +11.6 ps with its
+       port round's exception still in force, where a fresh session on the
+       same extraction read +6.8 ps at FF (the hit-bit write address into a
+       register file). The clock tree and global route stages likewise
+       reported hold without the input ports.
+     - medium
+     - Each exception is removed by name after its round. The ECO now logs
+       +6.8 ps, and run record 015 marks the earlier figures as port paths
+       only.
+     - ECO log of the top against a fresh session
+     - fixed
+   * - B2
+     - The SRAM clock lead is aimed at 50 ps at SS, but SRAM input hold
+       binds at FF, where the routed leads are 6 to 46 ps (36 to 105 ps at
+       SS). The SRAM with the least lead at FF carries the partition's
+       worst hold path (``wd_in[62]``, +5.8 ps). The specification and the
+       integration notes stated a lead of about 50 ps.
+     - medium
+     - The documents give the range at both corners. The flow keeps the SS
+       aim for release 1.1, since the SRAM inputs are padded to the routed
+       margin and carry 20 hold buffers.
+     - buffer census, clock tables
+     - open
+   * - B3
+     - Specification section 7.7 said the partitions' registers and the
+       top's are clocked together. The top balances each partition pin to
+       the latest registers, so the partition's register mean lands 31 ps
+       (SS) and 16 ps (FF) ahead of the top's.
+     - low
+     - Section 7.7 states the offset, which the boundary shares include.
+     - buffer census, check-targets
+     - fixed
+   * - B4
+     - The scan regrouping swapped the last two flops of a chain whenever
+       the last name held ``sync``, so a chain ending in a synchronizer's
+       ``first`` and ``q`` would have ended on ``first``. Its comment also
+       said that each chain keeps both end flops, which is not so.
+     - low
+     - A first stage at the end moves to the head of its chain, as in the
+       stitch scripts, and the stage fails if a chain still ends on one. It
+       was seen to fail on a list that ends in two first stages. No chain
+       of release 1.1 changed.
+     - scan order stage, scan shift
+     - fixed
+   * - B5
+     - The partition's 8 ps routed margin was argued from 0.5 ps between
+       the flow and sign-off on release 1.0. On release 1.1 the difference
+       is 2.5 ps (+8.3 against +5.8 ps), and flat timing reads hold inside
+       the block 0.02 ps worse than the block alone.
+     - low
+     - The settings give both releases' figures. The margin stays.
+     - flat timing at FF
+     - fixed
+   * - B6
+     - Input port buffers stand far from their pins. The buffer of
+       ``ins_key[116]`` is 122 um from its pin, and the slew at its input
+       is 266 ps at SS against 320 ps. The hand-off Liberty gives 152 input
+       pins above 20 fF, up to 35.1 fF.
+     - low
+     - The integration notes give the pin loads. Fixing the buffers at
+       their pins is left for a later release.
+     - hand-off Liberty
+     - open
+   * - B7
+     - The integration notes named runs 34 and 38 in their power and
+       status sections, the port buffer counts differed between the run
+       record (922) and the specification (938) without a definition, and
+       a build comment said only the top sources the layout settings.
+     - low
+     - Corrected, with the two counts defined.
+     - reading
+     - fixed
+   * - B8
+     - The run record quoted options of the place and route tool outside
+       the tools folder and cited the tools' notes by file name.
+     - low
+     - The record describes the settings and cites Build Tools, section
+       3.3.
+     - reading
+     - fixed
+   * - B9
+     - The GDS files carry the time at which they were written, so the
+       hand-off GDS of a later rebuild cannot be matched to the one that
+       sign-off read by checksum. The DEFs match.
+     - low
+     - None. The hand-off manifest names the run and database of each view.
+     - hand-off manifest
+     - open

@@ -85,6 +85,13 @@ top.
 The top's LEF blocks every layer over its whole outline, and chip signals
 cannot be routed across the block.
 
+Every input port meets a buffer or a hold delay cell first, but some of
+those cells are placed far from their pins, so the pin carries the wire.
+In the hand-off Liberty of release 1.1, 152 input pins load more than
+20 fF, up to 35.1 fF on ``ins_key[74]``, and the slowest edge inside the
+top is 266 ps at SS, behind ``ins_key[116]`` (limit 320 ps). A chip driver
+must meet the pin capacitance that the Liberty view gives.
+
 4 Clocks
 ========
 
@@ -98,9 +105,9 @@ Each Liberty view gives the insertion delay of each clock pin as
 the block's clock pin earlier by that delay, as the top's own tree does at
 each partition's ``clk`` pin, where the tree builder takes the partition's
 ``max_clock_tree_path`` as the pin's insertion delay. The partition's tree
-clocks its SRAMs about 50 ps ahead of its registers at SS, so
-``min_clock_tree_path`` is that of the SRAMs and ``max_clock_tree_path``
-that of its registers, port registers included. The
+clocks its SRAMs ahead of its registers (by 36 to 105 ps at SS and 6 to
+46 ps at FF in release 1.1), so ``min_clock_tree_path`` is that of an SRAM
+and ``max_clock_tree_path`` that of its latest registers. The
 figures at zero input slew follow, from the hand-off set of release 1.1
 (runs 42 and 49).
 
@@ -210,14 +217,14 @@ whole area. Any drop above the M9 pads comes on top of the 3%. The drop
 analysis takes the macro powers of the Specification, section 6.1, and the
 cells' power from the testbench's workload run.
 
-The drops in the sign-off runs (partition on run 34, top on run 38) are
-listed in the following table. Both levels' figures rest on the typical-only
+The drops in the sign-off runs of release 1.1 (partition on run 42, top on
+run 49) are listed in the following table. Both levels' figures rest on the typical-only
 SRAM views for the macros' currents.
 
 ====== ========= ========= =========== ================
 Rail   Partition Top       Sum         Limit per rail
 ====== ========= ========= =========== ================
-VDD    0.36%     1.83%     2.18%       3%
+VDD    0.36%     1.82%     2.18%       3%
 VSS    0.36%     1.94%     2.30%       3%
 ====== ========= ========= =========== ================
 
@@ -294,7 +301,8 @@ run the same script, so that no view of the withdrawn shape is picked up.
 ==================
 
 Both levels end SIGNOFF PASS in the sign-off command on the layouts of
-runs 34 (partition) and 38 (top), with nothing on a pending list. The
+runs 42 (partition) and 49 (top) of release 1.1, with nothing on a pending
+list. The
 README names the release commit, the verdicts of its own ``make signoff``
 run and of ``signoff run --release`` on each level, and the known weaknesses
 that the checks leave. The hand-off views are built from that run's

@@ -782,14 +782,17 @@ top       M2 to M7     M7 stripes to the partitions' M6 pins, M8, M9
 spine to the four partition clock pins and to the register groups at the
 west end, centre and east end of the spine. The top's tree reaches each
 partition clock pin earlier by the partition's insertion delay, as the
-partition's timing views give it, so the partitions' registers and the
-top's port registers are clocked together. The tree builder takes the
-view's largest insertion delay. The partition's tree therefore hangs each
-SRAM's clock buffer at the level of its own tree that brings the SRAM
-nearest 50 ps (SS) ahead of the registers' mean clock arrival, which
-spares the hold padding of the SRAM inputs, and the largest insertion
-delay stays that of the registers, port registers included. The
-hit-bit macros are clocked from the register tree. ``apb_clk`` enters
+partition's timing views give it. The tree builder takes the view's
+largest insertion delay, which is that of the partition's latest
+registers, so on average the partition's registers are clocked ahead of
+the top's (by 31 ps at SS and 16 ps at FF in release 1.1). The boundary
+shares of section 8.2 are measured with that offset. The partition's tree
+hangs each SRAM's clock buffer at the level of its own tree that brings
+the SRAM nearest 50 ps (SS) ahead of the registers' mean clock arrival,
+which spares most of the hold padding of the SRAM inputs. A buffer moves
+a whole level at a time, so in release 1.1 the SRAMs lead by 36 to 105 ps
+at SS and by 6 to 46 ps at FF, where their hold binds. The hit-bit macros
+are clocked from the register tree. ``apb_clk`` enters
 beside ``clk`` and drives only the APB slave's registers at the spine
 centre.
 

@@ -46,8 +46,8 @@ chain after the tree, leaf by leaf (``flow/scan_order.tcl``), which leaves
   figures: period_ns=1 setup_slack_ns=0.054824 hold_slack_ns=0.011612
 
 Hold repair options. On the top (section 2) the repair was seen to pad ends
-well past its margin. Run 42 gives both levels ``-hold_beyond 0
--hold_missed_only`` (tools/README.rst, section 3.3) and sets the routed
+well past its margin. Run 42 has the hold repair of both levels aim at the
+margin alone (Build Tools, section 3.3) and sets the routed
 margin of the partition to 8 ps: 0.5 ps between the flow's extraction and
 sign-off's on the 1.0 layout, and up to 6 ps by which flat timing reads hold
 inside a block worse than the block alone. It holds 528 hold buffers.
@@ -75,7 +75,7 @@ root driver, and those of run 42 come from ``make cell-count``, so they
 differ from the census's figures by the buffers that lie on more than one
 kind of path. The overflow of the first global route rose from 14 to 39
 edges with the regrouped chains (wire length 338,342 um to 340,290 um in
-sign-off); the repairs and detailed routing cleared it, and sign-off routing
+sign-off). The repairs and detailed routing cleared it, and sign-off routing
 and DRC pass.
 
 2 Top
@@ -88,19 +88,19 @@ buffered by the router against crosstalk, which no sign-off limit asks
 for. Both were taken at their causes, on the partition of run 41 (runs 43
 to 48) and then of run 42 (run 49).
 
-Crosstalk cures. Run 43 turns them off (tools/README.rst, section 3.3). The
+Crosstalk cures. Run 43 turns them off (Build Tools, section 3.3). The
 repair at global route then inserted 28 buffers in place of 5,071, and the
 repair buffers fell to 3,451. Two side effects were mended in the flow:
 design repair after global placement no longer built the scan enable tree,
 so it now runs with ``scan_en`` free and builds it of inverter pairs, which
-the stitch check walks; and the port buffers rose from 483 to 926, because
+the stitch check walks. The port buffers rose from 483 to 926, because
 ``buffer_ports`` then also buffers the inputs that it passed by before.
 Run 43 also regrouped the top's eight chains by leaf (1,141 hops between
 leaves to 168) and set the margins to 0 before routing and 6 ps routed. It
 held 5,372 hold buffers, more than 1.0, all of them plain BUFx2 and BUFx4.
 
 Delay cells. The top's dont-use list barred the HB delay cells that the
-partition frees for hold. Run 44 frees them too (4,077 hold buffers); the
+partition frees for hold. Run 44 frees them too (4,077 hold buffers). The
 fill stage then stopped on the project's port check, because the repair
 puts a delay cell between a port and its held buffer, which now counts as
 the port's buffer.
@@ -119,12 +119,17 @@ delay cells, 80 ps at FF, where it missed by 26 ps::
   13.7  366.0 v hold10365/Y (HB1xp67_ASAP7_75t_R)
          53.8   slack (MET)
 
-Run 48 gives the repair ``-hold_beyond 0 -hold_missed_only``, so that it
-aims at the margin alone: 1,675 hold buffers. Run 49 is the same flow on the
-partition of run 42.
+Run 48 has the repair aim at the margin alone (Build Tools, section 3.3),
+which leaves 1,675 hold buffers. Run 49 is the same flow on the partition
+of run 42.
 
 The figures of the top follow. Repair buffers are the ``rebuffer``,
-``load_slew``, ``max_length`` and ``wire`` cells.
+``load_slew``, ``max_length`` and ``wire`` cells, and port buffers the
+cells that the port buffering names ``input`` and ``output``
+(``make cell-count`` counts 938 port buffers in run 49, the hold delay cells
+at ports included). The ECO of runs 38 to 48 left the exception of its port round in
+the session, so its closing hold covers the input ports alone (Maipo-MFC
+Design Review, section 4.3, B1). Run 49's flow reports both figures.
 
 =========================== ======= ======= ======= ======= ======= =======
 Figure                      Run 38  Run 43  Run 45  Run 46  Run 48  Run 49
@@ -132,9 +137,10 @@ Figure                      Run 38  Run 43  Run 45  Run 46  Run 48  Run 49
 =========================== ======= ======= ======= ======= ======= =======
 hold buffers                4,735   5,372   3,769   3,131   1,675   1,019
 repair buffers              8,532   3,451   3,442   3,435   3,435   3,235
-port buffers                483     926     926     926     926     922
+cells named input, output   483     926     926     926     926     922
 routed setup, flow (ps)     +54.5   +55.2   +74.2   +66.5   +66.5   +69.7
-routed hold, flow (ps)      +25.1   +25.3   +16.8   +18.7   +12.1   +11.6
+port hold, flow (ps)        +25.1   +25.3   +16.8   +18.7   +12.1   +11.6
+routed hold, flow (ps)      n/a     n/a     n/a     n/a     n/a     +6.8
 global route overflow       7       n/a     8       8       8       2
 =========================== ======= ======= ======= ======= ======= =======
 
@@ -219,8 +225,14 @@ split would shorten that latency. It was not built, because the targets of
 this release were met without it: the input ports now carry about one
 delay cell each (881 of the top's 1,019 hold buffers end in the request and
 install key registers). The partition's register spread was not brought
-under 49 ps; it rose to 56.8 ps at SS with the SRAM buffers that now hang
+under 49 ps. It rose to 56.8 ps at SS with the SRAM buffers that now hang
 on the upper levels of its tree, while its port skew stays at 29.9 ps.
+
+The key broadcast keeps its topology and its RTL. Once the crosstalk
+cures were off, the top's repair buffers fell to 3,235, of which 1,821 lie
+on the key behind the request and broadcast registers, so a register copy
+for each pair of partitions, which would change the architecture, was not
+needed for the goal of 4,270.
 
 Runs 43 and 44 were built in the main build folder and overwritten, so
 their overflow and some counts are not known, and run 44 did not reach the

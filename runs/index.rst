@@ -18,9 +18,11 @@ partitions out of area and cells, and give the sign-off command's slacks,
 the worst over both modes.
 
 Runs 39 to 41 and 43 to 48 give the flow's slacks on its own routed
-extraction, but for run 41, which was timed by the sign-off command. Runs 29
+extraction, but for run 41, which was timed by the sign-off command. The
+hold of the top's runs 43 to 48 covers only the paths that the flow's last
+repair round left timed (Maipo-MFC Design Review, section 4.3, B1). Runs 29
 and 31 were built from scripts that no commit holds, so their overflow is
-not known; run 34's is read from the global route log of the 1.0 build.
+not known. Run 34's is read from the global route log of the 1.0 build.
 
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
