@@ -21,12 +21,18 @@ The partition is drawn in [doc/images/partition.png](doc/images/partition.png).
 
 ## Status
 
-Release 1.0 is commit cd4b476. Every figure below comes from one `make signoff`
-run on a clean checkout of that commit with an empty build folder
-(26 minutes on 8 threads): both levels routed to GDS, the sign-off
-command on each level, and the project's own checks. The sign-off command
-was then run with `--release` on each level of the same build. Later
-commits change only the README and the specification's run table.
+Release 1.1 is commit 29fa7b3. It keeps the RTL, testbench and constraints
+of release 1.0 and removes most of the buffers that layout had added, at
+their causes: scan chains regrouped by clock tree leaf, SRAMs clocked ahead
+of the partition's registers, hold repaired with delay cells to margins
+measured against sign-off, input ports padded once the top is routed, and
+no buffering against crosstalk, which no sign-off limit asks for (run
+records 014 and 015). Every figure below comes from one `make signoff` run
+on a clean checkout of that commit with an empty build folder (28 minutes
+on 8 threads): both levels routed to GDS, the sign-off command on each
+level, and the project's own checks. The sign-off command was then run with
+`--release` on each level of the same build. Later commits change only the
+README.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
@@ -36,11 +42,25 @@ commits change only the README and the specification's run table.
 In the same run the project's own checks pass: the target check, scan shift
 through every chain, the four-state simulation and flat timing of both
 levels at SS and FF in both modes. `make handoff` and `make handoff-check`
-pass on the same build. The figures match the recorded runs 34 (partition)
-and 38 (top) of runs/index.rst.
+pass on the same build. The figures match the recorded runs 42 (partition)
+and 49 (top) of runs/index.rst. CI (`.ci/run`) passed on a clean clone of
+commit 29fa7b3 in 13 minutes with an empty HOME.
 
-CI (`.ci/run`) passed on a clean clone of commit cd4b476 in 11 minutes
-with an empty HOME.
+Release 1.0 is commit cd4b476 and stays buildable from it. The figures of
+the two releases compare as follows.
+
+| Figure | 1.0 | 1.1 | Goal of 1.1 |
+|---|---|---|---|
+| placed cells, block (`make cell-count`) | 146,965 | 120,901 | at most 130,000 |
+| hold buffers, partition | 4,919 | 528 | at most 2,460 |
+| hold buffers, top's own | 4,735 | 1,019 | at most 2,370 |
+| repair buffers, top's own | 8,532 | 3,235 | at most 4,270 |
+| sign-off, both levels | PASS | PASS, from one `make signoff` on a clean checkout | PASS |
+| top's share of the partition's paths, in / out | 0.569 / 0.543 ns | 0.495 / 0.471 ns | at most 0.600 ns each |
+| partition port skew | 28 ps | 29.9 ps | at most 50 ps |
+| flat timing, SS setup / SS hold / FF hold, both modes | +60 / +36 / +13 ps | +62 / +13 / +6 ps | pass |
+| partition setup / hold (sign-off) | +95.2 / +13.7 ps | +39.5 / +5.8 ps | pass |
+| top setup / hold (sign-off) | +56.5 / +8.8 ps | +66.4 / +5.7 ps | pass |
 
 **Closed**
 
@@ -49,33 +69,58 @@ with an empty HOME.
   mutants 26 of 30 caught at the partition and 30 of 30 at the top.
 - Both levels routed to GDS by make from committed files, and signed off
   (table above).
-- Boundary between the partitions and the top: the partition's tree keeps
-  its SRAMs in its registers' window, so the top balances each partition
-  clock pin to the port registers' latency, and a spine register stage takes
-  each partition's answer beside its pins (run record 012). Top's share of
-  the partition's paths 0.543 ns out and 0.569 ns in, against 0.600 ns; the
-  partition's port skew 28 ps against 50 ps.
+- Buffers: a census of the 1.0 layouts (`make buffer-census`, run record
+  014) classed every hold and repair buffer, and the fixes of run record 015
+  take the block from 146,965 to 120,901 placed cells with every 1.0 result
+  held. An independent reading of the change (Maipo-MFC Design Review,
+  section 4.3) found nine faults, six of them fixed in the flow and the
+  documents.
+- Boundary between the partitions and the top: the top balances each
+  partition clock pin to the partition's registers, and a spine register
+  stage takes each partition's answer beside its pins (run record 012).
 - Hash matrix with all 74 output rows independent and no two or three key
   bits that meet in bucket and signature (specification section 4).
 - IR drop of the top within 2.5% after the bump lattice was fitted to the
   partitions and M7 stripes were added over their centre lines (run record
   013).
-- Flat timing of the top with its partitions, scan shift through every
-  chain and the four-state simulation pass on the release layout.
+- Flat timing of the top with its partitions, scan shift through every chain
+  and the four-state simulation pass on the release layout.
 - Hand-off views of both levels by `make handoff`, with stand-alone SDCs
   checked in a fresh timing session by `make handoff-check`.
 
 **Open and known weaknesses**
 
+- Hold is thinner than in 1.0, since it is now repaired to measured margins:
+  +5.8 ps at the partition, +5.7 ps at the top and +6 ps at FF in flat
+  timing. The partition's setup slack fell from +95.2 to +39.5 ps, on
+  `cmd_valid` into the install slot register.
+- The top's registers sit 580 ps behind its clock port at SS, nine to eleven
+  buffer levels deep, because each partition's clock pin must lead them by
+  the partition's insertion delay. The 5% derates then take about 58 ps from
+  every input port path, which is why 969 of the top's 1,019 hold buffers
+  pad input ports. A trunk along the spine with a late split was not built.
+- The partition's registers spread over 56.8 ps at SS (48.9 ps in 1.0) with
+  the SRAM buffers on the upper levels of its tree. The port registers stay
+  within 29.9 ps. The SRAM clock lead is aimed at 50 ps at SS, but hold into
+  the SRAMs binds at FF, where the leads are 6 to 46 ps (Maipo-MFC Design
+  Review, section 4.3, B2).
+- Some input port buffers of the top stand far from their pins (122 um on
+  `ins_key[116]`, 266 ps of slew against 320 ps), so 152 input pins load
+  more than 20 fF (Maipo-MFC Design Review, section 4.3, B6, and the
+  integration notes).
+- The GDS files carry their write time, so a rebuilt hand-off GDS cannot be
+  matched to the one that sign-off read by checksum. The DEFs match
+  (Maipo-MFC Design Review, section 4.3, B9).
+- With the crosstalk cures off, the top carries 938 port buffers (499 in
+  1.0), and with the regrouped chains the partition's first global route
+  overflows on 39 edges (14 in 1.0). Repair and detailed routing clear both
+  levels.
 - The partition's mutant check passes with 26 of 30, the least it accepts.
-  Four mutants survive: the metadata filter's clear term inverted twice
-  (the filter is then cleared in cycles 1 to 255 of a flush instead of 0,
-  while the subtable is disabled, which no port can see), the L3 index bit 4
-  of one subtable inverted and the L3 filter's clear address bit 6 inverted
+  Four mutants survive: the metadata filter's clear term inverted twice (the
+  filter is then cleared in cycles 1 to 255 of a flush instead of 0, while
+  the subtable is disabled, which no port can see), the L3 index bit 4 of
+  one subtable inverted and the L3 filter's clear address bit 6 inverted
   (each a fixed reordering of bits or words that the command cannot decide).
-- The top's boundary shares keep within 0.600 ns with 31 ps to spare on
-  the inputs (a partition's reset) and 57 ps on the outputs (the install
-  sequencer's status path), and the top's hold slack is +8.8 ps.
 - The flow scripts of the two levels repeat each other in places (scan swap
   and stitch, the timing views), as the project's duplicate check shows.
 - Every path through an SRAM, and the SRAMs' power and drop, rest on the
@@ -83,26 +128,26 @@ with an empty HOME.
 
 ## Targets and Results
 
-The specification's targets are listed below against the release run's
-results. Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
-uncertainty, hold also at FF.
+The specification's targets are listed below against the release 1.1
+run's results. Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
+setup uncertainty, hold also at FF.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| 1.0 GHz: partition setup / hold | +95.2 ps / +13.7 ps | sign-off, mfc_partition |
-| 1.0 GHz: top setup / hold, func and shift | +56.5 ps / +8.8 ps | sign-off, mfc_top |
-| top and partitions timed flat (SS setup / SS hold / FF hold) | +60 ps / +36 ps / +13 ps | make flat-timing |
+| 1.0 GHz: partition setup / hold | +39.5 ps / +5.8 ps | sign-off, mfc_partition |
+| 1.0 GHz: top setup / hold, func and shift | +66.4 ps / +5.7 ps | sign-off, mfc_top |
+| top and partitions timed flat (SS setup / SS hold / FF hold) | +62 ps / +13 ps / +6 ps | make flat-timing |
 | one lookup per cycle | 998 lookups/us | bench workload run |
 | latency at most 17 cycles | 13 cycles | bench workload run |
 | 16,384 entries | 16,384 | bench capacity run |
 | 66 SRAM macros | 64 in the partitions, 2 at the top | check-targets |
-| IR drop within 3% per rail (partition + top) | VDD 0.36% + 1.83% = 2.18%, VSS 0.36% + 1.94% = 2.30% | sign-off ir, both levels |
-| power | 78.3 mW a partition, 338.1 mW the top | sign-off power |
-| cells, about 111,000 as placed | 146,965 (31,467 a partition, 21,097 of the top's own; 23,980 and 7,145 at synthesis) | make cell-count |
-| SLVT cells at most 28% | partition 0.0%, top 4.1% of placed cells | check-targets |
+| IR drop within 3% per rail (partition + top) | VDD 0.36% + 1.82% = 2.18%, VSS 0.36% + 1.94% = 2.30% | sign-off ir, both levels |
+| power | 78.3 mW a partition, 336.3 mW the top | sign-off power |
+| cells, about 111,000 as placed | 120,901 (27,076 a partition, 12,597 of the top's own; 23,980 and 7,145 at synthesis) | make cell-count |
+| SLVT cells at most 28% | partition 0.0%, top 0.7% of placed cells | check-targets |
 | partition outline at 54% starting utilization, at most 24,000 um2 | 53.5% at the floorplan, 23,800 um2 | check-targets, sign-off goals |
 | top outline about 1.6:1, at most 129,500 um2, channels at most 12 um | 1.592:1, 128,170 um2, widest channel 11.02 um | check-targets, sign-off goals |
-| partition port budget 60% (0.600 ns for the top) | outputs 0.543 ns, inputs 0.569 ns | check-targets |
+| partition port budget 60% (0.600 ns for the top) | outputs 0.471 ns, inputs 0.495 ns | check-targets |
 | coverage at least 90% | 98.0% lines, 97.0% branches | sign-off coverage, mfc_top |
 
 ## Building
@@ -124,6 +169,7 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make check-targets scan-shift four-state flat-timing` | the project's checks of what sign-off does not measure |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session |
 | `make cell-count` | instance counts of both levels by kind, at synthesis and as placed |
+| `make buffer-census` | every hold and repair buffer of both routed levels, by path, stage and slack without it, on the sign-off extraction |
 | `make grid-drop-top`, `make bumps-top` | the project's own drop estimate of the top's grid, and the bump feed points of the sign-off configuration |
 | `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad` | each of the project's checks on a bad input, which it must fail |
 | `make layout-picture layout-picture-partition` | the pictures, from the routed GDS |
