@@ -265,6 +265,8 @@ signoff:
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) port-cells || status=1; \
+	$(MAKE) macro-clocks || status=1; \
 	$(MAKE) flat-timing FLAT_TOP_SPEF=$(SIGNOFF_DIR)/$(TOP)/parasitics/@CORNER@.spef \
 	  FLAT_PARTITION_SPEF=$(SIGNOFF_DIR)/$(PARTITION)/parasitics/@CORNER@.spef || status=1; \
 	exit $$status

@@ -182,6 +182,50 @@ flat-timing: check-views
 	echo "flat_timing: PASS"
 
 # ----------------------------------------------------------------------------
+# Port cells and macro clocks
+# ----------------------------------------------------------------------------
+
+# The top's port cells stand within 10 um of their pins. The partition's
+# are measured and reported against no bound.
+PORT_CELLS_DIR    := $(CHECKS)/port_cells
+PORT_REACH_TOP    ?= 10
+CHECK_PARTITION_SPEF ?= $(BUILD)/signoff/mfc_partition/parasitics/@CORNER@.spef
+CHECK_TOP_SPEF       ?= $(BUILD)/signoff/mfc_top/parasitics/@CORNER@.spef
+MACRO_CLOCKS_DIR  := $(CHECKS)/macro_clocks
+MACRO_CLOCKS_WINDOW ?=
+
+.PHONY: port-cells port-cells-bad macro-clocks macro-clocks-bad
+port-cells:
+	mkdir -p $(PORT_CELLS_DIR)
+	status=0; \
+	$(call check_step,CHECK_LEVEL=mfc_partition CHECK_DB=$(CHECK_PARTITION_DB) CHECK_REACH=1000 \
+	  $(call layout,checks/port_cells.tcl,$(PORT_CELLS_DIR)/partition.log)); \
+	$(call check_step,CHECK_LEVEL=mfc_top CHECK_DB=$(CHECK_TOP_DB) CHECK_REACH=$(PORT_REACH_TOP) \
+	  $(call layout,checks/port_cells.tcl,$(PORT_CELLS_DIR)/top.log)); \
+	grep -h '^port_cells: ' $(PORT_CELLS_DIR)/partition.log $(PORT_CELLS_DIR)/top.log | grep -v 'FAIL mfc_top \S* \S* [0-9]'; \
+	if [ $$status -ne 0 ]; then echo "port_cells: FAIL"; exit 1; fi; \
+	echo "port_cells: PASS"
+
+# Each level and corner in a session of its own, on that corner's sign-off
+# extraction.
+macro-clocks: export ABSTRACT_DIR := $(CHECK_ABSTRACT_DIR)
+macro-clocks: export TOP_SDC := constraints/mfc_top.func.sdc
+macro-clocks:
+	mkdir -p $(MACRO_CLOCKS_DIR)
+	status=0; \
+	for corner in SS FF; do \
+	  $(call check_step,CHECK_WINDOW='$(MACRO_CLOCKS_WINDOW)' CHECK_LEVEL=mfc_partition CHECK_DB=$(CHECK_PARTITION_DB) CHECK_CORNER=$$corner \
+	    CHECK_SPEF=$(subst @CORNER@,$$corner,$(CHECK_PARTITION_SPEF)) PARTITION_DIR=$(dir $(CHECK_PARTITION_DB)) \
+	    $(call layout,checks/macro_clocks.tcl,$(MACRO_CLOCKS_DIR)/partition_$$corner.log)); \
+	  $(call check_step,CHECK_WINDOW='$(MACRO_CLOCKS_WINDOW)' CHECK_LEVEL=mfc_top CHECK_DB=$(CHECK_TOP_DB) CHECK_CORNER=$$corner \
+	    CHECK_SPEF=$(subst @CORNER@,$$corner,$(CHECK_TOP_SPEF)) CHECK_LOG=$(MACRO_CLOCKS_DIR)/top_$$corner.log \
+	    $(call layout,checks/macro_clocks.tcl,$(MACRO_CLOCKS_DIR)/top_$$corner.log)); \
+	done; \
+	grep -h '^macro_clocks: ' $(MACRO_CLOCKS_DIR)/*.log; \
+	if [ $$status -ne 0 ]; then echo "macro_clocks: FAIL"; exit 1; fi; \
+	echo "macro_clocks: PASS"
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -222,6 +266,17 @@ flat-timing-bad:
 	    FLAT_PARTITION_SPEF=tests/cases/flat_timing_bad.spef FLAT_TOP_SPEF=$(TOP_VIEWS)/mfc_top.estimated.spef,\
 	  spef.fault flat_timing:.FAIL$$)
 
+port-cells-bad:
+	$(call expect_failure,$(BAD_DIR)/port_cells.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-cells PORT_REACH_TOP=1,\
+	  FAIL.mfc_top.*farther.than.1.um port_cells:.FAIL$$)
+
+macro-clocks-bad:
+	$(call expect_failure,$(BAD_DIR)/macro_clocks.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) macro-clocks \
+	    MACRO_CLOCKS_WINDOW="200 300",\
+	  FAIL.mfc_partition.SS FAIL.mfc_top.FF macro_clocks:.FAIL$$)
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -235,8 +290,10 @@ HANDOFF_CHECK_MODES  ?= func shift
 HANDOFF_CHECK_SDC    ?=
 HANDOFF_CHECK_LOGS   := $(CHECKS)/handoff
 HANDOFF_TEXT_VIEWS   := v lef lib spef sdc
+# The top's input pins load at most this much at SS (fF)
+HANDOFF_PIN_LOAD     ?= 10
 
-.PHONY: handoff-check handoff-check-bad
+.PHONY: handoff-check handoff-check-bad handoff-pin-loads-bad
 handoff-check: THREADS := 4
 handoff-check:
 	rm -rf $(HANDOFF_CHECK_LOGS) && mkdir -p $(HANDOFF_CHECK_LOGS)
@@ -273,6 +330,11 @@ handoff-check:
 	      || { echo "handoff_check: FAIL $$level $$mode gave no result"; tail -5 $$log; status=1; }; \
 	  done; \
 	done; \
+	if echo " $(HANDOFF_CHECK_LEVELS) " | grep -q ' mfc_top '; then \
+	  $(call check_step,python3 checks/pin_loads.py $(HANDOFF_CHECK_DIR)/mfc_top/mfc_top_SS.lib \
+	    --limit $(HANDOFF_PIN_LOAD) > $(HANDOFF_CHECK_LOGS)/pin_loads.log); \
+	  sed 's/^pin_loads: /handoff_check: mfc_top pin loads /' $(HANDOFF_CHECK_LOGS)/pin_loads.log; \
+	fi; \
 	if [ $$status -ne 0 ]; then echo "handoff_check: FAIL"; exit 1; fi; \
 	echo "handoff_check: PASS"
 
@@ -281,6 +343,11 @@ handoff-check-bad:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check HANDOFF_CHECK_LEVELS=mfc_partition \
 	    HANDOFF_CHECK_MODES=func HANDOFF_CHECK_SDC=tests/cases/handoff_bad.sdc,\
 	  FAIL.mfc_partition.func.sdc.*CKL.*not.found FAIL.mfc_partition.func.reference.*CKL handoff_check:.FAIL$$)
+
+handoff-pin-loads-bad:
+	$(call expect_failure,$(BAD_DIR)/handoff_pin_loads.log,\
+	  python3 checks/pin_loads.py $(HANDOFF_CHECK_DIR)/mfc_top/mfc_top_SS.lib --limit 0.5,\
+	  pin_loads:.FAIL)
 
 # ----------------------------------------------------------------------------
 # Cell counts

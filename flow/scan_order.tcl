@@ -19,7 +19,7 @@ proc scan_order_driver {net} {
 
 proc scan_order_repeater {inst} {
   set master [[$inst getMaster] getName]
-  expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}
+  expr {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master] || [string match HB* $master]}
 }
 
 # The flop or scan_in port behind a net, through repeaters; the cells passed

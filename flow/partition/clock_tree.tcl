@@ -120,11 +120,12 @@ global_connect
 # Behind a leaf, the SRAM buffer and its long wire put each SRAM about
 # 110 ps after the registers at SS. The partition's timing view would then
 # give that as its insertion delay, and every SRAM input would need 50 ps of
-# hold padding and more. Each SRAM buffer is therefore moved up the tree,
-# one level at a time, while that brings its SRAM closer to the lead ahead of
-# the registers' mean clock arrival.
-proc clock_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene SS -digits 2 $pin]
+# hold padding and more. Each SRAM buffer is therefore fed from the tree
+# level, and given the size, that bring its SRAM nearest the lead aimed at
+# FF, where SRAM input hold binds, while the lead at SS stays within its
+# window, where SRAM input setup binds.
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 2 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "clock tree: no clock arrival at [get_full_name $pin]"
   }
@@ -136,40 +137,88 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set arrivals {}
+# A long feed to an SRAM buffer slows the registers behind the same tree
+# buffer, so every lead is taken against the mean of one register in 16.
+set register_sample {}
+set index 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-  lappend arrivals [clock_arrival $pin]
+  if {[incr index] % 16 == 0} { lappend register_sample $pin }
 }
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "clock tree: register mean clock arrival %.1f ps at SS, %d registers" $register_mean [llength $arrivals]]
-set sram_target [expr {$register_mean - $sram_clock_lead}]
 
+proc register_mean {scene} {
+  global register_sample
+  set sum 0.0
+  foreach pin $register_sample { set sum [expr {$sum + [clock_arrival $pin $scene]}] }
+  expr {$sum / [llength $register_sample]}
+}
+
+proc sram_leads {pin} {
+  list [expr {[register_mean FF] - [clock_arrival $pin FF]}] [expr {[register_mean SS] - [clock_arrival $pin SS]}]
+}
+
+foreach scene {SS FF} {
+  puts [format "clock tree: register mean clock arrival %.1f ps at %s, %d registers sampled" \
+    [register_mean $scene] $scene [llength $register_sample]]
+}
+
+# Leads that miss the SS window score by how far they miss, behind any that
+# meet it.
+proc sram_score {leads} {
+  global sram_clock_lead sram_lead_window_placed
+  lassign $leads lead_ff lead_ss
+  lassign $sram_lead_window_placed least most
+  set miss [expr {max(0.0, $least - $lead_ss, $lead_ss - $most)}]
+  expr {abs($lead_ff - $sram_clock_lead) + 1000.0 * $miss}
+}
+
+set sizes [lmap name $clock_sram_sizes {[ord::get_db] findMaster $name}]
 foreach buffer $sram_buffers {
-  set sram_pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
-  set sram_pin [lindex $sram_pin 0]
-  set arrival [clock_arrival $sram_pin]
-  set start $arrival
-  while {1} {
-    set feed   [[$buffer findITerm A] getNet]
+  set sram_pin [lindex [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"] 0]
+  set start [sram_leads $sram_pin]
+
+  # Feeds from the buffer's leaf up to the tree's root buffer. The clock
+  # port itself is left to the root buffer, so that the partition's clock
+  # pin carries one load.
+  set feeds {}
+  set feed [[$buffer findITerm A] getNet]
+  while {$feed ne "NULL" && [llength [$feed getBTerms]] == 0} {
     set driver [net_driver $feed]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-    set parent [[$driver findITerm A] getNet]
-    if {$parent eq "NULL"} break
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $parent
-    estimate_parasitics -placement
-    set moved [clock_arrival $sram_pin]
-    if {abs($moved - $sram_target) >= abs($arrival - $sram_target)} {
+    lappend feeds [list $feed [$buffer getLocation]]
+    set feed [[$driver findITerm A] getNet]
+  }
+
+  set best ""
+  set best_score inf
+  foreach candidate $feeds {
+    lassign $candidate feed place
+    foreach master $sizes {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $feed
+      $buffer swapMaster $master
+      $buffer setLocation {*}$place
       estimate_parasitics -placement
-      break
+      set leads [sram_leads $sram_pin]
+      set score [sram_score $leads]
+      if {$score < $best_score} {
+        set best [list $feed $place $master $leads]
+        set best_score $score
+      }
     }
-    set arrival $moved
   }
-  puts [format "clock tree: %s from %s, clock arrival %.1f ps, was %.1f ps" [get_full_name $sram_pin] \
-    [[[$buffer findITerm A] getNet] getName] $arrival $start]
+  lassign $best feed place master leads
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  $buffer swapMaster $master
+  $buffer setLocation {*}$place
+  puts [format "clock tree: %s from %s by %s, lead %.1f ps at FF and %.1f ps at SS, was %.1f and %.1f ps" \
+    [get_full_name $sram_pin] [$feed getName] [$master getName] {*}$leads {*}$start]
+}
+estimate_parasitics -placement
+foreach scene {SS FF} {
+  puts [format "clock tree: register mean clock arrival %.1f ps at %s behind the SRAM buffers" \
+    [register_mean $scene] $scene]
 }
 
 # ----------------------------------------------------------------------------

@@ -111,12 +111,17 @@ set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_sram_buffer BUFx4_ASAP7_75t_R
 
-# The SRAMs are clocked about this much (ps, SS) ahead of the registers'
-# mean arrival. Their inputs need 50 ps of hold, and their read paths have
-# more setup slack than their write paths. A buffer moves a whole tree level
-# at a time, so on the routed 1.1 partition the SRAMs lead by 36 to 105 ps
-# at SS and by 6 to 46 ps at FF, where hold binds.
-set sram_clock_lead   50
+# The SRAMs are clocked ahead of the registers' mean arrival by a lead
+# (ps) that is aimed at FF, where their inputs need 50 ps of hold, and kept
+# under the SS window's top, where their write paths bind. Each SRAM buffer
+# picks the tree level and the size that come nearest the aim on placed
+# wires. Routing then moves each lead by up to 25 ps either way, so the
+# windows that every SRAM must meet on the routed partition are wider.
+set sram_clock_lead         35
+set sram_lead_window_placed {30 110}
+set clock_sram_sizes        {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set macro_lead_window(FF)   {5 60}
+set macro_lead_window(SS)   {30 120}
 
 # Hold is repaired at SS and FF together. Before routing, only misses on
 # the estimated wires are padded, since padding placed on estimates stays in

@@ -47,6 +47,26 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -max_skew 25
 
+# Each tree's root buffer moves to the row place nearest its clock pin, so
+# that the pin drives one short wire, like every other port. The root's own
+# wire then carries the clock to the spine.
+set roots {}
+foreach name {clk apb_clk} {
+  set bterm [$block findBTerm $name]
+  set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    error "clock: $name does not drive a single root buffer"
+  }
+  set box [$bterm getBBox]
+  lappend roots [list [lindex $loads 0] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+lassign [place_at_points $roots] distance farthest
+puts [format "clock: tree roots beside their pins, farthest %.2f um (%s)" $distance $farthest]
+foreach region [$block getRegions] {
+  if {[$region getName] ne "north_strip"} continue
+  foreach root $roots { $region addInst [lindex $root 0] }
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains by leaf
 # ----------------------------------------------------------------------------
@@ -93,6 +113,7 @@ foreach inst [$block getInsts] {
 }
 
 set regfile_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set regfile_buffers {}
 set index 0
 foreach inst [lsort -unique [lmap pin $regfile_pins {$pin getInst}]] {
   lassign [[lindex [lmap pin $regfile_pins {expr {[$pin getInst] eq $inst ? $pin : [continue]}}] 0] getAvgXY] - px py
@@ -121,7 +142,75 @@ foreach inst [lsort -unique [lmap pin $regfile_pins {$pin getInst}]] {
   $buffer setPlacementStatus PLACED
   puts [format "clock: %s on %s beside %s, %.1f um from its nearest flop" [$inst getName] \
     [$net getName] [$best getName] [ord::dbu_to_microns $distance]]
+  lappend regfile_buffers $buffer
   incr index
+}
+
+# ----------------------------------------------------------------------------
+# Register file clocks ahead of the registers
+# ----------------------------------------------------------------------------
+
+# Beside its leaf, each register file is clocked after the hit-bit flops
+# that write it, so its write address hold binds at FF. Its buffer is fed
+# from the tree level that brings it nearest the lead aimed at FF, while the
+# lead at SS stays within its window.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 2 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set register_sample {}
+set count 0
+foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "direction == input && is_clock"] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "mfc_partition"} continue
+  if {[incr count] % 8 == 0} { lappend register_sample $pin }
+}
+
+proc register_mean {scene} {
+  global register_sample
+  set sum 0.0
+  foreach pin $register_sample { set sum [expr {$sum + [clock_arrival $pin $scene]}] }
+  expr {$sum / [llength $register_sample]}
+}
+
+foreach buffer $regfile_buffers {
+  set pin [lindex [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"] 0]
+  set feeds {}
+  set feed [[$buffer findITerm A] getNet]
+  while {$feed ne "NULL" && [llength [$feed getBTerms]] == 0 && [llength $feeds] < 4} {
+    set driver [net_driver $feed]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend feeds $feed
+    set feed [[$driver findITerm A] getNet]
+  }
+  set best ""
+  set best_score inf
+  lassign $macro_lead_window(SS) least most
+  foreach feed $feeds {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set lead_ff [expr {[register_mean FF] - [clock_arrival $pin FF]}]
+    set lead_ss [expr {[register_mean SS] - [clock_arrival $pin SS]}]
+    set score [expr {abs($lead_ff - $regfile_clock_lead) + 1000.0 * max(0.0, $least - $lead_ss, $lead_ss - $most)}]
+    if {$score < $best_score} {
+      set best [list $feed $lead_ff $lead_ss]
+      set best_score $score
+    }
+  }
+  lassign $best feed lead_ff lead_ss
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  puts [format "clock: %s from %s, lead %.1f ps at FF and %.1f ps at SS" [get_full_name $pin] \
+    [$feed getName] $lead_ff $lead_ss]
 }
 
 detailed_placement

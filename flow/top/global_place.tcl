@@ -7,6 +7,100 @@ source [file dirname [info script]]/load.tcl
 load_stage 6_scan
 
 # ----------------------------------------------------------------------------
+# Port cells
+# ----------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own, held on the row place
+# nearest to its pin, so that the pin sees one short wire and one cell
+# input. Placement then works around them. scan_en is held by case
+# analysis, which would leave it out, so that is lifted first.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+puts "global_place: ports without a buffer: [hold_port_buffers]"
+
+# The north strip holds three rows under about eight pins a micron, so the
+# port cells there are a narrow buffer (0.324 um, 84% of the strip where the
+# pins are densest), in LVT, because each drives about 140 um of M7 down to
+# the spine within the slew limit.
+set block      [ord::get_db_block]
+set die_height [[$block getDieArea] yMax]
+set narrow     [[ord::get_db] findMaster BUFx3_ASAP7_75t_L]
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {clk apb_clk}} continue
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  set box  [$bterm getBBox]
+  set x    [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y    [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box yMax] >= $die_height} {
+    $inst setDoNotTouch 0
+    $inst swapMaster $narrow
+    $inst setDoNotTouch 1
+  }
+  lappend port_cells [list $inst $x $y]
+}
+set port_cells [lsort -integer -index 2 [lsort -integer -index 1 $port_cells]]
+lassign [place_at_points $port_cells] distance farthest
+puts [format "global_place: %d port cells held beside their pins, farthest %.2f um (%s)" \
+  [llength $port_cells] $distance $farthest]
+
+# The north strip is an exclusive region of its port cells and taps, so
+# that placement keeps the logic that they drive in the spine.
+set strip_y0 1e12
+set strip_x0 1e12
+set strip_x1 0
+set strip_y1 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [ord::microns_to_dbu [lindex [spine_box] 3]]} continue
+  set strip_x0 [expr {min($strip_x0, [$box xMin])}]
+  set strip_y0 [expr {min($strip_y0, [$box yMin])}]
+  set strip_x1 [expr {max($strip_x1, [$box xMax])}]
+  set strip_y1 [expr {max($strip_y1, [$box yMax])}]
+}
+set region [odb::dbRegion_create $block north_strip]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $strip_x0 $strip_y0 $strip_x1 $strip_y1
+set strip_cells 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMin] >= $strip_y0 && [$box yMax] <= $strip_y1 && [$box xMin] >= $strip_x0 && [$box xMax] <= $strip_x1} {
+    $region addInst $inst
+    incr strip_cells
+  }
+}
+puts "global_place: $strip_cells cells in the north strip"
+
+# Each north input's cell drives a repeater of its own, which placement
+# puts beside the loads in the spine. Hold delay cells then go behind the
+# repeater, among the loads, where the strip has no room for them.
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set repeaters 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk apb_clk}} continue
+  if {[[$bterm getBBox] yMax] < $die_height} continue
+  set port_net [$bterm getNet]
+  if {[llength [$port_net getITerms]] != 1} continue
+  set cell [[lindex [$port_net getITerms] 0] getInst]
+  set output [$cell findITerm Y]
+  set loads [$output getNet]
+  set wire [odb::dbNet_create $block "[$loads getName]_strip"]
+  set repeater [odb::dbInst_create $block $repeater_master "[$cell getName]_repeater"]
+  $cell setDoNotTouch 0
+  $output disconnect
+  $output connect $wire
+  $cell setDoNotTouch 1
+  [$repeater findITerm A] connect $wire
+  [$repeater findITerm Y] connect $loads
+  $wire setDoNotTouch 1
+  $repeater setDoNotTouch 1
+  incr repeaters
+}
+puts "global_place: $repeaters north inputs with a repeater in the spine"
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -15,18 +109,12 @@ load_stage 6_scan
 global_placement -timing_driven -routability_driven -density 0.55
 
 # ----------------------------------------------------------------------------
-# Ports and repair
+# Repair
 # ----------------------------------------------------------------------------
 
-# Every switching port gets its own buffer, which placement then moves
-# towards its loads (up to 122 um from the pin on the install key). scan_en
-# is held by case analysis, which is lifted for the design repair so that it
-# gets a buffer tree by fanout and load.
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-puts "global_place: ports without a buffer: [hold_port_buffers]"
-
+# The case analysis on scan_en stays lifted for the design repair, so that
+# scan_en gets a buffer tree by fanout and load.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
 repair_design
 read_constraints
 report_worst_slack -max

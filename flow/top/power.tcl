@@ -43,6 +43,24 @@ set core_y0 [ord::dbu_to_microns [[ord::get_db_core] yMin]]
 set offset  [expr {round(fmod($first - $core_y0, 5.4) / 0.004) * 0.004}]
 puts [format "power: %d M6 pairs in the spine, offset %.3f um" $pairs $offset]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $offset
+
+# One more M6 pair runs along the north strip of rows (taps.tcl), whose
+# cells would otherwise have no strap above their rails. The M5 straps and
+# the M7 stripes that cross the strip join it to the grid.
+set strip_y0 1e9
+set strip_y1 0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set y0 [ord::dbu_to_microns [$box yMin]]
+  if {$y0 > $spine_y1} {
+    set strip_y0 [expr {min($strip_y0, $y0)}]
+    set strip_y1 [expr {max($strip_y1, [ord::dbu_to_microns [$box yMax]])}]
+  }
+}
+if {$strip_y1 == 0} { error "power: no row of the north strip" }
+set strip_offset [expr {round(((($strip_y0 + $strip_y1 - $pair) / 2) - $core_y0) / 0.004) * 0.004}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+  -offset $strip_offset -number_of_straps 1
 # The partitions draw their current along their M6 pins, so the M7 stripes
 # cross those pins at 5.4 um for each rail: no point of a pin lies more than
 # 2.7 um of thin M6 away from a via up to M7. The offset puts each

@@ -113,6 +113,7 @@ proc output_net {inst} {
 # Removes the cells that drive a net, and the cells behind them that drive
 # nothing else
 proc remove_drivers {net} {
+  $net setDoNotTouch 0
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} { error "remove_drivers: [$net getName] has a load" }
     set inst [$iterm getInst]
@@ -134,11 +135,7 @@ proc remove_drivers {net} {
 
 proc place_at_pin {inst bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set core [[ord::get_db_block] getCoreArea]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  place_at_points [list [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 set stitched 0

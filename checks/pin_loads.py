@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# pin_loads.py  input pin loads of a Liberty view
+# ----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("liberty")
+parser.add_argument("--limit", type=float, required=True, help="fF")
+parser.add_argument("--unit", type=float, default=1.0, help="fF per Liberty capacitance unit")
+options = parser.parse_args()
+
+try:
+    text = open(options.liberty).read()
+except OSError as error:
+    sys.exit(f"pin_loads: FAIL {error}")
+
+# Pins and buses of the cell, each with its direction and capacitance
+pins = []
+for match in re.finditer(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text):
+    depth = 1
+    position = match.end()
+    while depth and position < len(text):
+        depth += {"{": 1, "}": -1}.get(text[position], 0)
+        position += 1
+    body = text[match.end():position]
+    direction = re.search(r"\bdirection\s*:\s*(\w+)", body)
+    if not direction:
+        sys.exit(f"pin_loads: FAIL pin {match.group(1)} has no direction")
+    if direction.group(1) != "input":
+        continue
+    load = re.search(r"(?<![\w_])capacitance\s*:\s*([-0-9.eE+]+)", body)
+    if not load:
+        sys.exit(f"pin_loads: FAIL input pin {match.group(1)} has no capacitance")
+    pins.append((float(load.group(1)) * options.unit, match.group(1)))
+
+if not pins:
+    sys.exit(f"pin_loads: FAIL no input pin in {options.liberty}")
+pins.sort(reverse=True)
+over = [pin for pin in pins if pin[0] > options.limit]
+print(f"pin_loads: {len(pins)} input pins, largest {pins[0][0]:.2f} fF on {pins[0][1]}, "
+      f"{len(over)} above {options.limit:g} fF")
+for load, name in over[:20]:
+    print(f"pin_loads: FAIL {name} {load:.2f} fF")
+if over:
+    sys.exit(1)
+print("pin_loads: PASS")
