@@ -44,6 +44,11 @@ foreach bterm [$block getBTerms] {
   }
   incr ports
   foreach cell $cells {
+    # Hold padding belongs behind the port cell, never between it and the pin
+    if {$type eq "INPUT" && [string match HB* [[$cell getMaster] getName]]} {
+      incr over
+      puts [format "port_cells: FAIL %s %s meets the delay cell %s first" $level [$bterm getName] [$cell getName]]
+    }
     set box [$cell getBBox]
     set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]]
     if {$distance > [lindex $worst($type) 0]} {
