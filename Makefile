@@ -55,7 +55,7 @@ PARTITION_FILES   := $(call design_files,designs/$(PARTITION).json)
 PARTITION_MACROS  := fakeram_256x64 fakeram7_128x64
 PARTITION_SDC     := constraints/$(PARTITION).func.sdc
 PARTITION_SYNTH   := $(PARTITION_DIR)/synth/$(PARTITION).v
-PARTITION_FLOW    := flow/partition/settings.tcl
+PARTITION_FLOW    := flow/partition/settings.tcl flow/stages.tcl
 
 export KIT_DIR       := $(KIT)
 export PARTITION_DIR
@@ -113,6 +113,7 @@ $(PARTITION_DIR)/%.odb: $(PARTITION_FLOW) $(LAYOUT_SETTINGS)
 # Every stage script is a prerequisite of its own database only.
 $(foreach stage,$(FLOORPLAN_STAGES) $(PLACE_STAGES) $(ROUTE_STAGES),\
   $(eval $(PARTITION_DIR)/$(stage).odb: flow/partition/$($(stage)_script).tcl))
+$(PARTITION_DIR)/2_6_scan.odb $(PARTITION_DIR)/3_2_stitch.odb $(PARTITION_DIR)/4_1_cts.odb: flow/scan.tcl
 
 floorplan-partition: $(PARTITION_DIR)/2_6_scan.odb
 
@@ -136,27 +137,19 @@ route-partition: $(PARTITION_DIR)/5_2_detailed_route.odb
 
 final-partition: $(PARTITION_DIR)/6_final.gds
 
-# GDS merge by the kit's KLayout script. The SRAMs have LEF views only, so
-# their cells stay empty in the GDS.
-PARTITION_LYT := $(PARTITION_DIR)/gds/klayout.lyt
+# GDS merge of the routed DEF with the kit's cell layouts. The SRAMs have LEF
+# views only, so their cells stay empty in the GDS.
+PARTITION_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,$(VT),$(KIT)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+                  $(foreach macro,$(PARTITION_MACROS),$(KIT)/lef/$(macro).lef)
+PARTITION_CELL_GDS := $(foreach vt,$(VT),$(KIT)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-$(PARTITION_LYT): $(KIT_STAMP)
-	mkdir -p $(dir $@)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(KIT)/KLayout/asap7.lyt --output $@ \
-	  --lef-files $(realpath $(KIT))/lef/asap7_tech_1x_201209.lef \
-	    $(foreach vt,$(VT),$(realpath $(KIT))/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
-	    $(foreach macro,$(PARTITION_MACROS),$(realpath $(KIT))/lef/$(macro).lef) \
-	  --reference-dir $(realpath $(PARTITION_DIR))
-
-$(PARTITION_DIR)/6_final.gds: $(PARTITION_DIR)/6_final.odb $(PARTITION_LYT)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(PARTITION) \
-	  -rd in_def=$(PARTITION_DIR)/6_final.def \
-	  -rd in_files="$(foreach vt,$(VT),$(KIT)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(PARTITION_LYT) -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(PARTITION_DIR)/gds.log 2>&1 \
-	  || { tail -20 $(PARTITION_DIR)/gds.log; exit 1; }
-	test -s $@
+$(PARTITION_DIR)/6_final.gds: $(PARTITION_DIR)/6_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=$(PARTITION_DIR)/6_final.def -rd out=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(PARTITION_LEFS)" -rd blocks="" -rd gds="$(PARTITION_CELL_GDS)" \
+	  -rd allow_empty="$(PARTITION_MACROS)" \
+	  > $(PARTITION_DIR)/gds.log 2>&1 || { tail -20 $(PARTITION_DIR)/gds.log; exit 1; }
+	grep '^gds:' $(PARTITION_DIR)/gds.log
 
 check-floorplan-partition: export CHECK_STAGE := 3_3_detailed
 check-floorplan-partition: $(PARTITION_DIR)/3_3_detailed.odb flow/check_floorplan.tcl

@@ -229,7 +229,11 @@ flat-timing-bad:
 # Each hand-off SDC is read alone into a fresh timing session with its
 # level's hand-off netlist, Liberty and parasitics. The manifest must list
 # every file with its checksum, and every text view must name its commit.
+# The hand-off GDS of each level must carry the checksum that the manifest
+# gives it and that the built GDS has now.
 HANDOFF_CHECK_DIR    ?= $(BUILD)/handoff
+HANDOFF_CHECK_PARTITION_GDS ?= $(BUILD)/partition/6_final.gds
+HANDOFF_CHECK_TOP_GDS       ?= $(BUILD)/top/final.gds
 HANDOFF_CHECK_LEVELS ?= mfc_partition mfc_top
 HANDOFF_CHECK_MODES  ?= func shift
 HANDOFF_CHECK_SDC    ?=
@@ -259,6 +263,29 @@ handoff-check:
 	  grep -E '^# commit  [0-9a-f]{40}$$' $$manifest > /dev/null \
 	    || { echo "handoff_check: FAIL manifest names no commit"; status=1; }; \
 	fi; \
+	for level in $(HANDOFF_CHECK_LEVELS); do \
+	  case $$level in \
+	    mfc_partition) built=$(HANDOFF_CHECK_PARTITION_GDS) ;; \
+	    mfc_top)       built=$(HANDOFF_CHECK_TOP_GDS) ;; \
+	    *)             echo "handoff_check: FAIL gds unknown level $$level"; status=1; continue ;; \
+	  esac; \
+	  handed=$(HANDOFF_CHECK_DIR)/$$level/$$level.gds; \
+	  if [ ! -s $$handed ] || [ ! -s $$built ] || [ ! -s $$manifest ]; then \
+	    echo "handoff_check: FAIL $$level gds no file $$handed, $$built or $$manifest"; status=1; continue; \
+	  fi; \
+	  listed=$$(sed -n "s/^# gds  *$$level  *\([0-9a-f]\{64\}\) .*/\1/p" $$manifest); \
+	  handed_sum=$$(sha256sum < $$handed | cut -c1-64); \
+	  built_sum=$$(sha256sum < $$built | cut -c1-64); \
+	  if [ -z "$$listed" ]; then \
+	    echo "handoff_check: FAIL $$level gds the manifest gives no checksum"; status=1; \
+	  elif [ "$$handed_sum" != "$$listed" ]; then \
+	    echo "handoff_check: FAIL $$level gds hand-off $$handed_sum, manifest $$listed"; status=1; \
+	  elif [ "$$built_sum" != "$$listed" ]; then \
+	    echo "handoff_check: FAIL $$level gds built $$built_sum in $$built, manifest $$listed"; status=1; \
+	  else \
+	    echo "handoff_check: PASS $$level gds $$listed, hand-off and built $$built"; \
+	  fi; \
+	done; \
 	for file in $(foreach view,$(HANDOFF_TEXT_VIEWS),$(HANDOFF_CHECK_DIR)/*/*.$(view)); do \
 	  head -n 12 $$file | grep -E '^\S+ commit  [0-9a-f]{40}, tree ' > /dev/null \
 	    || { echo "handoff_check: FAIL header $$file names no commit"; status=1; }; \
@@ -276,11 +303,99 @@ handoff-check:
 	if [ $$status -ne 0 ]; then echo "handoff_check: FAIL"; exit 1; fi; \
 	echo "handoff_check: PASS"
 
+# The built GDS is stood in for by a copy one byte longer, as a rebuild
+# that no longer matches the hand-off would be.
+HANDOFF_BAD_GDS := $(BAD_DIR)/handoff_changed.gds
+
 handoff-check-bad:
+	mkdir -p $(BAD_DIR)
+	cp $(HANDOFF_CHECK_PARTITION_GDS) $(HANDOFF_BAD_GDS) && printf '\0' >> $(HANDOFF_BAD_GDS)
 	$(call expect_failure,$(BAD_DIR)/handoff_check.log,\
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check HANDOFF_CHECK_LEVELS=mfc_partition \
-	    HANDOFF_CHECK_MODES=func HANDOFF_CHECK_SDC=tests/cases/handoff_bad.sdc,\
-	  FAIL.mfc_partition.func.sdc.*CKL.*not.found FAIL.mfc_partition.func.reference.*CKL handoff_check:.FAIL$$)
+	    HANDOFF_CHECK_MODES=func HANDOFF_CHECK_SDC=tests/cases/handoff_bad.sdc HANDOFF_CHECK_PARTITION_GDS=$(HANDOFF_BAD_GDS),\
+	  FAIL.mfc_partition.func.sdc.*CKL.*not.found FAIL.mfc_partition.func.reference.*CKL \
+	  FAIL.mfc_partition.gds.built handoff_check:.FAIL$$)
+	rm -f $(HANDOFF_BAD_GDS)
+
+# ----------------------------------------------------------------------------
+# Base netlists
+# ----------------------------------------------------------------------------
+
+# The synthesized netlist of each level is not committed. Its checksum is,
+# in the record below, and the check synthesizes both levels afresh at the
+# recorded thread count and compares. The synthesis SDCs are committed
+# constraints, not outputs, so the record holds the netlists alone.
+BASE_NETLIST_RECORD  ?= designs/base_netlists.sha256
+BASE_NETLIST_DIR     ?= $(BUILD)/base_netlist
+BASE_NETLIST_THREADS := 4
+BASE_NETLIST_LEVELS  := $(PARTITION) $(TOP)
+
+# $(call base_netlist_compare,RECORD,DIR)
+define base_netlist_compare
+	status=0; \
+	if [ ! -s $(1) ]; then echo "base_netlist: FAIL no record $(1)"; exit 1; fi; \
+	grep -q -x '# threads $(BASE_NETLIST_THREADS)' $(1) \
+	  || { echo "base_netlist: FAIL $(1) names no synthesis at $(BASE_NETLIST_THREADS) threads"; status=1; }; \
+	unparsed=$$(grep -v '^#' $(1) | grep -v -E '^[0-9a-f]{64}  ($(subst $(space),|,$(BASE_NETLIST_LEVELS)))/[a-z_]+\.v$$' || true); \
+	if [ -n "$$unparsed" ]; then echo "$$unparsed" | sed 's/^/base_netlist: FAIL unparsed line: /'; status=1; fi; \
+	for level in $(BASE_NETLIST_LEVELS); do \
+	  recorded=$$(sed -n "s|^\([0-9a-f]\{64\}\)  $$level/$$level\.v$$|\1|p" $(1)); \
+	  netlist=$(2)/$$level/$$level.v; \
+	  if [ -z "$$recorded" ]; then echo "base_netlist: FAIL $$level no checksum in $(1)"; status=1; continue; fi; \
+	  if [ ! -s $$netlist ]; then echo "base_netlist: FAIL $$level no netlist $$netlist"; status=1; continue; fi; \
+	  found=$$(sha256sum < $$netlist | cut -c1-64); \
+	  if [ "$$found" = "$$recorded" ]; then \
+	    echo "base_netlist: PASS $$level $$found"; \
+	  else \
+	    echo "base_netlist: FAIL $$level synthesized $$found, recorded $$recorded"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "base_netlist: FAIL"; exit 1; fi; \
+	echo "base_netlist: PASS"
+endef
+
+.PHONY: base-netlist-synth base-netlist-check base-netlist-record base-netlist-check-bad
+base-netlist-synth base-netlist-check base-netlist-record: THREADS := $(BASE_NETLIST_THREADS)
+
+base-netlist-synth: $(KIT_STAMP)
+	$(call synthesize,$(PARTITION),$(PARTITION_FILES),$(PARTITION_SDC),$(BASE_NETLIST_DIR)/$(PARTITION),$(PARTITION_MACROS),,)
+	$(call synthesize,$(TOP),$(TOP_FILES),$(TOP_SDC),$(BASE_NETLIST_DIR)/$(TOP),$(TOP_MACROS),$(PARTITION),)
+
+base-netlist-check: base-netlist-synth
+	$(call base_netlist_compare,$(BASE_NETLIST_RECORD),$(BASE_NETLIST_DIR))
+
+# Generator of the committed record
+base-netlist-record: base-netlist-synth
+	{ echo "# Maipo-MFC synthesized netlists of the base layers, written by make base-netlist-record"; \
+	  echo "# threads $(BASE_NETLIST_THREADS)"; \
+	  cd $(BASE_NETLIST_DIR) && sha256sum $(foreach level,$(BASE_NETLIST_LEVELS),$(level)/$(level).v); } > $(BASE_NETLIST_RECORD)
+	cat $(BASE_NETLIST_RECORD)
+
+# The check must fail on a record whose partition checksum is changed, and
+# on netlists of which one partition cell has turned from RVT to LVT. Both
+# cases read the netlists that base-netlist-check synthesized.
+BASE_BAD_DIR := $(BAD_DIR)/base_netlist
+
+base-netlist-check-bad:
+	rm -rf $(BASE_BAD_DIR) && mkdir -p $(BASE_BAD_DIR)
+	cp -a $(BASE_NETLIST_DIR)/$(PARTITION) $(BASE_NETLIST_DIR)/$(TOP) $(BASE_BAD_DIR)/
+	sed -i '0,/_ASAP7_75t_R /s//_ASAP7_75t_L /' $(BASE_BAD_DIR)/$(PARTITION)/$(PARTITION).v
+	cmp -s $(BASE_NETLIST_DIR)/$(PARTITION)/$(PARTITION).v $(BASE_BAD_DIR)/$(PARTITION)/$(PARTITION).v \
+	  && { echo "the bad netlist is no different"; exit 1; } || true
+	$(call expect_failure,$(BAD_DIR)/base_netlist_record.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) base-netlist-compare \
+	    BASE_NETLIST_RECORD=tests/cases/base_netlists_bad.sha256,\
+	  FAIL.$(PARTITION).synthesized.*recorded PASS.$(TOP) base_netlist:.FAIL$$)
+	$(call expect_failure,$(BAD_DIR)/base_netlist_netlist.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) base-netlist-compare \
+	    BASE_NETLIST_DIR=$(BASE_BAD_DIR),\
+	  FAIL.$(PARTITION).synthesized.*recorded PASS.$(TOP) base_netlist:.FAIL$$)
+	rm -rf $(BASE_BAD_DIR)
+
+# Comparison alone, on netlists that are already synthesized
+.PHONY: base-netlist-compare
+base-netlist-compare:
+	$(call base_netlist_compare,$(BASE_NETLIST_RECORD),$(BASE_NETLIST_DIR))
 
 # ----------------------------------------------------------------------------
 # Cell counts

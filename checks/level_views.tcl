@@ -19,7 +19,7 @@ if {$level eq "mfc_partition"} {
   set ::env(RESULTS_DIR) $out
   set ::env(REPORTS_DIR) $out
   source flow/top/load.tcl
-  read_timing_views
+  read_libraries
 } else {
   error "level_views: unknown level $level"
 }

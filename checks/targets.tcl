@@ -17,7 +17,7 @@ if {$level eq "mfc_partition"} {
   set ::env(RESULTS_DIR) [file dirname $::env(CHECK_LOG)]
   set ::env(REPORTS_DIR) [file dirname $::env(CHECK_LOG)]
   source flow/top/load.tcl
-  read_timing_views
+  read_libraries
 } else {
   error "targets: unknown level $level"
 }

@@ -448,6 +448,8 @@ the sign-off reports. Its findings are listed in the following table.
        hand-off GDS of a later rebuild cannot be matched to the one that
        sign-off read by checksum. The DEFs match.
      - low
-     - None. The hand-off manifest names the run and database of each view.
-     - hand-off manifest
-     - open
+     - The GDS of both levels is written without time stamps. The manifest
+       gives each level's GDS checksum, and the hand-off check compares it
+       with the hand-off GDS and the built one.
+     - hand-off check and its bad case, run record 016
+     - fixed

@@ -267,6 +267,9 @@ the Maipo-MFC Specification, section 6.6.
 12 Hand-off Set
 ===============
 
+12.1 Views
+----------
+
 ``make handoff`` builds the views of both levels from the routed databases
 and collects them in ``build/handoff/mfc_top`` and
 ``build/handoff/mfc_partition``, with ``build/handoff/MANIFEST`` listing the
@@ -292,10 +295,48 @@ stand alone. Each is written on the final layout, and each port budget in
 it counts from the clock pin of one named register, the one that stays
 nearest the mean clock arrival at the port registers at SS, TT and FF.
 
+The GDS of both levels is written without time stamps, so a GDS written
+again from the same DEF has the same checksum. The manifest gives the
+checksum of each level's built GDS, and ``make handoff-check`` fails unless
+the hand-off GDS, the manifest and the GDS in the build folder agree. The
+SRAM and register file cells are empty structures in the GDS of both
+levels, because the kit has no layout for them.
+
 The current memory release withdraws ``fakeram_256x128``, and the kit
 set-up script removes its views from the build's copy of the ASAP7 platform
 and fails if any remain. A chip build that reads the block's views should
 run the same script, so that no view of the withdrawn shape is picked up.
+
+12.2 Rebuilding the Base Layers of Release 1.2
+----------------------------------------------
+
+The base layers of release 1.2 are the synthesized netlists, the routed
+DEFs and the GDS of both levels built from the 1.2 commit. After a later
+RTL change they can still be rebuilt exactly. The 1.2 commit is checked out
+on its own and built into an empty build folder with the tool versions that
+Build Tools, section 1, lists::
+
+  make BUILD=/path/to/base-1.2 base-netlist-check
+  make BUILD=/path/to/base-1.2 THREADS=4 final-partition
+  make BUILD=/path/to/base-1.2 THREADS=4 route-top
+  make BUILD=/path/to/base-1.2 THREADS=4 handoff
+  make BUILD=/path/to/base-1.2 handoff-check
+
+The partition and the top must be built in separate calls, because a call
+takes the routed partition's views and GDS only if they exist when it
+starts.
+
+``base-netlist-check`` synthesizes both levels afresh and fails unless each
+netlist has the checksum that ``designs/base_netlists.sha256`` records for
+it. The netlists are not committed. Synthesis gave the same netlists at 1,
+4 and 8 threads and in every folder tried (run record 016), and the netlist
+header holds only the synthesis tool's version, so the whole file is
+compared. The synthesis SDCs are the committed constraints. The base
+layers are built at 4 threads, and a rebuild keeps that count. The
+partition gave the same layout at 4 and 8 threads, and the top's stages set
+4 threads themselves, but no other count was tried. The GDS of each level
+then has the checksum that the manifest of the 1.2 hand-off set gives for
+it.
 
 13 Sign-off Status
 ==================

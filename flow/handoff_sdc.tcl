@@ -38,7 +38,7 @@ if {$level eq "mfc_partition"} {
   set ::env(RESULTS_DIR) [file dirname $as_read]
   set ::env(REPORTS_DIR) [file dirname $as_read]
   source flow/top/load.tcl
-  read_timing_views $corners
+  read_libraries $corners
 } else {
   error "handoff_sdc: unknown level $level"
 }

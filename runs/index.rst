@@ -23,6 +23,8 @@ hold of the top's runs 43 to 48 covers only the paths that the flow's last
 repair round left timed (Maipo-MFC Design Review, section 4.3, B1). Runs 29
 and 31 were built from scripts that no commit holds, so their overflow is
 not known. Run 34's is read from the global route log of the 1.0 build.
+Runs 50 to 60 give the flow's slacks on its own routed extraction. All but
+run 52 repeat the DEFs of runs 42 and 49 byte for byte.
 
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
@@ -76,4 +78,15 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 47    top         GDS                +52.2    0         +15.2    8         0       n/a         n/a      015-hold-repair-buffers
 48    top         GDS                +66.5    0         +8.3     8         0       n/a         n/a      015-hold-repair-buffers
 49    top         GDS                +66.4    0         +5.7     2         0       1,863       12,597   015-hold-repair-buffers
+50    partition   GDS                +37.2    0         +8.3     39        0       13,221      27,076   016-base-layers
+51    top         GDS                +69.7    0         +6.8     2         0       n/a         12,597   016-base-layers
+52    partition   GDS                n/a      n/a       n/a      n/a       n/a     n/a         n/a      016-base-layers
+53    top         GDS                +69.7    0         +6.8     2         0       n/a         12,597   016-base-layers
+54    partition   GDS                +37.2    0         +8.3     39        0       13,221      27,076   016-base-layers
+55    top         GDS                +69.7    0         +6.8     2         0       n/a         12,597   016-base-layers
+56    partition   GDS                +37.2    0         +8.3     39        0       13,221      27,076   016-base-layers
+57    top         GDS                +69.7    0         +6.8     2         0       n/a         12,597   016-base-layers
+58    partition   GDS                +37.2    0         +8.3     39        0       13,221      27,076   016-base-layers
+59    top         GDS                +69.7    0         +6.8     2         0       n/a         12,597   016-base-layers
+60    partition   final database     +37.2    0         +8.3     39        0       13,221      27,076   016-base-layers
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================

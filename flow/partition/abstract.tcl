@@ -8,7 +8,7 @@ foreach name {KIT_DIR PARTITION_DB PARTITION_SDC ABSTRACT_DIR CORNER VIEW} {
     error "abstract: environment variable $name is not set"
   }
 }
-set platform  $::env(KIT_DIR)
+set kit       $::env(KIT_DIR)
 set corner    $::env(CORNER)
 set view      $::env(VIEW)
 set directory $::env(ABSTRACT_DIR)
@@ -16,6 +16,7 @@ if {$corner ni {SS TT FF}} { error "abstract: corner $corner is not one of SS TT
 if {$view ni {lef liberty}} { error "abstract: view $view is not lef or liberty" }
 file mkdir $directory
 set_thread_count 4
+source flow/stages.tcl
 
 # ----------------------------------------------------------------------------
 # Libraries of one corner
@@ -23,18 +24,8 @@ set_thread_count 4
 
 # One session holds one corner. With several loaded, every view takes the
 # slow corner's clock-to-output, which hides hold misses at the top.
-set stamps {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {RVT LVT SLVT} {
-  foreach {group stamp} $stamps {
-    set pattern $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib*
-    set found [glob -nocomplain $pattern]
-    if {[llength $found] != 1} { error "abstract: no single Liberty file matches $pattern" }
-    read_liberty [lindex $found 0]
-  }
-}
-foreach macro {fakeram_256x64 fakeram7_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+read_cell_libraries $kit {RVT LVT SLVT} [list $corner] \
+  [list $kit/lib/NLDM/fakeram_256x64.lib $kit/lib/NLDM/fakeram7_128x64.lib]
 
 # ----------------------------------------------------------------------------
 # Design
@@ -61,26 +52,10 @@ if {$view eq "lef"} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The driving cell on the clock port would be counted into every arc of the
-# view (about 25 ps), so the view is written from a copy without any
-# set_driving_cell command.
-set source [open $::env(PARTITION_SDC)]
-set text [string map [list "\\\n" " "] [read $source]]
-close $source
-set kept {}
-set dropped 0
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*set_driving_cell\M} $line]} {
-    incr dropped
-    continue
-  }
-  lappend kept $line
-}
-if {$dropped == 0} { error "abstract: $::env(PARTITION_SDC) has no set_driving_cell command to drop" }
+# The driving cell on the clock port alone would add about 25 ps to every
+# arc of the view.
 set copy $directory/mfc_partition.$corner.sdc
-set sink [open $copy w]
-puts $sink [join $kept "\n"]
-close $sink
+copy_sdc_without_drivers $::env(PARTITION_SDC) $copy
 
 # A built tree drives no register straight from the clock port. With a tree
 # the SDC takes its port budgets from the mean clock arrival.
@@ -91,7 +66,7 @@ set has_tree 1
 foreach pin $loads {
   if {[lsearch -exact $sinks $pin] >= 0} { set has_tree 0 }
 }
-source $platform/setRC.tcl
+source $kit/setRC.tcl
 read_sdc $copy
 
 # Without a tree the clock pin carries every register of the partition (about
@@ -107,13 +82,7 @@ if {!$has_tree} {
     -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -max_skew 25
 }
-set ::clock_tree_built 1
-read_sdc $copy
-set_propagated_clock [all_clocks]
-
-# The top applies its own derates and uncertainty to every arc of the view.
-unset_timing_derate
-unset_clock_uncertainty -setup -hold [all_clocks]
+read_view_constraints $copy
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -127,10 +96,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  # The extraction reaches the timer only through a SPEF file.
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $directory/mfc_partition_$corner.spef
-  read_spef $directory/mfc_partition_$corner.spef
+  extract_to_spef $directory/mfc_partition_$corner.spef
 } else {
   puts "abstract: the partition is not routed, so its parasitics are estimated from placement"
   estimate_parasitics -placement

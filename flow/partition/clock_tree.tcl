@@ -38,7 +38,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # Scan chains by leaf
 # ----------------------------------------------------------------------------
 
-source flow/scan_order.tcl
+source flow/scan.tcl
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains $chain

@@ -10,16 +10,12 @@ set_propagated_clock [all_clocks]
 set reports $work/reports
 file mkdir $reports
 
-# The extraction reaches the timer through a SPEF file only, one read for
-# each corner. The constraints are read again afterwards, so that the port
-# budgets count from the routed mean clock arrival, as sign-off reads them.
+# The extraction is read into each corner. The constraints are read again
+# afterwards, so that the port budgets count from the routed mean clock
+# arrival, as sign-off reads them.
 proc routed_slacks {} {
-  global kit work
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $work/5_3_eco.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $work/5_3_eco.spef
-  }
+  global work
+  extract_to_spef $work/5_3_eco.spef {SS FF}
   read_constraints
   set_propagated_clock [all_clocks]
   set setup [expr {1e12 * [sta::worst_slack_cmd max]}]

@@ -9,6 +9,10 @@ set vt_list  [expr {[info exists ::env(FLOW_VT)] ? $::env(FLOW_VT) : "LVT RVT"}]
 set netlist  $work/synth/$design.v
 set func_sdc constraints/$design.func.sdc
 
+set stage_dir    $work
+set layout_level partition
+source flow/stages.tcl
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -155,21 +159,8 @@ proc read_libraries {{corners {SS}}} {
   }
   read_lef $kit/lef/$bucket_master.lef
   read_lef $kit/lef/$filter_master.lef
-
-  if {[llength $corners] > 1} { define_corners {*}$corners }
-  set groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-  foreach corner $corners {
-    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    foreach vt $vt_list {
-      foreach {group stamp} $groups {
-        set found [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib*]
-        if {[llength $found] != 1} { error "no $group $vt $corner library in $kit" }
-        read_liberty {*}$option $found
-      }
-    }
-    read_liberty {*}$option $kit/lib/NLDM/$bucket_master.lib
-    read_liberty {*}$option $kit/lib/NLDM/$filter_master.lib
-  }
+  read_cell_libraries $kit $vt_list $corners \
+    [list $kit/lib/NLDM/$bucket_master.lib $kit/lib/NLDM/$filter_master.lib]
 }
 
 # Reads the constraints and stops at any warning, so that a name that
@@ -230,24 +221,4 @@ proc check_macros {} {
     lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
   if {$faults} { error "$faults macro placement faults" }
-}
-
-proc open_stage {stage {corners {SS}}} {
-  global work kit signal_layers clock_layers dont_use_cells
-  read_libraries $corners
-  read_db $work/$stage.odb
-  if {![info exists ::env(LAYOUT_SETTINGS)]} { error "partition flow: environment variable LAYOUT_SETTINGS is not set" }
-  set ::layout_level partition
-  uplevel #0 [list source $::env(LAYOUT_SETTINGS)]
-  read_constraints
-  source $kit/setRC.tcl
-  set_dont_use $dont_use_cells
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-}
-
-proc save_stage {stage {views {}}} {
-  global work
-  write_db $work/$stage.odb
-  if {"def" in $views} { write_def $work/$stage.def }
-  if {"verilog" in $views} { write_verilog $work/$stage.v }
 }

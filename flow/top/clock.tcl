@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 9_detail {SS FF}
+open_stage 9_detail {SS FF}
 set block [ord::get_db_block]
 
 # Clock wires are estimated on M5, where the trunk runs, in place of the
@@ -52,7 +52,7 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 
 # Chains 0 to 31 run through the partitions and are wired in the RTL.
-source [file dirname [info script]]/../scan_order.tcl
+source [file dirname [info script]]/../scan.tcl
 reorder_scan_chains {32 33 34 35 36 37 38 39}
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,7 @@ source [file dirname [info script]]/load.tcl
 # does not tell which corner it came from.
 set corner $::env(CLOCK_CORNER)
 set ::clock_tree_built 1
-load_stage 14_eco_shift $corner
+open_stage 14_eco_shift $corner
 read_spef $results/14_eco_shift.spef
 
 # ----------------------------------------------------------------------------

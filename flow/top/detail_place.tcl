@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 8_stitch
+open_stage 8_stitch
 
 # ----------------------------------------------------------------------------
 # Legalization and repair

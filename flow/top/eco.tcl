@@ -22,10 +22,10 @@ switch -- $mode {
 }
 
 set ::clock_tree_built 1
-load_stage $from {SS FF}
+open_stage $from {SS FF}
 set block [ord::get_db_block]
 
-extract_for_timing ${to}_before
+extract_to_spef $results/${to}_before.spef
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
 puts [format "eco: %s before, setup %.1f ps, hold %.1f ps" $mode $setup_before $hold_before]
@@ -112,6 +112,6 @@ save_stage $to
 # Results
 # ----------------------------------------------------------------------------
 
-extract_for_timing $to
+extract_to_spef $results/$to.spef
 puts [format "eco: %s after, setup %.1f ps, hold %.1f ps" $mode [sta::worst_slack -max] [sta::worst_slack -min]]
 report_tns

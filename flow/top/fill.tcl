@@ -5,7 +5,7 @@
 source [file dirname [info script]]/load.tcl
 
 set ::clock_tree_built 1
-load_stage 14_eco_shift
+open_stage 14_eco_shift
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/load.tcl
 
 read_physical_views
-read_timing_views
+read_libraries
 read_verilog $::env(TOP_NETLIST)
 link_design mfc_top
 read_sdc $::env(TOP_SDC)
@@ -29,6 +29,6 @@ initialize_floorplan \
   -core_area [list $inset $inset [expr {$die_width - $inset}] [expr {$die_height - $inset}]] \
   -site asap7sc7p5t
 
-source $platform/openRoad/make_tracks.tcl
+source $kit/openRoad/make_tracks.tcl
 
 save_stage 1_floorplan

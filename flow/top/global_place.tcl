@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 6_scan
+open_stage 6_scan
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage [expr {[info exists ::env(GRID_STAGE)] ? $::env(GRID_STAGE) : "9_detail"}]
+open_stage [expr {[info exists ::env(GRID_STAGE)] ? $::env(GRID_STAGE) : "9_detail"}]
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 

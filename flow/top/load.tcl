@@ -7,12 +7,16 @@ foreach name {KIT_DIR ABSTRACT_DIR TOP_SDC RESULTS_DIR REPORTS_DIR} {
     error "top flow: environment variable $name is not set"
   }
 }
-set platform  $::env(KIT_DIR)
+set kit       $::env(KIT_DIR)
 set partition $::env(ABSTRACT_DIR)
 set results   $::env(RESULTS_DIR)
 set reports   $::env(REPORTS_DIR)
 file mkdir $results $reports
 set_thread_count 4
+
+set stage_dir    $results
+set layout_level top
+source [file dirname [info script]]/../stages.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan figures, in microns
@@ -68,12 +72,12 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # ----------------------------------------------------------------------------
 
 proc read_physical_views {} {
-  global platform partition
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  global kit partition
+  read_lef $kit/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $platform/lef/fakeregfile_128x64.lef
+  read_lef $kit/lef/fakeregfile_128x64.lef
   read_lef $partition/mfc_partition.lef
 }
 
@@ -82,43 +86,17 @@ proc read_physical_views {} {
 # ----------------------------------------------------------------------------
 
 # Placement works at SS alone. From the clock tree on, FF is loaded beside it
-# so that hold is repaired where it is tightest.
-proc read_timing_views {{corners SS}} {
-  global platform partition
-  if {[llength $corners] > 1} { define_corners {*}$corners }
-  set stamps {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-  foreach corner $corners {
-    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    foreach vt {RVT LVT SLVT} {
-      foreach {group stamp} $stamps {
-        set file $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib
-        set found [glob -nocomplain $file $file.gz]
-        if {[llength $found] != 1} { error "top flow: no single Liberty file for $file" }
-        read_liberty {*}$scope [lindex $found 0]
-      }
-    }
-    # The register file has one typical view for every corner.
-    read_liberty {*}$scope $platform/lib/NLDM/fakeregfile_128x64.lib
-    read_liberty {*}$scope $partition/mfc_partition_$corner.lib
-  }
+# so that hold is repaired where it is tightest. The register file has one
+# typical view for every corner.
+proc read_libraries {{corners SS}} {
+  global kit partition
+  read_cell_libraries $kit {RVT LVT SLVT} $corners \
+    [list $kit/lib/NLDM/fakeregfile_128x64.lib $partition/mfc_partition_@CORNER@.lib]
 }
 
 # ----------------------------------------------------------------------------
-# Stage databases
+# Constraints
 # ----------------------------------------------------------------------------
-
-proc load_stage {name {corners SS}} {
-  global results platform
-  read_timing_views $corners
-  read_db $results/$name.odb
-  if {![info exists ::env(LAYOUT_SETTINGS)]} { error "top flow: environment variable LAYOUT_SETTINGS is not set" }
-  set ::layout_level top
-  uplevel #0 [list source $::env(LAYOUT_SETTINGS)]
-  read_constraints
-  source $platform/setRC.tcl
-  set_dont_use $::dont_use_cells
-  set_routing_layers -signal $::signal_layers -clock $::clock_layers
-}
 
 # Once the tree stands, the SDC takes its port budgets from the mean clock
 # arrival at the port registers, so it is read again after every change to
@@ -128,20 +106,6 @@ proc read_constraints {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-}
-
-proc save_stage {name} {
-  global results
-  write_db $results/$name.odb
-}
-
-# Extracts the routed wires and hands them to the timer through a SPEF file,
-# because the extraction alone does not annotate the timing graph.
-proc extract_for_timing {name} {
-  global platform results
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/$name.spef
-  read_spef $results/$name.spef
 }
 
 # Marks the buffer on every port as dont-touch, so that later repairs keep

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 1_floorplan
+open_stage 1_floorplan
 set block [ord::get_db_block]
 
 set master [[ord::get_db] findMaster mfc_partition]

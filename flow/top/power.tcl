@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 4_taps
+open_stage 4_taps
 
 # ----------------------------------------------------------------------------
 # Supplies

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 9_detail
+open_stage 9_detail
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement

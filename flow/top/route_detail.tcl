@@ -5,7 +5,7 @@
 source [file dirname [info script]]/load.tcl
 
 set ::clock_tree_built 1
-load_stage 11_route_global {SS FF}
+open_stage 11_route_global {SS FF}
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -23,7 +23,7 @@ detailed_route \
 
 save_stage 12_route_detail
 
-extract_for_timing 12_route_detail
+extract_to_spef $results/12_route_detail.spef
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/load.tcl
 
 set ::clock_tree_built 1
-load_stage 10_clock {SS FF}
+open_stage 10_clock {SS FF}
 
 # ----------------------------------------------------------------------------
 # Global route

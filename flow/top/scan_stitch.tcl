@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/../scan.tcl
 
-load_stage 7_global
+open_stage 7_global
 set block  [ord::get_db_block]
 set db     [ord::get_db]
 set buffer [$db findMaster BUFx4_ASAP7_75t_R]
@@ -58,57 +59,17 @@ puts "scan_stitch: [llength $domains(clk)] core and [llength $domains(apb_clk)] 
 # Chain order
 # ----------------------------------------------------------------------------
 
-# Each chain takes a strip of equal flop count, west to east, and runs through
-# it in a serpentine of 5 um bands from south to north.
-proc order_chains {flops count} {
-  set length [expr {([llength $flops] + $count - 1) / $count}]
-  if {$length > $::chain_limit} {
-    error "scan_stitch: [llength $flops] flops in $count chains give $length a chain, over $::chain_limit"
-  }
-  set band [ord::microns_to_dbu 5.0]
-  set flops [lsort -integer -index 1 $flops]
-  set chains {}
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-    set keyed [lmap flop $strip {
-      lassign $flop inst x y
-      set row [expr {$y / $band}]
-      list $inst $row [expr {$row % 2 ? -$x : $x}]
-    }]
-    set ordered [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
-
-    # A chain must not end on the first stage of a synchronizer, or the scan
-    # output becomes a crossing, so such a flop moves to the chain's head.
-    set last [lindex $ordered end]
-    if {[regexp {sync\W*first} [$last getName]]} {
-      set ordered [linsert [lrange $ordered 0 end-1] 0 $last]
-    }
-    lappend chains $ordered
-  }
-  return $chains
-}
-
 set chains [dict create]
-foreach chain $core_chains ordered [order_chains $domains(clk) [llength $core_chains]] {
+foreach chain $core_chains ordered [order_scan_chains $domains(clk) [llength $core_chains] $chain_limit] {
   dict set chains $chain $ordered
 }
-foreach chain $apb_chains ordered [order_chains $domains(apb_clk) [llength $apb_chains]] {
+foreach chain $apb_chains ordered [order_scan_chains $domains(apb_clk) [llength $apb_chains] $chain_limit] {
   dict set chains $chain $ordered
 }
 
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-
-proc output_net {inst} {
-  set pin [$inst findITerm QN]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
-    $pin connect $net
-  }
-  return $net
-}
 
 # Removes the cells that drive a net, and the cells behind them that drive
 # nothing else
@@ -143,25 +104,11 @@ proc place_at_pin {inst bterm} {
 
 set stitched 0
 dict for {chain ordered} $chains {
-  set in_port  [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
-  if {$in_port eq "NULL" || $out_port eq "NULL"} { error "scan_stitch: chain $chain has no ports" }
-
-  # Scan input through its own port buffer
-  set feed [odb::dbNet_create $block "scan_in_buffered_$chain"]
-  set head [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
-  [$head findITerm A] connect [$in_port getNet]
-  [$head findITerm Y] connect $feed
-  place_at_pin $head $in_port
-
-  set previous $feed
-  foreach flop $ordered {
-    set scan_input [$flop findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $previous
-    set previous [output_net $flop]
-    incr stitched
-  }
+  if {$out_port eq "NULL"} { error "scan_stitch: chain $chain has no scan_out port" }
+  lassign [link_scan_chain $chain $ordered $buffer] head previous
+  place_at_pin $head [$block findBTerm "scan_in\[$chain\]"]
+  incr stitched [llength $ordered]
 
   # The RTL ties the scan output low until now. The buffer and tie behind it
   # are removed and the chain drives the port through a new buffer.
@@ -177,11 +124,6 @@ puts "scan_stitch: $stitched flops in [dict size $chains] chains"
 
 set total [expr {[llength $domains(clk)] + [llength $domains(apb_clk)]}]
 if {$stitched != $total} { error "scan_stitch: $stitched of $total flops stitched" }
-dict for {chain ordered} $chains {
-  if {[regexp {sync\W*first} [[lindex $ordered end] getName]]} {
-    error "scan_stitch: chain $chain ends on [[lindex $ordered end] getName]"
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Scan enable tree

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 3_pins
+open_stage 3_pins
 set block [ord::get_db_block]
 lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
 

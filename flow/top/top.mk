@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 TOP_BUILD := $(BUILD)/top
+TOP_FLOW  := flow/top/load.tcl flow/stages.tcl
 
 # ----------------------------------------------------------------------------
 # Partition abstract
@@ -23,7 +24,7 @@ $(ABSTRACT_VIEWS): export PARTITION_SDC := $(PARTITION_SDC)
 
 $(ABSTRACT_DIR)/mfc_partition.lef: export VIEW   := lef
 $(ABSTRACT_DIR)/mfc_partition.lef: export CORNER := SS
-$(ABSTRACT_DIR)/mfc_partition.lef: $(ABSTRACT_DB) flow/partition/abstract.tcl
+$(ABSTRACT_DIR)/mfc_partition.lef: $(ABSTRACT_DB) flow/partition/abstract.tcl flow/stages.tcl
 	mkdir -p $(ABSTRACT_DIR)
 	$(call layout,flow/partition/abstract.tcl,$(ABSTRACT_DIR)/lef.log)
 	test -s $@
@@ -31,7 +32,7 @@ $(ABSTRACT_DIR)/mfc_partition.lef: $(ABSTRACT_DB) flow/partition/abstract.tcl
 # One session for each corner, so that no view takes another corner's delays.
 $(ABSTRACT_DIR)/mfc_partition_%.lib: export VIEW   := liberty
 $(ABSTRACT_DIR)/mfc_partition_%.lib: export CORNER  = $*
-$(ABSTRACT_DIR)/mfc_partition_%.lib: $(ABSTRACT_DB) $(PARTITION_SDC) flow/partition/abstract.tcl
+$(ABSTRACT_DIR)/mfc_partition_%.lib: $(ABSTRACT_DB) $(PARTITION_SDC) flow/partition/abstract.tcl flow/stages.tcl
 	mkdir -p $(ABSTRACT_DIR)
 	$(call layout,flow/partition/abstract.tcl,$(ABSTRACT_DIR)/liberty_$*.log)
 	test -s $@
@@ -95,7 +96,8 @@ $(TOP_BUILD)/14_eco_shift.odb: export ECO_MODE := shift
 
 # Every stage script is a prerequisite of its own database only.
 $(foreach stage,$(TOP_STAGES),\
-  $(eval $(TOP_BUILD)/$(stage).odb: flow/top/$($(stage)_top).tcl flow/top/load.tcl $(LAYOUT_SETTINGS)))
+  $(eval $(TOP_BUILD)/$(stage).odb: flow/top/$($(stage)_top).tcl $(TOP_FLOW) $(LAYOUT_SETTINGS)))
+$(TOP_BUILD)/6_scan.odb $(TOP_BUILD)/8_stitch.odb $(TOP_BUILD)/10_clock.odb: flow/scan.tcl
 
 $(TOP_STAGE_DBS):
 	mkdir -p $(TOP_LOGS)
@@ -108,7 +110,7 @@ $(TOP_STAGE_DBS):
 
 # The committed feed points must match the grid that the flow builds.
 $(TOP_BUILD)/mfc_top.bumps.toml: export BUMPS_FILE := $(TOP_BUILD)/mfc_top.bumps.toml
-$(TOP_BUILD)/mfc_top.bumps.toml: $(TOP_BUILD)/5_power.odb flow/top/bumps.tcl flow/top/load.tcl
+$(TOP_BUILD)/mfc_top.bumps.toml: $(TOP_BUILD)/5_power.odb flow/top/bumps.tcl $(TOP_FLOW)
 	mkdir -p $(TOP_LOGS)
 	$(call layout,flow/top/bumps.tcl,$(TOP_LOGS)/bumps.log)
 	test -s $@
@@ -147,7 +149,7 @@ grid-drop-top: $(TOP_BUILD)/9_detail.odb flow/top/grid_drop.tcl check-bumps-top
 # Reports and pictures
 # ----------------------------------------------------------------------------
 
-$(TOP_REPORTS)/summary.txt: $(TOP_BUILD)/9_detail.odb flow/top/report.tcl flow/top/load.tcl
+$(TOP_REPORTS)/summary.txt: $(TOP_BUILD)/9_detail.odb flow/top/report.tcl $(TOP_FLOW)
 	mkdir -p $(TOP_LOGS)
 	$(call layout,flow/top/report.tcl,$(TOP_LOGS)/report.log)
 	cat $@
@@ -167,7 +169,7 @@ $(TOP_BUILD)/pictures/placement.png: $(TOP_BUILD)/9_detail.odb flow/top/picture.
 # ----------------------------------------------------------------------------
 
 # Insertion delay and skew at the port registers and the partition pins
-$(TOP_REPORTS)/clock.txt: $(TOP_BUILD)/14_eco_shift.odb flow/top/clock_report.tcl flow/top/load.tcl
+$(TOP_REPORTS)/clock.txt: $(TOP_BUILD)/14_eco_shift.odb flow/top/clock_report.tcl $(TOP_FLOW)
 	mkdir -p $(TOP_LOGS)
 	CLOCK_CORNER=SS $(call layout,flow/top/clock_report.tcl,$(TOP_LOGS)/clock_report_SS.log)
 	CLOCK_CORNER=FF $(call layout,flow/top/clock_report.tcl,$(TOP_LOGS)/clock_report_FF.log)
@@ -191,9 +193,9 @@ TOP_LEFS         = $(KIT)/lef/asap7_tech_1x_201209.lef \
                    $(KIT)/lef/fakeregfile_128x64.lef $(ABSTRACT_DIR)/mfc_partition.lef
 TOP_EMPTY_CELLS := fakeregfile_128x64 $(if $(PARTITION_GDS),fakeram_256x64 fakeram7_128x64,mfc_partition)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/top/gds.py $(PARTITION_GDS)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/gds.py $(PARTITION_GDS)
 	mkdir -p $(TOP_LOGS)
-	klayout -zz -r flow/top/gds.py -rd design=$< -rd out=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
+	klayout -zz -r flow/gds.py -rd design=$< -rd out=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
 	  -rd lefs="$(TOP_LEFS)" -rd blocks="$(PARTITION_GDS)" -rd gds="$(TOP_CELL_GDS)" \
 	  -rd allow_empty="$(TOP_EMPTY_CELLS)" \
 	  > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
@@ -265,21 +267,23 @@ $(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export VIEWS_DIR    := $(TOP_VIEW
 
 $(TOP_VIEWS_DIR)/mfc_top.lef: export VIEW   := lef
 $(TOP_VIEWS_DIR)/mfc_top.lef: export CORNER := SS
-$(TOP_VIEWS_DIR)/mfc_top.lef: $(TOP_BUILD)/15_fill.odb flow/top/views.tcl flow/top/load.tcl
+$(TOP_VIEWS_DIR)/mfc_top.lef: $(TOP_BUILD)/15_fill.odb flow/top/views.tcl $(TOP_FLOW)
 	mkdir -p $(TOP_VIEWS_DIR)
 	$(call layout,flow/top/views.tcl,$(TOP_VIEWS_DIR)/lef.log)
 	test -s $@
 
 $(TOP_VIEWS_DIR)/mfc_top_%.lib: export VIEW   := liberty
 $(TOP_VIEWS_DIR)/mfc_top_%.lib: export CORNER  = $*
-$(TOP_VIEWS_DIR)/mfc_top_%.lib: $(TOP_BUILD)/15_fill.odb $(TOP_SDC) flow/top/views.tcl flow/top/load.tcl
+$(TOP_VIEWS_DIR)/mfc_top_%.lib: $(TOP_BUILD)/15_fill.odb $(TOP_SDC) flow/top/views.tcl $(TOP_FLOW)
 	mkdir -p $(TOP_VIEWS_DIR)
 	$(call layout,flow/top/views.tcl,$(TOP_VIEWS_DIR)/liberty_$*.log)
 	test -s $@
 
 # Every text view opens with the commit and the layout run that it came
 # from, in a comment of its own format. The GDS has no room for one, so the
-# manifest holds the checksum of every file.
+# manifest holds the checksum of every file. It also names the built GDS of
+# each level with its checksum. The GDS carries no write time, so a GDS
+# written again from the same DEF matches it.
 HANDOFF_LOGS    := $(TOP_LOGS)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
@@ -353,6 +357,8 @@ handoff: route-top $(PARTITION_FINAL).gds $(ABSTRACT_VIEWS) $(TOP_VIEWS_DIR)/mfc
 	  echo "# commit  $$(cat $(HANDOFF_LOGS)/commit)"; \
 	  echo "# tree    $$(cat $(HANDOFF_LOGS)/tree)"; \
 	  sed -n 's|^run  *|# run     |p' $(call handoff_header,$(PARTITION)) $(call handoff_header,$(TOP)); \
+	  echo "# gds     $(PARTITION) $$(sha256sum < $(PARTITION_FINAL).gds | cut -c1-64) $(PARTITION_FINAL).gds"; \
+	  echo "# gds     $(TOP) $$(sha256sum < $(TOP_BUILD)/final.gds | cut -c1-64) $(TOP_BUILD)/final.gds"; \
 	  cd $(HANDOFF_DIR) && sha256sum $(PARTITION)/* $(TOP)/*; } > $(HANDOFF_DIR)/MANIFEST.part
 	mv $(HANDOFF_DIR)/MANIFEST.part $(HANDOFF_DIR)/MANIFEST
 	ls -l $(HANDOFF_DIR)/$(PARTITION) $(HANDOFF_DIR)/$(TOP)

@@ -1,10 +1,7 @@
 # ----------------------------------------------------------------------------
-# gds.py  GDS of the top, merged with its cells and partitions
+# gds.py  GDS of one level, merged with its cells and blocks
 # ----------------------------------------------------------------------------
 
-# Run as: klayout -zz -r flow/top/gds.py -rd design=DEF -rd out=... -rd tech=...
-#   -rd lefs="a.lef b.lef" -rd blocks="block.gds" -rd gds="a.gds b.gds"
-#   -rd allow_empty="name ..."
 # Every cell that the DEF places must end with a layout of its own, except
 # those named in allow_empty, which are reported.
 
@@ -42,7 +39,7 @@ if len(top_cells) != 1:
 top = top_cells[0]
 
 # ----------------------------------------------------------------------------
-# Cells and partitions
+# Cells and blocks
 # ----------------------------------------------------------------------------
 
 # The DEF reader draws each LEF macro as its abstract. Those drawings are
@@ -81,5 +78,14 @@ for name in empty:
 if unknown:
     sys.exit("gds: %d cells have no layout" % len(unknown))
 
-layout.write(out)
+# ----------------------------------------------------------------------------
+# Stream
+# ----------------------------------------------------------------------------
+
+# The library and every structure carry no write time, so two writes of one
+# DEF give the same bytes and a hand-off GDS can be matched by its checksum.
+stream = pya.SaveLayoutOptions()
+stream.set_format_from_filename(out)
+stream.gds2_write_timestamps = False
+layout.write(out, stream)
 print("gds: wrote %s with %d cells" % (out, layout.cells()))

@@ -1,5 +1,138 @@
 # ----------------------------------------------------------------------------
-# scan_order.tcl  scan chains regrouped by clock tree leaf
+# scan.tcl  scan swap, stitching and regrouping of both levels
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+# Each DFFHQN becomes the SDFH of the same drive and threshold, under the
+# same name so that sign-off can still pair it with the RTL. The scan input
+# takes the flop's own data net until the chains are stitched after global
+# placement, which keeps the net count and the function unchanged.
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set scan_en [[$block findBTerm scan_en] getNet]
+  if {$scan_en eq "NULL"} { error "scan swap: scan_en drives nothing" }
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_(ASAP7_75t_\w+)$} $master -> drive suffix]} continue
+    set twin [$db findMaster SDFHx${drive}_$suffix]
+    if {$twin eq "NULL"} { error "scan swap: no scan twin SDFHx${drive}_$suffix for $master" }
+
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+
+    set flop [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
+    }
+    [$flop findITerm SE] connect $scan_en
+    [$flop findITerm SI] connect [dict get $nets D]
+    incr swapped
+  }
+
+  # Registers left without scan
+  set plain 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+      puts "scan swap: [$inst getName] ($master) has no scan twin"
+      incr plain
+    }
+  }
+  if {$plain} { error "scan swap: $plain registers are left without scan" }
+  if {$swapped == 0} { error "scan swap: no flop was swapped" }
+  puts "scan swap: $swapped flops swapped to scan flops"
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+# A chain must not end on the first stage of a synchronizer, or the scan
+# output becomes a crossing, so such a flop moves to the chain's head.
+proc synchronizer_to_head {flops} {
+  set last [lindex $flops end]
+  if {[regexp {sync\W*first} [$last getName]]} {
+    set flops [linsert [lrange $flops 0 end-1] 0 $last]
+  }
+  if {[regexp {sync\W*first} [[lindex $flops end] getName]]} {
+    error "scan: a chain ends on [[lindex $flops end] getName]"
+  }
+  return $flops
+}
+
+# Each chain takes a strip of equal flop count, west to east, and runs
+# through it in a serpentine of 5 um bands from south to north. Each flop is
+# given as {inst x y}.
+proc order_scan_chains {flops count limit} {
+  set length [expr {([llength $flops] + $count - 1) / $count}]
+  if {$length > $limit} {
+    error "scan stitch: [llength $flops] flops in $count chains give $length a chain, over $limit"
+  }
+  set band [ord::microns_to_dbu 5.0]
+  set flops [lsort -integer -index 1 $flops]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set strip [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set keyed [lmap flop $strip {
+      lassign $flop inst x y
+      set row [expr {$y / $band}]
+      list $inst $row [expr {$row % 2 ? -$x : $x}]
+    }]
+    set ordered [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
+    lappend chains [synchronizer_to_head $ordered]
+  }
+  return $chains
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+proc scan_output_net {inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# Feeds a chain from its scan_in port through a new buffer and wires each
+# flop's scan input to the output of the flop before it. Returns the buffer,
+# which the level places, and the output net of the last flop.
+proc link_scan_chain {chain flops buffer} {
+  set block [ord::get_db_block]
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  if {$in_port eq "NULL"} { error "scan stitch: chain $chain has no scan_in port" }
+
+  set feed [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set head [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+  [$head findITerm A] connect [$in_port getNet]
+  [$head findITerm Y] connect $feed
+
+  set previous $feed
+  foreach flop $flops {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [scan_output_net $flop]
+  }
+  return [list $head $previous]
+}
+
+# ----------------------------------------------------------------------------
+# Chains regrouped by clock tree leaf
 # ----------------------------------------------------------------------------
 
 # Flops on one leaf net of the clock tree take their edge from the same
@@ -102,15 +235,7 @@ proc reorder_scan_chains {chains} {
     }
     set ordered [concat {*}[dict values $leaves]]
 
-    # A chain must not end on the first stage of a synchronizer, so such a
-    # flop moves to the head of its chain.
-    set last [lindex $ordered end]
-    if {[regexp {sync\W*first} [$last getName]]} {
-      set ordered [linsert [lrange $ordered 0 end-1] 0 $last]
-    }
-    if {[regexp {sync\W*first} [[lindex $ordered end] getName]]} {
-      error "scan order: chain $chain ends on [[lindex $ordered end] getName]"
-    }
+    set ordered [synchronizer_to_head $ordered]
 
     # Stitching
     set previous $head

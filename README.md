@@ -31,8 +31,11 @@ records 014 and 015). Every figure below comes from one `make signoff` run
 on a clean checkout of that commit with an empty build folder (28 minutes
 on 8 threads): both levels routed to GDS, the sign-off command on each
 level, and the project's own checks. The sign-off command was then run with
-`--release` on each level of the same build. Later commits change only the
-README.
+`--release` on each level of the same build. Later commits prepare release
+1.2 and leave both layouts of 1.1 as they are, byte for byte in their DEFs
+(run record 016). The GDS is written without time stamps, a committed
+record pins the synthesized netlists (`make base-netlist-check`), and the
+flow procedures that both levels repeat stand in shared files.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
@@ -108,9 +111,6 @@ the two releases compare as follows.
   `ins_key[116]`, 266 ps of slew against 320 ps), so 152 input pins load
   more than 20 fF (Maipo-MFC Design Review, section 4.3, B6, and the
   integration notes).
-- The GDS files carry their write time, so a rebuilt hand-off GDS cannot be
-  matched to the one that sign-off read by checksum. The DEFs match
-  (Maipo-MFC Design Review, section 4.3, B9).
 - With the crosstalk cures off, the top carries 938 port buffers (499 in
   1.0), and with the regrouped chains the partition's first global route
   overflows on 39 edges (14 in 1.0). Repair and detailed routing clear both
@@ -121,8 +121,9 @@ the two releases compare as follows.
   the subtable is disabled, which no port can see), the L3 index bit 4 of
   one subtable inverted and the L3 filter's clear address bit 6 inverted
   (each a fixed reordering of bits or words that the command cannot decide).
-- The flow scripts of the two levels repeat each other in places (scan swap
-  and stitch, the timing views), as the project's duplicate check shows.
+- The flow scripts still repeat a few runs of plain tool commands: the
+  legalization and repair of both levels after placement, and the top's
+  repair sequence after its clock tree and again after global routing.
 - Every path through an SRAM, and the SRAMs' power and drop, rest on the
   kit's typical-only views, so those figures are estimates.
 
@@ -167,9 +168,10 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make signoff` | both levels to GDS, sign-off of each level, and the project's own checks |
 | `make final-partition`, `make route-top` | the partition, then the top on the partition's views, to routed database and GDS |
 | `make check-targets scan-shift four-state flat-timing` | the project's checks of what sign-off does not measure |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session, with each GDS held to its checksum in the manifest and in the build |
+| `make base-netlist-check` | both levels synthesized afresh at 4 threads and compared with the netlist checksums of `designs/base_netlists.sha256` |
 | `make cell-count` | instance counts of both levels by kind, at synthesis and as placed |
 | `make buffer-census` | every hold and repair buffer of both routed levels, by path, stage and slack without it, on the sign-off extraction |
 | `make grid-drop-top`, `make bumps-top` | the project's own drop estimate of the top's grid, and the bump feed points of the sign-off configuration |
-| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad` | each of the project's checks on a bad input, which it must fail |
+| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad base-netlist-check-bad` | each of the project's checks on a bad input, which it must fail |
 | `make layout-picture layout-picture-partition` | the pictures, from the routed GDS |
