@@ -26,7 +26,7 @@ if {$level eq "mfc_partition"} {
   set ::env(RESULTS_DIR) [file dirname $::env(CHECK_LOG)]
   set ::env(REPORTS_DIR) [file dirname $::env(CHECK_LOG)]
   source flow/top/load.tcl
-  read_timing_views [list $corner]
+  read_libraries [list $corner]
   read_db $::env(CHECK_DB)
   read_sdc constraints/mfc_top.func.sdc
   set macro_pattern {fakeregfile*}
