@@ -766,6 +766,28 @@ the 402 west pins. The 509 north pins lie on M7 and take 65 um of the edge
 at two tracks (128 nm) a pin. Their wires run south on M7 over the channel
 and the north partitions.
 
+Every input port meets its first cell, and every output port leaves its
+last cell, within 10 um of its pin, measured from the middle of the pin to
+the middle of the cell (Manhattan). The west and east pins have rows of
+the spine beside them. The north pins have a strip of three rows along the
+north edge, under the pins and 12 um beyond them on each side, kept one
+row's height above the north partitions, whose obstructions begin at
+their edge. The strip holds the port cells of the north pins and the two
+clock roots and nothing else (an exclusive placement region), with its own
+taps and a pair of M6 supply straps. Its port cells are 0.324 um buffers
+in LVT, because the pins are densest at about eight a micron and each
+cell drives about 140 um of M7 down to the spine within the slew limit.
+Each north input's cell drives one repeater, which placement puts among
+the input's loads in the spine. Hold delay cells on input paths stand
+behind the port cell (behind the repeater on the north inputs), never
+between the pin and it, and the net between each pin and its cell is
+dont-touch for every repair. The two unused address bits ``apb_paddr[1:0]``
+drive nothing and have no cell.
+
+The partition's port cells are placed with its logic. Section 7.4 gives
+their distances from the pins, measured the same way, with the pin loads
+of the partition's timing view.
+
 The routing layers are assigned as follows.
 
 ========= ============ =============================================
