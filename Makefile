@@ -78,10 +78,11 @@ FLOORPLAN_STAGES := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_sca
 2_5_power_script     := power
 2_6_scan_script      := scan_swap
 
-PLACE_STAGES := 3_1_global 3_2_stitch 3_3_detailed
+PLACE_STAGES := 3_1_global 3_2_stitch 3_3_detailed 3_4_spares
 3_1_global_script   := global_place
 3_2_stitch_script   := scan_stitch
 3_3_detailed_script := detailed_place
+3_4_spares_script   := spares
 
 # Clock tree, routing, ECO and filler stages
 ROUTE_STAGES := 4_1_cts 5_1_global_route 5_2_detailed_route 5_3_eco 6_final
@@ -100,7 +101,8 @@ $(PARTITION_DIR)/2_6_scan.odb:      $(PARTITION_DIR)/2_5_power.odb
 $(PARTITION_DIR)/3_1_global.odb:    $(PARTITION_DIR)/2_6_scan.odb
 $(PARTITION_DIR)/3_2_stitch.odb:    $(PARTITION_DIR)/3_1_global.odb
 $(PARTITION_DIR)/3_3_detailed.odb:  $(PARTITION_DIR)/3_2_stitch.odb
-$(PARTITION_DIR)/4_1_cts.odb:            $(PARTITION_DIR)/3_3_detailed.odb
+$(PARTITION_DIR)/3_4_spares.odb:    $(PARTITION_DIR)/3_3_detailed.odb flow/spare_cells.tcl
+$(PARTITION_DIR)/4_1_cts.odb:            $(PARTITION_DIR)/3_4_spares.odb
 $(PARTITION_DIR)/5_1_global_route.odb:   $(PARTITION_DIR)/4_1_cts.odb
 $(PARTITION_DIR)/5_2_detailed_route.odb: $(PARTITION_DIR)/5_1_global_route.odb
 $(PARTITION_DIR)/5_3_eco.odb:            $(PARTITION_DIR)/5_2_detailed_route.odb
@@ -265,6 +267,7 @@ signoff:
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) spare-reach || status=1; \
 	$(MAKE) flat-timing FLAT_TOP_SPEF=$(SIGNOFF_DIR)/$(TOP)/parasitics/@CORNER@.spef \
 	  FLAT_PARTITION_SPEF=$(SIGNOFF_DIR)/$(PARTITION)/parasitics/@CORNER@.spef || status=1; \
 	exit $$status

@@ -401,6 +401,7 @@ close $sink
 
 proc sink_group {inst} {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} { return spare }
   if {[string match fakeram* $master]} { return sram }
   if {[string match fakeregfile* $master]} { return regfile }
   if {$master eq "mfc_partition"} { return partition }

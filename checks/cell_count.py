@@ -36,6 +36,10 @@ PORT_NAMES = re.compile(r"^(input|output|scan_in_buffer|scan_out_buffer)\d*_?\d*
 HOLD_NAMES = re.compile(r"^hold\d+$")
 REPAIR_NAMES = re.compile(r"^(rebuffer|load_slew|max_length|wire|split|gate_clone)\d+$")
 
+# Spare gates, flops and their tie cells, which the spare stage names
+SPARE_NAMES = re.compile(r"^spare_")
+TIE = re.compile(r"^TIE")
+
 
 def describe(path):
     data = path.read_bytes()
@@ -126,10 +130,18 @@ def census(path, top, blocks):
     module = modules[top]
     tree = clock_tree(module)
     kinds = collections.Counter()
+    spares = collections.Counter()
     macros = collections.Counter()
     added = {"hold buffers": [], "repair buffers": []}
     for cell, name, _ in module.instances:
-        if PHYSICAL.match(cell):
+        if SPARE_NAMES.match(name) and CELL.search(cell):
+            if FLOP.match(cell):
+                kinds["flops"] += 1
+                spares["flops"] += 1
+            else:
+                kinds["logic"] += 1
+                spares["tie cells" if TIE.match(cell) else "gates"] += 1
+        elif PHYSICAL.match(cell):
             kinds["fill, tap, decap"] += 1
         elif not CELL.search(cell):
             macros[cell] += 1
@@ -155,7 +167,7 @@ def census(path, top, blocks):
         added_names = set(added["hold buffers"]) | set(added["repair buffers"])
         detail["hold buffers"] = hold_ends(connections, added["hold buffers"], added_names)
         detail["repair buffers"] = repair_roots(connections, added["repair buffers"])
-    return kinds, macros, module, detail
+    return kinds, macros, module, detail, spares
 
 
 # ----------------------------------------------------------------------------
@@ -224,14 +236,22 @@ def repair_roots(connections, names):
 
 def report(level, counts):
     print(f"cell_count: {level}")
-    print(f"  {'kind':<18} {'synthesis':>10} {'placed':>10} {'added':>10}")
+    print(f"  {'kind':<18} {'synthesis':>10} {'placed':>10} {'added':>10} {'spares':>10}")
     rows = list(KINDS) + ["cells", "fill, tap, decap"]
+    spares = counts["placed"][4]
     for row in rows:
         values = []
         for stage in ("synthesis", "placed"):
             kinds = counts[stage][0]
             values.append(sum(kinds[kind] for kind in KINDS) if row == "cells" else kinds[row])
-        print(f"  {row:<18} {values[0]:>10,} {values[1]:>10,} {values[1] - values[0]:>+10,}")
+        spare = {"logic": spares["gates"] + spares["tie cells"], "flops": spares["flops"],
+                 "cells": sum(spares.values())}.get(row, 0)
+        print(f"  {row:<18} {values[0]:>10,} {values[1]:>10,} {values[1] - values[0]:>+10,} {spare:>10,}")
+    placed = sum(counts["placed"][0][kind] for kind in KINDS)
+    total = sum(spares.values())
+    share = 100 * total / placed if placed else 0.0
+    print(f"  spares as placed: {spares['gates']:,} gates, {spares['flops']:,} flops, {spares['tie cells']:,} tie cells, "
+          f"{share:.2f}% of placed cells")
     for stage in ("synthesis", "placed"):
         macros = counts[stage][1]
         if macros:

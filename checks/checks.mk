@@ -182,6 +182,36 @@ flat-timing: check-views
 	echo "flat_timing: PASS"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare counts and the distance from every logic cell to its nearest spare,
+# on the routed database of each level
+SPARE_DIR    := $(CHECKS)/spares
+SPARE_LEVELS ?= mfc_partition mfc_top
+spare_db_mfc_partition = $(CHECK_PARTITION_DB)
+spare_db_mfc_top       = $(CHECK_TOP_DB)
+
+.PHONY: spare-reach spare-reach-bad
+spare-reach: THREADS := 4
+spare-reach:
+	rm -rf $(SPARE_DIR) && mkdir -p $(SPARE_DIR)
+	status=0; \
+	for level in $(SPARE_LEVELS); do \
+	  case $$level in \
+	    mfc_partition) database=$(spare_db_mfc_partition) ;; \
+	    mfc_top)       database=$(spare_db_mfc_top) ;; \
+	    *)             echo "spare_reach: FAIL unknown level $$level"; status=1; continue ;; \
+	  esac; \
+	  log=$(SPARE_DIR)/$$level.log; \
+	  $(call check_step,CHECK_LEVEL=$$level CHECK_DB=$$database CHECK_OUT=$(SPARE_DIR) \
+	    $(call layout,checks/spare_reach.tcl,$$log)); \
+	  grep -h '^spare_reach: ' $$log || { echo "spare_reach: FAIL $$level gave no result"; tail -5 $$log; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "spare_reach: FAIL"; exit 1; fi; \
+	echo "spare_reach: PASS"
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -221,6 +251,22 @@ flat-timing-bad:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_CORNERS=SS FLAT_MODES=func \
 	    FLAT_PARTITION_SPEF=tests/cases/flat_timing_bad.spef FLAT_TOP_SPEF=$(TOP_VIEWS)/mfc_top.estimated.spef,\
 	  spef.fault flat_timing:.FAIL$$)
+
+# The partition's cluster whose loss leaves a cell farthest from the rest is
+# removed from a scratch copy of the routed database.
+SPARE_BAD_DB := $(BAD_DIR)/spare_reach_bad.odb
+
+spare-reach-bad: THREADS := 4
+spare-reach-bad:
+	mkdir -p $(BAD_DIR)
+	CHECK_LEVEL=mfc_partition CHECK_DB=$(CHECK_PARTITION_DB) CHECK_OUT=$(BAD_DIR) CHECK_REMOVE_OUT=$(SPARE_BAD_DB) \
+	  $(call layout,checks/spare_reach.tcl,$(BAD_DIR)/spare_reach_remove.log)
+	grep '^spare_reach: ' $(BAD_DIR)/spare_reach_remove.log
+	$(call expect_failure,$(BAD_DIR)/spare_reach.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spare-reach SPARE_LEVELS=mfc_partition \
+	    CHECK_PARTITION_DB=$(SPARE_BAD_DB) SPARE_DIR=$(BAD_DIR)/spares,\
+	  FAIL.mfc_partition[[:space:]]+reach spare_reach:.FAIL$$)
+	rm -f $(SPARE_BAD_DB)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -311,8 +357,8 @@ CENSUS_TOP_DIR        ?= $(BUILD)/top
 CENSUS_ABSTRACT_DIR   ?= $(CENSUS_TOP_DIR)/abstract
 CENSUS_SIGNOFF_DIR    ?= $(BUILD)/signoff
 CENSUS_CORNERS        ?= SS FF
-census_stages_mfc_partition := 3_1_global 3_2_stitch 3_3_detailed 4_1_cts 5_1_global_route 5_3_eco 6_final
-census_stages_mfc_top       := 7_global 8_stitch 9_detail 10_clock 11_route_global 13_eco 14_eco_shift 15_fill
+census_stages_mfc_partition := 3_1_global 3_2_stitch 3_3_detailed 3_4_spares 4_1_cts 5_1_global_route 5_3_eco 6_final
+census_stages_mfc_top       := 7_global 8_stitch 9_detail 9_1_spares 10_clock 11_route_global 13_eco 14_eco_shift 15_fill
 census_logs_mfc_partition    = $(foreach stage,3_1_global 3_3_detailed 4_1_cts 5_1_global_route 5_3_eco,$(CENSUS_PARTITION_DIR)/$(stage).log)
 census_logs_mfc_top          = $(foreach stage,7_global 9_detail 10_clock 11_route_global 13_eco 14_eco_shift,$(CENSUS_TOP_DIR)/logs/$(stage).log)
 

@@ -12,6 +12,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).parent))
 from netlist import Design, NetlistError, read  # noqa: E402
 
 SCAN_FLOP = re.compile(r"SDFH")
+# Spare flops have their scan inputs tied low and stay off the chains.
+SPARE = re.compile(r"^spare_")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -28,8 +30,11 @@ class Tracer:
         self.loads = {}
         self.scan_flops = []
         self.plain_flops = []
+        self.spare_flops = []
         for cell, name, pins in design.cells:
-            if SCAN_FLOP.match(cell):
+            if SCAN_FLOP.match(cell) and SPARE.match(name.split("/")[-1]):
+                self.spare_flops.append(name)
+            elif SCAN_FLOP.match(cell):
                 self.scan_flops.append(name)
                 self.add_load(pins.get("SI"), ("flop", name, pins))
             elif PLAIN_FLOP.match(cell):
@@ -153,7 +158,8 @@ def main():
                              f"{length} flops, {'inverting' if inverted else 'non-inverting'}, limit {options.limit}")
 
     loose = len(tracer.scan_flops) - len(on_chain)
-    passed &= report(loose == 0, "flops_on_chains", f"{len(on_chain)} of {len(tracer.scan_flops)} scan flops on a chain")
+    passed &= report(loose == 0, "flops_on_chains", f"{len(on_chain)} of {len(tracer.scan_flops)} scan flops on a chain, "
+                     f"{len(tracer.spare_flops)} spare flops off the chains")
     passed &= report(not tracer.plain_flops, "plain_flops", f"{len(tracer.plain_flops)} flops without scan")
 
     ports = []

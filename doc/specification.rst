@@ -1092,7 +1092,8 @@ no chain crosses between clocks, and brings out 40 chains in all
 stitched by location after a first placement and regrouped once the
 clock tree is built, so that each chain visits its flops leaf by leaf and a
 hop between two flops of one leaf buffer needs no hold padding. Both clocks
-shift at 100 MHz.
+shift at 100 MHz. The spare flops of section 10.4 are scan flops on no
+chain.
 
 10.3 Clock gates
 ----------------
@@ -1101,6 +1102,196 @@ Clock gates are ICG cells behind ``mfc_clock_gate``, on the masks, the
 filter flops and the pipeline stages. Their test enable is ``scan_en``, so
 gated flops shift. Where a gated flop needs the reset, the gate's
 enable is forced while the reset is asserted.
+
+10.4 Spare cells
+----------------
+
+Both levels carry clusters of spare cells, so that a gate-level fix made
+after the base layers are frozen needs a change of metal and vias only. The
+clusters are placed by a stage of their own after detailed placement,
+``3_4_spares`` in the partition and ``9_1_spares`` at the top, and the clock
+tree stage reads that stage's database. Both stages run the same procedures
+(``flow/spare_cells.tcl``) with the settings of their level. Every spare's
+instance name begins with ``spare_`` and the number of its cluster
+(``spare_07_NAND2x1_1``, ``spare_07_TIEHIx1_0``), and the scan scripts, the
+checks and ``make cell-count`` find the spares by that prefix.
+
+One copy of the cluster mix is listed in the following table with the fix
+that each cell serves. ASAP7 has no 2:1 multiplexer cell, so AO22 takes its
+place, with the select inverted by the INVx2 of the same cluster.
+
+=========== ================ ================================================
+Cell        Inputs tied      Use in a fix
+=========== ================ ================================================
+INVx2       high             inverted signal or select
+BUFx2       low              buffer on a long or heavily loaded net
+NAND2x1     low              qualifier on a signal, or AND with the inverter
+NOR2x1      high             qualifier on a signal, or OR with the inverter
+AOI22x1     high             two-term AND-OR, or AOI21 with one input left
+                             on its tie
+OAI22x1     high             two-term OR-AND, or OAI21 with one input left
+                             on its tie
+XOR2x1      high             compare and parity bits, and the hash matrix's
+                             own function
+AO22x1      high             2:1 multiplexer
+SDFHx1      low (D, SI, SE)  register or pipeline stage, of the scan flop
+                             type that the scan swap uses
+=========== ================ ================================================
+
+Each gate's inputs are tied to the level at which the kit's TT Liberty gives
+that gate the lower leakage (a NAND2 leaks 54 pW with both inputs low and
+101 pW with both high, a NOR2 31 pW with both high and 97 pW with both low).
+Every input is tied through a TIEHIx1 or TIELOx1 cell of the same cluster,
+never to a rail, with at most 18 inputs on one tie cell. That load is at
+most 20.4 fF with its wire on the partition's sign-off extraction. The kit's
+Liberty sets no capacitance or fanout limit on a tie output, and the
+constraints set no fanout limit. Every output is left open. With its inputs
+tied, no spare toggles in either mode, and a spare flop captures a constant
+low on every clock edge. On the workload of the release 1.2 trial build no
+spare gate switched, and the spares drew 0.063 mW of the partition's 78.5
+mW, nearly all of it at the spare flops' clock pins. The gates and tie cells
+are held with dont_touch, which also keeps each tie net whole against the
+router's repair, which would otherwise give every tied input a tie cell of
+its own.
+
+10.4.1 Placement
+~~~~~~~~~~~~~~~~
+
+Fixes fall most often in control logic, so each control unit below gets a
+cluster of its own at the median position of its registers, which are found
+by instance name in the placed database and taken to the nearest point on a
+row. A pattern that captures an index gives one cluster for each value, so
+each subtable's install slot control has its own. The units are listed in
+the following table.
+
+========= ==================== ============================================
+Level     Unit                 Registers
+========= ==================== ============================================
+partition command decode       ``slot_*``, ``pipe_*``
+partition install slot control ``g_subtable[N].u_subtable.insert_*``,
+                               ``remove_*``, ``buffer_armed``
+partition rank compare         ``u_merge.*``
+partition configuration        ``u_cfg`` access, enable, rank, flush and
+                               read data registers
+top       install sequencer    ``u_install_seq.*`` but the install key and
+                               index
+top       core registers       ``u_regs.*`` but its synchronizer
+top       APB slave            ``u_apb_slave.*`` but its synchronizers
+top       synchronizers        ``*_sync.*``
+top       merge                ``u_merge.*``
+top       result port          ``u_result_port.*``, credit counter included
+========= ==================== ============================================
+
+The flops of the APB slave's cluster are on ``apb_clk``, so that a fix in
+the APB domain finds a flop on its own clock. All other spare flops are on
+``clk``.
+
+The rest of each level is covered by as few further clusters as a greedy
+choice finds. Every logic cell's centre and every row are gathered on a 4 um
+grid, and each round takes the row point that reaches the most cell
+positions not yet within the cover radius of a cluster, until none is left.
+A cluster whose positions all lie within reach of others is then dropped. At
+the top every port pin is a position to cover as well, at the cover radius
+less 10 um, because a port's first or last cell may stand that far from its
+pin. The cover radius is smaller than the reach limit below, which leaves
+room for legalization and for the cells that the clock tree and the repairs
+add later. The settings of each level are given in the following table.
+
+========= ============ ============== ============
+Level     Cover radius Control copies Other copies
+========= ============ ============== ============
+partition 25 um        3              2
+top       32 um        1              1
+========= ============ ============== ============
+
+The copies are copies of the mix, in a cluster beside a control unit and in
+any other cluster. Every cell of a cluster is put at the cluster's point,
+and the legalizer then finds the spares their sites with every other cell
+locked, so no placed cell moves. In the release 1.2 trial build the cells of
+a cluster end within 2.4 um of its point.
+
+10.4.2 Clocking and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are connected to the ungated clock net before the clock tree
+stage, so the tree builder hangs them on its leaves like any other register,
+and a later metal change needs no clock edit. They are left free of
+dont_touch, because the tree builder stops on a sink under dont_touch. The
+spare flops therefore count in every clock figure of their level: the skew
+and latency that sign-off reports, and the mean clock arrival from which the
+port budgets count. In the release 1.2 trial build sign-off gave the
+partition a register skew of 39.5 ps and a port skew of 18.6 ps, and the top
+22.7 ps and 13.4 ps (56.7, 29.9, 20.8 and 12.4 ps in release 1.1). The spare
+flops' clock arrivals lie within the spread of the registers at both levels.
+The partition's clock tree has 577 cells against 504 in release 1.1, and 5
+of its leaf buffers drive spare flops alone.
+
+Spare flops are scan flops off the chains. Their scan inputs and scan
+enables are tied low, so they capture their tied D input in both modes and
+are never shifted. The chains are stitched before the spare stage runs, and
+the chain regrouping after the clock tree, the floorplan check and the scan
+shift test's chain tracer leave every ``spare_*`` flop out and report how
+many they left. The buffer census classes the spare flops' clock pins as a
+group of their own.
+
+10.4.3 Counts and reach
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Spares (gates, flops and their tie cells) must be 1.5 to 3% of their level's
+placed cells, counted as in sign-off without fill, tap and decap cells and
+with the spares included. No logic cell may lie farther than 40 um from a
+spare. The distance is Manhattan, from the centre of the logic cell to the
+centre of the nearest spare gate or flop, because a metal change is routed
+along the layers' directions. Tie cells do not count, as no fix is made from
+them. Logic cells are every placed standard cell but fill, tap, end cap and
+decap cells and the spares.
+
+``make spare-reach`` prints these figures for the routed database of each
+level (``6_final`` and ``15_fill``) with the farthest logic cell, and fails
+outside either limit. ``make spare-reach-bad`` removes from a scratch copy
+of the partition the cluster whose loss leaves a cell farthest from the
+others, and must see the check fail. The results of the release 1.2 trial
+build are given in the following table.
+
+============================== ================== ==================
+Figure                         Partition          Top's own
+============================== ================== ==================
+clusters, control and others   7 + 22             6 + 20
+spare gates                    520                208
+spare flops                    65                 26
+tie cells                      94                 52
+spares                         679                286
+placed cells                   27,830             13,193
+share                          2.44%              2.17%
+farthest logic cell            34.9 um            33.9 um
+============================== ================== ==================
+
+The partition's farthest cell is ``clkbuf_sram_15``, the clock buffer that
+the clock tree stage puts beside an SRAM at the top of a channel, and the
+top's is the repair buffer ``rebuffer4087`` at the north side of the spine.
+
+The top's port cells do not yet stand at their pins. Once they do, the 509
+north-edge ports (``ins_*``, ``ins_done_*``, ``apb_*``, ``clk``,
+``apb_clk``, ``rst_n`` and ``apb_rst_n``) would be out of reach, because the
+strip above the north partitions holds no rows in this build, while every
+west and east pin is within 30 um of a spare. ``make spare-reach`` lists
+these ports and their present cells for the top. Once the strip has rows,
+the spare stage covers its pins like any others.
+
+10.4.4 Metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every placement, the fill and the taps, and every
+layer below the routing, the cells' own M1 and the contacts to it included.
+It may change V1 and the signal wiring above it, on M2 to M6 in the
+partition and M2 to M7 at the top, and leaves the supply wiring as it is. A
+spare is taken into use by cutting its used inputs off their tie net and
+wiring them, and its output, to the nets of the fix. The inputs that the fix
+does not use stay on their tie net, and the tie cell stays in place. A spare
+flop keeps its clock, and its scan input and enable stay tied, so it stays
+off the chains. An ECO's own sign-off configuration holds the base layers
+frozen and names the spares that it connects under the exceptions of its
+``[frozen]`` table.
 
 11 Sign-off Figures
 ===================

@@ -208,17 +208,23 @@ verdict grid_layers [expr {$high_shapes == 0}] "$high_shapes supply shapes above
 # Scan
 # ----------------------------------------------------------------------------
 
+# Spare flops (spare_*) have their scan inputs tied low and stay off the
+# chains.
 set flops {}
 set plain {}
+set spares 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    if {[string match SDFH* $master]} { incr spares }
+  } elseif {[string match SDFH* $master]} {
     dict set flops [$inst getName] 0
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
     lappend plain [$inst getName]
   }
 }
-verdict scan_flops [expr {![llength $plain] && [dict size $flops]}] "[dict size $flops] scan flops, [llength $plain] without scan"
+verdict scan_flops [expr {![llength $plain] && [dict size $flops]}] \
+  "[dict size $flops] scan flops, [llength $plain] without scan, $spares spare flops off the chains"
 
 # Follows a net through buffers and inverters to the scan inputs or the
 # scan output that it reaches.

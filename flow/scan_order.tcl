@@ -58,11 +58,13 @@ proc reorder_scan_chains {chains} {
   set block [ord::get_db_block]
   set passed {}
 
-  # Links of every chain, from each scan input back to its source
+  # Links of every chain, from each scan input back to its source. Spare
+  # flops (spare_*) have their scan input tied low and belong to no chain.
   set next_flop {}
   set first {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     lassign [scan_order_source [[$inst findITerm SI] getNet] passed] kind source
     if {$kind eq "port"} {
       dict set first $source $inst

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/partition/settings.tcl
-open_stage 3_3_detailed {SS FF}
+open_stage 3_4_spares {SS FF}
 
 set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_wire_layer

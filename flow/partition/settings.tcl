@@ -101,6 +101,29 @@ set place_rc_target 0.80
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every logic cell lies within this Manhattan distance (um) of a cluster
+# point when the clusters are chosen. The reach limit is 40 um on the final
+# layout, and the rest is left for legalization and for the cells that the
+# tree and the repairs add later.
+set spare_cover_radius   25.0
+
+# Copies of the mix in a cluster beside a control unit, and elsewhere
+set spare_control_copies 3
+set spare_cover_copies   2
+
+# Control units by the names of their registers, with the clock of their
+# cluster's flops. A captured index gives each subtable a cluster of its own.
+set spare_units {
+  command_decode  clk {^(?:slot|pipe)_}
+  install_control clk {^g_subtable\[(\d+)\]\.u_subtable\.(?:insert_|remove_|buffer_armed)}
+  rank_compare    clk {^u_merge\.}
+  configuration   clk {^u_cfg\.(?:access_|enable|rank|flush_|clearing|cfg_rdata)}
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

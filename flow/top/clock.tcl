@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 9_detail {SS FF}
+load_stage 9_1_spares {SS FF}
 set block [ord::get_db_block]
 
 # Clock wires are estimated on M5, where the trunk runs, in place of the

@@ -45,7 +45,7 @@ TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_LOGS    := $(TOP_BUILD)/logs
 
 TOP_FLOORPLAN_STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_power 6_scan
-TOP_PLACE_STAGES     := 7_global 8_stitch 9_detail
+TOP_PLACE_STAGES     := 7_global 8_stitch 9_detail 9_1_spares
 TOP_ROUTE_STAGES     := 10_clock 11_route_global 12_route_detail 13_eco 14_eco_shift 15_fill
 1_floorplan_top     := floorplan
 2_macros_top        := macros
@@ -56,6 +56,7 @@ TOP_ROUTE_STAGES     := 10_clock 11_route_global 12_route_detail 13_eco 14_eco_s
 7_global_top        := global_place
 8_stitch_top        := scan_stitch
 9_detail_top        := detail_place
+9_1_spares_top      := spares
 10_clock_top        := clock
 11_route_global_top := route_global
 12_route_detail_top := route_detail
@@ -82,7 +83,8 @@ $(TOP_BUILD)/6_scan.odb:      $(TOP_BUILD)/5_power.odb
 $(TOP_BUILD)/7_global.odb:    $(TOP_BUILD)/6_scan.odb
 $(TOP_BUILD)/8_stitch.odb:    $(TOP_BUILD)/7_global.odb
 $(TOP_BUILD)/9_detail.odb:    $(TOP_BUILD)/8_stitch.odb
-$(TOP_BUILD)/10_clock.odb:    $(TOP_BUILD)/9_detail.odb
+$(TOP_BUILD)/9_1_spares.odb:  $(TOP_BUILD)/9_detail.odb flow/spare_cells.tcl
+$(TOP_BUILD)/10_clock.odb:    $(TOP_BUILD)/9_1_spares.odb
 $(TOP_BUILD)/11_route_global.odb: $(TOP_BUILD)/10_clock.odb
 $(TOP_BUILD)/12_route_detail.odb: $(TOP_BUILD)/11_route_global.odb
 $(TOP_BUILD)/13_eco.odb:      $(TOP_BUILD)/12_route_detail.odb

@@ -168,8 +168,9 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make final-partition`, `make route-top` | the partition, then the top on the partition's views, to routed database and GDS |
 | `make check-targets scan-shift four-state flat-timing` | the project's checks of what sign-off does not measure |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session |
-| `make cell-count` | instance counts of both levels by kind, at synthesis and as placed |
+| `make cell-count` | instance counts of both levels by kind, at synthesis and as placed, with the spares of each kind |
+| `make spare-reach` | spare counts of both routed levels, their share of the placed cells and the farthest logic cell from a spare |
 | `make buffer-census` | every hold and repair buffer of both routed levels, by path, stage and slack without it, on the sign-off extraction |
 | `make grid-drop-top`, `make bumps-top` | the project's own drop estimate of the top's grid, and the bump feed points of the sign-off configuration |
-| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad` | each of the project's checks on a bad input, which it must fail |
+| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad spare-reach-bad` | each of the project's checks on a bad input, which it must fail |
 | `make layout-picture layout-picture-partition` | the pictures, from the routed GDS |
