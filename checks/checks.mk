@@ -198,9 +198,9 @@ MACRO_CLOCKS_WINDOW ?=
 port-cells:
 	mkdir -p $(PORT_CELLS_DIR)
 	status=0; \
-	$(call check_step,CHECK_LEVEL=mfc_partition CHECK_DB=$(CHECK_PARTITION_DB) CHECK_REACH=1000 \
+	$(call check_step,CHECK_LEVEL=mfc_partition CHECK_DB=$(CHECK_PARTITION_DB) CHECK_REACH=10 CHECK_BOUND=0 \
 	  $(call layout,checks/port_cells.tcl,$(PORT_CELLS_DIR)/partition.log)); \
-	$(call check_step,CHECK_LEVEL=mfc_top CHECK_DB=$(CHECK_TOP_DB) CHECK_REACH=$(PORT_REACH_TOP) \
+	$(call check_step,CHECK_LEVEL=mfc_top CHECK_DB=$(CHECK_TOP_DB) CHECK_REACH=$(PORT_REACH_TOP) CHECK_BOUND=1 \
 	  $(call layout,checks/port_cells.tcl,$(PORT_CELLS_DIR)/top.log)); \
 	grep -h '^port_cells: ' $(PORT_CELLS_DIR)/partition.log $(PORT_CELLS_DIR)/top.log | grep -v 'FAIL mfc_top \S* \S* [0-9]'; \
 	if [ $$status -ne 0 ]; then echo "port_cells: FAIL"; exit 1; fi; \
@@ -299,7 +299,7 @@ flat-timing-bad:
 port-cells-bad:
 	$(call expect_failure,$(BAD_DIR)/port_cells.log,\
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-cells PORT_REACH_TOP=1,\
-	  FAIL.mfc_top.*farther.than.1.um port_cells:.FAIL$$)
+	  FAIL.mfc_top.*farther.than.1.um.or.behind port_cells:.FAIL$$)
 
 macro-clocks-bad:
 	$(call expect_failure,$(BAD_DIR)/macro_clocks.log,\

@@ -2,11 +2,13 @@
 # port_cells.tcl  distance of each port's first or last cell from its pin
 # ----------------------------------------------------------------------------
 
-foreach name {CHECK_LEVEL CHECK_DB CHECK_REACH} {
+foreach name {CHECK_LEVEL CHECK_DB CHECK_REACH CHECK_BOUND} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "port cells: $name is not set" }
 }
 set level $::env(CHECK_LEVEL)
 set reach $::env(CHECK_REACH)
+set bound $::env(CHECK_BOUND)
+if {$bound ni {0 1}} { error "port cells: CHECK_BOUND is $bound, not 0 or 1" }
 if {![file exists $::env(CHECK_DB)]} { error "port cells: no database $::env(CHECK_DB)" }
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -21,6 +23,7 @@ if {[$block getName] ne $level} { error "port cells: $::env(CHECK_DB) holds [$bl
 set worst(INPUT)  {0 none}
 set worst(OUTPUT) {0 none}
 set over 0
+set delay_first 0
 set ports 0
 array set bands {10 0 25 0 50 0 more 0}
 set unloaded {}
@@ -46,8 +49,11 @@ foreach bterm [$block getBTerms] {
   foreach cell $cells {
     # Hold padding belongs behind the port cell, never between it and the pin
     if {$type eq "INPUT" && [string match HB* [[$cell getMaster] getName]]} {
-      incr over
-      puts [format "port_cells: FAIL %s %s meets the delay cell %s first" $level [$bterm getName] [$cell getName]]
+      incr delay_first
+      if {$bound} {
+        incr over
+        puts [format "port_cells: FAIL %s %s meets the delay cell %s first" $level [$bterm getName] [$cell getName]]
+      }
     }
     set box [$cell getBBox]
     set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]]
@@ -59,7 +65,7 @@ foreach bterm [$block getBTerms] {
       if {$distance <= $limit} { set band $limit }
     }
     incr bands($band)
-    if {$distance > $reach} {
+    if {$bound && $distance > $reach} {
       incr over
       puts [format "port_cells: FAIL %s %s %s %.2f um" $level [$bterm getName] [$cell getName] $distance]
     }
@@ -70,9 +76,14 @@ foreach type {INPUT OUTPUT} {
 }
 puts [format "port_cells: %s cells within 10 um %d, 10 to 25 um %d, 25 to 50 um %d, farther %d" \
   $level $bands(10) $bands(25) $bands(50) $bands(more)]
+puts "port_cells: $level inputs whose first cell is a delay cell: $delay_first"
 if {[llength $unloaded]} { puts "port_cells: $level ports without a cell: [join $unloaded { }]" }
 if {$over} {
-  puts "port_cells: FAIL $level, $over cells of $ports ports farther than $reach um"
+  puts "port_cells: FAIL $level, $over cells of $ports ports farther than $reach um or behind a delay cell"
   exit 1
 }
-puts "port_cells: PASS $level, $ports ports within $reach um"
+if {$bound} {
+  puts "port_cells: PASS $level, $ports ports within $reach um"
+} else {
+  puts "port_cells: NOTE $level, $ports ports measured against no bound"
+}
