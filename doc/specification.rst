@@ -800,7 +800,8 @@ top       M2 to M7     M7 stripes to the partitions' M6 pins, M8, M9
 7.7 Clocks
 ----------
 
-``clk`` enters at the north centre and drives a balanced trunk along the
+``clk`` enters at the north centre, where its root buffer stands in the
+north strip beside the pin (section 7.6), and drives a balanced trunk along the
 spine to the four partition clock pins and to the register groups at the
 west end, centre and east end of the spine. The top's tree reaches each
 partition clock pin earlier by the partition's insertion delay, as the
@@ -808,14 +809,35 @@ partition's timing views give it. The tree builder takes the view's
 largest insertion delay, which is that of the partition's latest
 registers, so on average the partition's registers are clocked ahead of
 the top's (by 31 ps at SS and 16 ps at FF in release 1.1). The boundary
-shares of section 8.2 are measured with that offset. The partition's tree
-hangs each SRAM's clock buffer at the level of its own tree that brings
-the SRAM nearest 50 ps (SS) ahead of the registers' mean clock arrival,
-which spares most of the hold padding of the SRAM inputs. A buffer moves
-a whole level at a time, so in release 1.1 the SRAMs lead by 36 to 105 ps
-at SS and by 6 to 46 ps at FF, where their hold binds. The hit-bit macros
-are clocked from the register tree. ``apb_clk`` enters
-beside ``clk`` and drives only the APB slave's registers at the spine
+shares of section 8.2 are measured with that offset.
+
+The SRAMs of the partition and the hit-bit register files of the top are
+clocked ahead of the registers around them, by a lead taken against the
+mean clock arrival of their level's own registers. The lead is aimed at FF,
+where the macros' input hold binds (50 ps on the SRAMs), and bounded at SS,
+where their write paths bind. The partition's tree takes each SRAM clock
+pin off the tree and hangs it on a buffer beside the pin, fed from the tree
+level, and of the size (BUFx6f, BUFx8 or BUFx12f), that brings the SRAM
+nearest a lead of 35 ps at FF on placed wires with its SS lead within 30 to
+110 ps. The top feeds each register file's buffer from the tree level that
+brings it nearest 20 ps at FF. Routing moves each lead by up to 25 ps
+either way from the placed estimate, so the windows that every macro must
+meet on the routed layout, on each corner's sign-off extraction, are wider.
+They are given in the following table.
+
+=================== ============ ============
+Macros              FF           SS
+=================== ============ ============
+partition SRAMs     5 to 60 ps   30 to 120 ps
+top register files  5 to 50 ps   10 to 90 ps
+=================== ============ ============
+
+A lead under the FF window's bottom leaves the macro's inputs to hold
+padding alone, and a lead over the SS window's top takes from the write
+paths' setup slack. ``make macro-clocks`` measures every macro clock pin
+at both corners against these windows and fails outside them. The hit-bit
+macros are otherwise clocked from the register tree. ``apb_clk`` enters
+beside ``clk``, with its root buffer beside its pin, and drives only the APB slave's registers at the spine
 centre.
 
 8 Timing Budgets
