@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Each stage sources this file after it loads its database, with
-# layout_level set to partition or top.
+# layout_level set to partition or top and layout_stage to the database
+# loaded.
 
 # Hold repair aims at the margin alone. By default the tool pads ends past
 # the margin and keeps slack in hand at ends that meet it; at the top that
@@ -18,4 +19,21 @@ set hold_repair_options {-hold_beyond 0 -hold_missed_only}
 # the database and set again on every load.
 if {$layout_level eq "top"} {
   set_signoff_parts -noise_cures 0
+}
+
+# Repairs against crosstalk delay, where the level's settings ask for them.
+# The stages that load a database named in crosstalk_repair_stages time with
+# the crosstalk terms on and every other factor of the aim neutral, as the
+# crosstalk screen does. The aim would also turn on every layout part and
+# the noise cures, which grew port delays by up to 27% and padded 660 more
+# hold cells into the partition in a first trial, so those are held off.
+# Every other stage takes the aim off again, because the database keeps it
+# and the final layout and its views must time as sign-off does.
+if {[info exists ::crosstalk_repair] && $::crosstalk_repair} {
+  if {$layout_stage in $::crosstalk_repair_stages} {
+    set_signoff_aim -share 1 -early 1 -stacks 0 -pins 0 -coupling 2
+    set_signoff_parts -layout 0 -tight_blocks 0 -timecheck_fences 0 -noise_cures 0
+  } else {
+    set_signoff_aim -off
+  }
 }

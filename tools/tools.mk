@@ -40,6 +40,9 @@ endef
 # the stages of both levels source on load
 export LAYOUT_SETTINGS := tools/layout_settings.tcl
 
+# Crosstalk timing and net table of a routed level, for the crosstalk screen
+export CROSSTALK_SCREEN := tools/crosstalk_screen.tcl
+
 # $(call layout,SCRIPT,LOG)
 define layout
 	$(PNR_TOOL) -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 \
