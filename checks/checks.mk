@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk  targets, scan shift, four-state, flat timing and hand-off checks
+# checks.mk  targets, scan, four-state, timing, crosstalk and hand-off checks
 # ----------------------------------------------------------------------------
 
 CHECKS := $(BUILD)/checks
@@ -281,6 +281,124 @@ handoff-check-bad:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check HANDOFF_CHECK_LEVELS=mfc_partition \
 	    HANDOFF_CHECK_MODES=func HANDOFF_CHECK_SDC=tests/cases/handoff_bad.sdc,\
 	  FAIL.mfc_partition.func.sdc.*CKL.*not.found FAIL.mfc_partition.func.reference.*CKL handoff_check:.FAIL$$)
+
+# ----------------------------------------------------------------------------
+# Crosstalk screen
+# ----------------------------------------------------------------------------
+
+# Each corner and mode is timed in a session of its own on the sign-off
+# extraction, with the router's crosstalk terms off and on. The net table
+# comes from the first mode of each corner. The bound is the coupling that a
+# quiet net's driver does not restore, as a share of the net's total
+# capacitance (specification, Crosstalk).
+XTALK_DIR           := $(CHECKS)/crosstalk
+XTALK_LEVELS        ?= mfc_partition mfc_top
+XTALK_CORNERS       ?= SS FF
+XTALK_MODES         ?= func shift
+XTALK_BOUND         := 0.35
+XTALK_PARTITION_DB  ?= $(BUILD)/partition/6_final.odb
+XTALK_TOP_DB        ?= $(BUILD)/top/15_fill.odb
+XTALK_ABSTRACT_DIR  ?= $(BUILD)/top/abstract
+XTALK_SIGNOFF_DIR   ?= $(BUILD)/signoff
+XTALK_PARTITION_SIGNOFF ?= $(XTALK_SIGNOFF_DIR)/mfc_partition
+XTALK_TOP_SIGNOFF       ?= $(XTALK_SIGNOFF_DIR)/mfc_top
+xtalk_db_mfc_partition      = $(XTALK_PARTITION_DB)
+xtalk_db_mfc_top            = $(XTALK_TOP_DB)
+xtalk_signoff_mfc_partition = $(XTALK_PARTITION_SIGNOFF)
+xtalk_signoff_mfc_top       = $(XTALK_TOP_SIGNOFF)
+xtalk_spef                  = $(xtalk_signoff_$(1))/parasitics/$(2).spef
+
+.PHONY: crosstalk crosstalk-bad
+crosstalk: THREADS := 4
+crosstalk:
+	status=0; \
+	for level in $(XTALK_LEVELS); do \
+	  case $$level in \
+	    mfc_partition) database=$(xtalk_db_mfc_partition); signoff=$(xtalk_signoff_mfc_partition) ;; \
+	    mfc_top)       database=$(xtalk_db_mfc_top);       signoff=$(xtalk_signoff_mfc_top) ;; \
+	    *)             echo "crosstalk: FAIL unknown level $$level"; status=1; continue ;; \
+	  esac; \
+	  directory=$(XTALK_DIR)/$$level; \
+	  rm -rf $$directory && mkdir -p $$directory; \
+	  spefs=""; \
+	  for corner in $(XTALK_CORNERS); do \
+	    spef=$$signoff/parasitics/$$corner.spef; \
+	    spefs="$$spefs --spef $$corner=$$spef"; \
+	    parts="timing nets"; \
+	    for mode in $(XTALK_MODES); do \
+	      log=$$directory/$$corner.$$mode.log; \
+	      $(call check_step,XTALK_LEVEL=$$level XTALK_DB=$$database XTALK_CORNER=$$corner XTALK_MODE=$$mode \
+	        XTALK_SPEF=$$spef XTALK_OUT=$$directory XTALK_PARTS="$$parts" XTALK_ABSTRACT_DIR=$(XTALK_ABSTRACT_DIR) \
+	        $(call layout,$(CROSSTALK_SCREEN),$$log)); \
+	      grep -h -E '^crosstalk: ' $$log | grep -v '^crosstalk: path ' \
+	        || { echo "crosstalk: FAIL $$level $$corner $$mode gave no result"; status=1; }; \
+	      parts=timing; \
+	    done; \
+	  done; \
+	  python3 checks/crosstalk.py screen --level $$level --dir $$directory $$spefs --modes "$(XTALK_MODES)" \
+	    --signoff $$signoff/report.json --bound $(XTALK_BOUND) \
+	    > $$directory/screen.log 2>&1 || status=1; \
+	  grep -h -E '^crosstalk: (FAIL|NOTE|PASS)' $$directory/screen.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "crosstalk: FAIL, reports in $(XTALK_DIR)/*/report.txt"; exit 1; fi; \
+	echo "crosstalk: PASS, reports in $(XTALK_DIR)/*/report.txt"
+
+# The partition's SS extraction with one clock leaf's couplings scaled up
+# must fail the bound, and the same file with a broken line must fail to
+# read. Timing is left out, as the router's crosstalk terms come from the
+# routed wires and not from the file.
+XTALK_BAD_NET    := clknet_leaf_3_clk
+XTALK_BAD_FACTOR := 30
+XTALK_BAD_DIR    := $(BAD_DIR)/crosstalk
+
+crosstalk-bad: THREADS := 4
+crosstalk-bad:
+	rm -rf $(XTALK_BAD_DIR) && mkdir -p $(XTALK_BAD_DIR)
+	python3 checks/crosstalk.py scale --spef $(call xtalk_spef,mfc_partition,SS) --net $(XTALK_BAD_NET) \
+	  --factor $(XTALK_BAD_FACTOR) --out $(XTALK_BAD_DIR)/scaled.spef
+	XTALK_LEVEL=mfc_partition XTALK_DB=$(XTALK_PARTITION_DB) XTALK_CORNER=SS XTALK_MODE=func \
+	  XTALK_SPEF=$(XTALK_BAD_DIR)/scaled.spef XTALK_OUT=$(XTALK_BAD_DIR) XTALK_PARTS=nets \
+	  $(call layout,$(CROSSTALK_SCREEN),$(XTALK_BAD_DIR)/nets.log)
+	$(call expect_failure,$(XTALK_BAD_DIR)/scaled.log,\
+	  python3 checks/crosstalk.py screen --level mfc_partition --dir $(XTALK_BAD_DIR) \
+	    --spef SS=$(XTALK_BAD_DIR)/scaled.spef --modes "" --bound $(XTALK_BOUND),\
+	  FAIL.mfc_partition.bound.SS.clock:.1.nets $(XTALK_BAD_NET).+clock)
+	sed '0,/^\*CAP$$/s//*CAP\nbroken line/' $(XTALK_BAD_DIR)/scaled.spef > $(XTALK_BAD_DIR)/broken.spef
+	$(call expect_failure,$(XTALK_BAD_DIR)/broken.log,\
+	  python3 checks/crosstalk.py screen --level mfc_partition --dir $(XTALK_BAD_DIR) \
+	    --spef SS=$(XTALK_BAD_DIR)/broken.spef --modes "" --bound $(XTALK_BOUND),\
+	  FAIL.*broken.spef:[0-9]+:.capacitance.line.not.understood)
+
+# DC noise margins of the kit's small gates, from which the bound is chosen.
+# Each corner runs at its library's supply and temperature.
+NOISE_DIR     := $(CHECKS)/noise_margin
+NOISE_MODELS  ?= $(PDK_ROOT)/asap7/models
+noise_corner_SS := 0.63 100
+noise_corner_FF := 0.77 0
+
+.PHONY: noise-margin
+noise-margin:
+	rm -rf $(NOISE_DIR) && mkdir -p $(NOISE_DIR)
+	echo "osdi $(NOISE_MODELS)/osdi/bsimcmg.osdi" > $(NOISE_DIR)/.spiceinit
+	status=0; \
+	for corner in SS FF; do \
+	  case $$corner in SS) set -- $(noise_corner_SS) ;; FF) set -- $(noise_corner_FF) ;; esac; \
+	  for vt in rvt lvt; do \
+	    deck=$(NOISE_DIR)/$$corner.$$vt.sp; \
+	    sed -e "s|@MODELS@|$(NOISE_MODELS)/ngspice/7nm_$$corner.pm|" -e "s|@VDD@|$$1|g" -e "s|@TEMP@|$$2|" \
+	      -e "s|@VT@|$$vt|g" checks/noise_margin.sp > $$deck; \
+	    (cd $(NOISE_DIR) && ngspice -b $$(basename $$deck)) > $$deck.log 2>&1 || status=1; \
+	    for gate in inv nand nor; do \
+	      low=$$(sed -n "s/^$${gate}_vil *= *\(\S*\).*/\1/p" $$deck.log); \
+	      high=$$(sed -n "s/^$${gate}_vih *= *\(\S*\).*/\1/p" $$deck.log); \
+	      if [ -z "$$low" ] || [ -z "$$high" ]; then echo "noise_margin: FAIL $$corner $$vt $$gate no result in $$deck.log"; status=1; continue; fi; \
+	      awk -v c=$$corner -v t=$$vt -v g=$$gate -v v=$$1 -v l=$$low -v h=$$high 'BEGIN { \
+	        printf "noise_margin: %s %s %-4s low %3.0f mV (%2.0f%%)  high %3.0f mV (%2.0f%%)\n", \
+	          c, t, g, l * 1e3, 100 * l / v, (v - h) * 1e3, 100 * (v - h) / v }'; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Cell counts

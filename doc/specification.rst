@@ -848,6 +848,89 @@ cycle (edge 8 to 9), and are the partition's tightest macro paths. Their
 slack rests on the typical-only macro views and is an estimate until the
 sign-off run.
 
+8.4 Crosstalk
+-------------
+
+Sign-off timing has no crosstalk term and no sign-off limit covers
+glitches, so crosstalk delay and glitch are judged by the project's own
+crosstalk screen (``make crosstalk``) and not by sign-off. The screen reads
+the routed database of each level with the sign-off extraction of SS and
+FF, and fails on any net or path that breaks a rule of this section, on a
+missing file and on any line or report that it cannot read.
+
+Delay. Each level is timed at SS and FF in both modes by the router twice,
+with its crosstalk terms off and on and every other factor of its sign-off
+estimate held neutral. With the terms off the router reads the slack of the
+sign-off tables, so the difference is the estimated crosstalk delay. Every
+path must meet setup and hold with the terms on.
+
+Glitch. The peak noise on a quiet net is estimated as VDD times its
+restored coupling share r::
+
+    r    = sum over the coupled nets i of  C(i) x f(i) / C
+    f(i) = (tau / t(i)) x (1 - exp(-t(i) / tau)),    tau = R x C
+
+C is the net's total capacitance (wire and pins), C(i) its coupling to net
+i, t(i) the fastest edge of net i at its driver, and R the drive resistance
+of the net's own driver in its library. f(i) is the share of the coupled
+charge that the driver has not restored by the end of that edge. Every net
+must have r of at most 0.35, which stands for 221 mV at 0.63 V (SS) and
+270 mV at 0.77 V (FF). The smallest DC noise margin of the kit's inverter,
+NAND2 and NOR2 of three fins in RVT and LVT is 243 mV at SS and 283 mV at FF
+(``make noise-margin``, input levels at unity gain), both on the low input
+of the LVT NOR2. The bound is the largest in steps of 0.05 that stays under
+both. The estimate has every neighbour switch the same way at its fastest
+edge, so it stands above what a receiver sees.
+
+The screen counts the nets over the bound by class. Each net is classed by
+its first driver behind buffers and inverters and by its loads beyond them,
+as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Class
+     - Partition
+     - Top
+   * - key broadcast
+     - ``cmd_key`` pins and the key register
+     - broadcast registers, and nets into the partitions' ``cmd_*`` pins
+   * - answer return
+     - nets into the ``rsp_*`` pins, the partition merge and the answer
+       registers
+     - the partitions' ``rsp_*`` pins into the spine registers
+   * - install
+     - ``cmd_op``, ``cmd_index`` and ``cmd_subtable``, the slot index and
+       operation registers, the install buffers and the insert and remove
+       registers
+     - ``ins_*`` ports and the install sequencer
+   * - configuration
+     - ``cfg_*`` pins and ``u_cfg``
+     - APB ports, APB slave and registers, the partitions' ``cfg_*`` pins
+   * - clock
+     - nets from ``clk`` through buffers, inverters and clock gates
+     - the same from ``clk`` and ``apb_clk``
+   * - reset
+     - ``rst_n``
+     - ``rst_n``, ``apb_rst_n``, the reset synchronizers and the partitions'
+       ``rst_n`` pins
+   * - scan enable
+     - ``scan_en``
+     - ``scan_en``
+   * - other
+     - every other net
+     - every other net
+
+Clocks. Every clock net that drives no register, SRAM or register file
+clock pin is routed at double spacing on every layer, at its own width.
+The tree builder gives such a rule only to the upper half of the ungated
+tree (19 of the partition's 622 clock nets, 53 of the top's 208), so the
+route stage of each level gives the same spacing to the other clock nets
+above the registers (``flow/crosstalk_rules.tcl``). Leaf nets at the
+registers keep the default spacing. The screen fails on a clock net above
+the registers without a rule that doubles every layer's spacing.
+
 9 Power Grid and IR Drop
 ========================
 

@@ -23,6 +23,9 @@ hold of the top's runs 43 to 48 covers only the paths that the flow's last
 repair round left timed (Maipo-MFC Design Review, section 4.3, B1). Runs 29
 and 31 were built from scripts that no commit holds, so their overflow is
 not known. Run 34's is read from the global route log of the 1.0 build.
+Runs 50 to 59 were rebuilt from the clock tree stage of runs 42 and 49 and
+timed by the sign-off command's slack check alone, but for run 53, which
+was not timed, and their area was not taken.
 
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
@@ -76,4 +79,14 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 47    top         GDS                +52.2    0         +15.2    8         0       n/a         n/a      015-hold-repair-buffers
 48    top         GDS                +66.5    0         +8.3     8         0       n/a         n/a      015-hold-repair-buffers
 49    top         GDS                +66.4    0         +5.7     2         0       1,863       12,597   015-hold-repair-buffers
+50    partition   GDS                +26.9    0         +4.8     119       0       n/a         26,882   016-crosstalk-screen
+51    partition   GDS                +42.0    0         +6.4     1,234     0       n/a         27,089   016-crosstalk-screen
+52    partition   GDS                +28.2    0         +3.9     6,389     0       n/a         27,331   016-crosstalk-screen
+53    partition   GDS                n/a      n/a       n/a      642       0       n/a         29,559   016-crosstalk-screen
+54    partition   GDS                +25.5    0         +12.1    686       0       n/a         29,011   016-crosstalk-screen
+55    top         GDS                +58.9    0         +5.3     3         0       n/a         12,572   016-crosstalk-screen
+56    top         detailed route     n/a      n/a       n/a      2         52      n/a         n/a      016-crosstalk-screen
+57    top         GDS                +92.5    0         +11.8    27        0       n/a         15,816   016-crosstalk-screen
+58    top         GDS                +85.2    0         +13.3    16        0       n/a         14,815   016-crosstalk-screen
+59    top         GDS                +92.3    0         -23.7    39        0       n/a         13,866   016-crosstalk-screen
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================

@@ -10,6 +10,8 @@ set_propagated_clock [all_clocks]
 set reports $work/reports
 file mkdir $reports
 
+source flow/crosstalk_rules.tcl
+
 set_global_routing_layer_adjustment M2-M6 $route_adjustment
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 

@@ -36,8 +36,8 @@ proc summary {name pins} {
 # Port registers
 # ----------------------------------------------------------------------------
 
-# The registers that every port enters or leaves through buffers, by the
-# clock of the port
+# The registers that every port enters or leaves through buffers and hold
+# delay cells, by the clock of the port
 proc port_registers {net direction} {
   set found {}
   for {set depth 0} {$depth < 8 && [llength $net]} {incr depth} {
@@ -49,7 +49,7 @@ proc port_registers {net direction} {
       if {$direction eq "output" && ![$iterm isOutputSignal]} continue
       if {[string match SDFH* $master]} {
         lappend found [$inst getName]
-      } elseif {[string match BUF* $master]} {
+      } elseif {[regexp {^(BUF|HB)} $master]} {
         lappend next [[$inst findITerm [expr {$direction eq "input" ? "Y" : "A"}]] getNet]
       }
     }

@@ -45,6 +45,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 
+# Double spacing against crosstalk (flow/crosstalk_rules.tcl) and repairs
+# against crosstalk delay, as at the partition
+set crosstalk_clocks [expr {[info exists ::env(CROSSTALK_CLOCKS)] ? $::env(CROSSTALK_CLOCKS) : "trunk"}]
+set crosstalk_nets   [expr {[info exists ::env(CROSSTALK_NETS)] ? $::env(CROSSTALK_NETS) : ""}]
+set crosstalk_repair [expr {[info exists ::env(CROSSTALK_REPAIR)] ? $::env(CROSSTALK_REPAIR) : 0}]
+set crosstalk_repair_stages {10_clock 11_route_global 12_route_detail 13_eco}
+
 # ----------------------------------------------------------------------------
 # Hold margins, in ps
 # ----------------------------------------------------------------------------
@@ -113,6 +120,7 @@ proc load_stage {name {corners SS}} {
   read_db $results/$name.odb
   if {![info exists ::env(LAYOUT_SETTINGS)]} { error "top flow: environment variable LAYOUT_SETTINGS is not set" }
   set ::layout_level top
+  set ::layout_stage $name
   uplevel #0 [list source $::env(LAYOUT_SETTINGS)]
   read_constraints
   source $platform/setRC.tcl

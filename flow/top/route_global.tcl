@@ -11,6 +11,8 @@ load_stage 10_clock {SS FF}
 # Global route
 # ----------------------------------------------------------------------------
 
+source [file dirname [info script]]/../crosstalk_rules.tcl
+
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -verbose
 

@@ -1,0 +1,748 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# crosstalk.py  coupling, glitch and crosstalk timing screen
+# ----------------------------------------------------------------------------
+
+import argparse
+import csv
+import hashlib
+import json
+import math
+import re
+import sys
+from collections import Counter, defaultdict, deque
+from pathlib import Path
+
+CORNER_VOLTS = {"SS": 0.63, "FF": 0.77}
+CHECKS = {"setup": "max", "hold": "min"}
+STATES = ["plain", "off", "on", "wires"]
+BUFFER = re.compile(r"^(BUF|HB|INV)")
+GATE = re.compile(r"^ICG")
+SHARE_BINS = [0.0, 0.1, 0.2, 0.3, 0.4, 0.5, 0.6, 0.7, 1.01]
+CLASSES = ["key broadcast", "answer return", "install", "configuration", "clock", "reset", "scan enable", "other"]
+NET_COLUMNS = ["net", "type", "rule", "length_um", "pin_ff", "wire_ff", "driver", "master", "drive_kohm",
+               "slew_fast_ps", "slew_slow_ps"]
+ENDPOINT_COLUMNS = ["check", "endpoint", "startpoint", "slack_on_ps", "slack_off_ps"]
+
+
+class ScreenError(Exception):
+    pass
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+# ----------------------------------------------------------------------------
+# SPEF
+# ----------------------------------------------------------------------------
+
+class Spef:
+    """Nets of one SPEF file: total capacitance, pins and couplings by pair."""
+
+    UNITS = {"PF": 1e3, "FF": 1.0, "NF": 1e6}
+
+    def __init__(self, path):
+        self.path = Path(path)
+        if not self.path.is_file() or self.path.stat().st_size == 0:
+            raise ScreenError(f"no file {self.path}")
+        self.names = {}
+        self.scale = None
+        self.total = {}
+        self.pins = defaultdict(list)
+        self.pin_net = {}
+        self.raw = []
+        self.read()
+        self.resolve()
+
+    def name(self, token):
+        if token.startswith("*") and token in self.names:
+            return self.names[token]
+        return unescape(token)
+
+    def node(self, token):
+        if ":" in token:
+            head, tail = token.rsplit(":", 1)
+            return self.name(head), tail
+        return self.name(token), None
+
+    def read(self):
+        section = None
+        net = None
+        with self.path.open() as source:
+            for number, line in enumerate(source, 1):
+                fields = line.split()
+                where = f"{self.path}:{number}"
+                if not fields or fields[0].startswith("//"):
+                    continue
+                key = fields[0]
+                if key.startswith("*") and not key[1:2].isdigit():
+                    section = key
+                    if key == "*C_UNIT":
+                        if len(fields) != 3 or fields[2] not in self.UNITS:
+                            raise ScreenError(f"{where}: capacitance unit not understood")
+                        self.scale = float(fields[1]) * self.UNITS[fields[2]]
+                    elif key == "*D_NET":
+                        if len(fields) != 3:
+                            raise ScreenError(f"{where}: net header not understood")
+                        net = self.name(fields[1])
+                        self.total[net] = self.capacitance(fields[2], where)
+                    elif key == "*END":
+                        net = None
+                    elif key in ("*P", "*I"):
+                        self.connection(net, fields, where)
+                        section = "*CONN"
+                    continue
+                if section == "*NAME_MAP":
+                    if len(fields) != 2:
+                        raise ScreenError(f"{where}: name map line not understood")
+                    self.names[key] = unescape(fields[1])
+                elif section == "*PORTS":
+                    if len(fields) < 2:
+                        raise ScreenError(f"{where}: port line not understood")
+                elif section == "*CAP":
+                    if net is None:
+                        raise ScreenError(f"{where}: capacitance outside a net")
+                    if len(fields) == 4:
+                        self.raw.append((net, fields[1], fields[2], self.capacitance(fields[3], where)))
+                    elif len(fields) != 3:
+                        raise ScreenError(f"{where}: capacitance line not understood")
+                elif section == "*RES":
+                    if len(fields) != 4:
+                        raise ScreenError(f"{where}: resistance line not understood")
+                elif section in ("*SPEF", "*DESIGN", "*DATE", "*VENDOR", "*PROGRAM", "*VERSION",
+                                 "*DESIGN_FLOW", "*DIVIDER", "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT",
+                                 "*R_UNIT", "*L_UNIT"):
+                    continue
+                else:
+                    raise ScreenError(f"{where}: line not understood in section {section}")
+        if self.scale is None:
+            raise ScreenError(f"{self.path}: no capacitance unit")
+        if not self.total:
+            raise ScreenError(f"{self.path}: no nets")
+
+    def capacitance(self, text, where):
+        try:
+            return float(text) * (self.scale if self.scale else 1.0)
+        except ValueError:
+            raise ScreenError(f"{where}: '{text}' is not a capacitance") from None
+
+    def connection(self, net, fields, where):
+        if net is None:
+            raise ScreenError(f"{where}: connection outside a net")
+        if fields[0] == "*P":
+            if len(fields) < 3:
+                raise ScreenError(f"{where}: port connection not understood")
+            port = self.name(fields[1])
+            self.pins[net].append(("port", port, None, fields[2], None))
+            self.pin_net[(port, None)] = net
+            return
+        if len(fields) < 5 or fields[3] != "*D":
+            raise ScreenError(f"{where}: instance connection not understood")
+        inst, pin = self.node(fields[1])
+        self.pins[net].append(("inst", inst, pin, fields[2], fields[4]))
+        self.pin_net[(inst, pin)] = net
+
+    def resolve(self):
+        """Sums each net's coupling to each other net."""
+        self.coupling = defaultdict(Counter)
+        for net, first, second, value in self.raw:
+            one = self.owner(first)
+            other = self.owner(second)
+            if one is None or other is None:
+                raise ScreenError(f"{self.path}: coupling node of net {net} not found ({first} {second})")
+            if one != net:
+                one, other = other, one
+            if one != net:
+                raise ScreenError(f"{self.path}: coupling {first} {second} listed under {net}, which has neither")
+            self.coupling[net][other] += value
+        self.raw = None
+
+    def owner(self, token):
+        head, tail = self.node(token)
+        if tail is None:
+            return head if head in self.total else self.pin_net.get((head, None))
+        if tail.isdigit() and head in self.total:
+            return head
+        return self.pin_net.get((head, tail))
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+# ----------------------------------------------------------------------------
+# Tables written by the layout session
+# ----------------------------------------------------------------------------
+
+def read_table(path, columns):
+    path = Path(path)
+    if not path.is_file():
+        raise ScreenError(f"no file {path}")
+    with path.open() as source:
+        rows = list(csv.reader(source, delimiter="\t"))
+    if not rows or rows[0] != columns:
+        raise ScreenError(f"{path}: header is not {' '.join(columns)}")
+    table = []
+    for number, fields in enumerate(rows[1:], 2):
+        if len(fields) != len(columns):
+            raise ScreenError(f"{path}:{number}: {len(fields)} fields, {len(columns)} expected")
+        table.append(dict(zip(columns, fields)))
+    return table
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise ScreenError(f"{where}: '{text}' is not a number") from None
+
+
+def read_summary(path):
+    rows = read_table(path, ["item", "value"])
+    return {row["item"]: number(row["value"], f"{path} {row['item']}") for row in rows}
+
+
+# ----------------------------------------------------------------------------
+# Net classes
+# ----------------------------------------------------------------------------
+
+class Netlist:
+    """Drivers, loads and buffer chains from the SPEF connections."""
+
+    def __init__(self, spef):
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.inst_pins = defaultdict(dict)
+        self.master = {}
+        for net, pins in spef.pins.items():
+            for kind, name, pin, direction, master in pins:
+                if kind == "port":
+                    if direction == "I":
+                        self.driver[net] = ("port", name, None, "port")
+                    else:
+                        self.loads[net].append(("port", name, None, "port"))
+                    continue
+                self.inst_pins[name][pin] = net
+                self.master[name] = master
+                if direction == "O":
+                    self.driver[net] = ("inst", name, pin, master)
+                else:
+                    self.loads[net].append(("inst", name, pin, master))
+
+    def input_net(self, inst, pin):
+        return self.inst_pins[inst].get(pin)
+
+    def root(self, net):
+        """First driver behind buffers and inverters, as (name, pin, master)."""
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            if net not in self.driver:
+                return ("-", None, "-")
+            kind, name, pin, master = self.driver[net]
+            if kind == "port" or not BUFFER.match(master):
+                return (name, pin, master)
+            upstream = self.input_net(name, "A")
+            if upstream is None:
+                return (name, pin, master)
+            net = upstream
+        return ("-", None, "-")
+
+    def final_loads(self, net):
+        """Loads beyond buffers and inverters."""
+        found = []
+        queue = deque([net])
+        seen = {net}
+        while queue:
+            current = queue.popleft()
+            for kind, name, pin, master in self.loads.get(current, []):
+                if kind == "inst" and BUFFER.match(master) and pin == "A":
+                    following = self.inst_pins[name].get("Y")
+                    if following and following not in seen:
+                        seen.add(following)
+                        queue.append(following)
+                    continue
+                found.append((name, pin, master))
+        return found
+
+    def clock_nets(self, ports):
+        """Nets from the clock ports through buffers, inverters and clock gates."""
+        found = set()
+        queue = deque(net for net, (kind, name, _, _) in self.driver.items() if kind == "port" and name in ports)
+        found.update(queue)
+        while queue:
+            current = queue.popleft()
+            for kind, name, pin, master in self.loads.get(current, []):
+                if kind != "inst":
+                    continue
+                following = None
+                if BUFFER.match(master) and pin == "A":
+                    following = self.inst_pins[name].get("Y")
+                elif GATE.match(master) and pin == "CLK":
+                    following = self.inst_pins[name].get("GCLK")
+                if following and following not in found:
+                    found.add(following)
+                    queue.append(following)
+        return found
+
+
+def pin_text(name, pin):
+    return name if pin is None else f"{name}/{pin}"
+
+
+def strip_indices(text):
+    return re.sub(r"\[\d+\]", "", text)
+
+
+# Class rules by level, tried in order on the root driver and on the final
+# loads, both without bit indices. The first rule that matches gives the
+# class.
+RULES = {
+    "mfc_partition": [
+        ("scan enable",   "root", r"^scan_en$"),
+        ("reset",         "root", r"^rst_n$"),
+        ("key broadcast", "root", r"^(cmd_key|g_key\.key_word.*)$"),
+        ("answer return", "load", r"^rsp_\w+$"),
+        ("answer return", "root", r"^(u_merge\..*|g_subtable\.u_subtable\.answer_.*)/"),
+        ("configuration", "root", r"^(cfg_\w+|u_cfg\..*/.*)$"),
+        ("configuration", "load", r"^cfg_rdata$"),
+        ("install",       "root", r"^(cmd_(op|index|subtable)|slot_(index|op)\S*/.*"
+                                  r"|g_subtable\.u_subtable\.(buffer|insert|remove)_.*)$"),
+    ],
+    "mfc_top": [
+        ("scan enable",   "root", r"^scan_en$"),
+        ("reset",         "root", r"^(rst_n|apb_rst_n|\w*reset\w*\..*|core_reset_n\S*)$"),
+        ("reset",         "load", r"^u_partition\d/rst_n$"),
+        ("answer return", "root", r"^u_partition\d/rsp_\w+$"),
+        ("key broadcast", "root", r"^u_broadcast\..*$"),
+        ("key broadcast", "load", r"^u_partition\d/cmd_\w+$"),
+        ("configuration", "root", r"^(apb_\w+|u_apb_slave\..*|u_regs\..*|u_partition\d/cfg_rdata)$"),
+        ("configuration", "load", r"^(apb_\w+|u_partition\d/cfg_\w+)$"),
+        ("install",       "root", r"^(ins_\w+|u_install_seq\..*)$"),
+        ("install",       "load", r"^ins_\w+$"),
+    ],
+}
+CLOCK_PORTS = {"mfc_partition": {"clk"}, "mfc_top": {"clk", "apb_clk"}}
+SIGNAL_LAYERS = {"mfc_partition": ["M2", "M3", "M4", "M5", "M6"], "mfc_top": ["M2", "M3", "M4", "M5", "M6", "M7"]}
+SINK_PINS = re.compile(r"^(CLK|clk|rclk|wclk)$")
+
+
+def trunk_nets(netlist, classes):
+    """Clock nets that reach no register, SRAM or register file clock pin."""
+    trunk = set()
+    for net, label in classes.items():
+        if label != "clock":
+            continue
+        sinks = [load for load in netlist.loads.get(net, [])
+                 if load[0] == "inst" and SINK_PINS.match(load[2] or "") and not GATE.match(load[3])
+                 and load[3] != "mfc_partition"]
+        if not sinks:
+            trunk.add(net)
+    return trunk
+
+
+def classify(level, netlist, nets):
+    clocks = netlist.clock_nets(CLOCK_PORTS[level])
+    rules = [(name, side, re.compile(pattern)) for name, side, pattern in RULES[level]]
+    classes = {}
+    for net in nets:
+        if net in clocks or nets[net]["type"] == "CLOCK":
+            classes[net] = "clock"
+            continue
+        name, pin, _ = netlist.root(net)
+        root = strip_indices(pin_text(name, pin))
+        loads = None
+        chosen = "other"
+        for label, side, pattern in rules:
+            if side == "root":
+                if pattern.match(root):
+                    chosen = label
+                    break
+            else:
+                if loads is None:
+                    loads = {strip_indices(pin_text(load, load_pin)) for load, load_pin, _ in netlist.final_loads(net)}
+                if any(pattern.match(load) for load in loads):
+                    chosen = label
+                    break
+        classes[net] = chosen
+    return classes
+
+
+# ----------------------------------------------------------------------------
+# Glitch estimate
+# ----------------------------------------------------------------------------
+
+def restore_factor(tau, edge):
+    """Share of the charge-sharing peak left when the driver pulls back
+    during an aggressor edge of the given time (ramp into an RC of tau).
+    A driver of unknown resistance restores nothing."""
+    if tau <= 0:
+        return 1.0
+    ratio = edge / tau
+    return (1.0 - math.exp(-ratio)) / ratio
+
+
+def net_figures(spef, nets, corner):
+    """Share of coupling and glitch estimate of every net of the SPEF."""
+    figures = {}
+    unheld = 0
+    for net, total in spef.total.items():
+        if net not in nets:
+            raise ScreenError(f"net {net} of {spef.path} is not in the net table of {corner}")
+        row = nets[net]
+        pin = row["pin_ff"]
+        capacitance = total + pin
+        coupled = sum(spef.coupling[net].values())
+        share = coupled / capacitance if capacitance > 0 else 0.0
+        tau = row["drive_kohm"] * capacitance
+        unheld += tau <= 0
+        glitch = 0.0
+        for other, value in spef.coupling[net].items():
+            edge = nets[other]["slew_fast_ps"] if other in nets else 0.0
+            if edge <= 0:
+                continue
+            glitch += value / capacitance * restore_factor(tau, edge)
+        figures[net] = {
+            "capacitance": capacitance,
+            "coupled": coupled,
+            "share": share,
+            "glitch": glitch,
+        }
+    print(f"crosstalk: NOTE {corner} {unheld} nets have no driver resistance and are taken as not restored")
+    return figures
+
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+def table(title, header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)] if rows else [len(h) for h in header]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [title, "", rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines += [rule, ""]
+    return "\n".join(lines)
+
+
+def percentile(values, share):
+    if not values:
+        return 0.0
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(share * (len(ordered) - 1) + 0.5))]
+
+
+def spaced_rules(path, layers):
+    """Rules that at least double the spacing on every signal layer."""
+    spacing = defaultdict(dict)
+    for row in read_table(path, ["rule", "layer", "spacing_um", "default_um"]):
+        where = f"{path} {row['rule']} {row['layer']}"
+        spacing[row["rule"]][row["layer"]] = (number(row["spacing_um"], where), number(row["default_um"], where))
+    found = set()
+    for rule, values in spacing.items():
+        missing = [layer for layer in layers if layer not in values]
+        if missing:
+            raise ScreenError(f"{path}: rule {rule} has no spacing on {' '.join(missing)}")
+        if all(values[layer][0] >= 2 * values[layer][1] - 1e-6 for layer in layers):
+            found.add(rule)
+    return found
+
+
+def load_nets(path):
+    nets = {}
+    for row in read_table(path, NET_COLUMNS):
+        where = f"{path} {row['net']}"
+        row = dict(row)
+        for key in ("length_um", "pin_ff", "wire_ff", "drive_kohm", "slew_fast_ps", "slew_slow_ps"):
+            row[key] = number(row[key], where)
+        nets[unescape(row["net"])] = row
+    return nets
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    screen = commands.add_parser("screen")
+    screen.add_argument("--level", required=True, choices=sorted(RULES))
+    screen.add_argument("--dir", required=True, type=Path)
+    screen.add_argument("--spef", action="append", required=True, help="CORNER=FILE")
+    screen.add_argument("--modes", default="func shift")
+    screen.add_argument("--signoff", type=Path)
+    screen.add_argument("--bound", type=float, required=True)
+    screen.add_argument("--listed", type=int, default=10)
+
+    scale = commands.add_parser("scale")
+    scale.add_argument("--spef", required=True, type=Path)
+    scale.add_argument("--net", required=True)
+    scale.add_argument("--factor", required=True, type=float)
+    scale.add_argument("--out", required=True, type=Path)
+
+    arguments = parser.parse_args()
+    try:
+        if arguments.command == "scale":
+            return scale_spef(arguments)
+        return run_screen(arguments)
+    except ScreenError as error:
+        print(f"crosstalk: FAIL {error}")
+        return 1
+
+
+def scale_spef(arguments):
+    """Copy of a SPEF in which one net's couplings are scaled, with its total
+    capacitance grown to match, for the bad case."""
+    if not arguments.spef.is_file():
+        raise ScreenError(f"no file {arguments.spef}")
+    names = {}
+    held = None
+    added = 0.0
+    scaled = 0
+    arguments.out.parent.mkdir(parents=True, exist_ok=True)
+    with arguments.spef.open() as source, arguments.out.open("w") as sink:
+        section = None
+        for line in source:
+            fields = line.split()
+            if fields and fields[0].startswith("*") and not fields[0][1:2].isdigit():
+                section = fields[0]
+                if section == "*D_NET" and names.get(fields[1], unescape(fields[1])) == arguments.net:
+                    held = [line]
+                    continue
+                if section == "*END" and held is not None:
+                    head = held[0].split()
+                    held[0] = f"{head[0]} {head[1]} {float(head[2]) + added:.6g}\n"
+                    sink.writelines(held)
+                    held = None
+            elif section == "*NAME_MAP" and len(fields) == 2:
+                names[fields[0]] = unescape(fields[1])
+            elif section == "*CAP" and held is not None and len(fields) == 4:
+                value = float(fields[3])
+                added += value * (arguments.factor - 1)
+                line = f"{fields[0]} {fields[1]} {fields[2]} {value * arguments.factor:.6g}\n"
+                scaled += 1
+            if held is not None:
+                held.append(line)
+            else:
+                sink.write(line)
+    if scaled == 0:
+        raise ScreenError(f"net {arguments.net} has no couplings in {arguments.spef}")
+    print(f"crosstalk: {arguments.net} has {scaled} couplings scaled by {arguments.factor:g} in {arguments.out}")
+    return 0
+
+
+def parse_spefs(items):
+    """Each corner's SPEF, read once for every set of identical files."""
+    spefs = {}
+    by_digest = {}
+    for item in items:
+        if "=" not in item:
+            raise ScreenError(f"--spef {item} is not CORNER=FILE")
+        corner, path = item.split("=", 1)
+        if corner not in CORNER_VOLTS:
+            raise ScreenError(f"unknown corner {corner}")
+        if not Path(path).is_file():
+            raise ScreenError(f"no file {path}")
+        key = digest(path)
+        if key not in by_digest:
+            by_digest[key] = Spef(path)
+        spefs[corner] = by_digest[key]
+        print(f"crosstalk: NOTE {corner} parasitics {path} (sha256 {key[:12]})")
+    return spefs
+
+
+def coupling_report(level, corner, figures, classes, bound, summary):
+    lines = []
+    verdicts = []
+
+    # The router's sum over the same file must match the one read here.
+    coupled = sum(figure["coupled"] for figure in figures.values())
+    router = summary["coupled_ff"]
+    agree = abs(coupled - router) <= max(0.5, 1e-4 * router)
+    verdicts.append((agree, f"coupling_sum {corner}",
+                     f"{coupled:.1f} fF read here, {router:.1f} fF by the router over {int(summary['coupled_nets'])} nets"))
+    unannotated = int(summary["unannotated"] + summary["partial"])
+    verdicts.append((unannotated == 0, f"annotation {corner}",
+                     f"{int(summary['unannotated'])} loaded nets without and {int(summary['partial'])} partly without parasitics"))
+
+    volts = CORNER_VOLTS[corner]
+    rows = []
+    for label in CLASSES:
+        members = [net for net in figures if classes[net] == label]
+        shares = [figures[net]["share"] for net in members]
+        glitches = [figures[net]["glitch"] for net in members]
+        over = [net for net in members if figures[net]["glitch"] > bound]
+        rows.append([label, len(members),
+                     f"{percentile(shares, 0.5):.2f}", f"{percentile(shares, 0.9):.2f}", f"{percentile(shares, 0.99):.2f}",
+                     f"{max(shares, default=0):.2f}",
+                     f"{percentile(glitches, 0.5):.2f}", f"{percentile(glitches, 0.99):.2f}",
+                     f"{max(glitches, default=0):.2f}", len(over)])
+    lines.append(table(
+        f"Coupling of {level} at {corner} ({volts} V), shares of each net's total capacitance, "
+        f"bound {bound:.2f} ({bound * volts * 1e3:.0f} mV)",
+        ["class", "nets", "share p50", "p90", "p99", "max", "restored p50", "p99", "max", "over bound"], rows))
+
+    histogram = Counter()
+    for figure in figures.values():
+        for low, high in zip(SHARE_BINS, SHARE_BINS[1:]):
+            if low <= figure["share"] < high:
+                histogram[("share", low)] += 1
+            if low <= figure["glitch"] < high:
+                histogram[("restored", low)] += 1
+    bins = [[f"{low:.1f} to {min(high, 1.0):.1f}", histogram[("share", low)], histogram[("restored", low)]]
+            for low, high in zip(SHARE_BINS, SHARE_BINS[1:])]
+    lines.append(table(f"Distribution of {level} at {corner}", ["share", "nets by coupling", "nets by restored coupling"], bins))
+
+    over = sorted((net for net in figures if figures[net]["glitch"] > bound), key=lambda net: -figures[net]["glitch"])
+    return lines, verdicts, over
+
+
+def listing(level, corner, over, figures, classes, nets, count, directory):
+    """The worst nets over the bound of each class, and all of them in a table file."""
+    volts = CORNER_VOLTS[corner]
+    columns = ["net", "class", "driver", "length um", "total fF", "share", "restored", "peak mV", "rule"]
+    rows = []
+    for net in over:
+        row = nets[net]
+        figure = figures[net]
+        rows.append([net, classes[net], row["master"], f"{row['length_um']:.0f}", f"{figure['capacitance']:.1f}",
+                     f"{figure['share']:.2f}", f"{figure['glitch']:.2f}", f"{figure['glitch'] * volts * 1e3:.0f}",
+                     row["rule"]])
+    with (directory / f"over.{corner}.tsv").open("w") as sink:
+        sink.write("\t".join(columns) + "\n")
+        for row in rows:
+            sink.write("\t".join(row) + "\n")
+    shown = []
+    for label in CLASSES:
+        shown += [row for row in rows if row[1] == label][:count]
+    return table(f"Nets of {level} over the bound at {corner}, the worst {count} of each class "
+                 f"({len(rows)} in all, in over.{corner}.tsv)", columns, shown)
+
+
+def timing_report(level, directory, corners, modes, signoff, count):
+    lines = []
+    verdicts = []
+    rows = []
+    changes = []
+    for corner in corners:
+        for mode in modes:
+            path = directory / f"summary.{corner}.{mode}.tsv"
+            summary = read_summary(path)
+            for item in CHECKS:
+                keys = [f"{item}_{state}_{kind}" for state in STATES for kind in ("wns_ps", "tns_ps", "failing")]
+                missing = [key for key in keys if key not in summary]
+                if missing:
+                    raise ScreenError(f"{path}: no {' '.join(missing)}")
+                plain = summary[f"{item}_plain_wns_ps"]
+                off = summary[f"{item}_off_wns_ps"]
+                on = summary[f"{item}_on_wns_ps"]
+                wires = summary[f"{item}_wires_wns_ps"]
+                reference = "n/a"
+                if signoff is not None:
+                    key = f"{item}_slack_{mode}_{corner}_ns"
+                    if key not in signoff:
+                        raise ScreenError(f"sign-off report has no figure {key}")
+                    reference = f"{signoff[key] * 1e3:.1f}"
+                rows.append([corner, mode, item, reference, f"{off:.1f}", f"{on:.1f}", f"{on - off:.1f}",
+                             f"{wires:.1f}", int(summary[f"{item}_on_failing"]), f"{summary[f'{item}_on_tns_ps']:.0f}"])
+                isolated = abs(off - plain) <= 0.01 and abs(summary[f"{item}_off_tns_ps"] - summary[f"{item}_plain_tns_ps"]) <= 0.01
+                verdicts.append((isolated, f"isolation {corner} {mode} {item}",
+                                 f"terms off {off:.2f} ps against {plain:.2f} ps without the aim"))
+                verdicts.append((on >= 0, f"{item} {corner} {mode}",
+                                 f"WNS {on:.1f} ps with the crosstalk terms ({off:.1f} ps without), "
+                                 f"{int(summary[f'{item}_on_failing'])} endpoints missing"))
+            for row in read_table(directory / f"endpoints.{corner}.{mode}.tsv", ENDPOINT_COLUMNS):
+                where = f"{directory} {row['endpoint']}"
+                on = number(row["slack_on_ps"], where)
+                off = number(row["slack_off_ps"], where)
+                changes.append((corner, mode, row["check"], row["endpoint"], row["startpoint"], on, off))
+    lines.append(table(f"Worst slack of {level} in ps, sign-off against the router with its crosstalk terms off and on",
+                       ["corner", "mode", "check", "sign-off", "off", "on", "change", "wires only", "missing", "TNS on"], rows))
+
+    missing = [change for change in changes if change[5] < 0]
+    chosen = sorted(missing or changes, key=lambda change: change[5] - change[6])[:count]
+    lines.append(table(f"Endpoints of {level} that change most" + (" among those that miss" if missing else ""),
+                       ["corner", "mode", "check", "endpoint", "startpoint", "on", "off", "change"],
+                       [[corner, mode, item, end, start, f"{on:.1f}", f"{off:.1f}", f"{on - off:.1f}"]
+                        for corner, mode, item, end, start, on, off in chosen]))
+    return lines, verdicts
+
+
+def run_screen(arguments):
+    directory = arguments.dir
+    modes = arguments.modes.split()
+    spefs = parse_spefs(arguments.spef)
+    corners = list(spefs)
+    signoff = None
+    if arguments.signoff is not None:
+        if not arguments.signoff.is_file():
+            raise ScreenError(f"no file {arguments.signoff}")
+        signoff = json.loads(arguments.signoff.read_text()).get("figures")
+        if not signoff:
+            raise ScreenError(f"{arguments.signoff} has no figures")
+
+    report = []
+    verdicts = []
+    flagged = set()
+    classes = None
+    for corner in corners:
+        nets = load_nets(directory / f"nets.{corner}.tsv")
+        spef = spefs[corner]
+        if classes is None:
+            netlist = Netlist(spef)
+            classes = classify(arguments.level, netlist, nets)
+
+            # Every clock net above the registers is routed at double spacing.
+            rules = spaced_rules(directory / "rules.tsv", SIGNAL_LAYERS[arguments.level])
+            trunk = trunk_nets(netlist, classes)
+            bare = sorted(net for net in trunk if nets[net]["rule"] not in rules)
+            leaves = sum(1 for net, label in classes.items() if label == "clock") - len(trunk)
+            verdicts.append((not bare, "clock rule",
+                             f"{len(bare)} of {len(trunk)} clock nets above the registers without double spacing"
+                             + (f" ({', '.join(bare[:5])}{' and more' if len(bare) > 5 else ''})" if bare else "")
+                             + f", {leaves} leaf nets"))
+        summaries = [directory / f"summary.{corner}.{mode}.tsv" for mode in (modes or ["func"])]
+        summary = read_summary(summaries[0])
+        figures = net_figures(spef, nets, corner)
+        lines, found, over = coupling_report(arguments.level, corner, figures, classes, arguments.bound, summary)
+        report += lines
+        verdicts += found
+        report.append(listing(arguments.level, corner, over, figures, classes, nets, arguments.listed, directory))
+        counts = Counter(classes[net] for net in over)
+        for label in CLASSES:
+            verdicts.append((counts[label] == 0, f"bound {corner} {label}",
+                             f"{counts[label]} nets over {arguments.bound:.2f} of their capacitance"))
+        for net in over:
+            flagged.add(net)
+        rules = Counter(nets[net]["rule"] for net in over if nets[net]["rule"] != "-")
+        if rules:
+            report.append("Nets over the bound that carry a non-default rule: " +
+                          ", ".join(f"{count} with {rule}" for rule, count in sorted(rules.items())) + "\n")
+
+    if modes:
+        lines, found = timing_report(arguments.level, directory, corners, modes, signoff, arguments.listed)
+        report += lines
+        verdicts += found
+    else:
+        print(f"crosstalk: NOTE {arguments.level} timing not screened in this run")
+
+    (directory / "flagged.txt").write_text("".join(f"{net}\n" for net in sorted(flagged)))
+    (directory / "report.txt").write_text("\n".join(report))
+    print("\n".join(report))
+    failed = 0
+    for ok, item, text in verdicts:
+        print(f"crosstalk: {'PASS' if ok else 'FAIL'} {arguments.level} {item}: {text}")
+        failed += not ok
+    if failed:
+        print(f"crosstalk: FAIL {arguments.level}, {failed} items")
+        return 1
+    print(f"crosstalk: PASS {arguments.level}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -125,6 +125,14 @@ the two releases compare as follows.
   and stitch, the timing views), as the project's duplicate check shows.
 - Every path through an SRAM, and the SRAMs' power and drop, rest on the
   kit's typical-only views, so those figures are estimates.
+- Crosstalk is not judged by sign-off. The project's crosstalk screen fails
+  both levels of release 1.1: with the router's crosstalk estimate, setup
+  at SS reads -128 ps on the partition and -231 ps on the top, hold at FF
+  -41 and -69 ps, and 784 and 1,846 nets exceed the glitch bound (run
+  record 016). The clock nets above the registers now get double spacing.
+  Repairs that see crosstalk close the partition's timing for 1,788 more
+  hold cells but not the top's, and no fix has yet brought the nets under
+  the bound.
 
 ## Targets and Results
 
@@ -155,7 +163,8 @@ setup uncertainty, hold also at FF.
 The repository builds from its own checkout and the installed tools, with
 `make`. The project needs the sign-off command `signoff`,
 OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD,
-Yosys, Verilator, KLayout, Python 3 and Tcl, and the four team tools
+Yosys, Verilator, KLayout, Python 3, Tcl, ngspice with the kit's device
+models under `PDK_ROOT` for the noise margins, and the four team tools
 described in [tools/README.rst](tools/README.rst). The kit set-up script
 (`flow/kit_setup.tcl`) copies the installed ASAP7 platform into `build/kit`
 without the withdrawn 256x128 views and fails if any remain.
@@ -168,8 +177,10 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make final-partition`, `make route-top` | the partition, then the top on the partition's views, to routed database and GDS |
 | `make check-targets scan-shift four-state flat-timing` | the project's checks of what sign-off does not measure |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session |
+| `make crosstalk` | crosstalk delay and glitch of both routed levels on their sign-off extraction, by the rules of specification section 8.4 |
+| `make noise-margin` | DC noise margins of the kit's small gates at SS and FF, from which the crosstalk bound is chosen |
 | `make cell-count` | instance counts of both levels by kind, at synthesis and as placed |
 | `make buffer-census` | every hold and repair buffer of both routed levels, by path, stage and slack without it, on the sign-off extraction |
 | `make grid-drop-top`, `make bumps-top` | the project's own drop estimate of the top's grid, and the bump feed points of the sign-off configuration |
-| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad` | each of the project's checks on a bad input, which it must fail |
+| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad crosstalk-bad kit-setup-bad` | each of the project's checks on a bad input, which it must fail |
 | `make layout-picture layout-picture-partition` | the pictures, from the routed GDS |
