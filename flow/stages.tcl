@@ -43,6 +43,7 @@ proc open_stage {stage {corners SS}} {
   if {![info exists ::env(LAYOUT_SETTINGS)]} {
     error "$layout_level flow: environment variable LAYOUT_SETTINGS is not set"
   }
+  set ::layout_stage $stage
   uplevel #0 [list source $::env(LAYOUT_SETTINGS)]
   read_constraints
   source $kit/setRC.tcl
