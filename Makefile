@@ -263,6 +263,7 @@ signoff:
 	$(MAKE) port-cells || status=1; \
 	$(MAKE) macro-clocks || status=1; \
 	$(MAKE) spare-reach || status=1; \
+	$(MAKE) crosstalk || status=1; \
 	$(MAKE) flat-timing FLAT_TOP_SPEF=$(SIGNOFF_DIR)/$(TOP)/parasitics/@CORNER@.spef \
 	  FLAT_PARTITION_SPEF=$(SIGNOFF_DIR)/$(PARTITION)/parasitics/@CORNER@.spef || status=1; \
 	exit $$status
