@@ -30,6 +30,11 @@ Runs 61 to 70 were rebuilt from the clock tree stage of runs 42 and 49 and
 timed by the sign-off command's slack check alone, but for run 64, which
 was not timed, and their area was not taken.
 
+Runs 71 to 77 give the flow's slacks on its own routed extraction after
+the ECO, and run 78 is run 77 taken through the sign-off command. Their
+overflow is that of the first global route, which the partition runs did
+not keep.
+
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
@@ -103,4 +108,12 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 68    top         GDS                +92.5    0         +11.8    27        0       n/a         15,816   017-crosstalk-screen
 69    top         GDS                +85.2    0         +13.3    16        0       n/a         14,815   017-crosstalk-screen
 70    top         GDS                +92.3    0         -23.7    39        0       n/a         13,866   017-crosstalk-screen
+71    top         GDS                -170.3   n/a       -14.6    29        n/a     n/a         n/a      018-port-cells-clock-leads
+72    top         GDS                +93.3    0         +6.4     78        n/a     n/a         n/a      018-port-cells-clock-leads
+73    top         GDS                +69.1    0         +8.8     22        0       n/a         12,984   018-port-cells-clock-leads
+74    partition   GDS                +11.5    0         +8.1     n/a       n/a     n/a         n/a      018-port-cells-clock-leads
+75    partition   GDS                +16.9    0         +8.1     n/a       n/a     n/a         n/a      018-port-cells-clock-leads
+76    partition   GDS                +63.2    0         +8.1     n/a       n/a     n/a         n/a      018-port-cells-clock-leads
+77    partition   GDS                +38.6    0         +8.1     n/a       n/a     n/a         27,109   018-port-cells-clock-leads
+78    partition   sign-off           +41.8    0         +5.9     n/a       0       n/a         27,109   018-port-cells-clock-leads
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
