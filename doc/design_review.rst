@@ -223,7 +223,8 @@ no part in it, working concrete cases through the change, and each finding
 was fixed before the layout was rebuilt. The buffer recovery of release
 1.1 changes the clocking of the partition's SRAMs and the layout flow, and
 was read in the same way after its sign-off. Its open findings are listed
-in the README.
+in the README. The base layers of release 1.2 were read in the same way
+before their sign-off.
 
 4.1 Hash matrix
 ---------------
@@ -453,3 +454,223 @@ the sign-off reports. Its findings are listed in the following table.
        with the hand-off GDS and the built one.
      - hand-off check and its bad case, run record 016
      - fixed
+
+4.4 Base layers of release 1.2
+------------------------------
+
+Release 1.2 holds the top's port cells within 10 um of their pins, with a
+strip of rows under the north pins, aims the SRAM and register file clock
+leads at FF, adds spare cell clusters to both levels, writes the GDS
+without time stamps, pins the synthesized netlists by checksum, moves the
+procedures that both levels repeated into shared files, and gives double
+spacing to the clock nets above the registers. It also adds the checks of
+port cells, pin loads, macro clocks, spare reach and crosstalk. The reading
+went through every line changed since release 1.1. It ran the port cell,
+macro clock and spare reach checks, the net table and glitch estimate of
+the crosstalk screen on the partition at SS, and scripts of its own on the
+routed trial build of release 1.2, which has the spares, port cells and
+leads but not the clock spacing rule, and which has no run number (C10).
+The trial build's stage databases, its sign-off extraction and the
+partition's sign-off report were compared with the documents, and the DC
+transfer of the kit's cell netlists was simulated as ``make noise-margin``
+does. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Global placement put 203 of the 453 north input repeaters at y = 170
+       to 282 um, over the north partitions and at the north edge, where no
+       row lies for the exclusive region to keep them from. The first
+       legalization then moved them 11 to 122 um (median 114 um) straight
+       down into the spine's top rows, away from their loads, after the
+       design repair of the placement stage had timed them at the north
+       edge. Specification section 7.6 says that placement puts each
+       repeater among its loads.
+     - medium
+     - Each repeater is placed at the median of its loads in the spine
+       before global placement and held there, or the space outside the
+       spine's rows is blocked for global placement. Design repair runs
+       again after the first legalization. The port cell check reports the
+       distance from each repeater to its loads.
+     - port cell check, placed database
+     - open
+   * - C2
+     - Section 7.6 says that the north strip holds the port cells and the
+       two clock roots and nothing else, but the spare stage puts four
+       clusters there (40 cells in the trial build), in rows that the port
+       cells fill to 84% where the pins are densest (section 7.6). Cluster 07 ends
+       23.6 um from its point, where section 10.4.1 gives 2.4 um. A cell
+       that a repair adds for a north port can stand only in the spine, as
+       do the five slew buffers that drive ``apb_prdata`` port cells from
+       121 to 130 um away.
+     - low
+     - Section 7.6 names the spare gates of the strip and derives its fill
+       with them, or the strip gets no cluster. The floorplan check bounds
+       the strip's fill.
+     - floorplan check, spare stage log
+     - open
+   * - C3
+     - While the SRAM buffers are chosen one after another, the sampled
+       register mean rises from 277.0 to 298.6 ps at SS and from 146.0 to
+       157.4 ps at FF, so the first SRAMs are scored against a mean that
+       later moves by that much. The routed leads differ from the logged
+       placed ones by -16.9 to +13.7 ps at FF and -20.8 to +20.0 ps at SS
+       (subtable 2's L3 filter: 53.6 ps placed, 35.2 ps routed at SS). The
+       placed SS window starts at 30 ps like the routed one and leaves no
+       room for that shift. The top's routed FF window (5 to 50 ps) is
+       45 ps wide, so no aim keeps a shift of 25 ps either way, which
+       section 7.7 allows, inside it.
+     - medium
+     - The choice is repeated over all SRAMs against the final mean until
+       no buffer changes. The placed window is the routed one narrowed by
+       the routing shift at each end (55 to 95 ps at SS), and the top's
+       shift is measured and its aim set within the window less that
+       shift.
+     - macro clock check: the trial build passes with 15.0 to 43.1 ps (FF)
+       and 35.2 to 101.0 ps (SS) at the partition, 25.7 to 27.3 and 43.0
+       to 44.5 ps at the top
+     - open
+   * - C4
+     - ``make base-netlist-check`` synthesizes into a folder of its own and
+       shows only that synthesis repeats. It does not compare the netlists
+       that layout used (those of the trial build match the record,
+       ``d327ab96...`` and ``7f353605...``). No DEF or GDS checksum of the
+       base layers is committed, and ``make handoff-check`` compares a new
+       hand-off with the manifest of the same build, so the rebuild of the
+       Maipo-MFC Integration Notes, section 12.2, passes without meeting
+       any released checksum.
+     - medium
+     - The committed record also holds the DEF and GDS checksums of both
+       levels of the 1.2 build, and a check compares the flow's own
+       netlists, DEFs and GDS with it.
+     - base netlist check and its bad cases
+     - open
+   * - C5
+     - ``make signoff`` now runs the crosstalk screen, which fails both
+       levels of release 1.1 (run record 017) and the trial build's
+       partition (919 nets over the bound at SS). No row of the pending
+       list names the miss with its figure, so the project's sign-off run
+       fails on a check that is not listed.
+     - medium
+     - A pending row ``crosstalk`` gives both levels' figures until the
+       screen passes.
+     - ``make signoff``
+     - open
+   * - C6
+     - The glitch estimate holds a quiet net by its driver's resistance
+       alone. The 453 north input nets from the strip to the repeaters have
+       1.70 to 5.21 kohm of wire (median 1.97 kohm) on the trial build's SS
+       extraction, against about 1.8 kohm for the LVT BUFx3 that drives
+       them (1.78 ps/fF at SS). A receiver at the far end sees more than r,
+       so the statement of section 8.4 that the estimate stands above what
+       a receiver sees does not hold for long nets.
+     - medium
+     - tau takes the resistance from the driver to the farthest load, or
+       section 8.4 states that r is the driver end's share and the screen
+       judges long nets at their loads.
+     - crosstalk screen
+     - open
+   * - C7
+     - Section 8.4 takes the bound from DC margins of gates drawn with one
+       three-fin device for each input, in RVT and LVT. The kit's own cells
+       have lower margins. Its NAND2x1 reads 232 mV in LVT at SS, and in
+       SLVT, which the top uses (17 INVx1 and 3 NAND2x1 in the trial
+       build), 195 mV at SS and 233 mV at FF, under the bound's 221 and
+       270 mV. LVT NAND3x1 reads 217 and 258 mV. The figures come from
+       the kit's cell netlists by the method of the noise margin run.
+     - medium
+     - The noise margin run reads the kit's cell netlists in every
+       threshold voltage in use, and the bound is chosen under the
+       smallest margin of the cells that the layouts hold.
+     - noise margin run
+     - open
+   * - C8
+     - An aggressor whose edge the timer does not give is left out of the
+       sum without a note. In the trial build's partition 338 nets have no
+       edge in the net table: the 244 nets of the scan enable tree, which
+       case analysis holds in both modes (644 fF of coupling to other
+       nets), and 94 tie nets.
+     - low
+     - A net without an edge fails the screen unless it is constant in
+       every state of the block. The scan enable tree takes the edge of its
+       drivers with the case analysis lifted.
+     - crosstalk screen and its bad case
+     - open
+   * - C9
+     - Spare flops give the latest register clock arrival of the trial
+       build's partition at SS (306.1 ps, against 302.3 ps for the latest
+       functional register), where section 10.4.2 puts them within the
+       registers' spread. They move the register mean by 0.04 ps at SS and
+       0.02 ps at FF, and the tree stage's sample of one register in 16
+       differs from the full mean by 0.07 ps, so the port budgets and the
+       SRAM leads are not affected.
+     - low
+     - The tree stage hangs the spare flops on existing leaves only, and
+       section 10.4.2 gives the arrivals as measured.
+     - sign-off clock figures, macro clock check
+     - open
+   * - C10
+     - Sections 10.4 to 10.4.3 of the specification give figures of a 1.2
+       trial build that no run of the run table made, and the later trial
+       build differs: at the top 326 spares in 30 clusters (2.47%) against
+       286 in 26 (2.17%), a cluster spread of 23.6 um against 2.4 um, and
+       at the partition a sign-off skew and port skew of 41.5 and 17.8 ps
+       against 39.5 and 18.6 ps. Section 10.4.3 still says that the top's
+       port cells are not at their pins and that the strip has no rows.
+       Section 7.6 refers to section 7.4 for the partition's port cell
+       distances, which it does not give (trial build: 17 cells beyond
+       50 um, up to 142.3 um on ``scan_en``, and 15 inputs that meet a
+       delay cell first). The README says that later commits leave the 1.1
+       layouts byte for byte, and cites run record 016 for the crosstalk
+       figures of run record 017.
+     - medium
+     - The trial build is recorded as a run with its record, the figures
+       are taken from it, and the stale sentences are corrected.
+     - reading
+     - open
+   * - C11
+     - ``CROSSTALK_CLOCKS``, ``CROSSTALK_NETS`` and ``CROSSTALK_REPAIR`` in
+       make's environment change the route stages, but no stage depends on
+       them and the hand-off header names only the commit and the run's
+       date, so a database routed under other settings is reused and
+       handed off unmarked. ``CROSSTALK_NETS`` names a list from an
+       earlier screen, which is not a committed file.
+     - low
+     - The settings are written to a stamp file that the route stages
+       depend on, and into the hand-off header.
+     - hand-off header
+     - open
+   * - C12
+     - Three checks pass on incomplete input. The port cell check lists
+       ports without a cell and passes (only ``apb_paddr[1:0]`` may have
+       none). The macro clock check passes with any number of macro clock
+       pins above zero, so an SRAM that lost its clock is not measured. The
+       pin load check takes every Liberty capacitance as fF without reading
+       the view's unit.
+     - low
+     - Each check fails on a port, a macro count or a unit outside what it
+       expects, and is seen to fail on such an input.
+     - the three checks and their bad cases
+     - open
+   * - C13
+     - The GDS of both levels now defines empty structures named
+       ``fakeram_256x64``, ``fakeram7_128x64`` and ``fakeregfile_128x64``,
+       and its library name is that of the last kit file merged
+       (``asap7sc7p5t_28_R`` for the partition, ``asap7sc7p5t_28_SRAM`` for
+       the top). A chip merge that keeps the first definition of a name
+       would place empty memories. The integration notes call the cells
+       empty but do not say that the chip's own layouts must replace them.
+       Sign-off DRC and LVS of the trial build's partition pass with them.
+     - low
+     - The library is named after the level, and the integration notes say
+       that the memory structures are placeholders to be replaced.
+     - reading, sign-off DRC and LVS
+     - open
