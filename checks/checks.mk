@@ -189,6 +189,8 @@ flat-timing: check-views
 # are measured and reported against no bound.
 PORT_CELLS_DIR    := $(CHECKS)/port_cells
 PORT_REACH_TOP    ?= 10
+# The APB address is word aligned, so its two low bits are not read
+PORT_UNUSED_TOP   := apb_paddr[0] apb_paddr[1]
 CHECK_PARTITION_SPEF ?= $(BUILD)/signoff/mfc_partition/parasitics/@CORNER@.spef
 CHECK_TOP_SPEF       ?= $(BUILD)/signoff/mfc_top/parasitics/@CORNER@.spef
 MACRO_CLOCKS_DIR  := $(CHECKS)/macro_clocks
@@ -201,6 +203,7 @@ port-cells:
 	$(call check_step,CHECK_LEVEL=mfc_partition CHECK_DB=$(CHECK_PARTITION_DB) CHECK_REACH=10 CHECK_BOUND=0 \
 	  $(call layout,checks/port_cells.tcl,$(PORT_CELLS_DIR)/partition.log)); \
 	$(call check_step,CHECK_LEVEL=mfc_top CHECK_DB=$(CHECK_TOP_DB) CHECK_REACH=$(PORT_REACH_TOP) CHECK_BOUND=1 \
+	  CHECK_UNUSED='$(PORT_UNUSED_TOP)' \
 	  $(call layout,checks/port_cells.tcl,$(PORT_CELLS_DIR)/top.log)); \
 	grep -h '^port_cells: ' $(PORT_CELLS_DIR)/partition.log $(PORT_CELLS_DIR)/top.log | grep -v 'FAIL mfc_top \S* \S* [0-9]'; \
 	if [ $$status -ne 0 ]; then echo "port_cells: FAIL"; exit 1; fi; \
@@ -505,6 +508,42 @@ base-netlist-check-bad:
 base-netlist-compare:
 	$(call base_netlist_compare,$(BASE_NETLIST_RECORD),$(BASE_NETLIST_DIR))
 
+# ----------------------------------------------------------------------------
+# Base layers
+# ----------------------------------------------------------------------------
+
+# The routed DEF and GDS of both levels against the checksums of the
+# release whose base layers they are, recorded from its make signoff run.
+BASE_LAYERS_RECORD ?= designs/base_layers.sha256
+BASE_LAYERS_FILES  := partition/6_final.def partition/6_final.gds top/final.def top/final.gds
+
+.PHONY: base-layers-check base-layers-record base-layers-check-bad
+base-layers-check:
+	@test -s $(BASE_LAYERS_RECORD) || { echo "base_layers: FAIL no record $(BASE_LAYERS_RECORD)"; exit 1; }
+	status=0; \
+	for file in $(BASE_LAYERS_FILES); do \
+	  recorded=$$(awk -v f=$$file '$$2 == f { print $$1 }' $(BASE_LAYERS_RECORD)); \
+	  if [ -z "$$recorded" ]; then echo "base_layers: FAIL $$file has no recorded checksum"; status=1; continue; fi; \
+	  if [ ! -s $(BUILD)/$$file ]; then echo "base_layers: FAIL no file $(BUILD)/$$file"; status=1; continue; fi; \
+	  built=$$(sha256sum $(BUILD)/$$file | cut -d' ' -f1); \
+	  if [ "$$built" = "$$recorded" ]; then echo "base_layers: PASS $$file $$built"; \
+	  else echo "base_layers: FAIL $$file built $$built, recorded $$recorded"; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "base_layers: FAIL"; exit 1; fi; \
+	echo "base_layers: PASS"
+
+base-layers-record:
+	{ echo "# Maipo-MFC routed base layers, written by make base-layers-record from a make signoff build"; \
+	  echo "# commit $$(git rev-parse HEAD)"; \
+	  cd $(BUILD) && sha256sum $(BASE_LAYERS_FILES); } > $(BASE_LAYERS_RECORD)
+	cat $(BASE_LAYERS_RECORD)
+
+base-layers-check-bad:
+	$(call expect_failure,$(BAD_DIR)/base_layers.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) base-layers-check \
+	    BASE_LAYERS_RECORD=tests/cases/base_layers_bad.sha256,\
+	  FAIL.partition/6_final.gds.built base_layers:.FAIL$$)
+
 handoff-pin-loads-bad:
 	$(call expect_failure,$(BAD_DIR)/handoff_pin_loads.log,\
 	  python3 checks/pin_loads.py $(HANDOFF_CHECK_DIR)/mfc_top/mfc_top_SS.lib --limit 0.5,\
@@ -523,7 +562,7 @@ XTALK_DIR           := $(CHECKS)/crosstalk
 XTALK_LEVELS        ?= mfc_partition mfc_top
 XTALK_CORNERS       ?= SS FF
 XTALK_MODES         ?= func shift
-XTALK_BOUND         := 0.35
+XTALK_BOUND         := 0.30
 XTALK_PARTITION_DB  ?= $(BUILD)/partition/6_final.odb
 XTALK_TOP_DB        ?= $(BUILD)/top/15_fill.odb
 XTALK_ABSTRACT_DIR  ?= $(BUILD)/top/abstract
@@ -611,12 +650,12 @@ noise-margin:
 	status=0; \
 	for corner in SS FF; do \
 	  case $$corner in SS) set -- $(noise_corner_SS) ;; FF) set -- $(noise_corner_FF) ;; esac; \
-	  for vt in rvt lvt; do \
+	  for vt in rvt lvt slvt; do \
 	    deck=$(NOISE_DIR)/$$corner.$$vt.sp; \
 	    sed -e "s|@MODELS@|$(NOISE_MODELS)/ngspice/7nm_$$corner.pm|" -e "s|@VDD@|$$1|g" -e "s|@TEMP@|$$2|" \
 	      -e "s|@VT@|$$vt|g" checks/noise_margin.sp > $$deck; \
 	    (cd $(NOISE_DIR) && ngspice -b $$(basename $$deck)) > $$deck.log 2>&1 || status=1; \
-	    for gate in inv nand nor; do \
+	    for gate in inv nand nand3 nor; do \
 	      low=$$(sed -n "s/^$${gate}_vil *= *\(\S*\).*/\1/p" $$deck.log); \
 	      high=$$(sed -n "s/^$${gate}_vih *= *\(\S*\).*/\1/p" $$deck.log); \
 	      if [ -z "$$low" ] || [ -z "$$high" ]; then echo "noise_margin: FAIL $$corner $$vt $$gate no result in $$deck.log"; status=1; continue; fi; \

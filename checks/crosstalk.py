@@ -391,6 +391,7 @@ def net_figures(spef, nets, corner):
     """Share of coupling and glitch estimate of every net of the SPEF."""
     figures = {}
     unheld = 0
+    quiet = set()
     for net, total in spef.total.items():
         if net not in nets:
             raise ScreenError(f"net {net} of {spef.path} is not in the net table of {corner}")
@@ -405,6 +406,7 @@ def net_figures(spef, nets, corner):
         for other, value in spef.coupling[net].items():
             edge = nets[other]["slew_fast_ps"] if other in nets else 0.0
             if edge <= 0:
+                quiet.add(other)
                 continue
             glitch += value / capacitance * restore_factor(tau, edge)
         figures[net] = {
@@ -414,6 +416,10 @@ def net_figures(spef, nets, corner):
             "glitch": glitch,
         }
     print(f"crosstalk: NOTE {corner} {unheld} nets have no driver resistance and are taken as not restored")
+    # Constant nets (ties, and scan enable in the functional mode) and nets
+    # that the timer gives no edge never switch, so they couple as ground.
+    print(f"crosstalk: NOTE {corner} {len(quiet)} nets with no timed edge are taken as quiet aggressors"
+          + (f" ({', '.join(sorted(quiet)[:5])}{' and more' if len(quiet) > 5 else ''})" if quiet else ""))
     return figures
 
 

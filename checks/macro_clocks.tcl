@@ -22,6 +22,7 @@ if {$level eq "mfc_partition"} {
   read_db $::env(CHECK_DB)
   read_sdc constraints/mfc_partition.func.sdc
   set macro_pattern {fakeram*}
+  set macro_pins 16
 } elseif {$level eq "mfc_top"} {
   set ::env(RESULTS_DIR) [file dirname $::env(CHECK_LOG)]
   set ::env(REPORTS_DIR) [file dirname $::env(CHECK_LOG)]
@@ -30,6 +31,7 @@ if {$level eq "mfc_partition"} {
   read_db $::env(CHECK_DB)
   read_sdc constraints/mfc_top.func.sdc
   set macro_pattern {fakeregfile*}
+  set macro_pins 4
 } else {
   error "macro clocks: unknown level $level"
 }
@@ -54,6 +56,7 @@ proc mean_arrival {pin} {
 # The partitions are clocked ahead of the top's registers on purpose, so the
 # top's mean is that of its own flops alone.
 set arrivals {}
+set expected $macro_pins
 set macro_pins {}
 foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "direction == input && is_clock"] {
   set cell [get_cells -of_objects $pin]
@@ -65,7 +68,9 @@ foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "direction 
   }
 }
 if {[llength $arrivals] == 0} { error "macro clocks: no register on clk" }
-if {[llength $macro_pins] == 0} { error "macro clocks: no macro clock pin matches $macro_pattern" }
+if {[llength $macro_pins] != $expected} {
+  error "macro clocks: [llength $macro_pins] macro clock pins match $macro_pattern, not $expected"
+}
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "macro_clocks: %s %s register mean %.1f ps over %d registers, window %s to %s ps" \
   $level $corner $mean [llength $arrivals] $least $most]

@@ -1,8 +1,8 @@
 * noise_margin.sp  DC noise margins of small gates at one corner
 * ----------------------------------------------------------------------------
 * The make target fills in the corner's models, supply and temperature, and
-* the threshold voltage (rvt or lvt) of every device. Each gate has three
-* fins, the size of the kit's x1 cells. The unused input of the NAND2 is
+* the threshold voltage (rvt, lvt or slvt) of every device. Each gate has three
+* fins, the size of the kit's x1 cells. The unused inputs of the NANDs are
 * held high and that of the NOR2 low, each by a source of its own, because
 * a gate tied straight to node 0 upset the device model.
 
@@ -24,6 +24,14 @@ Nnand_n2 mid a 0 0 nmos_@VT@ l=20n nfin=3
 Nnand_p1 ynand a vdd vdd pmos_@VT@ l=20n nfin=3
 Nnand_p2 ynand hi vdd vdd pmos_@VT@ l=20n nfin=3
 
+* NAND3, switching input on the lowest nmos
+Nnand3_n1 ynand3 hi mid3a 0 nmos_@VT@ l=20n nfin=3
+Nnand3_n2 mid3a hi mid3b 0 nmos_@VT@ l=20n nfin=3
+Nnand3_n3 mid3b a 0 0 nmos_@VT@ l=20n nfin=3
+Nnand3_p1 ynand3 a vdd vdd pmos_@VT@ l=20n nfin=3
+Nnand3_p2 ynand3 hi vdd vdd pmos_@VT@ l=20n nfin=3
+Nnand3_p3 ynand3 hi vdd vdd pmos_@VT@ l=20n nfin=3
+
 * NOR2, switching input on the lower pmos
 Nnor_n1 ynor a 0 0 nmos_@VT@ l=20n nfin=3
 Nnor_n2 ynor lo 0 0 nmos_@VT@ l=20n nfin=3
@@ -37,11 +45,14 @@ Nnor_p2 ynor a top vdd pmos_@VT@ l=20n nfin=3
 run
 let inv_gain = deriv(v(yinv))
 let nand_gain = deriv(v(ynand))
+let nand3_gain = deriv(v(ynand3))
 let nor_gain = deriv(v(ynor))
 meas dc inv_vil when inv_gain=-1 fall=1
 meas dc inv_vih when inv_gain=-1 rise=1
 meas dc nand_vil when nand_gain=-1 fall=1
 meas dc nand_vih when nand_gain=-1 rise=1
+meas dc nand3_vil when nand3_gain=-1 fall=1
+meas dc nand3_vih when nand3_gain=-1 rise=1
 meas dc nor_vil when nor_gain=-1 fall=1
 meas dc nor_vih when nor_gain=-1 rise=1
 .endc

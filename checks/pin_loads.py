@@ -10,13 +10,19 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("liberty")
 parser.add_argument("--limit", type=float, required=True, help="fF")
-parser.add_argument("--unit", type=float, default=1.0, help="fF per Liberty capacitance unit")
 options = parser.parse_args()
 
 try:
     text = open(options.liberty).read()
 except OSError as error:
     sys.exit(f"pin_loads: FAIL {error}")
+
+# Capacitance unit of the library, in fF
+units = {"ff": 1.0, "pf": 1000.0}
+unit = re.search(r"capacitive_load_unit\s*\(\s*([0-9.eE+-]+)\s*,\s*(\w+)\s*\)", text)
+if not unit or unit.group(2).lower() not in units:
+    sys.exit(f"pin_loads: FAIL {options.liberty} gives no capacitive_load_unit in fF or pF")
+scale = float(unit.group(1)) * units[unit.group(2).lower()]
 
 # Pins and buses of the cell, each with its direction and capacitance
 pins = []
@@ -35,7 +41,7 @@ for match in re.finditer(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text):
     load = re.search(r"(?<![\w_])capacitance\s*:\s*([-0-9.eE+]+)", body)
     if not load:
         sys.exit(f"pin_loads: FAIL input pin {match.group(1)} has no capacitance")
-    pins.append((float(load.group(1)) * options.unit, match.group(1)))
+    pins.append((float(load.group(1)) * scale, match.group(1)))
 
 if not pins:
     sys.exit(f"pin_loads: FAIL no input pin in {options.liberty}")

@@ -77,7 +77,16 @@ foreach type {INPUT OUTPUT} {
 puts [format "port_cells: %s cells within 10 um %d, 10 to 25 um %d, 25 to 50 um %d, farther %d" \
   $level $bands(10) $bands(25) $bands(50) $bands(more)]
 puts "port_cells: $level inputs whose first cell is a delay cell: $delay_first"
-if {[llength $unloaded]} { puts "port_cells: $level ports without a cell: [join $unloaded { }]" }
+# A port without a cell fails unless it is named as unused
+set unused [expr {[info exists ::env(CHECK_UNUSED)] ? $::env(CHECK_UNUSED) : ""}]
+foreach name $unloaded {
+  if {$name in $unused} {
+    puts "port_cells: $level $name drives nothing, as named"
+  } else {
+    incr over
+    puts "port_cells: FAIL $level $name has no cell and is not named as unused"
+  }
+}
 if {$over} {
   puts "port_cells: FAIL $level, $over cells of $ports ports farther than $reach um or behind a delay cell"
   exit 1

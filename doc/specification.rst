@@ -918,13 +918,18 @@ C is the net's total capacitance (wire and pins), C(i) its coupling to net
 i, t(i) the fastest edge of net i at its driver, and R the drive resistance
 of the net's own driver in its library. f(i) is the share of the coupled
 charge that the driver has not restored by the end of that edge. Every net
-must have r of at most 0.35, which stands for 221 mV at 0.63 V (SS) and
-270 mV at 0.77 V (FF). The smallest DC noise margin of the kit's inverter,
-NAND2 and NOR2 of three fins in RVT and LVT is 243 mV at SS and 283 mV at FF
-(``make noise-margin``, input levels at unity gain), both on the low input
-of the LVT NOR2. The bound is the largest in steps of 0.05 that stays under
-both. The estimate has every neighbour switch the same way at its fastest
-edge, so it stands above what a receiver sees.
+must have r of at most 0.30, which stands for 189 mV at 0.63 V (SS) and
+231 mV at 0.77 V (FF). The smallest DC noise margin of an inverter, NAND2,
+NAND3 and NOR2 of three fins in RVT, LVT and SLVT is 206 mV (33%) at SS and
+241 mV (31%) at FF (``make noise-margin``, input levels at unity gain),
+both on the low input of the SLVT NOR2. The kit's own SLVT NAND2x1 netlist
+reads 195 mV (31%) at SS. The bound is the largest in steps of 0.05 that
+stays under each of these. The estimate has every neighbour switch the same
+way at its fastest edge, but it puts the whole coupling at the driver and
+leaves out the wire's resistance between the driver and the coupling, so
+on long nets, where that resistance is of the order of the driver's, the
+far end can see more than r. Nets that the timer gives no edge (tie nets,
+and ``scan_en`` in the functional mode) are taken as quiet neighbours.
 
 The screen counts the nets over the bound by class. Each net is classed by
 its first driver behind buffers and inverters and by its loads beyond them,

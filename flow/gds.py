@@ -87,5 +87,8 @@ if unknown:
 stream = pya.SaveLayoutOptions()
 stream.set_format_from_filename(out)
 stream.gds2_write_timestamps = False
+
+# The library takes the design's name, not that of the last GDS merged.
+stream.gds2_libname = top.name
 layout.write(out, stream)
 print("gds: wrote %s with %d cells" % (out, layout.cells()))

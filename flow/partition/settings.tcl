@@ -172,16 +172,16 @@ set hold_buffer_share 40
 set route_adjustment  0.25
 set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
-# Double spacing against crosstalk (flow/crosstalk_rules.tcl): trunk for
-# the clock nets above the registers, which the specification asks for, all
-# for every clock net, none to leave the tree builder's rules alone. A list
-# of nets from a crosstalk screen may be named for the same spacing.
-set crosstalk_clocks  [expr {[info exists ::env(CROSSTALK_CLOCKS)] ? $::env(CROSSTALK_CLOCKS) : "trunk"}]
-set crosstalk_nets    [expr {[info exists ::env(CROSSTALK_NETS)] ? $::env(CROSSTALK_NETS) : ""}]
-
-# Repairs of the route stages against crosstalk delay, named by the stage
-# database that each loads (Build Tools, section 3.3)
-set crosstalk_repair  [expr {[info exists ::env(CROSSTALK_REPAIR)] ? $::env(CROSSTALK_REPAIR) : 0}]
+# Double spacing against crosstalk (flow/crosstalk_rules.tcl): trunk gives
+# it to the clock nets above the registers, as the specification asks, all
+# to every clock net and none to no net. A file of nets from a crosstalk
+# screen may be named for the same spacing. The repairs against crosstalk
+# delay of the route stages stay off (run record 017). These are settings
+# of the committed flow, never of the environment, so that a build depends
+# on its files alone.
+set crosstalk_clocks  trunk
+set crosstalk_nets    ""
+set crosstalk_repair  0
 set crosstalk_repair_stages {4_1_cts 5_1_global_route 5_2_detailed_route}
 
 # ----------------------------------------------------------------------------

@@ -50,10 +50,10 @@ set signal_layers  M2-M7
 set clock_layers   M4-M7
 
 # Double spacing against crosstalk (flow/crosstalk_rules.tcl) and repairs
-# against crosstalk delay, as at the partition
-set crosstalk_clocks [expr {[info exists ::env(CROSSTALK_CLOCKS)] ? $::env(CROSSTALK_CLOCKS) : "trunk"}]
-set crosstalk_nets   [expr {[info exists ::env(CROSSTALK_NETS)] ? $::env(CROSSTALK_NETS) : ""}]
-set crosstalk_repair [expr {[info exists ::env(CROSSTALK_REPAIR)] ? $::env(CROSSTALK_REPAIR) : 0}]
+# against crosstalk delay, as at the partition, fixed in the flow
+set crosstalk_clocks trunk
+set crosstalk_nets   ""
+set crosstalk_repair 0
 set crosstalk_repair_stages {10_clock 11_route_global 12_route_detail 13_eco}
 
 # ----------------------------------------------------------------------------
