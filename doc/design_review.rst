@@ -501,7 +501,10 @@ does. Its findings are listed in the following table.
        again after the first legalization. The port cell check reports the
        distance from each repeater to its loads.
      - port cell check, placed database
-     - open
+     - documented: section 7.6 now says that the repeaters stand in the spine's
+       top rows below their pins, where the strip wire meets the spine. The
+       placement is kept in release 1.2, whose north input paths meet setup and
+       hold in sign-off.
    * - C2
      - Section 7.6 says that the north strip holds the port cells and the
        two clock roots and nothing else, but the spare stage puts four
@@ -516,7 +519,8 @@ does. Its findings are listed in the following table.
        with them, or the strip gets no cluster. The floorplan check bounds
        the strip's fill.
      - floorplan check, spare stage log
-     - open
+     - fixed in section 7.6, which names the four strip clusters and derives
+       the strip's fill. Section 10.4.1 gives the 23.6 um spread.
    * - C3
      - While the SRAM buffers are chosen one after another, the sampled
        register mean rises from 277.0 to 298.6 ps at SS and from 146.0 to
@@ -537,7 +541,9 @@ does. Its findings are listed in the following table.
      - macro clock check: the trial build passes with 15.0 to 43.1 ps (FF)
        and 35.2 to 101.0 ps (SS) at the partition, 25.7 to 27.3 and 43.0
        to 44.5 ps at the top
-     - open
+     - open, listed in the README. Release 1.2 meets both windows on its routed
+       layouts (section 7.7 and runs 79 and 80), and the iteration against the
+       final mean was not built.
    * - C4
      - ``make base-netlist-check`` synthesizes into a folder of its own and
        shows only that synthesis repeats. It does not compare the netlists
@@ -552,7 +558,9 @@ does. Its findings are listed in the following table.
        levels of the 1.2 build, and a check compares the flow's own
        netlists, DEFs and GDS with it.
      - base netlist check and its bad cases
-     - open
+     - fixed: ``designs/base_layers.sha256`` records the DEF and GDS checksums
+       of both levels from the release run, and ``make base-layers-check``
+       compares a build with it (bad case ``base-layers-check-bad``).
    * - C5
      - ``make signoff`` now runs the crosstalk screen, which fails both
        levels of release 1.1 (run record 017) and the trial build's
@@ -563,7 +571,8 @@ does. Its findings are listed in the following table.
      - A pending row ``crosstalk`` gives both levels' figures until the
        screen passes.
      - ``make signoff``
-     - open
+     - fixed: the pending list holds a row ``crosstalk`` with both levels'
+       figures.
    * - C6
      - The glitch estimate holds a quiet net by its driver's resistance
        alone. The 453 north input nets from the strip to the repeaters have
@@ -577,7 +586,9 @@ does. Its findings are listed in the following table.
        section 8.4 states that r is the driver end's share and the screen
        judges long nets at their loads.
      - crosstalk screen
-     - open
+     - documented: section 8.4 states that r leaves out the wire's resistance
+       and can fall short of the far end on long nets. The estimate itself is
+       unchanged, open.
    * - C7
      - Section 8.4 takes the bound from DC margins of gates drawn with one
        three-fin device for each input, in RVT and LVT. The kit's own cells
@@ -591,7 +602,9 @@ does. Its findings are listed in the following table.
        threshold voltage in use, and the bound is chosen under the
        smallest margin of the cells that the layouts hold.
      - noise margin run
-     - open
+     - fixed: the noise margin run adds SLVT and a NAND3, its smallest margin
+       is 206 mV at SS and 241 mV at FF (SLVT NOR2), and the bound is 0.30 (189
+       and 231 mV), also under the kit's SLVT NAND2x1 of 195 mV at SS.
    * - C8
      - An aggressor whose edge the timer does not give is left out of the
        sum without a note. In the trial build's partition 338 nets have no
@@ -603,7 +616,9 @@ does. Its findings are listed in the following table.
        every state of the block. The scan enable tree takes the edge of its
        drivers with the case analysis lifted.
      - crosstalk screen and its bad case
-     - open
+     - fixed in part: the screen prints how many neighbours it took as quiet
+       and names the first, and section 8.4 states the rule. A net without an
+       edge does not fail the screen.
    * - C9
      - Spare flops give the latest register clock arrival of the trial
        build's partition at SS (306.1 ps, against 302.3 ps for the latest
@@ -616,7 +631,8 @@ does. Its findings are listed in the following table.
      - The tree stage hangs the spare flops on existing leaves only, and
        section 10.4.2 gives the arrivals as measured.
      - sign-off clock figures, macro clock check
-     - open
+     - documented: section 10.4.2 gives the spare flop as the latest SS arrival
+       and its share of the view's insertion delay. The tree is unchanged.
    * - C10
      - Sections 10.4 to 10.4.3 of the specification give figures of a 1.2
        trial build that no run of the run table made, and the later trial
@@ -635,7 +651,8 @@ does. Its findings are listed in the following table.
      - The trial build is recorded as a run with its record, the figures
        are taken from it, and the stale sentences are corrected.
      - reading
-     - open
+     - fixed: sections 7.4, 7.6 and 10.4 and the README give the figures of
+       runs 79 and 80, the release run, and the stale sentences are corrected.
    * - C11
      - ``CROSSTALK_CLOCKS``, ``CROSSTALK_NETS`` and ``CROSSTALK_REPAIR`` in
        make's environment change the route stages, but no stage depends on
@@ -647,7 +664,8 @@ does. Its findings are listed in the following table.
      - The settings are written to a stamp file that the route stages
        depend on, and into the hand-off header.
      - hand-off header
-     - open
+     - fixed: the settings are fixed values of the flow's settings files, with
+       no environment override, so a build depends on committed files alone.
    * - C12
      - Three checks pass on incomplete input. The port cell check lists
        ports without a cell and passes (only ``apb_paddr[1:0]`` may have
@@ -659,7 +677,11 @@ does. Its findings are listed in the following table.
      - Each check fails on a port, a macro count or a unit outside what it
        expects, and is seen to fail on such an input.
      - the three checks and their bad cases
-     - open
+     - fixed: the port cell check fails on a port without a cell unless it is
+       named unused (seen to fail with the list emptied), the macro clock check
+       on a pin count other than 16 (partition) or 4 (top), and the pin load
+       check on a view without a capacitance unit (seen to fail on a file
+       without one).
    * - C13
      - The GDS of both levels now defines empty structures named
        ``fakeram_256x64``, ``fakeram7_128x64`` and ``fakeregfile_128x64``,
@@ -673,4 +695,6 @@ does. Its findings are listed in the following table.
      - The library is named after the level, and the integration notes say
        that the memory structures are placeholders to be replaced.
      - reading, sign-off DRC and LVS
-     - open
+     - fixed: the GDS library takes the level's name, and the integration notes
+       (section 13) say that the chip's merge must replace the empty memory
+       structures.

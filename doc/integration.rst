@@ -85,12 +85,15 @@ top.
 The top's LEF blocks every layer over its whole outline, and chip signals
 cannot be routed across the block.
 
-Every input port meets a buffer or a hold delay cell first, but some of
-those cells are placed far from their pins, so the pin carries the wire.
-In the hand-off Liberty of release 1.1, 152 input pins load more than
-20 fF, up to 35.1 fF on ``ins_key[74]``, and the slowest edge inside the
-top is 266 ps at SS, behind ``ins_key[116]`` (limit 320 ps). A chip driver
-must meet the pin capacitance that the Liberty view gives.
+Every input port of ``mfc_top`` meets a buffer within 10 um of its pin, and
+every output leaves a buffer within 10 um of its pin (4.8 um at most in
+release 1.2), so a pin carries one short wire and one cell input. Hold
+delay cells stand behind those buffers. The install and APB buffers stand
+in a strip of three rows along the north edge, above the north partitions
+(Maipo-MFC Specification, section 7.6). The two low address bits
+``apb_paddr[1:0]`` drive nothing. A chip driver must meet the pin
+capacitance that the Liberty view gives, at most 10 fF at SS on every
+input (``make handoff-check``).
 
 4 Clocks
 ========
@@ -105,19 +108,22 @@ Each Liberty view gives the insertion delay of each clock pin as
 the block's clock pin earlier by that delay, as the top's own tree does at
 each partition's ``clk`` pin, where the tree builder takes the partition's
 ``max_clock_tree_path`` as the pin's insertion delay. The partition's tree
-clocks its SRAMs ahead of its registers (by 36 to 105 ps at SS and 6 to
-46 ps at FF in release 1.1), so ``min_clock_tree_path`` is that of an SRAM
-and ``max_clock_tree_path`` that of its latest registers. The
-figures at zero input slew follow, from the hand-off set of release 1.1
-(runs 42 and 49).
+clocks its SRAMs ahead of its registers, within 5 to 60 ps at FF and 30 to
+120 ps at SS (Maipo-MFC Specification, section 7.7), so
+``min_clock_tree_path`` is that of an SRAM and ``max_clock_tree_path`` that
+of its latest register, which in release 1.2 is a spare flop about 4 ps
+after the latest functional register at SS. The figures at zero input
+slew follow, from the hand-off set of release 1.2 (runs 79 and 80).
 
 ========================= ============= ==============
 Clock pin                 SS            FF
 ========================= ============= ==============
-``mfc_partition`` ``clk`` 173 to 323 ps 100 to 181 ps
-``mfc_top`` ``clk``       375 to 545 ps 220 to 308 ps
-``mfc_top`` ``apb_clk``   75 to 83 ps   48 to 53 ps
+``mfc_partition`` ``clk`` 165 to 298 ps 99 to 169 ps
+``mfc_top`` ``clk``       @TOPCLK@
+``mfc_top`` ``apb_clk``   @TOPAPB@
 ========================= ============= ==============
+
+Release 1.1 gave 173 to 323 ps and 100 to 181 ps at the partition's pin.
 
 The port budgets of the Maipo-MFC Specification, section 8.1, count from
 the mean clock arrival at the port registers of each level.
@@ -317,9 +323,10 @@ on its own and built into an empty build folder with the tool versions that
 Build Tools, section 1, lists::
 
   make BUILD=/path/to/base-1.2 base-netlist-check
-  make BUILD=/path/to/base-1.2 THREADS=4 final-partition
-  make BUILD=/path/to/base-1.2 THREADS=4 route-top
-  make BUILD=/path/to/base-1.2 THREADS=4 handoff
+  make BUILD=/path/to/base-1.2 final-partition
+  make BUILD=/path/to/base-1.2 route-top
+  make BUILD=/path/to/base-1.2 base-layers-check
+  make BUILD=/path/to/base-1.2 handoff
   make BUILD=/path/to/base-1.2 handoff-check
 
 The partition and the top must be built in separate calls, because a call
@@ -328,23 +335,50 @@ starts.
 
 ``base-netlist-check`` synthesizes both levels afresh and fails unless each
 netlist has the checksum that ``designs/base_netlists.sha256`` records for
-it. The netlists are not committed. Synthesis gave the same netlists at 1,
-4 and 8 threads and in every folder tried (run record 016), and the netlist
-header holds only the synthesis tool's version, so the whole file is
-compared. The synthesis SDCs are the committed constraints. The base
-layers are built at 4 threads, and a rebuild keeps that count. The
-partition gave the same layout at 4 and 8 threads, and the top's stages set
-4 threads themselves, but no other count was tried. The GDS of each level
-then has the checksum that the manifest of the 1.2 hand-off set gives for
-it.
+it. The netlists are not committed, as the project commits no netlist,
+database or GDS. Synthesis gave the same netlists at 1, 4 and 8 threads and
+in every folder tried (run record 016), and the netlist header holds only
+the synthesis tool's version, so the whole file is compared.
+``base-layers-check`` then compares the rebuilt DEF and GDS of each level
+with the checksums of the release 1.2 run in ``designs/base_layers.sha256``.
+The layout flow runs at the Makefile's 8 threads, and its stages are exact
+at a fixed thread count. A second build of the 1.2 commit in another folder
+gave the same DEF and GDS checksums as the release run (section 15 and the
+README).
 
-13 Sign-off Status
+13 Metal-Only Changes
+=====================
+
+Release 1.2 is the base for later changes made in metal alone. Both levels
+carry clusters of spare gates and scan flops with their tie cells, every
+spare named ``spare_`` and its cluster number, placed so that no logic
+cell lies farther than 40 um from a spare (Maipo-MFC Specification,
+section 10.4). A change keeps every placement and every layer below V1,
+takes its spares off their tie nets and wires them in, and is signed off
+with its own configuration that holds the base layers frozen. The base
+layers are rebuilt from the 1.2 commit as section 12.2 gives, and
+``make base-layers-check`` holds a rebuild's routed DEFs and GDS to the
+checksums that ``designs/base_layers.sha256`` records from the release run.
+
+The SRAM and register file cells are empty structures in the GDS of both
+levels, because the kit has no layout for them, and the chip's GDS merge
+must replace them with the memories' own layouts.
+
+14 Crosstalk
+============
+
+Sign-off has no crosstalk term. Crosstalk delay and glitch are judged by
+the project's own screen (``make crosstalk``, Maipo-MFC Specification,
+section 8.4), which release 1.2 does not pass (run record 017 and the
+README). The clock nets above the registers are routed at double spacing.
+A chip that routes over the block is kept off it by the LEF's blockages.
+
+15 Sign-off Status
 ==================
 
 Both levels end SIGNOFF PASS in the sign-off command on the layouts of
-runs 42 (partition) and 49 (top) of release 1.1, with nothing on a pending
-list. The
-README names the release commit, the verdicts of its own ``make signoff``
-run and of ``signoff run --release`` on each level, and the known weaknesses
-that the checks leave. The hand-off views are built from that run's
-databases by ``make handoff``.
+runs 79 (partition) and 80 (top) of release 1.2. The README names the
+release commit, the verdicts of its own ``make signoff`` run and of
+``signoff run --release`` on each level, the project's checks that fail
+(the crosstalk screen), and the known weaknesses that the checks leave. The
+hand-off views are built from that run's databases by ``make handoff``.

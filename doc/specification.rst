@@ -723,6 +723,26 @@ total           513
 The 200 um edge holds 4,166 M5 tracks. With one pin per four tracks the
 513 pins take about 99 um, of which the key's 384 take 74 um in the middle.
 
+The partition's port cells are placed with its logic, so their distance
+from the pins is measured (``make port-cells``, Manhattan from the middle
+of the pin to the middle of the cell) but not bounded. The distances and
+the input pin loads of the partition's SS timing view in release 1.2
+(run 79) are given in the following table.
+
+=============================== ==========================================
+Figure                          Release 1.2
+=============================== ==========================================
+port cells within 10 um         454 of 518 (a port may drive several)
+10 to 25 um, 25 to 50 um        24, 23
+farther than 50 um              17, the farthest the ``scan_en`` tree's
+                                first cell at 142 um and the
+                                ``rsp_valid`` output cell at 96 um
+inputs meeting a delay cell     13
+input pin load, median and 90%  0.84 and 1.25 fF
+input pins above 5 fF           14, largest ``scan_en`` 32.8 fF and
+                                ``cfg_addr[2]`` 9.0 fF
+=============================== ==========================================
+
 7.5 Top outline
 ---------------
 
@@ -772,17 +792,21 @@ the middle of the cell (Manhattan). The west and east pins have rows of
 the spine beside them. The north pins have a strip of three rows along the
 north edge, under the pins and 12 um beyond them on each side, kept one
 row's height above the north partitions, whose obstructions begin at
-their edge. The strip holds the port cells of the north pins and the two
-clock roots and nothing else (an exclusive placement region), with its own
-taps and a pair of M6 supply straps. Its port cells are 0.324 um buffers
-in LVT, because the pins are densest at about eight a micron and each
-cell drives about 140 um of M7 down to the spine within the slew limit.
-Each north input's cell drives one repeater, which placement puts among
-the input's loads in the spine. Hold delay cells on input paths stand
-behind the port cell (behind the repeater on the north inputs), never
-between the pin and it, and the net between each pin and its cell is
-dont-touch for every repair. The two unused address bits ``apb_paddr[1:0]``
-drive nothing and have no cell.
+their edge. The strip is an exclusive placement region that holds the port
+cells of the north pins, the two clock roots and four spare clusters
+(section 10.4), with its own taps and a pair of M6 supply straps. Its port
+cells are 0.324 um buffers in LVT, because the pins are densest at about
+eight a micron, where the port cells fill 84% of the strip, and each cell
+drives about 140 um of M7 down to the spine within the slew limit. Each
+north input's cell drives one repeater, which placement puts where the
+strip wire meets the spine: global placement leaves most repeaters over
+the north partitions, and legalization then takes them into the spine's
+top rows below their pins, up to 122 um from where global placement put
+them. Any cell that a repair adds behind a north port stands in the spine.
+Hold delay cells on input paths stand behind the port cell (behind the
+repeater on the north inputs), never between the pin and it, and the net
+between each pin and its cell is dont-touch for every repair. The two
+unused address bits ``apb_paddr[1:0]`` drive nothing and have no cell.
 
 The partition's port cells are placed with its logic. Section 7.4 gives
 their distances from the pins, measured the same way, with the pin loads
@@ -1274,15 +1298,14 @@ Each gate's inputs are tied to the level at which the kit's TT Liberty gives
 that gate the lower leakage (a NAND2 leaks 54 pW with both inputs low and
 101 pW with both high, a NOR2 31 pW with both high and 97 pW with both low).
 Every input is tied through a TIEHIx1 or TIELOx1 cell of the same cluster,
-never to a rail, with at most 18 inputs on one tie cell. That load is at
-most 20.4 fF with its wire on the partition's sign-off extraction. The kit's
+never to a rail, with at most 18 inputs on one tie cell, which with its
+wire loads the tie cell with about 20 fF. The kit's
 Liberty sets no capacitance or fanout limit on a tie output, and the
 constraints set no fanout limit. Every output is left open. With its inputs
 tied, no spare toggles in either mode, and a spare flop captures a constant
-low on every clock edge. On the workload of the release 1.2 trial build no
-spare gate switched, and the spares drew 0.063 mW of the partition's 78.5
-mW, nearly all of it at the spare flops' clock pins. The gates and tie cells
-are held with dont_touch, which also keeps each tie net whole against the
+low on every clock edge, so the spares draw power at the spare flops'
+clock pins and in leakage alone. The gates and tie cells are held with
+dont_touch, which also keeps each tie net whole against the
 router's repair, which would otherwise give every tied input a tie cell of
 its own.
 
@@ -1339,8 +1362,12 @@ top       32 um        1              1
 The copies are copies of the mix, in a cluster beside a control unit and in
 any other cluster. Every cell of a cluster is put at the cluster's point,
 and the legalizer then finds the spares their sites with every other cell
-locked, so no placed cell moves. In the release 1.2 trial build the cells of
-a cluster end within 2.4 um of its point.
+locked, so no placed cell moves. In release 1.2 (runs 79 and 80) the
+cells of a partition cluster end within 2.4 um of its point. At the top the
+four clusters in the north strip (section 7.6) stand among port cells that
+fill up to 84% of its rows, and one of them ends 23.6 um from its point.
+The strip's clusters carry no flop, so that no clock leaf has to reach
+the strip, and join its exclusive region.
 
 10.4.2 Clocking and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1351,12 +1378,12 @@ and a later metal change needs no clock edit. They are left free of
 dont_touch, because the tree builder stops on a sink under dont_touch. The
 spare flops therefore count in every clock figure of their level: the skew
 and latency that sign-off reports, and the mean clock arrival from which the
-port budgets count. In the release 1.2 trial build sign-off gave the
-partition a register skew of 39.5 ps and a port skew of 18.6 ps, and the top
-22.7 ps and 13.4 ps (56.7, 29.9, 20.8 and 12.4 ps in release 1.1). The spare
-flops' clock arrivals lie within the spread of the registers at both levels.
-The partition's clock tree has 577 cells against 504 in release 1.1, and 5
-of its leaf buffers drive spare flops alone.
+port budgets count. In release 1.2 sign-off gives the partition a register
+skew of 41.3 ps and a port skew of 19.7 ps (56.7 and 29.9 ps in release
+1.1). At SS the latest clock arrival of the partition is a spare flop's,
+about 4 ps after its latest functional register, so the partition view's
+``max_clock_tree_path`` is that spare flop's. Its effect on the register
+mean is under 0.1 ps.
 
 Spare flops are scan flops off the chains. Their scan inputs and scan
 enables are tied low, so they capture their tied D input in both modes and
@@ -1382,33 +1409,26 @@ decap cells and the spares.
 level (``6_final`` and ``15_fill``) with the farthest logic cell, and fails
 outside either limit. ``make spare-reach-bad`` removes from a scratch copy
 of the partition the cluster whose loss leaves a cell farthest from the
-others, and must see the check fail. The results of the release 1.2 trial
-build are given in the following table.
+others, and must see the check fail. The results of release 1.2 (runs 79
+and 80) are given in the following table.
 
 ============================== ================== ==================
 Figure                         Partition          Top's own
 ============================== ================== ==================
-clusters, control and others   7 + 22             6 + 20
-spare gates                    520                208
+clusters, control and others   7 + 22             6 + 24
+spare gates                    520                240
 spare flops                    65                 26
-tie cells                      94                 52
-spares                         679                286
-placed cells                   27,830             13,193
-share                          2.44%              2.17%
-farthest logic cell            34.9 um            33.9 um
+tie cells                      94                 60
+spares                         679                326
+placed cells                   27,577             12,720
+share                          2.46%              2.56%
+farthest logic cell            34.8 um            34.0 um
 ============================== ================== ==================
 
 The partition's farthest cell is ``clkbuf_sram_15``, the clock buffer that
 the clock tree stage puts beside an SRAM at the top of a channel, and the
-top's is the repair buffer ``rebuffer4087`` at the north side of the spine.
-
-The top's port cells do not yet stand at their pins. Once they do, the 509
-north-edge ports (``ins_*``, ``ins_done_*``, ``apb_*``, ``clk``,
-``apb_clk``, ``rst_n`` and ``apb_rst_n``) would be out of reach, because the
-strip above the north partitions holds no rows in this build, while every
-west and east pin is within 30 um of a spare. ``make spare-reach`` lists
-these ports and their present cells for the top. Once the strip has rows,
-the spare stage covers its pins like any others.
+top's is a logic cell at the north side of the spine. Every port cell of
+the top, in the north strip too, lies within reach.
 
 10.4.4 Metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~
