@@ -119,11 +119,14 @@ slew follow, from the hand-off set of release 1.2 (runs 79 and 80).
 Clock pin                 SS            FF
 ========================= ============= ==============
 ``mfc_partition`` ``clk`` 165 to 298 ps 99 to 169 ps
-``mfc_top`` ``clk``       @TOPCLK@
-``mfc_top`` ``apb_clk``   @TOPAPB@
+``mfc_top`` ``clk``       359 to 510 ps 216 to 298 ps
+``mfc_top`` ``apb_clk``   94 to 103 ps  62 to 69 ps
 ========================= ============= ==============
 
-Release 1.1 gave 173 to 323 ps and 100 to 181 ps at the partition's pin.
+Release 1.1 gave 173 to 323 ps and 100 to 181 ps at the partition's pin,
+375 to 545 ps and 220 to 308 ps at the top's ``clk`` and 75 to 83 ps and
+48 to 53 ps at its ``apb_clk``. The top's clock roots now stand beside
+their pins, 120 um from the spine, which adds their wire to ``apb_clk``.
 
 The port budgets of the Maipo-MFC Specification, section 8.1, count from
 the mean clock arrival at the port registers of each level.
