@@ -615,7 +615,7 @@ crosstalk:
 # read. Timing is left out, as the router's crosstalk terms come from the
 # routed wires and not from the file.
 XTALK_BAD_NET    := clknet_leaf_3_clk
-XTALK_BAD_FACTOR := 30
+XTALK_BAD_FACTOR := 300
 XTALK_BAD_DIR    := $(BAD_DIR)/crosstalk
 
 crosstalk-bad: THREADS := 4

@@ -1142,7 +1142,9 @@ synthesized and the routed netlist of each level without a timer. It sorts
 every instance by its cell and by the name that the layout steps give it,
 finds the clock tree by tracing back from the clock pins, and leaves fill,
 tap and decap cells out. The counts of the layouts of runs 34 and 38
-follow for release 1.0 and for release 1.1 (runs 42 and 49). Every build
+follow for release 1.0, release 1.1 (runs 42 and 49) and release 1.2
+(runs 79 and 80). The counts of release 1.2 hold its spares, 679 a
+partition and 326 at the top, among logic and flops. Every build
 changes them, and ``make cell-count`` prints them for the netlists in the
 build folder, with the time at which each was written.
 
@@ -1152,52 +1154,53 @@ build folder, with the time at which each was written.
 
    * - Kind
      - Partition, synthesis
-     - Partition, routed 1.0 / 1.1
+     - Partition, routed 1.0 / 1.1 / 1.2
      - Top's own, synthesis
-     - Top's own, routed 1.0 / 1.1
+     - Top's own, routed 1.0 / 1.1 / 1.2
    * - logic
      - 18,142
-     - 18,089 / 18,086
+     - 18,089 / 18,086 / 18,692
      - 4,456
-     - 4,448 / 4,514
+     - 4,448 / 4,514 / 5,218
    * - flops
      - 5,721
-     - 5,721 / 5,721
+     - 5,721 / 5,721 / 5,786
      - 2,685
-     - 2,685 / 2,685
+     - 2,685 / 2,685 / 2,711
    * - clock gates
      - 117
-     - 117 / 117
+     - 117 / 117 / 117
      - 4
-     - 4 / 4
+     - 4 / 4 / 4
    * - clock tree
      - 0
-     - 504 / 504
+     - 504 / 504 / 577
      - 0
-     - 194 / 202
+     - 194 / 202 / 233
    * - port buffers
      - 0
-     - 501 / 501
+     - 501 / 501 / 501
      - 0
-     - 499 / 938
+     - 499 / 938 / 1,021
    * - hold buffers
      - 0
-     - 4,919 / 528
+     - 4,919 / 528 / 506
      - 0
-     - 4,735 / 1,019
+     - 4,735 / 1,019 / 681
    * - repair buffers
      - 0
-     - 1,616 / 1,619
+     - 1,616 / 1,619 / 1,398
      - 0
-     - 8,532 / 3,235
+     - 8,532 / 3,235 / 2,852
    * - cells, total
      - 23,980
-     - 31,467 / 27,076
+     - 31,467 / 27,076 / 27,577
      - 7,145
-     - 21,097 / 12,597
+     - 21,097 / 12,597 / 12,720
 
-As placed, release 1.1 has 4 x 27,076 + 12,597 = 120,901 cells, against
-the estimate of 111,000 and 146,965 in release 1.0.
+As placed, release 1.2 has 4 x 27,577 + 12,720 = 123,028 cells, spares
+included, against the estimate of 111,000, 120,901 in release 1.1 and
+146,965 in release 1.0.
 
 A partition at synthesis is within 0.1% of its estimate, and layout adds
 about 3,100 cells to it, nearly all of them buffers. In release 1.0 it added
@@ -1236,6 +1239,12 @@ buffers, 881 lie on the paths from the ``lkp_key`` and ``ins_key`` ports
 into their registers, about one delay cell each, and 1,821 of its 3,235
 repair buffers on the key behind the request and broadcast registers. As
 placed, the top's own cells are within its estimate.
+
+Release 1.2 adds the spares and places the top's port cells at their pins
+(section 7.6). Each north input then drives a repeater as well, which the
+cell count puts among the logic. The top's hold buffers fall from 1,019 to
+681, because the port cells and repeaters of the north inputs now carry
+about 120 um of M7 each, whose delay the hold paths from those ports keep.
 
 10.2 Scan
 ---------

@@ -55,6 +55,11 @@ the same file, and the screen fails on both::
   crosstalk: FAIL mfc_partition bound SS clock: 1 nets over 0.35 of their capacitance
   crosstalk: FAIL .../broken.spef:376267: capacitance line not understood
 
+The figures of this record use that bound. An independent reading of the
+screen (Maipo-MFC Design Review, section 4.4, C7) then found lower margins
+in the kit's SLVT and NAND3 cells, and the bound became 0.30 for release
+1.2 (run record 019).
+
 2 Release 1.1
 =============
 
