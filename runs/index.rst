@@ -31,7 +31,8 @@ timed by the sign-off command's slack check alone, but for run 64, which
 was not timed, and their area was not taken.
 
 Runs 71 to 77 give the flow's slacks on its own routed extraction after
-the ECO, and run 78 is run 77 taken through the sign-off command. Their
+the ECO, and run 78 is run 77 taken through the sign-off command. Runs 79
+and 80 are release 1.2's ``make signoff`` run. Their
 overflow is that of the first global route, which the partition runs did
 not keep.
 
@@ -116,4 +117,6 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 76    partition   GDS                +63.2    0         +8.1     n/a       n/a     n/a         n/a      018-port-cells-clock-leads
 77    partition   GDS                +38.6    0         +8.1     n/a       n/a     n/a         27,109   018-port-cells-clock-leads
 78    partition   sign-off           +41.8    0         +5.9     n/a       0       n/a         27,109   018-port-cells-clock-leads
+79    partition   GDS                +66.0    0         +6.7     127       0       13,311      27,577   019-release-1-2
+80    top         GDS                +59.6    0         +6.6     17        0       1,897       12,720   019-release-1-2
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
