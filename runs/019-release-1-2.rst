@@ -124,8 +124,7 @@ record 017 were not repeated, and the miss stands on the pending list.
 
 The two builds of commit 9ee44dc gave the following checksums, equal at
 both levels, which ``designs/base_layers.sha256`` records from the build of
-runs 79 and 80::
- ``make base-layers-check`` passes on the second build.
+runs 79 and 80. ``make base-layers-check`` passes on the second build::
 
   693f00bf90037877db868d9a7f5bf4dcda0e08d73b182873d5596145ee9dc925  partition/6_final.def
   199f325d071903e260cdff2c14226ea8aae1b3ad0bd744beb02570226b733d68  partition/6_final.gds
