@@ -46,7 +46,9 @@ in both modes. The crosstalk screen fails at both levels and stands on the
 pending list (below). `make handoff` and `make handoff-check` pass on the
 same build, and a second build of the commit in another folder gave the
 same DEF and GDS checksums at both levels, which `make base-layers-check`
-compares with the record of the release run (run record 019). CI (`.ci/run`) passed on a clean clone of commit 4f5bd93, whose code and checks are those of the release but for the crosstalk screen's bad case, in 11 minutes with an empty HOME.
+compares with the record of the release run (run record 019). CI (`.ci/run`) passed on a clean clone of commit 67c5198, which differs
+from the release only in documents, the crosstalk screen's bad case and the
+base layers' record, in 9 minutes with an empty HOME.
 
 Release 1.0 is commit cd4b476 and release 1.1 commit 29fa7b3, and both stay
 buildable from their commits. The figures of the three releases compare as
