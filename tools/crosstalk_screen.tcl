@@ -164,6 +164,36 @@ if {"nets" in $parts} {
   close $sink
   if {$missing} { error "crosstalk: $tag $missing nets of the layout are unknown to the timer" }
 
+  # Routed length of each net by layer, from the centre lines of its
+  # segments. A segment's shape carries half its width beyond each end.
+  set sink [open $out/wires.tsv w]
+  puts $sink "net\tlayer\tlength_um"
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach dbnet [$block getNets] {
+    if {[$dbnet getSigType] in {POWER GROUND}} continue
+    set wire [$dbnet getWire]
+    if {$wire eq "NULL"} continue
+    set lengths [dict create]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} continue
+      set width  [expr {[$shape xMax] - [$shape xMin]}]
+      set height [expr {[$shape yMax] - [$shape yMin]}]
+      dict incr lengths [[$shape getTechLayer] getName] [expr {max($width, $height) - min($width, $height)}]
+    }
+    set sum 0
+    dict for {layer length} $lengths {
+      incr sum $length
+      puts $sink [join [list [$dbnet getName] $layer [format %.3f [expr {double($length) / $microns}]]] \t]
+    }
+    if {abs($sum - [$wire getLength]) > 1} {
+      error [format "crosstalk: %s net %s has %.3f um of segments against %.3f um of wire" $tag [$dbnet getName] \
+        [expr {double($sum) / $microns}] [expr {double([$wire getLength]) / $microns}]]
+    }
+  }
+  close $sink
+
   # Spacing of each non-default rule against the layer's own
   set sink [open $out/rules.tsv w]
   puts $sink "rule\tlayer\tspacing_um\tdefault_um"
@@ -231,6 +261,77 @@ foreach state {plain off on wires} {
 }
 close $summary
 
+# Pin, edge and arrival (ps) of every point of a path, and the arrival at
+# the clock pin that launches it. A path from an input port starts at the
+# port, whose arrival holds the delay of its driving cell.
+proc path_points {end side} {
+  set points {}
+  foreach point [$end points] {
+    lappend points [list [$point pin] [$point edge] [expr {[$point arrival] * 1e12}]]
+  }
+  set start [lindex $points 0 0]
+  set launch [lindex $points 0 2]
+  if {![sta::Pin_is_top_level_port $start]} {
+    set pins [[$end path] pins]
+    set index [lsearch -exact $pins $start]
+    set clock [lindex $pins [expr {$index + 1}]]
+    if {$index < 0 || $clock eq "" || ![get_property $clock is_clock]} {
+      error "crosstalk: no clock pin launches the path from [get_full_name $start]"
+    }
+    set launch [get_property $clock arrival_${side}_rise]
+  }
+  list $launch $points
+}
+
+# Capture clock arrival, setup or hold time and pessimism removal (ps)
+proc capture_figures {end} {
+  list [expr {[$end target_clk_arrival] * 1e12}] [expr {[$end margin] * 1e12}] [expr {[$end check_crpr] * 1e12}]
+}
+
+# The same path, pin by pin and edge by edge, in the current timing state
+proc path_again {points side} {
+  set through {}
+  foreach point [lrange $points 0 end-1] {
+    lassign $point pin edge
+    lappend through [expr {$edge eq "^" ? "-rise_through" : "-fall_through"}] $pin
+  }
+  lassign [lindex $points end] pin edge
+  set found [find_timing_paths -path_delay $side {*}$through [expr {$edge eq "^" ? "-rise_to" : "-fall_to"}] $pin \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $found] != 1} { error "crosstalk: path to [get_full_name $pin] not found again" }
+  set again [lindex $found 0]
+  set pins {}
+  foreach point $points { lappend pins [get_full_name [lindex $point 0]] [lindex $point 1] }
+  set found_pins {}
+  foreach point [$again points] { lappend found_pins [get_full_name [$point pin]] [$point edge] }
+  if {$pins ne $found_pins} { error "crosstalk: path to [get_full_name $pin] takes other pins with the terms off" }
+  list $again [path_points $again $side]
+}
+
+# Each stage runs from the input of a net's driver, or from the launching
+# clock pin, to the net's load on the path.
+proc stage_rows {item endpoint launch points} {
+  set rows {}
+  set previous $launch
+  foreach {driver load} $points {
+    if {$load eq ""} { error "crosstalk: path to $endpoint ends on a driver" }
+    set driver_pin [lindex $driver 0]
+    set load_pin [lindex $load 0]
+    set load_arrival [lindex $load 2]
+    set driving [expr {[sta::Pin_is_top_level_port $driver_pin] ? "input" : "output"}]
+    set loading [expr {[sta::Pin_is_top_level_port $load_pin] ? "output" : "input"}]
+    if {[get_property $driver_pin direction] ne $driving || [get_property $load_pin direction] ne $loading} {
+      error "crosstalk: path to $endpoint has no net from [get_full_name $driver_pin] to [get_full_name $load_pin]"
+    }
+    set net [get_nets -quiet -of_objects $driver_pin]
+    if {![llength $net]} { error "crosstalk: [get_full_name $driver_pin] drives no net" }
+    lappend rows [list $item $endpoint [get_full_name $net] [get_full_name $driver_pin] [get_full_name $load_pin] \
+      [format %.3f [expr {$load_arrival - $previous}]]]
+    set previous $load_arrival
+  }
+  return $rows
+}
+
 # Endpoints within the listing slack (ps) with the terms on, each with its
 # slack with them off, and the full paths of those that change most.
 set listed    [expr {[info exists ::env(XTALK_LIST_PS)] ? $::env(XTALK_LIST_PS) : 100}]
@@ -238,6 +339,11 @@ set paths     [expr {[info exists ::env(XTALK_PATHS)] ? $::env(XTALK_PATHS) : 5}
 set path_nets [dict create setup {} hold {}]
 set sink [open $out/endpoints.$corner.$mode.tsv w]
 puts $sink "check\tendpoint\tstartpoint\tslack_on_ps\tslack_off_ps"
+set failed [open $out/failing.$corner.$mode.tsv w]
+puts $failed [join {check endpoint startpoint slack_on_ps slack_off_ps launch_on_ps launch_off_ps arrival_on_ps arrival_off_ps
+  capture_on_ps capture_off_ps check_on_ps check_off_ps crpr_on_ps crpr_off_ps} \t]
+set stages [open $out/stages.$corner.$mode.tsv w]
+puts $stages "check\tendpoint\tnet\tdriver\tload\tstage_on_ps\tstage_off_ps"
 foreach {item side} {setup max hold min} {
   timing_state on
   set ends {}
@@ -246,7 +352,10 @@ foreach {item side} {setup max hold min} {
   }
 
   # Nets that the missing paths drive, for the fixes of the flow
+  set misses {}
   foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    lappend misses [list [get_full_name [$end endpoint]] [get_full_name [$end startpoint]] [expr {[$end slack] * 1e12}] \
+      [path_points $end $side] [capture_figures $end]]
     foreach point [$end points] {
       set pin [$point pin]
       if {[get_property $pin direction] ne "output" && ![sta::Pin_is_top_level_port $pin]} continue
@@ -269,6 +378,23 @@ foreach {item side} {setup max hold min} {
     lappend changes [list $pin [expr {$slack_off - $slack_on}] $slack_on]
   }
 
+  # Stage delays of each missing path with the terms on and off
+  foreach miss $misses {
+    lassign $miss endpoint start slack_on on capture_on
+    lassign $on launch_on points_on
+    lassign [path_again $points_on $side] again off
+    lassign $off launch_off points_off
+    set slack_off [expr {[$again slack] * 1e12}]
+    set figures [list $slack_on $slack_off $launch_on $launch_off [lindex $points_on end 2] [lindex $points_off end 2]]
+    foreach figure_on $capture_on figure_off [capture_figures $again] { lappend figures $figure_on $figure_off }
+    set fields [list $item $endpoint $start]
+    foreach figure $figures { lappend fields [format %.3f $figure] }
+    puts $failed [join $fields \t]
+    foreach row_on [stage_rows $item $endpoint $launch_on $points_on] row_off [stage_rows $item $endpoint $launch_off $points_off] {
+      puts $stages [join [concat $row_on [lindex $row_off end]] \t]
+    }
+  }
+
   # The paths that change most among those that miss, or among all listed
   # where none misses
   set missing {}
@@ -289,6 +415,8 @@ foreach {item side} {setup max hold min} {
   }
 }
 close $sink
+close $failed
+close $stages
 
 set sink [open $out/path_nets.$corner.$mode.tsv w]
 puts $sink "check\tnet\tpaths\tworst_ps"
