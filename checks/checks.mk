@@ -555,9 +555,9 @@ handoff-pin-loads-bad:
 
 # Each corner and mode is timed in a session of its own on the sign-off
 # extraction, with the router's crosstalk terms off and on. The net table
-# comes from the first mode of each corner. The bound is the coupling that a
-# quiet net's driver does not restore, as a share of the net's total
-# capacitance (specification, Crosstalk).
+# and the wire lengths by layer come from the first mode of each corner. The
+# bound is the coupling that a quiet net's driver does not restore, as a
+# share of the net's total capacitance (specification, Crosstalk).
 XTALK_DIR           := $(CHECKS)/crosstalk
 XTALK_LEVELS        ?= mfc_partition mfc_top
 XTALK_CORNERS       ?= SS FF
@@ -612,11 +612,14 @@ crosstalk:
 
 # The partition's SS extraction with one clock leaf's couplings scaled up
 # must fail the bound, and the same file with a broken line must fail to
-# read. Timing is left out, as the router's crosstalk terms come from the
-# routed wires and not from the file.
+# read. Timing is left out there, as the router's crosstalk terms come from
+# the routed wires and not from the file. The cause tables must fail on a
+# net whose wire lengths by layer miss a segment, and on a missing end
+# whose stages no longer add up to its arrival.
 XTALK_BAD_NET    := clknet_leaf_3_clk
 XTALK_BAD_FACTOR := 300
 XTALK_BAD_DIR    := $(BAD_DIR)/crosstalk
+XTALK_BAD_CAUSES := $(XTALK_BAD_DIR)/causes
 
 crosstalk-bad: THREADS := 4
 crosstalk-bad:
@@ -635,6 +638,22 @@ crosstalk-bad:
 	  python3 checks/crosstalk.py screen --level mfc_partition --dir $(XTALK_BAD_DIR) \
 	    --spef SS=$(XTALK_BAD_DIR)/broken.spef --modes "" --bound $(XTALK_BOUND),\
 	  FAIL.*broken.spef:[0-9]+:.capacitance.line.not.understood)
+	XTALK_LEVEL=mfc_partition XTALK_DB=$(XTALK_PARTITION_DB) XTALK_CORNER=SS XTALK_MODE=func \
+	  XTALK_SPEF=$(call xtalk_spef,mfc_partition,SS) XTALK_OUT=$(XTALK_BAD_CAUSES) XTALK_PARTS="timing nets" \
+	  $(call layout,$(CROSSTALK_SCREEN),$(XTALK_BAD_DIR)/causes.log)
+	rm -rf $(XTALK_BAD_CAUSES)_wires $(XTALK_BAD_CAUSES)_stages
+	cp -a $(XTALK_BAD_CAUSES) $(XTALK_BAD_CAUSES)_wires
+	sed -i '2d' $(XTALK_BAD_CAUSES)_wires/wires.tsv
+	$(call expect_failure,$(XTALK_BAD_DIR)/wires.log,\
+	  python3 checks/crosstalk.py screen --level mfc_partition --dir $(XTALK_BAD_CAUSES)_wires \
+	    --spef SS=$(call xtalk_spef,mfc_partition,SS) --modes func --bound $(XTALK_BOUND),\
+	  FAIL.*wires.tsv:.net.\S+.has.[0-9.]+.um.by.layer.against)
+	cp -a $(XTALK_BAD_CAUSES) $(XTALK_BAD_CAUSES)_stages
+	sed -i '3d' $(XTALK_BAD_CAUSES)_stages/stages.SS.func.tsv
+	$(call expect_failure,$(XTALK_BAD_DIR)/stages.log,\
+	  python3 checks/crosstalk.py screen --level mfc_partition --dir $(XTALK_BAD_CAUSES)_stages \
+	    --spef SS=$(call xtalk_spef,mfc_partition,SS) --modes func --bound $(XTALK_BOUND),\
+	  FAIL.*stages.SS.func.tsv:.stages.of.(setup|hold).end.\S+.add.up.to)
 
 # DC noise margins of the kit's small gates, from which the bound is chosen.
 # Each corner runs at its library's supply and temperature.

@@ -23,6 +23,14 @@ CLASSES = ["key broadcast", "answer return", "install", "configuration", "clock"
 NET_COLUMNS = ["net", "type", "rule", "length_um", "pin_ff", "wire_ff", "driver", "master", "drive_kohm",
                "slew_fast_ps", "slew_slow_ps"]
 ENDPOINT_COLUMNS = ["check", "endpoint", "startpoint", "slack_on_ps", "slack_off_ps"]
+WIRE_COLUMNS = ["net", "layer", "length_um"]
+FAILING_COLUMNS = ["check", "endpoint", "startpoint", "slack_on_ps", "slack_off_ps", "launch_on_ps", "launch_off_ps",
+                   "arrival_on_ps", "arrival_off_ps", "capture_on_ps", "capture_off_ps", "check_on_ps", "check_off_ps",
+                   "crpr_on_ps", "crpr_off_ps"]
+STAGE_COLUMNS = ["check", "endpoint", "net", "driver", "load", "stage_on_ps", "stage_off_ps"]
+CAUSE_COLUMNS = ["item", "corner", "mode", "check", "name", "class", "primary", "causes", "driver", "tau_ps",
+                 "restored", "aggressor", "aggressor_share", "aggressor_class", "same_bus", "layer", "layer_share",
+                 "length_um", "start", "end", "slack_on_ps", "slack_off_ps", "stage_net", "stage_on_ps", "stage_off_ps"]
 
 
 class ScreenError(Exception):
@@ -424,6 +432,259 @@ def net_figures(spef, nets, corner):
 
 
 # ----------------------------------------------------------------------------
+# Causes
+# ----------------------------------------------------------------------------
+
+# A net or end takes the first of its causes in this order as its primary
+# cause, from the fix that touches the fewest cells to the most general.
+CAUSES = ["hold padding", "port wire", "one neighbour", "driver strength", "layer"]
+NO_CAUSE = "none"
+WEAK_CELL = re.compile(r"x(1|2|p33|p5|p67)_")
+HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_MASTER = re.compile(r"^HB")
+FLOP_MASTER = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+MACRO_MASTER = re.compile(r"^(fakeram|fakeregfile)")
+PARTITION_MASTER = "mfc_partition"
+
+# Driver time constants (ps), about twice the median fastest edge of the
+# partition's nets at each corner
+DRIVE_TAU_PS = {"SS": 50.0, "FF": 25.0}
+
+# Shares of a net's coupling to one neighbour, and of its routed length on
+# its main layer
+NEIGHBOUR_SHARE = 0.5
+LAYER_SHARE = 0.5
+
+
+def read_wires(path, nets):
+    """Routed length of each net by layer, held to the net table's length."""
+    wires = defaultdict(dict)
+    for row in read_table(path, WIRE_COLUMNS):
+        net = unescape(row["net"])
+        if net not in nets:
+            raise ScreenError(f"{path}: net {net} is not in the net table")
+        wires[net][row["layer"]] = number(row["length_um"], f"{path} {net}")
+    for net, row in nets.items():
+        routed = sum(wires.get(net, {}).values())
+        if abs(routed - row["length_um"]) > 0.01 + 0.001 * len(wires.get(net, {})):
+            raise ScreenError(f"{path}: net {net} has {routed:.3f} um by layer against {row['length_um']:.2f} um")
+    return wires
+
+
+class Causes:
+    """Cause rules of one level, applied to a net at one corner."""
+
+    def __init__(self, netlist, classes, wires):
+        self.netlist = netlist
+        self.classes = classes
+        self.wires = wires
+        # A port's cells are the buffers, inverters and delay cells on its own
+        # net and those chained to them one load at a time, such as the
+        # repeater of each north input of the top.
+        self.input_cells = set()
+        self.output_cells = set()
+        for net, (kind, _, _, _) in netlist.driver.items():
+            if kind != "port":
+                continue
+            chain = [name for load_kind, name, _, master in netlist.loads.get(net, [])
+                     if load_kind == "inst" and BUFFER.match(master)]
+            while chain:
+                name = chain.pop()
+                self.input_cells.add(name)
+                loads = netlist.loads.get(netlist.inst_pins[name].get("Y"), [])
+                if len(loads) == 1 and loads[0][0] == "inst" and BUFFER.match(loads[0][3]) \
+                        and loads[0][1] not in self.input_cells:
+                    chain.append(loads[0][1])
+        for net, loads in netlist.loads.items():
+            if not any(load[0] == "port" for load in loads):
+                continue
+            kind, name, _, master = netlist.driver.get(net, ("-", None, None, "-"))
+            while kind == "inst" and BUFFER.match(master) and name not in self.output_cells:
+                self.output_cells.add(name)
+                upstream = netlist.inst_pins[name].get("A")
+                if upstream is None or len(netlist.loads.get(upstream, [])) != 1:
+                    break
+                kind, name, _, master = netlist.driver.get(upstream, ("-", None, None, "-"))
+        self.partitions = {name for name, master in netlist.master.items() if master == PARTITION_MASTER}
+
+    def bus(self, net):
+        name, pin, _ = self.netlist.root(net)
+        text = pin_text(name, pin)
+        return text, strip_indices(text)
+
+    def same_bus(self, net, other):
+        text, stem = self.bus(net)
+        other_text, other_stem = self.bus(other)
+        return text != other_text and stem == other_stem and text != "-"
+
+    def record(self, net, corner, nets, spef, figures):
+        if net not in nets or net not in figures:
+            raise ScreenError(f"net {net} has no figures at {corner}")
+        row = nets[net]
+        figure = figures[net]
+        driver = self.netlist.driver.get(net, ("-", "-", None, "-"))
+        loads = self.netlist.loads.get(net, [])
+        cells = ([driver] if driver[0] == "inst" else []) + [load for load in loads if load[0] == "inst"]
+        found = set()
+
+        if any(HOLD_NAME.match(name) or HOLD_MASTER.match(master) for _, name, _, master in cells):
+            found.add("hold padding")
+
+        if driver[0] == "port" or driver[1] in self.input_cells or driver[1] in self.partitions \
+                or any(load[0] == "port" or load[1] in self.output_cells or load[1] in self.partitions
+                       for load in loads):
+            found.add("port wire")
+
+        couplings = spef.coupling.get(net, {})
+        coupled = sum(couplings.values())
+        aggressor, aggressor_share = "-", 0.0
+        if coupled > 0:
+            aggressor = max(couplings, key=couplings.get)
+            aggressor_share = couplings[aggressor] / coupled
+            if aggressor_share > NEIGHBOUR_SHARE:
+                found.add("one neighbour")
+
+        tau = row["drive_kohm"] * figure["capacitance"]
+        if WEAK_CELL.search(row["master"]) or tau > DRIVE_TAU_PS[corner]:
+            found.add("driver strength")
+
+        lengths = self.wires.get(net, {})
+        routed = sum(lengths.values())
+        layer, layer_share = "-", 0.0
+        if routed > 0:
+            layer = max(lengths, key=lengths.get)
+            layer_share = lengths[layer] / routed
+            if layer_share > LAYER_SHARE:
+                found.add("layer")
+
+        causes = [cause for cause in CAUSES if cause in found]
+        return {
+            "net": net,
+            "class": self.classes[net],
+            "causes": causes,
+            "primary": causes[0] if causes else NO_CAUSE,
+            "driver": row["master"],
+            "weak_cell": bool(WEAK_CELL.search(row["master"])),
+            "tau": tau,
+            "restored": figure["glitch"],
+            "aggressor": aggressor,
+            "aggressor_share": aggressor_share,
+            "aggressor_class": self.classes.get(aggressor, "-"),
+            "same_bus": aggressor != "-" and self.same_bus(net, aggressor),
+            "layer": layer,
+            "layer_share": layer_share,
+            "length": routed,
+        }
+
+    def start_kind(self, start):
+        if "/" not in start:
+            return "scan input" if start.startswith("scan_in") else "input port"
+        inst, _ = start.rsplit("/", 1)
+        master = self.netlist.master.get(inst)
+        if master is None:
+            raise ScreenError(f"startpoint {start} is not in the netlist")
+        if FLOP_MASTER.match(master):
+            return "register"
+        if MACRO_MASTER.match(master):
+            return "SRAM or register file"
+        if master == PARTITION_MASTER:
+            return "partition pin"
+        raise ScreenError(f"startpoint {start} ({master}) is of no known kind")
+
+    def end_kind(self, end):
+        if "/" not in end:
+            return "output port"
+        inst, pin = end.rsplit("/", 1)
+        master = self.netlist.master.get(inst)
+        if master is None:
+            raise ScreenError(f"endpoint {end} is not in the netlist")
+        if FLOP_MASTER.match(master) and pin in ("D", "SI", "SE"):
+            return f"register {pin}"
+        if MACRO_MASTER.match(master):
+            return "SRAM or register file"
+        if master == PARTITION_MASTER:
+            return "partition pin"
+        if GATE.match(master):
+            return "clock gate"
+        raise ScreenError(f"endpoint {end} ({master}) is of no known kind")
+
+
+def failing_ends(directory, corner, mode, summary, causes, nets, spef, figures):
+    """Ends that miss with the terms on, each with the net whose stage delay
+    the terms harm most."""
+    path = directory / f"failing.{corner}.{mode}.tsv"
+    ends = {}
+    for row in read_table(path, FAILING_COLUMNS):
+        where = f"{path} {row['check']} {row['endpoint']}"
+        if row["check"] not in CHECKS:
+            raise ScreenError(f"{where}: unknown check")
+        key = (row["check"], unescape(row["endpoint"]))
+        if key in ends:
+            raise ScreenError(f"{where}: listed twice")
+        values = {column: number(row[column], where) for column in FAILING_COLUMNS[3:]}
+        if values["slack_on_ps"] >= 0:
+            raise ScreenError(f"{where}: slack {row['slack_on_ps']} ps does not miss")
+        ends[key] = dict(values, start=unescape(row["startpoint"]), stages=[])
+
+    listed = {}
+    for row in read_table(directory / f"endpoints.{corner}.{mode}.tsv", ENDPOINT_COLUMNS):
+        listed[(row["check"], unescape(row["endpoint"]))] = row
+    for check in CHECKS:
+        count = sum(1 for item, _ in ends if item == check)
+        expected = int(summary[f"{check}_on_failing"])
+        if count != expected:
+            raise ScreenError(f"{path}: {count} {check} ends, the timing summary gives {expected}")
+    for (check, endpoint), end in ends.items():
+        row = listed.get((check, endpoint))
+        if row is None or unescape(row["startpoint"]) != end["start"] \
+                or abs(number(row["slack_on_ps"], endpoint) - end["slack_on_ps"]) > 0.002:
+            raise ScreenError(f"{path}: {check} end {endpoint} differs from endpoints.{corner}.{mode}.tsv")
+
+    path = directory / f"stages.{corner}.{mode}.tsv"
+    for row in read_table(path, STAGE_COLUMNS):
+        where = f"{path} {row['check']} {row['endpoint']} {row['net']}"
+        key = (row["check"], unescape(row["endpoint"]))
+        if key not in ends:
+            raise ScreenError(f"{where}: end not in failing.{corner}.{mode}.tsv")
+        ends[key]["stages"].append((unescape(row["net"]), number(row["stage_on_ps"], where),
+                                    number(row["stage_off_ps"], where)))
+
+    records = []
+    for (check, endpoint), end in ends.items():
+        stages = end["stages"]
+        if not stages:
+            raise ScreenError(f"{path}: no stages of {check} end {endpoint}")
+        for state in ("on", "off"):
+            total = end[f"launch_{state}_ps"] + sum(stage[1 if state == "on" else 2] for stage in stages)
+            if abs(total - end[f"arrival_{state}_ps"]) > 0.01 + 0.001 * len(stages):
+                raise ScreenError(f"{path}: stages of {check} end {endpoint} add up to {total:.3f} ps with the terms "
+                                  f"{state}, against an arrival of {end[f'arrival_{state}_ps']:.3f} ps")
+
+        # A late stage hurts setup and an early one hurts hold, and the
+        # parts of the slack's change add up to the whole.
+        sign = 1.0 if check == "setup" else -1.0
+        parts = {
+            "stages": sign * sum(stage[1] - stage[2] for stage in stages),
+            "launch": sign * (end["launch_on_ps"] - end["launch_off_ps"]),
+            "capture": -sign * (end["capture_on_ps"] - end["capture_off_ps"]),
+            "check": end["check_on_ps"] - end["check_off_ps"],
+            "crpr": end["crpr_off_ps"] - end["crpr_on_ps"],
+        }
+        change = end["slack_off_ps"] - end["slack_on_ps"]
+        if abs(sum(parts.values()) - change) > 0.02 + 0.001 * len(stages):
+            raise ScreenError(f"{path}: the parts of the change of {check} end {endpoint} add up to "
+                              f"{sum(parts.values()):.3f} ps against {change:.3f} ps")
+        net, stage_on, stage_off = max(stages, key=lambda stage: sign * (stage[1] - stage[2]))
+        record = causes.record(net, corner, nets, spef, figures)
+        records.append(dict(record, corner=corner, mode=mode, check=check, endpoint=endpoint,
+                            start=causes.start_kind(end["start"]), end=causes.end_kind(endpoint),
+                            slack_on=end["slack_on_ps"], slack_off=end["slack_off_ps"],
+                            stage_on=stage_on, stage_off=stage_off,
+                            parts=parts, change=change))
+    return records
+
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -678,6 +939,141 @@ def timing_report(level, directory, corners, modes, signoff, count):
     return lines, verdicts
 
 
+def cause_report(level, directory, net_records, end_records, level_records, bound):
+    """Tables of the causes of the nets over the bound and of the ends that
+    miss, and every record in causes.tsv."""
+    lines = []
+    notes = []
+    corners = list(net_records)
+    labels = CAUSES + [NO_CAUSE]
+
+    def counts(records):
+        found = Counter()
+        primary = Counter()
+        for record in records:
+            found.update(record["causes"] or [NO_CAUSE])
+            primary[record["primary"]] += 1
+        if sum(primary.values()) != len(records):
+            raise ScreenError(f"{level}: primary causes add up to {sum(primary.values())} of {len(records)}")
+        return found, primary
+
+    rows = {label: [label] for label in labels + ["all"]}
+    header = ["cause"]
+    for corner in corners:
+        found, primary = counts(net_records[corner])
+        level_found, _ = counts(level_records[corner])
+        header += [f"{corner} any", "primary", f"all nets {corner}"]
+        for label in labels:
+            rows[label] += [found[label], primary[label], level_found[label]]
+        rows["all"] += [len(net_records[corner]), len(net_records[corner]), len(level_records[corner])]
+        notes.append(f"{level} causes {corner}, {len(net_records[corner])} nets over the bound, primary: "
+                     + ", ".join(f"{label} {primary[label]}" for label in labels))
+    lines.append(table(f"Causes of the nets of {level} over the bound, any and primary (causes.tsv), "
+                       f"beside the same causes among all nets of the level", header, list(rows.values())))
+
+    weak = []
+    for corner in corners:
+        drivers = [record for record in net_records[corner] if "driver strength" in record["causes"]]
+        cells = sum(1 for record in drivers if record["weak_cell"])
+        weak.append(f"{cells} of {len(drivers)} at {corner} have an x1, x2 or smaller cell, the others a time "
+                    f"constant over {DRIVE_TAU_PS[corner]:.0f} ps alone")
+    lines.append("Of the nets over the bound with the driver cause, " + ", and ".join(weak) + ".\n")
+
+    all_nets = level_records[corners[0]]
+    layers = sorted({record["layer"] for record in all_nets})
+    rows = []
+    for layer in layers:
+        row = [layer]
+        for corner in corners:
+            members = [record for record in net_records[corner] if record["layer"] == layer]
+            row += [len(members), f"{percentile([record['layer_share'] for record in members], 0.5):.2f}",
+                    f"{percentile([record['length'] for record in members], 0.5):.0f}"]
+        members = [record for record in all_nets if record["layer"] == layer]
+        row += [len(members), f"{percentile([record['length'] for record in members], 0.5):.0f}"]
+        rows.append(row)
+    header = ["main layer"]
+    for corner in corners:
+        header += [f"{corner} nets", "share p50", "length p50 um"]
+    header += ["all nets", "length p50 um"]
+    lines.append(table(f"Main layer of the nets of {level} over the bound, with its share of their routed length, "
+                       f"beside all nets of the level", header, rows))
+
+    rows = []
+    for label in CLASSES + ["-"]:
+        row = [label]
+        for corner in corners:
+            members = [record for record in net_records[corner]
+                       if "one neighbour" in record["causes"] and record["aggressor_class"] == label]
+            row += [len(members), sum(1 for record in members if record["same_bus"])]
+        if any(row[1:]):
+            rows.append(row)
+    header = ["aggressor class"]
+    for corner in corners:
+        header += [f"{corner} nets", "same bus"]
+    lines.append(table(f"Nets of {level} over the bound with more than {NEIGHBOUR_SHARE:.0%} of their coupling "
+                       f"to one neighbour, by the neighbour's class", header, rows))
+
+    sets = sorted({(record["corner"], record["mode"], record["check"]) for record in end_records},
+                  key=lambda item: (item[1] != "func", item[1], item[2] != "setup", item[0] != "SS"))
+    if sets:
+        header = ["cause of the stage"]
+        rows = {label: [label] for label in labels + ["all"]}
+        kinds = defaultdict(Counter)
+        shares = []
+        for corner, mode, check in sets:
+            members = [record for record in end_records
+                       if (record["corner"], record["mode"], record["check"]) == (corner, mode, check)]
+            found, primary = counts(members)
+            header += [f"{corner} {mode} {check}", "primary"]
+            for label in labels:
+                rows[label] += [found[label], primary[label]]
+            rows["all"] += [len(members), len(members)]
+            for record in members:
+                kinds[f"start: {record['start']}"][(corner, mode, check)] += 1
+                kinds[f"end: {record['end']}"][(corner, mode, check)] += 1
+            worst = max(members, key=lambda record: record["stage_on"] - record["stage_off"]
+                        if check == "setup" else record["stage_off"] - record["stage_on"])
+            notes.append(f"{level} causes {corner} {mode} {check}, {len(members)} ends, primary: "
+                         + ", ".join(f"{label} {primary[label]}" for label in labels))
+            total = sum(record["change"] for record in members)
+            over = sum(1 for record in members if record["restored"] > bound)
+            parts = {part: sum(record["parts"][part] for record in members) for part in members[0]["parts"]}
+            shares.append(f"{corner} {mode} {check}: of the {total:.0f} ps that the terms take from the "
+                          f"{len(members)} ends, the stages of the data paths carry {parts['stages']:.0f} ps, the "
+                          f"launch clock {parts['launch']:.0f} ps, the capture clock {parts['capture']:.0f} ps, the "
+                          f"setup or hold times of the ends {parts['check']:.0f} ps and pessimism removal "
+                          f"{parts['crpr']:.0f} ps. The net whose stage changes most is over the bound on "
+                          f"{over} of the ends. The largest stage change is "
+                          f"{abs(worst['stage_on'] - worst['stage_off']):.1f} ps on {worst['net']} "
+                          f"({worst['driver']}, {worst['primary']}) to {worst['endpoint']}.\n")
+        lines.append(table(f"Causes of the ends of {level} that miss with the crosstalk terms, by the net whose stage "
+                           f"delay the terms change most on the path", header, list(rows.values())))
+        lines += shares
+        header = ["kind"] + [f"{corner} {mode} {check}" for corner, mode, check in sets]
+        lines.append(table(f"Start and end of the ends of {level} that miss with the crosstalk terms", header,
+                           [[kind] + [kinds[kind][item] for item in sets] for kind in sorted(kinds)]))
+
+    with (directory / "causes.tsv").open("w") as sink:
+        sink.write("\t".join(CAUSE_COLUMNS) + "\n")
+        rows = [("net", corner, "-", "-", record["net"], record, None) for corner in corners
+                for record in net_records[corner]]
+        rows += [("end", record["corner"], record["mode"], record["check"], record["endpoint"], record, record)
+                 for record in end_records]
+        for item, corner, mode, check, name, record, end in rows:
+            fields = [item, corner, mode, check, name, record["class"], record["primary"],
+                      ", ".join(record["causes"]) or NO_CAUSE, record["driver"], f"{record['tau']:.1f}",
+                      f"{record['restored']:.3f}", record["aggressor"], f"{record['aggressor_share']:.3f}",
+                      record["aggressor_class"], "yes" if record["same_bus"] else "no", record["layer"],
+                      f"{record['layer_share']:.3f}", f"{record['length']:.2f}"]
+            if end is None:
+                fields += ["-"] * 7
+            else:
+                fields += [end["start"], end["end"], f"{end['slack_on']:.3f}", f"{end['slack_off']:.3f}",
+                           end["net"], f"{end['stage_on']:.3f}", f"{end['stage_off']:.3f}"]
+            sink.write("\t".join(fields) + "\n")
+    return lines, notes
+
+
 def run_screen(arguments):
     directory = arguments.dir
     modes = arguments.modes.split()
@@ -695,12 +1091,17 @@ def run_screen(arguments):
     verdicts = []
     flagged = set()
     classes = None
+    causes = None
+    net_records = {}
+    level_records = {}
+    end_records = []
     for corner in corners:
         nets = load_nets(directory / f"nets.{corner}.tsv")
         spef = spefs[corner]
         if classes is None:
             netlist = Netlist(spef)
             classes = classify(arguments.level, netlist, nets)
+            causes = Causes(netlist, classes, read_wires(directory / "wires.tsv", nets))
 
             # Every clock net above the registers is routed at double spacing.
             rules = spaced_rules(directory / "rules.tsv", SIGNAL_LAYERS[arguments.level])
@@ -729,12 +1130,25 @@ def run_screen(arguments):
             report.append("Nets over the bound that carry a non-default rule: " +
                           ", ".join(f"{count} with {rule}" for rule, count in sorted(rules.items())) + "\n")
 
+        # Causes of the nets over the bound, and of the ends that miss
+        level_records[corner] = [causes.record(net, corner, nets, spef, figures) for net in figures]
+        by_net = {record["net"]: record for record in level_records[corner]}
+        net_records[corner] = [by_net[net] for net in over]
+        for mode in modes:
+            end_records += failing_ends(directory, corner, mode, read_summary(directory / f"summary.{corner}.{mode}.tsv"),
+                                        causes, nets, spef, figures)
+
     if modes:
         lines, found = timing_report(arguments.level, directory, corners, modes, signoff, arguments.listed)
         report += lines
         verdicts += found
     else:
         print(f"crosstalk: NOTE {arguments.level} timing not screened in this run")
+
+    lines, notes = cause_report(arguments.level, directory, net_records, end_records, level_records, arguments.bound)
+    report += lines
+    for note in notes:
+        print(f"crosstalk: NOTE {note}")
 
     (directory / "flagged.txt").write_text("".join(f"{net}\n" for net in sorted(flagged)))
     (directory / "report.txt").write_text("\n".join(report))

@@ -1004,6 +1004,47 @@ above the registers (``flow/crosstalk_rules.tcl``). Leaf nets at the
 registers keep the default spacing. The screen fails on a clock net above
 the registers without a rule that doubles every layer's spacing.
 
+Causes. So that a fix can be sized before it is chosen, the screen also
+counts the nets over the bound, and the ends that miss with the crosstalk
+terms, by cause (``causes.tsv`` of each level). The causes change no
+verdict. A net may have several causes, and its primary cause is the first
+of them in the following table, or none. An end takes the causes of the
+net on its path whose stage delay the terms change most, where a stage runs
+from the input of the net's driver, or from the launching clock pin, to the
+net's load on the path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cause
+     - Rule
+   * - hold padding
+     - the net is driven by or drives a hold delay cell (``HB*``) or a hold
+       buffer of the repairs (``hold<N>``)
+   * - port wire
+     - the net is driven by an input port or one of its cells, or drives an
+       output port or one of its cells, or at the top meets a partition pin.
+       A port's cells are the buffers, inverters and delay cells on its own
+       net and those chained to them one load at a time, such as the
+       repeater of each north input of the top.
+   * - one neighbour
+     - one neighbour takes more than half of the net's coupling
+   * - driver strength
+     - the driver is an x1, x2, xp33, xp5 or xp67 cell, or R x C exceeds
+       50 ps at SS or 25 ps at FF
+   * - layer
+     - more than half of the net's routed length lies on one layer
+
+The time constants of the driver rule are about twice the median fastest
+edge of the partition's nets (26 ps at SS, 14 ps at FF). A driver that slow
+leaves 65 to 78% of the charge that a median edge of either level couples
+in, so a coupling share of 0.39 to 0.46 alone puts its net over the bound.
+For the one neighbour the screen also gives the neighbour's class and
+whether both nets are bits of one bus (their first drivers behind buffers
+differ only in bit indices). Each end is further given by the kind of its
+start and end point.
+
 9 Power Grid and IR Drop
 ========================
 

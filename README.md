@@ -119,7 +119,10 @@ follows.
   the top's hold. The clock nets above the registers get double spacing
   and pass the screen's clock rule. The key broadcast needs shielding or a
   split of the broadcast registers by pair of partitions, which changes the
-  architecture. The miss stands on the pending list (`tb/pending`).
+  architecture. Counted by cause, nearly every net over the bound and every
+  setup miss has a weak driver on a long wire, and the top's hold misses
+  lie on hold padding and port wires (run record 020). The miss stands on
+  the pending list (`tb/pending`).
 - The SRAM and register file leads are chosen on placed wires against a
   register mean that moves while they are chosen, and routing moves each by
   up to 25 ps, so the windows are wide (Maipo-MFC Design Review, section
@@ -189,7 +192,7 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make final-partition`, `make route-top` | the partition, then the top on the partition's views, to routed database and GDS |
 | `make check-targets scan-shift four-state flat-timing` | the project's checks of what sign-off does not measure (`make signoff` also runs port-cells, macro-clocks, spare-reach and crosstalk) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session, with each GDS held to its checksum in the manifest and in the build |
-| `make crosstalk` | crosstalk delay and glitch of both routed levels on their sign-off extraction, by the rules of specification section 8.4 |
+| `make crosstalk` | crosstalk delay and glitch of both routed levels on their sign-off extraction, by the rules of specification section 8.4, with the nets and ends that fail counted by cause |
 | `make noise-margin` | DC noise margins of the kit's small gates at SS and FF, from which the crosstalk bound is chosen |
 | `make base-netlist-check` | both levels synthesized afresh at 4 threads and compared with the netlist checksums of `designs/base_netlists.sha256` |
 | `make base-layers-check` | the routed DEF and GDS of both levels compared with the release's checksums in `designs/base_layers.sha256` |
