@@ -28,12 +28,21 @@ if {$layout_level eq "top"} {
 # the noise cures, which grew port delays by up to 27% and padded 660 more
 # hold cells into the partition in a first trial, so those are held off.
 # Every other stage takes the aim off again, because the database keeps it
-# and the final layout and its views must time as sign-off does.
-if {[info exists ::crosstalk_repair] && $::crosstalk_repair} {
-  if {$layout_stage in $::crosstalk_repair_stages} {
-    set_signoff_aim -share 1 -early 1 -stacks 0 -pins 0 -coupling 2
-    set_signoff_parts -layout 0 -tight_blocks 0 -timecheck_fences 0 -noise_cures 0
-  } else {
-    set_signoff_aim -off
+# and the final layout and its views must time as sign-off does. A stage
+# calls crosstalk_terms off for a repair on sign-off's own timing, and on to
+# return, both doing nothing where crosstalk repair is not asked for.
+proc crosstalk_terms {state} {
+  if {![info exists ::crosstalk_repair] || !$::crosstalk_repair} return
+  switch -- $state {
+    on {
+      set_signoff_aim -share 1 -early 1 -stacks 0 -pins 0 -coupling 2
+      set_signoff_parts -layout 0 -tight_blocks 0 -timecheck_fences 0 -noise_cures 0
+    }
+    off { set_signoff_aim -off }
+    default { error "layout settings: crosstalk terms $state is not on or off" }
   }
+}
+
+if {[info exists ::crosstalk_repair] && $::crosstalk_repair} {
+  crosstalk_terms [expr {$layout_stage in $::crosstalk_repair_stages ? "on" : "off"}]
 }
