@@ -103,7 +103,7 @@ $(PARTITION_DIR)/3_2_stitch.odb:    $(PARTITION_DIR)/3_1_global.odb
 $(PARTITION_DIR)/3_3_detailed.odb:  $(PARTITION_DIR)/3_2_stitch.odb
 $(PARTITION_DIR)/3_4_spares.odb:    $(PARTITION_DIR)/3_3_detailed.odb flow/spare_cells.tcl
 $(PARTITION_DIR)/4_1_cts.odb:            $(PARTITION_DIR)/3_4_spares.odb
-$(PARTITION_DIR)/5_1_global_route.odb:   $(PARTITION_DIR)/4_1_cts.odb
+$(PARTITION_DIR)/5_1_global_route.odb:   $(PARTITION_DIR)/4_1_cts.odb flow/crosstalk_rules.tcl flow/drive_floor.tcl
 $(PARTITION_DIR)/5_2_detailed_route.odb: $(PARTITION_DIR)/5_1_global_route.odb
 $(PARTITION_DIR)/5_3_eco.odb:            $(PARTITION_DIR)/5_2_detailed_route.odb
 $(PARTITION_DIR)/6_final.odb:            $(PARTITION_DIR)/5_3_eco.odb

@@ -3,8 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # The route stage of each level sources this before its first global route,
-# with crosstalk_clocks set to none, trunk or all and crosstalk_nets naming a
-# file of nets, one a line, or empty. Trunk nets are the clock nets that
+# with crosstalk_clocks set to none, trunk or all, crosstalk_nets naming a
+# file of nets, one a line, or empty, and crosstalk_block_pins listing
+# patterns of hardened-block pins whose nets, and the buffer chains back to
+# their first driver, are spaced as well, and crosstalk_ports patterns of
+# ports whose nets, and the nets of the first crosstalk_port_depth buffers,
+# inverters or delay cells behind them, take crosstalk_port_spacing times
+# each layer's spacing (empty lists for none). Trunk nets are the clock nets that
 # drive no register, SRAM or register file clock pin. Nets that already
 # carry a rule keep it, which the tree builder gives to the upper half of
 # the ungated tree.
@@ -20,6 +25,14 @@ proc double_space {name} {
     create_ndr -name double_spacing -spacing *2
   }
   assign_ndr -ndr double_spacing -net $name
+}
+
+proc port_space {name} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule port_spacing] eq "NULL"} {
+    create_ndr -name port_spacing -spacing *$::crosstalk_port_spacing
+  }
+  assign_ndr -ndr port_spacing -net $name
 }
 
 proc is_clock_sink {iterm} {
@@ -71,4 +84,86 @@ if {$crosstalk_nets ne ""} {
   }
   close $source
   puts "crosstalk rules: $listed listed nets double spaced, $absent listed nets not in this layout"
+}
+
+# Nets into listed block pins, back through buffers and inverters to the
+# register or gate that starts them
+set chained 0
+if {[info exists crosstalk_block_pins] && [llength $crosstalk_block_pins]} {
+  set seen [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      set listed 0
+      foreach pattern $crosstalk_block_pins {
+        if {[string match $pattern $name]} { set listed 1 }
+      }
+      if {!$listed || ![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { lappend queue $net }
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set name [$net getName]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    if {[$net getSigType] ne "SIGNAL"} continue
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      double_space $name
+      incr chained
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+      }
+    }
+  }
+  puts "crosstalk rules: $chained nets into block pins $crosstalk_block_pins double spaced"
+}
+
+# Nets of listed ports, through their buffers, inverters and delay cells
+set ported 0
+if {[info exists crosstalk_ports] && [llength $crosstalk_ports]} {
+  set seen [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set listed 0
+    foreach pattern $crosstalk_ports {
+      if {[string match $pattern [$bterm getName]]} { set listed 1 }
+    }
+    if {$listed && [$bterm getNet] ne "NULL"} { lappend queue [list [$bterm getNet] [$bterm getIoType] 0] }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net direction depth
+    set name [$net getName]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    if {[$net getSigType] ne "SIGNAL"} continue
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      port_space $name
+      incr ported
+    }
+    if {$depth >= $crosstalk_port_depth} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend queue [list [$pin getNet] $direction [expr {$depth + 1}]] }
+        }
+      } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend queue [list [$pin getNet] $direction [expr {$depth + 1}]] }
+        }
+      }
+    }
+  }
+  puts "crosstalk rules: $ported nets of ports $crosstalk_ports at $crosstalk_port_spacing times the spacing"
 }

@@ -35,7 +35,10 @@ if {$setup < 0 || $hold < $hold_margin_routed} {
   global_route -start_incremental
   repair_timing -setup
   unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $crosstalk_hold_margin -max_buffer_percent $hold_buffer_share {*}$hold_repair_options
+  crosstalk_terms off
   repair_timing -hold -hold_margin $hold_margin_routed -max_buffer_percent $hold_buffer_share {*}$hold_repair_options
+  crosstalk_terms on
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

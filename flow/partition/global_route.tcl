@@ -26,8 +26,11 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup
+source flow/drive_floor.tcl
 unset_dont_use $hold_cells
+crosstalk_terms off
 repair_timing -hold -hold_margin $hold_margin_placed -max_buffer_percent $hold_buffer_share {*}$hold_repair_options
+crosstalk_terms on
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -159,6 +159,11 @@ set macro_lead_window(SS)   {30 120}
 set hold_margin_placed 0
 set hold_margin_routed 8
 
+# With the crosstalk terms on, the routed repair pads only to a small
+# margin, and a second pass on sign-off's own timing pads to the routed
+# margin. The routed margin on the terms would pay for crosstalk twice.
+set crosstalk_hold_margin 4
+
 # Hold repair may use the HB delay cells, which the dont-use list bars with
 # every other xp cell. With plain buffers alone it took twice as many cells
 # (about 11,000) and stopped at its buffer limit after the clock tree.
@@ -174,15 +179,28 @@ set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t
 
 # Double spacing against crosstalk (flow/crosstalk_rules.tcl): trunk gives
 # it to the clock nets above the registers, as the specification asks, all
-# to every clock net and none to no net. A file of nets from a crosstalk
-# screen may be named for the same spacing. The repairs against crosstalk
-# delay of the route stages stay off (run record 017). These are settings
-# of the committed flow, never of the environment, so that a build depends
-# on its files alone.
-set crosstalk_clocks  trunk
-set crosstalk_nets    ""
-set crosstalk_repair  0
+# to every clock net and none to no net. Files of nets, block pins and ports
+# may be named for more spacing, and the partition names none. The route
+# stages repair with the router's crosstalk terms on (run record 021).
+# These are settings of the committed flow, never of the environment, so
+# that a build depends on its files alone.
+set crosstalk_clocks       trunk
+set crosstalk_nets         ""
+set crosstalk_block_pins   {}
+set crosstalk_ports        {}
+set crosstalk_port_depth   0
+set crosstalk_port_spacing 2
+set crosstalk_repair       1
 set crosstalk_repair_stages {4_1_cts 5_1_global_route 5_2_detailed_route}
+
+# Drive floor (flow/drive_floor.tcl): nets whose pins span more than the
+# length, in um, or whose load is above the load, in fF, are driven by a
+# cell of at most the resistance, in kohm at SS (the kit's x2 cells), or
+# get the buffer at their driver.
+set drive_floor_length     30
+set drive_floor_load       10
+set drive_floor_resistance 7.5
+set drive_floor_buffer     BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Libraries and databases

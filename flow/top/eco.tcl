@@ -56,8 +56,12 @@ if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} 
   if {$mode eq "func"} {
     repair_timing -setup
 
-    # Shift paths are padded with the functional ones, as after the tree.
+    # Shift paths are padded with the functional ones, as after the tree,
+    # first to a small margin with the crosstalk terms, then to the routed
+    # margins on sign-off's own timing.
     unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $crosstalk_hold_margin {*}$hold_repair_options
+    crosstalk_terms off
     repair_timing -hold -hold_margin $hold_margin_routed {*}$hold_repair_options
     read_constraints
 
@@ -69,6 +73,7 @@ if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} 
     repair_timing -hold -hold_margin $port_hold_margin {*}$hold_repair_options
     unset_path_exceptions -hold -from [all_registers -clock_pins]
     read_constraints
+    crosstalk_terms on
   } else {
     # Only the scan paths and the resets' first synchronizer stages are padded
     # here, which the functional constraints leave without a hold check. The
@@ -82,7 +87,10 @@ if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} 
       lappend data_pins [get_pins "[$inst getName]/D"]
     }
     set_false_path -hold -to $data_pins
+    repair_timing -hold -hold_margin $crosstalk_hold_margin {*}$hold_repair_options
+    crosstalk_terms off
     repair_timing -hold -hold_margin $hold_margin_routed {*}$hold_repair_options
+    crosstalk_terms on
     unset_path_exceptions -hold -to $data_pins
   }
 

@@ -49,12 +49,28 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 
-# Double spacing against crosstalk (flow/crosstalk_rules.tcl) and repairs
-# against crosstalk delay, as at the partition, fixed in the flow
-set crosstalk_clocks trunk
-set crosstalk_nets   ""
-set crosstalk_repair 0
+# Spacing against crosstalk (flow/crosstalk_rules.tcl): double spacing on
+# the clock trunk and on the key broadcast into the partitions' cmd_ pins,
+# four times the spacing on the install and APB inputs from their pins
+# through their port cells, and repairs with the router's crosstalk terms
+# on, as at the partition (run record 021)
+set crosstalk_clocks       trunk
+set crosstalk_nets         ""
+set crosstalk_block_pins   {cmd_*}
+set crosstalk_ports        {ins_* apb_*}
+set crosstalk_port_depth   1
+set crosstalk_port_spacing 4
+set crosstalk_repair       1
 set crosstalk_repair_stages {10_clock 11_route_global 12_route_detail 13_eco}
+
+# Drive floor (flow/drive_floor.tcl): nets whose pins span more than the
+# length, in um, or whose load is above the load, in fF, are driven by a
+# cell of at most the resistance, in kohm at SS (the kit's x2 cells), or
+# get the buffer at their driver.
+set drive_floor_length     30
+set drive_floor_load       10
+set drive_floor_resistance 7.5
+set drive_floor_buffer     BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Hold margins, in ps
@@ -65,9 +81,10 @@ set crosstalk_repair_stages {10_clock 11_route_global 12_route_detail 13_eco}
 # the flow's extraction against sign-off's, as at the partition. Paths from
 # input ports read up to 11.8 ps less hold at SS in sign-off than in the
 # flow on the 1.0 layout (5.6 ps at FF), and get a wider margin (eco.tcl).
-set hold_margin_placed 0
-set hold_margin_routed 6
-set port_hold_margin   12
+set hold_margin_placed    0
+set hold_margin_routed    6
+set port_hold_margin      12
+set crosstalk_hold_margin 4
 
 # Hold repair may use the HB delay cells, which the dont-use list bars with
 # every other xp cell. With plain buffers alone the top took 4,735 hold

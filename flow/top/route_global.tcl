@@ -31,6 +31,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 read_constraints
 repair_timing -setup
+source [file dirname [info script]]/../drive_floor.tcl
 
 # Shift paths are padded with the functional ones, as after the tree.
 unset_case_analysis [get_ports scan_en]

@@ -86,7 +86,7 @@ $(TOP_BUILD)/8_stitch.odb:    $(TOP_BUILD)/7_global.odb
 $(TOP_BUILD)/9_detail.odb:    $(TOP_BUILD)/8_stitch.odb
 $(TOP_BUILD)/9_1_spares.odb:  $(TOP_BUILD)/9_detail.odb flow/spare_cells.tcl
 $(TOP_BUILD)/10_clock.odb:    $(TOP_BUILD)/9_1_spares.odb
-$(TOP_BUILD)/11_route_global.odb: $(TOP_BUILD)/10_clock.odb
+$(TOP_BUILD)/11_route_global.odb: $(TOP_BUILD)/10_clock.odb flow/crosstalk_rules.tcl flow/drive_floor.tcl
 $(TOP_BUILD)/12_route_detail.odb: $(TOP_BUILD)/11_route_global.odb
 $(TOP_BUILD)/13_eco.odb:      $(TOP_BUILD)/12_route_detail.odb
 $(TOP_BUILD)/14_eco_shift.odb: $(TOP_BUILD)/13_eco.odb $(TOP_SHIFT_SDC)
