@@ -20,11 +20,12 @@ puts "global_place: ports without a buffer: [hold_port_buffers]"
 
 # The north strip holds three rows under about eight pins a micron, so the
 # port cells there are a narrow buffer (0.324 um, 84% of the strip where the
-# pins are densest), in LVT, because each drives about 140 um of M7 down to
-# the spine within the slew limit.
+# pins are densest), in SLVT, because each drives about 140 um of M7 over a
+# partition down to the spine, where crosstalk took up to 125 ps from the
+# install inputs with the LVT cell.
 set block      [ord::get_db_block]
 set die_height [[$block getDieArea] yMax]
-set narrow     [[ord::get_db] findMaster BUFx3_ASAP7_75t_L]
+set narrow     [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL]
 set port_cells {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] in {clk apb_clk}} continue

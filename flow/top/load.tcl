@@ -51,13 +51,13 @@ set clock_layers   M4-M7
 
 # Spacing against crosstalk (flow/crosstalk_rules.tcl): double spacing on
 # the clock trunk and on the key broadcast into the partitions' cmd_ pins,
-# four times the spacing on the install and APB inputs from their pins
-# through their port cells, and repairs with the router's crosstalk terms
-# on, as at the partition (run record 021)
+# and repairs with the router's crosstalk terms on, as at the partition.
+# Spacing the install and APB inputs up to their port cells gained nothing
+# on their paths and left the ECO's route with shorts (run record 022).
 set crosstalk_clocks       trunk
 set crosstalk_nets         ""
 set crosstalk_block_pins   {cmd_*}
-set crosstalk_ports        {ins_* apb_*}
+set crosstalk_ports        {}
 set crosstalk_port_depth   1
 set crosstalk_port_spacing 4
 set crosstalk_repair       1
