@@ -55,7 +55,7 @@ PARTITION_FILES   := $(call design_files,designs/$(PARTITION).json)
 PARTITION_MACROS  := fakeram_256x64 fakeram7_128x64
 PARTITION_SDC     := constraints/$(PARTITION).func.sdc
 PARTITION_SYNTH   := $(PARTITION_DIR)/synth/$(PARTITION).v
-PARTITION_FLOW    := flow/partition/settings.tcl flow/stages.tcl
+PARTITION_FLOW    := flow/partition/settings.tcl flow/stages.tcl flow/port_cells.tcl
 
 export KIT_DIR       := $(KIT)
 export PARTITION_DIR
@@ -261,6 +261,7 @@ signoff:
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) port-cells || status=1; \
+	$(MAKE) pin-loads || status=1; \
 	$(MAKE) macro-clocks || status=1; \
 	$(MAKE) spare-reach || status=1; \
 	$(MAKE) crosstalk || status=1; \

@@ -182,12 +182,12 @@ flat-timing: check-views
 	echo "flat_timing: PASS"
 
 # ----------------------------------------------------------------------------
-# Port cells and macro clocks
+# Port cells, pin loads and macro clocks
 # ----------------------------------------------------------------------------
 
-# The top's port cells stand within 10 um of their pins. The partition's
-# are measured and reported against no bound.
+# Every port cell of both levels stands within 10 um of its pin.
 PORT_CELLS_DIR    := $(CHECKS)/port_cells
+PORT_REACH_PARTITION ?= 10
 PORT_REACH_TOP    ?= 10
 # The APB address is word aligned, so its two low bits are not read
 PORT_UNUSED_TOP   := apb_paddr[0] apb_paddr[1]
@@ -200,14 +200,32 @@ MACRO_CLOCKS_WINDOW ?=
 port-cells:
 	mkdir -p $(PORT_CELLS_DIR)
 	status=0; \
-	$(call check_step,CHECK_LEVEL=mfc_partition CHECK_DB=$(CHECK_PARTITION_DB) CHECK_REACH=10 CHECK_BOUND=0 \
+	$(call check_step,CHECK_LEVEL=mfc_partition CHECK_DB=$(CHECK_PARTITION_DB) CHECK_REACH=$(PORT_REACH_PARTITION) \
 	  $(call layout,checks/port_cells.tcl,$(PORT_CELLS_DIR)/partition.log)); \
-	$(call check_step,CHECK_LEVEL=mfc_top CHECK_DB=$(CHECK_TOP_DB) CHECK_REACH=$(PORT_REACH_TOP) CHECK_BOUND=1 \
+	$(call check_step,CHECK_LEVEL=mfc_top CHECK_DB=$(CHECK_TOP_DB) CHECK_REACH=$(PORT_REACH_TOP) \
 	  CHECK_UNUSED='$(PORT_UNUSED_TOP)' \
 	  $(call layout,checks/port_cells.tcl,$(PORT_CELLS_DIR)/top.log)); \
 	grep -h '^port_cells: ' $(PORT_CELLS_DIR)/partition.log $(PORT_CELLS_DIR)/top.log | grep -v 'FAIL mfc_top \S* \S* [0-9]'; \
 	if [ $$status -ne 0 ]; then echo "port_cells: FAIL"; exit 1; fi; \
 	echo "port_cells: PASS"
+
+# Every input pin of the partition's timing views, the clock included,
+# loads at most 10 fF at each corner.
+PIN_LOADS_DIR      := $(CHECKS)/pin_loads
+PIN_LOAD_PARTITION ?= 10
+PIN_LOADS_LIBS     ?= $(foreach corner,SS TT FF,$(CHECK_ABSTRACT_DIR)/mfc_partition_$(corner).lib)
+
+.PHONY: pin-loads pin-loads-bad
+pin-loads:
+	rm -rf $(PIN_LOADS_DIR) && mkdir -p $(PIN_LOADS_DIR)
+	status=0; \
+	for lib in $(PIN_LOADS_LIBS); do \
+	  log=$(PIN_LOADS_DIR)/$$(basename $$lib .lib).log; \
+	  python3 checks/pin_loads.py $$lib --limit $(PIN_LOAD_PARTITION) > $$log 2>&1 || status=1; \
+	  cat $$log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "pin_loads: FAIL"; exit 1; fi; \
+	echo "pin_loads: PASS"
 
 # Each level and corner in a session of its own, on that corner's sign-off
 # extraction.
@@ -299,10 +317,23 @@ flat-timing-bad:
 	    FLAT_PARTITION_SPEF=tests/cases/flat_timing_bad.spef FLAT_TOP_SPEF=$(TOP_VIEWS)/mfc_top.estimated.spef,\
 	  spef.fault flat_timing:.FAIL$$)
 
+# The top is held to 1 um, and the partition is read from a scratch copy of
+# its routed database in which two port cells stand 20 um from their places
+# and a third has become a delay cell.
+PORT_CELLS_BAD_DB := $(BAD_DIR)/port_cells_bad.odb
+
 port-cells-bad:
+	mkdir -p $(BAD_DIR)
+	CHECK_DB=$(CHECK_PARTITION_DB) CHECK_OUT=$(PORT_CELLS_BAD_DB) \
+	  $(call layout,tests/cases/port_cells_bad.tcl,$(BAD_DIR)/port_cells_bad.log)
+	grep '^port cells bad case: ' $(BAD_DIR)/port_cells_bad.log
 	$(call expect_failure,$(BAD_DIR)/port_cells.log,\
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-cells PORT_REACH_TOP=1,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-cells PORT_REACH_TOP=1 \
+	    CHECK_PARTITION_DB=$(PORT_CELLS_BAD_DB),\
+	  FAIL.mfc_partition.scan_en.\S+.2[0-9.]+.um FAIL.mfc_partition.rsp_valid.\S+.2[0-9.]+.um \
+	  FAIL.mfc_partition.cmd_valid.meets.the.delay.cell FAIL.mfc_partition..3.cells.of \
 	  FAIL.mfc_top.*farther.than.1.um.or.behind port_cells:.FAIL$$)
+	rm -f $(PORT_CELLS_BAD_DB)
 
 macro-clocks-bad:
 	$(call expect_failure,$(BAD_DIR)/macro_clocks.log,\
@@ -409,7 +440,7 @@ handoff-check:
 	if echo " $(HANDOFF_CHECK_LEVELS) " | grep -q ' mfc_top '; then \
 	  $(call check_step,python3 checks/pin_loads.py $(HANDOFF_CHECK_DIR)/mfc_top/mfc_top_SS.lib \
 	    --limit $(HANDOFF_PIN_LOAD) > $(HANDOFF_CHECK_LOGS)/pin_loads.log); \
-	  sed 's/^pin_loads: /handoff_check: mfc_top pin loads /' $(HANDOFF_CHECK_LOGS)/pin_loads.log; \
+	  sed 's/^pin_loads: /handoff_check: pin loads /' $(HANDOFF_CHECK_LOGS)/pin_loads.log; \
 	fi; \
 	if [ $$status -ne 0 ]; then echo "handoff_check: FAIL"; exit 1; fi; \
 	echo "handoff_check: PASS"
@@ -543,6 +574,11 @@ base-layers-check-bad:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) base-layers-check \
 	    BASE_LAYERS_RECORD=tests/cases/base_layers_bad.sha256,\
 	  FAIL.partition/6_final.gds.built base_layers:.FAIL$$)
+
+pin-loads-bad:
+	$(call expect_failure,$(BAD_DIR)/pin_loads.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pin-loads PIN_LOADS_LIBS=tests/cases/pin_loads_bad.lib,\
+	  FAIL.mfc_partition_SS.scan_en.32.80.fF pin_loads:.FAIL$$)
 
 handoff-pin-loads-bad:
 	$(call expect_failure,$(BAD_DIR)/handoff_pin_loads.log,\

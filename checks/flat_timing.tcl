@@ -59,11 +59,16 @@ if {[llength $partitions] != 4} { error "flat_timing: [llength $partitions] part
 
 # Every SPEF line that the reader cannot place is a fault of the run. Two
 # partition ports that the top ties to one net (cmd_select and cmd_valid)
-# give that net two entries, which are rightly summed (STA-3280).
+# give that net two entries, which are rightly summed (STA-3280). Their
+# wires run side by side to their port cells, so the partition's extraction
+# can couple them, and the tie makes such a capacitor join two nodes of one
+# net (STA-3493), which the reader counts to ground at both. That warning is
+# passed for these two nets alone.
 proc read_parasitics {arguments} {
   tee -variable messages [list read_spef {*}$arguments]
   set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $messages]
   set faults [lsearch -all -inline -not $faults {*STA-3280*}]
+  set faults [lsearch -all -inline -not -regexp $faults {STA-3493.* of net cmd_(select|valid) }]
   if {[llength $faults]} {
     foreach fault [lrange $faults 0 9] { puts "flat_timing: spef fault: $fault" }
     error "flat_timing: read_spef $arguments gave [llength $faults] faults"

@@ -24,6 +24,14 @@ if not unit or unit.group(2).lower() not in units:
     sys.exit(f"pin_loads: FAIL {options.liberty} gives no capacitive_load_unit in fF or pF")
 scale = float(unit.group(1)) * units[unit.group(2).lower()]
 
+# One library of one cell. The report carries the library's name, which
+# gives the level and corner.
+libraries = re.findall(r"\blibrary\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
+cells = re.findall(r"\bcell\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
+if len(libraries) != 1 or len(cells) != 1:
+    sys.exit(f"pin_loads: FAIL {options.liberty} holds {len(libraries)} libraries and {len(cells)} cells, not one each")
+name = libraries[0]
+
 # Pins and buses of the cell, each with its direction and capacitance
 pins = []
 for match in re.finditer(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text):
@@ -47,10 +55,12 @@ if not pins:
     sys.exit(f"pin_loads: FAIL no input pin in {options.liberty}")
 pins.sort(reverse=True)
 over = [pin for pin in pins if pin[0] > options.limit]
-print(f"pin_loads: {len(pins)} input pins, largest {pins[0][0]:.2f} fF on {pins[0][1]}, "
-      f"{len(over)} above {options.limit:g} fF")
-for load, name in over[:20]:
-    print(f"pin_loads: FAIL {name} {load:.2f} fF")
+median = pins[len(pins) // 2][0]
+ninetieth = pins[len(pins) // 10][0]
+print(f"pin_loads: {name} {len(pins)} input pins, largest {pins[0][0]:.2f} fF on {pins[0][1]}, "
+      f"median {median:.2f} fF, 90% at most {ninetieth:.2f} fF, {len(over)} above {options.limit:g} fF")
+for load, pin in over[:20]:
+    print(f"pin_loads: FAIL {name} {pin} {load:.2f} fF")
 if over:
     sys.exit(1)
-print("pin_loads: PASS")
+print(f"pin_loads: PASS {name}")

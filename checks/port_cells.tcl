@@ -2,13 +2,12 @@
 # port_cells.tcl  distance of each port's first or last cell from its pin
 # ----------------------------------------------------------------------------
 
-foreach name {CHECK_LEVEL CHECK_DB CHECK_REACH CHECK_BOUND} {
+foreach name {CHECK_LEVEL CHECK_DB CHECK_REACH} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "port cells: $name is not set" }
 }
 set level $::env(CHECK_LEVEL)
 set reach $::env(CHECK_REACH)
-set bound $::env(CHECK_BOUND)
-if {$bound ni {0 1}} { error "port cells: CHECK_BOUND is $bound, not 0 or 1" }
+if {![string is double -strict $reach] || $reach <= 0} { error "port cells: CHECK_REACH is $reach, not a distance in um" }
 if {![file exists $::env(CHECK_DB)]} { error "port cells: no database $::env(CHECK_DB)" }
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -50,10 +49,8 @@ foreach bterm [$block getBTerms] {
     # Hold padding belongs behind the port cell, never between it and the pin
     if {$type eq "INPUT" && [string match HB* [[$cell getMaster] getName]]} {
       incr delay_first
-      if {$bound} {
-        incr over
-        puts [format "port_cells: FAIL %s %s meets the delay cell %s first" $level [$bterm getName] [$cell getName]]
-      }
+      incr over
+      puts [format "port_cells: FAIL %s %s meets the delay cell %s first" $level [$bterm getName] [$cell getName]]
     }
     set box [$cell getBBox]
     set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]]
@@ -65,7 +62,7 @@ foreach bterm [$block getBTerms] {
       if {$distance <= $limit} { set band $limit }
     }
     incr bands($band)
-    if {$bound && $distance > $reach} {
+    if {$distance > $reach} {
       incr over
       puts [format "port_cells: FAIL %s %s %s %.2f um" $level [$bterm getName] [$cell getName] $distance]
     }
@@ -91,8 +88,4 @@ if {$over} {
   puts "port_cells: FAIL $level, $over cells of $ports ports farther than $reach um or behind a delay cell"
   exit 1
 }
-if {$bound} {
-  puts "port_cells: PASS $level, $ports ports within $reach um"
-} else {
-  puts "port_cells: NOTE $level, $ports ports measured against no bound"
-}
+puts "port_cells: PASS $level, $ports ports within $reach um"

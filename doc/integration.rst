@@ -65,7 +65,9 @@ the centre               clocks and resets
 
 ``clk`` sits at the middle of the north edge. The south edge has no pins.
 The partition's 513 pins lie on M5 along its south edge, facing the spine,
-and its supply pins are M6 straps across its width.
+and its supply pins are M6 straps across its width. Each of them meets a
+buffer within 10 um, and no input loads more than 10 fF (Maipo-MFC
+Specification, section 7.4).
 
 The routing layers of the two levels follow.
 
@@ -154,7 +156,8 @@ reset by the same ``rst_n`` assertion as the block, because the block
 restarts its credit count and ignores ``res_credit`` until the sweep ends.
 
 Inside the block, the top drives each partition's ``rst_n`` port from one
-register of its synchronized core reset. The top logic and the four
+register of its synchronized core reset, through an inverter that serves
+the four partitions alone. The top logic and the four
 partitions therefore leave reset at the same edge.
 
 6 Result Link

@@ -92,7 +92,9 @@ signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
 Each is sampled by two plain flops in its own domain (``mfc_reset_sync``)
 and then applied synchronously, because ASAP7 has no scan flop with an
 asynchronous reset. The partitions receive the synchronized core reset on
-their ``rst_n`` port. Every flop that a reset must clear is on an ungated
+their ``rst_n`` port, through an inverter of their own on the output of the
+top's reset register, so that the pins do not wait behind the top's reset
+tree. Every flop that a reset must clear is on an ungated
 clock, or its clock gate is forced open while the reset is asserted,
 because a synchronous reset does not reach a flop whose clock is stopped.
 
@@ -723,25 +725,39 @@ total           513
 The 200 um edge holds 4,166 M5 tracks. With one pin per four tracks the
 513 pins take about 99 um, of which the key's 384 take 74 um in the middle.
 
-The partition's port cells are placed with its logic, so their distance
-from the pins is measured (``make port-cells``, Manhattan from the middle
-of the pin to the middle of the cell) but not bounded. The distances and
-the input pin loads of the partition's SS timing view in release 1.2
-(run 79) are given in the following table.
+Every input of the partition meets its first cell, and every output leaves
+its last cell, within 10 um of its pin, measured from the middle of the pin
+to the middle of the cell (Manhattan). Each port but the clock has a buffer
+of its own (BUFx4 in RVT), which is held on the row place nearest its pin
+before global placement. The scan inputs get theirs when the chains are
+stitched. The first cell of ``clk`` is the root buffer of the tree, which is
+moved to the row place nearest the pin once the tree is built. The rows
+begin 1.08 um above the pins and the tap step covers them, so the south
+edge needs no rows of its own. Where the key pins are densest, at about ten
+a micron, the port cells fill the four rows nearest the edge. The net
+between each pin and its port cell is dont-touch for every repair, so hold
+delay cells and repair buffers stand behind the port cell, and the tree of
+``scan_en`` hangs from its port cell.
 
-=============================== ==========================================
-Figure                          Release 1.2
-=============================== ==========================================
-port cells within 10 um         454 of 518 (a port may drive several)
-10 to 25 um, 25 to 50 um        24, 23
-farther than 50 um              17, the farthest the ``scan_en`` tree's
-                                first cell at 142 um and the
-                                ``rsp_valid`` output cell at 96 um
-inputs meeting a delay cell     13
-input pin load, median and 90%  0.84 and 1.25 fF
-input pins above 5 fF           14, largest ``scan_en`` 32.8 fF and
-                                ``cfg_addr[2]`` 9.0 fF
-=============================== ==========================================
+Every input pin of the partition's timing views, ``clk`` included, loads at
+most 10 fF at each corner. ``make port-cells`` and ``make pin-loads`` check
+both rules. The figures of release 1.2 (run 79) and of the partition built
+with its port cells at the pins (run 82) are compared in the following
+table, with the pin loads of the SS timing view.
+
+=================================== ===================== =====================
+Figure                              Release 1.2 (run 79)  Run 82
+=================================== ===================== =====================
+farthest input cell                 142.3 um, first cell  2.30 um, root buffer
+                                    of ``scan_en``'s tree of ``clk``
+farthest output cell                95.7 um,              2.03 um,
+                                    ``rsp_valid``         ``rsp_status[0]``
+port cells within 10 um             454 of 518            513 of 513
+inputs meeting a delay cell first   13                    0
+largest input pin load              32.8 fF, ``scan_en``  1.46 fF, ``clk``
+``scan_en`` pin load                32.8 fF               0.63 fF
+input pin load, median and 90%      0.84 and 1.25 fF      0.75 and 0.81 fF
+=================================== ===================== =====================
 
 7.5 Top outline
 ---------------
@@ -808,9 +824,7 @@ repeater on the north inputs), never between the pin and it, and the net
 between each pin and its cell is dont-touch for every repair. The two
 unused address bits ``apb_paddr[1:0]`` drive nothing and have no cell.
 
-The partition's port cells are placed with its logic. Section 7.4 gives
-their distances from the pins, measured the same way, with the pin loads
-of the partition's timing view.
+The partition's port cells keep the same rule (section 7.4).
 
 The routing layers are assigned as follows.
 
@@ -844,7 +858,8 @@ pin off the tree and hangs it on a buffer beside the pin, fed from the tree
 level, and of the size (BUFx6f, BUFx8 or BUFx12f), that brings the SRAM
 nearest a lead of 35 ps at FF on placed wires with its SS lead within 30 to
 110 ps. The top feeds each register file's buffer from the tree level that
-brings it nearest 20 ps at FF. Routing moves each lead by up to 25 ps
+brings it nearest 20 ps at FF with its SS lead within 30 to 70 ps on placed
+wires. Routing moves each lead by up to 25 ps
 either way from the placed estimate, so the windows that every macro must
 meet on the routed layout, on each corner's sign-off extraction, are wider.
 They are given in the following table.

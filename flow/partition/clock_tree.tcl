@@ -34,6 +34,17 @@ puts "clock tree: [llength $sram_pins] SRAM clock pins taken off the tree"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels
 
+# The root buffer moves to the row place nearest the clock pin, so that the
+# pin drives one short wire like every other port. The root's own wire then
+# carries the clock into the tree.
+set clock_pin [$block findBTerm clk]
+set roots [lmap iterm [[$clock_pin getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+if {[llength $roots] != 1} { error "clock tree: clk drives [llength $roots] cells, not one root buffer" }
+set box [$clock_pin getBBox]
+lassign [place_at_points [list [list [lindex $roots 0] \
+  [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]] distance
+puts [format "clock tree: root buffer %s %.2f um from the clock pin" [[lindex $roots 0] getName] $distance]
+
 # ----------------------------------------------------------------------------
 # Scan chains by leaf
 # ----------------------------------------------------------------------------

@@ -12,6 +12,7 @@ set func_sdc constraints/$design.func.sdc
 set stage_dir    $work
 set layout_level partition
 source flow/stages.tcl
+source flow/port_cells.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -57,6 +58,11 @@ set macro_row_gap   0.288
 
 set pin_layer       M5
 set key_share       0.4
+
+# Each port but the clock meets a buffer of its own, held on the row place
+# nearest its pin. The clock's first cell is the tree's root buffer.
+set port_buffer     BUFx4_ASAP7_75t_R
+set clock_ports     clk
 
 # ----------------------------------------------------------------------------
 # Taps

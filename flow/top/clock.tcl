@@ -193,7 +193,7 @@ foreach buffer $regfile_buffers {
   }
   set best ""
   set best_score inf
-  lassign $macro_lead_window(SS) least most
+  lassign $regfile_lead_window_placed least most
   foreach feed $feeds {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed

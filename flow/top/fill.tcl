@@ -17,7 +17,7 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 check_placement -verbose
 
-set missing [hold_port_buffers]
+set missing [hold_port_buffers {clk apb_clk}]
 if {[llength $missing]} { error "fill: [llength $missing] ports meet logic with no buffer: $missing" }
 
 # ----------------------------------------------------------------------------

@@ -16,7 +16,7 @@ open_stage 6_scan
 # analysis, which would leave it out, so that is lifted first.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-puts "global_place: ports without a buffer: [hold_port_buffers]"
+puts "global_place: ports without a buffer: [hold_port_buffers {clk apb_clk}]"
 
 # The north strip holds three rows under about eight pins a micron, so the
 # port cells there are a narrow buffer (0.324 um, 84% of the strip where the
@@ -99,6 +99,38 @@ foreach bterm [$block getBTerms] {
   incr repeaters
 }
 puts "global_place: $repeaters north inputs with a repeater in the spine"
+
+# ----------------------------------------------------------------------------
+# Partition resets
+# ----------------------------------------------------------------------------
+
+# The four partitions' rst_n pins share the synchronized core reset with
+# some 200 loads of the top, and the partitions keep ample slack behind
+# them, so the repair tree could leave a pin six buffers deep and past the
+# top's share of 600 ps. The pins get an inverter of their own on the reset
+# register's output, whose only other loads are the top's reset inverter
+# and, once stitched, the next scan flop. The inverter is dont-touch, as the
+# timing repair would otherwise size it down on the slack that the
+# partitions leave. Its net is left to the repair for slew.
+set reset_pins [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "mfc_partition" ? [$inst findITerm rst_n] : [continue]}
+}]
+set reset_net [[lindex $reset_pins 0] getNet]
+set reset_driver [lmap iterm [$reset_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+if {[llength $reset_pins] != 4 || [llength $reset_driver] != 1 || ![string match INV* [[[lindex $reset_driver 0] getMaster] getName]]} {
+  error "global_place: the partitions' rst_n pins are not driven by one reset inverter"
+}
+set register_output [[[lindex $reset_driver 0] findITerm A] getNet]
+set partition_reset [odb::dbNet_create $block partition_reset_n]
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx4_ASAP7_75t_R] partition_reset_inverter]
+[$inverter findITerm A] connect $register_output
+[$inverter findITerm Y] connect $partition_reset
+$inverter setDoNotTouch 1
+foreach pin $reset_pins {
+  if {[$pin getNet] ne $reset_net} { error "global_place: [[$pin getInst] getName]/rst_n is on another net" }
+  $pin disconnect
+  $pin connect $partition_reset
+}
 
 # ----------------------------------------------------------------------------
 # Placement

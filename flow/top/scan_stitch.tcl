@@ -158,7 +158,7 @@ puts "scan_stitch: scan_en reaches $reached pins through $depth levels, at most 
 if {$reached < $stitched} { error "scan_stitch: scan_en reaches $reached pins, fewer than $stitched scan flops" }
 if {$widest > 64} { error "scan_stitch: a scan_en net drives $widest loads" }
 
-puts "scan_stitch: ports without a buffer: [hold_port_buffers]"
+puts "scan_stitch: ports without a buffer: [hold_port_buffers {clk apb_clk}]"
 
 global_connect
 save_stage 8_stitch

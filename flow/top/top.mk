@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 TOP_BUILD := $(BUILD)/top
-TOP_FLOW  := flow/top/load.tcl flow/stages.tcl
+TOP_FLOW  := flow/top/load.tcl flow/stages.tcl flow/port_cells.tcl
 
 # ----------------------------------------------------------------------------
 # Partition abstract

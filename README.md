@@ -129,9 +129,11 @@ follows.
   repaired to measured margins. The top's input share is 0.589 ns of
   0.600 ns on the partitions' `rst_n`, which now comes from a port cell at
   the north edge through its repeater.
-- The partition's port cells are placed with its logic: 17 stand farther
-  than 50 um from their pins, and its `scan_en` pin loads 32.8 fF
-  (specification section 7.4).
+- The partition's port cells were placed with its logic in release 1.2: 17
+  stood farther than 50 um from their pins, and its `scan_en` pin loaded
+  32.8 fF. They now stand within 2.3 um and no input loads more than
+  1.5 fF (specification section 7.4, run record 020), at the cost of
+  hold padding and setup slack, and no release run has these figures yet.
 - The partition's mutant check passes with 26 of 30, the least it accepts.
   Four mutants survive: the metadata filter's clear term inverted twice (the
   filter is then cleared in cycles 1 to 255 of a flush instead of 0, while
@@ -187,16 +189,16 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make ci` | partition synthesis and placement with the flow's checks, the floorplan check, equivalence, early sign-off of both levels, and the testbench, coverage and mutants of both levels |
 | `make signoff` | both levels to GDS, sign-off of each level, and the project's own checks |
 | `make final-partition`, `make route-top` | the partition, then the top on the partition's views, to routed database and GDS |
-| `make check-targets scan-shift four-state flat-timing` | the project's checks of what sign-off does not measure (`make signoff` also runs port-cells, macro-clocks, spare-reach and crosstalk) |
+| `make check-targets scan-shift four-state flat-timing` | the project's checks of what sign-off does not measure (`make signoff` also runs port-cells, pin-loads, macro-clocks, spare-reach and crosstalk) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session, with each GDS held to its checksum in the manifest and in the build |
 | `make crosstalk` | crosstalk delay and glitch of both routed levels on their sign-off extraction, by the rules of specification section 8.4 |
 | `make noise-margin` | DC noise margins of the kit's small gates at SS and FF, from which the crosstalk bound is chosen |
 | `make base-netlist-check` | both levels synthesized afresh at 4 threads and compared with the netlist checksums of `designs/base_netlists.sha256` |
 | `make base-layers-check` | the routed DEF and GDS of both levels compared with the release's checksums in `designs/base_layers.sha256` |
-| `make port-cells`, `make macro-clocks` | the distance of every port's first or last cell from its pin, and the clock lead of every SRAM and register file at SS and FF |
+| `make port-cells`, `make pin-loads`, `make macro-clocks` | the distance of every port's first or last cell from its pin at both levels, the input pin loads of the partition's timing views, and the clock lead of every SRAM and register file at SS and FF |
 | `make cell-count` | instance counts of both levels by kind, at synthesis and as placed, with the spares of each kind |
 | `make spare-reach` | spare counts of both routed levels, their share of the placed cells and the farthest logic cell from a spare |
 | `make buffer-census` | every hold and repair buffer of both routed levels, by path, stage and slack without it, on the sign-off extraction |
 | `make grid-drop-top`, `make bumps-top` | the project's own drop estimate of the top's grid, and the bump feed points of the sign-off configuration |
-| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad base-netlist-check-bad base-layers-check-bad spare-reach-bad crosstalk-bad port-cells-bad macro-clocks-bad handoff-pin-loads-bad` | each of the project's checks on a bad input, which it must fail |
+| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad base-netlist-check-bad base-layers-check-bad spare-reach-bad crosstalk-bad port-cells-bad pin-loads-bad macro-clocks-bad handoff-pin-loads-bad` | each of the project's checks on a bad input, which it must fail |
 | `make layout-picture layout-picture-partition` | the pictures, from the routed GDS |
