@@ -107,3 +107,21 @@ proc read_view_constraints {copy} {
   unset_timing_derate
   unset_clock_uncertainty -setup -hold [all_clocks]
 }
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# A call that leaves violations is followed by up to two more, each going
+# on from the wires of the last. Violations at blocks and pins left by one
+# call at the top went in the next (run record 023).
+proc route_to_clean {report args} {
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route {*}$args -output_drc $report -verbose 1
+    set source [open $report]
+    set left [regexp -all -line {^\s*violation type:} [read $source]]
+    close $source
+    puts "route: call $call left $left violations"
+    if {$left == 0} return
+  }
+}

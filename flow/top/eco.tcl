@@ -105,11 +105,7 @@ if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} 
   }
   puts "eco: $touched nets routed again"
   global_route -end_incremental
-  detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -output_drc $reports/${to}_drc.rpt \
-    -verbose 1
+  route_to_clean $reports/${to}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 } else {
   puts "eco: $mode timing is met, nothing to repair"
 }

@@ -11,11 +11,7 @@ open_stage 11_route_global {SS FF}
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
-  -output_drc $reports/route_drc.rpt \
-  -verbose 1
+route_to_clean $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 # ----------------------------------------------------------------------------
 # Results
