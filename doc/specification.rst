@@ -1019,6 +1019,33 @@ above the registers (``flow/crosstalk_rules.tcl``). Leaf nets at the
 registers keep the default spacing. The screen fails on a clock net above
 the registers without a rule that doubles every layer's spacing.
 
+Fixes. The route stages of both levels repair setup and hold with the
+router's crosstalk terms on and the rest of its sign-off estimate neutral,
+as the screen times them. Hold on the placed design is padded on sign-off's
+own timing alone, because padding placed on estimates stays in the layout.
+On the routed design hold is padded first to 4 ps with the terms on and
+then to the routed margin on sign-off's timing (8 ps on the partition, 6 ps
+on the top and 12 ps on the top's input ports), so that the crosstalk is
+not paid for twice. The repairs keep the router's layout parts and noise
+cures off (run record 017).
+
+Drive floor. After the setup repair on the global routes, every signal net
+whose pins span more than 30 um, or whose load on the global routes is
+above 10 fF at SS, must be driven by a cell of at most 7.5 kOhm drive
+resistance at SS, which the kit's x2 cells meet. Its driver takes the
+smallest stronger cell of its own function and threshold voltage that
+meets the floor, or keeps its cell and gets one BUFx4 beside it
+(``flow/drive_floor.tcl``). Nets of ports and blocks, clock nets, tie and
+spare cells and cells that the flow holds (port cells, repeaters) are left
+alone. The floor took 828 partition drivers and 427 of the top's to a
+stronger cell and buffered 31 and 49 (runs 104 and 105).
+
+Broadcast spacing. At the top, every net into a partition's ``cmd_*`` pin,
+and each net of its buffer chain back to the broadcast register, is routed
+at double spacing on every layer (``flow/crosstalk_rules.tcl``, 2,562 nets
+in run 105). The north port cells are SLVT, because each drives about
+140 um of M7 over a partition to its repeater in the spine.
+
 Causes. So that a fix can be sized before it is chosen, the screen also
 counts the nets over the bound, and the ends that miss with the crosstalk
 terms, by cause (``causes.tsv`` of each level). The causes change no

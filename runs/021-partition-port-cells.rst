@@ -1,9 +1,9 @@
 ======================================
-020 Partition Port Cells at Their Pins
+021 Partition Port Cells at Their Pins
 ======================================
 
 .. ---------------------------------------------------------------------------
-.. 020-partition-port-cells.rst  partition port cells and pin loads
+.. 021-partition-port-cells.rst  partition port cells and pin loads
 .. ---------------------------------------------------------------------------
 
 Release 1.2 placed the partition's port buffers with its logic. Seventeen

@@ -126,9 +126,9 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 78    partition   sign-off           +41.8    0         +5.9     n/a       0       n/a         27,109   018-port-cells-clock-leads
 79    partition   GDS                +66.0    0         +6.7     127       0       13,311      27,577   019-release-1-2
 80    top         GDS                +59.6    0         +6.6     17        0       1,897       12,720   019-release-1-2
-81    partition   ECO                +3.1     0         +8.1     802       n/a     n/a         n/a      020-partition-port-cells
-82    partition   GDS                +46.9    0         +5.6     819       0       13,334      28,117   020-partition-port-cells
-83    top         GDS                +50.7    0         +6.5     9         0       1,937       13,163   020-partition-port-cells
-84    top         GDS                +47.5    0         +3.8     n/a       n/a     n/a         n/a      020-partition-port-cells
-85    top         GDS                +41.9    0         +2.2     45        0       1,949       13,257   020-partition-port-cells
+81    partition   ECO                +3.1     0         +8.1     802       n/a     n/a         n/a      021-partition-port-cells
+82    partition   GDS                +46.9    0         +5.6     819       0       13,334      28,117   021-partition-port-cells
+83    top         GDS                +50.7    0         +6.5     9         0       1,937       13,163   021-partition-port-cells
+84    top         GDS                +47.5    0         +3.8     n/a       n/a     n/a         n/a      021-partition-port-cells
+85    top         GDS                +41.9    0         +2.2     45        0       1,949       13,257   021-partition-port-cells
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
