@@ -193,3 +193,8 @@ simulation, equivalence, the hand-off checks and the IR drop were not run
 on run 87, and the partition was not rebuilt. Runs 86 and 88 were not timed
 by sign-off, and the crosstalk screen of the partition was not run again.
 The register file paths rest on the typical-only views as before.
+
+The bands were not kept. With the key broadcast at double spacing (run
+record 023) the spine no longer routed with them: runs 95 and 96 left
+shorts in the ECO's route and run 98 left 14 violations in the detailed
+route, while the same flow without the bands routed clean.

@@ -43,6 +43,18 @@ after the ECO. Run 81 stopped at the final stage on a fault of its scripts,
 since mended, and run 84's layout was not kept for its overflow, area and
 cells.
 
+Runs 86 to 88 rebuild the top of runs 79 and 80, runs 86 and 87 from its
+global placement stage and run 88 from its floorplan. Run 87 gives the
+sign-off command's slacks, and run 88's overflow is that left by its
+global route, which stopped on it.
+
+Runs 89 to 103 were built on 4 threads from release 1.2's synthesis. The
+tops of runs 90 and 92 stand on the partitions of runs 89 and 91, and the
+later tops on that of run 93. Screened runs give the sign-off
+command's slack check alone. Runs 92, 95, 96, 98, 101 and 103 stopped in
+or after their detailed route or were not screened, and overflow and area
+were not taken for any of them.
+
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
@@ -131,4 +143,22 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 83    top         GDS                +50.7    0         +6.5     9         0       1,937       13,163   021-partition-port-cells
 84    top         GDS                +47.5    0         +3.8     n/a       n/a     n/a         n/a      021-partition-port-cells
 85    top         GDS                +41.9    0         +2.2     45        0       1,949       13,257   021-partition-port-cells
+86    top         ECO route          n/a      n/a       n/a      n/a       904     n/a         n/a      022-port-registers
+87    top         GDS                +18.2    0         +4.9     13        0       1,943       13,302   022-port-registers
+88    top         global route       n/a      n/a       n/a      4,947     n/a     n/a         n/a      022-port-registers
+89    partition   GDS                +73.9    0         +13.1    n/a       0       n/a         29,184   023-crosstalk-fixes
+90    top         GDS                +77.9    0         +14.9    n/a       0       n/a         14,915   023-crosstalk-fixes
+91    partition   GDS                +77.8    0         +7.0     n/a       0       n/a         28,860   023-crosstalk-fixes
+92    top         GDS                n/a      n/a       n/a      n/a       0       n/a         16,186   023-crosstalk-fixes
+93    partition   GDS                +71.9    0         +7.0     n/a       0       n/a         28,681   023-crosstalk-fixes
+94    top         GDS                +90.6    0         +15.0    n/a       0       n/a         16,277   023-crosstalk-fixes
+95    top         ECO route          n/a      n/a       n/a      n/a       n/a     n/a         n/a      023-crosstalk-fixes
+96    top         ECO route          n/a      n/a       n/a      n/a       5,091   n/a         n/a      023-crosstalk-fixes
+97    top         GDS                +82.4    0         +14.3    n/a       0       n/a         16,139   023-crosstalk-fixes
+98    top         detailed route     n/a      n/a       n/a      n/a       14      n/a         n/a      023-crosstalk-fixes
+99    top         GDS                +84.7    0         +14.8    n/a       0       n/a         16,709   023-crosstalk-fixes
+100   partition   GDS                +71.8    0         +7.7     n/a       0       n/a         28,809   023-crosstalk-fixes
+101   top         ECO route          n/a      n/a       n/a      n/a       1,235   n/a         n/a      023-crosstalk-fixes
+102   top         GDS                +71.9    0         +11.8    n/a       0       n/a         16,083   023-crosstalk-fixes
+103   top         ECO route          n/a      n/a       n/a      n/a       n/a     n/a         n/a      023-crosstalk-fixes
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
