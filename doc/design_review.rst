@@ -224,7 +224,8 @@ was fixed before the layout was rebuilt. The buffer recovery of release
 1.1 changes the clocking of the partition's SRAMs and the layout flow, and
 was read in the same way after its sign-off. Its open findings are listed
 in the README. The base layers of release 1.2 were read in the same way
-before their sign-off.
+before their sign-off, and the changes of release 1.3 before any build of
+them as a whole.
 
 4.1 Hash matrix
 ---------------
@@ -698,3 +699,165 @@ does. Its findings are listed in the following table.
      - fixed: the GDS library takes the level's name, and the integration notes
        (section 13) say that the chip's merge must replace the empty memory
        structures.
+
+4.5 Crosstalk fixes and partition port cells of release 1.3
+-----------------------------------------------------------
+
+Release 1.3 counts the crosstalk screen's failures by cause, repairs the
+route stages of both levels with the router's crosstalk terms on, adds a
+drive floor, doubles the spacing of the top's nets into the partitions'
+``cmd_`` pins, puts the top's north port cells in SLVT, holds the
+partition's port cells at their pins and gives the partitions' ``rst_n``
+an inverter of their own. The reading went through every line changed
+since release 1.2. It traced the stage scripts with the stage names that
+``open_stage`` hands to the layout settings, and compared the screen
+reports of two routed trial builds with those of release 1.2: a partition
+with the crosstalk repairs and drive floor but without the held port cells,
+and a top on that flow. Neither trial build has a run number. Its findings
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The crosstalk repairs and the held port cells were built on separate
+       branches from release 1.2 and merged unbuilt, so no run has the
+       layout of either level as committed. Runs 81 to 85 have the port
+       cells without the repairs, and the two trial builds have the repairs
+       without the port cells or the top's ``rst_n`` inverter. The flow's
+       comments cite run records 021
+       (partition settings) and 022 (top settings), which do not exist, and
+       two run records carry the number 020.
+     - high
+     - Both levels are built from the merged flow and recorded as runs.
+       The trial builds are recorded with their figures, the port cell
+       record takes the next free number, and the citations follow.
+     - run table
+     - open
+   * - D2
+     - The drive floor is a fixed resistance of 7.5 kohm at SS, which every
+       x2 cell meets (BUFx2, INVx2 and SDFHx2 in RVT read 7.10 to 7.19 kohm
+       in the screen's net table), while the screen's driver cause is an x2
+       or smaller cell or R x C over 50 ps. On the trial partition 1,040 of
+       the 1,767 nets over the bound at SS have more than 30 um of wire or
+       more than 10 fF of load with a driver within the floor (``net1622``, BUFx3
+       in LVT at 3.9 kohm, 24.9 fF, 301 mV). Its nets over the bound rose
+       from 1,462 to 1,767 at SS and from 989 to 1,231 at FF against
+       release 1.2. The top's fell from 2,915 to 1,224, most of that on the
+       key broadcast (1,057 to 172), which also gained double spacing.
+     - high
+     - The floor bounds R x C, with R at most 50 ps over the net's load at
+       SS, as the cause rule does, and a run shows its effect on each class
+       apart from the spacing.
+     - crosstalk screen
+     - open
+   * - D3
+     - The top's route stage opens ``10_clock``, which is named in
+       ``crosstalk_repair_stages``, and pads hold to the placed margin
+       without turning the terms off, unlike the partition's route stage
+       and the change's own description (placed hold on sign-off's timing
+       alone). The trial top inserted 1,097 hold buffers in that repair
+       under the aim, against 681 for the whole of release 1.2's top.
+     - medium
+     - ``crosstalk_terms off`` before that repair and ``on`` after it.
+     - top route stage log
+     - open
+   * - D4
+     - Both ECO stages open a database named in the list, so each starts,
+       ends and reports with the terms on. The partition's round starts when
+       hold on the terms is under 8 ps, the routed margin meant for
+       sign-off's timing, and its closing figures and ``routed_setup.txt``
+       and ``routed_hold.txt`` are terms-on figures (trial partition:
+       ``eco: setup -1.0 ps, hold 0.2 ps``). The top's shift ECO runs
+       entirely under the aim, because ``13_eco`` is in the list, and its
+       ``14_eco_shift.spef``, which the clock report reads with the aim
+       off, is written under it. Whether the aim changes the written SPEF
+       was not checked. The final databases and views are not affected,
+       since the final and fill stages open databases outside the list.
+     - medium
+     - Each ECO measures, decides and reports with the terms off and turns
+       them on for the first hold pass alone, or its figures are named as
+       terms-on figures in the run table.
+     - ECO logs, run table
+     - open
+   * - D5
+     - The first hold pass pads to 4 ps on the terms before the last
+       detailed route, and nothing checks the terms again after it. The
+       trial partition's screen reads hold at FF of -0.4 ps with the terms
+       (one end, +7.7 ps without), and the trial top +1.6 ps at FF and
+       setup at SS of -32.8 ps on 7 ends with the terms, so section 8.4's
+       rule that every path meets setup and hold with the terms on still
+       fails at both levels. The order of the two margins is right, since
+       the terms lower hold slack on the paths that miss.
+     - medium
+     - The terms-on margin allows for the routing change of the ECO, or a
+       last hold pass on the terms follows the route. The pending list
+       keeps the figures.
+     - crosstalk screen
+     - open
+   * - D6
+     - The flow's terms-on state turns off the layout parts, tight blocks,
+       time-check fences and noise cures of the aim, while the screen's
+       state keeps every part (its log: parts set apart, none). The comment
+       says that the stages time as the screen does, so repairs aim at a
+       timing that the screen does not measure.
+     - low
+     - One setting of the terms serves both, or the difference is stated
+       with a run that measures it.
+     - crosstalk screen
+     - open
+   * - D7
+     - Section 7.6 said that the north port cells are LVT, and the top's
+       placement stage uses BUFx3 in SLVT. The README's SLVT share of the
+       top (1.1%) predates them (the trial top's netlist holds 1,082 SLVT
+       BUFx3). The drive floor, the
+       terms-on repairs, the 4 ps margin and the spacing of the ``cmd_``
+       chains are in no section of the specification, although the floor's
+       script cites it.
+     - low
+     - Section 7.6 states SLVT. The rest is written into section 8.4 with
+       the figures of the run of D1.
+     - reading
+     - fixed in section 7.6, the rest open
+   * - D8
+     - The floor runs before the hold repairs and the ECO, so the cells they
+       add escape it. The trial partition's routed layout has 16 nets of
+       HB1xp67 in RVT (21.4 kohm) over 10 fF (``net4171`` from
+       ``hold4422``, 10.9 fF). Its span is taken from instance origins, so
+       an SRAM load counts from the macro's corner, not its pin.
+     - low
+     - A check holds the routed layout to the floor, and hold cells over
+       the load get a buffer. The span is taken from the pins.
+     - none
+     - open
+   * - D9
+     - The chain walk takes ``cmd_*``, so ``cmd_valid``, ``cmd_op``,
+       ``cmd_select``, ``cmd_subtable`` and ``cmd_index`` are spaced as well
+       as the key (2,344 nets on the trial top), and each net is spaced
+       whole, with its branches to other loads. Rules are given before the
+       first global route, so a net that a later repair or the floor splits
+       leaves its new part at default spacing. Port spacing is set off at
+       both levels, so that code has no run or check.
+     - low
+     - The pattern names the pins meant, and the rules are given again to
+       the nets that the repairs create, or the specification says which
+       nets carry them.
+     - crosstalk screen clock and rule tables
+     - open
+   * - D10
+     - The screen judges each level on its own extraction, and the top sees
+       each partition as its abstract, so the coupling of the top's north
+       M7 wires to the partitions' wires below them is in neither screen.
+       Only the cause record said so. Section 8.4 did not.
+     - low
+     - Section 8.4 states it. A flat screen of one north partition under the
+       top's wires would measure it.
+     - reading
+     - fixed in section 8.4, the measurement open

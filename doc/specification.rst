@@ -811,10 +811,12 @@ row's height above the north partitions, whose obstructions begin at
 their edge. The strip is an exclusive placement region that holds the port
 cells of the north pins, the two clock roots and four spare clusters
 (section 10.4), with its own taps and a pair of M6 supply straps. Its port
-cells are 0.324 um buffers in LVT, because the pins are densest at about
-eight a micron, where the port cells fill 84% of the strip, and each cell
-drives about 140 um of M7 down to the spine within the slew limit. Each
-north input's cell drives one repeater, which placement puts where the
+cells are 0.324 um buffers (BUFx3) in SLVT, because the pins are densest at
+about eight a micron, where the port cells fill 84% of the strip, and each
+cell drives about 140 um of M7 over a north partition down to the spine,
+where the faster cell limits the crosstalk delay on that wire. These cells
+count towards the top's SLVT share. Each north input's cell drives one
+repeater, which placement puts where the
 strip wire meets the spine: global placement leaves most repeaters over
 the north partitions, and legalization then takes them into the spine's
 top rows below their pins, up to 122 um from where global placement put
@@ -969,6 +971,10 @@ leaves out the wire's resistance between the driver and the coupling, so
 on long nets, where that resistance is of the order of the driver's, the
 far end can see more than r. Nets that the timer gives no edge (tie nets,
 and ``scan_en`` in the functional mode) are taken as quiet neighbours.
+Each level is screened on its own extraction, and the top sees each
+partition as its abstract. Coupling between the top's M7 wires over the
+north partitions and the partitions' own wires below them is therefore in
+neither screen.
 
 The screen counts the nets over the bound by class. Each net is classed by
 its first driver behind buffers and inverters and by its loads beyond them,
