@@ -740,7 +740,10 @@ are listed in the following table.
        The trial builds are recorded with their figures, the port cell
        record takes the next free number, and the citations follow.
      - run table
-     - open
+     - fixed: the trial builds are runs 89 to 103 (run record 023),
+       the records are numbered 020 to 023, and release 1.3's
+       ``make signoff`` (runs 104 and 105) builds both levels from the
+       merged flow
    * - D2
      - The drive floor is a fixed resistance of 7.5 kohm at SS, which every
        x2 cell meets (BUFx2, INVx2 and SDFHx2 in RVT read 7.10 to 7.19 kohm
@@ -768,7 +771,10 @@ are listed in the following table.
      - medium
      - ``crosstalk_terms off`` before that repair and ``on`` after it.
      - top route stage log
-     - open
+     - fixed: the top's placed hold repair runs with the terms off. On
+       the release candidate that had it on, two HB3 cells on
+       ``cfg_rdata[14]`` took the top's output share to 0.658 ns against
+       0.600 ns, and with the fix it reads 0.565 ns
    * - D4
      - Both ECO stages open a database named in the list, so each starts,
        ends and reports with the terms on. The partition's round starts when
@@ -825,7 +831,9 @@ are listed in the following table.
      - Section 7.6 states SLVT. The rest is written into section 8.4 with
        the figures of the run of D1.
      - reading
-     - fixed in section 7.6, the rest open
+     - fixed: section 7.6 states SLVT, section 8.4 gives the floor, the
+       repairs, the margins and the spacing with the figures of runs 104
+       and 105, and the README gives the top's SLVT share of release 1.3
    * - D8
      - The floor runs before the hold repairs and the ECO, so the cells they
        add escape it. The trial partition's routed layout has 16 nets of

@@ -187,7 +187,7 @@ set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t
 # it to the clock nets above the registers, as the specification asks, all
 # to every clock net and none to no net. Files of nets, block pins and ports
 # may be named for more spacing, and the partition names none. The route
-# stages repair with the router's crosstalk terms on (run record 021).
+# stages repair with the router's crosstalk terms on (run record 023).
 # These are settings of the committed flow, never of the environment, so
 # that a build depends on its files alone.
 set crosstalk_clocks       trunk

@@ -54,7 +54,7 @@ set clock_layers   M4-M7
 # the clock trunk and on the key broadcast into the partitions' cmd_ pins,
 # and repairs with the router's crosstalk terms on, as at the partition.
 # Spacing the install and APB inputs up to their port cells gained nothing
-# on their paths and left the ECO's route with shorts (run record 022).
+# on their paths and left the ECO's route with shorts (run record 023).
 set crosstalk_clocks       trunk
 set crosstalk_nets         ""
 set crosstalk_block_pins   {cmd_*}

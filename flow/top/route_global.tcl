@@ -42,7 +42,9 @@ unset_dont_use $hold_cells
 # false path serves this repair only. Reading the constraints again keeps
 # it, so it is removed by name.
 set_false_path -hold -from [all_inputs]
+crosstalk_terms off
 repair_timing -hold -hold_margin $hold_margin_placed {*}$hold_repair_options
+crosstalk_terms on
 unset_path_exceptions -hold -from [all_inputs]
 read_constraints
 
