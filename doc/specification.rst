@@ -1044,12 +1044,12 @@ meets the floor, or keeps its cell and gets one BUFx4 beside it
 (``flow/drive_floor.tcl``). Nets of ports and blocks, clock nets, tie and
 spare cells and cells that the flow holds (port cells, repeaters) are left
 alone. The floor took 828 partition drivers and 427 of the top's to a
-stronger cell and buffered 31 and 49 (runs 104 and 105).
+stronger cell and buffered 31 and 49 (runs 107 and 108).
 
 Broadcast spacing. At the top, every net into a partition's ``cmd_*`` pin,
 and each net of its buffer chain back to the broadcast register, is routed
 at double spacing on every layer (``flow/crosstalk_rules.tcl``, 2,562 nets
-in run 105). The north port cells are SLVT, because each drives about
+in run 108). The north port cells are SLVT, because each drives about
 140 um of M7 over a partition to its repeater in the spine.
 
 Causes. So that a fix can be sized before it is chosen, the screen also

@@ -55,6 +55,11 @@ command's slack check alone. Runs 92, 95, 96, 98, 101 and 103 stopped in
 or after their detailed route or were not screened, and overflow and area
 were not taken for any of them.
 
+Runs 104 and 105 are a first candidate ``make signoff`` of release 1.3,
+run 106 rebuilds its top from run 105's clock stage on 6 threads, and runs
+107 and 108 are release 1.3's ``make signoff`` run. Their overflow and
+area were not taken.
+
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
@@ -161,4 +166,9 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 101   top         ECO route          n/a      n/a       n/a      n/a       1,235   n/a         n/a      023-crosstalk-fixes
 102   top         GDS                +71.9    0         +11.8    n/a       0       n/a         16,083   023-crosstalk-fixes
 103   top         ECO route          n/a      n/a       n/a      n/a       n/a     n/a         n/a      023-crosstalk-fixes
+104   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         28,978   024-release-1-3
+105   top         GDS                +65.1    0         +15.6    n/a       0       n/a         n/a      024-release-1-3
+106   top         GDS                +61.8    0         +14.4    n/a       0       n/a         15,812   024-release-1-3
+107   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         28,978   024-release-1-3
+108   top         GDS                +61.8    0         +14.4    n/a       0       n/a         15,812   024-release-1-3
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================

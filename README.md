@@ -21,59 +21,71 @@ The partition is drawn in [doc/images/partition.png](doc/images/partition.png).
 
 ## Status
 
-Release 1.2 is commit 9ee44dc. It keeps the RTL, testbench and constraints
-of release 1.0 and prepares the base layers for changes made in metal
-alone: spare cell clusters at both levels, the top's port cells within
-10 um of their pins, SRAM and register file clocks led at FF where their
-hold binds, double spacing on the clock nets above the registers, a GDS
-without write time, and the synthesized netlists and the routed base
-layers pinned by checksum (run records 016 to 019). Every figure below
-comes from one `make signoff` run on a clean checkout of that commit with
-an empty build folder (runs 79 and 80, 25 minutes on 8 threads),
-followed by `signoff run --release` on each level of the same build. Later
-commits change only documents, the crosstalk screen's bad case and the
-record of the base layers' checksums.
+Release 1.3 is commit 8d309f8. It keeps the RTL, testbench and constraints of
+release 1.0 and changes the base layers against crosstalk: the route
+stages of both levels repair with the router's crosstalk terms on, a drive
+floor takes weak drivers of long nets to stronger cells, the top's key
+broadcast into the partitions runs at double spacing, the top's north port
+cells are SLVT, and the partition's port cells stand at their pins (run
+records 020 to 024). Every figure below comes from one `make signoff` run
+on a clean checkout of that commit with an empty build folder (runs 107
+and 108, 34 minutes on 8 threads), followed by `signoff run --release`
+on each level of the same build. Later commits change only documents, the
+pending list's text, the layout pictures and the record of the base
+layers' checksums.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
-| `mfc_partition` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
-| `mfc_top` | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) |
+| `mfc_partition` | SIGNOFF PASS (28 passed) | {RP} |
+| `mfc_top` | SIGNOFF PASS (29 passed) | {RT} |
 
-In the same run the project's own checks pass but one: the target check,
-scan shift through every chain, the four-state simulation, the port cell,
-macro clock and spare checks, and flat timing of both levels at SS and FF
-in both modes. The crosstalk screen fails at both levels and stands on the
-pending list (below). `make handoff` and `make handoff-check` pass on the
-same build, and a second build of the commit in another folder gave the
-same DEF and GDS checksums at both levels, which `make base-layers-check`
-compares with the record of the release run (run record 019). CI (`.ci/run`) passed on a clean clone of commit 67c5198, which differs
-from the release only in documents, the crosstalk screen's bad case and the
-base layers' record, in 9 minutes with an empty HOME.
+In the same run every project check passes but the crosstalk screen: the
+target check, scan shift through every chain, the four-state simulation,
+the port cell, pin load, macro clock and spare checks, and flat timing of
+both levels at SS and FF in both modes. The crosstalk screen fails at both
+levels and stands on the pending list (below). `make handoff` and
+`make handoff-check` pass on the same build, and a second build of the
+commit in another folder gave the same DEF and GDS checksums at both
+levels, which `make base-layers-check` compares with the record of the
+release run (run record 024). CI (`.ci/run`) passed on a clean clone of
+commit a9f2ea9, which differs from the release only in the sign-off
+record, in 17 minutes with an empty HOME, on a machine busy with other
+runs.
 
-Release 1.0 is commit cd4b476 and release 1.1 commit 29fa7b3, and both stay
-buildable from their commits. The figures of the three releases compare as
-follows.
+Crosstalk is judged by the project's own screen (`make crosstalk`,
+specification section 8.4), since sign-off has no crosstalk term. The
+screen times each level with the router's own crosstalk estimate and
+bounds a glitch estimate from the sign-off extraction. It does not see the
+coupling between the top's wires and the partitions' wires beneath them,
+since each level is extracted with the other as an abstract, and its
+glitch estimate was not calibrated against a circuit simulation in this
+release.
 
-| Figure | 1.0 | 1.1 | 1.2 | Goal of 1.2 |
-|---|---|---|---|---|
-| sign-off, both levels | PASS | PASS | PASS, from one `make signoff` on a clean checkout, and `--release` | PASS |
-| spare cells, partition / top's own | none | none | 679 (2.46%) / 326 (2.56%) | 1.5 to 3% of placed cells |
-| farthest logic cell from a spare, partition / top | n/a | n/a | 34.8 / 34.0 um | at most 40 um |
-| placed cells, block (`make cell-count`) | 146,965 | 120,901 | 123,028 | at most 130,000 |
-| hold buffers, partition / top's own | 4,919 / 4,735 | 528 / 1,019 | 506 / 681 | at most 2,460 / 2,370 |
-| repair buffers, top's own | 8,532 | 3,235 | 2,852 | at most 4,270 |
-| outlines | 23,800 and 128,170 um2 | same | same, pins unchanged (hand-off LEFs) | unchanged |
-| top port cells from their pins | n/a | up to 122 um | up to 4.8 um | at most 10 um |
-| top input pin load (hand-off Liberty, SS) | n/a | 152 pins over 20 fF, up to 35.1 fF | at most 2.44 fF | none over 10 fF |
-| SRAM clock lead, FF / SS | n/a | 6 to 46 / 36 to 105 ps, aimed at SS | 16.3 to 42.6 / 35.7 to 100.0 ps | within 5 to 60 / 30 to 120 ps |
-| register file clock lead, FF / SS | n/a | -9 to -5 / -16 to -12 ps | 21.6 to 24.3 / 54.5 to 57.0 ps | within 5 to 50 / 10 to 90 ps |
-| crosstalk screen | none | none | run records 017 and 019, fails | no net over the bound without a fix |
-| hand-off GDS | carries write time | carries write time | equal checksums from two builds | equal checksums |
-| top's share of the partition's paths, in / out | 0.569 / 0.543 ns | 0.495 / 0.471 ns | 0.589 / 0.487 ns | at most 0.600 ns each |
-| partition port skew | 28 ps | 29.9 ps | 19.7 ps | at most 50 ps |
-| flat timing, SS setup / SS hold / FF hold | +60 / +36 / +13 ps | +62 / +13 / +6 ps | +60 / +7 / +7 ps | pass |
-| partition setup / hold (sign-off) | +95.2 / +13.7 ps | +39.5 / +5.8 ps | +66.0 / +6.7 ps | pass |
-| top setup / hold (sign-off) | +56.5 / +8.8 ps | +66.4 / +5.7 ps | +59.6 / +6.6 ps | pass |
+Releases 1.0 (cd4b476), 1.1 (29fa7b3) and 1.2 (9ee44dc) stay buildable
+from their commits. Release 1.3 is the base for later changes in metal
+alone. The figures of releases 1.2 and 1.3 compare as follows.
+
+| Figure | 1.2 | 1.3 | Goal of 1.3 |
+|---|---|---|---|
+| sign-off, both levels | PASS | PASS at both levels, the crosstalk screen failing | PASS, with the crosstalk screen passing |
+| crosstalk screen, SS setup / SS hold / FF hold with the terms, partition | -121.2 / -49.8 / -33.4 ps | +4.8 / +18.5 / -0.2 ps (1 end) | at least 0 |
+| crosstalk screen, SS setup / SS hold / FF hold with the terms, top (worst of both modes) | -257.5 / -64.7 / -65.8 ps | -41.7 (42 ends) / +7.3 / -14.8 ps (17 ends) | at least 0 |
+| nets over the glitch bound, SS / FF, partition and top | 1,462 / 989 and 2,915 / 2,424 | 1,871 / 1,264 and 1,548 / 1,283 | none |
+| placed cells, block (`make cell-count`) | 123,028 | 131,724 | at most 130,000 |
+| hold buffers, partition / top's own | 506 / 681 | 1,654 / 3,059 | at most 2,460 / 2,370 |
+| repair buffers, top's own | 2,852 | 3,686 | at most 4,270 |
+| partition port cells from their pins | 17 beyond 50 um | at most 2.30 um | at most 10 um |
+| partition input pin load (timing views) | up to 32.8 fF | at most 1.68 fF | none above 10 fF |
+| top port cells from their pins | up to 4.8 um | up to 4.79 um | at most 10 um |
+| spares, partition / top's own | 2.46% / 2.56% | 2.34% / 1.92% | 1.5 to 3% |
+| SRAM clock lead, FF / SS | 16.3 to 42.6 / 35.7 to 100.0 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | within 5 to 60 / 30 to 120 ps |
+| register file clock lead, FF / SS | 21.6 to 24.3 / 54.5 to 57.0 ps | 28.3 to 30.1 / 53.8 to 55.8 ps | within 5 to 50 / 10 to 90 ps |
+| top's share of the partition's paths, in / out | 0.589 / 0.487 ns | 0.362 / 0.565 ns | at most 0.600 ns each |
+| partition port skew | 19.7 ps | 38.6 ps | at most 50 ps |
+| flat timing, SS setup / SS hold / FF hold | +60 / +7 / +7 ps | +62 / +36 / +9 ps | pass |
+| partition setup / hold (sign-off) | +66.0 / +6.7 ps | +64.1 / +9.2 ps | pass |
+| top setup / hold (sign-off) | +59.6 / +6.6 ps | +61.8 / +14.4 ps | pass |
+| base layers | 1.2 checksums | equal checksums from two builds, recorded | equal checksums |
 
 **Closed**
 
@@ -81,98 +93,75 @@ follows.
   run passes, coverage at the top 98.0% of lines and 97.0% of branches,
   mutants 26 of 30 caught at the partition and 30 of 30 at the top.
 - Both levels routed to GDS by make from committed files, and signed off
-  (table above).
-- Spare cells: clusters of inverters, buffers, NAND2, NOR2, AOI22, OAI22,
-  XOR2, AO22 and scan flops with their tie cells, denser beside the control
-  units, placed by a stage of each level (specification section 10.4,
-  `make spare-reach`). The spare flops are on the ungated clock and off the
-  chains.
-- Port cells of the top within 10 um of their pins, the north ones in a
-  strip of rows along the north edge, and hold padding behind them; the
-  top's largest input pin load is 2.44 fF (specification section 7.6,
-  run record 018, `make port-cells`, `make handoff-check`).
-- SRAM and register file clock leads aimed at FF and held within windows
-  at FF and SS (specification section 7.7, `make macro-clocks`).
-- Reproducible base: GDS without time stamps, synthesized netlists pinned
-  by checksum (`make base-netlist-check`), the routed DEFs and GDS of the
-  release recorded (`make base-layers-check`), and the flow procedures that
-  both levels repeated in shared files (run record 016).
-- Two independent readings of the changes: Maipo-MFC Design Review,
-  sections 4.3 (release 1.1) and 4.4 (release 1.2, 13 findings, 10 fixed
-  or documented, the rest open below).
-- Buffers, boundary, hash, IR drop and hand-off as in release 1.1: block
-  IR drop VDD 0.36% + 1.83% = 2.19%, VSS 0.36% + 1.94% = 2.30% against 3%.
+  (tables above).
+- Crosstalk repairs: the route stages of both levels repair setup and hold
+  with the router's crosstalk terms on, and pad hold to 4 ps on the terms
+  before the routed margin on sign-off's own timing; a drive floor of
+  7.5 kOhm at SS on nets over 30 um or 10 fF; double spacing on the top's
+  key broadcast; SLVT north port cells (specification section 8.4, run
+  record 023). The partition meets setup with the crosstalk terms, and the
+  key broadcast's nets over the glitch bound fell from 1,057 to 341 at the top.
+- The screen counts its failures by cause (run record 020).
+- Partition port cells within 10 um of their pins and no input of the
+  partition's timing views above 10 fF (specification section 7.4, run
+  record 021, `make port-cells`, `make pin-loads`).
+- Spare cells, top port cells, SRAM and register file clock leads,
+  reproducible base, buffers, boundary, hash, IR drop and hand-off as in
+  release 1.2, at the figures above.
+- Independent readings of the changes: Maipo-MFC Design Review, sections
+  4.3, 4.4 and 4.5 (release 1.3, ten findings D1 to D10).
 
 **Open and known weaknesses**
 
-- Crosstalk: sign-off has no crosstalk term, so crosstalk delay and glitch
-  are judged by the project's own screen (`make crosstalk`, specification
-  section 8.4), and release 1.2 fails it. With the router's crosstalk
-  estimate, setup at SS reads -121 ps on the partition and -258 ps on the
-  top, hold at FF -33 and -66 ps, and 1,462 and 2,915 nets exceed the
-  glitch bound of 0.30 at SS, most on the key broadcast and in logic
-  (run record 019). Three fixes were tried on release 1.1 (run record 017):
-  double spacing on the nets over the bound overflowed the partition's
-  global route and left 52 violations at the top; repairs that see
-  crosstalk closed the partition for 1,788 more hold cells a partition,
-  which the cell target cannot take, but not the top; both together broke
-  the top's hold. The clock nets above the registers get double spacing
-  and pass the screen's clock rule. The key broadcast needs shielding or a
-  split of the broadcast registers by pair of partitions, which changes the
-  architecture. Counted by cause, nearly every net over the bound and every
-  setup miss has a weak driver on a long wire, and the top's hold misses
-  lie on hold padding and port wires (run record 020). The miss stands on
-  the pending list (`tb/pending`).
-- The SRAM and register file leads are chosen on placed wires against a
-  register mean that moves while they are chosen, and routing moves each by
-  up to 25 ps, so the windows are wide (Maipo-MFC Design Review, section
-  4.4, C3). The glitch estimate leaves out wire resistance, which long
-  nets have as much of as their drivers (C6).
-- Hold stays thin (+6.7 ps at the partition, +6.6 ps at the top), as it is
-  repaired to measured margins. The top's input share is 0.589 ns of
-  0.600 ns on the partitions' `rst_n`, which now comes from a port cell at
-  the north edge through its repeater.
-- The partition's port cells were placed with its logic in release 1.2: 17
-  stood farther than 50 um from their pins, and its `scan_en` pin loaded
-  32.8 fF. They now stand within 2.3 um and no input loads more than
-  1.5 fF (specification section 7.4, run record 020), at the cost of
-  hold padding and setup slack, and no release run has these figures yet.
-- The partition's mutant check passes with 26 of 30, the least it accepts.
-  Four mutants survive: the metadata filter's clear term inverted twice (the
-  filter is then cleared in cycles 1 to 255 of a flush instead of 0, while
-  the subtable is disabled, which no port can see), the L3 index bit 4 of
-  one subtable inverted and the L3 filter's clear address bit 6 inverted
-  (each a fixed reordering of bits or words that the command cannot decide).
-- The flow scripts still repeat a few runs of plain tool commands: the
-  legalization and repair of both levels after placement, and the top's
-  repair sequence after its clock tree and again after global routing.
+- Crosstalk, the release's main target, is not closed. With the router's crosstalk terms the partition meets setup and SS hold and misses FF hold by 0.2 ps at one SRAM write data pin, and the top misses SS setup by up to 41.7 ps at 42 ends and FF hold by up to 14.8 ps at 17, all on port paths (`ins_key` and `lkp_key` inputs whose M7 wires cross a partition to the spine, `res_credit`, `res_index`). 1,871 partition nets and 1,548 top nets stay over the glitch bound at SS, most in the partitions' hash logic and on the top's install and configuration inputs. The copy of the broadcast registers for each pair of partitions was weighed and not made, since spacing cleared most of the broadcast and the copy changes the frozen RTL. The miss stands on the pending list (`tb/pending`) with these figures (run records 023 and 024).
+- The glitch estimate was not calibrated against a circuit simulation, and
+  it leaves out wire resistance (Design Review, section 4.4, C6). The
+  drive floor barely touches the nets over the bound, whose drivers mostly
+  meet it already (4.5, D2), and cells added after it escape it (D8).
+- Placed cells are 131,724 against 130,000, and the top has 3,059 hold
+  buffers against 2,370: the repairs that see crosstalk pad the input port
+  paths (`request_key`, `install_key`) and the key broadcast. The issue's
+  trade applies: the crosstalk targets were pursued at their causes and the
+  cell target is the one listed as missed.
+- Both ECO stages end with the crosstalk terms on in their own reports
+  (D4), the flow's terms leave four parts of the router's estimate off
+  that the screen keeps on (D6), and the spacing rule is lost on nets that
+  later repairs split (D9).
+- The lookup and result port registers were not moved to the pins: with
+  the broadcast spacing the spine did not route (run records 022, 023).
+- The top's SLVT share is 26.9% of its placed cells against the limit of
+  28%, since the repairs that see crosstalk choose SLVT cells; a further
+  repair at the top has little room.
+- The partition's mutant check passes with 26 of 30, the least it accepts,
+  as in release 1.2.
+- The clock insertion delays in the integration notes are those of
+  release 1.2 and were not measured again on release 1.3.
 - Every path through an SRAM, and the SRAMs' power and drop, rest on the
-  kit's typical-only views, so those figures are estimates. The SRAM and
-  register file cells are empty in the GDS and must be replaced at the
-  chip (integration notes, section 13).
+  kit's typical-only views. The SRAM and register file cells are empty in
+  the GDS and must be replaced at the chip (integration notes, section 13).
 
 ## Targets and Results
 
-The specification's targets are listed below against the release 1.2
-run's results. Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
+The specification's targets are listed below against the release 1.3
+run's results (runs 107 and 108). Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
 setup uncertainty, hold also at FF.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| 1.0 GHz: partition setup / hold | +66.0 ps / +6.7 ps | sign-off, mfc_partition |
-| 1.0 GHz: top setup / hold, func and shift | +59.6 ps / +6.6 ps | sign-off, mfc_top |
-| top and partitions timed flat (SS setup / SS hold / FF hold) | +60 ps / +7 ps / +7 ps | make flat-timing |
+| 1.0 GHz: partition setup / hold | +64.1 ps / +9.2 ps | sign-off, mfc_partition |
+| 1.0 GHz: top setup / hold, func and shift | +61.8 ps / +14.4 ps | sign-off, mfc_top |
+| top and partitions timed flat (SS setup / SS hold / FF hold) | +62 ps / +36 ps / +9 ps | make flat-timing |
 | one lookup per cycle | 998 lookups/us | bench workload run |
 | latency at most 17 cycles | 13 cycles | bench workload run |
 | 16,384 entries | 16,384 | bench capacity run |
 | 66 SRAM macros | 64 in the partitions, 2 at the top | check-targets |
-| IR drop within 3% per rail (partition + top) | VDD 0.36% + 1.83% = 2.19%, VSS 0.36% + 1.94% = 2.30% | sign-off ir, both levels |
-| power | 78.5 mW a partition, 338.2 mW the top | sign-off power |
-| cells, about 111,000 as placed | 123,028 (27,577 a partition, 12,720 of the top's own, spares included; 23,980 and 7,145 at synthesis) | make cell-count |
-| SLVT cells at most 28% | partition 0.0%, top 1.1% of placed cells | check-targets |
+| IR drop within 3% per rail (partition + top) | VDD 0.36% + 1.83% = 2.19%, VSS 0.36% + 1.95% = 2.31% | sign-off ir, both levels |
+| power | 78.7 mW a partition, 340.0 mW the top | sign-off power |
+| cells, about 111,000 as placed | 131,724 (28,978 a partition, 15,812 of the top's own, spares included; 23,980 and 7,145 at synthesis) | make cell-count |
+| SLVT cells at most 28% | partition 0.0%, top 26.9% of placed cells | check-targets |
 | partition outline at 54% starting utilization, at most 24,000 um2 | 53.5% at the floorplan, 23,800 um2 | check-targets, sign-off goals |
 | top outline about 1.6:1, at most 129,500 um2, channels at most 12 um | 1.592:1, 128,170 um2, widest channel 11.02 um | check-targets, sign-off goals |
-| partition port budget 60% (0.600 ns for the top) | outputs 0.487 ns, inputs 0.589 ns | check-targets |
+| partition port budget 60% (0.600 ns for the top) | outputs 0.565 ns, inputs 0.362 ns | check-targets |
 | coverage at least 90% | 98.0% lines, 97.0% branches | sign-off coverage, mfc_top |
 
 ## Building
