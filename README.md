@@ -36,8 +36,8 @@ layers' checksums.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
-| `mfc_partition` | SIGNOFF PASS (28 passed) | {RP} |
-| `mfc_top` | SIGNOFF PASS (29 passed) | {RT} |
+| `mfc_partition` | SIGNOFF PASS (28 passed) | SIGNOFF PASS (28 passed) |
+| `mfc_top` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
 
 In the same run every project check passes but the crosstalk screen: the
 target check, scan shift through every chain, the four-state simulation,
