@@ -180,14 +180,8 @@ if {"nets" in $parts} {
   puts "crosstalk: $tag net table written"
 }
 
-if {"timing" ni $parts} {
-  close $summary
-  puts "crosstalk: $tag done"
-  exit 0
-}
-
 # ----------------------------------------------------------------------------
-# Timing with the crosstalk terms off and on
+# Timing states
 # ----------------------------------------------------------------------------
 
 # The aim's other factors are held neutral, so that with the crosstalk
@@ -214,6 +208,59 @@ proc endpoint_slack {pin side} {
   if {![llength $object]} { error "crosstalk: endpoint $pin not found" }
   get_property $object $property
 }
+
+# ----------------------------------------------------------------------------
+# Paths of listed endpoints
+# ----------------------------------------------------------------------------
+
+# The worst path to each listed endpoint with the terms on, then the same
+# pins and edges with them off, with input pins shown so that each stage's
+# cell and wire delays stand apart. The circuit simulation of the crosstalk
+# calibration reads both.
+if {"paths" in $parts} {
+  if {![info exists ::env(XTALK_PATH_ENDS)] || ![file isfile $::env(XTALK_PATH_ENDS)]} {
+    error "crosstalk: XTALK_PATH_ENDS names no file"
+  }
+  set source [open $::env(XTALK_PATH_ENDS)]
+  set listed [split [string trim [read $source]] \n]
+  close $source
+  foreach entry $listed {
+    lassign $entry item pin
+    set side [dict get {setup max hold min} $item]
+    set target [get_pins -quiet $pin]
+    if {![llength $target]} { set target [get_ports -quiet $pin] }
+    if {![llength $target]} { error "crosstalk: endpoint $pin not found" }
+    timing_state on
+    set end [find_timing_paths -path_delay $side -to $target -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $end]} { error "crosstalk: no $item path to $pin" }
+    set held {}
+    set points [$end points]
+    set first [[lindex $points 0] pin]
+    if {[sta::Pin_is_top_level_port $first]} {
+      lappend held [expr {[[lindex $points 0] edge] eq "^" ? "-rise_from" : "-fall_from"}] $first
+    }
+    foreach point $points {
+      set object [$point pin]
+      if {![sta::Pin_is_top_level_port $object] && [get_property $object direction] eq "output"} {
+        lappend held [expr {[$point edge] eq "^" ? "-rise_through" : "-fall_through"}] $object
+      }
+    }
+    lappend held [expr {[[lindex $points end] edge] eq "^" ? "-rise_to" : "-fall_to"}] $target
+    foreach state {on off} {
+      timing_state $state
+      puts "crosstalk: stage path $tag $item to $pin, terms $state"
+      report_checks -path_delay $side {*}$held -format full -fields {slew cap fanout input_pin} -digits 1
+    }
+  }
+  puts "crosstalk: $tag paths written"
+}
+
+if {"timing" ni $parts} {
+  close $summary
+  puts "crosstalk: $tag done"
+  exit 0
+}
+
 
 foreach state {plain off on wires} {
   timing_state $state
