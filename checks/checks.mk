@@ -668,6 +668,84 @@ noise-margin:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Crosstalk calibration
+# ----------------------------------------------------------------------------
+
+# The screen's glitch estimate against circuit simulation of the worst nets
+# of each class at SS and FF, and the router's crosstalk delay against
+# simulation of the stage that changes most on the worst setup paths at SS
+# and hold paths at FF. Each level reads its sign-off extraction, its routed
+# database and the net and endpoint tables of make crosstalk. The check fails
+# where a simulated peak exceeds the estimate or a case cannot be simulated.
+# The delay comparison is reported and judges nothing.
+CALIBRATE_DIR        := $(CHECKS)/crosstalk_calibrate
+CALIBRATE_LEVELS     ?= mfc_partition mfc_top
+CALIBRATE_SCREEN_DIR ?= $(XTALK_DIR)
+CALIBRATE_COUNT      ?= 3
+CALIBRATE_PATHS      ?= 2
+CALIBRATE_DELAY      ?= 1
+CALIBRATE_ESTIMATE   ?= glitch
+CALIBRATE_CASES      ?=
+CELL_NETLISTS        ?= $(PDK_ROOT)/asap7/netlist
+calibrate_liberty_mfc_partition = --liberty $(KIT)/lib/NLDM/fakeram_256x64.lib --liberty $(KIT)/lib/NLDM/fakeram7_128x64.lib
+calibrate_liberty_mfc_top       = --liberty $(KIT)/lib/NLDM/fakeregfile_128x64.lib \
+                                  --liberty $(XTALK_ABSTRACT_DIR)/mfc_partition_@CORNER@.lib \
+                                  --partition-nets $(CALIBRATE_SCREEN_DIR)/mfc_partition/nets.@CORNER@.tsv
+
+.PHONY: crosstalk-calibrate crosstalk-calibrate-bad
+crosstalk-calibrate: THREADS := 4
+crosstalk-calibrate:
+	status=0; \
+	for level in $(CALIBRATE_LEVELS); do \
+	  case $$level in \
+	    mfc_partition) database=$(xtalk_db_mfc_partition); signoff=$(xtalk_signoff_mfc_partition); \
+	                   extra="$(calibrate_liberty_mfc_partition)" ;; \
+	    mfc_top)       database=$(xtalk_db_mfc_top);       signoff=$(xtalk_signoff_mfc_top); \
+	                   extra="$(calibrate_liberty_mfc_top)" ;; \
+	    *)             echo "crosstalk_spice: FAIL unknown level $$level"; status=1; continue ;; \
+	  esac; \
+	  directory=$(CALIBRATE_DIR)/$$level; \
+	  rm -rf $$directory && mkdir -p $$directory; \
+	  common="--level $$level --spef SS=$$signoff/parasitics/SS.spef --spef FF=$$signoff/parasitics/FF.spef \
+	    --screen-dir $(CALIBRATE_SCREEN_DIR)/$$level --sdc constraints/$$level.func.sdc --kit $(KIT) \
+	    --cell-netlists $(CELL_NETLISTS) --models $(NOISE_MODELS) $$extra --jobs $(THREADS)"; \
+	  python3 checks/crosstalk_spice.py glitch $$common --out $$directory/glitch --count $(CALIBRATE_COUNT) \
+	    --bound $(XTALK_BOUND) --estimate $(CALIBRATE_ESTIMATE) $(CALIBRATE_CASES) \
+	    > $$directory/glitch.log 2>&1 || status=1; \
+	  grep -h -E '^crosstalk_spice: ' $$directory/glitch.log \
+	    || { echo "crosstalk_spice: FAIL $$level glitch gave no result"; tail -5 $$directory/glitch.log; status=1; }; \
+	  [ "$(CALIBRATE_DELAY)" = 1 ] || continue; \
+	  python3 checks/crosstalk_spice.py ends --level $$level --screen-dir $(CALIBRATE_SCREEN_DIR)/$$level \
+	    --count $(CALIBRATE_PATHS) --out $$directory/paths > $$directory/ends.log 2>&1 || status=1; \
+	  cat $$directory/ends.log; \
+	  logs=""; \
+	  for list in $$directory/paths/ends.*.txt; do \
+	    [ -s $$list ] || { echo "crosstalk_spice: FAIL $$level no endpoints listed"; status=1; continue; }; \
+	    name=$$(basename $$list .txt); corner=$$(echo $$name | cut -d. -f2); mode=$$(echo $$name | cut -d. -f3); \
+	    log=$$directory/paths/$$corner.$$mode.log; \
+	    $(call check_step,XTALK_LEVEL=$$level XTALK_DB=$$database XTALK_CORNER=$$corner XTALK_MODE=$$mode \
+	      XTALK_SPEF=$$signoff/parasitics/$$corner.spef XTALK_OUT=$$directory/paths XTALK_PARTS=paths \
+	      XTALK_PATH_ENDS=$$list XTALK_ABSTRACT_DIR=$(XTALK_ABSTRACT_DIR) $(call layout,$(CROSSTALK_SCREEN),$$log)); \
+	    logs="$$logs --log $$log"; \
+	  done; \
+	  python3 checks/crosstalk_spice.py delay $$common $$logs --out $$directory/delay \
+	    > $$directory/delay.log 2>&1 || status=1; \
+	  grep -h -E '^crosstalk_spice: ' $$directory/delay.log \
+	    || { echo "crosstalk_spice: FAIL $$level delay gave no result"; tail -5 $$directory/delay.log; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "crosstalk_spice: FAIL, tables in $(CALIBRATE_DIR)/*/*/*.tsv"; exit 1; fi; \
+	echo "crosstalk_spice: PASS, tables in $(CALIBRATE_DIR)/*/*/*.tsv"
+
+# The partition's scan_en at FF, whose far end the driver-only estimate
+# falls short of, judged by that estimate must fail.
+crosstalk-calibrate-bad:
+	$(call expect_failure,$(BAD_DIR)/crosstalk_calibrate.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) crosstalk-calibrate \
+	    CALIBRATE_LEVELS=mfc_partition CALIBRATE_DELAY=0 CALIBRATE_ESTIMATE=plain \
+	    CALIBRATE_CASES="--net scan_en --corner FF" CALIBRATE_DIR=$(BAD_DIR)/crosstalk_calibrate,\
+	  FAIL.mfc_partition.FF.scan.enable.scan_en:.simulated crosstalk_spice:.FAIL,.tables)
+
+# ----------------------------------------------------------------------------
 # Cell counts
 # ----------------------------------------------------------------------------
 

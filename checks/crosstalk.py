@@ -6,6 +6,7 @@
 import argparse
 import csv
 import hashlib
+import heapq
 import json
 import math
 import re
@@ -38,9 +39,11 @@ def unescape(name):
 # ----------------------------------------------------------------------------
 
 class Spef:
-    """Nets of one SPEF file: total capacitance, pins and couplings by pair."""
+    """Nets of one SPEF file: total capacitance, pins, couplings by pair, and
+    the RC network of each net by node."""
 
     UNITS = {"PF": 1e3, "FF": 1.0, "NF": 1e6}
+    OHMS = {"OHM": 1.0, "KOHM": 1e3}
 
     def __init__(self, path):
         self.path = Path(path)
@@ -51,7 +54,11 @@ class Spef:
         self.total = {}
         self.pins = defaultdict(list)
         self.pin_net = {}
+        self.ohms = None
         self.raw = []
+        self.ground = defaultdict(list)
+        self.resistors = defaultdict(list)
+        self.links = defaultdict(list)
         self.read()
         self.resolve()
 
@@ -82,6 +89,10 @@ class Spef:
                         if len(fields) != 3 or fields[2] not in self.UNITS:
                             raise ScreenError(f"{where}: capacitance unit not understood")
                         self.scale = float(fields[1]) * self.UNITS[fields[2]]
+                    elif key == "*R_UNIT":
+                        if len(fields) != 3 or fields[2] not in self.OHMS:
+                            raise ScreenError(f"{where}: resistance unit not understood")
+                        self.ohms = float(fields[1]) * self.OHMS[fields[2]]
                     elif key == "*D_NET":
                         if len(fields) != 3:
                             raise ScreenError(f"{where}: net header not understood")
@@ -105,11 +116,18 @@ class Spef:
                         raise ScreenError(f"{where}: capacitance outside a net")
                     if len(fields) == 4:
                         self.raw.append((net, fields[1], fields[2], self.capacitance(fields[3], where)))
-                    elif len(fields) != 3:
+                    elif len(fields) == 3:
+                        self.ground[net].append((self.node_key(fields[1]), self.capacitance(fields[2], where)))
+                    else:
                         raise ScreenError(f"{where}: capacitance line not understood")
                 elif section == "*RES":
-                    if len(fields) != 4:
+                    if len(fields) != 4 or net is None:
                         raise ScreenError(f"{where}: resistance line not understood")
+                    try:
+                        ohms = float(fields[3])
+                    except ValueError:
+                        raise ScreenError(f"{where}: '{fields[3]}' is not a resistance") from None
+                    self.resistors[net].append((self.node_key(fields[1]), self.node_key(fields[2]), ohms))
                 elif section in ("*SPEF", "*DESIGN", "*DATE", "*VENDOR", "*PROGRAM", "*VERSION",
                                  "*DESIGN_FLOW", "*DIVIDER", "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT",
                                  "*R_UNIT", "*L_UNIT"):
@@ -118,8 +136,17 @@ class Spef:
                     raise ScreenError(f"{where}: line not understood in section {section}")
         if self.scale is None:
             raise ScreenError(f"{self.path}: no capacitance unit")
+        if self.ohms is None:
+            raise ScreenError(f"{self.path}: no resistance unit")
+        if self.ohms != 1.0:
+            for net, resistors in self.resistors.items():
+                self.resistors[net] = [(one, other, value * self.ohms) for one, other, value in resistors]
         if not self.total:
             raise ScreenError(f"{self.path}: no nets")
+
+    def node_key(self, token):
+        head, tail = self.node(token)
+        return head if tail is None else f"{head}:{tail}"
 
     def capacitance(self, text, where):
         try:
@@ -153,9 +180,11 @@ class Spef:
                 raise ScreenError(f"{self.path}: coupling node of net {net} not found ({first} {second})")
             if one != net:
                 one, other = other, one
+                first, second = second, first
             if one != net:
                 raise ScreenError(f"{self.path}: coupling {first} {second} listed under {net}, which has neither")
             self.coupling[net][other] += value
+            self.links[net].append((self.node_key(first), other, self.node_key(second), value))
         self.raw = None
 
     def owner(self, token):
@@ -165,6 +194,40 @@ class Spef:
         if tail.isdigit() and head in self.total:
             return head
         return self.pin_net.get((head, tail))
+
+
+    def driver_node(self, net):
+        """Node of the net's driving pin, or None."""
+        for kind, name, pin, direction, _ in self.pins.get(net, []):
+            if kind == "inst" and direction == "O":
+                return f"{name}:{pin}"
+            if kind == "port" and direction == "I":
+                return name
+        return None
+
+    def path_resistance(self, net):
+        """Least resistance (ohm) from the driving pin to every node of the
+        net. Nodes that no resistor joins to the driver take the largest."""
+        start = self.driver_node(net)
+        graph = defaultdict(list)
+        for one, other, value in self.resistors.get(net, []):
+            graph[one].append((other, value))
+            graph[other].append((one, value))
+        reach = {}
+        if start is not None:
+            queue = [(0.0, start)]
+            while queue:
+                value, node = heapq.heappop(queue)
+                if node in reach:
+                    continue
+                reach[node] = value
+                for following, step in graph[node]:
+                    if following not in reach:
+                        heapq.heappush(queue, (value + step, following))
+        farthest = max(reach.values(), default=0.0)
+        nodes = {node for node, _ in self.ground.get(net, [])} | {node for node, _, _, _ in self.links.get(net, [])}
+        nodes |= set(graph)
+        return {node: reach.get(node, farthest) for node in nodes}
 
 
 def digest(path):
@@ -387,8 +450,11 @@ def restore_factor(tau, edge):
     return (1.0 - math.exp(-ratio)) / ratio
 
 
-def net_figures(spef, nets, corner):
-    """Share of coupling and glitch estimate of every net of the SPEF."""
+def net_figures(spef, nets, corner, wire=True):
+    """Share of coupling and glitch estimate of every net of the SPEF. Each
+    coupling is held through the driver's resistance and the wire's from
+    the driver to the coupled node. Without wire the driver's alone holds
+    it, as the estimate stood before it was calibrated."""
     figures = {}
     unheld = 0
     quiet = set()
@@ -400,20 +466,26 @@ def net_figures(spef, nets, corner):
         capacitance = total + pin
         coupled = sum(spef.coupling[net].values())
         share = coupled / capacitance if capacitance > 0 else 0.0
-        tau = row["drive_kohm"] * capacitance
-        unheld += tau <= 0
+        drive = row["drive_kohm"]
+        unheld += drive <= 0
+        resistance = spef.path_resistance(net) if wire and drive > 0 else {}
         glitch = 0.0
-        for other, value in spef.coupling[net].items():
+        plain = 0.0
+        for node, other, _, value in spef.links[net]:
             edge = nets[other]["slew_fast_ps"] if other in nets else 0.0
             if edge <= 0:
                 quiet.add(other)
                 continue
-            glitch += value / capacitance * restore_factor(tau, edge)
+            plain += value / capacitance * restore_factor(drive * capacitance, edge)
+            held = drive + resistance.get(node, 0.0) / 1e3 if drive > 0 else 0.0
+            glitch += value / capacitance * restore_factor(held * capacitance, edge)
         figures[net] = {
             "capacitance": capacitance,
             "coupled": coupled,
             "share": share,
             "glitch": glitch,
+            "plain": plain,
+            "wire_kohm": max(resistance.values(), default=0.0) / 1e3,
         }
     print(f"crosstalk: NOTE {corner} {unheld} nets have no driver resistance and are taken as not restored")
     # Constant nets (ties, and scan enable in the functional mode) and nets
@@ -610,14 +682,15 @@ def coupling_report(level, corner, figures, classes, bound, summary):
 def listing(level, corner, over, figures, classes, nets, count, directory):
     """The worst nets over the bound of each class, and all of them in a table file."""
     volts = CORNER_VOLTS[corner]
-    columns = ["net", "class", "driver", "length um", "total fF", "share", "restored", "peak mV", "rule"]
+    columns = ["net", "class", "driver", "length um", "wire kohm", "total fF", "share", "driver only", "restored",
+               "peak mV", "rule"]
     rows = []
     for net in over:
         row = nets[net]
         figure = figures[net]
-        rows.append([net, classes[net], row["master"], f"{row['length_um']:.0f}", f"{figure['capacitance']:.1f}",
-                     f"{figure['share']:.2f}", f"{figure['glitch']:.2f}", f"{figure['glitch'] * volts * 1e3:.0f}",
-                     row["rule"]])
+        rows.append([net, classes[net], row["master"], f"{row['length_um']:.0f}", f"{figure['wire_kohm']:.2f}",
+                     f"{figure['capacitance']:.1f}", f"{figure['share']:.2f}", f"{figure['plain']:.2f}",
+                     f"{figure['glitch']:.2f}", f"{figure['glitch'] * volts * 1e3:.0f}", row["rule"]])
     with (directory / f"over.{corner}.tsv").open("w") as sink:
         sink.write("\t".join(columns) + "\n")
         for row in rows:

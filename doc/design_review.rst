@@ -585,10 +585,12 @@ does. Its findings are listed in the following table.
      - tau takes the resistance from the driver to the farthest load, or
        section 8.4 states that r is the driver end's share and the screen
        judges long nets at their loads.
-     - crosstalk screen
-     - documented: section 8.4 states that r leaves out the wire's resistance
-       and can fall short of the far end on long nets. The estimate itself is
-       unchanged, open.
+     - crosstalk screen, crosstalk calibration
+     - fixed: circuit simulation found the driver-only estimate under the
+       peak on 20 of 127 nets, up to 203 against 176 mV on the partition's
+       ``scan_en`` at FF. Each coupling is now held through the driver's and
+       the wire's resistance to its node (section 8.4), which bounds every
+       simulated case (section 8.4.1, run record 020).
    * - C7
      - Section 8.4 takes the bound from DC margins of gates drawn with one
        three-fin device for each input, in RVT and LVT. The kit's own cells

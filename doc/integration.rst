@@ -373,7 +373,8 @@ must replace them with the memories' own layouts.
 Sign-off has no crosstalk term. Crosstalk delay and glitch are judged by
 the project's own screen (``make crosstalk``, Maipo-MFC Specification,
 section 8.4), which release 1.2 does not pass (run record 017 and the
-README). The clock nets above the registers are routed at double spacing.
+README). Its glitch estimate is held above circuit simulation of the
+layouts' worst nets (run record 020). The clock nets above the registers are routed at double spacing.
 A chip that routes over the block is kept off it by the LEF's blockages.
 
 15 Sign-off Status

@@ -935,25 +935,33 @@ path must meet setup and hold with the terms on.
 Glitch. The peak noise on a quiet net is estimated as VDD times its
 restored coupling share r::
 
-    r    = sum over the coupled nets i of  C(i) x f(i) / C
-    f(i) = (tau / t(i)) x (1 - exp(-t(i) / tau)),    tau = R x C
+    r      = sum over the coupling capacitors k of  C(k) x f(k) / C
+    f(k)   = (tau(k) / t(k)) x (1 - exp(-t(k) / tau(k)))
+    tau(k) = (R + W(k)) x C
 
-C is the net's total capacitance (wire and pins), C(i) its coupling to net
-i, t(i) the fastest edge of net i at its driver, and R the drive resistance
-of the net's own driver in its library. f(i) is the share of the coupled
-charge that the driver has not restored by the end of that edge. Every net
-must have r of at most 0.30, which stands for 189 mV at 0.63 V (SS) and
-231 mV at 0.77 V (FF). The smallest DC noise margin of an inverter, NAND2,
-NAND3 and NOR2 of three fins in RVT, LVT and SLVT is 206 mV (33%) at SS and
-241 mV (31%) at FF (``make noise-margin``, input levels at unity gain),
-both on the low input of the SLVT NOR2. The kit's own SLVT NAND2x1 netlist
-reads 195 mV (31%) at SS. The bound is the largest in steps of 0.05 that
-stays under each of these. The estimate has every neighbour switch the same
-way at its fastest edge, but it puts the whole coupling at the driver and
-leaves out the wire's resistance between the driver and the coupling, so
-on long nets, where that resistance is of the order of the driver's, the
-far end can see more than r. Nets that the timer gives no edge (tie nets,
-and ``scan_en`` in the functional mode) are taken as quiet neighbours.
+C is the net's total capacitance (wire and pins), C(k) one coupling
+capacitor of the extraction, t(k) the fastest edge of the net on its other
+side at that net's driver, R the drive resistance of the net's own driver in
+its library, and W(k) the least wire resistance of the extraction from the
+driver pin to the node of capacitor k. f(k) is the share of the coupled
+charge that is not restored by the end of that edge, when the charge drains
+through the wire between the coupling and the driver as well as through the
+driver. For a net without wire resistance r is the exact peak of a lumped
+net held by a linear driver, and W(k) raises it on long nets, whose wire
+can hold as much resistance as their driver. A driver that its library
+gives no resistance (the tie cells) is taken as restoring nothing, and nets
+that the timer gives no edge (tie nets, and ``scan_en`` in the functional
+mode) are taken as quiet neighbours.
+
+Every net must have r of at most 0.30, which stands for 189 mV at 0.63 V
+(SS) and 231 mV at 0.77 V (FF). The smallest DC noise margin of an
+inverter, NAND2, NAND3 and NOR2 of three fins in RVT, LVT and SLVT is
+206 mV (33%) at SS and 241 mV (31%) at FF (``make noise-margin``, input
+levels at unity gain), both on the low input of the SLVT NOR2. The kit's
+own SLVT NAND2x1 netlist reads 195 mV (31%) at SS. The bound is the largest
+in steps of 0.05 that stays under each of these. The estimate has every
+neighbour switch the same way at its fastest edge, and it must stand above
+circuit simulation of the layouts' worst nets (section 8.4.1).
 
 The screen counts the nets over the bound by class. Each net is classed by
 its first driver behind buffers and inverters and by its loads beyond them,
@@ -1003,6 +1011,66 @@ route stage of each level gives the same spacing to the other clock nets
 above the registers (``flow/crosstalk_rules.tcl``). Leaf nets at the
 registers keep the default spacing. The screen fails on a clock net above
 the registers without a rule that doubles every layer's spacing.
+
+8.4.1 Calibration
+~~~~~~~~~~~~~~~~~
+
+``make crosstalk-calibrate`` simulates the worst cases of both routed levels
+in ngspice with the kit's BSIM-CMG models and its extracted cell netlists
+(``asap7sc7p5t_28_R``, ``_L`` and ``_SL`` by the master's suffix), at SS
+(``7nm_SS``, 0.63 V, 100 C) and FF (``7nm_FF``, 0.77 V, 0 C). It reads each
+level's sign-off extraction, the net and endpoint tables of ``make
+crosstalk`` and the routed database, and builds its decks by the rules of
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Rule
+   * - glitch nets
+     - at each corner the three worst nets of each class by r, the three
+       worst by r without W(k), and the three nets of the level whose r the
+       wire raises most
+   * - victim
+     - every resistor, ground capacitor and pin load of the net, its driver
+       cell holding 0 and then 1 with the input values that leave the fewest
+       conducting paths, and its first six receivers as cells with their
+       other inputs at values under which the victim sets their output.
+       Further receivers, macros and partition pins are loads of their
+       Liberty capacitance, and a macro driver is its drive resistance.
+   * - aggressors
+     - every coupled net with a timed edge, kept on its wires from the
+       driver to the coupled nodes, with each other branch's capacitance
+       where it leaves them. Couplings between two of them are capacitors,
+       all others go to ground. The six largest couplings are driven by
+       their own cells from a ramp of their input net's fastest edge, the
+       rest by an ideal ramp at the driver pin with the net's own fastest
+       edge. All switch towards the other rail and cross mid-supply at
+       their drivers within 10 ps of one another.
+   * - glitch figure
+     - the largest move from the held level at the driver pin and at every
+       receiver pin, over both held levels
+   * - delay paths
+     - the two worst setup endpoints at SS and the two worst hold endpoints
+       at FF by slack with the router's crosstalk terms on, over both modes
+   * - delay stage
+     - the cell and the wire after it whose delay the terms change most on
+       that path, timed from its path input to the next path pin with the
+       aggressors quiet, then switching against the stage (setup) or with
+       it (hold), from 80 ps before to 100 ps after the quiet output's
+       mid-supply crossing in 20 ps steps and 10 ps either side of the worst
+       step
+
+Flops and clock gates are set by a clock pulse before the measured window,
+so that no latch starts from an operating point of its own choosing. The
+check fails where a simulated peak exceeds VDD times r, where a deck does
+not run to its end, or where a measure is missing. The delay comparison
+judges nothing, because the router's terms remain the delay rule of this
+section. ``make crosstalk-calibrate-bad`` judges the partition's
+``scan_en`` at FF by r without W(k), under which its far end reads more
+than the estimate, and must see the check fail.
 
 9 Power Grid and IR Drop
 ========================

@@ -34,7 +34,8 @@ Runs 71 to 77 give the flow's slacks on its own routed extraction after
 the ECO, and run 78 is run 77 taken through the sign-off command. Runs 79
 and 80 are release 1.2's ``make signoff`` run. Their
 overflow is that of the first global route, which the partition runs did
-not keep.
+not keep. Record 020 calibrates the crosstalk screen on the layouts of runs
+79 and 80 and adds no run.
 
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record

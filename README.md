@@ -109,9 +109,14 @@ follows.
   are judged by the project's own screen (`make crosstalk`, specification
   section 8.4), and release 1.2 fails it. With the router's crosstalk
   estimate, setup at SS reads -121 ps on the partition and -258 ps on the
-  top, hold at FF -33 and -66 ps, and 1,462 and 2,915 nets exceed the
+  top, hold at FF -33 and -66 ps, and 1,730 and 3,212 nets exceed the
   glitch bound of 0.30 at SS, most on the key broadcast and in logic
-  (run record 019). Three fixes were tried on release 1.1 (run record 017):
+  (run records 019 and 020). Circuit simulation of the worst nets of each
+  class bounds the glitch estimate, which now counts the wire's resistance
+  between driver and coupling, and confirms receiver peaks over the bound
+  on 74 of 127 cases. It gives 0.55 to 0.66 times the router's crosstalk
+  delay on the worst setup stages and far less on the partition's worst
+  hold stages, so the timing misses lean pessimistic (run record 020). Three fixes were tried on release 1.1 (run record 017):
   double spacing on the nets over the bound overflowed the partition's
   global route and left 52 violations at the top; repairs that see
   crosstalk closed the partition for 1,788 more hold cells a partition,
@@ -123,8 +128,7 @@ follows.
 - The SRAM and register file leads are chosen on placed wires against a
   register mean that moves while they are chosen, and routing moves each by
   up to 25 ps, so the windows are wide (Maipo-MFC Design Review, section
-  4.4, C3). The glitch estimate leaves out wire resistance, which long
-  nets have as much of as their drivers (C6).
+  4.4, C3).
 - Hold stays thin (+6.7 ps at the partition, +6.6 ps at the top), as it is
   repaired to measured margins. The top's input share is 0.589 ns of
   0.600 ns on the partitions' `rst_n`, which now comes from a port cell at
@@ -191,6 +195,7 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session, with each GDS held to its checksum in the manifest and in the build |
 | `make crosstalk` | crosstalk delay and glitch of both routed levels on their sign-off extraction, by the rules of specification section 8.4 |
 | `make noise-margin` | DC noise margins of the kit's small gates at SS and FF, from which the crosstalk bound is chosen |
+| `make crosstalk-calibrate` | circuit simulation of the worst glitch nets and crosstalk delay stages of both routed levels against the screen's estimates (specification section 8.4.1, 13 minutes on 4 threads) |
 | `make base-netlist-check` | both levels synthesized afresh at 4 threads and compared with the netlist checksums of `designs/base_netlists.sha256` |
 | `make base-layers-check` | the routed DEF and GDS of both levels compared with the release's checksums in `designs/base_layers.sha256` |
 | `make port-cells`, `make macro-clocks` | the distance of every port's first or last cell from its pin, and the clock lead of every SRAM and register file at SS and FF |
@@ -198,5 +203,5 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make spare-reach` | spare counts of both routed levels, their share of the placed cells and the farthest logic cell from a spare |
 | `make buffer-census` | every hold and repair buffer of both routed levels, by path, stage and slack without it, on the sign-off extraction |
 | `make grid-drop-top`, `make bumps-top` | the project's own drop estimate of the top's grid, and the bump feed points of the sign-off configuration |
-| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad base-netlist-check-bad base-layers-check-bad spare-reach-bad crosstalk-bad port-cells-bad macro-clocks-bad handoff-pin-loads-bad` | each of the project's checks on a bad input, which it must fail |
+| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad base-netlist-check-bad base-layers-check-bad spare-reach-bad crosstalk-bad crosstalk-calibrate-bad port-cells-bad macro-clocks-bad handoff-pin-loads-bad` | each of the project's checks on a bad input, which it must fail |
 | `make layout-picture layout-picture-partition` | the pictures, from the routed GDS |
