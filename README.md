@@ -114,9 +114,15 @@ alone. The figures of releases 1.2 and 1.3 compare as follows.
 **Open and known weaknesses**
 
 - Crosstalk, the release's main target, is not closed. With the router's crosstalk terms the partition meets setup and SS hold and misses FF hold by 0.2 ps at one SRAM write data pin, and the top misses SS setup by up to 41.7 ps at 42 ends and FF hold by up to 14.8 ps at 17, all on port paths (`ins_key` and `lkp_key` inputs whose M7 wires cross a partition to the spine, `res_credit`, `res_index`). 1,871 partition nets and 1,548 top nets stay over the glitch bound at SS, most in the partitions' hash logic and on the top's install and configuration inputs. The copy of the broadcast registers for each pair of partitions was weighed and not made, since spacing cleared most of the broadcast and the copy changes the frozen RTL. The miss stands on the pending list (`tb/pending`) with these figures (run records 023 and 024).
-- The glitch estimate was not calibrated against a circuit simulation, and
-  it leaves out wire resistance (Design Review, section 4.4, C6). The
-  drive floor barely touches the nets over the bound, whose drivers mostly
+- The release's figures come from the glitch estimate of release 1.2.
+  After the release the estimate was calibrated against ngspice on the
+  release 1.2 layouts and now counts the wire resistance between each
+  coupling and the driver (specification section 8.4.1, `make
+  crosstalk-calibrate`, run record 025); it reads higher on long nets, so
+  more nets stand over the bound than the release's figures give (2,176
+  against 1,871 on the release's partition at SS), and the
+  router's crosstalk delay read 17 to 61 ps more than simulation on the
+  stages simulated. The drive floor barely touches the nets over the bound, whose drivers mostly
   meet it already (4.5, D2), and cells added after it escape it (D8).
 - Placed cells are 131,724 against 130,000, and the top has 3,059 hold
   buffers against 2,370: the repairs that see crosstalk pad the input port
@@ -185,6 +191,7 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session, with each GDS held to its checksum in the manifest and in the build |
 | `make crosstalk` | crosstalk delay and glitch of both routed levels on their sign-off extraction, by the rules of specification section 8.4, with the nets and ends that fail counted by cause |
 | `make noise-margin` | DC noise margins of the kit's small gates at SS and FF, from which the crosstalk bound is chosen |
+| `make crosstalk-calibrate` | circuit simulation of the worst glitch nets and crosstalk delay stages of both routed levels against the screen's estimates (specification section 8.4.1, 13 minutes on 4 threads) |
 | `make base-netlist-check` | both levels synthesized afresh at 4 threads and compared with the netlist checksums of `designs/base_netlists.sha256` |
 | `make base-layers-check` | the routed DEF and GDS of both levels compared with the release's checksums in `designs/base_layers.sha256` |
 | `make port-cells`, `make pin-loads`, `make macro-clocks` | the distance of every port's first or last cell from its pin at both levels, the input pin loads of the partition's timing views, and the clock lead of every SRAM and register file at SS and FF |
@@ -192,5 +199,5 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make spare-reach` | spare counts of both routed levels, their share of the placed cells and the farthest logic cell from a spare |
 | `make buffer-census` | every hold and repair buffer of both routed levels, by path, stage and slack without it, on the sign-off extraction |
 | `make grid-drop-top`, `make bumps-top` | the project's own drop estimate of the top's grid, and the bump feed points of the sign-off configuration |
-| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad base-netlist-check-bad base-layers-check-bad spare-reach-bad crosstalk-bad port-cells-bad pin-loads-bad macro-clocks-bad handoff-pin-loads-bad` | each of the project's checks on a bad input, which it must fail |
+| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad base-netlist-check-bad base-layers-check-bad spare-reach-bad crosstalk-bad crosstalk-calibrate-bad port-cells-bad pin-loads-bad macro-clocks-bad handoff-pin-loads-bad` | each of the project's checks on a bad input, which it must fail |
 | `make layout-picture layout-picture-partition` | the pictures, from the routed GDS |
