@@ -30,9 +30,10 @@ cells are SLVT, and the partition's port cells stand at their pins (run
 records 020 to 024). Every figure below comes from one `make signoff` run
 on a clean checkout of that commit with an empty build folder (runs 107
 and 108, 34 minutes on 8 threads), followed by `signoff run --release`
-on each level of the same build. Later commits change only documents, the
+on each level of the same build. Later commits change documents, the
 pending list's text, the layout pictures and the record of the base
-layers' checksums.
+layers' checksums, and add the calibration of the crosstalk screen's
+glitch estimate (below), which changes no layout.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
