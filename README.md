@@ -49,9 +49,8 @@ levels and stands on the pending list (below). `make handoff` and
 commit in another folder gave the same DEF and GDS checksums at both
 levels, which `make base-layers-check` compares with the record of the
 release run (run record 024). CI (`.ci/run`) passed on a clean clone of
-commit a9f2ea9, which differs from the release only in the sign-off
-record, in 17 minutes with an empty HOME, on a machine busy with other
-runs.
+commit bcdb10d, which adds the screen's calibration and documents to the
+release, in 11 minutes with an empty HOME.
 
 Crosstalk is judged by the project's own screen (`make crosstalk`,
 specification section 8.4), since sign-off has no crosstalk term. The
