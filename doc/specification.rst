@@ -1040,8 +1040,11 @@ own timing alone, because padding placed on estimates stays in the layout.
 On the routed design hold is padded first to 4 ps with the terms on and
 then to the routed margin on sign-off's timing (8 ps on the partition, 6 ps
 on the top and 12 ps on the top's input ports), so that the crosstalk is
-not paid for twice. The repairs keep the router's layout parts and noise
-cures off (run record 017).
+not paid for twice. The partition's SRAM data and address pins are padded
+to 8 ps with the terms on, because their paths from the register banks take
+the most crosstalk of any hold path, up to 49 ps at FF (run record 026).
+The repairs keep the router's layout parts and noise cures off (run record
+017).
 
 Drive floor. After the setup repair on the global routes, every signal net
 whose pins span more than 30 um, or whose load on the global routes is

@@ -36,6 +36,14 @@ if {$setup < 0 || $hold < $hold_margin_routed} {
   repair_timing -setup
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $crosstalk_hold_margin -max_buffer_percent $hold_buffer_share {*}$hold_repair_options
+
+  # SRAM input pins
+  set flop_pins [get_pins -of_objects [get_cells -filter "ref_name =~ *DF*"] -filter "direction == input"]
+  set_false_path -hold -to $flop_pins
+  repair_timing -hold -hold_margin $macro_hold_margin -max_buffer_percent $hold_buffer_share {*}$hold_repair_options
+  unset_path_exceptions -hold -to $flop_pins
+  read_constraints
+  set_propagated_clock [all_clocks]
   crosstalk_terms off
   repair_timing -hold -hold_margin $hold_margin_routed -max_buffer_percent $hold_buffer_share {*}$hold_repair_options
   crosstalk_terms on
