@@ -1281,7 +1281,11 @@ stated macro powers and the IR check of the sign-off command on both levels.
 ----------
 
 The cell estimates follow. SLVT cells are at most 28% of each level's
-cells.
+cells. The repairs that see crosstalk take SLVT freely at the top, so its
+fill stage returns SLVT cells to LVT, whose cells have the same footprint,
+until the share is 27%. It takes the cells of most setup slack with the
+router's crosstalk terms on and none with less than 60 ps, and leaves the
+port cells, spares and clock cells alone.
 
 ========== ======= =========================================================
 Level      Cells   Contents of note

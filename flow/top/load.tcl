@@ -87,6 +87,11 @@ set hold_margin_routed    6
 set port_hold_margin      12
 set crosstalk_hold_margin 4
 
+# SLVT share of the placed cells that the fill stage brings the top down to,
+# by cells with at least this setup slack (ps) with the terms on
+set slvt_share 0.27
+set slvt_slack 60
+
 # Hold repair may use the HB delay cells, which the dont-use list bars with
 # every other xp cell. With plain buffers alone the top took 4,735 hold
 # cells in release 1.0, against 4,919 in a partition that has twice the flops.
