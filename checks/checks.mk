@@ -801,6 +801,66 @@ crosstalk-calibrate-bad:
 	  FAIL.mfc_partition.FF.scan.enable.scan_en:.simulated crosstalk_spice:.FAIL,.tables)
 
 # ----------------------------------------------------------------------------
+# Nets left over the glitch bound
+# ----------------------------------------------------------------------------
+
+# Every net of the screen's over.CORNER.tsv is simulated by the decks of the
+# calibration and its peak at each receiver pin is held against that
+# receiver's DC noise margin. Finished decks are kept and not run again, so
+# an interrupted run resumes. LEFTOVERS_SAMPLE takes the first nets of each
+# class instead, and fails for the nets it leaves out.
+LEFTOVERS_DIR        := $(CHECKS)/crosstalk_leftovers
+LEFTOVERS_LEVELS     ?= mfc_partition mfc_top
+LEFTOVERS_SCREEN_DIR ?= $(XTALK_DIR)
+LEFTOVERS_SAMPLE     ?= 0
+LEFTOVERS_CASES      ?=
+LEFTOVERS_SPEF        = $(foreach corner,$(XTALK_CORNERS),--spef $(corner)=$(call xtalk_spef,$(1),$(corner)))
+leftovers_liberty_mfc_partition = --liberty $(KIT)/lib/NLDM/fakeram_256x64.lib --liberty $(KIT)/lib/NLDM/fakeram7_128x64.lib
+leftovers_liberty_mfc_top       = --liberty $(KIT)/lib/NLDM/fakeregfile_128x64.lib \
+                                  --liberty $(XTALK_ABSTRACT_DIR)/mfc_partition_@CORNER@.lib \
+                                  --partition-nets $(LEFTOVERS_SCREEN_DIR)/mfc_partition/nets.@CORNER@.tsv
+
+.PHONY: crosstalk-leftovers crosstalk-leftovers-bad
+crosstalk-leftovers: THREADS := 4
+crosstalk-leftovers:
+	status=0; \
+	for level in $(LEFTOVERS_LEVELS); do \
+	  case $$level in \
+	    mfc_partition) spefs="$(call LEFTOVERS_SPEF,mfc_partition)"; extra="$(leftovers_liberty_mfc_partition)" ;; \
+	    mfc_top)       spefs="$(call LEFTOVERS_SPEF,mfc_top)";       extra="$(leftovers_liberty_mfc_top)" ;; \
+	    *)             echo "crosstalk_leftovers: FAIL unknown level $$level"; status=1; continue ;; \
+	  esac; \
+	  directory=$(LEFTOVERS_DIR)/$$level; \
+	  mkdir -p $$directory; \
+	  python3 checks/crosstalk_spice.py leftovers --level $$level $$spefs \
+	    --screen-dir $(LEFTOVERS_SCREEN_DIR)/$$level --sdc constraints/$$level.func.sdc --kit $(KIT) \
+	    --cell-netlists $(CELL_NETLISTS) --models $(NOISE_MODELS) $$extra --jobs $(THREADS) \
+	    --margins $(LEFTOVERS_DIR)/margins --noise-deck checks/noise_margin.sp --out $$directory \
+	    --sample $(LEFTOVERS_SAMPLE) $(LEFTOVERS_CASES) > $$directory/leftovers.log 2>&1 || status=1; \
+	  grep -h -E '^crosstalk_leftovers: (FAIL|PASS)' $$directory/leftovers.log \
+	    || { echo "crosstalk_leftovers: FAIL $$level gave no result"; tail -5 $$directory/leftovers.log; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "crosstalk_leftovers: FAIL, tables in $(LEFTOVERS_DIR)/*/leftovers.tsv"; exit 1; fi; \
+	echo "crosstalk_leftovers: PASS, tables in $(LEFTOVERS_DIR)/*/leftovers.tsv"
+
+# The partition's net1496 at SS, 52 mV under its receiver's margin, must
+# read over it with its couplings scaled up in a copy of the extraction.
+LEFTOVERS_BAD_NET    := net1496
+LEFTOVERS_BAD_FACTOR := 3
+LEFTOVERS_BAD_DIR    := $(BAD_DIR)/crosstalk_leftovers
+
+crosstalk-leftovers-bad:
+	rm -rf $(LEFTOVERS_BAD_DIR) && mkdir -p $(LEFTOVERS_BAD_DIR)
+	python3 checks/crosstalk.py scale --spef $(call xtalk_spef,mfc_partition,SS) --net $(LEFTOVERS_BAD_NET) \
+	  --factor $(LEFTOVERS_BAD_FACTOR) --out $(LEFTOVERS_BAD_DIR)/signoff/parasitics/SS.spef
+	$(call expect_failure,$(BAD_DIR)/crosstalk_leftovers.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) crosstalk-leftovers \
+	    LEFTOVERS_LEVELS=mfc_partition XTALK_CORNERS=SS LEFTOVERS_DIR=$(LEFTOVERS_BAD_DIR) \
+	    XTALK_PARTITION_SIGNOFF=$(LEFTOVERS_BAD_DIR)/signoff \
+	    LEFTOVERS_CASES="--net $(LEFTOVERS_BAD_NET) --corner SS",\
+	  ^crosstalk_leftovers:.FAIL.mfc_partition.SS.key.broadcast.$(LEFTOVERS_BAD_NET):.[0-9]+.mV.at ^crosstalk_leftovers:.FAIL,.tables)
+
+# ----------------------------------------------------------------------------
 # Cell counts
 # ----------------------------------------------------------------------------
 

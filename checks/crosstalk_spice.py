@@ -6,13 +6,18 @@
 import argparse
 import csv
 import gzip
+import hashlib
 import itertools
+import json
+import math
 import os
 import re
 import subprocess
 import sys
+import threading
+import time
 from collections import defaultdict
-from concurrent.futures import ThreadPoolExecutor
+from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -543,7 +548,7 @@ class Deck:
         self.add(f"{name} {' '.join(nodes)} {master}")
         return name
 
-    def text(self, cells_file):
+    def text(self, cells_files):
         # The current tolerance is raised to 0.1 nA, under which the step
         # collapsed on the model's leakage, and gear steps and a start from
         # zero (uic) replaced operating points and trapezoidal steps that
@@ -552,7 +557,7 @@ class Deck:
         level = self.level
         head = [f"* {self.title}",
                 f".include {level.models / 'ngspice' / f'7nm_{level.corner}.pm'}",
-                f".include {cells_file}",
+                *[f".include {name}" for name in ([cells_files] if isinstance(cells_files, str) else cells_files)],
                 f".temp {level.temp}",
                 ".option abstol=1e-10 vntol=1e-5 klu method=gear",
                 f"vdd vdd 0 {level.volts}",
@@ -681,30 +686,34 @@ def drive_cell(deck, net, driver, output_node, rising, align, quiet_level=None):
     return source, align - delay
 
 
+def receiver_values(cell, master, pin):
+    """Values of a load cell's other inputs, under which the input on the
+    victim sets the output. Flops and clock gates keep their clock low."""
+    inputs = cell.inputs()
+    if master.startswith(("SDFH", "DFFH")):
+        values = {name: False for name in inputs if name != pin}
+        if pin == "SI":
+            values["SE"] = True
+        return values
+    if master.startswith("ICG"):
+        return {name: False for name in inputs if name != pin}
+    if cell.sequential:
+        fail(f"cell {master} is sequential and has no set-up in the decks")
+    outputs = [name for name, item in cell.pins.items() if item["direction"] == "output" and item["function"]]
+    others = None
+    for output in outputs:
+        others, _ = sensitizing(boolean(cell.pin(output)["function"]), inputs, pin)
+        if others is not None:
+            break
+    return {name: others[name] if others else False for name in inputs if name != pin}
+
+
 def receiver_cell(deck, master, pin, node):
     """A load cell with its input on the victim and its other inputs at
     values under which that input sets the output."""
-    cell = deck.level.liberty.cell(master)
-    inputs = cell.inputs()
+    values = receiver_values(deck.level.liberty.cell(master), master, pin)
     connections = {pin: node}
-    if master.startswith(("SDFH", "DFFH")):
-        connections.update({name: "lo" for name in inputs if name != pin})
-        if pin == "SI":
-            connections["SE"] = "hi"
-    elif master.startswith("ICG"):
-        connections.update({name: "lo" for name in inputs if name != pin})
-    elif cell.sequential:
-        fail(f"cell {master} is sequential and has no set-up in the decks")
-    else:
-        outputs = [name for name, item in cell.pins.items() if item["direction"] == "output" and item["function"]]
-        others = None
-        for output in outputs:
-            others, _ = sensitizing(boolean(cell.pin(output)["function"]), inputs, pin)
-            if others is not None:
-                break
-        for name in inputs:
-            if name != pin:
-                connections[name] = tie(others[name]) if others else "lo"
+    connections.update({name: tie(value) for name, value in values.items()})
     deck.instance(master, connections)
 
 
@@ -906,10 +915,35 @@ def glitch_deck(level, victim, high, shifts):
 MEASURE = re.compile(r"^(\w+)\s*=\s*([-+0-9.eE]+)", re.M)
 
 
-def run_deck(deck, path, timeout):
-    path.write_text(deck.text("cells.sp"))
+def deck_values(output, returncode, name):
+    values = {key.lower(): float(value) for key, value in MEASURE.findall(output)}
+    failed = re.findall(r"^.*(?:failed!|[Ee]rror|[Tt]imestep too small|aborted).*$", output, re.M)
+    if returncode != 0 or failed:
+        return values, f"{name} failed ({returncode}): {failed[0] if failed else 'no message'}"
+    return values, None
+
+
+def run_deck(deck, path, timeout, store=None):
+    """Runs one deck. With a store the deck includes only the cells it holds,
+    and a deck whose text and inputs match those of a finished run is not
+    run again."""
+    includes = store.includes(deck) if store else "cells.sp"
+    text = deck.text(includes)
     log = path.with_suffix(".log")
+    if store:
+        done = path.with_suffix(".done")
+        key = store.key(includes)
+        if done.is_file() and log.is_file() and path.is_file() and done.read_text() == key \
+                and path.read_text() == text:
+            values, error = deck_values(log.read_text(), 0, path.name)
+            if error is None:
+                store.count("reused")
+                return values, None
+        if done.exists():
+            done.unlink()
+    path.write_text(text)
     environment = dict(os.environ, OMP_NUM_THREADS="1")
+    started = time.monotonic()
     try:
         result = subprocess.run(["ngspice", "-b", path.name], cwd=path.parent, env=environment,
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=timeout)
@@ -917,11 +951,12 @@ def run_deck(deck, path, timeout):
         log.write_text("timed out\n")
         return None, f"{path.name} ran past {timeout} s"
     log.write_text(result.stdout)
-    values = {name.lower(): float(value) for name, value in MEASURE.findall(result.stdout)}
-    failed = re.findall(r"^.*(?:failed!|[Ee]rror|[Tt]imestep too small|aborted).*$", result.stdout, re.M)
-    if result.returncode != 0 or failed:
-        return values, f"{path.name} failed ({result.returncode}): {failed[0] if failed else 'no message'}"
-    return values, None
+    values, error = deck_values(result.stdout, result.returncode, path.name)
+    if store:
+        store.count("run", time.monotonic() - started)
+        if error is None:
+            done.write_text(key)
+    return values, error
 
 
 def prepare(directory, level, masters):
@@ -931,15 +966,15 @@ def prepare(directory, level, masters):
                                         + level.cells.text(masters))
 
 
-def glitch_case(level, victim, high, directory, timeout):
+def glitch_case(level, victim, high, directory, timeout, name=None, store=None):
     """Runs one victim in one state, with a second pass where the aggressors
     missed the common crossing by more than the tolerance."""
     shifts = {}
-    name = re.sub(r"[^\w]+", "_", victim).strip("_")
+    name = name or re.sub(r"[^\w]+", "_", victim).strip("_")
     state = "high" if high else "low"
     for attempt in range(1, PASSES + 1):
         deck = glitch_deck(level, victim, high, shifts)
-        values, error = run_deck(deck, directory / f"{name}.{state}.{attempt}.sp", timeout)
+        values, error = run_deck(deck, directory / f"{name}.{state}.{attempt}.sp", timeout, store)
         if error:
             return {"error": error}
         missing = [key for key in [f"peak{index}" for index in range(len(deck.info["observed"]))]
@@ -1414,6 +1449,587 @@ def delay_command(arguments):
 
 
 # ----------------------------------------------------------------------------
+# Nets left over the bound
+# ----------------------------------------------------------------------------
+
+OVER_COLUMNS = ["net", "class", "driver", "length um", "wire kohm", "total fF", "share", "driver only", "restored",
+                "peak mV", "rule"]
+STATES = {"low": False, "high": True}
+
+# Receiver margins come from a slow transient sweep (ps), in which the
+# input moves about 0.4 mV a sample, because a DC sweep found no first
+# point on many flops at FF. It reads up to 1.8 mV above DC where both run.
+SWEEP_START = 300.0
+SWEEP_RAMP = 20000.0
+SWEEP_HOLD = 300.0
+SWEEP_SAMPLE = 10.0
+PROGRESS_CASES = 50
+
+# Receivers without a cell netlist of the kit take the smallest margin of
+# the gates of the noise margin deck at the same corner and held level.
+FLOOR_RULES = {"macro": "macro floor", "partition": "partition floor", "port": "port floor"}
+NOISE_GATES = ["inv", "nand", "nand3", "nor"]
+NOISE_VTS = ["rvt", "lvt", "slvt"]
+
+
+def file_digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def write_if_changed(path, text):
+    """Writes through a temporary file, so that two runs sharing a folder
+    never read half a file."""
+    path = Path(path)
+    if path.is_file() and path.read_text() == text:
+        return
+    temporary = path.with_name(f".{path.name}.{os.getpid()}.{threading.get_ident()}")
+    temporary.write_text(text)
+    os.replace(temporary, path)
+
+
+class DeckStore:
+    """One include file per cell, the key of every finished deck and the
+    count of decks run and reused."""
+
+    def __init__(self, directory, cells_dir, level):
+        self.directory = Path(directory)
+        self.cells_dir = Path(cells_dir)
+        self.cells = level.cells
+        self.lock = threading.Lock()
+        self.digests = {}
+        self.counts = defaultdict(int)
+        self.seconds = 0.0
+        self.directory.mkdir(parents=True, exist_ok=True)
+        self.cells_dir.mkdir(parents=True, exist_ok=True)
+        osdi = level.models / "osdi" / "bsimcmg.osdi"
+        card = level.models / "ngspice" / f"7nm_{level.corner}.pm"
+        for path in (osdi, card):
+            if not path.is_file():
+                fail(f"no file {path}")
+        self.models = file_digest(osdi) + file_digest(card)
+        write_if_changed(self.directory / ".spiceinit", f"set num_threads=1\nosdi {osdi}\n")
+
+    def include(self, master):
+        with self.lock:
+            if master not in self.digests:
+                path = self.cells_dir / f"{master}.sp"
+                text = f"* kit cell netlist of {master}\n" + self.cells.text([master])
+                write_if_changed(path, text)
+                self.digests[master] = hashlib.sha256(text.encode()).hexdigest()
+        return os.path.relpath(self.cells_dir / f"{master}.sp", self.directory)
+
+    def includes(self, deck):
+        return [self.include(master) for master in sorted(deck.cells)]
+
+    def key(self, includes):
+        masters = [Path(name).stem for name in includes]
+        return hashlib.sha256("".join([self.models] + [self.digests[master] for master in masters]).encode()).hexdigest()
+
+    def count(self, item, seconds=0.0):
+        with self.lock:
+            self.counts[item] += 1
+            self.seconds += seconds
+
+
+# ----------------------------------------------------------------------------
+# Receiver noise margins
+# ----------------------------------------------------------------------------
+
+def channel_nets(lines):
+    """Devices of a cell netlist and the electrical net of every node. The
+    extraction splits each net into the nodes of one parasitic subcircuit,
+    which are one node at DC."""
+    parent = {}
+
+    def find(node):
+        parent.setdefault(node, node)
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    devices = []
+    for line in lines:
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0].startswith("x_PM_"):
+            nodes = [field for field in fields[2:-1] if not field.startswith("$")]
+            for node in nodes[1:]:
+                parent[find(node)] = find(nodes[0])
+        elif re.match(r"^M\w*$", fields[0]) and len(fields) > 5:
+            drain, gate, source, _, model = fields[1:6]
+            kind = "n" if model.lower().startswith("nmos") else "p" if model.lower().startswith("pmos") else None
+            if kind is None:
+                fail(f"device {fields[0]} has model {model}, neither nmos nor pmos")
+            devices.append((kind, find(drain), find(gate), find(source)))
+    net = {node: find(node) for node in list(parent)}
+    devices = [(kind, find(drain), find(gate), find(source)) for kind, drain, gate, source in devices]
+    return devices, net, find
+
+
+def first_stage(cells, master, pin):
+    """Nodes of the first stage that a cell input drives: the nets reached
+    from the input's devices through channels, up to the first net that both
+    an nmos and a pmos channel reach."""
+    cells.ports(master)
+    devices, net, find = channel_nets(cells.subckts[master])
+    supplies = {find("VDD"), find("VSS")}
+    start = find(pin)
+    kinds = defaultdict(set)
+    for kind, drain, _, source in devices:
+        kinds[drain].add(kind)
+        kinds[source].add(kind)
+    queue = [terminal for _, drain, gate, source in devices if gate == start for terminal in (drain, source)]
+    if kinds[start]:
+        queue.append(start)
+    seen = set(supplies)
+    stages = []
+    while queue:
+        node = queue.pop(0)
+        if node in seen:
+            continue
+        seen.add(node)
+        if kinds[node] == {"n", "p"} and node != start:
+            stages.append(node)
+            continue
+        for _, drain, _, source in devices:
+            if drain == node:
+                queue.append(source)
+            elif source == node:
+                queue.append(drain)
+    if not stages:
+        fail(f"cell {master} input {pin} drives no stage in its netlist")
+    members = defaultdict(set)
+    for node in net:
+        members[find(node)].add(node)
+    return [sorted(members[stage] | {stage}) for stage in sorted(stages)]
+
+
+def unity_gain(inputs, outputs):
+    """Input level, from the first point of the sweep, at which the transfer
+    curve first reaches a gain of one in magnitude, or None."""
+    gains = []
+    for index in range(1, len(inputs) - 1):
+        step = inputs[index + 1] - inputs[index - 1]
+        gains.append((inputs[index], abs((outputs[index + 1] - outputs[index - 1]) / step)))
+    for (before, gain_before), (after, gain_after) in zip(gains, gains[1:]):
+        if gain_after >= 1.0:
+            if gain_before >= 1.0:
+                return before
+            return before + (1.0 - gain_before) / (gain_after - gain_before) * (after - before)
+    return None
+
+
+def read_sweep(path, count):
+    if not path.is_file():
+        fail(f"no sweep data {path}")
+    rows = []
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if not fields or not re.match(r"^[-+0-9.]", fields[0]):
+            continue
+        if len(fields) != count + 1:
+            fail(f"{path}: {len(fields)} columns, {count + 1} expected")
+        rows.append([float(field) for field in fields])
+    if len(rows) < 10:
+        fail(f"{path}: {len(rows)} points")
+    return rows
+
+
+class Margins:
+    """DC noise margins of receiver inputs, each computed once per master,
+    pin and corner and kept in a folder that runs of both levels share."""
+
+    def __init__(self, directory, cells, models, noise_deck, timeout):
+        self.directory = Path(directory)
+        self.cells = cells
+        self.models = Path(models)
+        self.noise_deck = Path(noise_deck)
+        self.timeout = timeout
+        self.known = {}
+        if not self.noise_deck.is_file():
+            fail(f"no file {self.noise_deck}")
+
+    def folder(self, corner):
+        folder = self.directory / corner
+        (folder / "cells").mkdir(parents=True, exist_ok=True)
+        write_if_changed(folder / ".spiceinit", f"set num_threads=1\nosdi {self.models / 'osdi' / 'bsimcmg.osdi'}\n")
+        return folder
+
+    def cached(self, corner, name, text, includes, compute):
+        """Result of a deck, reused while the deck and what it includes are
+        unchanged. A deck whose text holds @METHOD@ runs with gear steps and,
+        where those fail, once more with trapezoidal steps."""
+        folder = self.folder(corner)
+        key = hashlib.sha256((text + "".join(Path(folder, name).read_text() for name in includes)).encode()).hexdigest()
+        record = folder / f"{name}.json"
+        if record.is_file():
+            kept = json.loads(record.read_text())
+            if kept.get("key") == key:
+                return kept["result"]
+        unique = f"{name}.{os.getpid()}.{threading.get_ident()}"
+        deck = folder / f"{unique}.sp"
+        methods = ["gear", "trap"] if "@METHOD@" in text else [None]
+        for method in methods:
+            deck.write_text(text.replace("@NAME@", unique).replace("@METHOD@", method or ""))
+            try:
+                result = subprocess.run(["ngspice", "-b", deck.name], cwd=folder, stdout=subprocess.PIPE,
+                                        stderr=subprocess.STDOUT, text=True, timeout=self.timeout,
+                                        env=dict(os.environ, OMP_NUM_THREADS="1"))
+            except subprocess.TimeoutExpired:
+                fail(f"{deck} ran past {self.timeout} s")
+            (folder / f"{unique}.log").write_text(result.stdout)
+            failed = re.findall(r"^.*(?:failed!|[Ee]rror|[Tt]imestep too small|aborted).*$", result.stdout, re.M)
+            if result.returncode == 0 and not failed:
+                break
+        else:
+            fail(f"{deck} failed ({result.returncode}): {failed[0] if failed else 'no message'}")
+        value = compute(folder, unique, result.stdout)
+        if method:
+            value["method"] = method
+        for suffix in [".sp", ".log"] + [path.name[len(unique):] for path in folder.glob(f"{unique}.*.txt")]:
+            os.replace(folder / f"{unique}{suffix}", folder / f"{name}{suffix}")
+        write_if_changed(record, json.dumps({"key": key, "result": value}, indent=1) + "\n")
+        return value
+
+    def floor(self, corner):
+        """Smallest low and high margin of the small gates of the noise margin
+        deck, over the three threshold voltages."""
+        if ("floor", corner) in self.known:
+            return self.known[("floor", corner)]
+        volts, temp = CORNERS[corner]["volts"], CORNERS[corner]["temp"]
+        template = self.noise_deck.read_text()
+        low, high = [], []
+        for vt in NOISE_VTS:
+            text = (template.replace("@MODELS@", str(self.models / "ngspice" / f"7nm_{corner}.pm"))
+                    .replace("@VDD@", f"{volts}").replace("@TEMP@", f"{temp}").replace("@VT@", vt))
+
+            def compute(folder, unique, output):
+                found = {}
+                for gate in NOISE_GATES:
+                    for side in ("vil", "vih"):
+                        match = re.search(rf"^{gate}_{side}\s*=\s*(\S+)", output, re.M)
+                        if not match:
+                            fail(f"no {gate}_{side} in the noise margin deck of {corner} {vt}")
+                        found[f"{gate}_{side}"] = float(match.group(1))
+                return found
+
+            found = self.cached(corner, f"gates.{vt}", text, [], compute)
+            low += [(found[f"{gate}_vil"] * 1e3, f"{vt} {gate}") for gate in NOISE_GATES]
+            high += [((volts - found[f"{gate}_vih"]) * 1e3, f"{vt} {gate}") for gate in NOISE_GATES]
+        self.known[("floor", corner)] = {"low": min(low), "high": min(high)}
+        return self.known[("floor", corner)]
+
+    def cell(self, level, master, pin):
+        """Low and high input margins of one receiver pin: a slow sweep of
+        the kit's netlist from each held level, with the other inputs as the
+        glitch decks hold them, read at the first stage by unity gain."""
+        if (level.corner, master, pin) in self.known:
+            return self.known[(level.corner, master, pin)]
+        corner = level.corner
+        volts, temp = level.volts, level.temp
+        values = receiver_values(level.liberty.cell(master), master, pin)
+        stages = first_stage(self.cells, master, pin)
+        folder = self.folder(corner)
+        write_if_changed(folder / "cells" / f"{master}.sp", f"* kit cell netlist of {master}\n" + self.cells.text([master]))
+        nodes = {}
+        for port in self.cells.ports(master):
+            if port.upper() == "VSS":
+                nodes[port] = "0"
+            elif port.upper() == "VDD":
+                nodes[port] = "vdd"
+            elif port == pin:
+                nodes[port] = "in"
+            elif port in values:
+                nodes[port] = tie(values[port])
+            else:
+                nodes[port] = f"open_{port.lower()}"
+
+        # A stage that holds an output port is read at the port's node
+        probes = []
+        for members in stages:
+            ports = [node for node in members if node in nodes]
+            probes.append(f"v({nodes[ports[0]]})" if ports else f"v(x1.{members[0].lower()})")
+        probes = " ".join(probes)
+        stages = [members[0] for members in stages]
+        held = ", ".join(f"{name}={int(value)}" for name, value in sorted(values.items())) or "no other inputs"
+
+        rise_end = SWEEP_START + SWEEP_RAMP
+        fall_start = rise_end + SWEEP_HOLD
+        stop = fall_start + SWEEP_RAMP
+        text = "\n".join([
+            f"* margin {corner} {master} {pin}, {held}",
+            f".include {self.models / 'ngspice' / f'7nm_{corner}.pm'}",
+            f".include cells/{master}.sp",
+            f".temp {temp}",
+            ".option abstol=1e-10 vntol=1e-5 klu method=@METHOD@ rshunt=1e12",
+            f"vdd vdd 0 {volts}",
+            f"vhi hi 0 {volts}",
+            "vlo lo 0 0",
+            f"vin in 0 pwl(0 0 {spice_time(SWEEP_START)} 0 {spice_time(rise_end)} {volts} "
+            f"{spice_time(fall_start)} {volts} {spice_time(stop)} 0)",
+            f"x1 {' '.join(nodes.values())} {master}",
+            f".tran {spice_time(SWEEP_SAMPLE)} {spice_time(stop)} uic",
+            ".control",
+            "set wr_singlescale",
+            "run",
+            f"linearize v(in) {probes}",
+            f"wrdata @NAME@.sweep.txt v(in) {probes}",
+            "quit",
+            ".endc",
+            ".end"]) + "\n"
+
+        def compute(folder, unique, output):
+            rows = read_sweep(folder / f"{unique}.sweep.txt", len(stages) + 1)
+            result = {"stage": " ".join(stages), "held": held}
+            for state, begin, end in (("low", SWEEP_START, rise_end), ("high", fall_start, stop)):
+                part = [row for row in rows if begin * 1e-12 <= row[0] <= end * 1e-12]
+                inputs = [row[1] for row in part]
+                points = []
+                for column in range(len(stages)):
+                    point = unity_gain(inputs, [row[column + 2] for row in part])
+                    if point is not None:
+                        points.append(point if state == "low" else volts - point)
+                if not points:
+                    fail(f"cell {master} input {pin} reaches no unity gain from the {state} level at {corner}")
+                result[state] = min(points) * 1e3
+            return result
+
+        result = self.cached(corner, f"{master}.{pin}", text, [f"cells/{master}.sp"], compute)
+        self.known[(corner, master, pin)] = result
+        return result
+
+
+# ----------------------------------------------------------------------------
+# Leftover runs
+# ----------------------------------------------------------------------------
+
+def deck_name(net):
+    """File stem of a net's decks, unique where escaped names collide."""
+    stem = re.sub(r"[^\w]+", "_", net).strip("_")[:60]
+    return f"{stem}.{hashlib.sha1(net.encode()).hexdigest()[:8]}"
+
+
+def receiver_kind(level, kind, master):
+    if kind == "port":
+        return "port"
+    if master == crosstalk.PARTITION_MASTER:
+        return "partition"
+    if crosstalk.MACRO_MASTER.match(master or ""):
+        return "macro"
+    if level.cells.has(master):
+        return "cell"
+    fail(f"receiver {master} is neither a kit cell with a netlist, a macro nor a partition")
+
+
+def net_receivers(level, net):
+    """Every load pin of a net by its label in the decks."""
+    found = {}
+    for kind, name, pin, direction, master in level.spef.pins.get(net, []):
+        if (kind == "inst" and direction == "O") or (kind == "port" and direction == "I"):
+            continue
+        found[pin_node(kind, name, pin)] = (receiver_kind(level, kind, master), master or "port", pin)
+    return found
+
+
+def select_nets(over, sample, listed, corner):
+    if listed:
+        names = {net for net, _ in over}
+        unknown = [net for net in listed if net not in names]
+        if unknown:
+            fail(f"{', '.join(unknown)} not over the bound at {corner}")
+        return [(net, label) for net, label in over if net in listed]
+    if not sample:
+        return list(over)
+    taken = defaultdict(int)
+    chosen = []
+    for net, label in over:
+        if taken[label] < sample:
+            chosen.append((net, label))
+            taken[label] += 1
+    return chosen
+
+
+def margin_of(margins, floors, level, receiver, state):
+    kind, master, pin = receiver
+    if kind == "cell":
+        return margins.cell(level, master, pin)[state], "cell"
+    value, _ = floors[state]
+    return value, FLOOR_RULES[kind]
+
+
+def leftover_row(level, net, label, results, receivers, margins, floors):
+    row = {"level": level.name, "corner": level.corner, "class": label, "net": net,
+           "driver": level.nets[net]["master"],
+           "estimate_mv": level.figures[net]["glitch"] * level.volts * 1e3, "error": ""}
+    lefts = []
+    for high, result in results:
+        state = "high" if high else "low"
+        if "error" in result:
+            row["error"] = result["error"]
+            continue
+        where, peak = max(result["peaks"], key=lambda item: item[1])
+        binding = None
+        for pin, received in result["peaks"]:
+            if pin == "driver":
+                continue
+            if pin not in receivers:
+                fail(f"{net}: observed pin {pin} is not a load in the extraction")
+            margin, rule = margin_of(margins, floors, level, receivers[pin], state)
+            if binding is None or margin - received < binding[3]:
+                binding = (pin, received, margin, margin - received, rule, receivers[pin][1])
+        if binding is None:
+            row["error"] = f"no receiver observed with the {state} level held"
+            continue
+        row.update({f"{state}_peak_mv": peak, f"{state}_where": where, f"{state}_receiver": binding[0],
+                    f"{state}_cell": binding[5], f"{state}_receiver_mv": binding[1], f"{state}_margin_mv": binding[2],
+                    f"{state}_rule": binding[4], f"{state}_left_mv": binding[3]})
+        lefts.append(binding[3])
+    if row["error"] or not lefts:
+        row["verdict"] = "error"
+        row["error"] = row["error"] or "no state simulated"
+    else:
+        row["left_mv"] = min(lefts)
+        row["verdict"] = "under" if row["left_mv"] >= 0 else "over"
+    return row
+
+
+LEFTOVER_COLUMNS = ["level", "corner", "class", "net", "driver", "estimate_mv"] + [
+    f"{state}_{item}" for state in STATES for item in
+    ("peak_mv", "where", "receiver", "cell", "receiver_mv", "margin_mv", "rule", "left_mv")] + [
+    "left_mv", "verdict", "error"]
+
+
+def write_leftovers(path, rows, unlisted, sample):
+    with path.open("w") as sink:
+        writer = csv.writer(sink, delimiter="\t", lineterminator="\n")
+        writer.writerow(LEFTOVER_COLUMNS)
+        for row in rows:
+            writer.writerow([f"{row[key]:.1f}" if isinstance(row.get(key), float) else row.get(key, "-")
+                             for key in LEFTOVER_COLUMNS])
+        for corner in sorted({row["corner"] for row in rows} | set(unlisted)):
+            mine = [row for row in rows if row["corner"] == corner]
+            over = [row for row in mine if row["verdict"] == "over"]
+            failed = [row for row in mine if row["verdict"] == "error"]
+            sink.write(f"# {corner} nets simulated\t{len(mine) - len(failed)}\n")
+            sink.write(f"# {corner} nets under every receiver margin\t{len(mine) - len(over) - len(failed)}\n")
+            sink.write(f"# {corner} nets over a receiver margin\t{len(over)}\n")
+            sink.write(f"# {corner} nets whose decks failed\t{len(failed)}\n")
+            sink.write(f"# {corner} nets of the screen not simulated\t{unlisted.get(corner, 0)}"
+                       f"{' (sample of ' + str(sample) + ' a class)' if sample else ''}\n")
+            sink.write(f"# {corner} over\t{' '.join(row['net'] for row in over) or '-'}\n")
+
+
+def leftovers_command(arguments):
+    spefs = crosstalk.parse_spefs(arguments.spef)
+    netlist = crosstalk.Netlist(next(iter(spefs.values())))
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    cells = CellNetlists(arguments.cell_netlists)
+    margins = Margins(arguments.margins, cells, arguments.models, arguments.noise_deck, arguments.timeout)
+    table = out / "leftovers.tsv"
+    rows = []
+    unlisted = {}
+    missing = []
+    for corner, spef in spefs.items():
+        if arguments.corner and corner not in arguments.corner:
+            continue
+        over = [(crosstalk.unescape(row["net"]), row["class"])
+                for row in crosstalk.read_table(Path(arguments.screen_dir) / f"over.{corner}.tsv", OVER_COLUMNS)]
+        chosen = select_nets(over, arguments.sample, arguments.net, corner)
+        unlisted[corner] = len(over) - len(chosen)
+        level = Level(arguments, corner, spef, netlist, None)
+        level.cells = cells
+        level.classes = crosstalk.classify(arguments.level, netlist, level.nets)
+        for net, label in chosen:
+            if level.classes.get(net) != label:
+                fail(f"{net} is {label} in over.{corner}.tsv and {level.classes.get(net)} here")
+        floor = margins.floor(corner)
+        floors = {state: floor[state] for state in STATES}
+        print(f"crosstalk_leftovers: NOTE {arguments.level} {corner} {len(chosen)} of {len(over)} nets over the bound, "
+              f"floor for macros and pins {floors['low'][0]:.0f} mV low ({floors['low'][1]}), "
+              f"{floors['high'][0]:.0f} mV high ({floors['high'][1]})", flush=True)
+
+        # Receiver margins
+        receivers = {net: net_receivers(level, net) for net, _ in chosen}
+        pins = sorted({(master, pin) for found in receivers.values() for kind, master, pin in found.values()
+                       if kind == "cell"})
+        started = time.monotonic()
+        with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            list(pool.map(lambda item: margins.cell(level, *item), pins))
+        print(f"crosstalk_leftovers: NOTE {arguments.level} {corner} margins of {len(pins)} receiver pins in "
+              f"{time.monotonic() - started:.0f} s", flush=True)
+
+        # Glitch decks
+        directory = out / corner
+        store = DeckStore(directory, out / "cells", level)
+        jobs = []
+        for net, _ in chosen:
+            driver = level.driver(net)
+            states = [True, False]
+            if driver is not None and driver[3].startswith("TIEHI"):
+                states = [True]
+            elif driver is not None and driver[3].startswith("TIELO"):
+                states = [False]
+            jobs += [(net, high) for high in states]
+        results = defaultdict(list)
+        started = time.monotonic()
+
+        def case(job):
+            try:
+                return glitch_case(level, job[0], job[1], directory, arguments.timeout, deck_name(job[0]), store)
+            except ScreenError as error:
+                return {"error": str(error)}
+
+        with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            futures = {pool.submit(case, job): job for job in jobs}
+            for done, future in enumerate(as_completed(futures), 1):
+                net, high = futures[future]
+                results[net].append((high, future.result()))
+                if done % PROGRESS_CASES == 0 or done == len(jobs):
+                    elapsed = time.monotonic() - started
+                    ran = store.counts["run"]
+                    print(f"crosstalk_leftovers: NOTE {arguments.level} {corner} {done} of {len(jobs)} cases, "
+                          f"{ran} decks run and {store.counts['reused']} reused in {elapsed:.0f} s, "
+                          f"{store.seconds / ran if ran else 0:.1f} s a deck, "
+                          f"{elapsed / done * (len(jobs) - done) / 60:.0f} min to go", flush=True)
+        for net, label in chosen:
+            if len(results[net]) == 0:
+                missing.append(f"{corner} {net}")
+                continue
+            rows.append(leftover_row(level, net, label, sorted(results[net]), receivers[net], margins, floors))
+
+        # The table is written after each corner, so that a long run shows
+        # its first corner while the second runs.
+        write_leftovers(table, rows, unlisted, arguments.sample)
+
+    over = [row for row in rows if row["verdict"] == "over"]
+    failed = [row for row in rows if row["verdict"] == "error"]
+    for row in sorted(over, key=lambda row: row["left_mv"]):
+        state = "low" if row.get("low_left_mv", math.inf) <= row.get("high_left_mv", math.inf) else "high"
+        print(f"crosstalk_leftovers: FAIL {row['level']} {row['corner']} {row['class']} {row['net']}: "
+              f"{row[state + '_receiver_mv']:.0f} mV at {row[state + '_receiver']} ({row[state + '_cell']}) held {state}, "
+              f"margin {row[state + '_margin_mv']:.0f} mV ({row[state + '_rule']}), "
+              f"{row['left_mv']:.0f} mV left, estimate {row['estimate_mv']:.0f} mV")
+    for row in failed:
+        print(f"crosstalk_leftovers: FAIL {row['level']} {row['corner']} {row['net']}: {row['error']}")
+    for item in missing:
+        print(f"crosstalk_leftovers: FAIL {arguments.level} {item}: no line in the table")
+    skipped = sum(unlisted.values())
+    if skipped:
+        print(f"crosstalk_leftovers: FAIL {arguments.level} {skipped} nets over the bound not simulated "
+              f"({'sample of ' + str(arguments.sample) + ' a class' if arguments.sample else 'nets listed'})")
+    summary = (f"{len(rows) - len(failed)} nets simulated, {len(rows) - len(over) - len(failed)} under every "
+               f"receiver margin, {len(over)} over, {len(failed)} failed, table in {table}")
+    if over or failed or missing or skipped:
+        print(f"crosstalk_leftovers: FAIL {arguments.level}, {summary}")
+        return 1
+    print(f"crosstalk_leftovers: PASS {arguments.level}, {summary}")
+    return 0
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
@@ -1456,8 +2072,18 @@ def main():
     level_arguments(delay)
     delay.add_argument("--log", action="append", required=True)
 
+    leftovers = commands.add_parser("leftovers")
+    level_arguments(leftovers)
+    leftovers.add_argument("--margins", required=True, help="folder of the receiver margins, shared by both levels")
+    leftovers.add_argument("--noise-deck", required=True, help="the noise margin deck of the small gates")
+    leftovers.add_argument("--sample", type=int, default=0, help="the first nets of each class, all by default")
+    leftovers.add_argument("--net", action="append", default=[])
+    leftovers.add_argument("--corner", action="append", default=[], help="corners to simulate, all by default")
+
     arguments = parser.parse_args()
     try:
+        if arguments.command == "leftovers":
+            return leftovers_command(arguments)
         if arguments.command == "ends":
             return ends_command(arguments)
         if arguments.command == "delay":

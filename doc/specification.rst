@@ -1164,6 +1164,30 @@ section. ``make crosstalk-calibrate-bad`` judges the partition's
 ``scan_en`` at FF by r without W(k), under which its far end reads more
 than the estimate, and must see the check fail.
 
+Nets over the bound. ``make crosstalk-leftovers`` simulates every net that
+the screen lists over the bound at SS and FF (``over.SS.tsv`` and
+``over.FF.tsv``) with the victim, aggressor and receiver rules of the
+table above, and holds the peak at each receiver pin, with the victim held
+at 0 and at 1, against that receiver's DC noise margin. The margin of a
+cell input is read where the first stage that it drives reaches unity
+gain, with the cell's other inputs as the decks hold them, from the held
+level towards the other rail (the low margin for a victim held at 0, the
+high margin for one held at 1). It is found once for each master, pin and
+corner. The sweep runs in transient over 20 ns from rail to rail, because
+a DC sweep found no first point on many flops at FF. Where both converge,
+the slow sweep reads 0.1 to 1.8 mV above the DC sweep. SRAM pins,
+partition pins and ports take the smallest margin of the small gates of
+section 8.4 (``make noise-margin``) at the same corner and held level (206 and 239 mV at SS, 241 and 277 mV at
+FF) and are marked as such. The table of each level gives, by net and
+corner, the estimate, the largest peak at each held level and where it
+falls, the receiver with the least margin left, its peak and margin, and
+the margin left, and ends with the counts of nets under and over their
+margins. The check fails where a peak exceeds its receiver's margin, where
+a deck fails or misses a measure, and where a listed net has no line.
+``make crosstalk-leftovers-bad`` scales the couplings of the partition's
+``net1496`` by 3 in a copy of the SS extraction and must see the check
+fail on that net.
+
 9 Power Grid and IR Drop
 ========================
 
