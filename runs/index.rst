@@ -61,6 +61,18 @@ run 106 rebuilds its top from run 105's clock stage on 6 threads, and runs
 107 and 108 are release 1.3's ``make signoff`` run. Their overflow and
 area were not taken.
 
+Runs 109 to 116 were built on 4 threads from the layouts of release 1.3,
+the partitions from run 107's detailed route and the tops from run 108's
+ECO stage, but for run 114, built on run 113's partition from its
+floorplan. They give the sign-off command's slack check alone, and their
+overflow, area and cells were not taken. Run 109 stopped in its ECO route.
+
+Runs 117 and 118 are a candidate ``make signoff`` of release 1.3.1, run
+119 rebuilds run 118's fill stage on 4 threads, and runs 120 and 121 are
+release 1.3.1's ``make signoff`` run. Their overflow and area were not
+taken. Record 028 simulates the nets that the crosstalk screen leaves
+over the glitch bound on the layouts of runs 120 and 121 and adds no run.
+
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
@@ -172,4 +184,17 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 106   top         GDS                +61.8    0         +14.4    n/a       0       n/a         15,812   024-release-1-3
 107   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         28,978   024-release-1-3
 108   top         GDS                +61.8    0         +14.4    n/a       0       n/a         15,812   024-release-1-3
+109   top         ECO route          n/a      n/a       n/a      n/a       6       n/a         n/a      026-crosstalk-ports-sram-hold
+110   top         GDS                +61.7    0         +14.4    n/a       0       n/a         n/a      026-crosstalk-ports-sram-hold
+111   top         GDS                +61.8    0         +14.4    n/a       0       n/a         n/a      026-crosstalk-ports-sram-hold
+112   partition   GDS                +37.0    0         +10.6    n/a       0       n/a         n/a      026-crosstalk-ports-sram-hold
+113   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         n/a      026-crosstalk-ports-sram-hold
+114   top         GDS                +52.9    0         +15.1    n/a       0       n/a         n/a      026-crosstalk-ports-sram-hold
+115   top         GDS                +17.9    0         +13.6    n/a       0       n/a         n/a      026-crosstalk-ports-sram-hold
+116   top         GDS                +45.8    0         +15.1    n/a       0       n/a         n/a      026-crosstalk-ports-sram-hold
+117   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   027-release-1-3-1
+118   top         GDS                +52.9    0         +15.1    n/a       0       n/a         15,106   027-release-1-3-1
+119   top         GDS                +52.9    0         +15.1    n/a       0       n/a         15,106   027-release-1-3-1
+120   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   027-release-1-3-1
+121   top         GDS                +52.9    0         +15.1    n/a       0       n/a         15,106   027-release-1-3-1
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================

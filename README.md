@@ -21,19 +21,24 @@ The partition is drawn in [doc/images/partition.png](doc/images/partition.png).
 
 ## Status
 
-Release 1.3 is commit 8d309f8. It keeps the RTL, testbench and constraints of
-release 1.0 and changes the base layers against crosstalk: the route
-stages of both levels repair with the router's crosstalk terms on, a drive
-floor takes weak drivers of long nets to stronger cells, the top's key
-broadcast into the partitions runs at double spacing, the top's north port
-cells are SLVT, and the partition's port cells stand at their pins (run
-records 020 to 024). Every figure below comes from one `make signoff` run
-on a clean checkout of that commit with an empty build folder (runs 107
-and 108, 34 minutes on 8 threads), followed by `signoff run --release`
-on each level of the same build. Later commits change documents, the
-pending list's text, the layout pictures and the record of the base
-layers' checksums, and add the calibration of the crosstalk screen's
-glitch estimate (below), which changes no layout.
+Release 1.3.1 is commit 0fdcf35. It keeps the RTL, testbench, constraints
+and synthesized netlists of release 1.0 and the crosstalk fixes of release
+1.3 (8d309f8): the route stages of both levels repair with the router's
+crosstalk terms on, a drive floor takes weak drivers of long nets to
+stronger cells, the top's key broadcast into the partitions runs at double
+spacing, the top's north port cells are SLVT, and the partition's port
+cells stand at their pins (run records 020 to 024). Release 1.3.1 adds two
+steps: the partition's routed ECO pads the SRAM data and address pins
+further with the crosstalk terms, which clears the partition's last
+crosstalk miss, and the top's fill stage returns SLVT cells of ample
+slack to LVT, since the top on the new partition views read 28.5% SLVT
+against the limit of 28% (run records 026 and 027). Every figure below
+comes from one `make signoff` run on a clean checkout of that commit with
+an empty build folder (runs 120 and 121, 46 minutes on 8 threads),
+followed by `signoff run --release` on each level of the same build.
+Later commits change documents, pictures, the pending list's text and the
+record of the base layers' checksums, and add the listing of the nets over
+the glitch bound (run record 028), which changes no layout.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
@@ -44,48 +49,55 @@ In the same run every project check passes but the crosstalk screen: the
 target check, scan shift through every chain, the four-state simulation,
 the port cell, pin load, macro clock and spare checks, and flat timing of
 both levels at SS and FF in both modes. The crosstalk screen fails at both
-levels and stands on the pending list (below). `make handoff` and
-`make handoff-check` pass on the same build, and a second build of the
+levels on the glitch bound and at the top on timing, and stands on the
+pending list (below). `make handoff`, `make handoff-check` and `make
+base-netlist-check` pass on the same build, and a second build of the
 commit in another folder gave the same DEF and GDS checksums at both
 levels, which `make base-layers-check` compares with the record of the
-release run (run record 024). CI (`.ci/run`) passed on a clean clone of
-commit bcdb10d, which adds the screen's calibration and documents to the
-release, in 11 minutes with an empty HOME.
+release run (run record 027). CI (`.ci/run`) passed on a clean clone of
+commit bcdb10d (release 1.3 with its calibration) in 11 minutes with an
+empty HOME; CI_LINE
 
 Crosstalk is judged by the project's own screen (`make crosstalk`,
 specification section 8.4), since sign-off has no crosstalk term. The
 screen times each level with the router's own crosstalk estimate and
-bounds a glitch estimate from the sign-off extraction. It does not see the
-coupling between the top's wires and the partitions' wires beneath them,
-since each level is extracted with the other as an abstract, and its
-glitch estimate was not calibrated against a circuit simulation in this
-release.
+bounds a glitch estimate, calibrated against circuit simulation, from the
+sign-off extraction (section 8.4.1). Every net that stays over the bound
+is simulated against the DC noise margins of its receivers (`make
+crosstalk-leftovers`). The screen does not see the coupling between the
+top's wires and the partitions' wires beneath them, since each level is
+extracted with the other as an abstract, and the router's crosstalk terms
+follow each net's own wire and driver far more than the neighbours that
+the extraction gives it (run record 026).
 
-Releases 1.0 (cd4b476), 1.1 (29fa7b3) and 1.2 (9ee44dc) stay buildable
-from their commits. Release 1.3 is the base for later changes in metal
-alone. The figures of releases 1.2 and 1.3 compare as follows.
+Releases 1.0 (cd4b476), 1.1 (29fa7b3), 1.2 (9ee44dc) and 1.3 (8d309f8)
+stay buildable from their commits. Release 1.3.1 is the base for later
+changes in metal alone. The figures of releases 1.2, 1.3 and 1.3.1
+compare as follows, with the nets over the bound by the estimate that
+each release's screen used.
 
-| Figure | 1.2 | 1.3 | Goal of 1.3 |
-|---|---|---|---|
-| sign-off, both levels | PASS | PASS at both levels, the crosstalk screen failing | PASS, with the crosstalk screen passing |
-| crosstalk screen, SS setup / SS hold / FF hold with the terms, partition | -121.2 / -49.8 / -33.4 ps | +4.8 / +18.5 / -0.2 ps (1 end) | at least 0 |
-| crosstalk screen, SS setup / SS hold / FF hold with the terms, top (worst of both modes) | -257.5 / -64.7 / -65.8 ps | -41.7 (42 ends) / +7.3 / -14.8 ps (17 ends) | at least 0 |
-| nets over the glitch bound, SS / FF, partition and top | 1,462 / 989 and 2,915 / 2,424 | 1,871 / 1,264 and 1,548 / 1,283 | none |
-| placed cells, block (`make cell-count`) | 123,028 | 131,724 | at most 130,000 |
-| hold buffers, partition / top's own | 506 / 681 | 1,654 / 3,059 | at most 2,460 / 2,370 |
-| repair buffers, top's own | 2,852 | 3,686 | at most 4,270 |
-| partition port cells from their pins | 17 beyond 50 um | at most 2.30 um | at most 10 um |
-| partition input pin load (timing views) | up to 32.8 fF | at most 1.68 fF | none above 10 fF |
-| top port cells from their pins | up to 4.8 um | up to 4.79 um | at most 10 um |
-| spares, partition / top's own | 2.46% / 2.56% | 2.34% / 1.92% | 1.5 to 3% |
-| SRAM clock lead, FF / SS | 16.3 to 42.6 / 35.7 to 100.0 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | within 5 to 60 / 30 to 120 ps |
-| register file clock lead, FF / SS | 21.6 to 24.3 / 54.5 to 57.0 ps | 28.3 to 30.1 / 53.8 to 55.8 ps | within 5 to 50 / 10 to 90 ps |
-| top's share of the partition's paths, in / out | 0.589 / 0.487 ns | 0.362 / 0.565 ns | at most 0.600 ns each |
-| partition port skew | 19.7 ps | 38.6 ps | at most 50 ps |
-| flat timing, SS setup / SS hold / FF hold | +60 / +7 / +7 ps | +62 / +36 / +9 ps | pass |
-| partition setup / hold (sign-off) | +66.0 / +6.7 ps | +64.1 / +9.2 ps | pass |
-| top setup / hold (sign-off) | +59.6 / +6.6 ps | +61.8 / +14.4 ps | pass |
-| base layers | 1.2 checksums | equal checksums from two builds, recorded | equal checksums |
+| Figure | 1.2 | 1.3 | 1.3.1 | Goal |
+|---|---|---|---|---|
+| sign-off, both levels | PASS | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, with the crosstalk screen passing |
+| crosstalk screen, SS setup / SS hold / FF hold with the terms, partition | -121.2 / -49.8 / -33.4 ps | +4.8 / +18.5 / -0.2 ps (1 end) | +4.7 / +18.5 / +3.4 ps | at least 0 |
+| crosstalk screen, SS setup / SS hold / FF hold with the terms, top (worst of both modes) | -257.5 / -64.7 / -65.8 ps | -41.7 (42 ends) / +7.3 / -14.8 ps (17 ends) | -40.7 (19 ends) / +15.8 / -25.8 ps (3 ends) | at least 0 |
+| nets over the glitch bound, SS / FF, partition and top | 1,462 / 989 and 2,915 / 2,424 | 1,871 / 1,264 and 1,548 / 1,283 (2,176 / 1,794 and 2,043 / 2,062 calibrated) | 2,193 / 1,814 and 1,884 / 1,896 (calibrated) | none, any left listed with its simulated peak |
+| placed cells, block (`make cell-count`) | 123,028 | 131,724 | 131,386 | at most 130,000 |
+| hold buffers, partition / top's own | 506 / 681 | 1,654 / 3,059 | 1,746 / 2,388 | at most 2,460 / 2,370 |
+| repair buffers, top's own | 2,852 | 3,686 | 3,542 | at most 4,270 |
+| partition port cells from their pins | 17 beyond 50 um | at most 2.30 um | at most 2.30 um | at most 10 um |
+| partition input pin load (timing views) | up to 32.8 fF | at most 1.68 fF | at most 1.68 fF | none above 10 fF |
+| top port cells from their pins | up to 4.8 um | up to 4.79 um | up to 4.79 um | at most 10 um |
+| spares, partition / top's own | 2.46% / 2.56% | 2.34% / 1.92% | 2.34% / 2.01% | 1.5 to 3% |
+| SRAM clock lead, FF / SS | 16.3 to 42.6 / 35.7 to 100.0 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | within 5 to 60 / 30 to 120 ps |
+| register file clock lead, FF / SS | 21.6 to 24.3 / 54.5 to 57.0 ps | 28.3 to 30.1 / 53.8 to 55.8 ps | 15.1 to 16.6 / 38.9 to 40.3 ps | within 5 to 50 / 10 to 90 ps |
+| top's share of the partition's paths, in / out | 0.589 / 0.487 ns | 0.362 / 0.565 ns | 0.368 / 0.434 ns | at most 0.600 ns each |
+| partition port skew | 19.7 ps | 38.6 ps | 38.6 ps | at most 50 ps |
+| flat timing, SS setup / SS hold / FF hold | +60 / +7 / +7 ps | +62 / +36 / +9 ps | +53 / +36 / +9 ps | pass |
+| partition setup / hold (sign-off) | +66.0 / +6.7 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | pass |
+| top setup / hold (sign-off) | +59.6 / +6.6 ps | +61.8 / +14.4 ps | +52.9 / +15.1 ps | pass |
+| top SLVT share | n/a | 26.9% | 27.0% | at most 28% |
+| base layers | 1.2 checksums | equal from two builds, recorded | equal from two builds, recorded | equal checksums |
 
 **Closed**
 
@@ -96,78 +108,91 @@ alone. The figures of releases 1.2 and 1.3 compare as follows.
   (tables above).
 - Crosstalk repairs: the route stages of both levels repair setup and hold
   with the router's crosstalk terms on, and pad hold to 4 ps on the terms
-  before the routed margin on sign-off's own timing; a drive floor of
-  7.5 kOhm at SS on nets over 30 um or 10 fF; double spacing on the top's
-  key broadcast; SLVT north port cells (specification section 8.4, run
-  record 023). The partition meets setup with the crosstalk terms, and the
-  key broadcast's nets over the glitch bound fell from 1,057 to 341 at the top.
-- The screen counts its failures by cause (run record 020).
+  (8 ps at the partition's SRAM pins) before the routed margin on
+  sign-off's own timing; a drive floor of 7.5 kOhm at SS on nets over
+  30 um or 10 fF; double spacing on the top's key broadcast; SLVT north
+  port cells (specification section 8.4, run records 023 and 026).
+- The partition meets setup and hold with the crosstalk terms at SS and FF
+  in both modes (run record 027).
+- The screen counts its failures by cause (run record 020), its glitch
+  estimate is calibrated against ngspice and bounds every simulated case
+  (run record 025), and every net over the bound is simulated against its
+  receivers' margins (run record 028).
 - Partition port cells within 10 um of their pins and no input of the
   partition's timing views above 10 fF (specification section 7.4, run
   record 021, `make port-cells`, `make pin-loads`).
+- The partition's hold buffers are 1,746 (at most 2,460) and the top's
+  repair buffers 3,542 (at most 4,270).
 - Spare cells, top port cells, SRAM and register file clock leads,
-  reproducible base, buffers, boundary, hash, IR drop and hand-off as in
-  release 1.2, at the figures above.
-- Independent readings of the changes: Maipo-MFC Design Review, sections
-  4.3, 4.4 and 4.5 (release 1.3, ten findings D1 to D10).
+  reproducible base, boundary, hash, IR drop and hand-off as in release
+  1.2, at the figures above.
+- Independent readings of the changes up to release 1.3: Maipo-MFC Design
+  Review, sections 4.3, 4.4 and 4.5 (ten findings D1 to D10).
 
 **Open and known weaknesses**
 
-- Crosstalk, the release's main target, is not closed. With the router's crosstalk terms the partition meets setup and SS hold and misses FF hold by 0.2 ps at one SRAM write data pin, and the top misses SS setup by up to 41.7 ps at 42 ends and FF hold by up to 14.8 ps at 17, all on port paths (`ins_key` and `lkp_key` inputs whose M7 wires cross a partition to the spine, `res_credit`, `res_index`). 1,871 partition nets and 1,548 top nets stay over the glitch bound at SS, most in the partitions' hash logic and on the top's install and configuration inputs. The copy of the broadcast registers for each pair of partitions was weighed and not made, since spacing cleared most of the broadcast and the copy changes the frozen RTL. The miss stands on the pending list (`tb/pending`) with these figures (run records 023 and 024).
-- The release's figures come from the glitch estimate of release 1.2.
-  After the release the estimate was calibrated against ngspice on the
-  release 1.2 layouts and now counts the wire resistance between each
-  coupling and the driver (specification section 8.4.1, `make
-  crosstalk-calibrate`, run record 025); it reads higher on long nets, so
-  more nets stand over the bound than the release's figures give (2,176
-  against 1,871 on the release's partition at SS), and the
-  router's crosstalk delay read 17 to 61 ps more than simulation on the
-  stages simulated. The drive floor barely touches the nets over the bound, whose drivers mostly
-  meet it already (4.5, D2), and cells added after it escape it (D8).
-- Placed cells are 131,724 against 130,000, and the top has 3,059 hold
+- Crosstalk timing at the top is not closed. With the router's crosstalk
+  terms the top misses SS setup by up to 40.7 ps at 19 port path ends
+  (`res_credit`, 14 `ins_key` inputs whose port cells drive about 140 um
+  of M7 over a north partition, 4 `lkp_key` inputs along the spine) and
+  FF hold by up to 25.8 ps at 3 `lkp_key` inputs that also miss setup.
+  Fixes at four causes were tried: repairs with the terms (run record
+  023), SLVT north port cells, port registers at the pins (run record 022)
+  and stronger drivers on the late port paths (run record 026, runs 109 to
+  116). The terms follow each net's own wire and driver, so spacing does
+  not help, and the north strips have no room for stronger port cells or
+  registers; a wider window needs other port budgets (specification
+  section 8.1) or registers at the north edge. The best figure is
+  -40.7 ps; release 1.3 read -41.7 ps at SS and -14.8 ps at FF.
+- Nets over the glitch bound remain: 2,193 partition and 1,884 top nets
+  at SS, 1,814 and 1,896 at FF. LEFTOVERS_LINE The drive floor barely
+  touches them, since their drivers mostly meet it already (Maipo-MFC
+  Design Review, section 4.5, D2), and cells added after it escape it
+  (D8). The copy of the broadcast registers for each pair of partitions
+  was weighed and not made, since it changes the frozen RTL. The miss
+  stands on the pending list (`tb/pending`).
+- Placed cells are 131,386 against 130,000, and the top has 2,388 hold
   buffers against 2,370: the repairs that see crosstalk pad the input port
-  paths (`request_key`, `install_key`) and the key broadcast. The issue's
-  trade applies: the crosstalk targets were pursued at their causes and the
-  cell target is the one listed as missed.
+  paths (`request_key`, `install_key`) and the key broadcast. The crosstalk
+  targets were pursued at their causes first, and the cell targets are the
+  ones listed as missed.
 - Both ECO stages end with the crosstalk terms on in their own reports
   (D4), the flow's terms leave four parts of the router's estimate off
   that the screen keeps on (D6), and the spacing rule is lost on nets that
-  later repairs split (D9).
-- The lookup and result port registers were not moved to the pins: with
-  the broadcast spacing the spine did not route (run records 022, 023).
-- The top's SLVT share is 26.9% of its placed cells against the limit of
-  28%, since the repairs that see crosstalk choose SLVT cells; a further
-  repair at the top has little room.
+  later repairs split (D9). The changes of release 1.3.1 have had no
+  independent reading.
+- `runs/signoff.csv` holds release 1.3's figures, which the sign-off
+  record item of both levels found within its limits on release 1.3.1.
 - The partition's mutant check passes with 26 of 30, the least it accepts,
   as in release 1.2.
 - The clock insertion delays in the integration notes are those of
-  release 1.2 and were not measured again on release 1.3.
+  release 1.2 and were not measured again.
 - Every path through an SRAM, and the SRAMs' power and drop, rest on the
   kit's typical-only views. The SRAM and register file cells are empty in
   the GDS and must be replaced at the chip (integration notes, section 13).
 
 ## Targets and Results
 
-The specification's targets are listed below against the release 1.3
-run's results (runs 107 and 108). Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
+The specification's targets are listed below against the release 1.3.1
+run's results (runs 120 and 121). Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
 setup uncertainty, hold also at FF.
 
 | Target (specification) | Result | Source |
 |---|---|---|
 | 1.0 GHz: partition setup / hold | +64.1 ps / +9.2 ps | sign-off, mfc_partition |
-| 1.0 GHz: top setup / hold, func and shift | +61.8 ps / +14.4 ps | sign-off, mfc_top |
-| top and partitions timed flat (SS setup / SS hold / FF hold) | +62 ps / +36 ps / +9 ps | make flat-timing |
+| 1.0 GHz: top setup / hold, func and shift | +52.9 ps / +15.1 ps | sign-off, mfc_top |
+| top and partitions timed flat (SS setup / SS hold / FF hold) | +53 ps / +36 ps / +9 ps | make flat-timing |
 | one lookup per cycle | 998 lookups/us | bench workload run |
 | latency at most 17 cycles | 13 cycles | bench workload run |
 | 16,384 entries | 16,384 | bench capacity run |
 | 66 SRAM macros | 64 in the partitions, 2 at the top | check-targets |
 | IR drop within 3% per rail (partition + top) | VDD 0.36% + 1.83% = 2.19%, VSS 0.36% + 1.95% = 2.31% | sign-off ir, both levels |
-| power | 78.7 mW a partition, 340.0 mW the top | sign-off power |
-| cells, about 111,000 as placed | 131,724 (28,978 a partition, 15,812 of the top's own, spares included; 23,980 and 7,145 at synthesis) | make cell-count |
-| SLVT cells at most 28% | partition 0.0%, top 26.9% of placed cells | check-targets |
+| power | 78.7 mW a partition, 339.9 mW the top | sign-off power |
+| cells, about 111,000 as placed | 131,386 (29,070 a partition, 15,106 of the top's own, spares included; 23,980 and 7,145 at synthesis) | make cell-count |
+| SLVT cells at most 28% | partition 0.0%, top 27.0% of placed cells | check-targets |
 | partition outline at 54% starting utilization, at most 24,000 um2 | 53.5% at the floorplan, 23,800 um2 | check-targets, sign-off goals |
 | top outline about 1.6:1, at most 129,500 um2, channels at most 12 um | 1.592:1, 128,170 um2, widest channel 11.02 um | check-targets, sign-off goals |
-| partition port budget 60% (0.600 ns for the top) | outputs 0.565 ns, inputs 0.362 ns | check-targets |
+| partition port budget 60% (0.600 ns for the top) | outputs 0.434 ns, inputs 0.368 ns | check-targets |
 | coverage at least 90% | 98.0% lines, 97.0% branches | sign-off coverage, mfc_top |
 
 ## Building
