@@ -1932,8 +1932,16 @@ def leftovers_command(arguments):
     rows = []
     unlisted = {}
     missing = []
+
+    # Every corner asked for, or both by default, must have its extraction.
+    wanted = arguments.corner or sorted(CORNERS)
+    for corner in wanted:
+        if corner not in CORNERS:
+            fail(f"corner {corner} is not one of {' '.join(sorted(CORNERS))}")
+        if corner not in spefs:
+            fail(f"no extraction of {arguments.level} at {corner} among {' '.join(sorted(spefs)) or 'none'}")
     for corner, spef in spefs.items():
-        if arguments.corner and corner not in arguments.corner:
+        if corner not in wanted:
             continue
         over = [(crosstalk.unescape(row["net"]), row["class"])
                 for row in crosstalk.read_table(Path(arguments.screen_dir) / f"over.{corner}.tsv", OVER_COLUMNS)]
