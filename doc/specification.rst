@@ -1183,7 +1183,8 @@ corner, the estimate, the largest peak at each held level and where it
 falls, the receiver with the least margin left, its peak and margin, and
 the margin left, and ends with the counts of nets under and over their
 margins. The check fails where a peak exceeds its receiver's margin, where
-a deck fails or misses a measure, and where a listed net has no line.
+a deck fails or misses a measure, where a listed net has no line, and where
+a corner that is asked for (SS and FF by default) has no extraction.
 ``make crosstalk-leftovers-bad`` scales the couplings of the partition's
 ``net1496`` by 3 in a copy of the SS extraction and must see the check
 fail on that net.
