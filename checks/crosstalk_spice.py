@@ -929,6 +929,19 @@ def run_deck(deck, path, timeout, store=None):
     run again."""
     includes = store.includes(deck) if store else "cells.sp"
     text = deck.text(includes)
+    values, error = run_text(text, path, timeout, store, includes)
+
+    # A few decks stop with a time step too small. Such a deck runs once more
+    # with the step held to 0.5 ps, whose peaks on the top's _02728_ at FF
+    # came within 0.1 mV of a run at 0.2 ps steps.
+    fine = re.sub(r"^\.tran 1p (\S+) uic$", r".tran 1p \1 0 0.5p uic", text, flags=re.M)
+    if error and "ran past" not in error and fine != text:
+        values, retry = run_text(fine, path.with_name(path.stem + ".fine.sp"), timeout, store, includes)
+        error = retry and f"{error}; with 0.5 ps steps: {retry}"
+    return values, error
+
+
+def run_text(text, path, timeout, store, includes):
     log = path.with_suffix(".log")
     if store:
         done = path.with_suffix(".done")
@@ -1030,6 +1043,17 @@ def pick_cases(level, count):
     return chosen
 
 
+def wanted_corners(arguments, spefs):
+    """The corners asked for, both by default, each with its extraction."""
+    wanted = arguments.corner or sorted(CORNERS)
+    for corner in wanted:
+        if corner not in CORNERS:
+            fail(f"corner {corner} is not one of {' '.join(sorted(CORNERS))}")
+        if corner not in spefs:
+            fail(f"no extraction of {arguments.level} at {corner} among {' '.join(sorted(spefs)) or 'none'}")
+    return wanted
+
+
 def glitch_command(arguments):
     spefs = crosstalk.parse_spefs(arguments.spef)
     first = next(iter(spefs.values()))
@@ -1038,8 +1062,9 @@ def glitch_command(arguments):
     out.mkdir(parents=True, exist_ok=True)
     rows = []
     failures = []
+    wanted = wanted_corners(arguments, spefs)
     for corner, spef in spefs.items():
-        if arguments.corner and corner not in arguments.corner:
+        if corner not in wanted:
             continue
         level = Level(arguments, corner, spef, netlist, None)
         level.classes = crosstalk.classify(arguments.level, netlist, level.nets)
@@ -1933,13 +1958,7 @@ def leftovers_command(arguments):
     unlisted = {}
     missing = []
 
-    # Every corner asked for, or both by default, must have its extraction.
-    wanted = arguments.corner or sorted(CORNERS)
-    for corner in wanted:
-        if corner not in CORNERS:
-            fail(f"corner {corner} is not one of {' '.join(sorted(CORNERS))}")
-        if corner not in spefs:
-            fail(f"no extraction of {arguments.level} at {corner} among {' '.join(sorted(spefs)) or 'none'}")
+    wanted = wanted_corners(arguments, spefs)
     for corner, spef in spefs.items():
         if corner not in wanted:
             continue
