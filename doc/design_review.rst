@@ -224,8 +224,8 @@ was fixed before the layout was rebuilt. The buffer recovery of release
 1.1 changes the clocking of the partition's SRAMs and the layout flow, and
 was read in the same way after its sign-off. Its open findings are listed
 in the README. The base layers of release 1.2 were read in the same way
-before their sign-off, and the changes of release 1.3 before any build of
-them as a whole.
+before their sign-off, the changes of release 1.3 before any build of
+them as a whole, and those of release 1.3.1 after its sign-off.
 
 4.1 Hash matrix
 ---------------
@@ -871,3 +871,180 @@ are listed in the following table.
        top's wires would measure it.
      - reading
      - fixed in section 8.4, the measurement open
+
+4.6 SRAM hold, SLVT share and glitch listing of release 1.3.1
+-------------------------------------------------------------
+
+Release 1.3.1 pads the partition's SRAM inputs further with the router's
+crosstalk terms in a second hold pass of the routed ECO, and the top's fill
+stage returns SLVT cells with ample setup slack to LVT until the SLVT share
+is 27%. The commits around it calibrate the crosstalk screen's glitch
+estimate against circuit simulation and simulate every net that stays over
+the glitch bound against the DC noise margins of its receivers (``make
+crosstalk-leftovers``). The reading went through every line changed since
+release 1.3 and through run records 025 to 027. Its figures come from a
+rebuild of commit b83209a outside the run table, whose DEF and GDS of both
+levels match the checksums that run record 027 gives, so that its stage
+logs and reports are those of the layouts of runs 120 and 121. On that
+build the hold cells of the partition's second pass were traced to their
+ends in the routed netlist, the top's fill stage database was timed with
+the constraints read before and after its extraction, the DC margins of
+every input of the cells in both layouts were swept at SS and FF by the
+listing's own method, the calibration's glitch cases of the top were
+simulated at FF, and the listing and the calibration were run with a
+corner for which no extraction was given. The listing was run on one net
+and not over the nets of either level. Its findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The partition's second hold pass sets a false hold path to every
+       input of a cell whose name holds ``DF``, so its ends are every other
+       hold check: all SRAM inputs, the clock gate enables and the output
+       ports, not the SRAM data and address pins alone that section 8.4
+       and the settings name. In the release layout the pass found 104
+       ends under 8 ps with the terms and inserted 92 hold cells (ECO
+       log). Traced to their ends, they feed 84 write data pins (57 of
+       bucket SRAMs, 27 of filters), 14 address pins on 7 nets, and the
+       write enable of subtable 1's L3 filter (``hold5531``). No clock gate
+       or port was under 8 ps there, and nothing keeps them out.
+     - low
+     - Section 8.4 names the ends that the pass takes and those that it
+       padded. Narrowing the exception to the macro pins is left open.
+     - ECO log, hold cells of the routed partition
+     - documented in section 8.4, the script unchanged
+   * - F2
+     - The settings and section 8.4 give as the reason for the 8 ps margin
+       that the SRAM paths take the most crosstalk of any hold path, 49 ps
+       at FF. The screen's endpoint tables of the release read the largest
+       change by the terms at FF on a flop's data pin, whose hold slack
+       falls from 95.3 to 15.7 ps (``signature1[5]``, 79.6 ps), and at
+       most 64.0 ps on an SRAM pin (a filter's ``ce_in``). The rule was set for a shift of
+       4.3 ps between the flow's routed extraction and sign-off's, which
+       the settings call a move by the route of the padding. The shift
+       applies to flop ends as well: after the pass, 40 SRAM ends read
+       under 8 ps with the terms in the screen (least +4.5 ps,
+       ``wd_in[25]``), and the worst flop end reads +3.4 ps
+       (``buffer_pair[54]``), which keeps the 4 ps margin.
+     - low
+     - Section 8.4 and run record 026 give the reason as the difference
+       between the two extractions. The settings comment is to be
+       corrected in the same way. Whether flop ends need the same margin
+       is left open.
+     - crosstalk screen, endpoint tables at FF
+     - documented in section 8.4 and run record 026, the settings comment
+       open
+   * - F3
+     - The fill stage reads the constraints when it opens its database, reads
+       the extraction after them, and ranks the SLVT cells without reading
+       the constraints again, unlike the ECO stages. The port budgets then
+       count from the register nearest the mean clock arrival without the
+       routed wires. Timed both ways on the release's ECO database with the
+       terms, 94 of the 3,807 candidates change slack by up to 15.9 ps, and
+       the top's worst setup reads -43.5 ps against -39.1 ps. No candidate
+       crosses 60 ps, and the same 234 cells are chosen.
+     - low
+     - The constraints are read again after the extraction, before the
+       cells are ranked.
+     - timing session on the top's ECO database
+     - open, no effect on release 1.3.1
+   * - F4
+     - The bound of 0.30 (189 mV at SS, 231 mV at FF) lies under the
+       margins of the small gates of section 8.4, but the listing's own
+       sweep reads lower margins on the low inputs of the top's SLVT gates
+       with stacked inputs: 175.1 mV at SS and 202.5 mV at FF on
+       ``OR4x1`` input A, 188.1 and 217.0 mV on ``OR3x1`` input A, and
+       176.7 mV at SS on ``OA211x2`` input C. 17 inputs of SLVT cells at
+       SS and 33 at FF lie under the bound, and the top holds 107 cells
+       that have one (OR3, OR4, OR5, OA211, OA33, OA331 and OA332). No
+       LVT or RVT input of either layout does (least 218.3 mV at SS). A net under the bound into such an
+       input passes the screen, and the listing takes only nets over the
+       bound, so it is in neither check. In the release top ``net8305``
+       (184.3 mV at SS and 206.3 mV at FF, into an ``OR4x1`` B input of
+       175.7 and 202.8 mV) and ``net8890`` (230.7 mV at FF, into an
+       ``OR4x1`` D input of 203.2 mV) are such nets. Held low, the
+       calibration's decks put their peaks at those pins at 83 and 106 mV
+       and at 58 mV, so neither fails.
+     - low
+     - Each net's estimate is held against the least margin of its
+       receivers, which the listing already sweeps, or those SLVT cells
+       are kept out of the top. Section 8.4 states the gap.
+     - noise margin sweeps of the kit's cells, glitch decks of the two nets
+     - documented in section 8.4, the rule open
+   * - F5
+     - The listing and the calibration simulate the corners of the
+       extractions that they are given, and pass when nothing is simulated.
+       Given the partition's SS extraction alone and asked for FF, with a
+       screen folder that did not exist, the listing printed PASS with 0
+       nets, exited 0 and wrote no table, and the calibration printed PASS
+       with 0 cases. ``make crosstalk-leftovers XTALK_CORNERS=SS`` likewise
+       judges SS alone and never reads ``over.FF.tsv``.
+     - medium
+     - Both take their corners from the screen's tables, and fail on a
+       corner without an extraction or a table, on a corner option that
+       selects nothing, and when no case ran.
+     - both checks with a missing corner
+     - open
+   * - F6
+     - Section 8.4.1 says that the aggressors cross mid-supply within 10 ps
+       of one another. A deck whose cells still miss that after its second
+       run is judged as it is, and a late aggressor lowers the peak. The
+       calibration's table gives the spread but nothing bounds it, and the
+       listing's table leaves it out. In the calibration of the release top
+       at FF no case ended over 10 ps (at most 9.1 ps).
+     - low
+     - The listing's table gives the spread of each case, and a case whose
+       spread stays over 10 ps fails. Section 8.4.1 states what the decks
+       do.
+     - glitch and listing tables
+     - documented in section 8.4.1, the check open
+   * - F7
+     - On the release top at FF the deck of ``_02728_``, an answer return
+       net over the bound that a partition pin drives, stops at 532.5 ps
+       with the victim held low because the simulator's time step became
+       too small. The calibration and the listing build the same deck and
+       both fail on it, so ``make crosstalk-calibrate`` fails on release
+       1.3.1 and the listing cannot pass on the top. The other 33 nets of
+       the top's calibration at FF stay under their estimates (at most
+       0.85 of it). The margin sweeps run a failed deck again with
+       trapezoidal steps, but the glitch decks do not.
+     - medium
+     - A glitch deck that fails with gear steps is run again with
+       trapezoidal steps, as the margin sweeps are, and fails the check
+       only where both fail.
+     - calibration and listing of the top at FF
+     - open
+   * - F8
+     - Run record 027 says that the top on the new partition views took 234
+       more SLVT cells than release 1.3. Release 1.3's top held 26.9% of
+       15,812 cells, about 4,250, and the candidate 4,312 of 15,106, about
+       60 more on 706 fewer cells. 234 is the number that the fill stage
+       returned to LVT, leaving 4,078 of 15,106 (27.0%). Section 8.4 gave
+       the drive floor and the spacing of release 1.3 (runs 107 and 108),
+       where the top of release 1.3.1 takes 504 drivers to a stronger
+       cell, buffers 185 and spaces 2,536 nets.
+     - low
+     - Run record 027 and section 8.4 give the figures of the release's
+       runs.
+     - target check, fill and route stage logs
+     - fixed
+   * - F9
+     - The README, the run table's notes and run record 027 cite run record
+       028 for the listing of the nets over the bound, which does not exist
+       yet. The README still holds the placeholders ``CI_LINE`` and
+       ``LEFTOVERS_LINE``, and says that the changes of release 1.3.1 have
+       had no independent reading.
+     - low
+     - Run record 028 is written with the listing's run, and the README's
+       lines follow from it, from CI and from this section.
+     - reading
+     - open, being written
