@@ -984,6 +984,15 @@ partition as its abstract. Coupling between the top's M7 wires over the
 north partitions and the partitions' own wires below them is therefore in
 neither screen.
 
+The bound does not stay under every receiver of the top. The low inputs of
+the kit's SLVT OR3, OR4, OR5, OA211, OA33, OA331 and OA332 cells read down
+to 175 mV at SS and 203 mV at FF (OR4x1, by the sweep of section 8.4.1),
+and the top of run 121 holds 107 such cells. A net under the bound into one
+of these inputs is therefore not shown safe by the screen. In run 121 two
+nets have an estimate between such a receiver's margin and the bound, and
+circuit simulation puts their peaks at those pins at 106 mV or less. No
+LVT or RVT input of either level reads under the bound.
+
 The screen counts the nets over the bound by class. Each net is classed by
 its first driver behind buffers and inverters and by its loads beyond them,
 as the following table gives.
@@ -1040,11 +1049,16 @@ own timing alone, because padding placed on estimates stays in the layout.
 On the routed design hold is padded first to 4 ps with the terms on and
 then to the routed margin on sign-off's timing (8 ps on the partition, 6 ps
 on the top and 12 ps on the top's input ports), so that the crosstalk is
-not paid for twice. The partition's SRAM data and address pins are padded
-to 8 ps with the terms on, because their paths from the register banks take
-the most crosstalk of any hold path, up to 49 ps at FF (run record 026).
-The repairs keep the router's layout parts and noise cures off (run record
-017).
+not paid for twice. Between the two, the partition's ECO pads every hold
+end other than a flop input to 8 ps with the terms on. These ends are the
+SRAM inputs, the clock gate enables and the output ports, and in run 120
+the pass padded 84 SRAM write data pins, 14 address pins and one write
+enable with 92 hold cells. The wider margin allows for the difference
+between the flow's routed extraction and sign-off's, which left one SRAM
+write data pin of release 1.3 at -0.2 ps with the terms in the screen,
+where the ECO read +4.1 ps (run record 026). Flop inputs keep 4 ps, and the
+worst of them reads +3.4 ps at FF with the terms in run 120. The repairs
+keep the router's layout parts and noise cures off (run record 017).
 
 Drive floor. After the setup repair on the global routes, every signal net
 whose pins span more than 30 um, or whose load on the global routes is
@@ -1054,13 +1068,13 @@ smallest stronger cell of its own function and threshold voltage that
 meets the floor, or keeps its cell and gets one BUFx4 beside it
 (``flow/drive_floor.tcl``). Nets of ports and blocks, clock nets, tie and
 spare cells and cells that the flow holds (port cells, repeaters) are left
-alone. The floor took 828 partition drivers and 427 of the top's to a
-stronger cell and buffered 31 and 49 (runs 107 and 108).
+alone. The floor took 828 partition drivers and 504 of the top's to a
+stronger cell and buffered 31 and 185 (runs 120 and 121).
 
 Broadcast spacing. At the top, every net into a partition's ``cmd_*`` pin,
 and each net of its buffer chain back to the broadcast register, is routed
-at double spacing on every layer (``flow/crosstalk_rules.tcl``, 2,562 nets
-in run 108). The north port cells are SLVT, because each drives about
+at double spacing on every layer (``flow/crosstalk_rules.tcl``, 2,536 nets
+in run 121). The north port cells are SLVT, because each drives about
 140 um of M7 over a partition to its repeater in the spine.
 
 Causes. So that a fix can be sized before it is chosen, the screen also
@@ -1139,8 +1153,10 @@ the following table.
        all others go to ground. The six largest couplings are driven by
        their own cells from a ramp of their input net's fastest edge, the
        rest by an ideal ramp at the driver pin with the net's own fastest
-       edge. All switch towards the other rail and cross mid-supply at
-       their drivers within 10 ps of one another.
+       edge. All switch towards the other rail, aimed to cross
+       mid-supply at their drivers at one time. Where a cell misses that
+       time by more than 10 ps, the deck is run once more with the cells'
+       ramps moved, and the second run is judged whatever its spread.
    * - glitch figure
      - the largest move from the held level at the driver pin and at every
        receiver pin, over both held levels

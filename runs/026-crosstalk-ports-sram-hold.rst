@@ -91,13 +91,14 @@ its ECO stage.
 The partition's miss is ``wd_in[11]`` of one bucket SRAM, from a
 ``buffer_pair`` register: 49.0 ps of hold at FF on sign-off's tables and
 -0.2 ps with the terms. The ECO read its hold with the terms at +4.1 ps on
-its own extraction, so the routed padding moved it by 4.3 ps against
-sign-off's. Run 112 raised the ECO's margin on the terms from 4 to 6 ps
+its own routed extraction, 4.3 ps more than the screen reads on sign-off's
+extraction. Run 112 raised the ECO's margin on the terms from 4 to 6 ps
 everywhere. That cleared the miss but put 248 more hold cells into each
 partition and took sign-off's setup from +64.1 to +37.0 ps. Run 113 keeps
-4 ps and pads the SRAM input pins alone to 8 ps on the terms (92 more hold
-cells), which clears the miss and leaves sign-off's setup where it was.
-It is kept (specification, section 8.4).
+4 ps and pads every hold end other than a flop input to 8 ps on the terms
+(92 more hold cells, all on SRAM input pins), which clears the miss and
+leaves sign-off's setup where it was. It is kept (specification, section
+8.4).
 
 4 Results
 =========

@@ -8,10 +8,11 @@
 
 Release 1.3.1 is commit 0fdcf35. It keeps the RTL, testbench, constraints
 and synthesized netlists of release 1.3 and changes two steps of the
-flow. The partition's routed ECO pads the SRAM data and address pins to
-8 ps with the router's crosstalk terms (run record 026), and the top's
-fill stage returns SLVT cells with at least 60 ps of setup slack with the
-terms to LVT until the SLVT share is 27% (specification, section 10.1).
+flow. The partition's routed ECO pads every hold end other than a flop
+input to 8 ps with the router's crosstalk terms, and all such ends that it
+padded in this release are SRAM pins (run record 026). The top's fill
+stage returns SLVT cells with at least 60 ps of setup slack with the terms
+to LVT until the SLVT share is 27% (specification, section 10.1).
 
 1 Runs
 ======
@@ -23,9 +24,10 @@ top's SLVT share::
 
   check_targets: FAIL mfc_top       slvt_placed          4312 of 15106 cells SLVT, 28.5%, limit 28%
 
-The top on the new partition views repaired its paths with 234 more SLVT
-cells than release 1.3's. Run 119 rebuilt the fill stage of run 118 with
-the SLVT step on 4 threads, which swapped 234 cells to LVT, and its
+The top on the new partition views held about 60 more SLVT cells than
+release 1.3's (26.9% of 15,812 cells), on 706 fewer cells in all. Run 119
+rebuilt the fill stage of run 118 with the SLVT step on 4 threads, which
+swapped 234 cells to LVT (4,078 of 15,106 cells SLVT, 27.0%), and its
 sign-off slacks and screen figures equalled run 118's, since no cell on
 a path within 60 ps of setup was swapped.
 
