@@ -928,8 +928,8 @@ following table.
        at FF. The screen's endpoint tables of the release read the largest
        change by the terms at FF on a flop's data pin, whose hold slack
        falls from 95.3 to 15.7 ps (``signature1[5]``, 79.6 ps), and at
-       most 64.0 ps on an SRAM pin (a filter's ``ce_in``). The rule was set for a shift of
-       4.3 ps between the flow's routed extraction and sign-off's, which
+       most 64.0 ps on an SRAM pin (a filter's ``ce_in``). The rule was
+       set for a shift of 4.3 ps between the flow's routed extraction and sign-off's, which
        the settings call a move by the route of the padding. The shift
        applies to flop ends as well: after the pass, 40 SRAM ends read
        under 8 ps with the terms in the screen (least +4.5 ps,
@@ -937,12 +937,11 @@ following table.
        (``buffer_pair[54]``), which keeps the 4 ps margin.
      - low
      - Section 8.4 and run record 026 give the reason as the difference
-       between the two extractions. The settings comment is to be
-       corrected in the same way. Whether flop ends need the same margin
-       is left open.
+       between the two extractions, and so does the settings comment.
+       Whether flop ends need the same margin is left open.
      - crosstalk screen, endpoint tables at FF
-     - documented in section 8.4 and run record 026, the settings comment
-       open
+     - documented in section 8.4, run record 026 and the settings, the
+       margin of flop ends open
    * - F3
      - The fill stage reads the constraints when it opens its database, reads
        the extraction after them, and ranks the SLVT cells without reading
@@ -989,11 +988,13 @@ following table.
        with 0 cases. ``make crosstalk-leftovers XTALK_CORNERS=SS`` likewise
        judges SS alone and never reads ``over.FF.tsv``.
      - medium
-     - Both take their corners from the screen's tables, and fail on a
-       corner without an extraction or a table, on a corner option that
-       selects nothing, and when no case ran.
+     - Both now judge SS and FF unless a corner option names others, and
+       fail on a corner that is not SS or FF, on a corner without its
+       extraction and, as before, on a missing table. Run again on the
+       failing case, both fail. A corner whose table lists no net still
+       passes, since a level may have no net over the bound.
      - both checks with a missing corner
-     - open
+     - fixed
    * - F6
      - Section 8.4.1 says that the aggressors cross mid-supply within 10 ps
        of one another. A deck whose cells still miss that after its second
@@ -1018,11 +1019,15 @@ following table.
        0.85 of it). The margin sweeps run a failed deck again with
        trapezoidal steps, but the glitch decks do not.
      - medium
-     - A glitch deck that fails with gear steps is run again with
-       trapezoidal steps, as the margin sweeps are, and fails the check
-       only where both fail.
+     - Trapezoidal steps, as the margin sweeps use, stopped at the same
+       time on this deck, and so did a larger gmin, looser tolerances and a
+       lower order, while a step held to 0.5 ps ran it through. A failed deck
+       now runs once more with the step held to 0.5 ps, and the check fails
+       only where both runs fail. The deck then reads 245 mV at
+       ``_10402_`` B1 against an estimate of 333 mV, and its peaks lie
+       within 0.1 mV of a run at 0.2 ps steps.
      - calibration and listing of the top at FF
-     - open
+     - fixed
    * - F8
      - Run record 027 says that the top on the new partition views took 234
        more SLVT cells than release 1.3. Release 1.3's top held 26.9% of

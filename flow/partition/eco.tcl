@@ -37,7 +37,7 @@ if {$setup < 0 || $hold < $hold_margin_routed} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $crosstalk_hold_margin -max_buffer_percent $hold_buffer_share {*}$hold_repair_options
 
-  # SRAM input pins
+  # Hold ends other than flop inputs
   set flop_pins [get_pins -of_objects [get_cells -filter "ref_name =~ *DF*"] -filter "direction == input"]
   set_false_path -hold -to $flop_pins
   repair_timing -hold -hold_margin $macro_hold_margin -max_buffer_percent $hold_buffer_share {*}$hold_repair_options

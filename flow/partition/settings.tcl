@@ -170,10 +170,9 @@ set hold_margin_routed 8
 # margin. The routed margin on the terms would pay for crosstalk twice.
 set crosstalk_hold_margin 4
 
-# The SRAM data and address pins take the most crosstalk of any hold path
-# (49 ps at FF on one write data pin), and the route of their padding moved
-# one of them 4.3 ps against sign-off's extraction, so they are padded
-# further on the terms (run record 026).
+# Hold ends other than flop inputs, the SRAM pins in practice, are padded
+# to this margin on the terms. One SRAM write data pin read 4.3 ps less hold
+# on sign-off's extraction than on the flow's own (run record 026).
 set macro_hold_margin 8
 
 # Hold repair may use the HB delay cells, which the dont-use list bars with
