@@ -62,9 +62,9 @@ run 106 rebuilds its top from run 105's clock stage on 6 threads, and runs
 area were not taken.
 
 Runs 109 to 116 were built on 4 threads from the layouts of release 1.3,
-the partitions from run 107's detailed route and the tops from run 108's
-ECO stage, but for run 114, built on run 113's partition from its
-floorplan. They give the sign-off command's slack check alone, and their
+the partitions from run 107's detailed route, the tops of runs 109 to 111
+from run 108's ECO stage, run 114 on run 113's partition from its
+floorplan, and runs 115 and 116 from run 114's ECO stage. They give the sign-off command's slack check alone, and their
 overflow, area and cells were not taken. Run 109 stopped in its ECO route.
 
 Runs 117 and 118 are a candidate ``make signoff`` of release 1.3.1, run

@@ -28,8 +28,9 @@ crosstalk terms on, a drive floor takes weak drivers of long nets to
 stronger cells, the top's key broadcast into the partitions runs at double
 spacing, the top's north port cells are SLVT, and the partition's port
 cells stand at their pins (run records 020 to 024). Release 1.3.1 adds two
-steps: the partition's routed ECO pads the SRAM data and address pins
-further with the crosstalk terms, which clears the partition's last
+steps: the partition's routed ECO pads every hold end other than a flop
+input (the SRAM pins in this release) further with the crosstalk terms,
+which clears the partition's last
 crosstalk miss, and the top's fill stage returns SLVT cells of ample
 slack to LVT, since the top on the new partition views read 28.5% SLVT
 against the limit of 28% (run records 026 and 027). Every figure below
@@ -108,16 +109,18 @@ each release's screen used.
   (tables above).
 - Crosstalk repairs: the route stages of both levels repair setup and hold
   with the router's crosstalk terms on, and pad hold to 4 ps on the terms
-  (8 ps at the partition's SRAM pins) before the routed margin on
+  (8 ps at the partition's hold ends other than flop inputs) before the routed margin on
   sign-off's own timing; a drive floor of 7.5 kOhm at SS on nets over
   30 um or 10 fF; double spacing on the top's key broadcast; SLVT north
   port cells (specification section 8.4, run records 023 and 026).
 - The partition meets setup and hold with the crosstalk terms at SS and FF
   in both modes (run record 027).
 - The screen counts its failures by cause (run record 020), its glitch
-  estimate is calibrated against ngspice and bounds every simulated case
-  (run record 025), and every net over the bound is simulated against its
-  receivers' margins (run record 028).
+  estimate was calibrated against ngspice on the layouts of release 1.2
+  and bounds every simulated case (run record 025), and every net over the
+  bound is simulated against its receivers' margins (run record 028). A
+  deck that stops early now runs again with 0.5 ps steps, which the top's
+  `_02728_` at FF needed on release 1.3.1 (F7).
 - Partition port cells within 10 um of their pins and no input of the
   partition's timing views above 10 fF (specification section 7.4, run
   record 021, `make port-cells`, `make pin-loads`).
@@ -126,8 +129,10 @@ each release's screen used.
 - Spare cells, top port cells, SRAM and register file clock leads,
   reproducible base, boundary, hash, IR drop and hand-off as in release
   1.2, at the figures above.
-- Independent readings of the changes up to release 1.3: Maipo-MFC Design
-  Review, sections 4.3, 4.4 and 4.5 (ten findings D1 to D10).
+- Independent readings of the changes up to release 1.3.1: Maipo-MFC
+  Design Review, sections 4.3 to 4.6 (findings D1 to D10 and F1 to F9).
+  Of section 4.6, F2, F5, F7 and F8 are fixed, and F1, F4 and F6 are
+  documented with their rules open.
 
 **Open and known weaknesses**
 
@@ -159,8 +164,15 @@ each release's screen used.
 - Both ECO stages end with the crosstalk terms on in their own reports
   (D4), the flow's terms leave four parts of the router's estimate off
   that the screen keeps on (D6), and the spacing rule is lost on nets that
-  later repairs split (D9). The changes of release 1.3.1 have had no
-  independent reading.
+  later repairs split (D9).
+- The partition's second hold pass takes every hold end other than a flop
+  input, not the SRAM pins alone, though only SRAM pins were padded in the
+  release (F1). The top's fill stage ranks SLVT cells without reading the
+  constraints again after the extraction, which chose the same cells in
+  the release (F3). Some SLVT inputs at the top have a DC noise margin
+  under the glitch bound, so a net under the bound into one of them is in
+  neither check (F4). The listing does not bound the spread of the
+  aggressors' crossings (F6).
 - `runs/signoff.csv` holds release 1.3's figures, which the sign-off
   record item of both levels found within its limits on release 1.3.1.
 - The partition's mutant check passes with 26 of 30, the least it accepts,
