@@ -931,13 +931,16 @@ def run_deck(deck, path, timeout, store=None):
     text = deck.text(includes)
     values, error = run_text(text, path, timeout, store, includes)
 
-    # A few decks stop with a time step too small. Such a deck runs once more
-    # with the step held to 0.5 ps, whose peaks on the top's _02728_ at FF
-    # came within 0.1 mV of a run at 0.2 ps steps.
-    fine = re.sub(r"^\.tran 1p (\S+) uic$", r".tran 1p \1 0 0.5p uic", text, flags=re.M)
-    if error and "ran past" not in error and fine != text:
-        values, retry = run_text(fine, path.with_name(path.stem + ".fine.sp"), timeout, store, includes)
-        error = retry and f"{error}; with 0.5 ps steps: {retry}"
+    # A few decks stop with a time step too small. Such a deck runs again with
+    # the step held to 0.5 ps, whose peaks on the top's _02728_ at FF came
+    # within 0.1 mV of a run at 0.2 ps steps, and then to 0.1 ps, which the
+    # partition's _15094_ at FF needed.
+    for sample, step, suffix in (("1p", "0.5p", "fine"), ("0.1p", "0.1p", "finer")):
+        fine = re.sub(r"^\.tran 1p (\S+) uic$", rf".tran {sample} \1 0 {step} uic", text, flags=re.M)
+        if not error or "ran past" in error or fine == text:
+            break
+        values, retry = run_text(fine, path.with_name(f"{path.stem}.{suffix}.sp"), timeout, store, includes)
+        error = retry and f"{error}; with {step[:-1]} ps steps: {retry}"
     return values, error
 
 
@@ -1685,7 +1688,8 @@ class Margins:
     def cached(self, corner, name, text, includes, compute):
         """Result of a deck, reused while the deck and what it includes are
         unchanged. A deck whose text holds @METHOD@ runs with gear steps and,
-        where those fail, once more with trapezoidal steps."""
+        where those fail, with trapezoidal steps, then with gear steps of at
+        most 1 ps (the FF sweep of OR5x1 input B stopped under both)."""
         folder = self.folder(corner)
         key = hashlib.sha256((text + "".join(Path(folder, name).read_text() for name in includes)).encode()).hexdigest()
         record = folder / f"{name}.json"
@@ -1695,9 +1699,12 @@ class Margins:
                 return kept["result"]
         unique = f"{name}.{os.getpid()}.{threading.get_ident()}"
         deck = folder / f"{unique}.sp"
-        methods = ["gear", "trap"] if "@METHOD@" in text else [None]
+        methods = ["gear", "trap", "gear fine"] if "@METHOD@" in text else [None]
         for method in methods:
-            deck.write_text(text.replace("@NAME@", unique).replace("@METHOD@", method or ""))
+            body = text.replace("@NAME@", unique).replace("@METHOD@", method.split()[0] if method else "")
+            if method == "gear fine":
+                body = re.sub(r"^(\.tran \S+ \S+) uic$", r"\1 0 1p uic", body, flags=re.M)
+            deck.write_text(body)
             try:
                 result = subprocess.run(["ngspice", "-b", deck.name], cwd=folder, stdout=subprocess.PIPE,
                                         stderr=subprocess.STDOUT, text=True, timeout=self.timeout,
