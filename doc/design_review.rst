@@ -1022,8 +1022,9 @@ following table.
      - Trapezoidal steps, as the margin sweeps use, stopped at the same
        time on this deck, and so did a larger gmin, looser tolerances and a
        lower order, while a step held to 0.5 ps ran it through. A failed deck
-       now runs once more with the step held to 0.5 ps, and the check fails
-       only where both runs fail. The deck then reads 245 mV at
+       now runs again with the step held to 0.5 ps and then 0.1 ps (which
+       the partition's ``_15094_`` at FF needed), and the check fails only
+       where every run fails. The deck then reads 245 mV at
        ``_10402_`` B1 against an estimate of 333 mV, and its peaks lie
        within 0.1 mV of a run at 0.2 ps steps.
      - calibration and listing of the top at FF

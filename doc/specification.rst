@@ -1198,8 +1198,11 @@ FF) and are marked as such. The table of each level gives, by net and
 corner, the estimate, the largest peak at each held level and where it
 falls, the receiver with the least margin left, its peak and margin, and
 the margin left, and ends with the counts of nets under and over their
-margins. The check fails where a peak exceeds its receiver's margin, where
-a deck fails or misses a measure, where a listed net has no line, and where
+margins. A glitch deck that stops with a time step too small runs again
+with steps of at most 0.5 ps and then 0.1 ps, and a margin sweep with
+trapezoidal steps and then gear steps of at most 1 ps. The check fails
+where a peak exceeds its receiver's margin, where a deck fails or misses a
+measure, where a listed net has no line, and where
 a corner that is asked for (SS and FF by default) has no extraction.
 ``make crosstalk-leftovers-bad`` scales the couplings of the partition's
 ``net1496`` by 3 in a copy of the SS extraction and must see the check
