@@ -70,8 +70,10 @@ overflow, area and cells were not taken. Run 109 stopped in its ECO route.
 Runs 117 and 118 are a candidate ``make signoff`` of release 1.3.1, run
 119 rebuilds run 118's fill stage on 4 threads, and runs 120 and 121 are
 release 1.3.1's ``make signoff`` run. Their overflow and area were not
-taken. Record 028 simulates the nets that the crosstalk screen leaves
-over the glitch bound on the layouts of runs 120 and 121 and adds no run.
+taken. Runs 122 and 123 are a ``make signoff`` of commit b83209a on a
+clean clone with an empty build folder on 8 threads, whose DEF and GDS
+equal those of runs 120 and 121 at both levels. Record 028 simulates on
+them the nets that the crosstalk screen leaves over the glitch bound.
 
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
@@ -197,4 +199,6 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 119   top         GDS                +52.9    0         +15.1    n/a       0       n/a         15,106   027-release-1-3-1
 120   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   027-release-1-3-1
 121   top         GDS                +52.9    0         +15.1    n/a       0       n/a         15,106   027-release-1-3-1
+122   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   028-crosstalk-leftovers
+123   top         GDS                +52.9    0         +15.1    n/a       0       n/a         15,106   028-crosstalk-leftovers
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================

@@ -37,9 +37,12 @@ against the limit of 28% (run records 026 and 027). Every figure below
 comes from one `make signoff` run on a clean checkout of that commit with
 an empty build folder (runs 120 and 121, 46 minutes on 8 threads),
 followed by `signoff run --release` on each level of the same build.
-Later commits change documents, pictures, the pending list's text and the
-record of the base layers' checksums, and add the listing of the nets over
-the glitch bound (run record 028), which changes no layout.
+Later commits change documents, pictures, the pending list's text, the
+record of the base layers' checksums and two comments of the partition's
+flow scripts, and add the listing of the nets over the glitch bound with
+two fixes of the crosstalk checks (run record 028), none of which changes
+a layout. A third build of the release's layouts (runs 122 and 123, from
+commit b83209a) gave the same checksums and sign-off figures.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
@@ -56,8 +59,10 @@ base-netlist-check` pass on the same build, and a second build of the
 commit in another folder gave the same DEF and GDS checksums at both
 levels, which `make base-layers-check` compares with the record of the
 release run (run record 027). CI (`.ci/run`) passed on a clean clone of
-commit bcdb10d (release 1.3 with its calibration) in 11 minutes with an
-empty HOME; CI_LINE
+commit 81b580c with an empty HOME in 22 minutes, while the listing of run
+record 028 ran beside it on 13 of the machine's 15 cores (11 minutes on
+bcdb10d alone). Later commits change the crosstalk checks' deck retries,
+documents and the listing's tables.
 
 Crosstalk is judged by the project's own screen (`make crosstalk`,
 specification section 8.4), since sign-off has no crosstalk term. The
@@ -150,7 +155,13 @@ each release's screen used.
   section 8.1) or registers at the north edge. The best figure is
   -40.7 ps; release 1.3 read -41.7 ps at SS and -14.8 ps at FF.
 - Nets over the glitch bound remain: 2,193 partition and 1,884 top nets
-  at SS, 1,814 and 1,896 at FF. LEFTOVERS_LINE The drive floor barely
+  at SS, 1,814 and 1,896 at FF. Simulated against their receivers' DC
+  noise margins (run record 028), 17 partition and 53 top nets exceed a
+  margin at SS (by up to 99 and 57 mV) and 9 partition nets at FF (up to
+  19 mV). The top's FF pass was stopped after 405 of its 1,896 nets, the
+  highest estimates first, of which 98 exceed a margin (up to 136 mV),
+  and the other 1,491 were not simulated. No simulated peak exceeds the
+  screen's estimate. The drive floor barely
   touches them, since their drivers mostly meet it already (Maipo-MFC
   Design Review, section 4.5, D2), and cells added after it escape it
   (D8). The copy of the broadcast registers for each pair of partitions
