@@ -135,5 +135,7 @@ the coupling between the top's wires and the partitions' wires beneath
 them, which neither level's extraction holds. It does not bound the
 spread of the aggressors' crossings (Maipo-MFC Design Review, section
 4.6, F6), and a net under the bound into an SLVT input whose margin lies
-under the bound is in neither check (F4). The nets over a margin stay on
-the pending list with the crosstalk screen.
+under the bound is in neither check (F4). The top's FF pass was not run
+to its end, so 1,491 of its nets at FF have no simulated peak, and the
+check fails for them as for the nets over a margin. Both stay on the
+pending list with the crosstalk screen.

@@ -40,7 +40,7 @@ followed by `signoff run --release` on each level of the same build.
 Later commits change documents, pictures, the pending list's text, the
 record of the base layers' checksums and two comments of the partition's
 flow scripts, and add the listing of the nets over the glitch bound with
-two fixes of the crosstalk checks (run record 028), none of which changes
+fixes of the crosstalk checks (run record 028), none of which changes
 a layout. A third build of the release's layouts (runs 122 and 123, from
 commit b83209a) gave the same checksums and sign-off figures.
 
@@ -59,10 +59,8 @@ base-netlist-check` pass on the same build, and a second build of the
 commit in another folder gave the same DEF and GDS checksums at both
 levels, which `make base-layers-check` compares with the record of the
 release run (run record 027). CI (`.ci/run`) passed on a clean clone of
-commit 81b580c with an empty HOME in 22 minutes, while the listing of run
-record 028 ran beside it on 13 of the machine's 15 cores (11 minutes on
-bcdb10d alone). Later commits change the crosstalk checks' deck retries,
-documents and the listing's tables.
+commit bae8780 with an empty HOME in 18 minutes. The commit after it
+changes only the README and run record 028's text.
 
 Crosstalk is judged by the project's own screen (`make crosstalk`,
 specification section 8.4), since sign-off has no crosstalk term. The
@@ -123,9 +121,11 @@ each release's screen used.
 - The screen counts its failures by cause (run record 020), its glitch
   estimate was calibrated against ngspice on the layouts of release 1.2
   and bounds every simulated case (run record 025), and every net over the
-  bound is simulated against its receivers' margins (run record 028). A
-  deck that stops early now runs again with 0.5 ps steps, which the top's
-  `_02728_` at FF needed on release 1.3.1 (F7).
+  bound at SS on both levels and at FF on the partition is simulated
+  against its receivers' margins, none above its estimate (run record
+  028). A deck that stops early now runs again with 0.5 ps and then
+  0.1 ps steps, which the top's `_02728_` and the partition's `_15094_`
+  at FF needed on release 1.3.1 (F7).
 - Partition port cells within 10 um of their pins and no input of the
   partition's timing views above 10 fF (specification section 7.4, run
   record 021, `make port-cells`, `make pin-loads`).
