@@ -37,11 +37,14 @@ if {$setup < 0 || $hold < $hold_margin_routed} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $crosstalk_hold_margin -max_buffer_percent $hold_buffer_share {*}$hold_repair_options
 
-  # Hold ends other than flop inputs
-  set flop_pins [get_pins -of_objects [get_cells -filter "ref_name =~ *DF*"] -filter "direction == input"]
-  set_false_path -hold -to $flop_pins
+  # SRAM inputs alone: every input of a standard cell and every output port
+  # is left out of this pass.
+  set other_pins [get_pins -of_objects [get_cells -filter "ref_name !~ fakeram*"] -filter "direction == input"]
+  set_false_path -hold -to $other_pins
+  set_false_path -hold -to [all_outputs]
   repair_timing -hold -hold_margin $macro_hold_margin -max_buffer_percent $hold_buffer_share {*}$hold_repair_options
-  unset_path_exceptions -hold -to $flop_pins
+  unset_path_exceptions -hold -to $other_pins
+  unset_path_exceptions -hold -to [all_outputs]
   read_constraints
   set_propagated_clock [all_clocks]
   crosstalk_terms off

@@ -170,8 +170,8 @@ set hold_margin_routed 8
 # margin. The routed margin on the terms would pay for crosstalk twice.
 set crosstalk_hold_margin 4
 
-# Hold ends other than flop inputs, the SRAM pins in practice, are padded
-# to this margin on the terms. One SRAM write data pin read 4.3 ps less hold
+# The SRAM inputs, and no other hold ends, are padded to this margin on the
+# terms. One SRAM write data pin read 4.3 ps less hold
 # on sign-off's extraction than on the flow's own (run record 026).
 set macro_hold_margin 8
 

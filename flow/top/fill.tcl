@@ -15,7 +15,10 @@ set block [ord::get_db_block]
 # The repairs that see crosstalk take SLVT cells freely, and the top can end
 # over its SLVT share. Cells with ample setup slack with the terms on go
 # back to LVT, whose cells share the footprint and pins, so no wire moves.
+# The constraints are read again once the wires are extracted, as in the ECO
+# stages, so that the port budgets count from the routed clock arrivals.
 read_spef $results/14_eco_shift.spef
+read_constraints
 crosstalk_terms on
 set logic_cells 0
 set slvt_cells  {}
