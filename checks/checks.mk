@@ -798,15 +798,16 @@ crosstalk-calibrate-bad:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) crosstalk-calibrate \
 	    CALIBRATE_LEVELS=mfc_partition CALIBRATE_DELAY=0 CALIBRATE_ESTIMATE=plain \
 	    CALIBRATE_CASES="--net scan_en --corner FF" CALIBRATE_DIR=$(BAD_DIR)/crosstalk_calibrate,\
-	  FAIL.mfc_partition.FF.scan.enable.scan_en:.simulated crosstalk_spice:.FAIL,.tables)
+	  FAIL.mfc_partition.FF.scan.enable.scan_en:.simulated crosstalk_spice:.FAIL..tables)
 
 # ----------------------------------------------------------------------------
 # Nets left over the glitch bound
 # ----------------------------------------------------------------------------
 
-# Every net of the screen's over.CORNER.tsv is simulated by the decks of the
-# calibration and its peak at each receiver pin is held against that
-# receiver's DC noise margin. Finished decks are kept and not run again, so
+# Every net of the screen's over.CORNER.tsv, and every net under the bound
+# whose estimate exceeds the margin of one of its receivers, is simulated by
+# the decks of the calibration and its peak at each receiver pin is held
+# against that receiver's DC noise margin. Finished decks are kept and not run again, so
 # an interrupted run resumes. LEFTOVERS_SAMPLE takes the first nets of each
 # class instead, and fails for the nets it leaves out.
 LEFTOVERS_DIR        := $(CHECKS)/crosstalk_leftovers
@@ -858,7 +859,23 @@ crosstalk-leftovers-bad:
 	    LEFTOVERS_LEVELS=mfc_partition XTALK_CORNERS=SS LEFTOVERS_DIR=$(LEFTOVERS_BAD_DIR) \
 	    XTALK_PARTITION_SIGNOFF=$(LEFTOVERS_BAD_DIR)/signoff \
 	    LEFTOVERS_CASES="--net $(LEFTOVERS_BAD_NET) --corner SS",\
-	  ^crosstalk_leftovers:.FAIL.mfc_partition.SS.key.broadcast.$(LEFTOVERS_BAD_NET):.[0-9]+.mV.at ^crosstalk_leftovers:.FAIL,.tables)
+	  ^crosstalk_leftovers:.FAIL.mfc_partition.SS.key.broadcast.$(LEFTOVERS_BAD_NET):.[0-9]+.mV.at ^crosstalk_leftovers:.FAIL..tables)
+
+# The deck of the partition's _16677_ at SS needs a third run before its
+# aggressors cross within 10 ps of one another. Held to one run, the check
+# must fail on their spread.
+LEFTOVERS_SPREAD_NET := _16677_
+LEFTOVERS_SPREAD_DIR := $(BAD_DIR)/crosstalk_leftovers_spread
+
+.PHONY: crosstalk-leftovers-spread-bad
+crosstalk-leftovers-spread-bad:
+	rm -rf $(LEFTOVERS_SPREAD_DIR) && mkdir -p $(LEFTOVERS_SPREAD_DIR)
+	$(call expect_failure,$(BAD_DIR)/crosstalk_leftovers_spread.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) crosstalk-leftovers \
+	    LEFTOVERS_LEVELS=mfc_partition LEFTOVERS_DIR=$(LEFTOVERS_SPREAD_DIR) \
+	    LEFTOVERS_CASES="--net $(LEFTOVERS_SPREAD_NET) --corner SS --passes 1",\
+	  ^crosstalk_leftovers:.FAIL.mfc_partition.SS.$(LEFTOVERS_SPREAD_NET):.held.(low|high)..the.aggressors.cross.up.to \
+	  ^crosstalk_leftovers:.FAIL..tables)
 
 # ----------------------------------------------------------------------------
 # Cell counts

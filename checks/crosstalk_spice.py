@@ -48,6 +48,10 @@ RECEIVER_CELLS = 6
 PASSES = 2
 ALIGN_TOLERANCE = 10.0
 
+# A glitch deck's aggressors may need a third run to cross within the
+# tolerance (the partition's _16677_ at SS missed it by 0.02 ps after two).
+GLITCH_PASSES = 3
+
 
 def fail(text):
     raise ScreenError(text)
@@ -982,13 +986,13 @@ def prepare(directory, level, masters):
                                         + level.cells.text(masters))
 
 
-def glitch_case(level, victim, high, directory, timeout, name=None, store=None):
-    """Runs one victim in one state, with a second pass where the aggressors
-    missed the common crossing by more than the tolerance."""
+def glitch_case(level, victim, high, directory, timeout, name=None, store=None, passes=GLITCH_PASSES):
+    """Runs one victim in one state, with further passes where the
+    aggressors missed the common crossing by more than the tolerance."""
     shifts = {}
     name = name or re.sub(r"[^\w]+", "_", victim).strip("_")
     state = "high" if high else "low"
-    for attempt in range(1, PASSES + 1):
+    for attempt in range(1, passes + 1):
         deck = glitch_deck(level, victim, high, shifts)
         values, error = run_deck(deck, directory / f"{name}.{state}.{attempt}.sp", timeout, store)
         if error:
@@ -1000,7 +1004,7 @@ def glitch_case(level, victim, high, directory, timeout, name=None, store=None):
             return {"error": f"{name}.{state}.{attempt}: no measure {', '.join(missing[:4])}"}
         times = [values[f"cross{index}"] * 1e12 for index in range(len(deck.info["crossings"]))]
         spread = max((abs(time - ALIGN) for time in times), default=0.0)
-        if spread <= ALIGN_TOLERANCE or attempt == PASSES:
+        if spread <= ALIGN_TOLERANCE or attempt == passes:
             break
         for (other, _), time in zip(deck.info["crossings"], times):
             shifts[other] = shifts.get(other, 0.0) + ALIGN - time
@@ -1141,6 +1145,8 @@ def glitch_row(level, net, reasons, results, bound, estimate):
                 receiver = max(receiver, peak)
         row.setdefault("spread_ps", 0.0)
         row["spread_ps"] = max(row["spread_ps"], result["spread"])
+        if result["spread"] > ALIGN_TOLERANCE:
+            row["error"] = spread_error("high" if high else "low", result)
         row[f"peak_{'high' if high else 'low'}_mv"] = max(peak for _, peak in result["peaks"])
         row["aggressors"] = f"{result['cells']} cells, {result['ramps']} ramps"
         row["held"] = result["held"]
@@ -1837,6 +1843,13 @@ class Margins:
 # Leftover runs
 # ----------------------------------------------------------------------------
 
+def spread_error(state, result):
+    """A case whose aggressors still cross apart after the last run does
+    not stand: a late aggressor lowers the peak."""
+    return (f"held {state}, the aggressors cross up to {result['spread']:.1f} ps from the common time "
+            f"after {result['passes']} runs, over {ALIGN_TOLERANCE:.0f} ps")
+
+
 def deck_name(net):
     """File stem of a net's decks, unique where escaped names collide."""
     stem = re.sub(r"[^\w]+", "_", net).strip("_")[:60]
@@ -1870,7 +1883,7 @@ def select_nets(over, sample, listed, corner):
         names = {net for net, _ in over}
         unknown = [net for net in listed if net not in names]
         if unknown:
-            fail(f"{', '.join(unknown)} not over the bound at {corner}")
+            fail(f"{', '.join(unknown)} neither over the bound nor over a receiver's margin at {corner}")
         return [(net, label) for net, label in over if net in listed]
     if not sample:
         return list(over)
@@ -1883,6 +1896,36 @@ def select_nets(over, sample, listed, corner):
     return chosen
 
 
+def margin_nets(level, margins, floors, over, listed, jobs):
+    """Nets under the glitch bound whose estimate exceeds the least margin
+    of one of their receivers, either level held: some inputs of stacked
+    SLVT gates have margins under the bound. With nets listed, those alone
+    are looked at."""
+    taken = {net for net, _ in over}
+    names = [net for net in (listed or level.figures) if net not in taken and net in level.figures]
+    estimates = {}
+    for net in names:
+        estimate = level.figures[net]["glitch"] * level.volts * 1e3
+        if estimate > 0 and level.classes.get(net) is not None:
+            estimates[net] = estimate
+    receivers = {net: net_receivers(level, net) for net in estimates}
+    pins = sorted({(master, pin) for found in receivers.values() for kind, master, pin in found.values()
+                   if kind == "cell"})
+    started = time.monotonic()
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        list(pool.map(lambda item: margins.cell(level, *item), pins))
+    chosen = []
+    for net, estimate in estimates.items():
+        least = min((margin_of(margins, floors, level, receiver, state)[0]
+                     for receiver in receivers[net].values() for state in STATES), default=math.inf)
+        if estimate > least:
+            chosen.append((net, level.classes[net]))
+    print(f"crosstalk_leftovers: NOTE {level.name} {level.corner} {len(chosen)} of {len(estimates)} nets under the "
+          f"bound over a receiver's margin, margins of {len(pins)} receiver pins in "
+          f"{time.monotonic() - started:.0f} s", flush=True)
+    return chosen
+
+
 def margin_of(margins, floors, level, receiver, state):
     kind, master, pin = receiver
     if kind == "cell":
@@ -1891,15 +1934,19 @@ def margin_of(margins, floors, level, receiver, state):
     return value, FLOOR_RULES[kind]
 
 
-def leftover_row(level, net, label, results, receivers, margins, floors):
+def leftover_row(level, net, label, picked, results, receivers, margins, floors):
     row = {"level": level.name, "corner": level.corner, "class": label, "net": net,
-           "driver": level.nets[net]["master"],
+           "driver": level.nets[net]["master"], "picked": picked,
            "estimate_mv": level.figures[net]["glitch"] * level.volts * 1e3, "error": ""}
     lefts = []
     for high, result in results:
         state = "high" if high else "low"
         if "error" in result:
             row["error"] = result["error"]
+            continue
+        row[f"{state}_spread_ps"] = result["spread"]
+        if result["spread"] > ALIGN_TOLERANCE:
+            row["error"] = spread_error(state, result)
             continue
         where, peak = max(result["peaks"], key=lambda item: item[1])
         binding = None
@@ -1927,13 +1974,13 @@ def leftover_row(level, net, label, results, receivers, margins, floors):
     return row
 
 
-LEFTOVER_COLUMNS = ["level", "corner", "class", "net", "driver", "estimate_mv"] + [
+LEFTOVER_COLUMNS = ["level", "corner", "class", "net", "driver", "picked", "estimate_mv"] + [
     f"{state}_{item}" for state in STATES for item in
-    ("peak_mv", "where", "receiver", "cell", "receiver_mv", "margin_mv", "rule", "left_mv")] + [
+    ("peak_mv", "where", "receiver", "cell", "receiver_mv", "margin_mv", "rule", "left_mv", "spread_ps")] + [
     "left_mv", "verdict", "error"]
 
 
-def write_leftovers(path, rows, unlisted, sample):
+def write_leftovers(path, rows, unlisted, sample, picked_counts):
     with path.open("w") as sink:
         writer = csv.writer(sink, delimiter="\t", lineterminator="\n")
         writer.writerow(LEFTOVER_COLUMNS)
@@ -1944,6 +1991,9 @@ def write_leftovers(path, rows, unlisted, sample):
             mine = [row for row in rows if row["corner"] == corner]
             over = [row for row in mine if row["verdict"] == "over"]
             failed = [row for row in mine if row["verdict"] == "error"]
+            counts = picked_counts.get(corner, {})
+            sink.write(f"# {corner} nets picked over the bound\t{counts.get('bound', 0)}\n")
+            sink.write(f"# {corner} nets picked under the bound over a receiver's margin\t{counts.get('margin', 0)}\n")
             sink.write(f"# {corner} nets simulated\t{len(mine) - len(failed)}\n")
             sink.write(f"# {corner} nets under every receiver margin\t{len(mine) - len(over) - len(failed)}\n")
             sink.write(f"# {corner} nets over a receiver margin\t{len(over)}\n")
@@ -1963,6 +2013,7 @@ def leftovers_command(arguments):
     table = out / "leftovers.tsv"
     rows = []
     unlisted = {}
+    picked_counts = {}
     missing = []
 
     wanted = wanted_corners(arguments, spefs)
@@ -1971,18 +2022,22 @@ def leftovers_command(arguments):
             continue
         over = [(crosstalk.unescape(row["net"]), row["class"])
                 for row in crosstalk.read_table(Path(arguments.screen_dir) / f"over.{corner}.tsv", OVER_COLUMNS)]
-        chosen = select_nets(over, arguments.sample, arguments.net, corner)
-        unlisted[corner] = len(over) - len(chosen)
         level = Level(arguments, corner, spef, netlist, None)
         level.cells = cells
         level.classes = crosstalk.classify(arguments.level, netlist, level.nets)
+        floor = margins.floor(corner)
+        floors = {state: floor[state] for state in STATES}
+        under = margin_nets(level, margins, floors, over, arguments.net, arguments.jobs)
+        picked = {net: "bound" for net, _ in over} | {net: "margin" for net, _ in under}
+        chosen = select_nets(over + under, arguments.sample, arguments.net, corner)
+        unlisted[corner] = len(over) - sum(1 for net, _ in chosen if picked[net] == "bound")
+        picked_counts[corner] = {kind: sum(1 for net, _ in chosen if picked[net] == kind) for kind in ("bound", "margin")}
         for net, label in chosen:
             if level.classes.get(net) != label:
                 fail(f"{net} is {label} in over.{corner}.tsv and {level.classes.get(net)} here")
-        floor = margins.floor(corner)
-        floors = {state: floor[state] for state in STATES}
-        print(f"crosstalk_leftovers: NOTE {arguments.level} {corner} {len(chosen)} of {len(over)} nets over the bound, "
-              f"floor for macros and pins {floors['low'][0]:.0f} mV low ({floors['low'][1]}), "
+        print(f"crosstalk_leftovers: NOTE {arguments.level} {corner} {picked_counts[corner]['bound']} of {len(over)} "
+              f"nets over the bound and {picked_counts[corner]['margin']} of {len(under)} under it over a receiver's "
+              f"margin, floor for macros and pins {floors['low'][0]:.0f} mV low ({floors['low'][1]}), "
               f"{floors['high'][0]:.0f} mV high ({floors['high'][1]})", flush=True)
 
         # Receiver margins
@@ -2012,7 +2067,8 @@ def leftovers_command(arguments):
 
         def case(job):
             try:
-                return glitch_case(level, job[0], job[1], directory, arguments.timeout, deck_name(job[0]), store)
+                return glitch_case(level, job[0], job[1], directory, arguments.timeout, deck_name(job[0]), store,
+                                   arguments.passes)
             except ScreenError as error:
                 return {"error": str(error)}
 
@@ -2032,11 +2088,12 @@ def leftovers_command(arguments):
             if len(results[net]) == 0:
                 missing.append(f"{corner} {net}")
                 continue
-            rows.append(leftover_row(level, net, label, sorted(results[net]), receivers[net], margins, floors))
+            rows.append(leftover_row(level, net, label, picked[net], sorted(results[net]), receivers[net],
+                                     margins, floors))
 
         # The table is written after each corner, so that a long run shows
         # its first corner while the second runs.
-        write_leftovers(table, rows, unlisted, arguments.sample)
+        write_leftovers(table, rows, unlisted, arguments.sample, picked_counts)
 
     over = [row for row in rows if row["verdict"] == "over"]
     failed = [row for row in rows if row["verdict"] == "error"]
@@ -2113,6 +2170,8 @@ def main():
     leftovers.add_argument("--sample", type=int, default=0, help="the first nets of each class, all by default")
     leftovers.add_argument("--net", action="append", default=[])
     leftovers.add_argument("--corner", action="append", default=[], help="corners to simulate, all by default")
+    leftovers.add_argument("--passes", type=int, default=GLITCH_PASSES, choices=range(1, GLITCH_PASSES + 1),
+                           help="runs of a deck to align its aggressors, fewer only for the bad case")
 
     arguments = parser.parse_args()
     try:

@@ -988,10 +988,10 @@ The bound does not stay under every receiver of the top. The low inputs of
 the kit's SLVT OR3, OR4, OR5, OA211, OA33, OA331 and OA332 cells read down
 to 175 mV at SS and 203 mV at FF (OR4x1, by the sweep of section 8.4.1),
 and the top of run 121 holds 107 such cells. A net under the bound into one
-of these inputs is therefore not shown safe by the screen. In run 121 two
-nets have an estimate between such a receiver's margin and the bound, and
-circuit simulation puts their peaks at those pins at 106 mV or less. No
-LVT or RVT input of either level reads under the bound.
+of these inputs is therefore not shown safe by the screen, and ``make
+crosstalk-leftovers`` simulates every net whose estimate exceeds the least
+margin of one of its receivers as well as the nets over the bound (section
+8.4.1). No LVT or RVT input of either level reads under the bound.
 
 The screen counts the nets over the bound by class. Each net is classed by
 its first driver behind buffers and inverters and by its loads beyond them,
@@ -1049,11 +1049,12 @@ own timing alone, because padding placed on estimates stays in the layout.
 On the routed design hold is padded first to 4 ps with the terms on and
 then to the routed margin on sign-off's timing (8 ps on the partition, 6 ps
 on the top and 12 ps on the top's input ports), so that the crosstalk is
-not paid for twice. Between the two, the partition's ECO pads every hold
-end other than a flop input to 8 ps with the terms on. These ends are the
-SRAM inputs, the clock gate enables and the output ports, and in run 120
-the pass padded 84 SRAM write data pins, 14 address pins and one write
-enable with 92 hold cells. The wider margin allows for the difference
+not paid for twice. Between the two, the partition's ECO pads the SRAM
+inputs alone to 8 ps with the terms on: every input of a standard cell and
+every output port is left out of that pass. In run 120 the pass padded 84
+SRAM write data pins, 14 address pins and one write enable with 92 hold
+cells, and the same pass with the SRAM inputs alone gives the same layout
+(run 124). The wider margin allows for the difference
 between the flow's routed extraction and sign-off's, which left one SRAM
 write data pin of release 1.3 at -0.2 ps with the terms in the screen,
 where the ECO read +4.1 ps (run record 026). Flop inputs keep 4 ps, and the
@@ -1156,7 +1157,8 @@ the following table.
        edge. All switch towards the other rail, aimed to cross
        mid-supply at their drivers at one time. Where a cell misses that
        time by more than 10 ps, the deck is run once more with the cells'
-       ramps moved, and the second run is judged whatever its spread.
+       ramps moved. A case whose cells still miss it by more than 10 ps
+       in the second run fails, since a late aggressor lowers the peak.
    * - glitch figure
      - the largest move from the held level at the driver pin and at every
        receiver pin, over both held levels
@@ -1174,7 +1176,8 @@ the following table.
 Flops and clock gates are set by a clock pulse before the measured window,
 so that no latch starts from an operating point of its own choosing. The
 check fails where a simulated peak exceeds VDD times r, where a deck does
-not run to its end, or where a measure is missing. The delay comparison
+not run to its end, where a measure is missing, or where a glitch case's
+aggressors cross more than 10 ps apart after its second run. The delay comparison
 judges nothing, because the router's terms remain the delay rule of this
 section. ``make crosstalk-calibrate-bad`` judges the partition's
 ``scan_en`` at FF by r without W(k), under which its far end reads more
@@ -1182,8 +1185,9 @@ than the estimate, and must see the check fail.
 
 Nets over the bound. ``make crosstalk-leftovers`` simulates every net that
 the screen lists over the bound at SS and FF (``over.SS.tsv`` and
-``over.FF.tsv``) with the victim, aggressor and receiver rules of the
-table above, and holds the peak at each receiver pin, with the victim held
+``over.FF.tsv``), and every net under the bound whose estimate exceeds the
+least margin of one of its receivers at either held level, with the victim,
+aggressor and receiver rules of the table above, and holds the peak at each receiver pin, with the victim held
 at 0 and at 1, against that receiver's DC noise margin. The margin of a
 cell input is read where the first stage that it drives reaches unity
 gain, with the cell's other inputs as the decks hold them, from the held
@@ -1195,14 +1199,17 @@ the slow sweep reads 0.1 to 1.8 mV above the DC sweep. SRAM pins,
 partition pins and ports take the smallest margin of the small gates of
 section 8.4 (``make noise-margin``) at the same corner and held level (206 and 239 mV at SS, 241 and 277 mV at
 FF) and are marked as such. The table of each level gives, by net and
-corner, the estimate, the largest peak at each held level and where it
-falls, the receiver with the least margin left, its peak and margin, and
-the margin left, and ends with the counts of nets under and over their
+corner, why the net was taken (over the bound, or under it and over a
+receiver's margin), the estimate, the largest peak at each held level and
+where it falls, the receiver with the least margin left, its peak and
+margin, the margin left and the spread of the aggressors' crossings, and
+ends with the counts of nets taken, and of nets under and over their
 margins. A glitch deck that stops with a time step too small runs again
 with steps of at most 0.5 ps and then 0.1 ps, and a margin sweep with
 trapezoidal steps and then gear steps of at most 1 ps. The check fails
 where a peak exceeds its receiver's margin, where a deck fails or misses a
-measure, where a listed net has no line, and where
+measure, where the aggressors of a case cross more than 10 ps apart after
+its second run, where a listed net has no line, and where
 a corner that is asked for (SS and FF by default) has no extraction.
 ``make crosstalk-leftovers-bad`` scales the couplings of the partition's
 ``net1496`` by 3 in a copy of the SS extraction and must see the check
@@ -1328,7 +1335,8 @@ The cell estimates follow. SLVT cells are at most 28% of each level's
 cells. The repairs that see crosstalk take SLVT freely at the top, so its
 fill stage returns SLVT cells to LVT, whose cells have the same footprint,
 until the share is 27%. It takes the cells of most setup slack with the
-router's crosstalk terms on and none with less than 60 ps, and leaves the
+router's crosstalk terms on, timed on the routed extraction with the
+constraints read after it, and none with less than 60 ps, and leaves the
 port cells, spares and clock cells alone.
 
 ========== ======= =========================================================
