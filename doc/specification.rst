@@ -1046,6 +1046,15 @@ Fixes. The route stages of both levels repair setup and hold with the
 router's crosstalk terms on and the rest of its sign-off estimate neutral,
 as the screen times them. Hold on the placed design is padded on sign-off's
 own timing alone, because padding placed on estimates stays in the layout.
+Padding placed before routing also outlives its need where later setup
+repairs and the routed wires slow the same paths: in the layout of run
+121, 297 of the 313 hold cells of the top's repair on the global routes
+had more than 30 ps of hold to spare. The top's functional ECO therefore
+first removes, after its setup repair, the hold cells of earlier repairs
+whose every hold path, at SS and FF with the terms on and off and with
+the shift paths timed too, keeps 20 ps without them
+(``flow/hold_trim.tcl``), and its hold repairs then pad again any end under
+its margin. In run 127 it removed 287 cells.
 On the routed design hold is padded first to 4 ps with the terms on and
 then to the routed margin on sign-off's timing (8 ps on the partition, 6 ps
 on the top and 12 ps on the top's input ports), so that the crosstalk is

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/../hold_trim.tcl
 
 # The functional round repairs setup and hold. The shift round repairs hold
 # alone, on the paths from the scan inputs to the chains' first flops, which
@@ -58,8 +59,10 @@ if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} 
 
     # Shift paths are padded with the functional ones, as after the tree,
     # first to a small margin with the crosstalk terms, then to the routed
-    # margins on sign-off's own timing.
+    # margins on sign-off's own timing. Hold cells that no path needs any
+    # more go first, with the shift paths timed too.
     unset_case_analysis [get_ports scan_en]
+    hold_trim $hold_trim_margin {SS FF}
     repair_timing -hold -hold_margin $crosstalk_hold_margin {*}$hold_repair_options
     crosstalk_terms off
     repair_timing -hold -hold_margin $hold_margin_routed {*}$hold_repair_options

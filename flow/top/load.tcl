@@ -87,6 +87,13 @@ set hold_margin_routed    6
 set port_hold_margin      12
 set crosstalk_hold_margin 4
 
+# Hold cells of the repairs before routing that the routed layout no longer
+# needs are removed in the functional ECO, after its setup repair, where
+# every hold path through them keeps this margin without them
+# (flow/hold_trim.tcl). It stands above the port margin, so that the hold
+# repairs that follow seldom pad the same paths again.
+set hold_trim_margin      20
+
 # SLVT share of the placed cells that the fill stage brings the top down to,
 # by cells with at least this setup slack (ps) with the terms on
 set slvt_share 0.27
