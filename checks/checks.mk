@@ -791,14 +791,16 @@ crosstalk-calibrate:
 	if [ $$status -ne 0 ]; then echo "crosstalk_spice: FAIL, tables in $(CALIBRATE_DIR)/*/*/*.tsv"; exit 1; fi; \
 	echo "crosstalk_spice: PASS, tables in $(CALIBRATE_DIR)/*/*/*.tsv"
 
-# The partition's scan_en at FF, whose far end the driver-only estimate
-# falls short of, judged by that estimate must fail.
+# The partition's _05760_ at FF, whose far end the driver-only estimate
+# falls short of (185 mV against 273 mV simulated in release 1.3.1), judged
+# by that estimate must fail. Release 1.3 put the scan_en port cell at its
+# pin, so scan_en, the net of earlier releases, no longer does.
 crosstalk-calibrate-bad:
 	$(call expect_failure,$(BAD_DIR)/crosstalk_calibrate.log,\
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) crosstalk-calibrate \
 	    CALIBRATE_LEVELS=mfc_partition CALIBRATE_DELAY=0 CALIBRATE_ESTIMATE=plain \
-	    CALIBRATE_CASES="--net scan_en --corner FF" CALIBRATE_DIR=$(BAD_DIR)/crosstalk_calibrate,\
-	  FAIL.mfc_partition.FF.scan.enable.scan_en:.simulated crosstalk_spice:.FAIL..tables)
+	    CALIBRATE_CASES="--net _05760_ --corner FF" CALIBRATE_DIR=$(BAD_DIR)/crosstalk_calibrate,\
+	  FAIL.mfc_partition.FF.other._05760_:.simulated crosstalk_spice:.FAIL..tables)
 
 # ----------------------------------------------------------------------------
 # Nets left over the glitch bound

@@ -1189,8 +1189,10 @@ not run to its end, where a measure is missing, or where a glitch case's
 aggressors cross more than 10 ps apart after its second run. The delay comparison
 judges nothing, because the router's terms remain the delay rule of this
 section. ``make crosstalk-calibrate-bad`` judges the partition's
-``scan_en`` at FF by r without W(k), under which its far end reads more
-than the estimate, and must see the check fail.
+``_05760_`` at FF by r without W(k), under which its far end reads more
+than the estimate (273 mV simulated against 185 mV on release 1.3.1), and
+must see the check fail. Its earlier net, ``scan_en``, reads 1 mV since
+release 1.3 put its port cell at the pin, and no longer fails.
 
 Nets over the bound. ``make crosstalk-leftovers`` simulates every net that
 the screen lists over the bound at SS and FF (``over.SS.tsv`` and
