@@ -918,10 +918,13 @@ following table.
        write enable of subtable 1's L3 filter (``hold5531``). No clock gate
        or port was under 8 ps there, and nothing keeps them out.
      - low
-     - Section 8.4 names the ends that the pass takes and those that it
-       padded. Narrowing the exception to the macro pins is left open.
-     - ECO log, hold cells of the routed partition
-     - documented in section 8.4, the script unchanged
+     - The pass now leaves out every input of a standard cell and every
+       output port, so that its ends are the SRAM inputs alone, and
+       section 8.4 says so. Run from the release build's routed database,
+       it found the same 104 ends, inserted the same 92 hold cells and gave
+       the release's DEF and GDS checksums (run 124).
+     - ECO log and checksums of run 124
+     - fixed, layout unchanged
    * - F2
      - The settings and section 8.4 give as the reason for the 8 ps margin
        that the SRAM paths take the most crosstalk of any hold path, 49 ps
@@ -953,9 +956,11 @@ following table.
        crosses 60 ps, and the same 234 cells are chosen.
      - low
      - The constraints are read again after the extraction, before the
-       cells are ranked.
-     - timing session on the top's ECO database
-     - open, no effect on release 1.3.1
+       cells are ranked. Run from the release build's shift ECO database,
+       the stage returned the same 234 cells to LVT and gave the release's
+       DEF and GDS checksums (run 125).
+     - fill stage log and checksums of run 125
+     - fixed, layout unchanged
    * - F4
      - The bound of 0.30 (189 mV at SS, 231 mV at FF) lies under the
        margins of the small gates of section 8.4, but the listing's own
@@ -976,9 +981,13 @@ following table.
      - low
      - Each net's estimate is held against the least margin of its
        receivers, which the listing already sweeps, or those SLVT cells
-       are kept out of the top. Section 8.4 states the gap.
-     - noise margin sweeps of the kit's cells, glitch decks of the two nets
-     - documented in section 8.4, the rule open
+       are kept out of the top. The listing now also simulates every net
+       under the bound whose estimate exceeds the least margin of one of
+       its receivers, and its table says why each net was taken. Section
+       8.4 states the gap and section 8.4.1 the rule.
+     - noise margin sweeps of the kit's cells, glitch decks of the two nets,
+       the listing of run record 029
+     - fixed in the listing
    * - F5
      - The listing and the calibration simulate the corners of the
        extractions that they are given, and pass when nothing is simulated.
@@ -1004,10 +1013,15 @@ following table.
        at FF no case ended over 10 ps (at most 9.1 ps).
      - low
      - The listing's table gives the spread of each case, and a case whose
-       spread stays over 10 ps fails. Section 8.4.1 states what the decks
-       do.
-     - glitch and listing tables
-     - documented in section 8.4.1, the check open
+       spread stays over 10 ps fails, in the listing and the calibration.
+       Run so on the release partition, the check failed on ``_16677_`` at
+       SS, whose aggressors still crossed 10.0 ps apart after the second
+       run, and a third run of its deck brought them within 4.1 ps. A deck
+       now gets up to three runs, and ``make
+       crosstalk-leftovers-spread-bad`` holds that net to one run and must
+       see the check fail. Section 8.4.1 states the rule.
+     - glitch and listing tables, run record 029
+     - fixed
    * - F7
      - On the release top at FF the deck of ``_02728_``, an answer return
        net over the bound that a partition pin drives, stops at 532.5 ps
@@ -1053,4 +1067,4 @@ following table.
      - Run record 028 is written with the listing's run, and the README's
        lines follow from it, from CI and from this section.
      - reading
-     - open, being written
+     - fixed

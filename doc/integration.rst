@@ -113,22 +113,26 @@ each partition's ``clk`` pin, where the tree builder takes the partition's
 clocks its SRAMs ahead of its registers, within 5 to 60 ps at FF and 30 to
 120 ps at SS (Maipo-MFC Specification, section 7.7), so
 ``min_clock_tree_path`` is that of an SRAM and ``max_clock_tree_path`` that
-of its latest register, which in release 1.2 is a spare flop about 4 ps
-after the latest functional register at SS. The figures at zero input
-slew follow, from the hand-off set of release 1.2 (runs 79 and 80).
+of its latest register (in release 1.2 a spare flop about 4 ps after the
+latest functional register at SS; not traced again since). The figures at
+zero input slew follow, from the hand-off set of release 1.3.1 (run 126,
+``make handoff`` on the layouts of runs 122 and 123, whose checksums are
+the release's).
 
 ========================= ============= ==============
 Clock pin                 SS            FF
 ========================= ============= ==============
-``mfc_partition`` ``clk`` 165 to 298 ps 99 to 169 ps
-``mfc_top`` ``clk``       359 to 510 ps 216 to 298 ps
-``mfc_top`` ``apb_clk``   94 to 103 ps  62 to 69 ps
+``mfc_partition`` ``clk`` 193 to 335 ps 109 to 180 ps
+``mfc_top`` ``clk``       379 to 554 ps 220 to 309 ps
+``mfc_top`` ``apb_clk``   96 to 104 ps  62 to 68 ps
 ========================= ============= ==============
 
-Release 1.1 gave 173 to 323 ps and 100 to 181 ps at the partition's pin,
-375 to 545 ps and 220 to 308 ps at the top's ``clk`` and 75 to 83 ps and
-48 to 53 ps at its ``apb_clk``. The top's clock roots now stand beside
-their pins, 120 um from the spine, which adds their wire to ``apb_clk``.
+Release 1.2 gave 165 to 298 ps and 99 to 169 ps at the partition's pin,
+359 to 510 ps and 216 to 298 ps at the top's ``clk`` and 94 to 103 ps and
+62 to 69 ps at its ``apb_clk`` (runs 79 and 80), and release 1.1 173 to
+323 ps, 100 to 181 ps, 375 to 545 ps, 220 to 308 ps, 75 to 83 ps and 48 to
+53 ps. The top's clock roots stand beside their pins, 120 um from the
+spine, which adds their wire to ``apb_clk``.
 
 The port budgets of the Maipo-MFC Specification, section 8.1, count from
 the mean clock arrival at the port registers of each level.
