@@ -1048,7 +1048,7 @@ as the screen times them. Hold on the placed design is padded on sign-off's
 own timing alone, because padding placed on estimates stays in the layout.
 Padding placed before routing also outlives its need where later setup
 repairs and the routed wires slow the same paths: in the layout of run
-121, 297 of the 313 hold cells of the top's repair on the global routes
+121, 360 of the 397 hold cells of the top's repairs on the global routes
 had more than 30 ps of hold to spare. The top's functional ECO therefore
 first removes, after its setup repair, the hold cells of earlier repairs
 whose every hold path, at SS and FF with the terms on and off and with

@@ -4,7 +4,7 @@ mfc_partition,bench_latency_max_cycles,13
 mfc_partition,bench_lookups_per_us,998
 mfc_partition,bench_window_end_ns,31706
 mfc_partition,bench_window_start_ns,10706
-mfc_partition,cell_area_um2,4824.41
+mfc_partition,cell_area_um2,4829.38
 mfc_partition,core_area_um2,23113.8
 mfc_partition,die_area_um2,23800.2
 mfc_partition,excepted_endpoints,0
@@ -15,22 +15,22 @@ mfc_partition,power_mw,78.6773
 mfc_partition,setup_slack_ns,0.064104
 mfc_partition,synth_cells,23980
 mfc_partition,timed_endpoints,25590
-mfc_partition,wire_length_um,341065
+mfc_partition,wire_length_um,341207
 mfc_top,bench_capacity_entries,16384
 mfc_top,bench_latency_max_cycles,13
 mfc_top,bench_lookups_per_us,998
 mfc_top,bench_window_end_ns,31706
 mfc_top,bench_window_start_ns,10706
-mfc_top,cell_area_um2,2203.21
+mfc_top,cell_area_um2,2141.45
 mfc_top,core_area_um2,72697
 mfc_top,die_area_um2,128166
 mfc_top,excepted_endpoints,480
 mfc_top,exceptions,18
-mfc_top,hold_slack_ns,0.014395
+mfc_top,hold_slack_ns,0.015061
 mfc_top,max_delays_ns,6
 mfc_top,period_ns,1
-mfc_top,power_mw,340.011
-mfc_top,setup_slack_ns,0.061837
+mfc_top,power_mw,339.896
+mfc_top,setup_slack_ns,0.056478
 mfc_top,synth_cells,7145
 mfc_top,timed_endpoints,15178
-mfc_top,wire_length_um,424701
+mfc_top,wire_length_um,429639
