@@ -75,6 +75,17 @@ clean clone with an empty build folder on 8 threads, whose DEF and GDS
 equal those of runs 120 and 121 at both levels. Record 028 simulates on
 them the nets that the crosstalk screen leaves over the glitch bound.
 
+Runs 124 to 127 were built on 8 threads in copies of the build of runs
+122 and 123: run 124 from run 122's detailed route, run 125 from run
+123's shift ECO, run 126 is ``make handoff`` on run 125's build, and run
+127 from run 123's detailed route with the hold trim. Runs 124 and 125
+give the layouts of runs 122 and 123, whose sign-off figures their rows
+repeat; run 125 was not signed off again. Run 127's sign-off failed only
+its record. Runs 128 and 129 are a ``make signoff`` of commit 6952a30,
+and runs 130 and 131 release 1.3.2's ``make signoff`` of commit da4a58d,
+each on a clean clone with an empty build folder on 8 threads. Their
+overflow and area were not taken.
+
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
@@ -201,4 +212,12 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 121   top         GDS                +52.9    0         +15.1    n/a       0       n/a         15,106   027-release-1-3-1
 122   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   028-crosstalk-leftovers
 123   top         GDS                +52.9    0         +15.1    n/a       0       n/a         15,106   028-crosstalk-leftovers
+124   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   029-hold-trim-release-1-3-2
+125   top         GDS                +52.9    0         +15.1    n/a       0       n/a         15,106   029-hold-trim-release-1-3-2
+126   top         hand-off views     n/a      n/a       n/a      n/a       n/a     n/a         n/a      029-hold-trim-release-1-3-2
+127   top         GDS                +56.5    0         +15.1    n/a       0       n/a         14,819   029-hold-trim-release-1-3-2
+128   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   029-hold-trim-release-1-3-2
+129   top         GDS                +56.5    0         +15.1    n/a       0       n/a         14,819   029-hold-trim-release-1-3-2
+130   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   029-hold-trim-release-1-3-2
+131   top         GDS                +56.5    0         +15.1    n/a       0       n/a         14,819   029-hold-trim-release-1-3-2
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
