@@ -732,7 +732,8 @@ noise-margin:
 # and hold paths at FF. Each level reads its sign-off extraction, its routed
 # database and the net and endpoint tables of make crosstalk. The check fails
 # where a simulated peak exceeds the estimate or a case cannot be simulated.
-# The delay comparison is reported and judges nothing.
+# The delay comparison is reported and judges no bound, but a stage whose
+# worst change lies at an end of its aggressor sweep fails as undecided.
 CALIBRATE_DIR        := $(CHECKS)/crosstalk_calibrate
 CALIBRATE_LEVELS     ?= mfc_partition mfc_top
 CALIBRATE_SCREEN_DIR ?= $(XTALK_DIR)
@@ -741,13 +742,14 @@ CALIBRATE_PATHS      ?= 2
 CALIBRATE_DELAY      ?= 1
 CALIBRATE_ESTIMATE   ?= glitch
 CALIBRATE_CASES      ?=
+CALIBRATE_SWEEP_END  ?= 300
 CELL_NETLISTS        ?= $(PDK_ROOT)/asap7/netlist
 calibrate_liberty_mfc_partition = --liberty $(KIT)/lib/NLDM/fakeram_256x64.lib --liberty $(KIT)/lib/NLDM/fakeram7_128x64.lib
 calibrate_liberty_mfc_top       = --liberty $(KIT)/lib/NLDM/fakeregfile_128x64.lib \
                                   --liberty $(XTALK_ABSTRACT_DIR)/mfc_partition_@CORNER@.lib \
                                   --partition-nets $(CALIBRATE_SCREEN_DIR)/mfc_partition/nets.@CORNER@.tsv
 
-.PHONY: crosstalk-calibrate crosstalk-calibrate-bad
+.PHONY: crosstalk-calibrate crosstalk-calibrate-bad crosstalk-calibrate-sweep-bad
 crosstalk-calibrate: THREADS := 4
 crosstalk-calibrate:
 	status=0; \
@@ -783,7 +785,7 @@ crosstalk-calibrate:
 	      XTALK_PATH_ENDS=$$list XTALK_ABSTRACT_DIR=$(XTALK_ABSTRACT_DIR) $(call layout,$(CROSSTALK_SCREEN),$$log)); \
 	    logs="$$logs --log $$log"; \
 	  done; \
-	  python3 checks/crosstalk_spice.py delay $$common $$logs --out $$directory/delay \
+	  python3 checks/crosstalk_spice.py delay $$common $$logs --out $$directory/delay --sweep-end $(CALIBRATE_SWEEP_END) \
 	    > $$directory/delay.log 2>&1 || status=1; \
 	  grep -h -E '^crosstalk_spice: ' $$directory/delay.log \
 	    || { echo "crosstalk_spice: FAIL $$level delay gave no result"; tail -5 $$directory/delay.log; status=1; }; \
@@ -801,6 +803,17 @@ crosstalk-calibrate-bad:
 	    CALIBRATE_LEVELS=mfc_partition CALIBRATE_DELAY=0 CALIBRATE_ESTIMATE=plain \
 	    CALIBRATE_CASES="--net _05760_ --corner FF" CALIBRATE_DIR=$(BAD_DIR)/crosstalk_calibrate,\
 	  FAIL.mfc_partition.FF.other._05760_:.simulated crosstalk_spice:.FAIL..tables)
+
+# The delay sweep held to +20 ps ends at the partition's worst setup stage
+# (its change peaks at +50 ps in release 1.3.1) while the change still
+# grows, and must fail as undecided.
+crosstalk-calibrate-sweep-bad:
+	$(call expect_failure,$(BAD_DIR)/crosstalk_calibrate_sweep.log,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) crosstalk-calibrate \
+	    CALIBRATE_LEVELS=mfc_partition CALIBRATE_SWEEP_END=20 \
+	    CALIBRATE_CASES="--net _05760_ --corner FF" CALIBRATE_DIR=$(BAD_DIR)/crosstalk_calibrate_sweep,\
+	  ^crosstalk_spice:.FAIL.mfc_partition.*the.worst.change.lies.at.the.late.end.of.the.sweep \
+	  ^crosstalk_spice:.FAIL..tables)
 
 # ----------------------------------------------------------------------------
 # Nets left over the glitch bound

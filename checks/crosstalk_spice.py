@@ -1177,10 +1177,22 @@ def write_glitch_table(out, arguments, rows):
 # The stage's input crosses mid-supply at LAUNCH, late enough that a flop
 # aggressor aligned 80 ps before the stage's output still launches after
 # its set pulse. The aggressors are swept over OFFSETS from the quiet
-# output's crossing, then tried REFINE either side of the worst.
+# output's crossing. While the worst change lies at the late end of the
+# sweep, the sweep goes on in steps of EXTEND up to SWEEP_END, which leaves
+# the victim 250 ps to settle before STAGE_STOP; the worst is then tried
+# REFINE either side. A worst change still at an end of the sweep, by more
+# than FLAT over its neighbour, is undecided and fails the stage: a slow
+# victim's far end can still be moving when the sweep stops.
 LAUNCH = 650.0
 STAGE_STOP = 1200.0
 OFFSETS = [-80.0, -60.0, -40.0, -20.0, 0.0, 20.0, 40.0, 60.0, 80.0, 100.0]
+EXTEND = 20.0
+SWEEP_END = 300.0
+FLAT = 0.5
+# A receiver pin that crosses mid-supply again more than RECROSS ps after
+# its first crossing was pulled back across by the aggressors. The delay
+# counts to the last crossing, and such steps are marked and noted.
+RECROSS = 1.0
 REFINE = 10.0
 POINT = re.compile(r"^\s*(?:(?P<fanout>\d+)\s+(?P<cap>-?[0-9.]+)\s+)?(?P<slew>-?[0-9.]+)\s+(?P<delay>-?[0-9.]+)\s+"
                    r"(?P<time>-?[0-9.]+)\s+(?P<edge>[\^v])\s+(?P<pin>\S+)\s+\((?P<cell>[^)]+)\)\s*$")
@@ -1312,7 +1324,8 @@ def stage_deck(level, stage, mode, align, shifts):
     # pull the victim back across mid-supply after its first crossing.
     deck.measures += [f"meas tran tin when v({source})={half} cross=last from={start}",
                       f"meas tran tdrv when v({node})={half} cross=last from={start}",
-                      f"meas tran trecv when v({observed[stage['receiver']]})={half} cross=last from={start}"]
+                      f"meas tran trecv when v({observed[stage['receiver']]})={half} cross=last from={start}",
+                      f"meas tran tfirst when v({observed[stage['receiver']]})={half} cross=1 from={start}"]
     for index, (_, point) in enumerate(crossings):
         deck.measures.append(f"meas tran cross{index} when v({point})={half} cross=1 from={start}")
     return deck
@@ -1325,7 +1338,7 @@ def stage_run(level, stage, mode, align, directory, name, timeout):
         values, error = run_deck(deck, directory / f"{name}.{attempt}.sp", timeout)
         if error:
             return {"error": error}
-        needed = ["tin", "tdrv", "trecv"] + [f"cross{index}" for index in range(len(deck.info["crossings"]))]
+        needed = ["tin", "tdrv", "trecv", "tfirst"] + [f"cross{index}" for index in range(len(deck.info["crossings"]))]
         missing = [key for key in needed if key not in values]
         if missing:
             return {"error": f"{name}.{attempt}: no measure {', '.join(missing[:4])}"}
@@ -1336,7 +1349,8 @@ def stage_run(level, stage, mode, align, directory, name, timeout):
         for (other, _), time in zip(deck.info["crossings"], times):
             shifts[other] = shifts.get(other, 0.0) + align - time
     return {"delay": (values["trecv"] - values["tin"]) * 1e12, "driver": (values["tdrv"] - values["tin"]) * 1e12,
-            "driver_time": values["tdrv"] * 1e12, "spread": spread, "cells": deck.info["cells"],
+            "driver_time": values["tdrv"] * 1e12, "recross": (values["trecv"] - values["tfirst"]) * 1e12 > RECROSS,
+            "spread": spread, "cells": deck.info["cells"],
             "ramps": deck.info["ramps"]}
 
 
@@ -1407,6 +1421,8 @@ def ends_command(arguments):
 
 
 def delay_command(arguments):
+    if not OFFSETS[1] <= arguments.sweep_end <= SWEEP_END:
+        fail(f"--sweep-end {arguments.sweep_end:g} lies outside {OFFSETS[1]:g} to {SWEEP_END:g} ps")
     spefs = crosstalk.parse_spefs(arguments.spef)
     first = next(iter(spefs.values()))
     netlist = crosstalk.Netlist(first)
@@ -1415,6 +1431,7 @@ def delay_command(arguments):
     paths = read_paths(arguments.log)
     rows = []
     failures = []
+    notes = []
     for corner, spef in spefs.items():
         keys = [key for key in paths if key[1] == corner]
         if not keys:
@@ -1442,13 +1459,41 @@ def delay_command(arguments):
                     raise ScreenError(f"{stage['end']}: {errors[0]}")
                 return [(run["delay"] - quiet["delay"], offset, run) for offset, run in zip(offsets, runs)]
 
+            def edge(changes):
+                """The end of the sweep that holds its worst change, if any."""
+                changes = sorted(changes, key=lambda item: item[1])
+                worst = max(changes, key=lambda item: sign * item[0])
+                if worst is changes[-1] and sign * (changes[-1][0] - changes[-2][0]) > FLAT:
+                    return "late"
+                if worst is changes[0] and sign * (changes[0][0] - changes[1][0]) > FLAT:
+                    return "early"
+                return None
+
             try:
-                changes = sweep(OFFSETS)
+                offsets = [offset for offset in OFFSETS if offset <= arguments.sweep_end]
+                changes = sweep(offsets)
+                while edge(changes) == "late" and offsets[-1] + EXTEND <= arguments.sweep_end:
+                    more = [offsets[-1] + EXTEND * step for step in range(1, 5)
+                            if offsets[-1] + EXTEND * step <= arguments.sweep_end]
+                    offsets += more
+                    changes += sweep(more)
                 best = max(changes, key=lambda item: sign * item[0])[1]
-                changes = sorted(changes + sweep([best - REFINE, best + REFINE]), key=lambda item: item[1])
+                refine = [offset for offset in (best - REFINE, best + REFINE) if offset <= arguments.sweep_end]
+                changes = sorted(changes + sweep(refine), key=lambda item: item[1])
             except ScreenError as error:
                 failures.append(str(error))
                 continue
+            pulled = [offset for _, offset, run in changes if run["recross"]]
+            if pulled:
+                notes.append(f"{stage['end']}: aggressors at {', '.join(f'{offset:+.0f}' for offset in pulled)} ps "
+                             f"pull {stage['net']} back across mid-supply at {stage['receiver']} after its first "
+                             f"crossing")
+            side = edge(changes)
+            if side:
+                failures.append(f"{stage['end']}: the worst change lies at the {side} end of the sweep "
+                                f"({changes[0][1]:+.0f} to {changes[-1][1]:+.0f} ps), undecided"
+                                + (f", {len(pulled)} steps from {min(pulled):+.0f} to {max(pulled):+.0f} ps "
+                                   "pulled back across" if pulled else ""))
             chosen = max(changes, key=lambda item: sign * item[0])
             rows.append({"level": level.name, "corner": corner, "mode": stage["mode"], "check": stage["item"],
                          "endpoint": stage["end"], "stage": stage["output"], "net": stage["net"],
@@ -1457,7 +1502,8 @@ def delay_command(arguments):
                          "router_change_ps": stage["router_change"], "quiet_ps": quiet["delay"],
                          "switching_ps": chosen[2]["delay"], "simulated_change_ps": chosen[0],
                          "offset_ps": chosen[1], "spread_ps": chosen[2]["spread"],
-                         "sweep": " ".join(f"{offset:+.0f}:{change:.1f}" for change, offset, _ in changes)})
+                         "sweep": " ".join(f"{offset:+.0f}:{change:.1f}{'r' if run['recross'] else ''}"
+                                           for change, offset, run in changes)})
     columns = ["level", "corner", "mode", "check", "endpoint", "stage", "net", "driver", "aggressors", "router_off_ps",
                "router_on_ps", "router_change_ps", "quiet_ps", "switching_ps", "simulated_change_ps", "offset_ps",
                "spread_ps", "sweep"]
@@ -1473,10 +1519,13 @@ def delay_command(arguments):
               f"{row['router_on_ps']:.1f}), simulation {row['simulated_change_ps']:+.1f} ps ({row['quiet_ps']:.1f} to "
               f"{row['switching_ps']:.1f}, aggressors at {row['offset_ps']:+.0f} ps), {larger} larger by "
               f"{abs(abs(row['router_change_ps']) - abs(row['simulated_change_ps'])):.1f} ps")
+    for note in notes:
+        print(f"crosstalk_spice: NOTE {arguments.level} {note}")
     for failure in failures:
         print(f"crosstalk_spice: FAIL {arguments.level} {failure}")
     if failures:
-        print(f"crosstalk_spice: FAIL {arguments.level}, {len(failures)} stages not simulated")
+        failed = len({failure.split(": ", 1)[0] for failure in failures})
+        print(f"crosstalk_spice: FAIL {arguments.level}, {failed} stages not simulated or undecided")
         return 1
     print(f"crosstalk_spice: PASS {arguments.level}, {len(rows)} stages simulated, table in {out / 'delay.tsv'}")
     return 0
@@ -2162,6 +2211,8 @@ def main():
     delay = commands.add_parser("delay")
     level_arguments(delay)
     delay.add_argument("--log", action="append", required=True)
+    delay.add_argument("--sweep-end", type=float, default=SWEEP_END,
+                       help="latest aggressor offset in ps, at most the default")
 
     leftovers = commands.add_parser("leftovers")
     level_arguments(leftovers)

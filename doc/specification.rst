@@ -1165,9 +1165,10 @@ the following table.
        rest by an ideal ramp at the driver pin with the net's own fastest
        edge. All switch towards the other rail, aimed to cross
        mid-supply at their drivers at one time. Where a cell misses that
-       time by more than 10 ps, the deck is run once more with the cells'
-       ramps moved. A case whose cells still miss it by more than 10 ps
-       in the second run fails, since a late aggressor lowers the peak.
+       time by more than 10 ps, the deck is run again with the cells' ramps
+       moved, up to three runs for a glitch case and two for a delay
+       stage. A glitch case whose cells still miss it by more than 10 ps
+       in its third run fails, since a late aggressor lowers the peak.
    * - glitch figure
      - the largest move from the held level at the driver pin and at every
        receiver pin, over both held levels
@@ -1179,16 +1180,25 @@ the following table.
        that path, timed from its path input to the next path pin with the
        aggressors quiet, then switching against the stage (setup) or with
        it (hold), from 80 ps before to 100 ps after the quiet output's
-       mid-supply crossing in 20 ps steps and 10 ps either side of the worst
-       step
+       mid-supply crossing in 20 ps steps, on in 20 ps steps up to 300 ps
+       after it while the worst change lies at the late end, and 10 ps
+       either side of the worst step. The stage's delay ends at the
+       receiver pin's last mid-supply crossing; a step whose last crossing
+       comes more than 1 ps after its first is marked in the table and
+       noted as pulled back across
 
 Flops and clock gates are set by a clock pulse before the measured window,
 so that no latch starts from an operating point of its own choosing. The
 check fails where a simulated peak exceeds VDD times r, where a deck does
 not run to its end, where a measure is missing, or where a glitch case's
-aggressors cross more than 10 ps apart after its second run. The delay comparison
-judges nothing, because the router's terms remain the delay rule of this
-section. ``make crosstalk-calibrate-bad`` judges the partition's
+aggressors cross more than 10 ps apart after its third run. The delay
+comparison judges no bound, because the router's terms remain the delay
+rule of this section, but a stage fails where its worst change lies at
+an end of its sweep by more than 0.5 ps over the step beside it, since
+its worst is then not known.
+``make crosstalk-calibrate-sweep-bad`` ends the partition's sweep at
+20 ps after the crossing, before the peak of its worst setup stage, and
+must see the check fail as undecided. ``make crosstalk-calibrate-bad`` judges the partition's
 ``_05760_`` at FF by r without W(k), under which its far end reads more
 than the estimate (273 mV simulated against 185 mV on release 1.3.1), and
 must see the check fail. Its earlier net, ``scan_en``, reads 1 mV since
@@ -1220,7 +1230,7 @@ with steps of at most 0.5 ps and then 0.1 ps, and a margin sweep with
 trapezoidal steps and then gear steps of at most 1 ps. The check fails
 where a peak exceeds its receiver's margin, where a deck fails or misses a
 measure, where the aggressors of a case cross more than 10 ps apart after
-its second run, where a listed net has no line, and where
+its third run, where a listed net has no line, and where
 a corner that is asked for (SS and FF by default) has no extraction.
 ``make crosstalk-leftovers-bad`` scales the couplings of the partition's
 ``net1496`` by 3 in a copy of the SS extraction and must see the check
