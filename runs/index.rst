@@ -84,7 +84,10 @@ repeat; run 125 was not signed off again. Run 127's sign-off failed only
 its record. Runs 128 and 129 are a ``make signoff`` of commit 6952a30,
 and runs 130 and 131 release 1.3.2's ``make signoff`` of commit da4a58d,
 each on a clean clone with an empty build folder on 8 threads. Their
-overflow and area were not taken.
+overflow and area were not taken. Record 030 adds no run: it runs the
+top's ``signoff run --release`` on the build of runs 130 and 131, and the
+listing of the nets over the glitch bound and the calibration of the
+crosstalk screen on the build of run 127, whose DEF and GDS equal theirs.
 
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record

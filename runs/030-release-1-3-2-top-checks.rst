@@ -1,0 +1,183 @@
+=============================================
+030 Release 1.3.2: The Top's Remaining Checks
+=============================================
+
+.. ---------------------------------------------------------------------------
+.. 030-release-1-3-2-top-checks.rst  release run, listing and calibration
+.. ---------------------------------------------------------------------------
+
+Run record 029 left three checks of release 1.3.2's top not run or not
+finished: ``signoff run --release``, the listing of the nets over the
+glitch bound (``make crosstalk-leftovers``) and the calibration of the
+crosstalk screen (``make crosstalk-calibrate``). This record runs them. It
+builds no layout and adds no run to the run table.
+
+The release run uses the build of runs 130 and 131 (release 1.3.2's
+``make signoff`` of commit da4a58d). The listing and the calibration use
+the build of run 127, whose DEF and GDS equal release 1.3.2's at both
+levels (partition ``226446302cc7...`` and ``333ccc6a6e25...``, top
+``c67ad454a952...`` and ``41e8533cf9da...``) and whose sign-off
+extractions equal the release run's but for their date lines.
+
+1 The Top's Release Run
+=======================
+
+``signoff run signoff/mfc_top.toml --release``, with its own output
+folder, ran alone on the build of runs 130 and 131, with no other sign-off
+run on that build, in 29 minutes. It ends ``SIGNOFF PASS mfc_top: 30
+passed; not applicable: frozen, antenna, rebuilt, faults``, with the
+figures of run 131 (setup +56.5 ps, hold +15.1 ps, 15,178 timed ends,
+power 339.9 mW with the partitions'). The routing, levels and record
+checks that failed in run record 029, when the run shared the build with
+``make signoff``'s own runs, pass::
+
+  PASS  routing      6 of 6 items passed, 522 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS mfc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.3.2 thus has ``signoff run --release`` passing at both levels
+(the partition's from run record 029).
+
+2 The Top's Listing
+===================
+
+The listing of run record 029 was resumed on the same decks and ran to
+its end on 10 threads: 3,777 nets simulated, 3,602 under every receiver
+margin, 175 over one, and no deck failed. The check fails, as it must
+while any net exceeds a margin.
+
+=============================================== ============ ============
+Figure                                          SS           FF
+=============================================== ============ ============
+nets over the bound                             1,872        1,903
+nets under the bound over a receiver's margin   1            1
+nets simulated                                  1,873        1,904
+over a receiver's margin                        59           116
+of which held against a partition pin's floor   4            15
+within 20 mV of the margin                      35           45
+beyond 100 mV                                   0            3
+worst                                           -78.8 mV     -154.6 mV
+largest peak against the estimate               0.92         0.98
+median peak against the estimate                0.63         0.65
+largest spread of the aggressors' crossings     10.0 ps      10.0 ps
+=============================================== ============ ============
+
+The net under the bound, ``net8305`` (an RVT ``BUFx2`` driver, estimate
+182.2 mV), stays under its margin at both corners. The worst net at both
+corners is ``net7389`` into an SLVT ``BUFx3`` (``load_slew7340``), 154.6
+mV over its margin at FF; ``net7969`` and ``net908``, both into SLVT
+``BUFx3`` output cells, follow at 125.0 and 112.1 mV. Against release
+1.3.1 (53 and 118 nets over a margin, worst 57 and 136 mV, run records
+028 and 029) the count at SS grew by 6 and at FF fell by 2, and the worst
+net at FF is 19 mV further over. No peak exceeds the screen's estimate,
+so the calibrated estimate still bounds every simulated net of the top.
+
+The table is ``runs/030-release-1-3-2-top-checks/mfc_top.tsv``, as
+written by ``make crosstalk-leftovers``, both corners, with the counts and
+the lists of nets over a margin at its end. It replaces the partial SS
+table of run record 029.
+
+3 Calibration of the Top
+========================
+
+``make crosstalk-calibrate`` ran on both levels on 8 threads with the
+sweep rule below. The glitch part simulated 70 cases on the top, the
+three worst nets of each class at SS and FF (36 nets at SS and 34 at FF
+with both held levels), and 57 on the partition: every peak lies under
+the calibrated estimate, at most 0.89 of it on the top (``net7389`` at SS)
+and 0.996 on the partition (``clknet_2_2__f_clk`` at FF), with medians of
+0.69 and 0.70. The top's highest peaks are 401 mV against an estimate of
+584 mV (``net908``, FF) and 328 mV against 446 mV (``net99_strip``, SS).
+Against the driver-only estimate, 10 top cases and 9 partition cases read
+higher, up to 1.76 times it (``net934`` at SS, an output port's net), so
+the wire's term of the calibrated estimate is still needed.
+
+The delay part compares the router's crosstalk terms with simulation on
+the stage that the terms change most of the two worst setup paths at SS
+and the two worst hold paths at FF. Its first run, with the sweep of
+aggressors from 80 ps before to 100 ps after the stage's quiet output
+crossing (110 ps after the refining step), gave for the top's worst setup
+stage, ``input321`` driving ``net321_strip`` to ``install_key[333]``, a
+change of 162.4 ps at the sweep's last step, still growing by 0.6 to 0.9
+ps for each ps of offset.
+The sweep had not found the worst, and the check still passed. The
+specification (section 8.4.1) now carries the sweep on in 20 ps steps to
+300 ps while the worst lies at its late end, marks the steps whose
+receiver pin is pulled back across mid-supply after its first crossing,
+and fails a stage whose worst change still lies at an end of its sweep,
+as undecided. ``make crosstalk-calibrate-sweep-bad`` ends the partition's
+sweep at 20 ps, before the peak of its worst setup stage at +50 ps, and
+the check failed as it must (section 5).
+
+With the rule the top's stage reads::
+
+  crosstalk_spice: NOTE mfc_top u_install_seq.install_key[333]$_DFF_P_/D: aggressors at +80, +100,
+    +120, +140, +160, +180, +200, +220, +240, +260, +280, +290, +300 ps pull net321_strip back
+    across mid-supply at input321_repeater:A after its first crossing
+  crosstalk_spice: FAIL mfc_top u_install_seq.install_key[333]$_DFF_P_/D: the worst change lies
+    at the late end of the sweep (-80 to +300 ps), undecided, 13 steps from +80 to +300 ps pulled
+    back across
+
+(lines folded here). The sweep reads 63.8 ps at -80 ps, 102.7 at 0, 130.7
+at +60, 142.6 at +80 and 316.2 at +300.
+
+From +80 ps on, the opposite switching of the aggressors pulls
+``net321_strip`` back across mid-supply at ``input321_repeater`` after
+the victim has crossed, and the last crossing follows the aggressors to
+the sweep's end: at that receiver the net's glitch reaches the switching
+point, and no delay bounds the stage. It is the noise failure that the
+listing already holds for this net (306.2 mV at SS against a margin of
+276.7 mV, run record 029 and section 2). Up to +60 ps, before any pull
+back, the change reads up to 130.7 ps against the router's 119.9 ps, so
+the screen's setup slack of that end, -29.7 ps with the terms, is at
+least 11 ps too good. On the hold side the router's terms remain the
+larger: -21.0 and -21.6 ps against -6.1 and -5.5 ps simulated at the two
+``lkp_key`` ends, so the screen's FF hold misses at these ends are
+overstated by about 15 ps each. The second setup stage, ``remap6936``
+to ``credit_return``, moves 0.0 ps in simulation against 46.4 ps by the
+router.
+
+The partition's layout is release 1.3.1's. Its four stages read less
+change in simulation than the router gives them, by 3.9 to 50.5 ps. Its
+worst setup stage, ``g_key[11].key_word[17]`` to ``bucket1[7]`` at SS,
+peaks at +50 ps with 78.8 ps against the router's 129.3 ps: at that step
+the aggressors pull ``_05649_`` back across mid-supply at ``_36216_`` B
+just after its crossing, and at +60 ps they come after it and change
+nothing (-0.1 ps). The peak lies between the two steps and was not
+resolved finer; at the slope of the steps before it (0.13 ps for each
+ps) it would lie at most 1.3 ps above 78.8 ps. The partition's delay part
+passes.
+
+Both tables of each level are beside this record, as written by ``make
+crosstalk-calibrate``: ``mfc_partition.glitch.tsv``,
+``mfc_partition.delay.tsv``, ``mfc_top.glitch.tsv`` and
+``mfc_top.delay.tsv``. The sweep column marks with ``r`` each step whose
+receiver was pulled back across.
+
+4 What Changes in the Open List
+===============================
+
+- Release 1.3.2's top has a passing ``--release`` run.
+- The top's listing is complete: 59 nets at SS and 116 at FF exceed a
+  receiver's margin.
+- The top's delay calibration fails as undecided on ``install_key[333]``
+  at SS, whose wire is pulled back across its receiver's switching point;
+  the screen's setup figure at that end understates the miss by at least
+  11 ps. This stands on the pending list with the screen.
+
+5 Commands and Times
+====================
+
+======================================================== ========= =================
+Command                                                  Minutes   Result
+======================================================== ========= =================
+``signoff run signoff/mfc_top.toml --release``           29        SIGNOFF PASS
+``make crosstalk-leftovers LEFTOVERS_LEVELS=mfc_top``     112       FAIL, 175 over
+``make crosstalk-calibrate``                             19        FAIL, top delay
+``make crosstalk-calibrate-sweep-bad``                   5         failed as it must
+======================================================== ========= =================
+
+The listing's time counts its resumed part alone; its first part ran in
+run record 029.

@@ -37,18 +37,18 @@ takes the top's hold buffers from 2,388 to 2,101 (run record 029). Every
 figure below comes from one `make signoff` run on a clean checkout of
 that commit with an empty build folder (runs 130 and 131, 130 minutes on 8
 threads), followed by `signoff run --release` on each level of the same
-build, unless it names another run. The top's `--release` run was started
-while `make signoff`'s own sign-off runs were rewriting `build/signoff`
-on the same build, and it failed on what they held at that moment
-(levels: no run of the partition's own had judged its GDS; record: the
-partition's power was missing from the top's power); it was not run
-again for time, so release 1.3.2's top has no passing `--release` run. Later commits change only documents
-and the pending list's text.
+build, unless it names another run. The top's first `--release` run was
+started while `make signoff`'s own sign-off runs were rewriting
+`build/signoff` on the same build and failed on what they held at that
+moment (run record 029); run alone on that build it passes (run record
+030). Later commits change only documents, the pending list's text and
+the crosstalk calibration's delay sweep (specification section 8.4.1),
+which changes no layout.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
 | `mfc_partition` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
-| `mfc_top` | SIGNOFF PASS (30 passed) | SIGNOFF FAIL (routing, levels, record), see below |
+| `mfc_top` | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed), run alone on the same build (run record 030) |
 
 In the same run every project check passes but the crosstalk screen: the
 target check, scan shift through every chain, the four-state simulation,
@@ -129,10 +129,10 @@ each release's screen used.
   record 029); the top's repair buffers are 3,542 (at most 4,270).
 - The screen counts its failures by cause (run record 020), and its glitch
   estimate was calibrated against ngspice on the layouts of release 1.2
-  and bounds every simulated case (run records 025, 028 and 029). Every
-  net of release 1.3.1 over the bound, at SS and FF on both levels, was
+  and bounds every simulated case (run records 025, 028 to 030). Every
+  net of release 1.3.2 over the bound, at SS and FF on both levels, was
   simulated against its receivers' margins, none above its estimate (run
-  records 028 and 029). The listing also takes the nets under the bound
+  records 028 to 030). The listing also takes the nets under the bound
   whose estimate exceeds a receiver's margin, and fails a case whose
   aggressors stay more than 10 ps apart after three runs of its deck.
 - Partition port cells within 10 um of their pins and no input of the
@@ -168,18 +168,29 @@ each release's screen used.
 - Nets over the glitch bound remain: 2,193 partition and 1,872 top nets
   at SS, 1,814 and 1,903 at FF. Simulated against their receivers' DC
   noise margins, 17 partition nets exceed a margin at SS and 9 at FF (by
-  up to 99 and 19 mV). On the top of release 1.3.1, 53 nets at SS and 118
-  at FF exceeded one (by up to 57 and 136 mV, run records 028 and 029).
-  On the top of release 1.3.2 the SS listing covers the first 1,600 of
-  its 1,872 nets over the bound, the highest estimates first: 59 exceed a
-  margin (by up to 79 mV), and 272 nets over the bound, one net under it
-  over a receiver's margin and the whole FF corner were not simulated
-  for time (run record 029). No simulated peak exceeds the screen's estimate. The drive
+  up to 99 and 19 mV). On the top, all 3,777 nets of release 1.3.2 over
+  the bound or over a receiver's margin were simulated: 59 exceed a margin
+  at SS and 116 at FF (by up to 79 and 155 mV, `net7389` into an SLVT
+  `BUFx3`), against 53 and 118 in release 1.3.1 (run records 028 to 030).
+  No simulated peak exceeds the screen's estimate (at most 0.98 of it). The drive
   floor barely touches these nets, since their drivers mostly meet it
   already (Maipo-MFC Design Review, section 4.5, D2), and cells added after
   it escape it (D8). The copy of the broadcast registers for each pair of
   partitions was weighed and not made, since it changes the frozen RTL.
   The miss stands on the pending list (`tb/pending`).
+- The screen's calibration (`make crosstalk-calibrate`) fails on the top
+  of release 1.3.2 (run record 030). Its glitch cases all lie under the
+  estimate on both levels, but on the top's worst setup stage,
+  `input321` to `install_key[333]` at SS, the aggressors pull
+  `net321_strip` back across its receiver's switching point at every
+  step from 80 ps after its crossing to the sweep's end at 300 ps, so no
+  delay bounds the stage and the check calls it undecided. Before that
+  step simulation reads up to 130.7 ps against the router's 119.9 ps, so
+  the screen's -29.7 ps at that end is at least 11 ps too good. The net
+  is one of the listed nets over a receiver's margin (306 mV against
+  277 mV at SS). On the other seven stages of both levels the router's
+  terms give more change than simulation, by 3.9 to 50.5 ps; at the
+  top's two `lkp_key` hold ends by about 15 ps.
 - Placed cells are 131,099 against 130,000: the repairs that see
   crosstalk pad and rebuffer the input port paths (`request_key`,
   `install_key`) and the key broadcast. The crosstalk targets were pursued
@@ -241,7 +252,7 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session, with each GDS held to its checksum in the manifest and in the build |
 | `make crosstalk` | crosstalk delay and glitch of both routed levels on their sign-off extraction, by the rules of specification section 8.4, with the nets and ends that fail counted by cause |
 | `make noise-margin` | DC noise margins of the kit's small gates at SS and FF, from which the crosstalk bound is chosen |
-| `make crosstalk-calibrate` | circuit simulation of the worst glitch nets and crosstalk delay stages of both routed levels against the screen's estimates (specification section 8.4.1, 13 minutes on 4 threads) |
+| `make crosstalk-calibrate` | circuit simulation of the worst glitch nets and crosstalk delay stages of both routed levels against the screen's estimates (specification section 8.4.1, 19 minutes on 8 threads in run record 030), failing a delay stage whose aggressor sweep ends at its worst |
 | `make crosstalk-leftovers` | circuit simulation of every net over the glitch bound of both routed levels, and of every net under it whose estimate exceeds a receiver's margin, against the DC noise margins of its receivers (specification section 8.4.1), resumable, `LEFTOVERS_SAMPLE=N` for the first N nets of each class |
 | `make base-netlist-check` | both levels synthesized afresh at 4 threads and compared with the netlist checksums of `designs/base_netlists.sha256` |
 | `make base-layers-check` | the routed DEF and GDS of both levels compared with the release's checksums in `designs/base_layers.sha256` |
@@ -250,5 +261,5 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make spare-reach` | spare counts of both routed levels, their share of the placed cells and the farthest logic cell from a spare |
 | `make buffer-census` | every hold and repair buffer of both routed levels, by path, stage and slack without it, on the sign-off extraction |
 | `make grid-drop-top`, `make bumps-top` | the project's own drop estimate of the top's grid, and the bump feed points of the sign-off configuration |
-| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad base-netlist-check-bad base-layers-check-bad spare-reach-bad crosstalk-bad crosstalk-calibrate-bad crosstalk-leftovers-bad crosstalk-leftovers-spread-bad port-cells-bad pin-loads-bad macro-clocks-bad handoff-pin-loads-bad` | each of the project's checks on a bad input, which it must fail |
+| `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad base-netlist-check-bad base-layers-check-bad spare-reach-bad crosstalk-bad crosstalk-calibrate-bad crosstalk-calibrate-sweep-bad crosstalk-leftovers-bad crosstalk-leftovers-spread-bad port-cells-bad pin-loads-bad macro-clocks-bad handoff-pin-loads-bad` | each of the project's checks on a bad input, which it must fail |
 | `make layout-picture layout-picture-partition` | the pictures, from the routed GDS |
