@@ -88,8 +88,8 @@ The top's LEF blocks every layer over its whole outline, and chip signals
 cannot be routed across the block.
 
 Every input port of ``mfc_top`` meets a buffer within 10 um of its pin, and
-every output leaves a buffer within 10 um of its pin (4.8 um at most in
-release 1.2), so a pin carries one short wire and one cell input. Hold
+every output leaves a buffer within 10 um of its pin (4.79 um at most in
+release 1.3.2), so a pin carries one short wire and one cell input. Hold
 delay cells stand behind those buffers. The install and APB buffers stand
 in a strip of three rows along the north edge, above the north partitions
 (Maipo-MFC Specification, section 7.6). The two low address bits
@@ -115,9 +115,9 @@ clocks its SRAMs ahead of its registers, within 5 to 60 ps at FF and 30 to
 ``min_clock_tree_path`` is that of an SRAM and ``max_clock_tree_path`` that
 of its latest register (in release 1.2 a spare flop about 4 ps after the
 latest functional register at SS; not traced again since). The figures at
-zero input slew follow, from the hand-off set of release 1.3.1 (run 126,
-``make handoff`` on the layouts of runs 122 and 123, whose checksums are
-the release's).
+zero input slew follow, from the hand-off set of release 1.3.2 (``make
+handoff`` on the build of runs 128 and 129, whose DEF and GDS checksums
+are the release's), and equal those of release 1.3.1 (run 126).
 
 ========================= ============= ==============
 Clock pin                 SS            FF
@@ -233,15 +233,16 @@ whole area. Any drop above the M9 pads comes on top of the 3%. The drop
 analysis takes the macro powers of the Specification, section 6.1, and the
 cells' power from the testbench's workload run.
 
-The drops in the sign-off runs of release 1.1 (partition on run 42, top on
-run 49) are listed in the following table. Both levels' figures rest on the typical-only
+The drops in the sign-off runs of release 1.3.2 (partition on run 130,
+top on run 131) are listed in the following table; release 1.1 gave the
+same figures within 0.01%. Both levels' figures rest on the typical-only
 SRAM views for the macros' currents.
 
 ====== ========= ========= =========== ================
 Rail   Partition Top       Sum         Limit per rail
 ====== ========= ========= =========== ================
-VDD    0.36%     1.82%     2.18%       3%
-VSS    0.36%     1.94%     2.30%       3%
+VDD    0.36%     1.83%     2.19%       3%
+VSS    0.36%     1.95%     2.30%       3%
 ====== ========= ========= =========== ================
 
 The top's drop analysis loads each partition's current at the middle of
@@ -323,21 +324,21 @@ set-up script removes its views from the build's copy of the ASAP7 platform
 and fails if any remain. A chip build that reads the block's views should
 run the same script, so that no view of the withdrawn shape is picked up.
 
-12.2 Rebuilding the Base Layers of Release 1.2
-----------------------------------------------
+12.2 Rebuilding the Base Layers of Release 1.3.2
+------------------------------------------------
 
-The base layers of release 1.2 are the synthesized netlists, the routed
-DEFs and the GDS of both levels built from the 1.2 commit. After a later
-RTL change they can still be rebuilt exactly. The 1.2 commit is checked out
+The base layers of release 1.3.2 are the synthesized netlists, the routed
+DEFs and the GDS of both levels built from the 1.3.2 commit. After a later
+RTL change they can still be rebuilt exactly. The 1.3.2 commit is checked out
 on its own and built into an empty build folder with the tool versions that
 Build Tools, section 1, lists::
 
-  make BUILD=/path/to/base-1.2 base-netlist-check
-  make BUILD=/path/to/base-1.2 final-partition
-  make BUILD=/path/to/base-1.2 route-top
-  make BUILD=/path/to/base-1.2 base-layers-check
-  make BUILD=/path/to/base-1.2 handoff
-  make BUILD=/path/to/base-1.2 handoff-check
+  make BUILD=/path/to/base-1.3.2 base-netlist-check
+  make BUILD=/path/to/base-1.3.2 final-partition
+  make BUILD=/path/to/base-1.3.2 route-top
+  make BUILD=/path/to/base-1.3.2 base-layers-check
+  make BUILD=/path/to/base-1.3.2 handoff
+  make BUILD=/path/to/base-1.3.2 handoff-check
 
 The partition and the top must be built in separate calls, because a call
 takes the routed partition's views and GDS only if they exist when it
@@ -350,23 +351,24 @@ database or GDS. Synthesis gave the same netlists at 1, 4 and 8 threads and
 in every folder tried (run record 016), and the netlist header holds only
 the synthesis tool's version, so the whole file is compared.
 ``base-layers-check`` then compares the rebuilt DEF and GDS of each level
-with the checksums of the release 1.2 run in ``designs/base_layers.sha256``.
+with the checksums of the release 1.3.2 run in ``designs/base_layers.sha256``.
 The layout flow runs at the Makefile's 8 threads, and its stages are exact
-at a fixed thread count. A second build of the 1.2 commit in another folder
-gave the same DEF and GDS checksums as the release run (section 15 and the
+at a fixed thread count. A build of commit 6952a30, which differs from the
+1.3.2 commit only in the sign-off record and documents, gave the same DEF
+and GDS checksums as the release run (run record 029, section 15 and the
 README).
 
 13 Metal-Only Changes
 =====================
 
-Release 1.2 is the base for later changes made in metal alone. Both levels
+Release 1.3.2 is the base for later changes made in metal alone. Both levels
 carry clusters of spare gates and scan flops with their tie cells, every
 spare named ``spare_`` and its cluster number, placed so that no logic
 cell lies farther than 40 um from a spare (Maipo-MFC Specification,
 section 10.4). A change keeps every placement and every layer below V1,
 takes its spares off their tie nets and wires them in, and is signed off
 with its own configuration that holds the base layers frozen. The base
-layers are rebuilt from the 1.2 commit as section 12.2 gives, and
+layers are rebuilt from the 1.3.2 commit as section 12.2 gives, and
 ``make base-layers-check`` holds a rebuild's routed DEFs and GDS to the
 checksums that ``designs/base_layers.sha256`` records from the release run.
 
@@ -379,16 +381,20 @@ must replace them with the memories' own layouts.
 
 Sign-off has no crosstalk term. Crosstalk delay and glitch are judged by
 the project's own screen (``make crosstalk``, Maipo-MFC Specification,
-section 8.4), which release 1.2 does not pass (run record 017 and the
-README). Its glitch estimate is held above circuit simulation of the
-layouts' worst nets (run record 025). The clock nets above the registers are routed at double spacing.
+section 8.4), which release 1.3.2 does not pass (run records 029 and 030
+and the README): the top misses setup and hold with the router's
+crosstalk terms at some port path ends, and nets of both levels whose
+simulated glitch exceeds a receiver's DC noise margin are listed by net
+in run records 028 to 030. Its glitch estimate is held above circuit
+simulation of the layouts' worst nets (run records 025 and 030). The clock nets above the registers are routed at double spacing.
 A chip that routes over the block is kept off it by the LEF's blockages.
 
 15 Sign-off Status
 ==================
 
 Both levels end SIGNOFF PASS in the sign-off command on the layouts of
-runs 79 (partition) and 80 (top) of release 1.2. The README names the
+runs 130 (partition) and 131 (top) of release 1.3.2, and ``signoff run
+--release`` passes on both (run records 029 and 030). The README names the
 release commit, the verdicts of its own ``make signoff`` run and of
 ``signoff run --release`` on each level, the project's checks that fail
 (the crosstalk screen), and the known weaknesses that the checks leave. The
