@@ -1177,12 +1177,13 @@ def write_glitch_table(out, arguments, rows):
 # The stage's input crosses mid-supply at LAUNCH, late enough that a flop
 # aggressor aligned 80 ps before the stage's output still launches after
 # its set pulse. The aggressors are swept over OFFSETS from the quiet
-# output's crossing. While the worst change lies at the late end of the
-# sweep, the sweep goes on in steps of EXTEND up to SWEEP_END, which leaves
-# the victim 250 ps to settle before STAGE_STOP; the worst is then tried
-# REFINE either side. A worst change still at an end of the sweep, by more
-# than FLAT over its neighbour, is undecided and fails the stage: a slow
-# victim's far end can still be moving when the sweep stops.
+# output's crossing. While the last step is the worst, the sweep goes on
+# in steps of EXTEND, four at a time, up to SWEEP_END, which leaves 250 ps
+# after the stage input's crossing before STAGE_STOP. A worst step at an
+# end of that grid, by more than FLAT over the step beside it, is
+# undecided and fails the stage, since a slow victim's far end can still
+# be moving when the sweep stops. The worst is then tried REFINE either
+# side, within the grid's span.
 LAUNCH = 650.0
 STAGE_STOP = 1200.0
 OFFSETS = [-80.0, -60.0, -40.0, -20.0, 0.0, 20.0, 40.0, 60.0, 80.0, 100.0]
@@ -1421,8 +1422,8 @@ def ends_command(arguments):
 
 
 def delay_command(arguments):
-    if not OFFSETS[1] <= arguments.sweep_end <= SWEEP_END:
-        fail(f"--sweep-end {arguments.sweep_end:g} lies outside {OFFSETS[1]:g} to {SWEEP_END:g} ps")
+    if not 0.0 <= arguments.sweep_end <= SWEEP_END:
+        fail(f"--sweep-end {arguments.sweep_end:g} lies outside 0 to {SWEEP_END:g} ps")
     spefs = crosstalk.parse_spefs(arguments.spef)
     first = next(iter(spefs.values()))
     netlist = crosstalk.Netlist(first)
@@ -1444,7 +1445,7 @@ def delay_command(arguments):
             name = f"stage{number}"
             quiet = stage_run(level, stage, "quiet", None, directory, f"{name}.quiet", arguments.timeout)
             if "error" in quiet:
-                failures.append(f"{stage['end']}: {quiet['error']}")
+                failures.append(f"{corner} {stage['item']} {stage['end']}: {quiet['error']}")
                 continue
             mode = "opposite" if stage["item"] == "setup" else "same"
             sign = 1.0 if stage["item"] == "setup" else -1.0
@@ -1456,7 +1457,7 @@ def delay_command(arguments):
                         f"{name}.{mode}{offset:+.0f}", arguments.timeout), offsets))
                 errors = [run["error"] for run in runs if "error" in run]
                 if errors:
-                    raise ScreenError(f"{stage['end']}: {errors[0]}")
+                    raise ScreenError(errors[0])
                 return [(run["delay"] - quiet["delay"], offset, run) for offset, run in zip(offsets, runs)]
 
             def edge(changes):
@@ -1469,28 +1470,35 @@ def delay_command(arguments):
                     return "early"
                 return None
 
+            def growing(changes):
+                """The last step is worse than every step before it."""
+                changes = sorted(changes, key=lambda item: item[1])
+                return max(changes, key=lambda item: sign * item[0]) is changes[-1]
+
+            key = f"{corner} {stage['item']} {stage['end']}"
             try:
                 offsets = [offset for offset in OFFSETS if offset <= arguments.sweep_end]
-                changes = sweep(offsets)
-                while edge(changes) == "late" and offsets[-1] + EXTEND <= arguments.sweep_end:
+                grid = sweep(offsets)
+                while growing(grid) and offsets[-1] < arguments.sweep_end:
                     more = [offsets[-1] + EXTEND * step for step in range(1, 5)
                             if offsets[-1] + EXTEND * step <= arguments.sweep_end]
                     offsets += more
-                    changes += sweep(more)
-                best = max(changes, key=lambda item: sign * item[0])[1]
-                refine = [offset for offset in (best - REFINE, best + REFINE) if offset <= arguments.sweep_end]
-                changes = sorted(changes + sweep(refine), key=lambda item: item[1])
+                    grid += sweep(more)
+                side = edge(grid)
+                best = max(grid, key=lambda item: sign * item[0])[1]
+                refine = [offset for offset in (best - REFINE, best + REFINE)
+                          if OFFSETS[0] <= offset <= arguments.sweep_end]
+                changes = sorted(grid + sweep(refine), key=lambda item: item[1])
             except ScreenError as error:
-                failures.append(str(error))
+                failures.append(f"{key}: {error}")
                 continue
             pulled = [offset for _, offset, run in changes if run["recross"]]
             if pulled:
-                notes.append(f"{stage['end']}: aggressors at {', '.join(f'{offset:+.0f}' for offset in pulled)} ps "
+                notes.append(f"{key}: aggressors at {', '.join(f'{offset:+.0f}' for offset in pulled)} ps "
                              f"pull {stage['net']} back across mid-supply at {stage['receiver']} after its first "
                              f"crossing")
-            side = edge(changes)
             if side:
-                failures.append(f"{stage['end']}: the worst change lies at the {side} end of the sweep "
+                failures.append(f"{key}: the worst change lies at the {side} end of the sweep "
                                 f"({changes[0][1]:+.0f} to {changes[-1][1]:+.0f} ps), undecided"
                                 + (f", {len(pulled)} steps from {min(pulled):+.0f} to {max(pulled):+.0f} ps "
                                    "pulled back across" if pulled else ""))
@@ -1502,11 +1510,12 @@ def delay_command(arguments):
                          "router_change_ps": stage["router_change"], "quiet_ps": quiet["delay"],
                          "switching_ps": chosen[2]["delay"], "simulated_change_ps": chosen[0],
                          "offset_ps": chosen[1], "spread_ps": chosen[2]["spread"],
+                         "verdict": "undecided" if side else "decided",
                          "sweep": " ".join(f"{offset:+.0f}:{change:.1f}{'r' if run['recross'] else ''}"
                                            for change, offset, run in changes)})
     columns = ["level", "corner", "mode", "check", "endpoint", "stage", "net", "driver", "aggressors", "router_off_ps",
                "router_on_ps", "router_change_ps", "quiet_ps", "switching_ps", "simulated_change_ps", "offset_ps",
-               "spread_ps", "sweep"]
+               "spread_ps", "verdict", "sweep"]
     with (out / "delay.tsv").open("w") as sink:
         writer = csv.writer(sink, delimiter="\t", lineterminator="\n")
         writer.writerow(columns)

@@ -117,7 +117,8 @@ of its latest register (in release 1.2 a spare flop about 4 ps after the
 latest functional register at SS; not traced again since). The figures at
 zero input slew follow, from the hand-off set of release 1.3.2 (``make
 handoff`` on the build of runs 128 and 129, whose DEF and GDS checksums
-are the release's), and equal those of release 1.3.1 (run 126).
+are the release's, run record 030), and equal those of release 1.3.1
+(run 126).
 
 ========================= ============= ==============
 Clock pin                 SS            FF
@@ -242,7 +243,7 @@ SRAM views for the macros' currents.
 Rail   Partition Top       Sum         Limit per rail
 ====== ========= ========= =========== ================
 VDD    0.36%     1.83%     2.19%       3%
-VSS    0.36%     1.95%     2.30%       3%
+VSS    0.36%     1.95%     2.31%       3%
 ====== ========= ========= =========== ================
 
 The top's drop analysis loads each partition's current at the middle of
@@ -354,7 +355,8 @@ the synthesis tool's version, so the whole file is compared.
 with the checksums of the release 1.3.2 run in ``designs/base_layers.sha256``.
 The layout flow runs at the Makefile's 8 threads, and its stages are exact
 at a fixed thread count. A build of commit 6952a30, which differs from the
-1.3.2 commit only in the sign-off record and documents, gave the same DEF
+1.3.2 commit only in the sign-off record, documents and a bad case of the
+checks, gave the same DEF
 and GDS checksums as the release run (run record 029, section 15 and the
 README).
 

@@ -1180,12 +1180,12 @@ the following table.
        that path, timed from its path input to the next path pin with the
        aggressors quiet, then switching against the stage (setup) or with
        it (hold), from 80 ps before to 100 ps after the quiet output's
-       mid-supply crossing in 20 ps steps, on in 20 ps steps up to 300 ps
-       after it while the worst change lies at the late end, and 10 ps
-       either side of the worst step. The stage's delay ends at the
-       receiver pin's last mid-supply crossing; a step whose last crossing
-       comes more than 1 ps after its first is marked in the table and
-       noted as pulled back across
+       mid-supply crossing in 20 ps steps, on in 20 ps steps (four at a
+       time) up to 300 ps after it while the last step is the worst, and
+       10 ps either side of the worst step within that span. The stage's
+       delay ends at the receiver pin's last mid-supply crossing, and a
+       step whose last crossing comes more than 1 ps after its first is
+       marked in the table and noted as pulled back across
 
 Flops and clock gates are set by a clock pulse before the measured window,
 so that no latch starts from an operating point of its own choosing. The
@@ -1193,9 +1193,10 @@ check fails where a simulated peak exceeds VDD times r, where a deck does
 not run to its end, where a measure is missing, or where a glitch case's
 aggressors cross more than 10 ps apart after its third run. The delay
 comparison judges no bound, because the router's terms remain the delay
-rule of this section, but a stage fails where its worst change lies at
-an end of its sweep by more than 0.5 ps over the step beside it, since
-its worst is then not known.
+rule of this section, but a stage fails where the worst of its 20 ps
+steps lies at an end of the sweep by more than 0.5 ps over the step
+beside it, since its worst is then not known. The table gives each
+stage's verdict, decided or undecided.
 ``make crosstalk-calibrate-sweep-bad`` ends the partition's sweep at
 20 ps after the crossing, before the peak of its worst setup stage, and
 must see the check fail as undecided. ``make crosstalk-calibrate-bad`` judges the partition's

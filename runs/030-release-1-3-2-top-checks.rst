@@ -44,9 +44,11 @@ Release 1.3.2 thus has ``signoff run --release`` passing at both levels
 ===================
 
 The listing of run record 029 was resumed on the same decks and ran to
-its end on 10 threads: 3,777 nets simulated, 3,602 under every receiver
-margin, 175 over one, and no deck failed. The check fails, as it must
-while any net exceeds a margin.
+its end on 10 threads: 3,777 cases simulated (1,873 nets at SS and 1,904
+at FF, 2,002 distinct nets), 3,602 under every receiver margin, 175 over
+one (120 distinct nets), and no deck failed. The check fails, as it must
+while any net exceeds a margin. The table below gives the figures by
+corner.
 
 =============================================== ============ ============
 Figure                                          SS           FF
@@ -64,11 +66,12 @@ median peak against the estimate                0.63         0.65
 largest spread of the aggressors' crossings     10.0 ps      10.0 ps
 =============================================== ============ ============
 
-The net under the bound, ``net8305`` (an RVT ``BUFx2`` driver, estimate
-182.2 mV), stays under its margin at both corners. The worst net at both
-corners is ``net7389`` into an SLVT ``BUFx3`` (``load_slew7340``), 154.6
-mV over its margin at FF; ``net7969`` and ``net908``, both into SLVT
-``BUFx3`` output cells, follow at 125.0 and 112.1 mV. Against release
+The net under the bound, ``net8305`` (an RVT ``BUFx2`` driver, estimates
+182.2 mV at SS and 205.1 mV at FF), stays under its margins at both
+corners. The worst net at both corners is ``net7389`` into an SLVT
+``BUFx3`` (``load_slew7340``), 154.6 mV over its margin at FF.
+``net7969`` into the SLVT ``BUFx3`` ``load_slew6232`` and ``net908`` into
+the SLVT output cell ``output908`` follow at 125.0 and 112.1 mV. Against release
 1.3.1 (53 and 118 nets over a margin, worst 57 and 136 mV, run records
 028 and 029) the count at SS grew by 6 and at FF fell by 2, and the worst
 net at FF is 19 mV further over. No peak exceeds the screen's estimate,
@@ -100,25 +103,24 @@ and the two worst hold paths at FF. Its first run, with the sweep of
 aggressors from 80 ps before to 100 ps after the stage's quiet output
 crossing (110 ps after the refining step), gave for the top's worst setup
 stage, ``input321`` driving ``net321_strip`` to ``install_key[333]``, a
-change of 162.4 ps at the sweep's last step, still growing by 0.6 to 0.9
-ps for each ps of offset.
-The sweep had not found the worst, and the check still passed. The
-specification (section 8.4.1) now carries the sweep on in 20 ps steps to
-300 ps while the worst lies at its late end, marks the steps whose
-receiver pin is pulled back across mid-supply after its first crossing,
-and fails a stage whose worst change still lies at an end of its sweep,
-as undecided. ``make crosstalk-calibrate-sweep-bad`` ends the partition's
+change of 162.4 ps at the sweep's last step, still growing by 0.6 to 0.7
+ps for each ps of offset. The sweep had not found the worst, and the
+check still passed. The specification (section 8.4.1) now carries the
+sweep on in 20 ps steps to 300 ps while the last step is the worst, marks
+the steps whose receiver pin is pulled back across mid-supply after its
+first crossing, and fails a stage whose worst 20 ps step still lies at an
+end of its sweep, as undecided. ``make crosstalk-calibrate-sweep-bad`` ends the partition's
 sweep at 20 ps, before the peak of its worst setup stage at +50 ps, and
-the check failed as it must (section 5).
+the check failed as it must (section 6).
 
 With the rule the top's stage reads::
 
-  crosstalk_spice: NOTE mfc_top u_install_seq.install_key[333]$_DFF_P_/D: aggressors at +80, +100,
-    +120, +140, +160, +180, +200, +220, +240, +260, +280, +290, +300 ps pull net321_strip back
-    across mid-supply at input321_repeater:A after its first crossing
-  crosstalk_spice: FAIL mfc_top u_install_seq.install_key[333]$_DFF_P_/D: the worst change lies
-    at the late end of the sweep (-80 to +300 ps), undecided, 13 steps from +80 to +300 ps pulled
-    back across
+  crosstalk_spice: NOTE mfc_top SS setup u_install_seq.install_key[333]$_DFF_P_/D: aggressors at
+    +80, +100, +120, +140, +160, +180, +200, +220, +240, +260, +280, +290, +300 ps pull
+    net321_strip back across mid-supply at input321_repeater:A after its first crossing
+  crosstalk_spice: FAIL mfc_top SS setup u_install_seq.install_key[333]$_DFF_P_/D: the worst change
+    lies at the late end of the sweep (-80 to +300 ps), undecided, 13 steps from +80 to +300 ps
+    pulled back across
 
 (lines folded here). The sweep reads 63.8 ps at -80 ps, 102.7 at 0, 130.7
 at +60, 142.6 at +80 and 316.2 at +300.
@@ -126,18 +128,28 @@ at +60, 142.6 at +80 and 316.2 at +300.
 From +80 ps on, the opposite switching of the aggressors pulls
 ``net321_strip`` back across mid-supply at ``input321_repeater`` after
 the victim has crossed, and the last crossing follows the aggressors to
-the sweep's end: at that receiver the net's glitch reaches the switching
-point, and no delay bounds the stage. It is the noise failure that the
-listing already holds for this net (306.2 mV at SS against a margin of
-276.7 mV, run record 029 and section 2). Up to +60 ps, before any pull
-back, the change reads up to 130.7 ps against the router's 119.9 ps, so
-the screen's setup slack of that end, -29.7 ps with the terms, is at
-least 11 ps too good. On the hold side the router's terms remain the
-larger: -21.0 and -21.6 ps against -6.1 and -5.5 ps simulated at the two
-``lkp_key`` ends, so the screen's FF hold misses at these ends are
-overstated by about 15 ps each. The second setup stage, ``remap6936``
-to ``credit_return``, moves 0.0 ps in simulation against 46.4 ps by the
-router.
+the sweep's end, so no delay bounds the stage. The +300 ps deck, run
+again with its waveforms written, shows why. The net's far end rises
+slowly behind its resistive wire and stands at 567 mV, 63 mV under the
+rail, 300 ps after the stage's input switched. The aggressors then pull
+it down by 276 mV to 291 mV, under mid-supply (315 mV). Held at the
+rail, as the listing holds it, the same net peaks at 306.2 mV against a
+margin of 276.7 mV (section 2), so it is over its receiver's margin
+either way.
+
+Up to +60 ps, before any pull back, the change reads up to 130.7 ps
+against the router's 119.9 ps, so the screen's setup slack of that end,
+-29.7 ps with the terms (the calibration's own listing of the worst ends,
+below), is at least 10.8 ps too good::
+
+  crosstalk_spice: NOTE mfc_top SS func setup u_install_seq.install_key[333]$_DFF_P_/D -29.7 ps with the terms on
+
+On the hold side the router's terms remain the larger: -21.0 and -21.6
+ps against -6.1 and -5.5 ps simulated at the two ``lkp_key`` ends, so the
+screen's FF hold misses at these ends are overstated by about 15 ps each.
+The second setup stage, ``remap6936`` to ``credit_return``, moves 0.0 ps
+at every step against 46.4 ps by the router. Its six aggressor cells and
+three ramps changed nothing in the deck, and the cause was not traced.
 
 The partition's layout is release 1.3.1's. Its four stages read less
 change in simulation than the router gives them, by 3.9 to 50.5 ps. Its
@@ -145,9 +157,10 @@ worst setup stage, ``g_key[11].key_word[17]`` to ``bucket1[7]`` at SS,
 peaks at +50 ps with 78.8 ps against the router's 129.3 ps: at that step
 the aggressors pull ``_05649_`` back across mid-supply at ``_36216_`` B
 just after its crossing, and at +60 ps they come after it and change
-nothing (-0.1 ps). The peak lies between the two steps and was not
-resolved finer; at the slope of the steps before it (0.13 ps for each
-ps) it would lie at most 1.3 ps above 78.8 ps. The partition's delay part
+nothing (-0.1 ps). The peak between the two steps was not resolved,
+since the refining steps lie 10 ps either side of the worst step. Even
+at 0.9 ps for each ps, the steepest slope of any pulled-back step, it
+would stay under the router's 129.3 ps. The partition's delay part
 passes.
 
 Both tables of each level are beside this record, as written by ``make
@@ -156,18 +169,38 @@ crosstalk-calibrate``: ``mfc_partition.glitch.tsv``,
 ``mfc_top.delay.tsv``. The sweep column marks with ``r`` each step whose
 receiver was pulled back across.
 
-4 What Changes in the Open List
+4 Clock Insertion Delays
+========================
+
+The insertion delays at zero input slew were read from the Liberty views
+of release 1.3.2's hand-off set, built by ``make handoff`` on the build
+of runs 128 and 129 (run record 029, section 6). They equal release
+1.3.1's (run 126) to the picosecond, and the integration notes (section
+4) now name release 1.3.2.
+
+========================= ============= ==============
+Clock pin                 SS            FF
+========================= ============= ==============
+``mfc_partition`` ``clk`` 193 to 335 ps 109 to 180 ps
+``mfc_top`` ``clk``       379 to 554 ps 220 to 309 ps
+``mfc_top`` ``apb_clk``   96 to 104 ps  62 to 68 ps
+========================= ============= ==============
+
+5 What Changes in the Open List
 ===============================
 
 - Release 1.3.2's top has a passing ``--release`` run.
 - The top's listing is complete: 59 nets at SS and 116 at FF exceed a
   receiver's margin.
 - The top's delay calibration fails as undecided on ``install_key[333]``
-  at SS, whose wire is pulled back across its receiver's switching point;
-  the screen's setup figure at that end understates the miss by at least
-  11 ps. This stands on the pending list with the screen.
+  at SS, whose slowly settling wire is pulled back across mid-supply at
+  its receiver. The screen's setup figure at that end understates the
+  miss by at least 10.8 ps. This stands on the pending list with the
+  screen.
+- The integration notes give the clock insertion delays, drops, base
+  layers and sign-off status of release 1.3.2.
 
-5 Commands and Times
+6 Commands and Times
 ====================
 
 ======================================================== ========= =================
@@ -175,9 +208,13 @@ Command                                                  Minutes   Result
 ======================================================== ========= =================
 ``signoff run signoff/mfc_top.toml --release``           29        SIGNOFF PASS
 ``make crosstalk-leftovers LEFTOVERS_LEVELS=mfc_top``     112       FAIL, 175 over
-``make crosstalk-calibrate``                             19        FAIL, top delay
-``make crosstalk-calibrate-sweep-bad``                   5         failed as it must
+``make crosstalk-calibrate``                             18        FAIL, top delay
+``make crosstalk-calibrate-sweep-bad``                   4         failed as it must
 ======================================================== ========= =================
 
-The listing's time counts its resumed part alone; its first part ran in
-run record 029.
+The listing's time counts its resumed part alone, and its first part ran
+in run record 029. The calibration and the bad case were run once with the
+first form of the sweep rule, which also failed a stage for any step that
+was pulled back across, and again with the rule of the specification. The
+tables are those of the second run, whose sweeps equal the first run's
+step for step.

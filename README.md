@@ -129,7 +129,8 @@ each release's screen used.
   record 029); the top's repair buffers are 3,542 (at most 4,270).
 - The screen counts its failures by cause (run record 020), and its glitch
   estimate was calibrated against ngspice on the layouts of release 1.2
-  and bounds every simulated case (run records 025, 028 to 030). Every
+  and again on release 1.3.2, and bounds every simulated case (run
+  records 025, 028 to 030). Every
   net of release 1.3.2 over the bound, at SS and FF on both levels, was
   simulated against its receivers' margins, none above its estimate (run
   records 028 to 030). The listing also takes the nets under the bound
@@ -139,9 +140,10 @@ each release's screen used.
   partition's timing views above 10 fF (specification section 7.4, run
   record 021, `make port-cells`, `make pin-loads`).
 - Spare cells, top port cells, SRAM and register file clock leads,
-  reproducible base, boundary, hash, IR drop and hand-off as in release
-  1.2, at the figures above. The clock insertion delays in the
-  integration notes are release 1.3.1's (run 126).
+  reproducible base, boundary, hash, IR drop and hand-off held at the
+  bounds of release 1.2, at the figures above. The clock insertion delays
+  in the integration notes are release 1.3.2's, read from its hand-off
+  set, and equal release 1.3.1's (run record 030).
 - Independent readings of the changes up to release 1.3.1: Maipo-MFC
   Design Review, sections 4.3 to 4.6 (findings D1 to D10 and F1 to F9).
   Every finding of section 4.6 is fixed; F1 and F3 changed the flow
@@ -168,9 +170,10 @@ each release's screen used.
 - Nets over the glitch bound remain: 2,193 partition and 1,872 top nets
   at SS, 1,814 and 1,903 at FF. Simulated against their receivers' DC
   noise margins, 17 partition nets exceed a margin at SS and 9 at FF (by
-  up to 99 and 19 mV). On the top, all 3,777 nets of release 1.3.2 over
-  the bound or over a receiver's margin were simulated: 59 exceed a margin
-  at SS and 116 at FF (by up to 79 and 155 mV, `net7389` into an SLVT
+  up to 99 and 19 mV). On the top, all 3,777 cases of release 1.3.2 over
+  the bound or over a receiver's margin were simulated (1,873 at SS and
+  1,904 at FF, 2,002 distinct nets). 59 exceed a margin at SS and 116 at
+  FF, 120 distinct nets, by up to 79 and 155 mV (`net7389` into an SLVT
   `BUFx3`), against 53 and 118 in release 1.3.1 (run records 028 to 030).
   No simulated peak exceeds the screen's estimate (at most 0.98 of it). The drive
   floor barely touches these nets, since their drivers mostly meet it
@@ -182,15 +185,18 @@ each release's screen used.
   of release 1.3.2 (run record 030). Its glitch cases all lie under the
   estimate on both levels, but on the top's worst setup stage,
   `input321` to `install_key[333]` at SS, the aggressors pull
-  `net321_strip` back across its receiver's switching point at every
-  step from 80 ps after its crossing to the sweep's end at 300 ps, so no
-  delay bounds the stage and the check calls it undecided. Before that
-  step simulation reads up to 130.7 ps against the router's 119.9 ps, so
-  the screen's -29.7 ps at that end is at least 11 ps too good. The net
-  is one of the listed nets over a receiver's margin (306 mV against
-  277 mV at SS). On the other seven stages of both levels the router's
-  terms give more change than simulation, by 3.9 to 50.5 ps; at the
-  top's two `lkp_key` hold ends by about 15 ps.
+  `net321_strip` back across mid-supply at its receiver at every step
+  from 80 ps after its crossing to the sweep's end at 300 ps, so no delay
+  bounds the stage and the check calls it undecided. The net's far end
+  settles slowly (still 63 mV under the rail 300 ps after the stage's
+  input switched), and the aggressors' dip of 276 mV takes it
+  across. Before that step simulation reads up to 130.7 ps against the
+  router's 119.9 ps, so the screen's -29.7 ps at that end is at least
+  10.8 ps too good. The net is also one of the listed nets over a
+  receiver's margin (306 mV against 277 mV at SS, held at the rail). On
+  the other seven stages of both levels the router's terms give more
+  change than simulation, by 3.9 to 50.5 ps, and at the top's two
+  `lkp_key` hold ends by about 15 ps.
 - Placed cells are 131,099 against 130,000: the repairs that see
   crosstalk pad and rebuffer the input port paths (`request_key`,
   `install_key`) and the key broadcast. The crosstalk targets were pursued
@@ -252,7 +258,7 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session, with each GDS held to its checksum in the manifest and in the build |
 | `make crosstalk` | crosstalk delay and glitch of both routed levels on their sign-off extraction, by the rules of specification section 8.4, with the nets and ends that fail counted by cause |
 | `make noise-margin` | DC noise margins of the kit's small gates at SS and FF, from which the crosstalk bound is chosen |
-| `make crosstalk-calibrate` | circuit simulation of the worst glitch nets and crosstalk delay stages of both routed levels against the screen's estimates (specification section 8.4.1, 19 minutes on 8 threads in run record 030), failing a delay stage whose aggressor sweep ends at its worst |
+| `make crosstalk-calibrate` | circuit simulation of the worst glitch nets and crosstalk delay stages of both routed levels against the screen's estimates (specification section 8.4.1, 18 minutes on 8 threads in run record 030), failing a delay stage whose aggressor sweep ends at its worst |
 | `make crosstalk-leftovers` | circuit simulation of every net over the glitch bound of both routed levels, and of every net under it whose estimate exceeds a receiver's margin, against the DC noise margins of its receivers (specification section 8.4.1), resumable, `LEFTOVERS_SAMPLE=N` for the first N nets of each class |
 | `make base-netlist-check` | both levels synthesized afresh at 4 threads and compared with the netlist checksums of `designs/base_netlists.sha256` |
 | `make base-layers-check` | the routed DEF and GDS of both levels compared with the release's checksums in `designs/base_layers.sha256` |
