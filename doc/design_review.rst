@@ -1068,3 +1068,123 @@ following table.
        lines follow from it, from CI and from this section.
      - reading
      - fixed
+
+4.7 Remaining checks of release 1.3.2's top
+-------------------------------------------
+
+Run record 030 completes the checks that release 1.3.2's top had not run:
+its ``--release`` run, the listing of its nets over the glitch bound and
+the calibration of the crosstalk screen, with a change to the
+calibration's delay sweep. The reading went through that change, run
+record 030 and the README, the integration notes and the pending row as
+first written, and recomputed every figure that the committed tables of
+run record 030 give. It did not run the simulator or the flow. Its
+findings are listed in the following table, with the fixes of commit
+fa4f149 and of the later run of the calibration in run record 030.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The sweep's late end was compared with its neighbour after the
+       refining steps, which lie 10 ps from it. A change growing 0.8 ps
+       for each 20 ps step was extended to 300 ps and then passed, with
+       its worst at the last step.
+     - high
+     - The end is judged on the 20 ps grid before the refining steps.
+     - a model of the sweep on made-up curves, the calibration run
+     - fixed
+   * - G2
+     - The sweep was extended only while its last step beat the step
+       before it by more than 0.5 ps, so a change growing 0.4 ps for each
+       step stopped at +100 ps and passed.
+     - medium
+     - The sweep goes on while its last step is the worst. At 300 ps a
+       last step within 0.5 ps of the one before it is taken as decided,
+       and section 8.4.1 says so.
+     - a model of the sweep on made-up curves
+     - fixed
+   * - G3
+     - The specification did not say that the sweep is extended four steps
+       at a time. A refining step below -80 ps ran at -90 ps, outside the
+       span that lets a flop aggressor launch, and a flat sweep reported
+       -90 ps as its worst offset.
+     - low
+     - The refining steps stay within the grid's span, and the
+       specification gives the four steps.
+     - calibration tables
+     - fixed
+   * - G4
+     - Run record 030 and the README counted the listing's 3,777 cases as
+       nets. They are 1,873 nets at SS and 1,904 at FF, 2,002 distinct
+       nets, and the 175 over a margin are 120 distinct nets.
+     - low
+     - Both give cases and distinct nets.
+     - the listing's table
+     - fixed
+   * - G5
+     - Run record 030 bounded the partition's worst setup stage by the
+       slope before its peak, but the peak step is pulled back across,
+       where a change can grow faster, and the next step reads nothing.
+     - low
+     - The record says that the peak between the two steps was not
+       resolved and that even the steepest slope seen keeps it under the
+       router's figure. A cliff beside the worst step is still refined
+       at 10 ps only.
+     - calibration table
+     - open
+   * - G6
+     - The record explained the pull-back of ``net321_strip`` at +300 ps
+       by its held-rail glitch, whose 306 mV peak stays above mid-supply
+       (315 mV at SS).
+     - medium
+     - The +300 ps deck was run again with its waveforms written. The
+       far end stands 63 mV under the rail 300 ps after the stage's
+       input switched, and the aggressors take it down by 276 mV. The
+       record, the README and the pending row say so.
+     - the deck's waveforms
+     - fixed
+   * - G7
+     - The integration notes gave the clock insertion delays as release
+       1.3.2's while the README gave them as release 1.3.1's, and no
+       record had read them from release 1.3.2's views.
+     - low
+     - They were read from the hand-off set of release 1.3.2 and equal
+       release 1.3.1's. Run record 030, section 4, holds them.
+     - hand-off Liberty views
+     - fixed
+   * - G8
+     - Smaller figures were wrong or loose: 11 ps for 10.8 ps, a slope of
+       0.9 ps for each ps where the first run read 0.6 to 0.7, the FF
+       estimate of ``net8305`` missing, ``load_slew6232`` called an
+       output cell, and the -29.7 ps slack cited from no table.
+     - low
+     - Corrected, and the slack is quoted from the calibration's log.
+     - the tables of run record 030
+     - fixed
+   * - G9
+     - Failures were counted by endpoint without corner or check, and the
+       delay table gave no verdict, so an undecided stage's 316.2 ps read
+       like a result.
+     - low
+     - Failures and notes name corner and check, and the table gains a
+       verdict column.
+     - calibration tables
+     - fixed
+   * - G10
+     - The first mid-supply crossing at the receiver also catches a glitch
+       that crosses before the victim's own edge, which would then be
+       marked as pulled back across. The top's ``credit_return`` stage
+       reads 0.0 ps at every step against the router's 46.4 ps, and the
+       cause is not traced.
+     - low
+     - None yet. Run record 030 names the second.
+     - reading
+     - open

@@ -144,10 +144,11 @@ each release's screen used.
   bounds of release 1.2, at the figures above. The clock insertion delays
   in the integration notes are release 1.3.2's, read from its hand-off
   set, and equal release 1.3.1's (run record 030).
-- Independent readings of the changes up to release 1.3.1: Maipo-MFC
-  Design Review, sections 4.3 to 4.6 (findings D1 to D10 and F1 to F9).
-  Every finding of section 4.6 is fixed; F1 and F3 changed the flow
-  without changing a layout (runs 124 and 125).
+- Independent readings of the changes up to release 1.3.2 and its
+  remaining checks: Maipo-MFC Design Review, sections 4.3 to 4.7
+  (findings D1 to D10, F1 to F9 and G1 to G10). Every finding of section
+  4.6 is fixed, F1 and F3 without changing a layout (runs 124 and 125).
+  Of section 4.7, G5 and G10 stay open (below).
 - `runs/signoff.csv` holds release 1.3.2's figures, written by the
   sign-off command (run record 029).
 
@@ -196,7 +197,11 @@ each release's screen used.
   receiver's margin (306 mV against 277 mV at SS, held at the rail). On
   the other seven stages of both levels the router's terms give more
   change than simulation, by 3.9 to 50.5 ps, and at the top's two
-  `lkp_key` hold ends by about 15 ps.
+  `lkp_key` hold ends by about 15 ps. The sweep refines a cliff beside
+  its worst step at 10 ps only, a glitch that crosses mid-supply before
+  the victim's own edge would be marked as a pull-back, and the top's
+  `credit_return` stage reads no change in simulation for a reason not
+  traced (Maipo-MFC Design Review, section 4.7, G5 and G10).
 - Placed cells are 131,099 against 130,000: the repairs that see
   crosstalk pad and rebuffer the input port paths (`request_key`,
   `install_key`) and the key broadcast. The crosstalk targets were pursued
