@@ -1183,8 +1183,11 @@ fa4f149 and of the later run of the calibration in run record 030.
        that crosses before the victim's own edge, which would then be
        marked as pulled back across. The top's ``credit_return`` stage
        reads 0.0 ps at every step against the router's 46.4 ps, and the
-       cause is not traced.
+       cause was not traced.
      - low
-     - None yet. Run record 030 names the second.
+     - None for the first. For the second, run record 030 shows that the
+       stage's net has 0.10 fF of coupling while the router puts 44.6 ps
+       on its wire, and that the part of the router's terms behind it was
+       not traced.
      - reading
      - open

@@ -148,8 +148,22 @@ On the hold side the router's terms remain the larger: -21.0 and -21.6
 ps against -6.1 and -5.5 ps simulated at the two ``lkp_key`` ends, so the
 screen's FF hold misses at these ends are overstated by about 15 ps each.
 The second setup stage, ``remap6936`` to ``credit_return``, moves 0.0 ps
-at every step against 46.4 ps by the router. Its six aggressor cells and
-three ramps changed nothing in the deck, and the cause was not traced.
+at every step against 46.4 ps by the router. Its net, ``_06627_``, holds
+0.56 fF in the sign-off extraction, of which 0.10 fF couples to other
+nets, so the deck's aggressors have almost nothing to act on. The router
+puts 44.6 ps of the term on that net's wire (the screen's path report,
+excerpt below), a net whose own delay is well under a picosecond. Its
+terms also count effects of a gate's other inputs, which the deck does
+not model, and which part of them gives the 44.6 ps was not traced. The
+end is the screen's worst at SS, -35.5 ps, and would meet setup without
+that stage's change::
+
+  15.0    0.8 1224.9 v input854/A (BUFx4_ASAP7_75t_R)
+  ...
+  24.4    9.9 1415.7 v remap6936/A (AND2x4_ASAP7_75t_SL)
+  11.0   24.3 1440.1 v remap6936/Y (AND2x4_ASAP7_75t_SL)
+  11.0   44.6 1484.7 v u_result_port.credit_return$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
+                -35.5   slack (VIOLATED)
 
 The partition's layout is release 1.3.1's. Its four stages read less
 change in simulation than the router gives them, by 3.9 to 50.5 ps. Its

@@ -199,9 +199,12 @@ each release's screen used.
   change than simulation, by 3.9 to 50.5 ps, and at the top's two
   `lkp_key` hold ends by about 15 ps. The sweep refines a cliff beside
   its worst step at 10 ps only, a glitch that crosses mid-supply before
-  the victim's own edge would be marked as a pull-back, and the top's
-  `credit_return` stage reads no change in simulation for a reason not
-  traced (Maipo-MFC Design Review, section 4.7, G5 and G10).
+  the victim's own edge would be marked as a pull-back (Maipo-MFC Design
+  Review, section 4.7, G5 and G10). The top's worst SS setup end,
+  `credit_return` at -35.5 ps, carries 44.6 ps of the router's terms on a
+  last net of 0.56 fF with 0.10 fF of coupling, which simulation does not
+  move at all; which part of the terms gives it was not traced, and the
+  terms stay the screen's delay rule (run record 030).
 - Placed cells are 131,099 against 130,000: the repairs that see
   crosstalk pad and rebuffer the input port paths (`request_key`,
   `install_key`) and the key broadcast. The crosstalk targets were pursued
