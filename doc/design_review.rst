@@ -1187,7 +1187,8 @@ fa4f149 and of the later run of the calibration in run record 030.
      - low
      - None for the first. For the second, run record 030 shows that the
        stage's net has 0.10 fF of coupling while the router puts 44.6 ps
-       on its wire, and that the part of the router's terms behind it was
-       not traced.
+       on its wire, also with the terms that have no basis in the wires
+       left out, and that why the wire-based part puts it there was not
+       traced.
      - reading
      - open

@@ -152,11 +152,14 @@ at every step against 46.4 ps by the router. Its net, ``_06627_``, holds
 0.56 fF in the sign-off extraction, of which 0.10 fF couples to other
 nets, so the deck's aggressors have almost nothing to act on. The router
 puts 44.6 ps of the term on that net's wire (the screen's path report,
-excerpt below), a net whose own delay is well under a picosecond. Its
-terms also count effects of a gate's other inputs, which the deck does
-not model, and which part of them gives the 44.6 ps was not traced. The
-end is the screen's worst at SS, -35.5 ps, and would meet setup without
-that stage's change::
+excerpt below), a net whose own delay is well under a picosecond. Timed
+again on the same build in the screen's wire-only state, which leaves out
+the terms that have no basis in the wires (among them the effects of a
+gate's other inputs, which the deck does not model), the wire still takes
+44.6 ps and the end reads -28.7 ps, so the wire-based part of the terms
+gives it. Why it does on this net was not traced. In the same state
+``install_key[333]`` reads -9.7 ps. The end is the screen's worst at SS,
+-35.5 ps, and would meet setup without that stage's change::
 
   15.0    0.8 1224.9 v input854/A (BUFx4_ASAP7_75t_R)
   ...

@@ -203,8 +203,9 @@ each release's screen used.
   Review, section 4.7, G5 and G10). The top's worst SS setup end,
   `credit_return` at -35.5 ps, carries 44.6 ps of the router's terms on a
   last net of 0.56 fF with 0.10 fF of coupling, which simulation does not
-  move at all; which part of the terms gives it was not traced, and the
-  terms stay the screen's delay rule (run record 030).
+  move at all. The wire-based part of the terms gives it, since the wire
+  keeps it with the fitted terms off; why it does on this net was not
+  traced, and the terms stay the screen's delay rule (run record 030).
 - Placed cells are 131,099 against 130,000: the repairs that see
   crosstalk pad and rebuffer the input port paths (`request_key`,
   `install_key`) and the key broadcast. The crosstalk targets were pursued
