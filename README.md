@@ -64,7 +64,9 @@ command (run record 029). `make handoff` and `make handoff-check` pass on the bu
 base-layers-check` compares a build with the record of the release run
 (run record 029). CI (`.ci/run`) passed on a clean clone of the release
 commit with an empty HOME in 24 minutes, with the release run and the
-listing on the same machine (18 minutes unloaded on bae8780).
+listing on the same machine, and on a clean clone of 3ba4865, which holds
+the calibration's last code change, in 17 minutes unloaded. The commits
+after 3ba4865 change documents alone.
 
 Crosstalk is judged by the project's own screen (`make crosstalk`,
 specification section 8.4), since sign-off has no crosstalk term. The
@@ -164,8 +166,12 @@ each release's screen used.
   pins (run record 022) and stronger drivers on the late port paths (run
   record 026, runs 109 to 116). The terms follow each net's own wire and
   driver, so spacing does not help, and the north strips have no room for
-  stronger port cells or registers; a wider window needs other port
-  budgets (specification section 8.1) or registers at the north edge. The
+  stronger port cells or registers at their present width; a wider window
+  needs other port budgets (specification section 8.1) or registers at
+  the north edge. The top's outline has about 1,330 um2 left under its
+  bound of 129,500 um2, 10 rows across its width, which a wider
+  north strip could take. That change moves the base layers and was not
+  made in release 1.3.2. The
   best figures are -35.5 ps at SS (release 1.3.2) and -14.8 ps at FF
   (release 1.3, with -41.7 ps at SS).
 - Nets over the glitch bound remain: 2,193 partition and 1,872 top nets
