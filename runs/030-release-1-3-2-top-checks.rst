@@ -151,7 +151,7 @@ The second setup stage, ``remap6936`` to ``credit_return``, moves 0.0 ps
 at every step against 46.4 ps by the router. Its net, ``_06627_``, holds
 0.56 fF in the sign-off extraction, of which 0.10 fF couples to other
 nets, so the deck's aggressors have almost nothing to act on. The router
-puts 44.6 ps of the term on that net's wire (the screen's path report,
+puts 44.6 ps of the term on that net's wire (the calibration's path report,
 excerpt below), a net whose own delay is well under a picosecond. Timed
 again on the same build in the screen's wire-only state, which leaves out
 the terms that have no basis in the wires (among them the effects of a
