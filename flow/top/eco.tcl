@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/../hold_trim.tcl
+source [file dirname [info script]]/port_window.tcl
 
 # The functional round repairs setup and hold. The shift round repairs hold
 # alone, on the paths from the scan inputs to the chains' first flops, which
@@ -48,6 +49,38 @@ proc net_pins {} {
     dict set pins [$net getName] [lsort $list]
   }
   return $pins
+}
+
+# Legalizes the changed cells and takes out the wires of the nets whose pins
+# changed or moved, before the incremental global route ends. Port cells
+# stand FIRM at their pins: a cell of the dict of sized cells is legalized
+# like any other cell and held again, and a long net that such a change
+# routes again keeps the layers that it used.
+proc reroute_changes {before sized} {
+  set block [ord::get_db_block]
+  set unheld {}
+  foreach name [dict keys $sized] {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend unheld $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unheld { $inst setPlacementStatus FIRM }
+  set names {}
+  dict for {name pins} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    dict set names $name 1
+  }
+  set held 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} continue
+    if {[dict size $sized]} { incr held [port_window_hold_layers $net] }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [dict size $names] nets routed again, $held long nets held to their layers"
 }
 
 if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} {
@@ -97,20 +130,34 @@ if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} 
     unset_path_exceptions -hold -to $data_pins
   }
 
-  detailed_placement
-  set after [net_pins]
-  set touched 0
-  dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr touched
-  }
-  puts "eco: $touched nets routed again"
+  reroute_changes $before {}
   global_route -end_incremental
   route_to_clean $reports/${to}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 } else {
   puts "eco: $mode timing is met, nothing to repair"
+}
+
+# ----------------------------------------------------------------------------
+# Input port paths
+# ----------------------------------------------------------------------------
+
+# On the routed extraction, the input port paths that the padding left short
+# of SS setup or FF hold with the terms are sized for both corners
+# (flow/top/port_window.tcl), and the nets that this changes are routed
+# again.
+if {$mode eq "func" && $port_window_rounds > 0} {
+  extract_to_spef $results/${to}_window.spef
+  puts [format "eco: routed, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+  set before [net_pins]
+  global_route -start_incremental
+  set sized [port_window_repair $port_window_groups]
+  if {[dict size $sized]} {
+    reroute_changes $before $sized
+    global_route -end_incremental
+    route_to_clean $reports/${to}_window_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+  } else {
+    global_route -end_incremental
+  }
 }
 
 save_stage $to

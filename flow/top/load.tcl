@@ -87,6 +87,22 @@ set hold_margin_routed    6
 set port_hold_margin      12
 set crosstalk_hold_margin 4
 
+# Input port paths (flow/top/port_window.tcl): once the functional ECO has
+# routed, the cells on the paths of each group's first registers are sized,
+# with both corners and the crosstalk terms on, towards its setup and hold
+# slacks (ps), for at most so many rounds, and its port cells among its
+# sizes. The north inputs' setup target covers the 32 ps by which the
+# sign-off extraction reads their strips' paths slower than the flow's own,
+# and the hold target the 7 ps by which it reads the lookup inputs' hold
+# lower (run record 031). Nets of at least the length (um) that the round
+# routes again keep the layers that they used.
+set port_window_groups {
+  {ins_*}        40 10 {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
+  {lkp_* res_*}   5 10 {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+}
+set port_window_rounds       3
+set port_window_layer_length 50
+
 # Hold cells of the repairs before routing that the routed layout no longer
 # needs are removed in the functional ECO, after its setup repair, where
 # every hold path through them keeps this margin without them
