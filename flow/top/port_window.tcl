@@ -238,7 +238,7 @@ proc port_window_hold_layers {net} {
     set high [expr {max($high, $level)}]
   }
   if {$high == 0} { return 0 }
-  set_net_routing -layers M$low-M$high [get_nets [$net getName]]
+  keep_net_layers [$net getName] M$low-M$high
   dict set ::port_window_held [$net getName] M$low-M$high
   return 1
 }
