@@ -1070,6 +1070,34 @@ where the ECO read +4.1 ps (run record 026). Flop inputs keep 4 ps, and the
 worst of them reads +3.4 ps at FF with the terms in run 120. The repairs
 keep the router's layout parts and noise cures off (run record 017).
 
+Port windows. The top's input port paths must meet setup at SS and hold
+at FF with the crosstalk terms together, and the ECO's last hold padding
+runs on sign-off's own timing, where such a path keeps 130 to 190 ps of
+setup. Once the functional ECO has routed, a round on its routed extraction
+therefore sizes the buffers, inverters and delay cells on the worst setup
+and hold paths of each input port's first register, with both corners and
+the terms on (``flow/top/port_window.tcl``). For each cell it takes the
+narrowest size of the cell's own kind and threshold voltage that brings
+both slacks through the cell to their targets, or else the size that
+comes nearest. The targets are given in the following table, in ps of the
+flow's extraction. They cover the difference between that extraction and
+sign-off's on the north strips (32 ps of setup) and on the lookup inputs
+(7 ps of hold), read on release 1.3.2.
+
+====================== ============ =========== ==================
+Ports                  Setup target Hold target Port cell sizes
+====================== ============ =========== ==================
+``ins_*``              40 ps        10 ps       BUFx3 to BUFx6f
+``lkp_*``, ``res_*``   5 ps         10 ps       BUFx3 to BUFx12f
+====================== ============ =========== ==================
+
+A port cell stays a buffer no weaker than its own and grows only into the
+free sites beside it, so that it stays at its pin. The changed cells are
+legalized, and the nets whose pins changed or moved are routed again, a
+net of 50 um or more on the layers that it used. A first trial that let
+the port cells grow without that bound moved 30 of them beyond 10 um from
+their pins (run record 031).
+
 Drive floor. After the setup repair on the global routes, every signal net
 whose pins span more than 30 um, or whose load on the global routes is
 above 10 fF at SS, must be driven by a cell of at most 7.5 kOhm drive

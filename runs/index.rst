@@ -89,6 +89,11 @@ top's ``signoff run --release`` on the build of runs 130 and 131, and the
 listing of the nets over the glitch bound and the calibration of the
 crosstalk screen on the build of run 127, whose DEF and GDS equal theirs.
 
+Runs 132 to 136 rebuild the top from run 127's detailed route with the
+port window round of the ECO, in copies of the build of run 127, and give
+the sign-off command's slack check alone where they were timed (record
+031). Their cell counts were not taken.
+
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
@@ -223,4 +228,9 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 129   top         GDS                +56.5    0         +15.1    n/a       0       n/a         14,819   029-hold-trim-release-1-3-2
 130   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   029-hold-trim-release-1-3-2
 131   top         GDS                +56.5    0         +15.1    n/a       0       n/a         14,819   029-hold-trim-release-1-3-2
+132   top         ECO route          n/a      n/a       n/a      n/a       230     n/a         n/a      031-port-windows
+133   top         GDS                +68.1    0         +15.0    n/a       0       n/a         n/a      031-port-windows
+134   top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      031-port-windows
+135   top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      031-port-windows
+136   top         GDS                +72.6    0         +15.1    n/a       0       n/a         n/a      031-port-windows
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
