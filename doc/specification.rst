@@ -1077,9 +1077,10 @@ setup. Once the functional ECO has routed, a round on its routed extraction
 therefore sizes the buffers, inverters and delay cells on the worst setup
 and hold paths of each input port's first register, with both corners and
 the terms on (``flow/top/port_window.tcl``). For each cell it takes the
-narrowest size of the cell's own kind and threshold voltage that brings
+narrowest size of the cell's own threshold voltage that brings
 both slacks through the cell to their targets, or else the size that
-comes nearest. The targets are given in the following table, in ps of the
+comes nearest, with buffers and delay cells taking each other's sizes and
+inverters only inverters. The targets are given in the following table, in ps of the
 flow's extraction. They cover the difference between that extraction and
 sign-off's on the north strips (32 ps of setup) and on the lookup inputs
 (7 ps of hold), read on release 1.3.2.
@@ -1093,8 +1094,10 @@ Ports                  Setup target Hold target Port cell sizes
 
 A port cell stays a buffer no weaker than its own and grows only into the
 free sites beside it, so that it stays at its pin. The changed cells are
-legalized, and the nets whose pins changed or moved are routed again, a
-net of 50 um or more on the layers that it used. A first trial that let
+legalized, and the nets whose pins changed or moved are routed again. A
+net of 50 um or more is held to the span of layers that its wire used,
+which for every strip is M2 to M7, so the hold keeps nothing (Maipo-MFC
+Design Review, section 4.8, H1). A first trial that let
 the port cells grow without that bound moved 30 of them beyond 10 um from
 their pins (run record 031).
 

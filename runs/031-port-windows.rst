@@ -80,7 +80,8 @@ left the channel's M5 for M7 over a partition.
 ========
 
 Runs 132 to 136 rebuild the top from release 1.3.2's route stage (run 127's
-``12_route_detail``, equal to run 131's), on 8 threads. The first three put
+``12_route_detail``, equal to run 131's). The stage scripts run on 4
+threads. The first three put
 the round before the ECO's legalization, on the ECO's estimates of the
 nets that its hold repair had just made.
 
@@ -100,9 +101,11 @@ nets that its hold repair had just made.
 - Run 135 moved the round after the ECO's route, on its extraction. With
   3,090 neighbouring nets routed again the ECO read -116.6 ps, and the run
   was stopped.
-- Run 136 routes again only the nets whose pins changed or moved (126). The
-  ECO reads -16.5 ps of setup and -4.8 ps of hold with the terms, and its
-  route is clean.
+- Run 136 takes out only the wires of the nets whose pins changed or moved
+  (126 by the script's count). The router took out the wires of 185 more
+  (GRT-1278), since that count leaves out the cells swapped in place and
+  the sizes tried and put back. The ECO reads -16.5 ps of setup and -4.8 ps
+  of hold with the terms, and its route is clean.
 
 The screen and sign-off's slack and electrical checks read run 136 as
 follows, against release 1.3.2.
@@ -111,7 +114,7 @@ follows, against release 1.3.2.
 Figure                                          Release 1.3.2  Run 136
 =============================================== ============== ==============
 screen SS setup with the terms                  -35.5, 18 ends -16.9, 5 ends
-screen SS hold with the terms                   +8.3           +1.9
+screen SS hold with the terms, worst mode       +8.3           +1.9
 screen FF hold with the terms                   -26.1, 4 ends  -10.6, 3 ends
 sign-off setup / hold                           +56.5 / +15.1  +72.6 / +15.1
 cells sized by the round                        n/a            134
@@ -119,19 +122,21 @@ port cells within 10 um of their pins           1,023 of 1,023 1,023 of 1,023
 top nets over the glitch bound, SS / FF         1,872 / 1,903  1,879 / 1,907
 =============================================== ============== ==============
 
-The ends that still miss are these (ps, with the terms).
+The SS hold of the functional mode fell from +15.6 to +1.9 ps, at
+``install_key[322]``. The ends that still miss are these (ps, with the
+terms), beside their figures in release 1.3.2.
 
-=============================================== ============ ============
-End                                             SS setup     FF hold
-=============================================== ============ ============
-``credit_return``                               -16.9        +10.1
-``install_key[364]``                            -8.5         +28.2
-``install_key[332]``                            -7.8         +22.7
-``request_key[322]``                            -6.3         -10.6
-``install_key[169]``                            -0.5         +20.4
-``install_key[322]``                            +42.0        -1.7
-``request_key[311]``                            +25.3        -0.2
-=============================================== ============ ============
+=============================================== ============ ============ ============ ============
+End                                             SS setup     FF hold      1.3.2 setup  1.3.2 hold
+=============================================== ============ ============ ============ ============
+``credit_return``                               -16.9        +10.1        -35.5        +14.9
+``install_key[364]``                            -8.5         +28.2        +5.9         +16.2
+``install_key[332]``                            -7.8         +22.7        -7.7         +22.4
+``request_key[322]``                            -6.3         -10.6        -6.4         -26.1
+``install_key[169]``                            -0.5         +20.4        -1.3         +20.3
+``install_key[322]``                            +42.0        -1.7         +14.8        +7.0
+``request_key[311]``                            +25.3        -0.2         -15.7        -12.6
+=============================================== ============ ============ ============ ============
 
 ``credit_return`` and ``request_key[322]`` hold too narrow a window for
 sizing. The result port's path crosses 196 um of the spine from the east
@@ -139,13 +144,18 @@ pin in a chain of four ``BUFx12f`` and an AND gate, within the 650 ps input
 budget, and its register is clocked 76 ps ahead of the mean arrival that
 the budget counts from. The lookup register stands 176 um from its pin,
 and its clock arrives 86 ps before the mean at SS but 48 ps after it at
-FF, so the clock takes from its setup at SS and from its hold at FF. The
-three ``install_key`` setup misses and the ``install_key[322]`` hold miss
-are where the flow's extraction and sign-off's differ by more than the
-targets allow: ``install_key[364]``'s port cell had room to grow by one
-size only (``BUFx4``), and the flow read its setup at +40 ps or more where the screen reads
--8.5 ps, while it read ``install_key[322]``'s hold 2.5 ps better than the
-screen, against 11 ps worse on most ``install_key`` ends.
+FF, so the clock takes from its setup at SS and from its hold at FF. Both
+need their first registers placed near their pins, which no sizing gives.
+
+Two ends that met in release 1.3.2 miss now, which the round made.
+``install_key[364]``'s port cell had room to grow by one size only
+(``BUFx4``), and the flow read its setup at +40 ps or more at the round's
+end where the screen reads -8.5 ps. ``install_key[322]``'s repeater was
+resized, and the flow read its hold 2.5 ps above the screen's, where on
+most ``install_key`` ends it reads about 11 ps below. The gap between the
+two extractions on these paths is no constant (Maipo-MFC Design Review,
+section 4.8, H3 and H4). ``install_key[332]`` and ``[169]`` miss by what
+they missed before.
 
 4 Release 1.3.3
 ===============

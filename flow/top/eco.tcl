@@ -55,7 +55,7 @@ proc net_pins {} {
 # changed or moved, before the incremental global route ends. Port cells
 # stand FIRM at their pins: a cell of the dict of sized cells is legalized
 # like any other cell and held again, and a long net that such a change
-# routes again keeps the layers that it used.
+# routes again is held to the span of layers that it used.
 proc reroute_changes {before sized} {
   set block [ord::get_db_block]
   set unheld {}

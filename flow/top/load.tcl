@@ -95,7 +95,7 @@ set crosstalk_hold_margin 4
 # sign-off extraction reads their strips' paths slower than the flow's own,
 # and the hold target the 7 ps by which it reads the lookup inputs' hold
 # lower (run record 031). Nets of at least the length (um) that the round
-# routes again keep the layers that they used.
+# routes again are held to the span of layers that they used.
 set port_window_groups {
   {ins_*}        40 10 {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
   {lkp_* res_*}   5 10 {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}

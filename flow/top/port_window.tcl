@@ -1,26 +1,9 @@
 # ----------------------------------------------------------------------------
-# port_window.tcl  input port paths sized for SS setup and FF hold together
+# port_window.tcl  input port paths sized for both corners
 # ----------------------------------------------------------------------------
 
-# The functional ECO pads hold after its setup repair, and its last padding
-# runs on sign-off's own timing, where an input port path keeps 130 to 190 ps
-# of setup. With the crosstalk terms on, the same path can then miss setup
-# at SS, while its hold at FF with the terms still meets (run record 031).
-# Once the ECO has routed, this round sizes the buffers, inverters and delay
-# cells on the worst SS setup and FF hold paths of each input port's first
-# register, on the routed extraction with both corners loaded and the terms
-# on, one cell at a time, so that
-#
-#   min(setup slack - setup target, hold slack - hold target)
-#
-# over every path through the changed cell, and through the driver of its
-# input net, grows: the narrowest size that meets both targets, else the one
-# that comes nearest. A cell keeps its threshold voltage and its kind
-# (buffer or delay cell, inverter). A port cell stays a buffer of at least
-# its own strength and grows only into the free sites beside it. The round
-# ends when no port end misses either target or no change helps. The ECO
-# then legalizes and routes the changed nets again.
-
+# Buffers and delay cells take each other's sizes, inverters only
+# inverters, each in its own threshold voltage.
 set port_window_buffers   {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 set port_window_inverters {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11}
 
