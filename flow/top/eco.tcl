@@ -150,6 +150,7 @@ if {$mode eq "func" && $port_window_rounds > 0} {
   puts [format "eco: routed, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
   set before [net_pins]
   global_route -start_incremental
+  unset_dont_use $hold_cells
   set sized [port_window_repair $port_window_groups]
   if {[dict size $sized]} {
     reroute_changes $before $sized
