@@ -1192,3 +1192,153 @@ fa4f149 and of the later run of the calibration in run record 030.
        traced.
      - reading
      - open
+
+4.8 Port window round of release 1.3.3
+--------------------------------------
+
+Release 1.3.3 adds a round to the top's functional ECO that sizes the
+cells of the input port paths for SS setup and FF hold with the crosstalk
+terms together (run record 031). The reading went through the round's
+commits (ef8d26e, 342836b, 511bbe4), the ECO, the settings and run record
+031, the ECO and fill logs and the crosstalk screen of run 136 against
+release 1.3.2's, and read the held routing of run 136's routed databases
+without timing them. It ran no flow stage, no timing and no port cell
+check. Its findings are listed in the following table. Those that change
+the layout stay open in release 1.3.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - The layer hold spans a net's lowest to highest layer, which for
+       pin access is M2, so 105 of the 115 held nets are held to M2 to
+       M7, the whole signal range. ``net309_strip`` went from 109 um of
+       M5 and 74 um of M7 to 2 um and 159 um.
+     - high
+     - Hold the layers that carry most of the length, or leave in place
+       the wires of nets whose only change is a cell swapped in place.
+     - reading of the routed databases
+     - open
+   * - H2
+     - The script's list of changed nets leaves out cells swapped in
+       place and sizes tried and put back, and the router took out 185
+       more wires than the 126 counted. Nothing times the port ends again
+       after the final route. 164 nets differ from release 1.3.2 by more
+       than 1 um on a layer.
+     - high
+     - Try sizes before the incremental session opens and apply only the
+       chosen ones, count the master in the list, and time the port ends
+       after the route, undoing a change that made an end worse.
+     - ECO log, routed databases
+     - open
+   * - H3
+     - The score takes any change that raises the smaller of the two
+       terms, so a passing side can be spent. ``install_key[322]`` met
+       both checks in release 1.3.2 (+14.8 and +7.0 ps) and misses FF
+       hold at -1.7 ps after its repeater grew; ``install_key[364]`` went
+       from +5.9 to -8.5 ps of setup.
+     - high
+     - Refuse a change that takes either slack below its target where it
+       met it, and judge the ends on the route that follows (H2).
+     - screen of run 136
+     - open
+   * - H4
+     - The gap between the flow's extraction and sign-off's is no
+       constant. At the ``install_key`` ends that the round left it runs
+       from +39.9 to -25.6 ps of setup, so the round works on ends that
+       pass by 60 ps and leaves others that fail.
+     - medium
+     - Fix H2 first, then measure the gap again by group. The texts no
+       longer call it fixed.
+     - screen of run 136
+     - open
+   * - H5
+     - The cells to size are taken from the worst path to an end from any
+       start, not from the ports, so a reset path into ``credit_return``
+       could be sized to the port targets, and an end with no path on one
+       side would stop the stage.
+     - medium
+     - Take paths from the group's ports and skip an empty result.
+     - reading
+     - open
+   * - H6
+     - The north inputs' repeaters are dont-touch, so the round takes
+       them for port cells, caps them at the group's port sizes and at
+       the free sites beside them. ``input321_repeater`` stopped at
+       BUFx6f, short by 4.2 ps.
+     - medium
+     - Take a port cell by its connection to a port.
+     - ECO log
+     - open
+   * - H7
+     - 138 lookup ends whose only sizeable cell is the port cell stay
+       under the hold target in every round, although the screen passes
+       them, so the round's stop rule cannot be met in that group.
+     - medium
+     - Report such ends once and set the lookup hold target to what the
+       ECO's padding leaves.
+     - ECO log
+     - open
+   * - H8
+     - Held nets stay held in the final database, 115 of them, some to M2
+       to M4, so a later repair or metal-only change must keep to them.
+     - low
+     - Hold only nets that are routed again, and release the holds after
+       the route.
+     - routed databases
+     - open
+   * - H9
+     - The free room beside a port cell ignores a neighbour that already
+       overlaps it, blocks, blockages and the strip's edge, and takes 2
+       um where it finds no cell. No case arose in run 136 (moves of at
+       most 0.6 um).
+     - low
+     - Take the room from the row's extent and any overlap as none.
+     - reading, run 136
+     - open
+   * - H10
+     - Candidates include cells of about 21 kOhm at SS, above the drive
+       floor's 7.5 kOhm. In run 136 they drive nets of 3 um or less and
+       the electrical check passes.
+     - low
+     - Leave out candidates above the floor on nets that it covers.
+     - run 136
+     - open
+   * - H11
+     - The delay cells are free for the round only because the repair
+       branch before it frees them. If that branch were skipped the round
+       would use cells under dont-use.
+     - low
+     - Freed before the round, which changes no layout where the
+       repair branch ran, as it does at every build so far.
+     - reading
+     - fixed
+   * - H12
+     - The first commit of the round called a router-specific command
+       from a layout script.
+     - low
+     - The call moved behind the router settings (511bbe4).
+     - reading
+     - fixed
+   * - H13
+     - Run record 031 gave 8 threads, 126 rerouted nets, the wrong mode's
+       SS hold and the two new misses as extraction gaps, and the texts
+       said rerouted nets keep their layers and cells their kind.
+     - low
+     - Corrected in run record 031, specification section 8.4 and the
+       comments (f1912e7).
+     - reading of the logs
+     - fixed
+   * - H14
+     - The script's banner and opening comment broke the Style rules.
+     - low
+     - Shortened (f1912e7).
+     - reading
+     - fixed
