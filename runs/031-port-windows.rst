@@ -160,7 +160,35 @@ they missed before.
 4 Release 1.3.3
 ===============
 
-Release 1.3.3 is the first commit with the round.
+Runs 137 (partition) and 138 (top) are release 1.3.3's ``make signoff`` of
+commit 511bbe4, on a clean clone with an empty build folder on 8 threads.
+Both levels end SIGNOFF PASS, the partition with 29 items and the top with
+30, its record within 2% of ``runs/signoff.csv`` (setup 16.1 ps above it,
+cell area 0.2% above). Every project check passes but the crosstalk
+screen, which reads run 136's figures. ``make signoff`` ended with exit
+status 2 after 79 minutes. The top's DEF and GDS equal run 136's, and the
+partition's equal release 1.3.2's, so both are equal from two builds, and
+``make base-layers-record`` wrote them to ``designs/base_layers.sha256``::
+
+  226446302cc75dc138c97565815d84d6882f5f1270bec7fc2973096541736d19  partition/6_final.def
+  333ccc6a6e25d542195f86e228f6f675ea6feb2497c068f3295dd7706f51b1df  partition/6_final.gds
+  ffe8f192f3746fde2930118cca12da2b3674f06f6dd1be650df91fae556162c8  top/final.def
+  acc8a0848802164e20fd57079546b9faab9ac1e6d2103229a1febbe2e0472715  top/final.gds
+
+The sign-off figures of the top against release 1.3.2 follow.
+
+=============================================== ============== ==============
+Figure                                          1.3.2 (131)    1.3.3 (138)
+=============================================== ============== ==============
+setup / hold                                    +56.5 / +15.1  +72.6 / +15.1
+flat timing, SS setup / SS hold / FF hold       +56 / +36 / +9 +73 / +36 / +9
+cell area                                       2,141.5 um2    2,146.3 um2
+power with the partitions                       339.9 mW       339.9 mW
+drop, VDD / VSS                                 1.83 / 1.95%   1.83 / 1.95%
+placed cells, block                             131,099        131,099
+hold buffers, top's own / repair buffers        2,101 / 3,542  2,101 / 3,542
+SLVT share of the top's cells                   27.0%          27.0%
+=============================================== ============== ==============
 
 5 Not Run
 =========

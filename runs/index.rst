@@ -92,7 +92,9 @@ crosstalk screen on the build of run 127, whose DEF and GDS equal theirs.
 Runs 132 to 136 rebuild the top from run 127's detailed route with the
 port window round of the ECO, in copies of the build of run 127, and give
 the sign-off command's slack check alone where they were timed (record
-031). Their cell counts were not taken.
+031). Their cell counts were not taken. Runs 137 and 138 are release
+1.3.3's ``make signoff`` of commit 511bbe4 on a clean clone with an empty
+build folder on 8 threads.
 
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
@@ -233,4 +235,6 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 134   top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      031-port-windows
 135   top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      031-port-windows
 136   top         GDS                +72.6    0         +15.1    n/a       0       n/a         n/a      031-port-windows
+137   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   031-port-windows
+138   top         GDS                +72.6    0         +15.1    n/a       0       n/a         14,819   031-port-windows
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
