@@ -1204,7 +1204,10 @@ commits (ef8d26e, 342836b, 511bbe4), the ECO, the settings and run record
 release 1.3.2's, and read the held routing of run 136's routed databases
 without timing them. It ran no flow stage, no timing and no port cell
 check. Its findings are listed in the following table. Those that change
-the layout stay open in release 1.3.3.
+the layout stay open in release 1.3.3. A trial of the fixes of H1, H3, H5
+and H6 together (run 139) read the top's screen worse than release 1.3.3,
+since the reroute after the round (H2) moved the paths by more than the
+fixes gained, and they were not kept (run record 031).
 
 .. list-table::
    :header-rows: 1

@@ -190,9 +190,27 @@ hold buffers, top's own / repair buffers        2,101 / 3,542  2,101 / 3,542
 SLVT share of the top's cells                   27.0%          27.0%
 =============================================== ============== ==============
 
-5 Not Run
+5 A Trial of the Review's Fixes
+==============================
+
+Run 139 rebuilds run 136's top from the same route stage with four fixes
+that the reading of the round proposed (Maipo-MFC Design Review, section
+4.8): a size may not take a slack that met its target below it (H3), the
+cells are taken from paths that start at the group's ports (H5), a port
+cell is known by its port and the north repeaters are sized as other
+cells (H6), and the layer hold leaves out segments under 1 um (H1). The
+round sized 117 cells, and the ECO read -28.9 ps of setup with the terms
+after its route. The screen reads SS setup -29.3 ps at 9 ends, SS hold
++8.5 ps and FF hold -10.7 ps at 5 ends, and sign-off's setup +61.4 ps.
+Setup and FF hold are worse than run 136's, with ``credit_return`` at -29.3 ps and ``install_key``
+ends other than run 136's among the misses. The reroute that follows the
+round moves these paths by more than the fixes gain, so H2 comes first.
+The fixes were not kept.
+
+6 Not Run
 =========
 
 The calibration and the listing of the nets over the glitch bound were not
-run on runs 133 and 136. The round changes 134 cells on port paths and 126
-nets, so the listing of release 1.3.2 (run record 030) stands for the rest.
+run on runs 133, 136 and 138, and ``make handoff`` was not run on run
+138. The round changes 134 cells on port paths and their nets, so the
+listing of release 1.3.2 (run record 030) stands for the rest.

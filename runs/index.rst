@@ -94,7 +94,8 @@ port window round of the ECO, in copies of the build of run 127, and give
 the sign-off command's slack check alone where they were timed (record
 031). Their cell counts were not taken. Runs 137 and 138 are release
 1.3.3's ``make signoff`` of commit 511bbe4 on a clean clone with an empty
-build folder on 8 threads.
+build folder on 8 threads. Run 139 rebuilds run 136's top with fixes of
+the round that were not kept.
 
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
@@ -237,4 +238,5 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 136   top         GDS                +72.6    0         +15.1    n/a       0       n/a         n/a      031-port-windows
 137   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   031-port-windows
 138   top         GDS                +72.6    0         +15.1    n/a       0       n/a         14,819   031-port-windows
+139   top         GDS                +61.4    0         +15.1    n/a       0       n/a         n/a      031-port-windows
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================

@@ -21,52 +21,48 @@ The partition is drawn in [doc/images/partition.png](doc/images/partition.png).
 
 ## Status
 
-Release 1.3.2 is commit da4a58d. It keeps the RTL, testbench, constraints
+Release 1.3.3 is commit 511bbe4. It keeps the RTL, testbench, constraints
 and synthesized netlists of release 1.0, the crosstalk fixes of release
-1.3 (8d309f8) and the partition of release 1.3.1 (0fdcf35), whose DEF and
-GDS it leaves unchanged: the route stages of both levels repair with the
-router's crosstalk terms on, a drive floor takes weak drivers of long nets
-to stronger cells, the top's key broadcast into the partitions runs at
-double spacing, the top's north port cells are SLVT, the partition's port
-cells stand at their pins, its routed ECO pads the SRAM inputs further
-with the crosstalk terms, and the top's fill stage returns SLVT cells of
-ample slack to LVT (run records 020 to 027). Release 1.3.2 adds one step:
-the top's functional ECO removes the hold cells of earlier repairs that
-every hold path keeps 20 ps without, before its own hold repairs, which
-takes the top's hold buffers from 2,388 to 2,101 (run record 029). Every
-figure below comes from one `make signoff` run on a clean checkout of
-that commit with an empty build folder (runs 130 and 131, 130 minutes on 8
-threads), followed by `signoff run --release` on each level of the same
-build, unless it names another run. The top's first `--release` run was
-started while `make signoff`'s own sign-off runs were rewriting
-`build/signoff` on the same build and failed on what they held at that
-moment (run record 029); run alone on that build it passes (run record
-030). Later commits change only documents, the pending list's text and
-the crosstalk calibration's delay sweep (specification section 8.4.1),
-which changes no layout.
+1.3 (8d309f8), the partition of release 1.3.1 (0fdcf35), whose DEF and
+GDS it leaves unchanged, and the hold trim of release 1.3.2 (da4a58d): the
+route stages of both levels repair with the router's crosstalk terms on, a
+drive floor takes weak drivers of long nets to stronger cells, the top's
+key broadcast into the partitions runs at double spacing, the top's north
+port cells are SLVT, the partition's port cells stand at their pins, its
+routed ECO pads the SRAM inputs further with the crosstalk terms, the top's
+functional ECO removes the hold cells that no path needs any more, and the
+top's fill stage returns SLVT cells of ample slack to LVT (run records 020
+to 029). Release 1.3.3 adds one step: once the top's functional ECO has
+routed, a round on its routed extraction sizes the buffers, inverters and
+delay cells of the input port paths for SS setup and FF hold with the
+crosstalk terms together, which takes the top's screen from -35.5 ps at 18
+ends to -16.9 ps at 5 on SS setup and from -26.1 ps at 4 ends to -10.6 ps
+at 3 on FF hold (run record 031). Every figure below comes from one `make
+signoff` run on a clean checkout of that commit with an empty build folder
+(runs 137 and 138, 79 minutes on 8 threads), followed by `signoff run
+--release` on each level of the same build, unless it names another run.
+Later commits change only documents, comments and one line of the top's
+ECO that frees the delay cells for the round where they were already free
+(Maipo-MFC Design Review, section 4.8, H11), which changes no layout.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
-| `mfc_partition` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
-| `mfc_top` | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed), run alone on the same build (run record 030) |
+| `mfc_partition` | SIGNOFF PASS (29 passed) | RELEASE_PARTITION |
+| `mfc_top` | SIGNOFF PASS (30 passed) | RELEASE_TOP |
 
 In the same run every project check passes but the crosstalk screen: the
 target check, scan shift through every chain, the four-state simulation,
 the port cell, pin load, macro clock and spare checks, and flat timing of
 both levels at SS and FF in both modes. The crosstalk screen fails at both
 levels on the glitch bound and at the top on timing, and stands on the
-pending list (below). A first `make signoff` of the trim's commit
-(6952a30, runs 128 and 129) built the same DEF and GDS at both levels;
-its top failed only the sign-off record, whose figures were still
-release 1.3's, and the record was then written again by the sign-off
-command (run record 029). `make handoff` and `make handoff-check` pass on the build of runs 128 and
-129, whose DEF and GDS equal the release run's at both levels, and `make
-base-layers-check` compares a build with the record of the release run
-(run record 029). CI (`.ci/run`) passed on a clean clone of the release
-commit with an empty HOME in 24 minutes, with the release run and the
-listing on the same machine, and on a clean clone of 3ba4865, which holds
-the calibration's last code change, in 17 minutes unloaded. The commits
-after 3ba4865 change documents alone.
+pending list (below). The top's DEF and GDS equal those of run 136, built
+from release 1.3.2's route stage with the same scripts, and the
+partition's equal release 1.3.2's, so `make base-layers-check` holds a
+build to checksums from two builds (run record 031). `make handoff` was
+not run on release 1.3.3, and the integration notes give release 1.3.2's
+hand-off figures, whose clock tree the round does not touch. CI
+(`.ci/run`) passed on a clean clone of 3ba4865 in 17 minutes unloaded;
+CI_LINE
 
 Crosstalk is judged by the project's own screen (`make crosstalk`,
 specification section 8.4), since sign-off has no crosstalk term. The
@@ -80,35 +76,34 @@ extracted with the other as an abstract, and the router's crosstalk terms
 follow each net's own wire and driver far more than the neighbours that
 the extraction gives it (run record 026).
 
-Releases 1.0 (cd4b476), 1.1 (29fa7b3), 1.2 (9ee44dc), 1.3 (8d309f8) and
-1.3.1 (0fdcf35) stay buildable from their commits. Release 1.3.2 is the
-base for later changes in metal alone. The figures of releases 1.2, 1.3,
-1.3.1 and 1.3.2
-compare as follows, with the nets over the bound by the estimate that
+Releases 1.0 (cd4b476), 1.1 (29fa7b3), 1.2 (9ee44dc), 1.3 (8d309f8),
+1.3.1 (0fdcf35) and 1.3.2 (da4a58d) stay buildable from their commits.
+Release 1.3.3 is the base for later changes in metal alone. The figures of
+releases 1.2 to 1.3.3 compare as follows, with the nets over the bound by the estimate that
 each release's screen used.
 
-| Figure | 1.2 | 1.3 | 1.3.1 | 1.3.2 | Goal |
-| --- | --- | --- | --- | --- | --- |
-| sign-off, both levels | PASS | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, with the crosstalk screen passing |
-| crosstalk screen, SS setup / SS hold / FF hold with the terms, partition | -121.2 / -49.8 / -33.4 ps | +4.8 / +18.5 / -0.2 ps (1 end) | +4.7 / +18.5 / +3.4 ps | +4.7 / +18.5 / +3.4 ps | at least 0 |
-| crosstalk screen, SS setup / SS hold / FF hold with the terms, top (worst of both modes) | -257.5 / -64.7 / -65.8 ps | -41.7 (42 ends) / +7.3 / -14.8 ps (17 ends) | -40.7 (19 ends) / +15.8 / -25.8 ps (3 ends) | -35.5 (18 ends) / +8.3 / -26.1 ps (4 ends) | at least 0 |
-| nets over the glitch bound, SS / FF, partition and top | 1,462 / 989 and 2,915 / 2,424 | 1,871 / 1,264 and 1,548 / 1,283 (2,176 / 1,794 and 2,043 / 2,062 calibrated) | 2,193 / 1,814 and 1,884 / 1,896 (calibrated) | 2,193 / 1,814 and 1,872 / 1,903 (calibrated) | none, any left listed with its simulated peak |
-| placed cells, block (`make cell-count`) | 123,028 | 131,724 | 131,386 | 131,099 | at most 130,000 |
-| hold buffers, partition / top's own | 506 / 681 | 1,654 / 3,059 | 1,746 / 2,388 | 1,746 / 2,101 | at most 2,460 / 2,370 |
-| repair buffers, top's own | 2,852 | 3,686 | 3,542 | 3,542 | at most 4,270 |
-| partition port cells from their pins | 17 beyond 50 um | at most 2.30 um | at most 2.30 um | at most 2.30 um | at most 10 um |
-| partition input pin load (timing views) | up to 32.8 fF | at most 1.68 fF | at most 1.68 fF | at most 1.68 fF | none above 10 fF |
-| top port cells from their pins | up to 4.8 um | up to 4.79 um | up to 4.79 um | up to 4.79 um | at most 10 um |
-| spares, partition / top's own | 2.46% / 2.56% | 2.34% / 1.92% | 2.34% / 2.01% | 2.34% / 2.05% | 1.5 to 3% |
-| SRAM clock lead, FF / SS | 16.3 to 42.6 / 35.7 to 100.0 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | within 5 to 60 / 30 to 120 ps |
-| register file clock lead, FF / SS | 21.6 to 24.3 / 54.5 to 57.0 ps | 28.3 to 30.1 / 53.8 to 55.8 ps | 15.1 to 16.6 / 38.9 to 40.3 ps | 14.9 to 16.3 / 38.8 to 40.2 ps | within 5 to 50 / 10 to 90 ps |
-| top's share of the partition's paths, in / out | 0.589 / 0.487 ns | 0.362 / 0.565 ns | 0.368 / 0.434 ns | 0.368 / 0.411 ns | at most 0.600 ns each |
-| partition port skew | 19.7 ps | 38.6 ps | 38.6 ps | 38.6 ps | at most 50 ps |
-| flat timing, SS setup / SS hold / FF hold | +60 / +7 / +7 ps | +62 / +36 / +9 ps | +53 / +36 / +9 ps | +56 / +36 / +9 ps | pass |
-| partition setup / hold (sign-off) | +66.0 / +6.7 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | pass |
-| top setup / hold (sign-off) | +59.6 / +6.6 ps | +61.8 / +14.4 ps | +52.9 / +15.1 ps | +56.5 / +15.1 ps | pass |
-| top SLVT share | n/a | 26.9% | 27.0% | 27.0% | at most 28% |
-| base layers | 1.2 checksums | equal from two builds, recorded | equal from two builds, recorded | equal from two builds, recorded | equal checksums |
+| Figure | 1.2 | 1.3 | 1.3.1 | 1.3.2 | 1.3.3 | Goal |
+| --- | --- | --- | --- | --- | --- | --- |
+| sign-off, both levels | PASS | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, with the crosstalk screen passing |
+| crosstalk screen, SS setup / SS hold / FF hold with the terms, partition | -121.2 / -49.8 / -33.4 ps | +4.8 / +18.5 / -0.2 ps (1 end) | +4.7 / +18.5 / +3.4 ps | +4.7 / +18.5 / +3.4 ps | +4.7 / +18.5 / +3.4 ps | at least 0 |
+| crosstalk screen, SS setup / SS hold / FF hold with the terms, top (worst of both modes) | -257.5 / -64.7 / -65.8 ps | -41.7 (42 ends) / +7.3 / -14.8 ps (17 ends) | -40.7 (19 ends) / +15.8 / -25.8 ps (3 ends) | -35.5 (18 ends) / +8.3 / -26.1 ps (4 ends) | -16.9 (5 ends) / +1.9 / -10.6 ps (3 ends) | at least 0 |
+| nets over the glitch bound, SS / FF, partition and top | 1,462 / 989 and 2,915 / 2,424 | 1,871 / 1,264 and 1,548 / 1,283 (2,176 / 1,794 and 2,043 / 2,062 calibrated) | 2,193 / 1,814 and 1,884 / 1,896 (calibrated) | 2,193 / 1,814 and 1,872 / 1,903 (calibrated) | 2,193 / 1,814 and 1,879 / 1,907 (calibrated) | none, any left listed with its simulated peak |
+| placed cells, block (`make cell-count`) | 123,028 | 131,724 | 131,386 | 131,099 | 131,099 | at most 130,000 |
+| hold buffers, partition / top's own | 506 / 681 | 1,654 / 3,059 | 1,746 / 2,388 | 1,746 / 2,101 | 1,746 / 2,101 | at most 2,460 / 2,370 |
+| repair buffers, top's own | 2,852 | 3,686 | 3,542 | 3,542 | 3,542 | at most 4,270 |
+| partition port cells from their pins | 17 beyond 50 um | at most 2.30 um | at most 2.30 um | at most 2.30 um | at most 2.30 um | at most 10 um |
+| partition input pin load (timing views) | up to 32.8 fF | at most 1.68 fF | at most 1.68 fF | at most 1.68 fF | at most 1.68 fF | none above 10 fF |
+| top port cells from their pins | up to 4.8 um | up to 4.79 um | up to 4.79 um | up to 4.79 um | up to 4.79 um | at most 10 um |
+| spares, partition / top's own | 2.46% / 2.56% | 2.34% / 1.92% | 2.34% / 2.01% | 2.34% / 2.05% | 2.34% / 2.05% | 1.5 to 3% |
+| SRAM clock lead, FF / SS | 16.3 to 42.6 / 35.7 to 100.0 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | within 5 to 60 / 30 to 120 ps |
+| register file clock lead, FF / SS | 21.6 to 24.3 / 54.5 to 57.0 ps | 28.3 to 30.1 / 53.8 to 55.8 ps | 15.1 to 16.6 / 38.9 to 40.3 ps | 14.9 to 16.3 / 38.8 to 40.2 ps | 14.9 to 16.3 / 38.8 to 40.2 ps | within 5 to 50 / 10 to 90 ps |
+| top's share of the partition's paths, in / out | 0.589 / 0.487 ns | 0.362 / 0.565 ns | 0.368 / 0.434 ns | 0.368 / 0.411 ns | 0.368 / 0.411 ns | at most 0.600 ns each |
+| partition port skew | 19.7 ps | 38.6 ps | 38.6 ps | 38.6 ps | 38.6 ps | at most 50 ps |
+| flat timing, SS setup / SS hold / FF hold | +60 / +7 / +7 ps | +62 / +36 / +9 ps | +53 / +36 / +9 ps | +56 / +36 / +9 ps | +73 / +36 / +9 ps | pass |
+| partition setup / hold (sign-off) | +66.0 / +6.7 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | pass |
+| top setup / hold (sign-off) | +59.6 / +6.6 ps | +61.8 / +14.4 ps | +52.9 / +15.1 ps | +56.5 / +15.1 ps | +72.6 / +15.1 ps | pass |
+| top SLVT share | n/a | 26.9% | 27.0% | 27.0% | 27.0% | at most 28% |
+| base layers | 1.2 checksums | equal from two builds, recorded | equal from two builds, recorded | equal from two builds, recorded | equal from two builds, recorded | equal checksums |
 
 **Closed**
 
@@ -122,7 +117,9 @@ each release's screen used.
   (8 ps at the partition's SRAM inputs) before the routed margin on
   sign-off's own timing; a drive floor of 7.5 kOhm at SS on nets over
   30 um or 10 fF; double spacing on the top's key broadcast; SLVT north
-  port cells (specification section 8.4, run records 023 and 026).
+  port cells; at the top, a round after the functional ECO's route that
+  sizes the input port paths for SS setup and FF hold together
+  (specification section 8.4, run records 023, 026 and 031).
 - The partition meets setup and hold with the crosstalk terms at SS and FF
   in both modes (run record 027).
 - Hold buffers: the partition's are 1,746 (at most 2,460) and the top's
@@ -145,43 +142,51 @@ each release's screen used.
   reproducible base, boundary, hash, IR drop and hand-off held at the
   bounds of release 1.2, at the figures above. The clock insertion delays
   in the integration notes are release 1.3.2's, read from its hand-off
-  set, and equal release 1.3.1's (run record 030).
-- Independent readings of the changes up to release 1.3.2 and its
-  remaining checks: Maipo-MFC Design Review, sections 4.3 to 4.7
-  (findings D1 to D10, F1 to F9 and G1 to G10). Every finding of section
-  4.6 is fixed, F1 and F3 without changing a layout (runs 124 and 125).
-  Of section 4.7, G5 and G10 stay open (below).
+  set, and equal release 1.3.1's (run record 030). Release 1.3.3 changes
+  no clock cell, and its hand-off set was not built.
+- Independent readings of the changes up to release 1.3.3: Maipo-MFC
+  Design Review, sections 4.3 to 4.8 (findings D1 to D10, F1 to F9, G1
+  to G10 and H1 to H14). Every finding of section 4.6 is fixed, F1 and
+  F3 without changing a layout (runs 124 and 125). Of section 4.7, G5 and
+  G10 stay open, and of section 4.8 the ten findings that change the
+  layout (below).
 - `runs/signoff.csv` holds release 1.3.2's figures, written by the
-  sign-off command (run record 029).
+  sign-off command (run record 029), and release 1.3.3's lie within its
+  2% (run record 031).
 
 **Open and known weaknesses**
 
 - Crosstalk timing at the top is not closed. With the router's crosstalk
-  terms the top misses SS setup by up to 35.5 ps at 18 port path ends
-  (`res_credit`, `ins_key` inputs whose port cells drive about 140 um of
-  M7 over a north partition, `lkp_key` inputs along the spine) and FF hold
-  by up to 26.1 ps at 4 `lkp_key` inputs (three of which also miss setup,
-  the fourth at -0.1 ps). Fixes at four causes were tried: repairs with
-  the terms (run record 023), SLVT north port cells, port registers at the
-  pins (run record 022) and stronger drivers on the late port paths (run
-  record 026, runs 109 to 116). The terms follow each net's own wire and
-  driver, so spacing does not help, and the north strips have no room for
-  stronger port cells or registers at their present width; a wider window
-  needs other port budgets (specification section 8.1) or registers at
-  the north edge. The top's outline has about 1,330 um2 left under its
-  bound of 129,500 um2, 10 rows across its width, which a wider
-  north strip could take. That change moves the base layers and was not
-  made in release 1.3.2. The
-  best figures are -35.5 ps at SS (release 1.3.2) and -14.8 ps at FF
-  (release 1.3, with -41.7 ps at SS).
-- Nets over the glitch bound remain: 2,193 partition and 1,872 top nets
-  at SS, 1,814 and 1,903 at FF. Simulated against their receivers' DC
+  terms the top misses SS setup by up to 16.9 ps at 5 port path ends
+  (`credit_return` from `res_credit`, three `ins_key` inputs whose port
+  cells drive about 140 um of M7 over a north partition, `lkp_key[322]`)
+  and FF hold by up to 10.6 ps at 3 (`lkp_key[322]` and `[311]`,
+  `ins_key[322]`). Fixes at five causes were tried: repairs with the
+  terms (run record 023), SLVT north port cells, port registers at the
+  pins (run record 022), stronger drivers on the late port paths (run
+  record 026, runs 109 to 116) and, in release 1.3.3, a round that sizes
+  the port paths' cells for both corners on the ECO's routed extraction
+  (run record 031), which took the misses from 18 and 4 ends. The
+  `credit_return` and `lkp_key[322]` registers stand about 200 and 176 um
+  from their pins, and their windows between SS setup and FF hold are too
+  narrow for any sizing; they need their first registers at the pins.
+  Two `ins_key` ends that met in release 1.3.2 miss now, since the flow's
+  extraction and sign-off's differ on these paths by more than the
+  round's targets allow, and the round's layer hold holds nothing and its
+  score can spend a passing slack (Maipo-MFC Design Review, section 4.8,
+  H1 to H11, open). The best figures are -16.9 ps at SS and -10.6 ps at
+  FF (release 1.3.3).
+- Nets over the glitch bound remain: 2,193 partition and 1,879 top nets
+  at SS, 1,814 and 1,907 at FF (release 1.3.3; 1,872 and 1,903 at the
+  top in release 1.3.2). Simulated against their receivers' DC
   noise margins, 17 partition nets exceed a margin at SS and 9 at FF (by
   up to 99 and 19 mV). On the top, all 3,777 cases of release 1.3.2 over
   the bound or over a receiver's margin were simulated (1,873 at SS and
   1,904 at FF, 2,002 distinct nets). 59 exceed a margin at SS and 116 at
   FF, 120 distinct nets, by up to 79 and 155 mV (`net7389` into an SLVT
   `BUFx3`), against 53 and 118 in release 1.3.1 (run records 028 to 030).
+  The listing was not run again on release 1.3.3, whose round changed 134
+  cells and their nets on port paths.
   No simulated peak exceeds the screen's estimate (at most 0.98 of it). The drive
   floor barely touches these nets, since their drivers mostly meet it
   already (Maipo-MFC Design Review, section 4.5, D2), and cells added after
@@ -189,7 +194,7 @@ each release's screen used.
   partitions was weighed and not made, since it changes the frozen RTL.
   The miss stands on the pending list (`tb/pending`).
 - The screen's calibration (`make crosstalk-calibrate`) fails on the top
-  of release 1.3.2 (run record 030). Its glitch cases all lie under the
+  of release 1.3.2 (run record 030), and was not run on release 1.3.3. Its glitch cases all lie under the
   estimate on both levels, but on the top's worst setup stage,
   `input321` to `install_key[333]` at SS, the aggressors pull
   `net321_strip` back across mid-supply at its receiver at every step
@@ -230,15 +235,15 @@ each release's screen used.
 
 ## Targets and Results
 
-The specification's targets are listed below against the release 1.3.2
-run's results (runs 130 and 131). Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
+The specification's targets are listed below against the release 1.3.3
+run's results (runs 137 and 138). Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
 setup uncertainty, hold also at FF.
 
 | Target (specification) | Result | Source |
 |---|---|---|
 | 1.0 GHz: partition setup / hold | +64.1 ps / +9.2 ps | sign-off, mfc_partition |
-| 1.0 GHz: top setup / hold, func and shift | +56.5 ps / +15.1 ps | sign-off, mfc_top |
-| top and partitions timed flat (SS setup / SS hold / FF hold) | +56 ps / +36 ps / +9 ps | make flat-timing |
+| 1.0 GHz: top setup / hold, func and shift | +72.6 ps / +15.1 ps | sign-off, mfc_top |
+| top and partitions timed flat (SS setup / SS hold / FF hold) | +73 ps / +36 ps / +9 ps | make flat-timing |
 | one lookup per cycle | 998 lookups/us | bench workload run |
 | latency at most 17 cycles | 13 cycles | bench workload run |
 | 16,384 entries | 16,384 | bench capacity run |
