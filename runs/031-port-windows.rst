@@ -1,6 +1,6 @@
-=======================================
+=================================
 031 Port Windows at the Top's ECO
-=======================================
+=================================
 
 .. ---------------------------------------------------------------------------
 .. 031-port-windows.rst  input port paths sized for both corners with the terms
@@ -191,7 +191,7 @@ SLVT share of the top's cells                   27.0%          27.0%
 =============================================== ============== ==============
 
 5 A Trial of the Review's Fixes
-==============================
+===============================
 
 Run 139 rebuilds run 136's top from the same route stage with four fixes
 that the reading of the round proposed (Maipo-MFC Design Review, section
