@@ -89,7 +89,7 @@ cannot be routed across the block.
 
 Every input port of ``mfc_top`` meets a buffer within 10 um of its pin, and
 every output leaves a buffer within 10 um of its pin (4.79 um at most in
-release 1.3.2), so a pin carries one short wire and one cell input. Hold
+release 1.3.3), so a pin carries one short wire and one cell input. Hold
 delay cells stand behind those buffers. The install and APB buffers stand
 in a strip of three rows along the north edge, above the north partitions
 (Maipo-MFC Specification, section 7.6). The two low address bits
@@ -234,9 +234,9 @@ whole area. Any drop above the M9 pads comes on top of the 3%. The drop
 analysis takes the macro powers of the Specification, section 6.1, and the
 cells' power from the testbench's workload run.
 
-The drops in the sign-off runs of release 1.3.2 (partition on run 130,
-top on run 131) are listed in the following table; release 1.1 gave the
-same figures within 0.01%. Both levels' figures rest on the typical-only
+The drops in the sign-off runs of release 1.3.3 (partition on run 137,
+top on run 138) are listed in the following table. Releases 1.1 and 1.3.2
+gave the same figures within 0.01%. Both levels' figures rest on the typical-only
 SRAM views for the macros' currents.
 
 ====== ========= ========= =========== ================
@@ -325,21 +325,22 @@ set-up script removes its views from the build's copy of the ASAP7 platform
 and fails if any remain. A chip build that reads the block's views should
 run the same script, so that no view of the withdrawn shape is picked up.
 
-12.2 Rebuilding the Base Layers of Release 1.3.2
+12.2 Rebuilding the Base Layers of Release 1.3.3
 ------------------------------------------------
 
-The base layers of release 1.3.2 are the synthesized netlists, the routed
-DEFs and the GDS of both levels built from the 1.3.2 commit. After a later
-RTL change they can still be rebuilt exactly. The 1.3.2 commit is checked out
+The base layers of release 1.3.3 are the synthesized netlists, the routed
+DEFs and the GDS of both levels built from the 1.3.3 commit (511bbe4).
+After a later RTL change they can still be rebuilt exactly. The 1.3.3
+commit is checked out
 on its own and built into an empty build folder with the tool versions that
 Build Tools, section 1, lists::
 
-  make BUILD=/path/to/base-1.3.2 base-netlist-check
-  make BUILD=/path/to/base-1.3.2 final-partition
-  make BUILD=/path/to/base-1.3.2 route-top
-  make BUILD=/path/to/base-1.3.2 base-layers-check
-  make BUILD=/path/to/base-1.3.2 handoff
-  make BUILD=/path/to/base-1.3.2 handoff-check
+  make BUILD=/path/to/base-1.3.3 base-netlist-check
+  make BUILD=/path/to/base-1.3.3 final-partition
+  make BUILD=/path/to/base-1.3.3 route-top
+  make BUILD=/path/to/base-1.3.3 base-layers-check
+  make BUILD=/path/to/base-1.3.3 handoff
+  make BUILD=/path/to/base-1.3.3 handoff-check
 
 The partition and the top must be built in separate calls, because a call
 takes the routed partition's views and GDS only if they exist when it
@@ -352,25 +353,24 @@ database or GDS. Synthesis gave the same netlists at 1, 4 and 8 threads and
 in every folder tried (run record 016), and the netlist header holds only
 the synthesis tool's version, so the whole file is compared.
 ``base-layers-check`` then compares the rebuilt DEF and GDS of each level
-with the checksums of the release 1.3.2 run in ``designs/base_layers.sha256``.
+with the checksums of the release 1.3.3 run in ``designs/base_layers.sha256``.
 The layout flow runs at the Makefile's 8 threads, and its stages are exact
-at a fixed thread count. A build of commit 6952a30, which differs from the
-1.3.2 commit only in the sign-off record, documents and a bad case of the
-checks, gave the same DEF
-and GDS checksums as the release run (run record 029, section 15 and the
-README).
+at a fixed thread count. The top of run 136, built from release 1.3.2's
+route stage with the 1.3.3 scripts, gave the same DEF and GDS checksums as
+the release run, and the partition's equal release 1.3.2's (run record
+031).
 
 13 Metal-Only Changes
 =====================
 
-Release 1.3.2 is the base for later changes made in metal alone. Both levels
+Release 1.3.3 is the base for later changes made in metal alone. Both levels
 carry clusters of spare gates and scan flops with their tie cells, every
 spare named ``spare_`` and its cluster number, placed so that no logic
 cell lies farther than 40 um from a spare (Maipo-MFC Specification,
 section 10.4). A change keeps every placement and every layer below V1,
 takes its spares off their tie nets and wires them in, and is signed off
 with its own configuration that holds the base layers frozen. The base
-layers are rebuilt from the 1.3.2 commit as section 12.2 gives, and
+layers are rebuilt from the 1.3.3 commit as section 12.2 gives, and
 ``make base-layers-check`` holds a rebuild's routed DEFs and GDS to the
 checksums that ``designs/base_layers.sha256`` records from the release run.
 
@@ -383,7 +383,7 @@ must replace them with the memories' own layouts.
 
 Sign-off has no crosstalk term. Crosstalk delay and glitch are judged by
 the project's own screen (``make crosstalk``, Maipo-MFC Specification,
-section 8.4), which release 1.3.2 does not pass (run records 029 and 030
+section 8.4), which release 1.3.3 does not pass (run records 029 to 031
 and the README): the top misses setup and hold with the router's
 crosstalk terms at some port path ends, and nets of both levels whose
 simulated glitch exceeds a receiver's DC noise margin are listed by net
@@ -395,8 +395,8 @@ A chip that routes over the block is kept off it by the LEF's blockages.
 ==================
 
 Both levels end SIGNOFF PASS in the sign-off command on the layouts of
-runs 130 (partition) and 131 (top) of release 1.3.2, and ``signoff run
---release`` passes on both (run records 029 and 030). The README names the
+runs 137 (partition) and 138 (top) of release 1.3.3, and ``signoff run
+--release`` passes on both (run record 031). The README names the
 release commit, the verdicts of its own ``make signoff`` run and of
 ``signoff run --release`` on each level, the project's checks that fail
 (the crosstalk screen), and the known weaknesses that the checks leave. The

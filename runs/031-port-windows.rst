@@ -168,7 +168,15 @@ cell area 0.2% above). Every project check passes but the crosstalk
 screen, which reads run 136's figures. ``make signoff`` ended with exit
 status 2 after 79 minutes. The top's DEF and GDS equal run 136's, and the
 partition's equal release 1.3.2's, so both are equal from two builds, and
-``make base-layers-record`` wrote them to ``designs/base_layers.sha256``::
+``make base-layers-record`` wrote them to ``designs/base_layers.sha256``.
+``signoff run --release`` then passed on each level of the same build,
+each with its own output folder, the partition with 29 items and the top
+with 30, in 40 and 52 minutes side by side::
+
+  SIGNOFF PASS mfc_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mfc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The checksums are::
 
   226446302cc75dc138c97565815d84d6882f5f1270bec7fc2973096541736d19  partition/6_final.def
   333ccc6a6e25d542195f86e228f6f675ea6feb2497c068f3295dd7706f51b1df  partition/6_final.gds

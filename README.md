@@ -47,8 +47,8 @@ ECO that frees the delay cells for the round where they were already free
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
-| `mfc_partition` | SIGNOFF PASS (29 passed) | RELEASE_PARTITION |
-| `mfc_top` | SIGNOFF PASS (30 passed) | RELEASE_TOP |
+| `mfc_partition` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
+| `mfc_top` | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) |
 
 In the same run every project check passes but the crosstalk screen: the
 target check, scan shift through every chain, the four-state simulation,
@@ -61,8 +61,10 @@ partition's equal release 1.3.2's, so `make base-layers-check` holds a
 build to checksums from two builds (run record 031). `make handoff` was
 not run on release 1.3.3, and the integration notes give release 1.3.2's
 hand-off figures, whose clock tree the round does not touch. CI
-(`.ci/run`) passed on a clean clone of 3ba4865 in 17 minutes unloaded;
-CI_LINE
+(`.ci/run`) passed on a clean clone of 6f12d90, which holds the round's
+last code change, with an empty HOME in 34 minutes, while both
+`--release` runs shared the machine; unloaded it took 15 to 17 minutes on
+earlier commits.
 
 Crosstalk is judged by the project's own screen (`make crosstalk`,
 specification section 8.4), since sign-off has no crosstalk term. The
