@@ -176,7 +176,7 @@ each release's screen used.
   extraction and sign-off's differ on these paths by more than the
   round's targets allow, and the round's layer hold holds nothing and its
   score can spend a passing slack (Maipo-MFC Design Review, section 4.8,
-  H1 to H11, open). The best figures are -16.9 ps at SS and -10.6 ps at
+  H1 to H10, open). The best figures are -16.9 ps at SS and -10.6 ps at
   FF (release 1.3.3).
 - Nets over the glitch bound remain: 2,193 partition and 1,879 top nets
   at SS, 1,814 and 1,907 at FF (release 1.3.3; 1,872 and 1,903 at the
