@@ -18,6 +18,7 @@ module mfc_apb_slave (
 
   // Crossing to the core domain
   input  logic        core_reset_n,
+  input  logic        access_busy,
   output logic        request,
   output logic        request_write,
   output logic [11:0] request_address,
@@ -31,10 +32,11 @@ module mfc_apb_slave (
   // Port registers
   // --------------------------------------------------------------------------
 
-  // The address and write data registers double as the held data of the
-  // crossing, because the bus keeps them stable until apb_pready.
-  logic select;
-  logic enable;
+  logic        select;
+  logic        enable;
+  logic        bus_write;
+  logic [11:0] bus_address;
+  logic [31:0] bus_wdata;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
@@ -47,9 +49,9 @@ module mfc_apb_slave (
   end
 
   always_ff @(posedge apb_clk) begin
-    request_write   <= apb_pwrite;
-    request_address <= apb_paddr;
-    request_wdata   <= apb_pwdata;
+    bus_write   <= apb_pwrite;
+    bus_address <= apb_paddr;
+    bus_wdata   <= apb_pwdata;
   end
 
   // --------------------------------------------------------------------------
@@ -57,12 +59,19 @@ module mfc_apb_slave (
   // --------------------------------------------------------------------------
 
   logic acknowledge_sync;
+  logic access_busy_sync;
   logic core_reset_n_sync;
 
   mfc_sync u_acknowledge_sync (
     .clk (apb_clk),
     .d   (acknowledge),
     .q   (acknowledge_sync)
+  );
+
+  mfc_sync u_access_busy_sync (
+    .clk (apb_clk),
+    .d   (access_busy),
+    .q   (access_busy_sync)
   );
 
   mfc_sync u_core_reset_sync (
@@ -75,8 +84,10 @@ module mfc_apb_slave (
   // Handshake
   // --------------------------------------------------------------------------
 
-  // An access starts from its setup phase. It raises the request only once
-  // the acknowledge of the previous access has fallen.
+  // The request words are taken from the setup phase and held until the next
+  // one, so an access cut by apb_rst_n is performed as set up or not at all.
+  // The request rises one edge later, once the core has finished every earlier
+  // access, including one whose answer an APB reset discarded.
   typedef enum logic [1:0] {
     IDLE,
     HOLD,
@@ -85,8 +96,18 @@ module mfc_apb_slave (
 
   state_t state;
   logic   setup;
+  logic   core_idle;
 
-  assign setup = select && !enable;
+  assign setup     = select && !enable;
+  assign core_idle = !acknowledge_sync && !access_busy_sync;
+
+  always_ff @(posedge apb_clk) begin
+    if (state == IDLE && setup) begin
+      request_write   <= bus_write;
+      request_address <= bus_address;
+      request_wdata   <= bus_wdata;
+    end
+  end
 
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
@@ -99,15 +120,12 @@ module mfc_apb_slave (
       apb_pready <= 1'b0;
       case (state)
         IDLE: begin
-          if (setup && !acknowledge_sync) begin
-            state   <= WAIT;
-            request <= 1'b1;
-          end else if (setup) begin
+          if (setup) begin
             state <= HOLD;
           end
         end
         HOLD: begin
-          if (!acknowledge_sync) begin
+          if (core_idle) begin
             state   <= WAIT;
             request <= 1'b1;
           end

@@ -381,6 +381,8 @@ module mfc_top
   logic        snapshot_request;
   logic [7:0]  snapshot_word;
   logic [63:0] snapshot;
+  logic        restore_request;
+  logic        restore_busy;
   logic        result_hit;
 
   assign result_hit = merged_valid & merged_hit;
@@ -392,7 +394,9 @@ module mfc_top
     .hit_index        (merged_index),
     .snapshot_request (snapshot_request),
     .snapshot_word    (snapshot_word),
-    .snapshot         (snapshot)
+    .snapshot         (snapshot),
+    .restore_request  (restore_request),
+    .restore_busy     (restore_busy)
   );
 
   // --------------------------------------------------------------------------
@@ -404,6 +408,7 @@ module mfc_top
   logic [11:0] apb_request_address;
   logic [31:0] apb_request_wdata;
   logic        core_acknowledge;
+  logic        core_access_busy;
   logic [31:0] core_response_rdata;
   logic        core_response_error;
 
@@ -419,6 +424,7 @@ module mfc_top
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
     .core_reset_n    (core_reset_n),
+    .access_busy     (core_access_busy),
     .request         (apb_request),
     .request_write   (apb_request_write),
     .request_address (apb_request_address),
@@ -431,11 +437,13 @@ module mfc_top
   mfc_regs u_regs (
     .clk                   (clk),
     .reset_n               (core_reset_n),
+    .apb_reset_n           (apb_reset_n),
     .request               (apb_request),
     .request_write         (apb_request_write),
     .request_address       (apb_request_address),
     .request_wdata         (apb_request_wdata),
     .acknowledge           (core_acknowledge),
+    .access_busy           (core_access_busy),
     .response_rdata        (core_response_rdata),
     .response_error        (core_response_error),
     .sweep_done            (sweep_done),
@@ -453,6 +461,8 @@ module mfc_top
     .snapshot_request      (snapshot_request),
     .snapshot_word         (snapshot_word),
     .snapshot              (snapshot),
+    .restore_request       (restore_request),
+    .restore_busy          (restore_busy),
     .cfg_valid             (cfg_valid),
     .cfg_select            (cfg_select),
     .cfg_write             (cfg_write),
