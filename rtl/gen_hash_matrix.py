@@ -27,7 +27,7 @@ WEIGHT_LIMITS = {
     "HASH_L2_ROWS": 44,
     "HASH_L3_ROWS": 88,
     "HASH_BUCKET_ROWS": 155,
-    "HASH_SIG_ROWS": 48,
+    "HASH_SIG_ROWS": 47,
 }
 
 # Package constants for the output widths

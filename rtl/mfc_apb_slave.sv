@@ -80,6 +80,18 @@ module mfc_apb_slave (
     .q   (core_reset_n_sync)
   );
 
+  // A core reset ends the access only once two edges have seen it. The core
+  // raises an answer at most one core cycle after its reset falls and then
+  // keeps it, so by the second edge that answer is seen first.
+  logic core_reset_n_late;
+  logic core_in_reset;
+
+  always_ff @(posedge apb_clk) begin
+    core_reset_n_late <= core_reset_n_sync;
+  end
+
+  assign core_in_reset = !core_reset_n_sync && !core_reset_n_late;
+
   // --------------------------------------------------------------------------
   // Handshake
   // --------------------------------------------------------------------------
@@ -137,7 +149,7 @@ module mfc_apb_slave (
             apb_pready  <= 1'b1;
             apb_pslverr <= response_error;
             apb_prdata  <= response_rdata;
-          end else if (!core_reset_n_sync) begin
+          end else if (core_in_reset) begin
             state       <= IDLE;
             request     <= 1'b0;
             apb_pready  <= 1'b1;

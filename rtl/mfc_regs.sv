@@ -359,6 +359,7 @@ module mfc_regs
       enable                <= '0;
       enable_update_request <= 1'b0;
       snapshot_taken        <= 1'b0;
+      snapshot_access       <= 1'b0;
       restore_request       <= 1'b0;
     end
   end

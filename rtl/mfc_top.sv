@@ -88,6 +88,7 @@ module mfc_top
   logic                sweep_done;
   logic                credit_ok;
   logic                lookup_block;
+  logic                restore_request;
 
   mfc_lookup_port u_lookup_port (
     .clk           (clk),
@@ -100,6 +101,7 @@ module mfc_top
     .sweep_done    (sweep_done),
     .credit_ok     (credit_ok),
     .install_block (lookup_block),
+    .restore_block (restore_request),
     .request_valid (request_valid),
     .request_key   (request_key),
     .request_tag   (request_tag)
@@ -381,7 +383,6 @@ module mfc_top
   logic        snapshot_request;
   logic [7:0]  snapshot_word;
   logic [63:0] snapshot;
-  logic        restore_request;
   logic        restore_busy;
   logic        result_hit;
 
