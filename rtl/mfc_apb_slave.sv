@@ -100,10 +100,16 @@ module mfc_apb_slave (
   // one, so an access cut by apb_rst_n is performed as set up or not at all.
   // The request rises one edge later, once the core has finished every earlier
   // access, including one whose answer an APB reset discarded.
+  //
+  // The request falls only once the port registers show that the master
+  // took pready. A master that its reset has already pulled off the bus
+  // takes no answer, and the request then stays high until the slave's own
+  // reset drops it, so that the core sees the answer as discarded.
   typedef enum logic [1:0] {
     IDLE,
     HOLD,
-    WAIT
+    WAIT,
+    DONE
   } state_t;
 
   state_t state;
@@ -144,21 +150,24 @@ module mfc_apb_slave (
         end
         WAIT: begin
           if (acknowledge_sync) begin
-            state       <= IDLE;
-            request     <= 1'b0;
+            state       <= DONE;
             apb_pready  <= 1'b1;
             apb_pslverr <= response_error;
             apb_prdata  <= response_rdata;
           end else if (core_in_reset) begin
-            state       <= IDLE;
-            request     <= 1'b0;
+            state       <= DONE;
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata  <= '0;
           end
         end
-        default: begin
-          state <= IDLE;
+        // The port registers hold the bus of the transfer edge once pready
+        // has fallen
+        DONE: begin
+          if (!apb_pready && select && enable) begin
+            state   <= IDLE;
+            request <= 1'b0;
+          end
         end
       endcase
     end
