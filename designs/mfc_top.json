@@ -74,7 +74,8 @@
       "+test=apb_reset",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=filters"
+      "+test=filters",
+      "+test=reset_cuts"
     ]
   },
   "spec": "doc/specification.rst",
