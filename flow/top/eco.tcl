@@ -130,6 +130,10 @@ if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} 
     unset_path_exceptions -hold -to $data_pins
   }
 
+  # A hold cell can be left driving a long net to two macros, as on the
+  # hit-bit write address, and sign-off holds every slew to the limit.
+  repair_design
+
   reroute_changes $before {}
   global_route -end_incremental
   route_to_clean $reports/${to}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
