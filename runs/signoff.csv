@@ -2,8 +2,8 @@ name,figure,value
 mfc_partition,bench_capacity_entries,16384
 mfc_partition,bench_latency_max_cycles,13
 mfc_partition,bench_lookups_per_us,998
-mfc_partition,bench_window_end_ns,31706
-mfc_partition,bench_window_start_ns,10706
+mfc_partition,bench_window_end_ns,33026
+mfc_partition,bench_window_start_ns,12026
 mfc_partition,cell_area_um2,4829.38
 mfc_partition,core_area_um2,23113.8
 mfc_partition,die_area_um2,23800.2
