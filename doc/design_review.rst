@@ -67,9 +67,9 @@ those of the Maipo-MFC Specification.
        exist.
      - high
      - The result link resets as a pair, with ``rst_n`` also resetting the
-       action stage's receive buffer. ``res_credit`` is ignored from the
-       reset until the initialization sweep ends, and the counter restarts
-       at 32.
+       action stage's receive buffer. ``res_credit`` is ignored after the
+       reset as the Interface and Register Reference, section 2.3, gives,
+       and the counter restarts at 32.
      - core_reset run
      - passes
    * - R4
@@ -1344,4 +1344,110 @@ fixes gained, and they were not kept (run record 031).
      - low
      - Shortened (f1912e7).
      - reading
+     - fixed
+
+4.9 APB crossing under a reset of one domain
+--------------------------------------------
+
+Release 1.4 changes the APB crossing of the top (Maipo-MFC Specification,
+section 2.3). Four faults were seen at the ports of ``mfc_top`` with each
+reset applied alone in mid-access, A1 to A4 below. The mended RTL (commit
+011d6e1) was then read cycle by cycle against the Interface and Register
+Reference, sections 2.6, 3.6, 4, 5 and 6, and the specification, sections
+2.1, 2.2, 3.5 and 6.3, in a reading that had no part in the change. Every
+finding was simulated in a bench of its own (A5 to A7) and fixed in commit
+3d0d346. The testbench's new runs then found A8. The reading found the waiver of the qualified words true of the
+mended RTL and both new synchronized levels sound. It did not judge
+metastability beyond the synchronizers' one-cycle uncertainty, and ran no
+gate-level simulation and no crossing tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A1
+     - After an APB reset the first access takes the acknowledge of the
+       access that the reset cut, which the core was still finishing (an
+       ``ID`` read returns 0 without error, a ``RANK`` write is lost).
+     - high
+     - A busy level from the core into the APB domain. The slave raises a
+       request only when the acknowledge and the busy level are both seen
+       low.
+     - apb_cut_access part of the reset_cuts run
+     - fixed
+   * - A2
+     - An APB reset between a setup phase and its access edge writes the
+       idle bus into a register, because the request words followed the
+       bus at every edge.
+     - high
+     - The request words are loaded from the setup phase's port
+       registers, held, and the request rises one edge later.
+     - apb_cut_setup part of the reset_cuts run
+     - fixed
+   * - A3
+     - A read whose acknowledge is crossing when ``rst_n`` acts ends with
+       ``apb_pready``, no error and data 0, because the reset cleared the
+       response words with the acknowledge.
+     - high
+     - The response words have no reset and are loaded one edge before
+       the acknowledge. A raised acknowledge is kept through the reset
+       while the request is high.
+     - core_cut_access part of the reset_cuts run
+     - fixed
+   * - A4
+     - An APB reset that cuts a low-half hit-bit read loses the word's
+       hits, which the snapshot had cleared.
+     - high
+     - The core samples the APB reset register, takes the answer as
+       discarded when it saw that reset three core cycles or more before
+       the request fell, and gives the snapshot back to the word through
+       the write port.
+     - apb_cut_hits part of the reset_cuts run
+     - fixed
+   * - A5
+     - A core reset that acts one core cycle after a mask or rank write
+       leaves for the partitions lets the write through, while an APB edge
+       sees the reset before the acknowledge, and the access ends with
+       ``apb_pslverr``.
+     - medium
+     - The slave ends an access on a core reset only once two of its
+       edges have seen the reset, by when the kept answer is always seen.
+     - core_cut_access part of the reset_cuts run
+     - fixed
+   * - A6
+     - With a hit in every cycle to other words, a snapshot being given
+       back never finds the write port, and every later APB access waits
+       behind it.
+     - medium
+     - The return takes one lookup slot, so a cycle without a result
+       reaches the write register within the pipeline's depth.
+     - apb_cut_hits part of the reset_cuts run
+     - fixed
+   * - A7
+     - A random power-up state can hold the core in an answer of a
+       low-half read through its reset and then give back a snapshot that
+       no read took.
+     - low
+     - The core reset clears the flag that marks a low-half read. The
+       integration notes ask for both resets at power-up.
+     - simulation from a forced power-up state, outside the testbench
+     - fixed
+   * - A8
+     - A master that ``apb_rst_n`` pulls off the bus in the cycles before
+       the slave's own reset acts takes no ``apb_pready``, but the slave
+       dropped its request as if the answer had been taken, so the core
+       kept the low-half snapshot cleared and its hits were lost.
+     - high
+     - The slave drops the request only when its port registers show the
+       transfer, and otherwise leaves it to its own reset (commit
+       fa0cf8a). A master must leave its access before the second edge
+       after the pin falls, or a low-half read that it completes then may
+       report its hits again.
+     - apb_cut_hits part of the reset_cuts run
      - fixed

@@ -143,13 +143,18 @@ the mean clock arrival at the port registers of each level.
 
 ``rst_n`` and ``apb_rst_n`` are asynchronous inputs, active low. Each is
 sampled by two plain flops in its own domain and then applied
-synchronously, so assertion and release take effect two to three cycles of
-that domain's clock after the pin changes. Each reset can be applied alone.
+synchronously. ``apb_rst_n`` takes effect two to three ``apb_clk`` cycles
+after the pin changes. The core reset also passes the top's reset register
+and takes effect three to four ``clk`` cycles after ``rst_n`` changes. Each
+reset can be applied alone. At power-up both resets must be asserted
+together for at least four cycles of each clock, with both clocks
+running.
 
 A core reset alone drops every lookup and install in flight without an
 answer, restarts the credit count and clears the table in the
-initialization sweep. Lookups and installs are accepted from the cycle in
-which ``lkp_ready`` and ``ins_ready`` rise at the end of the sweep. An APB
+initialization sweep. Installs are accepted from the cycle in which
+``ins_ready`` rises at the end of the sweep, and lookups from the cycle
+after, in which ``lkp_ready`` rises. An APB
 reset alone returns the APB slave to idle and leaves the core, its
 registers and the traffic as they are. An APB access whose setup phase
 starts at the third rising edge of ``apb_clk`` after ``apb_rst_n`` rises
@@ -158,7 +163,8 @@ and Register Reference, section 5.
 
 The result link resets as a pair. The action stage's receive buffer must be
 reset by the same ``rst_n`` assertion as the block, because the block
-restarts its credit count and ignores ``res_credit`` until the sweep ends.
+restarts its credit count and ignores ``res_credit`` as the Interface and
+Register Reference, section 2.3, gives.
 
 Inside the block, the top drives each partition's ``rst_n`` port from one
 register of its synchronized core reset, through an inverter that serves
@@ -180,7 +186,10 @@ within 16 cycles of its result, and the design assumes 4.
 
 The APB3 slave has a 12-bit byte address and 32-bit data, and uses
 ``apb_pready``. Each access is carried into the core domain and back and
-takes several ``apb_clk`` cycles. An access that ends with
+takes several ``apb_clk`` cycles. ``apb_clk`` must run at no more than a
+quarter of ``clk``, because the core tells an answer that an APB reset
+discarded from a delivered one by the order in which it sees the two
+(Maipo-MFC Specification, section 2.3). An access that ends with
 ``apb_pslverr`` returns zero and writes nothing. The cases that end with an
 error are listed below with the section of the Interface and Register
 Reference that specifies them.

@@ -65,11 +65,13 @@ Port               Dir   Function
 ``lkp_tag[15:0]``  in    tag, returned unchanged with the result
 ================== ===== ==================================================
 
-``lkp_ready`` is low during a core reset and the initialization sweep, in
-each cycle whose slot an install takes (two per insert or remove), and
-whenever no result credit can be reserved for a new request. It may also be
-low for one cycle when exactly one credit is left. ``lkp_key`` and
-``lkp_tag`` are only sampled at a transfer.
+``lkp_ready`` is low during a core reset, the initialization sweep and the
+cycle after it, in each cycle whose slot an install takes (two per insert or
+remove), and whenever no result credit can be reserved for a new request.
+It may also be low for one cycle when exactly one credit is left, counting a
+credit returned at edge r as free from edge r+2, and it is low for one cycle
+when an APB reset discards the answer of a low-half hit-bit read (section
+5). ``lkp_key`` and ``lkp_tag`` are only sampled at a transfer.
 
 2.3 Result port
 ---------------
@@ -122,7 +124,9 @@ Port                  Dir   Function
 One install is in progress at a time. ``ins_ready`` is high only when no
 install is in progress, the sweep is over, and the completion of the last
 install has transferred. It is low in the cycle that follows a transfer,
-and while an ``ENABLE`` write is being applied.
+and while an ``ENABLE`` write is being applied. ``ins_op``,
+``ins_subtable``, ``ins_key`` and ``ins_index`` are only sampled at a
+transfer, and ``ins_valid`` may fall before one.
 
 2.5 Install completion port
 ---------------------------
@@ -213,15 +217,18 @@ set, and the signature compare decides the hit.
 
 An insert takes two lookup slots. For an insert that transfers at edge i,
 ``lkp_ready`` is sampled low at edge i+1 (the read slot) and at edge i+12
-(the write slot), and ``ins_done_valid`` rises at edge i+12. The write slot
+(the write slot), and ``ins_done_valid`` is first sampled high at edge i+13.
+The write slot
 is taken whatever the read slot found. The read
 slot reads the key's filter words and bucket. If a slot of the bucket holds
 the key's signature, the insert completes as exists. Otherwise the lowest
 empty slot is chosen, or the insert completes as full. The write slot sets
 the metadata filter bit, the L2 and L3 filter bits and writes the signature
-to the chosen slot. An insert or remove to a disabled or absent subtable
-completes as rejected at edge i+2 and takes only the read slot position,
-which is not used. A flush and a reserved ``ins_op`` take no lookup slot.
+to the chosen slot. An insert or remove to a disabled or absent subtable, a
+flush of an enabled or absent subtable and a reserved ``ins_op`` complete as
+rejected with ``ins_done_valid`` first sampled high at edge i+3, and of
+these only the insert or remove takes a lookup slot position (the read
+slot's, which is not used). An accepted flush takes no lookup slot.
 
 3.3 Remove
 ----------
@@ -236,8 +243,8 @@ which costs only a later bucket read. An empty slot completes as rejected.
 
 A flush clears every bucket and filter bit of one disabled subtable. It
 takes no lookup slot. The subtable's macros are cleared in the background
-while lookups skip the disabled subtable, and the flush completes 280 cycles
-after it transfers. Clearing starts only after every lookup that sampled
+while lookups skip the disabled subtable. For a flush that transfers at
+edge i, ``ins_done_valid`` is first sampled high at edge i+281. Clearing starts only after every lookup that sampled
 the subtable as enabled has passed its bucket read. A flush of an enabled
 subtable completes as rejected.
 
@@ -314,7 +321,8 @@ with the outcome of each. Edges are those of ``clk``.
    * - ``ENABLE`` write during a flush
      - Applied at once if it leaves the bit of the subtable being flushed
        clear. If it sets that bit, it ends with ``apb_pslverr`` and no
-       enable changes.
+       enable changes. The flush counts as in progress until its completion
+       is raised.
    * - Mask or rank write to an enabled subtable
      - Ends with ``apb_pslverr``, and nothing changes.
    * - Mask or rank write to a subtable being flushed
@@ -353,28 +361,45 @@ Reset           Effect
                 answer, including a completion that has not transferred.
                 ``lkp_ready``, ``ins_ready``, ``ins_done_valid`` and
                 ``res_valid`` are low while it is asserted. The credit
-                count returns to 32 and ``res_credit`` is ignored until the
-                sweep ends, so the action stage must reset its receive
+                count returns to 32 and ``res_credit`` is ignored as section
+                2.3 gives, so the action stage must reset its receive
                 buffer with the block. Enables and counters clear. The
                 sweep then clears every bucket and filter (at most 300
-                cycles) and every hit bit. ``lkp_ready`` and ``ins_ready``
-                rise when it ends. An APB access in progress at the reset
-                ends with ``apb_pslverr``.
+                cycles) and every hit bit. ``ins_ready`` rises when it ends
+                and ``lkp_ready`` one cycle later. An APB access that the
+                core answered before the reset acts ends with that answer.
+                Any other APB access in progress at the reset ends with
+                ``apb_pslverr`` and read data 0, and writes nothing.
 ``apb_rst_n``   The APB slave returns to idle and ends any access in
-                progress without ``apb_pready``. The core finishes the
-                access if it has started it and drops its acknowledge.
-                Core registers, the table and traffic are unaffected.
+                progress without ``apb_pready``. An access cut before its
+                access phase is performed as set up or not at all. The core
+                finishes an access that it has started and discards its
+                answer, and the next access waits until it has. The hits
+                of a low-half hit-bit read whose answer is discarded stay in
+                the word for its next low-half read, and until then a
+                high-half read of the word ends with ``apb_pslverr``. Such a
+                discard also holds ``lkp_ready`` low for one cycle, within
+                40 ``clk`` cycles after ``apb_rst_n`` falls. Core registers
+                and the table are unaffected, and traffic is otherwise
+                unaffected.
 =============== ===========================================================
 
 Each reset is an asynchronous input, sampled in its own domain by a
-two-flop synchronizer and then applied synchronously, so both its assertion
-and its release take effect two to three cycles of that domain's clock after
-the pin changes. A lookup or install that transfers in those cycles after
-``rst_n`` falls is dropped like any other in flight. The first access after
-a reset can be made in the first cycle after the release is seen. An APB
-access whose setup phase starts at the third rising edge of ``apb_clk``
-after ``apb_rst_n`` rises completes normally, and the core port accepts its
-first lookup in the cycle in which ``lkp_ready`` rises.
+two-flop synchronizer and then applied synchronously. ``apb_rst_n`` acts
+two to three ``apb_clk`` cycles after the pin changes. The core reset also
+passes the top's reset register, so it acts three to four ``clk`` cycles
+after ``rst_n`` changes, and ``lkp_ready`` is first sampled low at the fifth
+edge after the pin falls. A lookup or install that transfers in those
+cycles after ``rst_n`` falls is dropped like any other in flight. The slave
+ignores the bus while ``apb_psel`` is low, so a master may drop its access
+at any edge after ``apb_rst_n`` falls. It must drop it before the second
+rising edge of ``apb_clk`` after the pin falls, because the hits of a
+low-half read that it completes at that edge or later may be reported
+again by the next snapshot of the word. The first access after a reset can be
+made in the first cycle after the release is seen. An APB access whose
+setup phase starts at the third rising edge of ``apb_clk`` after
+``apb_rst_n`` rises completes normally, and the core port accepts its first
+lookup in the cycle in which ``lkp_ready`` rises.
 
 6 Registers
 ===========
@@ -390,9 +415,11 @@ Address    Name           Type  Contents
 0x000      ``ID``         RO    0x4D46_4301
 0x004      ``STATUS``     RO    bit 0 insert, remove or flush in progress
                                 (from its transfer until its completion
-                                transfers), bit 1
-                                flush in progress, bits 7:4 subtable being
-                                flushed (0 when none)
+                                transfers), bit 1 flush in progress (from
+                                the cycle after its transfer until its
+                                completion is raised), bits 7:4 subtable
+                                being flushed while bit 1 is set, 0
+                                otherwise
 0x008      ``ENABLE``     RW    bit s: global subtable s enabled. Bits
                                 of absent subtables and bits 31:16 are
                                 ignored
@@ -411,7 +438,8 @@ Address    Name           Type  Contents
 ========== ============== ===== ===========================================
 
 A high-half read whose word is not that of the latest low-half read, or
-with no low-half read since the core reset, ends with ``apb_pslverr``. An
+with no low-half read since the core reset or since a low-half read whose
+answer an APB reset discarded, ends with ``apb_pslverr``. An
 ``ENABLE`` write is applied one subtable at a time (one cycle each), and
 each subtable's enable changes in the partition and in the top in the same
 slot position.

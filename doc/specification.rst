@@ -113,14 +113,77 @@ ports are given in the Maipo-MFC Interface and Register Reference, section
        enables and the counters are cleared. Masks and ranks have no reset.
        The result link resets as a pair with the action stage's receive
        buffer, so the credit counter restarts at 32, and ``res_credit`` is
-       ignored until the initialization sweep (section 6.5) ends. The APB
-       crossing answers an access that reaches the core domain during the
-       reset or the sweep with an error and read data zero.
+       ignored as the Interface and Register Reference, section 2.3,
+       gives. The APB crossing answers an access that reaches the core
+       domain during the reset or the sweep with an error and read data
+       zero. An answer that the core has already raised is kept through
+       the reset until the slave has taken it (section 2.3).
    * - ``apb_rst_n``
      - The APB slave returns to idle. An access that the core domain has
-       already started is finished there, and its acknowledge is discarded
-       on the APB side. Core registers, the table and traffic are not
-       affected.
+       already started is finished there, its acknowledge is discarded on
+       the APB side, and the next access waits for it. A discarded
+       low-half hit-bit read returns its snapshot to the word (section
+       3.5). Core registers, the table and traffic are not affected.
+
+2.3 APB crossing
+----------------
+
+Each APB access crosses into the core domain as a four-phase handshake. The
+slave's request and the core's acknowledge are levels, each into a two-flop
+synchronizer on the other side. A third level, the core's busy flag, is
+high from the start of an access in the core until its acknowledge has
+fallen, and the slave raises a request only when it sees both the
+acknowledge and the busy flag low. An access whose answer an APB reset
+discarded is therefore finished in the core before the next one starts.
+
+The words that the handshake qualifies are held as the following table
+gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - Words
+     - Held
+     - Resets
+   * - ``request_write``, ``request_address``, ``request_wdata``
+     - loaded in the slave from the setup phase's port registers one
+       ``apb_clk`` edge before the request rises, and loaded again only at
+       the next setup phase that the slave takes
+     - no reset, so ``apb_rst_n`` leaves them as they are. ``rst_n`` does
+       not reach them
+   * - ``response_rdata``, ``response_error``
+     - loaded in the core one ``clk`` edge before the acknowledge rises,
+       and loaded again only at the next answer
+     - no reset. ``rst_n`` keeps a raised acknowledge high while the
+       request is high. ``apb_rst_n`` does not reach them
+
+The core takes the request words at the start of an access, within three
+core cycles of the request rising, and the slave takes a new setup phase
+only after the request has fallen and at least two ``apb_clk`` edges later.
+The slave takes the response words at the edge at which it sees the
+acknowledge, which stays high until the request falls. The slave drops the
+request only once its port registers show that the master took
+``apb_pready``, with ``apb_psel`` and ``apb_penable`` high at the edge that
+sampled it. A master that its reset has pulled off the bus takes no answer,
+and the request then stays high until the slave's own reset drops it. It ends an access
+on a core reset only once two of its edges have seen the reset, because
+the core raises an answer at most one core cycle after its reset falls and
+keeps it, and the answer must then be seen first. The core answers a
+configuration write as it leaves for the partitions, and each partition
+resets its input register one cycle after the top, so a core reset stops
+both the write and its answer or neither.
+
+The core also samples the slave's reset register through a synchronizer.
+When ``apb_rst_n`` cuts an access, that register falls one ``apb_clk``
+cycle, five core cycles, before the request falls. When the slave delivers
+an answer, the request falls at the same APB edge as that register or
+earlier, as long as the master took the answer before the second rising
+edge of ``apb_clk`` after ``apb_rst_n`` fell. The core takes an answer as
+discarded when it saw the APB reset at least three core cycles before it
+saw the request fall, which leaves a cycle to spare on each side of the
+synchronizers. This needs ``apb_clk`` at
+no more than a quarter of ``clk``, and section 2.1 gives a fifth.
 
 3 Units and Pipeline
 ====================
@@ -302,6 +365,16 @@ clear, so it is kept for the next snapshot. Hits still in the write path
 when the read port is used are forwarded into the snapshot. A high-half
 read returns bits 63:32 of the snapshot register.
 
+A low-half read whose answer an APB reset discarded (section 2.3) returns
+its snapshot to the word. The return waits for a cycle without a hit, or
+merges with a hit to the same word, and is written through the write mask,
+or as the whole word if the word's flag is still set, and it clears the
+flag. The return also takes one lookup slot (``lkp_ready`` low for one
+cycle), so a cycle without a hit reaches the write register within the
+pipeline's depth even when every other cycle carries one. No snapshot is
+taken until the return has been written, and the high half of the
+discarded snapshot cannot be read.
+
 4 Hash
 ======
 
@@ -347,7 +420,7 @@ yields row ``x mod width``, which is kept unless the column already has it.
 The generator is not restarted between columns or groups.
 
 The generator script of the package checks each column's count of ones, that
-no row of a group is heavier than in the first draw (15, 44, 88, 155 and 48
+no row of a group is heavier than in the first draw (15, 44, 88, 155 and 47
 taps for groups 0 to 4, so the XOR trees are no deeper), that the 74 rows of
 the five groups are linearly independent, and that no two or three key bits
 have bucket and signature columns whose XOR is zero.
@@ -626,9 +699,10 @@ After a core reset the install sequencer writes configuration word 14 with
 bit 0 set to all partitions. Each partition's flush engine then clears
 all bucket addresses, filter words and metadata filter flops of its
 subtables in 256 cycles, while the top sets all 256 hit-bit
-cleared flags. ``lkp_ready`` and ``ins_ready`` rise when the sweep ends,
-and ``res_credit`` is ignored until then. An APB reset alone starts no
-sweep.
+cleared flags. ``ins_ready`` rises when the sweep ends and ``lkp_ready``
+one cycle later, because ``lkp_ready`` is registered from the sweep's end.
+``res_credit`` is ignored as the Interface and Register Reference, section
+2.3, gives. An APB reset alone starts no sweep.
 
 6.6 Models and timing views
 ---------------------------
@@ -1762,4 +1836,10 @@ filters     exact-match subtables, the zero-signature substitute, keys one
             flushes probed with keys that only a stale filter bit could
             pass, and every metadata index of each subtable of partition 0
             looked up right after its insert
+reset_cuts  each reset alone placed at every core cycle of an access's life:
+            apb_rst_n in every kind of access and in an ENABLE write held
+            by an install, then the first access allowed, apb_rst_n
+            between a setup phase and its access edge with random values on
+            the idle bus, a low-half hit read whose answer apb_rst_n
+            discards, and rst_n in reads and mask or rank writes
 =========== ===============================================================
