@@ -59,7 +59,7 @@ reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in it
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_slave.request", "u_regs.acknowledge", "u_regs.access_busy", "core_reset_n", "apb_reset_n"]
+from   = ["u_apb_slave.request", "u_regs.acknowledge", "u_regs.access_busy", "core_reset_n", "u_apb_reset_sync.rst_n_out"]
 reason = "APB request, core acknowledge and core busy levels of the four-phase handshake, the core reset state seen by the APB slave and the APB reset state seen by the core, each into a two-flop synchronizer"
 
 [[crossing]]
