@@ -97,6 +97,16 @@ the sign-off command's slack check alone where they were timed (record
 build folder on 8 threads. Run 139 rebuilds run 136's top with fixes of
 the round that were not kept.
 
+Runs 140 to 146 were built on 8 threads in one build folder that began
+empty on a new machine (record 032). Run 140 is the partition, whose DEF
+and GDS equal release 1.3.3's, and run 146 the same partition built again
+after its design file changed, with the same checksums. Runs 141 to 145
+are tops of the mended APB crossing from synthesis, but run 144, which
+rebuilds run 143's ECO stage. Run 141 was not signed off, run 142 was
+stopped in its detailed route when the RTL changed, and run 143 met the
+sign-off command's slack check, whose figure was not kept, and failed its
+slew check. Run 145 is release 1.4's top.
+
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
@@ -239,4 +249,11 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 137   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   031-port-windows
 138   top         GDS                +72.6    0         +15.1    n/a       0       n/a         14,819   031-port-windows
 139   top         GDS                +61.4    0         +15.1    n/a       0       n/a         n/a      031-port-windows
+140   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   032-apb-crossing-resets
+141   top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      032-apb-crossing-resets
+142   top         detailed route     n/a      n/a       n/a      n/a       stopped n/a         n/a      032-apb-crossing-resets
+143   top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      032-apb-crossing-resets
+144   top         GDS                +64.2    0         +14.9    n/a       0       n/a         n/a      032-apb-crossing-resets
+145   top         GDS                +67.2    0         +13.4    n/a       0       n/a         15,539   032-apb-crossing-resets
+146   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   032-apb-crossing-resets
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
