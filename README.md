@@ -21,50 +21,41 @@ The partition is drawn in [doc/images/partition.png](doc/images/partition.png).
 
 ## Status
 
-Release 1.3.3 is commit 511bbe4. It keeps the RTL, testbench, constraints
-and synthesized netlists of release 1.0, the crosstalk fixes of release
-1.3 (8d309f8), the partition of release 1.3.1 (0fdcf35), whose DEF and
-GDS it leaves unchanged, and the hold trim of release 1.3.2 (da4a58d): the
-route stages of both levels repair with the router's crosstalk terms on, a
-drive floor takes weak drivers of long nets to stronger cells, the top's
-key broadcast into the partitions runs at double spacing, the top's north
-port cells are SLVT, the partition's port cells stand at their pins, its
-routed ECO pads the SRAM inputs further with the crosstalk terms, the top's
-functional ECO removes the hold cells that no path needs any more, and the
-top's fill stage returns SLVT cells of ample slack to LVT (run records 020
-to 029). Release 1.3.3 adds one step: once the top's functional ECO has
-routed, a round on its routed extraction sizes the buffers, inverters and
-delay cells of the input port paths for SS setup and FF hold with the
-crosstalk terms together, which takes the top's screen from -35.5 ps at 18
-ends to -16.9 ps at 5 on SS setup and from -26.1 ps at 4 ends to -10.6 ps
-at 3 on FF hold (run record 031). Every figure below comes from one `make
-signoff` run on a clean checkout of that commit with an empty build folder
-(runs 137 and 138, 79 minutes on 8 threads), followed by `signoff run
---release` on each level of the same build, unless it names another run.
-Later commits change only documents, comments and one line of the top's
-ECO that frees the delay cells for the round where they were already free
-(Maipo-MFC Design Review, section 4.8, H11), which changes no layout.
+Release 1.4 is commit a329b5b. It mends the APB crossing of the top for a
+reset of one domain that cuts an access (Maipo-MFC Specification, section
+2.3, and Maipo-MFC Design Review, section 4.9), which changes the top's
+RTL after its freeze, so the top was laid out again from synthesis with
+the scripts of release 1.3.3 and one more step in its ECO, a slew repair
+after the hold repairs (run record 032). The partition is not changed: its
+netlist, DEF and GDS equal release 1.3.3's. The testbench gains the run
+`reset_cuts`, whose four parts fail on release 1.3.3 and pass on 1.4, and
+two checks that a surviving partition mutant asked for.
 
-| Level | `signoff run` | `signoff run --release` |
-|---|---|---|
-| `mfc_partition` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
-| `mfc_top` | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) |
+Every figure below comes from one build folder on this machine that began
+empty: the partition built by make (runs 140 and 146, equal), the top by
+`make route-top` from synthesis at commit 31afd42 (run 145), whose RTL,
+design files and layout scripts equal release 1.4's, and the sign-off
+command and the project's checks on both levels at release 1.4, unless a
+figure names another run. A `make signoff` from a clean clone was not run
+on release 1.4, and `signoff run --release` was not run on it.
 
-In the same run every project check passes but the crosstalk screen: the
+| Level | `signoff run` |
+|---|---|
+| `mfc_partition` | SIGNOFF PASS (29 passed) |
+| `mfc_top` | SIGNOFF PASS (30 passed) |
+
+In the same build every project check passes but the crosstalk screen: the
 target check, scan shift through every chain, the four-state simulation,
-the port cell, pin load, macro clock and spare checks, and flat timing of
-both levels at SS and FF in both modes. The crosstalk screen fails at both
-levels on the glitch bound and at the top on timing, and stands on the
-pending list (below). The top's DEF and GDS equal those of run 136, built
-from release 1.3.2's route stage with the same scripts, and the
-partition's equal release 1.3.2's, so `make base-layers-check` holds a
-build to checksums from two builds (run record 031). `make handoff` was
-not run on release 1.3.3, and the integration notes give release 1.3.2's
-hand-off figures, whose clock tree the round does not touch. CI
-(`.ci/run`) passed on a clean clone of 6f12d90, which holds the round's
-last code change, with an empty HOME in 34 minutes, while both
-`--release` runs shared the machine; unloaded it took 15 to 17 minutes on
-earlier commits.
+the port cell, pin load, macro clock and spare checks, flat timing of both
+levels at SS and FF in both modes, and `make handoff` with `make
+handoff-check`. The crosstalk screen fails at the top, on timing with the
+router's crosstalk terms and on the glitch bound, and stands on the pending
+list (below); the partition's screen is release 1.3.3's, on the same
+layout, and was not run again. The base layers of release 1.4 are recorded
+in `designs/base_layers.sha256` from this one build; a second build to
+confirm them was not made. CI (`.ci/run`) passed on a clean clone of a329b5b, which holds release 1.4's last
+code change, with an empty HOME in 24 minutes, while the top's sign-off
+shared the machine.
 
 Crosstalk is judged by the project's own screen (`make crosstalk`,
 specification section 8.4), since sign-off has no crosstalk term. The
@@ -79,39 +70,53 @@ follow each net's own wire and driver far more than the neighbours that
 the extraction gives it (run record 026).
 
 Releases 1.0 (cd4b476), 1.1 (29fa7b3), 1.2 (9ee44dc), 1.3 (8d309f8),
-1.3.1 (0fdcf35) and 1.3.2 (da4a58d) stay buildable from their commits.
-Release 1.3.3 is the base for later changes in metal alone. The figures of
-releases 1.2 to 1.3.3 compare as follows, with the nets over the bound by the estimate that
-each release's screen used.
+1.3.1 (0fdcf35), 1.3.2 (da4a58d) and 1.3.3 (511bbe4) stay buildable from
+their commits. Release 1.4 is the base for later changes in metal alone.
+No ECO patch or metal-only script was written on release 1.3.3, so none
+is left behind by the new layout. The figures of releases 1.2 to 1.4
+compare as follows, with the nets over the bound by the estimate that each
+release's screen used.
 
-| Figure | 1.2 | 1.3 | 1.3.1 | 1.3.2 | 1.3.3 | Goal |
-| --- | --- | --- | --- | --- | --- | --- |
-| sign-off, both levels | PASS | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, with the crosstalk screen passing |
-| crosstalk screen, SS setup / SS hold / FF hold with the terms, partition | -121.2 / -49.8 / -33.4 ps | +4.8 / +18.5 / -0.2 ps (1 end) | +4.7 / +18.5 / +3.4 ps | +4.7 / +18.5 / +3.4 ps | +4.7 / +18.5 / +3.4 ps | at least 0 |
-| crosstalk screen, SS setup / SS hold / FF hold with the terms, top (worst of both modes) | -257.5 / -64.7 / -65.8 ps | -41.7 (42 ends) / +7.3 / -14.8 ps (17 ends) | -40.7 (19 ends) / +15.8 / -25.8 ps (3 ends) | -35.5 (18 ends) / +8.3 / -26.1 ps (4 ends) | -16.9 (5 ends) / +1.9 / -10.6 ps (3 ends) | at least 0 |
-| nets over the glitch bound, SS / FF, partition and top | 1,462 / 989 and 2,915 / 2,424 | 1,871 / 1,264 and 1,548 / 1,283 (2,176 / 1,794 and 2,043 / 2,062 calibrated) | 2,193 / 1,814 and 1,884 / 1,896 (calibrated) | 2,193 / 1,814 and 1,872 / 1,903 (calibrated) | 2,193 / 1,814 and 1,879 / 1,907 (calibrated) | none, any left listed with its simulated peak |
-| placed cells, block (`make cell-count`) | 123,028 | 131,724 | 131,386 | 131,099 | 131,099 | at most 130,000 |
-| hold buffers, partition / top's own | 506 / 681 | 1,654 / 3,059 | 1,746 / 2,388 | 1,746 / 2,101 | 1,746 / 2,101 | at most 2,460 / 2,370 |
-| repair buffers, top's own | 2,852 | 3,686 | 3,542 | 3,542 | 3,542 | at most 4,270 |
-| partition port cells from their pins | 17 beyond 50 um | at most 2.30 um | at most 2.30 um | at most 2.30 um | at most 2.30 um | at most 10 um |
-| partition input pin load (timing views) | up to 32.8 fF | at most 1.68 fF | at most 1.68 fF | at most 1.68 fF | at most 1.68 fF | none above 10 fF |
-| top port cells from their pins | up to 4.8 um | up to 4.79 um | up to 4.79 um | up to 4.79 um | up to 4.79 um | at most 10 um |
-| spares, partition / top's own | 2.46% / 2.56% | 2.34% / 1.92% | 2.34% / 2.01% | 2.34% / 2.05% | 2.34% / 2.05% | 1.5 to 3% |
-| SRAM clock lead, FF / SS | 16.3 to 42.6 / 35.7 to 100.0 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | within 5 to 60 / 30 to 120 ps |
-| register file clock lead, FF / SS | 21.6 to 24.3 / 54.5 to 57.0 ps | 28.3 to 30.1 / 53.8 to 55.8 ps | 15.1 to 16.6 / 38.9 to 40.3 ps | 14.9 to 16.3 / 38.8 to 40.2 ps | 14.9 to 16.3 / 38.8 to 40.2 ps | within 5 to 50 / 10 to 90 ps |
-| top's share of the partition's paths, in / out | 0.589 / 0.487 ns | 0.362 / 0.565 ns | 0.368 / 0.434 ns | 0.368 / 0.411 ns | 0.368 / 0.411 ns | at most 0.600 ns each |
-| partition port skew | 19.7 ps | 38.6 ps | 38.6 ps | 38.6 ps | 38.6 ps | at most 50 ps |
-| flat timing, SS setup / SS hold / FF hold | +60 / +7 / +7 ps | +62 / +36 / +9 ps | +53 / +36 / +9 ps | +56 / +36 / +9 ps | +73 / +36 / +9 ps | pass |
-| partition setup / hold (sign-off) | +66.0 / +6.7 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | pass |
-| top setup / hold (sign-off) | +59.6 / +6.6 ps | +61.8 / +14.4 ps | +52.9 / +15.1 ps | +56.5 / +15.1 ps | +72.6 / +15.1 ps | pass |
-| top SLVT share | n/a | 26.9% | 27.0% | 27.0% | 27.0% | at most 28% |
-| base layers | 1.2 checksums | equal from two builds, recorded | equal from two builds, recorded | equal from two builds, recorded | equal from two builds, recorded | equal checksums |
+| Figure | 1.2 | 1.3 | 1.3.1 | 1.3.2 | 1.3.3 | 1.4 | Goal |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| sign-off, both levels | PASS | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, with the crosstalk screen passing |
+| crosstalk screen, SS setup / SS hold / FF hold with the terms, partition | -121.2 / -49.8 / -33.4 ps | +4.8 / +18.5 / -0.2 ps (1 end) | +4.7 / +18.5 / +3.4 ps | +4.7 / +18.5 / +3.4 ps | +4.7 / +18.5 / +3.4 ps | +4.7 / +18.5 / +3.4 ps (1.3.3's, same layout) | at least 0 |
+| crosstalk screen, SS setup / SS hold / FF hold with the terms, top (worst of both modes) | -257.5 / -64.7 / -65.8 ps | -41.7 (42 ends) / +7.3 / -14.8 ps (17 ends) | -40.7 (19 ends) / +15.8 / -25.8 ps (3 ends) | -35.5 (18 ends) / +8.3 / -26.1 ps (4 ends) | -16.9 (5 ends) / +1.9 / -10.6 ps (3 ends) | -40.9 (14 ends) / -7.4 (2 ends) / -9.5 ps (3 ends) | at least 0 |
+| nets over the glitch bound, SS / FF, partition and top | 1,462 / 989 and 2,915 / 2,424 | 1,871 / 1,264 and 1,548 / 1,283 (2,176 / 1,794 and 2,043 / 2,062 calibrated) | 2,193 / 1,814 and 1,884 / 1,896 (calibrated) | 2,193 / 1,814 and 1,872 / 1,903 (calibrated) | 2,193 / 1,814 and 1,879 / 1,907 (calibrated) | 2,193 / 1,814 (1.3.3's) and 1,944 / 1,967 (calibrated) | none, any left listed with its simulated peak |
+| placed cells, block (`make cell-count`) | 123,028 | 131,724 | 131,386 | 131,099 | 131,099 | 131,819 | at most 130,000 |
+| hold buffers, partition / top's own | 506 / 681 | 1,654 / 3,059 | 1,746 / 2,388 | 1,746 / 2,101 | 1,746 / 2,101 | 1,746 / 2,345 | at most 2,460 / 2,370 |
+| repair buffers, top's own | 2,852 | 3,686 | 3,542 | 3,542 | 3,542 | 3,595 | at most 4,270 |
+| partition port cells from their pins | 17 beyond 50 um | at most 2.30 um | at most 2.30 um | at most 2.30 um | at most 2.30 um | at most 2.30 um | at most 10 um |
+| partition input pin load (timing views) | up to 32.8 fF | at most 1.68 fF | at most 1.68 fF | at most 1.68 fF | at most 1.68 fF | at most 1.68 fF | none above 10 fF |
+| top port cells from their pins | up to 4.8 um | up to 4.79 um | up to 4.79 um | up to 4.79 um | up to 4.79 um | up to 4.79 um | at most 10 um |
+| spares, partition / top's own | 2.46% / 2.56% | 2.34% / 1.92% | 2.34% / 2.01% | 2.34% / 2.05% | 2.34% / 2.05% | 2.34% / 1.74% | 1.5 to 3% |
+| SRAM clock lead, FF / SS | 16.3 to 42.6 / 35.7 to 100.0 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | within 5 to 60 / 30 to 120 ps |
+| register file clock lead, FF / SS | 21.6 to 24.3 / 54.5 to 57.0 ps | 28.3 to 30.1 / 53.8 to 55.8 ps | 15.1 to 16.6 / 38.9 to 40.3 ps | 14.9 to 16.3 / 38.8 to 40.2 ps | 14.9 to 16.3 / 38.8 to 40.2 ps | 19.9 to 23.9 / 32.6 to 38.8 ps | within 5 to 50 / 10 to 90 ps |
+| top's share of the partition's paths, in / out | 0.589 / 0.487 ns | 0.362 / 0.565 ns | 0.368 / 0.434 ns | 0.368 / 0.411 ns | 0.368 / 0.411 ns | 0.324 / 0.550 ns | at most 0.600 ns each |
+| partition port skew | 19.7 ps | 38.6 ps | 38.6 ps | 38.6 ps | 38.6 ps | 38.6 ps | at most 50 ps |
+| flat timing, SS setup / SS hold / FF hold | +60 / +7 / +7 ps | +62 / +36 / +9 ps | +53 / +36 / +9 ps | +56 / +36 / +9 ps | +73 / +36 / +9 ps | +68 / +36 / +9 ps | pass |
+| partition setup / hold (sign-off) | +66.0 / +6.7 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | pass |
+| top setup / hold (sign-off) | +59.6 / +6.6 ps | +61.8 / +14.4 ps | +52.9 / +15.1 ps | +56.5 / +15.1 ps | +72.6 / +15.1 ps | +67.2 / +13.4 ps | pass |
+| top SLVT share | n/a | 26.9% | 27.0% | 27.0% | 27.0% | 27.0% | at most 28% |
+| base layers | 1.2 checksums | equal from two builds, recorded | equal from two builds, recorded | equal from two builds, recorded | equal from two builds, recorded | recorded from one build | equal checksums |
 
 **Closed**
 
 - Full-size RTL, reference model and testbench at both levels: every bench
-  run passes, coverage at the top 98.0% of lines and 97.0% of branches,
-  mutants 26 of 30 caught at the partition and 30 of 30 at the top.
+  run passes, coverage at the top 99.3% of lines and 98.6% of branches, mutants 26 of 30 caught at the partition
+  (19 of 20 in control logic) and 30 of 30 (18 of 20 in control logic) at the top.
+- APB crossing under a reset of one domain (Interface and Register
+  Reference, section 5, and Maipo-MFC Specification, section 2.3): after
+  an APB reset the first access gets its own answer, an APB reset between
+  a setup phase and its access edge writes nothing but the access as set
+  up, a read whose answer is crossing when `rst_n` acts ends with its
+  value or with `apb_pslverr` and data 0, and the hits of a low-half read
+  whose answer an APB reset discards are reported by the next snapshot of
+  the word. The run `reset_cuts` places each reset alone at every core
+  cycle of each kind of access and fails on release 1.3.3 in each case
+  (run record 032). The sign-off configuration's reason for the qualified
+  APB words names what holds each word and what each reset does, and the
+  crossing check passes on the mended RTL.
 - Both levels routed to GDS by make from committed files, and signed off
   (tables above).
 - Crosstalk repairs: the route stages of both levels repair setup and hold
@@ -125,9 +130,9 @@ each release's screen used.
 - The partition meets setup and hold with the crosstalk terms at SS and FF
   in both modes (run record 027).
 - Hold buffers: the partition's are 1,746 (at most 2,460) and the top's
-  2,101 (at most 2,370), since the top's functional ECO removes the hold
+  2,345 (at most 2,370), since the top's functional ECO removes the hold
   cells of earlier repairs that the routed layout no longer needs (run
-  record 029); the top's repair buffers are 3,542 (at most 4,270).
+  record 029); the top's repair buffers are 3,595 (at most 4,270).
 - The screen counts its failures by cause (run record 020), and its glitch
   estimate was calibrated against ngspice on the layouts of release 1.2
   and again on release 1.3.2, and bounds every simulated case (run
@@ -143,52 +148,53 @@ each release's screen used.
 - Spare cells, top port cells, SRAM and register file clock leads,
   reproducible base, boundary, hash, IR drop and hand-off held at the
   bounds of release 1.2, at the figures above. The clock insertion delays
-  in the integration notes are release 1.3.2's, read from its hand-off
-  set, and equal release 1.3.1's (run record 030). Release 1.3.3 changes
-  no clock cell, and its hand-off set was not built.
-- Independent readings of the changes up to release 1.3.3: Maipo-MFC
-  Design Review, sections 4.3 to 4.8 (findings D1 to D10, F1 to F9, G1
-  to G10 and H1 to H14). Every finding of section 4.6 is fixed, F1 and
-  F3 without changing a layout (runs 124 and 125). Of section 4.7, G5 and
-  G10 stay open, and of section 4.8 the ten findings that change the
-  layout (below).
-- `runs/signoff.csv` holds release 1.3.2's figures, written by the
-  sign-off command (run record 029), and release 1.3.3's lie within its
-  2% (run record 031).
+  in the integration notes are release 1.4's, read from its hand-off set
+  (`make handoff` and `make handoff-check` on the build of runs 145 and
+  146).
+- Independent readings of the changes up to release 1.4: Maipo-MFC
+  Design Review, sections 4.3 to 4.9 (findings D1 to D10, F1 to F9, G1
+  to G10, H1 to H14 and A1 to A8). Every finding of sections 4.6 and 4.9
+  is fixed. Of section 4.7, G5 and G10 stay open, and of section 4.8 the
+  ten findings that change the layout (below).
+- `runs/signoff.csv` holds release 1.4's figures, written by the sign-off
+  command (run record 032).
+- The interface reference and the specification give the order of the
+  ready signals after the sweep, each reset's latency, the `STATUS`
+  intervals, the completion edges as sampled, every rejection at
+  acceptance, when a returned credit counts, that the install payload is
+  sampled only at a transfer, and the heaviest signature row of the hash
+  matrix's first draw (47 taps).
 
 **Open and known weaknesses**
 
-- Crosstalk timing at the top is not closed. With the router's crosstalk
-  terms the top misses SS setup by up to 16.9 ps at 5 port path ends
-  (`credit_return` from `res_credit`, three `ins_key` inputs whose port
-  cells drive about 140 um of M7 over a north partition, `lkp_key[322]`)
-  and FF hold by up to 10.6 ps at 3 (`lkp_key[322]` and `[311]`,
-  `ins_key[322]`). Fixes at five causes were tried: repairs with the
-  terms (run record 023), SLVT north port cells, port registers at the
-  pins (run record 022), stronger drivers on the late port paths (run
-  record 026, runs 109 to 116) and, in release 1.3.3, a round that sizes
-  the port paths' cells for both corners on the ECO's routed extraction
-  (run record 031), which took the misses from 18 and 4 ends. The
-  `credit_return` and `lkp_key[322]` registers stand about 200 and 176 um
-  from their pins, and their windows between SS setup and FF hold are too
-  narrow for any sizing; they need their first registers at the pins.
-  Two `ins_key` ends that met in release 1.3.2 miss now, since the flow's
-  extraction and sign-off's differ on these paths by more than the
-  round's targets allow, and the round's layer hold holds nothing and its
-  score can spend a passing slack (Maipo-MFC Design Review, section 4.8,
-  H1 to H10, open). The best figures are -16.9 ps at SS and -10.6 ps at
-  FF (release 1.3.3).
-- Nets over the glitch bound remain: 2,193 partition and 1,879 top nets
-  at SS, 1,814 and 1,907 at FF (release 1.3.3; 1,872 and 1,903 at the
-  top in release 1.3.2). Simulated against their receivers' DC
+- Crosstalk timing at the top is not closed, and release 1.4's layout
+  reads worse than release 1.3.3's. With the router's crosstalk terms the
+  top misses SS setup by up to 40.9 ps at 14 ends (`ins_key[79]` at
+  -40.9 ps, a scan path into `u_broadcast` at -40.5 ps, `credit_return`
+  at -17.1 ps, `response_rdata[29]` from the install sequencer at
+  -16.0 ps, other `ins_key`, `lkp_key` and `res_*` ends), SS hold by up
+  to 7.4 ps at 2 ends (`credit_return`) and FF hold by up to 9.5 ps at 3
+  (`lkp_key[154]`, `credit_return`, `ins_key[211]`), where release 1.3.3
+  gave -16.9 ps at 5 ends, +1.9 ps and -10.6 ps at 3. The new top netlist
+  was placed afresh, and the ECO's port window round, which took release
+  1.3.3 from 18 ends to 5, took this layout's ECO from -34.0 to -41.4 ps
+  on its own extraction: the reroute after the round moves more than the
+  sizing gains (Maipo-MFC Design Review, section 4.8, H2, open). Fixes at
+  five causes were tried before (run records 022, 023, 026 and 031), and
+  the best figures stay release 1.3.3's. The `credit_return` and
+  `lkp_key` registers stand far from their pins and need their first
+  registers at the pins.
+- Nets over the glitch bound remain: 2,193 partition nets at SS and 1,814
+  at FF (release 1.3.3's partition, which release 1.4 keeps), and 1,944 and 1,967
+  top nets (release 1.4; 1,879 and 1,907 in release 1.3.3). Simulated against their receivers' DC
   noise margins, 17 partition nets exceed a margin at SS and 9 at FF (by
   up to 99 and 19 mV). On the top, all 3,777 cases of release 1.3.2 over
   the bound or over a receiver's margin were simulated (1,873 at SS and
   1,904 at FF, 2,002 distinct nets). 59 exceed a margin at SS and 116 at
   FF, 120 distinct nets, by up to 79 and 155 mV (`net7389` into an SLVT
   `BUFx3`), against 53 and 118 in release 1.3.1 (run records 028 to 030).
-  The listing was not run again on release 1.3.3, whose round changed 134
-  cells and their nets on port paths.
+  The listing was not run again on releases 1.3.3 and 1.4, whose tops
+  were changed and laid out again.
   No simulated peak exceeds the screen's estimate (at most 0.98 of it). The drive
   floor barely touches these nets, since their drivers mostly meet it
   already (Maipo-MFC Design Review, section 4.5, D2), and cells added after
@@ -196,7 +202,8 @@ each release's screen used.
   partitions was weighed and not made, since it changes the frozen RTL.
   The miss stands on the pending list (`tb/pending`).
 - The screen's calibration (`make crosstalk-calibrate`) fails on the top
-  of release 1.3.2 (run record 030), and was not run on release 1.3.3. Its glitch cases all lie under the
+  of release 1.3.2 (run record 030), and was not run on releases 1.3.3 and
+  1.4. Its glitch cases all lie under the
   estimate on both levels, but on the top's worst setup stage,
   `input321` to `install_key[333]` at SS, the aggressors pull
   `net321_strip` back across mid-supply at its receiver at every step
@@ -219,7 +226,8 @@ each release's screen used.
   move at all. The wire-based part of the terms gives it, since the wire
   keeps it with the fitted terms off; why it does on this net was not
   traced, and the terms stay the screen's delay rule (run record 030).
-- Placed cells are 131,099 against 130,000: the repairs that see
+- Placed cells are 131,819 against 130,000 (131,099 in release 1.3.3):
+  the top's own cells grew from 14,819 to 15,539 in its new layout, and the repairs that see
   crosstalk pad and rebuffer the input port paths (`request_key`,
   `install_key`) and the key broadcast. The crosstalk targets were pursued
   at their causes first, the hold trim took 287 cells, and the same trim
@@ -229,35 +237,55 @@ each release's screen used.
   (D4), the flow's terms leave four parts of the router's estimate off
   that the screen keeps on (D6), and the spacing rule is lost on nets that
   later repairs split (D9).
-- The partition's mutant check passes with 26 of 30, the least it accepts,
-  as in release 1.2.
+- The partition's mutant check passes with 26 of 30, the least it accepts.
+  It fell to 25 when the mended crossing moved the bench's timing, and a
+  read-back of every configuration word of partition 0 brought it back.
+  Of the survivors, the inverted bit of an L3 index register moves each
+  entry's bit within its filter word for every access alike and is not
+  seen at the ports, and the flush mutants change only which cycles clear
+  a word that is cleared anyway.
+- The APB crossing rests on two stated conditions (specification section
+  2.3, integration notes sections 5 and 7): `apb_clk` at no more than a
+  quarter of `clk`, since the core tells a discarded answer from a
+  delivered one by the order in which it sees the APB reset and the
+  request fall, and a master that `apb_rst_n` resets leaving its access
+  before the second `apb_clk` edge after the pin falls, or a low-half
+  read that it still completes may report its hits again. A master that
+  leaves an access without a reset holds the slave until `apb_rst_n`. The
+  snapshot return takes one lookup slot. The core's wait for a return
+  before the next snapshot is not reached from the bus at the stated
+  clocks. The simulations have no metastability, so the synchronizers'
+  one-cycle uncertainty is covered only by the APB clock's phase against
+  `clk`, which the bench holds fixed, and the bench checks that a cut
+  read takes at most one lookup slot, not that it takes one.
+- The top's hold buffers, 2,345, lie 25 under their limit of 2,370.
 - Every path through an SRAM, and the SRAMs' power and drop, rest on the
   kit's typical-only views. The SRAM and register file cells are empty in
   the GDS and must be replaced at the chip (integration notes, section 13).
 
 ## Targets and Results
 
-The specification's targets are listed below against the release 1.3.3
-run's results (runs 137 and 138). Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
+The specification's targets are listed below against release 1.4's
+results (runs 145 and 146). Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
 setup uncertainty, hold also at FF.
 
 | Target (specification) | Result | Source |
 |---|---|---|
 | 1.0 GHz: partition setup / hold | +64.1 ps / +9.2 ps | sign-off, mfc_partition |
-| 1.0 GHz: top setup / hold, func and shift | +72.6 ps / +15.1 ps | sign-off, mfc_top |
-| top and partitions timed flat (SS setup / SS hold / FF hold) | +73 ps / +36 ps / +9 ps | make flat-timing |
+| 1.0 GHz: top setup / hold, func and shift | +67.2 ps / +13.4 ps | sign-off, mfc_top |
+| top and partitions timed flat (SS setup / SS hold / FF hold) | +68 ps / +36 ps / +9 ps | make flat-timing |
 | one lookup per cycle | 998 lookups/us | bench workload run |
 | latency at most 17 cycles | 13 cycles | bench workload run |
 | 16,384 entries | 16,384 | bench capacity run |
 | 66 SRAM macros | 64 in the partitions, 2 at the top | check-targets |
-| IR drop within 3% per rail (partition + top) | VDD 0.36% + 1.83% = 2.19%, VSS 0.36% + 1.95% = 2.31% | sign-off ir, both levels |
-| power | 78.7 mW a partition, 339.9 mW the top | sign-off power |
-| cells, about 111,000 as placed | 131,099 (29,070 a partition, 14,819 of the top's own, spares included; 23,980 and 7,145 at synthesis) | make cell-count |
+| IR drop within 3% per rail (partition + top) | VDD 0.36% + 1.83% = 2.19%, VSS 0.36% + 1.94% = 2.30% | sign-off ir, both levels |
+| power | 78.5 mW a partition, 339.5 mW the top | sign-off power |
+| cells, about 111,000 as placed | 131,819 (29,070 a partition, 15,539 of the top's own, spares included; 23,980 and 7,639 at synthesis) | make cell-count |
 | SLVT cells at most 28% | partition 0.0%, top 27.0% of placed cells | check-targets |
 | partition outline at 54% starting utilization, at most 24,000 um2 | 53.5% at the floorplan, 23,800 um2 | check-targets, sign-off goals |
 | top outline about 1.6:1, at most 129,500 um2, channels at most 12 um | 1.592:1, 128,170 um2, widest channel 11.02 um | check-targets, sign-off goals |
-| partition port budget 60% (0.600 ns for the top) | outputs 0.411 ns, inputs 0.368 ns | check-targets |
-| coverage at least 90% | 98.0% lines, 97.0% branches | sign-off coverage, mfc_top |
+| partition port budget 60% (0.600 ns for the top) | outputs 0.550 ns, inputs 0.324 ns | check-targets |
+| coverage at least 90% | 99.3% lines, 98.6% branches | sign-off coverage, mfc_top |
 
 ## Building
 
