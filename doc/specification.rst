@@ -158,9 +158,10 @@ gives.
      - no reset. ``rst_n`` keeps a raised acknowledge high while the
        request is high. ``apb_rst_n`` does not reach them
 
-The core takes the request words at the start of an access, within three
-core cycles of the request rising, and the slave takes a new setup phase
-only after the request has fallen and at least two ``apb_clk`` edges later.
+The core takes the request words only at the start of an access, while
+its synchronized request is high, which ends within three core cycles of
+the request falling. The slave takes a new setup phase no earlier than one
+``apb_clk`` edge, five core cycles, after the request falls.
 The slave takes the response words at the edge at which it sees the
 acknowledge, which stays high until the request falls. The slave drops the
 request only once its port registers show that the master took

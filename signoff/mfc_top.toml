@@ -65,7 +65,7 @@ reason = "APB request, core acknowledge and core busy levels of the four-phase h
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_slave.request_write", "u_apb_slave.request_address", "u_apb_slave.request_wdata", "u_regs.response_rdata", "u_regs.response_error"]
-reason = "request words: loaded from the setup phase's port registers one apb_clk edge before the request rises and again only at a later setup phase, which the slave takes two or more edges after the request falls, and the core takes them only at the start of an access, while its synchronized request is high; they have no reset, so apb_rst_n leaves them, and rst_n does not reach them. Response words: loaded one clk edge before the acknowledge rises and again only at the next answer, which follows the fall of the request that the slave drops on taking them; they have no reset, rst_n keeps a raised acknowledge while the request is high, and apb_rst_n does not reach them"
+reason = "request words: loaded from the setup phase's port registers one apb_clk edge before the request rises and again only at a later setup phase, which the slave takes one apb_clk edge or more after the request falls, and the core takes them only at the start of an access, while its synchronized request is high, which ends within three clk cycles of the fall; they have no reset, so apb_rst_n leaves them, and rst_n does not reach them. Response words: loaded one clk edge before the acknowledge rises and again only at the next answer, which follows the fall of the request that the slave drops after taking them; they have no reset, rst_n keeps a raised acknowledge while the request is high, and apb_rst_n does not reach them"
 
 [[crossing]]
 scheme = "static"
