@@ -37,7 +37,9 @@ empty: the partition built by make (runs 140 and 146, equal), the top by
 design files and layout scripts equal release 1.4's, and the sign-off
 command and the project's checks on both levels at release 1.4, unless a
 figure names another run. A `make signoff` from a clean clone was not run
-on release 1.4, and `signoff run --release` was not run on it.
+on release 1.4. Later commits change only documents, records, the layout
+picture and the wording of one crossing reason in the top's sign-off
+configuration, which changes no check.
 
 | Level | `signoff run` |
 |---|---|
