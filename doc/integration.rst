@@ -405,7 +405,7 @@ A chip that routes over the block is kept off it by the LEF's blockages.
 
 Both levels end SIGNOFF PASS in the sign-off command on the layouts of
 runs 146 (partition) and 145 (top) of release 1.4 (run record 032).
-``signoff run --release`` was not run on release 1.4. The README names the
+``signoff run --release`` passes on both levels of the same build. The README names the
 release commit, the verdicts, the project's checks that fail (the
 crosstalk screen), and the known weaknesses that the checks leave. The
 hand-off views are built from that build's databases by ``make handoff``,

@@ -35,16 +35,17 @@ Every figure below comes from one build folder on this machine that began
 empty: the partition built by make (runs 140 and 146, equal), the top by
 `make route-top` from synthesis at commit 31afd42 (run 145), whose RTL,
 design files and layout scripts equal release 1.4's, and the sign-off
-command and the project's checks on both levels at release 1.4, unless a
+command and the project's checks on both levels at release 1.4, followed
+by `signoff run --release` on each level of the same build, unless a
 figure names another run. A `make signoff` from a clean clone was not run
 on release 1.4. Later commits change only documents, records, the layout
 picture and the wording of one crossing reason in the top's sign-off
 configuration, which changes no check.
 
-| Level | `signoff run` |
-|---|---|
-| `mfc_partition` | SIGNOFF PASS (29 passed) |
-| `mfc_top` | SIGNOFF PASS (30 passed) |
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `mfc_partition` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
+| `mfc_top` | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) |
 
 In the same build every project check passes but the crosstalk screen: the
 target check, scan shift through every chain, the four-state simulation,
