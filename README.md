@@ -56,9 +56,9 @@ router's crosstalk terms and on the glitch bound, and stands on the pending
 list (below); the partition's screen is release 1.3.3's, on the same
 layout, and was not run again. The base layers of release 1.4 are recorded
 in `designs/base_layers.sha256` from this one build; a second build to
-confirm them was not made. CI (`.ci/run`) passed on a clean clone of a329b5b, which holds release 1.4's last
-code change, with an empty HOME in 24 minutes, while the top's sign-off
-shared the machine.
+confirm them was not made. CI (`.ci/run`) passed with an empty HOME on a clean clone of a329b5b, which holds
+release 1.4's last code change, in 24 minutes while the top's sign-off
+shared the machine, and on e4de68f in 18 minutes.
 
 Crosstalk is judged by the project's own screen (`make crosstalk`,
 specification section 8.4), since sign-off has no crosstalk term. The
