@@ -23,6 +23,7 @@ module mfc_apb_slave (
   output logic        request_write,
   output logic [11:0] request_address,
   output logic [31:0] request_wdata,
+  output logic        answer_taken,
   input  logic        acknowledge,
   input  logic [31:0] response_rdata,
   input  logic        response_error
@@ -99,12 +100,10 @@ module mfc_apb_slave (
   // The request words are taken from the setup phase and held until the next
   // one, so an access cut by apb_rst_n is performed as set up or not at all.
   // The request rises one edge later, once the core has finished every earlier
-  // access, including one whose answer an APB reset discarded.
+  // access, including one whose answer the master did not take.
   //
-  // The request falls only once the port registers show that the master
-  // took pready. A master that its reset has already pulled off the bus
-  // takes no answer, and the request then stays high until the slave's own
-  // reset drops it, so that the core sees the answer as discarded.
+  // The request falls once the port registers show that the master took
+  // pready, or one edge after the slave's reset acts, whichever comes first.
   typedef enum logic [1:0] {
     IDLE,
     HOLD,
@@ -115,9 +114,12 @@ module mfc_apb_slave (
   state_t state;
   logic   setup;
   logic   core_idle;
+  logic   raise;
+  logic   apb_reset_n_late;
 
   assign setup     = select && !enable;
   assign core_idle = !acknowledge_sync && !access_busy_sync;
+  assign raise     = apb_reset_n && state == HOLD && core_idle;
 
   always_ff @(posedge apb_clk) begin
     if (state == IDLE && setup) begin
@@ -130,7 +132,6 @@ module mfc_apb_slave (
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
       state       <= IDLE;
-      request     <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
@@ -144,8 +145,7 @@ module mfc_apb_slave (
         end
         HOLD: begin
           if (core_idle) begin
-            state   <= WAIT;
-            request <= 1'b1;
+            state <= WAIT;
           end
         end
         WAIT: begin
@@ -165,11 +165,39 @@ module mfc_apb_slave (
         // has fallen
         DONE: begin
           if (!apb_pready && select && enable) begin
-            state   <= IDLE;
-            request <= 1'b0;
+            state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // The answer is taken when the master completes the transfer, at an edge
+  // at which apb_pready, apb_psel and apb_penable are all high. The flag has
+  // no reset, so that a transfer at the edge at which the slave's reset acts
+  // still counts, and it is cleared as the next request rises. The last edge
+  // with apb_pready high is the first one at which the reset acts, and the
+  // request falls one edge after that at the earliest, so the flag is final
+  // one edge before the request falls and the core reads it as a held word.
+  always_ff @(posedge apb_clk) begin
+    if (apb_pready && apb_psel && apb_penable) begin
+      answer_taken <= 1'b1;
+    end else if (raise) begin
+      answer_taken <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    apb_reset_n_late <= apb_reset_n;
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_reset_n_late) begin
+      request <= 1'b0;
+    end else if (raise) begin
+      request <= 1'b1;
+    end else if (apb_reset_n && state == DONE && !apb_pready && select && enable) begin
+      request <= 1'b0;
     end
   end
 

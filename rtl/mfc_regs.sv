@@ -9,11 +9,11 @@ module mfc_regs
   input  logic                       reset_n,
 
   // Crossing from the APB domain
-  input  logic                       apb_reset_n,
   input  logic                       request,
   input  logic                       request_write,
   input  logic [11:0]                request_address,
   input  logic [31:0]                request_wdata,
+  input  logic                       answer_taken,
   output logic                       acknowledge,
   output logic                       access_busy,
   output logic [31:0]                response_rdata,
@@ -103,42 +103,6 @@ module mfc_regs
       access_wdata   <= request_wdata;
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Answers discarded by an APB reset
-  // --------------------------------------------------------------------------
-
-  // The slave's reset drops the request one APB cycle after apb_reset_n
-  // falls, about five core cycles, while a delivered answer drops it at the
-  // same APB edge or later. An access counts as cut when the reset was seen
-  // at least three core cycles before the request fell, which separates the
-  // two with a cycle to spare on each side of the synchronizers.
-  logic       apb_running;
-  logic [2:0] apb_reset_seen;
-  logic       access_cut;
-  logic       answer_cut;
-
-  mfc_sync u_apb_reset_sync (
-    .clk (clk),
-    .d   (apb_reset_n),
-    .q   (apb_running)
-  );
-
-  always_ff @(posedge clk) begin
-    apb_reset_seen <= {apb_reset_seen[1:0], !apb_running};
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      access_cut <= 1'b0;
-    end else if (apb_reset_seen[2]) begin
-      access_cut <= 1'b1;
-    end else if (state == IDLE && !request_sync) begin
-      access_cut <= 1'b0;
-    end
-  end
-
-  assign answer_cut = access_cut || apb_reset_seen[2];
 
   // --------------------------------------------------------------------------
   // Address decode
@@ -337,12 +301,13 @@ module mfc_regs
           end
         end
 
-        // A low-half read whose answer an APB reset discarded gives its
-        // snapshot back to the word and leaves no high half to read.
+        // A low-half read whose answer the master did not take gives its
+        // snapshot back to the word and leaves no high half to read. The
+        // slave's taken flag is final one APB edge before the request falls.
         RESPOND: begin
           if (!request_sync) begin
             state <= IDLE;
-            if (snapshot_access && answer_cut) begin
+            if (snapshot_access && !answer_taken) begin
               restore_request <= 1'b1;
               snapshot_taken  <= 1'b0;
             end

@@ -408,6 +408,7 @@ module mfc_top
   logic        apb_request_write;
   logic [11:0] apb_request_address;
   logic [31:0] apb_request_wdata;
+  logic        apb_answer_taken;
   logic        core_acknowledge;
   logic        core_access_busy;
   logic [31:0] core_response_rdata;
@@ -430,6 +431,7 @@ module mfc_top
     .request_write   (apb_request_write),
     .request_address (apb_request_address),
     .request_wdata   (apb_request_wdata),
+    .answer_taken    (apb_answer_taken),
     .acknowledge     (core_acknowledge),
     .response_rdata  (core_response_rdata),
     .response_error  (core_response_error)
@@ -438,11 +440,11 @@ module mfc_top
   mfc_regs u_regs (
     .clk                   (clk),
     .reset_n               (core_reset_n),
-    .apb_reset_n           (apb_reset_n),
     .request               (apb_request),
     .request_write         (apb_request_write),
     .request_address       (apb_request_address),
     .request_wdata         (apb_request_wdata),
+    .answer_taken          (apb_answer_taken),
     .acknowledge           (core_acknowledge),
     .access_busy           (core_access_busy),
     .response_rdata        (core_response_rdata),
