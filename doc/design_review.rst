@@ -1356,10 +1356,22 @@ reset applied alone in mid-access, A1 to A4 below. The mended RTL (commit
 Reference, sections 2.6, 3.6, 4, 5 and 6, and the specification, sections
 2.1, 2.2, 3.5 and 6.3, in a reading that had no part in the change. Every
 finding was simulated in a bench of its own (A5 to A7) and fixed in commit
-3d0d346. The testbench's new runs then found A8. The reading found the waiver of the qualified words true of the
-mended RTL and both new synchronized levels sound. It did not judge
-metastability beyond the synchronizers' one-cycle uncertainty, and ran no
-gate-level simulation and no crossing tool.
+3d0d346. The testbench's new runs then found A8. That reading found the
+waiver of the qualified words true of the mended RTL and both synchronized
+levels that it added sound.
+
+A9 was found at the ports of release 1.4 and mended in commit d55bc62,
+which also takes the APB reset register out of the core. The mend was read
+in the same way, in a reading that had no part in it, against the same
+sections and a bench of its own that sweeps the fall of ``apb_rst_n`` over
+each kind of access with masters that leave at the first to the sixth
+edge after it. It found no fault in the RTL, the crossing reason of the
+taken flag true, and four faults in the documents' new text, all fixed
+before release: the fourth edge at which ``apb_pready`` can still be high,
+the lost bound on the lookup slot, the release 1.4 conditions left in the
+README, and no minimum width of a reset applied alone. Neither reading
+judged metastability beyond the synchronizers' one-cycle uncertainty, and
+neither ran gate-level simulation or a crossing tool.
 
 .. list-table::
    :header-rows: 1
@@ -1404,10 +1416,8 @@ gate-level simulation and no crossing tool.
      - An APB reset that cuts a low-half hit-bit read loses the word's
        hits, which the snapshot had cleared.
      - high
-     - The core samples the APB reset register, takes the answer as
-       discarded when it saw that reset three core cycles or more before
-       the request fell, and gives the snapshot back to the word through
-       the write port.
+     - The core gives the snapshot back to the word through the write
+       port when the master did not take the answer (A9).
      - apb_cut_hits part of the reset_cuts run
      - fixed
    * - A5
@@ -1446,8 +1456,21 @@ gate-level simulation and no crossing tool.
      - high
      - The slave drops the request only when its port registers show the
        transfer, and otherwise leaves it to its own reset (commit
-       fa0cf8a). A master must leave its access before the second edge
-       after the pin falls, or a low-half read that it completes then may
-       report its hits again.
+       fa0cf8a).
      - apb_cut_hits part of the reset_cuts run
+     - fixed
+   * - A9
+     - A master that completes a low-half read at an edge of ``apb_clk``
+       after ``apb_rst_n`` falls, later than the first but before the
+       slave's own reset acts, takes its hits, but the core took the answer as
+       discarded, because it judged delivery by the order in which it saw
+       the APB reset register and the request fall, and the next snapshot
+       of the word reported the hits again.
+     - high
+     - The slave sets a taken flag, which has no reset, at the edge at
+       which the master completes the transfer, and drops the request one
+       edge after its own reset acts, so the flag is final one edge before
+       the request falls. The core gives the snapshot back only when the
+       flag is low, and no longer samples the APB reset (commit d55bc62).
+     - apb_late_master part of the reset_cuts run
      - fixed

@@ -146,7 +146,8 @@ sampled by two plain flops in its own domain and then applied
 synchronously. ``apb_rst_n`` takes effect two to three ``apb_clk`` cycles
 after the pin changes. The core reset also passes the top's reset register
 and takes effect three to four ``clk`` cycles after ``rst_n`` changes. Each
-reset can be applied alone. At power-up both resets must be asserted
+reset can be applied alone, held low for at least two cycles of its own
+clock. At power-up both resets must be asserted
 together for at least four cycles of each clock, with both clocks
 running.
 
@@ -156,7 +157,9 @@ initialization sweep. Installs are accepted from the cycle in which
 ``ins_ready`` rises at the end of the sweep, and lookups from the cycle
 after, in which ``lkp_ready`` rises. An APB
 reset alone returns the APB slave to idle and leaves the core, its
-registers and the traffic as they are. An APB access whose setup phase
+registers and the traffic as they are, except that a low-half hit-bit read
+whose answer the master did not take returns its snapshot and takes one
+lookup slot. An APB access whose setup phase
 starts at the third rising edge of ``apb_clk`` after ``apb_rst_n`` rises
 completes normally. The outcomes at every port are given in the Interface
 and Register Reference, section 5.
@@ -186,10 +189,12 @@ within 16 cycles of its result, and the design assumes 4.
 
 The APB3 slave has a 12-bit byte address and 32-bit data, and uses
 ``apb_pready``. Each access is carried into the core domain and back and
-takes several ``apb_clk`` cycles. ``apb_clk`` must run at no more than a
-quarter of ``clk``, because the core tells an answer that an APB reset
-discarded from a delivered one by the order in which it sees the two
-(Maipo-MFC Specification, section 2.3). An access that ends with
+takes several ``apb_clk`` cycles. ``apb_clk`` must not run faster than
+``clk``, because the slave ends an access on a core reset two of its edges
+after it sees the reset, and the core's answer can follow the reset by one
+core cycle (Maipo-MFC Specification, section 2.3). A master may leave an
+access at any edge after ``apb_rst_n`` falls, and an answer that it took
+is delivered. An access that ends with
 ``apb_pslverr`` returns zero and writes nothing. The cases that end with an
 error are listed below with the section of the Interface and Register
 Reference that specifies them.

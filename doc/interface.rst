@@ -371,17 +371,20 @@ Reset           Effect
                 Any other APB access in progress at the reset ends with
                 ``apb_pslverr`` and read data 0, and writes nothing.
 ``apb_rst_n``   The APB slave returns to idle and ends any access in
-                progress without ``apb_pready``. An access cut before its
-                access phase is performed as set up or not at all. The core
-                finishes an access that it has started and discards its
-                answer, and the next access waits until it has. The hits
-                of a low-half hit-bit read whose answer is discarded stay in
-                the word for its next low-half read, and until then a
-                high-half read of the word ends with ``apb_pslverr``. Such a
-                discard also holds ``lkp_ready`` low for one cycle, within
-                40 ``clk`` cycles after ``apb_rst_n`` falls. Core registers
-                and the table are unaffected, and traffic is otherwise
-                unaffected.
+                progress. An access cut before its access phase is
+                performed as set up or not at all. The core finishes an
+                access that it has started, and the next access waits until
+                it has. An answer is delivered when the master completes
+                its transfer, at a rising edge of ``apb_clk`` with
+                ``apb_psel``, ``apb_penable`` and ``apb_pready`` high, and
+                discarded otherwise, at whichever edge the master leaves.
+                The hits of a low-half hit-bit read whose answer is
+                discarded stay in the word for its next low-half read, and
+                until then a high-half read of the word ends with
+                ``apb_pslverr``. Such a discard also holds ``lkp_ready`` low
+                for one cycle, within 40 ``clk`` cycles after ``apb_rst_n``
+                falls. Core registers and the table are unaffected, and
+                traffic is otherwise unaffected.
 =============== ===========================================================
 
 Each reset is an asynchronous input, sampled in its own domain by a
@@ -392,10 +395,12 @@ after ``rst_n`` changes, and ``lkp_ready`` is first sampled low at the fifth
 edge after the pin falls. A lookup or install that transfers in those
 cycles after ``rst_n`` falls is dropped like any other in flight. The slave
 ignores the bus while ``apb_psel`` is low, so a master may drop its access
-at any edge after ``apb_rst_n`` falls. It must drop it before the second
-rising edge of ``apb_clk`` after the pin falls, because the hits of a
-low-half read that it completes at that edge or later may be reported
-again by the next snapshot of the word. The first access after a reset can be
+at any edge after ``apb_rst_n`` falls. ``apb_pready`` can still be high
+until the edge at which the slave's reset acts, the third or fourth rising
+edge of ``apb_clk`` after the pin falls, and an access that the master
+completes at any of them is delivered with its answer. Each reset applied
+alone must be held low for at least two cycles of its own clock, so that
+its synchronizer is sure to see it. The first access after a reset can be
 made in the first cycle after the release is seen. An APB access whose
 setup phase starts at the third rising edge of ``apb_clk`` after
 ``apb_rst_n`` rises completes normally, and the core port accepts its first

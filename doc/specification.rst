@@ -120,10 +120,11 @@ ports are given in the Maipo-MFC Interface and Register Reference, section
        the reset until the slave has taken it (section 2.3).
    * - ``apb_rst_n``
      - The APB slave returns to idle. An access that the core domain has
-       already started is finished there, its acknowledge is discarded on
-       the APB side, and the next access waits for it. A discarded
-       low-half hit-bit read returns its snapshot to the word (section
-       3.5). Core registers, the table and traffic are not affected.
+       already started is finished there, and the next access waits for
+       it. A low-half hit-bit read whose answer the master did not take
+       returns its snapshot to the word (section 3.5), which takes one
+       lookup slot. Core registers and the table are not affected, and
+       traffic only loses that slot.
 
 2.3 APB crossing
 ----------------
@@ -157,6 +158,11 @@ gives.
        and loaded again only at the next answer
      - no reset. ``rst_n`` keeps a raised acknowledge high while the
        request is high. ``apb_rst_n`` does not reach them
+   * - ``answer_taken``
+     - set in the slave at the edge at which the master completes the
+       transfer, and cleared only as the next request rises
+     - no reset, so that a transfer at the edge at which the slave's
+       reset acts still counts
 
 The core takes the request words only at the start of an access, while
 its synchronized request is high, which ends within three core cycles of
@@ -164,10 +170,9 @@ the request falling. The slave takes a new setup phase no earlier than one
 ``apb_clk`` edge, five core cycles, after the request falls.
 The slave takes the response words at the edge at which it sees the
 acknowledge, which stays high until the request falls. The slave drops the
-request only once its port registers show that the master took
-``apb_pready``, with ``apb_psel`` and ``apb_penable`` high at the edge that
-sampled it. A master that its reset has pulled off the bus takes no answer,
-and the request then stays high until the slave's own reset drops it. It ends an access
+request once its port registers show that the master took ``apb_pready``,
+with ``apb_psel`` and ``apb_penable`` high at the edge that sampled it, or
+one edge after its own reset acts. It ends an access
 on a core reset only once two of its edges have seen the reset, because
 the core raises an answer at most one core cycle after its reset falls and
 keeps it, and the answer must then be seen first. The core answers a
@@ -175,16 +180,15 @@ configuration write as it leaves for the partitions, and each partition
 resets its input register one cycle after the top, so a core reset stops
 both the write and its answer or neither.
 
-The core also samples the slave's reset register through a synchronizer.
-When ``apb_rst_n`` cuts an access, that register falls one ``apb_clk``
-cycle, five core cycles, before the request falls. When the slave delivers
-an answer, the request falls at the same APB edge as that register or
-earlier, as long as the master took the answer before the second rising
-edge of ``apb_clk`` after ``apb_rst_n`` fell. The core takes an answer as
-discarded when it saw the APB reset at least three core cycles before it
-saw the request fall, which leaves a cycle to spare on each side of the
-synchronizers. This needs ``apb_clk`` at
-no more than a quarter of ``clk``, and section 2.1 gives a fifth.
+An answer counts as delivered when its transfer takes place on the bus.
+The slave's reset acts two to three ``apb_clk`` cycles after
+``apb_rst_n`` falls, and ``apb_pready`` can be high at every edge until
+then, so the master may complete the transfer at any of them.
+``answer_taken`` records it, and the request falls at least one edge after
+the flag's last change, so the core reads the flag as a held word when it
+sees the request fall. A low-half hit-bit read whose answer was not taken
+returns its snapshot to the word. No ratio of the two clocks enters this
+rule.
 
 3 Units and Pipeline
 ====================
@@ -366,7 +370,7 @@ clear, so it is kept for the next snapshot. Hits still in the write path
 when the read port is used are forwarded into the snapshot. A high-half
 read returns bits 63:32 of the snapshot register.
 
-A low-half read whose answer an APB reset discarded (section 2.3) returns
+A low-half read whose answer the master did not take (section 2.3) returns
 its snapshot to the word. The return waits for a cycle without a hit, or
 merges with a hit to the same word, and is written through the write mask,
 or as the whole word if the word's flag is still set, and it clears the
@@ -1842,5 +1846,8 @@ reset_cuts  each reset alone placed at every core cycle of an access's life:
             by an install, then the first access allowed, apb_rst_n
             between a setup phase and its access edge with random values on
             the idle bus, a low-half hit read whose answer apb_rst_n
-            discards, and rst_n in reads and mask or rank writes
+            discards, rst_n in reads and mask or rank writes, and a
+            low-half hit read whose master leaves after the first, second
+            or third edge after apb_rst_n falls, each hit in exactly one
+            snapshot that the master took
 =========== ===============================================================
