@@ -1152,33 +1152,36 @@ keep the router's layout parts and noise cures off (run record 017).
 Port windows. The top's input port paths must meet setup at SS and hold
 at FF with the crosstalk terms together, and the ECO's last hold padding
 runs on sign-off's own timing, where such a path keeps 130 to 190 ps of
-setup. Once the functional ECO has routed, a round on its routed extraction
-therefore sizes the buffers, inverters and delay cells on the worst setup
-and hold paths of each input port's first register, with both corners and
-the terms on (``flow/top/port_window.tcl``). For each cell it takes the
-narrowest size of the cell's own threshold voltage that brings
-both slacks through the cell to their targets, or else the size that
-comes nearest, with buffers and delay cells taking each other's sizes and
-inverters only inverters. The targets are given in the following table, in ps of the
-flow's extraction. They cover the difference between that extraction and
-sign-off's on the north strips (32 ps of setup) and on the lookup inputs
-(7 ps of hold), read on release 1.3.2.
+setup. Once the functional ECO has routed, a round therefore gives each
+combinational cell on the worst setup and hold paths from an input port
+to its first register the threshold voltage (RVT, LVT or SLVT) that best
+meets both targets, 1 ps each, with both corners and the terms on
+(``flow/top/port_window.tcl``). The voltages of a cell share its
+footprint and pins, so no wire moves and the round's timing is final. A
+swap is kept where it raises the lesser of the cell's two margins by more
+than 0.5 ps and takes neither slack below its target, or below its own
+value where it already missed, and of the voltages that meet both targets
+the slowest is taken. The ECO keeps the routed layout before the round
+where the round leaves either worst slack lower. An earlier round resized
+the cells and routed their nets again, and that route moved the port
+paths by more than the sizes gained in every run (Maipo-MFC Design
+Review, section 4.8, run records 031 and 033).
 
-====================== ============ =========== ==================
-Ports                  Setup target Hold target Port cell sizes
-====================== ============ =========== ==================
-``ins_*``              40 ps        10 ps       BUFx3 to BUFx6f
-``lkp_*``, ``res_*``   5 ps         10 ps       BUFx3 to BUFx12f
-====================== ============ =========== ==================
+Routed extraction. The top's ECO stages extract the routed layout with
+the open tool, the kit's rules and its cut resistances from a DEF of the
+session, as sign-off does, and read the constraints again on it, so that
+the port budgets count from the routed clock arrivals. The router's own
+extraction read 7.8% more capacitance on the median net and moved the
+crosstalk terms of single port paths by up to 108 ps (run record 033).
+The ECO repairs in two passes, each routed and extracted, because the
+route after a repair moves the wires near the changed nets and the terms
+follow them.
 
-A port cell stays a buffer no weaker than its own and grows only into the
-free sites beside it, so that it stays at its pin. The changed cells are
-legalized, and the nets whose pins changed or moved are routed again. A
-net of 50 um or more is held to the span of layers that its wire used,
-which for every strip is M2 to M7, so the hold keeps nothing (Maipo-MFC
-Design Review, section 4.8, H1). A first trial that let
-the port cells grow without that bound moved 30 of them beyond 10 um from
-their pins (run record 031).
+Credit register. The register of ``res_credit`` and the gate before it
+are placed in a box of 8 by 8 um at the east edge beside the pin. Placed
+with the result port, 186 um into the spine, the input crossed the spine
+inside its budget, where the terms took up to 40 ps of setup at SS, and
+its window had no room for hold at FF (run record 031).
 
 Drive floor. After the setup repair on the global routes, every signal net
 whose pins span more than 30 um, or whose load on the global routes is
