@@ -89,7 +89,7 @@ cannot be routed across the block.
 
 Every input port of ``mfc_top`` meets a buffer within 10 um of its pin, and
 every output leaves a buffer within 10 um of its pin (4.79 um at most in
-release 1.4), so a pin carries one short wire and one cell input. Hold
+release 1.5), so a pin carries one short wire and one cell input. Hold
 delay cells stand behind those buffers. The install and APB buffers stand
 in a strip of three rows along the north edge, above the north partitions
 (Maipo-MFC Specification, section 7.6). The two low address bits
@@ -115,19 +115,21 @@ clocks its SRAMs ahead of its registers, within 5 to 60 ps at FF and 30 to
 ``min_clock_tree_path`` is that of an SRAM and ``max_clock_tree_path`` that
 of its latest register (in release 1.2 a spare flop about 4 ps after the
 latest functional register at SS; not traced again since). The figures at
-zero input slew follow, from the hand-off set of release 1.4 (``make
-handoff`` on the build of runs 145 and 146, run record 032). The
+zero input slew follow, from the hand-off set of release 1.5 (``make
+handoff`` on the build of runs 146 and 160, run record 033). The
 partition's equal release 1.3.2's.
 
 ========================= ============= ==============
 Clock pin                 SS            FF
 ========================= ============= ==============
 ``mfc_partition`` ``clk`` 193 to 335 ps 109 to 180 ps
-``mfc_top`` ``clk``       411 to 601 ps 243 to 340 ps
-``mfc_top`` ``apb_clk``   112 to 122 ps 73 to 79 ps
+``mfc_top`` ``clk``       389 to 589 ps 222 to 335 ps
+``mfc_top`` ``apb_clk``   109 to 121 ps 71 to 83 ps
 ========================= ============= ==============
 
-Release 1.3.2 gave 379 to 554 ps and 220 to 309 ps at the top's ``clk``
+Release 1.4 gave 411 to 601 ps and 243 to 340 ps at the top's ``clk``
+and 112 to 122 ps and 73 to 79 ps at its ``apb_clk``. Release 1.3.2 gave
+379 to 554 ps and 220 to 309 ps at the top's ``clk``
 and 96 to 104 ps and 62 to 68 ps at its ``apb_clk``. Release 1.2 gave 165 to 298 ps and 99 to 169 ps at the partition's pin,
 359 to 510 ps and 216 to 298 ps at the top's ``clk`` and 94 to 103 ps and
 62 to 69 ps at its ``apb_clk`` (runs 79 and 80), and release 1.1 173 to
@@ -248,8 +250,8 @@ whole area. Any drop above the M9 pads comes on top of the 3%. The drop
 analysis takes the macro powers of the Specification, section 6.1, and the
 cells' power from the testbench's workload run.
 
-The drops in the sign-off runs of release 1.4 (partition on run 146, top
-on run 145) are listed in the following table. Releases 1.1 to 1.3.3 gave
+The drops in the sign-off runs of release 1.5 (partition on run 146, top
+on run 160) are listed in the following table. Releases 1.1 to 1.4 gave
 the same figures within 0.01%. Both levels' figures rest on the typical-only
 SRAM views for the macros' currents.
 
@@ -339,22 +341,22 @@ set-up script removes its views from the build's copy of the ASAP7 platform
 and fails if any remain. A chip build that reads the block's views should
 run the same script, so that no view of the withdrawn shape is picked up.
 
-12.2 Rebuilding the Base Layers of Release 1.4
+12.2 Rebuilding the Base Layers of Release 1.5
 ----------------------------------------------
 
-The base layers of release 1.4 are the synthesized netlists, the routed
-DEFs and the GDS of both levels built from the 1.4 commit (a329b5b).
-After a later RTL change they can still be rebuilt exactly. The 1.4
+The base layers of release 1.5 are the synthesized netlists, the routed
+DEFs and the GDS of both levels built from the 1.5 commit (e324cfc).
+After a later RTL change they can still be rebuilt exactly. The 1.5
 commit is checked out
 on its own and built into an empty build folder with the tool versions that
 Build Tools, section 1, lists::
 
-  make BUILD=/path/to/base-1.4 base-netlist-check
-  make BUILD=/path/to/base-1.4 final-partition
-  make BUILD=/path/to/base-1.4 route-top
-  make BUILD=/path/to/base-1.4 base-layers-check
-  make BUILD=/path/to/base-1.4 handoff
-  make BUILD=/path/to/base-1.4 handoff-check
+  make BUILD=/path/to/base-1.5 base-netlist-check
+  make BUILD=/path/to/base-1.5 final-partition
+  make BUILD=/path/to/base-1.5 route-top
+  make BUILD=/path/to/base-1.5 base-layers-check
+  make BUILD=/path/to/base-1.5 handoff
+  make BUILD=/path/to/base-1.5 handoff-check
 
 The partition and the top must be built in separate calls, because a call
 takes the routed partition's views and GDS only if they exist when it
@@ -367,24 +369,24 @@ database or GDS. Synthesis gave the same netlists at 1, 4 and 8 threads and
 in every folder tried (run record 016), and the netlist header holds only
 the synthesis tool's version, so the whole file is compared.
 ``base-layers-check`` then compares the rebuilt DEF and GDS of each level
-with the checksums of the release 1.4 build in ``designs/base_layers.sha256``.
+with the checksums of the release 1.5 build in ``designs/base_layers.sha256``.
 The layout flow runs at the Makefile's 8 threads, and its stages are exact
 at a fixed thread count. The partition's DEF and GDS equal releases 1.3.2
-and 1.3.3's, built twice in the release 1.4 build (runs 140 and 146). The
-top's were built once (run 145) and not yet confirmed by a second build
-(run record 032).
+to 1.4's, built twice in the release 1.4 build (runs 140 and 146). The
+top's DEF was built twice in two folders with equal checksums (runs 157
+and 160), and its GDS once (run record 033).
 
 13 Metal-Only Changes
 =====================
 
-Release 1.4 is the base for later changes made in metal alone. Both levels
+Release 1.5 is the base for later changes made in metal alone. Both levels
 carry clusters of spare gates and scan flops with their tie cells, every
 spare named ``spare_`` and its cluster number, placed so that no logic
 cell lies farther than 40 um from a spare (Maipo-MFC Specification,
 section 10.4). A change keeps every placement and every layer below V1,
 takes its spares off their tie nets and wires them in, and is signed off
 with its own configuration that holds the base layers frozen. The base
-layers are rebuilt from the 1.4 commit as section 12.2 gives, and
+layers are rebuilt from the 1.5 commit as section 12.2 gives, and
 ``make base-layers-check`` holds a rebuild's routed DEFs and GDS to the
 checksums that ``designs/base_layers.sha256`` records from the release run.
 
@@ -397,7 +399,7 @@ must replace them with the memories' own layouts.
 
 Sign-off has no crosstalk term. Crosstalk delay and glitch are judged by
 the project's own screen (``make crosstalk``, Maipo-MFC Specification,
-section 8.4), which release 1.4 does not pass (run records 029 to 032
+section 8.4), which release 1.5 does not pass (run records 029 to 033
 and the README): the top misses setup and hold with the router's
 crosstalk terms at some port path ends, and nets of both levels whose
 simulated glitch exceeds a receiver's DC noise margin are listed by net
@@ -409,7 +411,7 @@ A chip that routes over the block is kept off it by the LEF's blockages.
 ==================
 
 Both levels end SIGNOFF PASS in the sign-off command on the layouts of
-runs 146 (partition) and 145 (top) of release 1.4 (run record 032).
+runs 146 (partition) and 160 (top) of release 1.5 (run record 033).
 ``signoff run --release`` passes on both levels of the same build. The README names the
 release commit, the verdicts, the project's checks that fail (the
 crosstalk screen), and the known weaknesses that the checks leave. The

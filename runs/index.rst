@@ -107,6 +107,15 @@ stopped in its detailed route when the RTL changed, and run 143 met the
 sign-off command's slack check, whose figure was not kept, and failed its
 slew check. Run 145 is release 1.4's top.
 
+Runs 147 to 160 are tops of release 1.5's crossing on 8 threads (record
+033). Run 147 was built from synthesis with release 1.4's scripts, runs
+148 to 155 and 158 rebuild its ECO stages, run 156 is built from global
+placement, and runs 157 and 159 rebuild run 156's ECO stages. Their slacks
+were not read by the sign-off command, and their screen timing is given in
+the record. Run 154 was stopped in its ECO. Run 160 is release 1.5's top,
+built from an empty top folder beside run 146's partition, with run 157's
+DEF.
+
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
@@ -256,4 +265,18 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 144   top         GDS                +64.2    0         +14.9    n/a       0       n/a         n/a      032-apb-crossing-resets
 145   top         GDS                +67.2    0         +13.4    n/a       0       n/a         15,539   032-apb-crossing-resets
 146   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   032-apb-crossing-resets
+147   top         GDS                n/a      n/a       n/a      n/a       0       n/a         15,972   033-taken-answers-top-extraction
+148   top         GDS                n/a      n/a       n/a      n/a       0       n/a         15,961   033-taken-answers-top-extraction
+149   top         GDS                n/a      n/a       n/a      n/a       0       n/a         15,961   033-taken-answers-top-extraction
+150   top         GDS                n/a      n/a       n/a      n/a       0       n/a         15,961   033-taken-answers-top-extraction
+151   top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      033-taken-answers-top-extraction
+152   top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      033-taken-answers-top-extraction
+153   top         GDS                n/a      n/a       n/a      n/a       0       n/a         15,961   033-taken-answers-top-extraction
+154   top         ECO                n/a      n/a       n/a      n/a       stopped n/a         n/a      033-taken-answers-top-extraction
+155   top         GDS                n/a      n/a       n/a      n/a       0       n/a         15,931   033-taken-answers-top-extraction
+156   top         GDS                n/a      n/a       n/a      n/a       0       n/a         16,185   033-taken-answers-top-extraction
+157   top         GDS                n/a      n/a       n/a      n/a       0       n/a         16,215   033-taken-answers-top-extraction
+158   top         GDS                n/a      n/a       n/a      n/a       0       n/a         15,957   033-taken-answers-top-extraction
+159   top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      033-taken-answers-top-extraction
+160   top         GDS                +37.9    0         +13.4    n/a       0       n/a         16,215   033-taken-answers-top-extraction
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================

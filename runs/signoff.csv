@@ -21,16 +21,16 @@ mfc_top,bench_latency_max_cycles,13
 mfc_top,bench_lookups_per_us,998
 mfc_top,bench_window_end_ns,33026
 mfc_top,bench_window_start_ns,12026
-mfc_top,cell_area_um2,2240.87
+mfc_top,cell_area_um2,2258.24
 mfc_top,core_area_um2,72697
 mfc_top,die_area_um2,128166
-mfc_top,excepted_endpoints,488
+mfc_top,excepted_endpoints,492
 mfc_top,exceptions,18
-mfc_top,hold_slack_ns,0.013354
+mfc_top,hold_slack_ns,0.013409
 mfc_top,max_delays_ns,6
 mfc_top,period_ns,1
-mfc_top,power_mw,339.484
-mfc_top,setup_slack_ns,0.067188
-mfc_top,synth_cells,7639
-mfc_top,timed_endpoints,15414
-mfc_top,wire_length_um,436671
+mfc_top,power_mw,339.451
+mfc_top,setup_slack_ns,0.037949
+mfc_top,synth_cells,7664
+mfc_top,timed_endpoints,15398
+mfc_top,wire_length_um,436265
