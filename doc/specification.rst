@@ -1162,26 +1162,25 @@ swap is kept where it raises the lesser of the cell's two margins by more
 than 0.5 ps and takes neither slack below its target, or below its own
 value where it already missed, and of the voltages that meet both targets
 the slowest is taken. The ECO keeps the routed layout before the round
-where the round leaves either worst slack lower. An earlier round resized
-the cells and routed their nets again, and that route moved the port
-paths by more than the sizes gained in every run (Maipo-MFC Design
-Review, section 4.8, run records 031 and 033).
+where the round leaves either worst slack lower. Resized cells would need
+their nets routed again, which moves the port paths by more than the sizes
+gain (Maipo-MFC Design Review, section 4.8).
 
 Routed extraction. The top's ECO stages extract the routed layout with
 the open tool, the kit's rules and its cut resistances from a DEF of the
 session, as sign-off does, and read the constraints again on it, so that
 the port budgets count from the routed clock arrivals. The router's own
-extraction read 7.8% more capacitance on the median net and moved the
-crosstalk terms of single port paths by up to 108 ps (run record 033).
+extraction reads 7.8% more capacitance on the median net and moves the
+crosstalk terms of single port paths by up to 108 ps.
 The ECO repairs in two passes, each routed and extracted, because the
 route after a repair moves the wires near the changed nets and the terms
 follow them.
 
 Credit register. The register of ``res_credit`` and the gate before it
-are placed in a box of 8 by 8 um at the east edge beside the pin. Placed
-with the result port, 186 um into the spine, the input crossed the spine
-inside its budget, where the terms took up to 40 ps of setup at SS, and
-its window had no room for hold at FF (run record 031).
+are placed in a box of 8 by 8 um at the east edge beside the pin. With the
+result port, 186 um into the spine, the input would cross the spine inside
+its budget, where the terms take up to 40 ps of its setup at SS and leave
+no window for hold at FF.
 
 Drive floor. After the setup repair on the global routes, every signal net
 whose pins span more than 30 um, or whose load on the global routes is

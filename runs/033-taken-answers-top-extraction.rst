@@ -26,7 +26,9 @@ falls, and the core reads it as a held word when it sees the fall. The
 core no longer samples the APB reset (commit d55bc62). The flag is a
 qualified word of the top's crossing configuration.
 
-The testbench's new part ``apb_late_master`` of the run ``reset_cuts``
+The bench holds twelve runs, the most that the sign-off command's design
+check allows, so the new checks are a part of an existing run. The part
+``apb_late_master`` of the run ``reset_cuts``
 places a one-cycle ``apb_rst_n`` at each of 45 core-cycle offsets of a
 low-half read of a word that holds one hit, with a master that leaves after
 the first, second or third edge after the fall, and checks that the hit is

@@ -127,9 +127,9 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 
   # A hold cell can be left driving a long net to two macros, as on the
   # hit-bit write address, and sign-off holds every slew to the limit. The
-  # delay cells are barred again first, because as slew buffers they drove
-  # the scan inputs' wires so weakly that the crosstalk terms took a scan
-  # path 290 ps over its bound in the functional mode.
+  # delay cells are barred again first, because as slew buffers they drive
+  # long wires so weakly that the crosstalk terms take a scan input far over
+  # its functional bound.
   set_dont_use $hold_cells
   repair_design
 

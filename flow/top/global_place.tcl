@@ -138,10 +138,10 @@ foreach pin $reset_pins {
 # ----------------------------------------------------------------------------
 
 # The register of res_credit, and the gate before it, are held in a box at
-# the east edge beside the pin. Placed with the result port, 186 um into the
-# spine, the input crossed the spine inside its budget, where the crosstalk
-# terms took 40 ps of setup at SS and the window left no room for hold at
-# FF (run record 033).
+# the east edge beside the pin. With the result port, 186 um into the spine,
+# the input would cross the spine inside its budget, where the crosstalk
+# terms take 40 ps of its setup at SS and leave no window for hold at FF
+# (run record 033).
 set credit_port [$block findBTerm res_credit]
 set credit_cells {}
 set credit_register {}

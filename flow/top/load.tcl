@@ -153,10 +153,10 @@ proc read_physical_views {} {
 # Routed extraction
 # ----------------------------------------------------------------------------
 
-# The place and route tool's own extraction read 7.8% more capacitance than
-# sign-off's on the median net of the routed top, and moved the crosstalk
+# The place and route tool's own extraction reads 7.8% more capacitance than
+# sign-off's on the median net of the routed top, and moves the crosstalk
 # terms of single port paths by up to 108 ps either way, so the repairs
-# chased other paths than those that fail. The routed top is extracted by
+# would chase other paths than those that fail. The routed top is extracted by
 # the open tool, with the rules and cut resistances that sign-off uses, from
 # a DEF of the session. The constraints are read again on the new wires, as
 # sign-off reads them, so that the port budgets count from the routed clock

@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # A cell's threshold voltages share its footprint and pins, so a swap moves
-# no wire and the routed extraction stays true. Resizing, which the round
-# did before, needed a route after it that moved the port paths by more
-# than the sizes gained (Maipo-MFC Design Review, section 4.8, H2).
+# no wire and the routed extraction stays true. A resized cell would need
+# its nets routed again, which moves the port paths by more than the sizes
+# gain (Maipo-MFC Design Review, section 4.8, H2).
 set port_window_vts {R L SL}
 
 # The cell's base name and threshold voltage from its master's name, for
