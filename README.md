@@ -38,9 +38,10 @@ built by `make route-top` from an empty top folder with the scripts of
 commit ab8fd7b (run 160), whose DEF equals run 157's from another folder.
 The sign-off command and the project's checks ran on that build, the
 partition's sign-off at 987c5fa and the top's at e324cfc, which add only
-documents and drop one unused settings procedure; no code changed after
-e324cfc. A `make signoff` from a clean clone was not run on release 1.5.
-Release 1.5 is commit e324cfc.
+documents and drop one unused settings procedure. Release 1.5 is commit
+e324cfc; later commits change documents, records, the picture and
+comments only. A `make signoff` from a clean clone was not run on release
+1.5.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
