@@ -373,8 +373,9 @@ with the checksums of the release 1.5 build in ``designs/base_layers.sha256``.
 The layout flow runs at the Makefile's 8 threads, and its stages are exact
 at a fixed thread count. The partition's DEF and GDS equal releases 1.3.2
 to 1.4's, built twice in the release 1.4 build (runs 140 and 146). The
-top's DEF was built twice in two folders with equal checksums (runs 157
-and 160), and its GDS once (run record 033).
+top's DEF was built three times with equal checksums (runs 157, 160 and
+162, the last from a clean clone) and its GDS twice (runs 160 and 162, run
+record 033).
 
 13 Metal-Only Changes
 =====================

@@ -176,11 +176,18 @@ partition as before (+4.7, +18.5 and +3.4 ps with the terms, 2,193 and
 the port cell, pin load, macro clock, spare, scan shift, four-state and
 target checks, and flat timing at SS and FF in both modes pass.
 
+``make signoff`` on a clean clone of e03d4af, whose code equals the
+release's, built both levels into an empty build folder in 86 minutes on 8
+threads (runs 161 and 162). Both DEFs and GDS equal the release build's,
+both levels end SIGNOFF PASS (28 and 29 items, the lock check not
+applicable outside the project's folder), every project check passes but
+the crosstalk screen, which reads the same figures, and the target ends
+with exit status 2.
+
 4 Not run
 =========
 
-No ``make signoff`` ran on a clean clone of release 1.5. The top's GDS
-was built once. The crosstalk calibration and the simulation of the nets
+The crosstalk calibration and the simulation of the nets
 over the glitch bound were not run again. The timing of runs 147 to 158
 was read with the screen's method on the open tool's extraction of each
 final DEF, not by the screen itself. On release 1.4's top the same reading

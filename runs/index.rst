@@ -110,11 +110,13 @@ slew check. Run 145 is release 1.4's top.
 Runs 147 to 160 are tops of release 1.5's crossing on 8 threads (record
 033). Run 147 was built from synthesis with release 1.4's scripts, runs
 148 to 155 and 158 rebuild its ECO stages, run 156 is built from global
-placement, and runs 157 and 159 rebuild run 156's ECO stages. Their slacks
-were not read by the sign-off command, and their screen timing is given in
-the record. Run 154 was stopped in its ECO. Run 160 is release 1.5's top,
+placement, and runs 157 and 159 rebuild run 156's ECO stages. The slacks
+of runs 147 to 159 were not read by the sign-off command, and their screen
+timing is given in the record. Run 154 was stopped in its ECO. Run 160 is release 1.5's top,
 built from an empty top folder beside run 146's partition, with run 157's
-DEF.
+DEF. Runs 161 and 162 are ``make signoff`` of commit e03d4af on a clean
+clone with an empty build folder, whose DEFs and GDS equal runs 146 and
+160.
 
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
@@ -279,4 +281,6 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 158   top         GDS                n/a      n/a       n/a      n/a       0       n/a         15,957   033-taken-answers-top-extraction
 159   top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      033-taken-answers-top-extraction
 160   top         GDS                +37.9    0         +13.4    n/a       0       n/a         16,215   033-taken-answers-top-extraction
+161   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   033-taken-answers-top-extraction
+162   top         GDS                +37.9    0         +13.4    n/a       0       n/a         16,215   033-taken-answers-top-extraction
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================

@@ -40,8 +40,12 @@ The sign-off command and the project's checks ran on that build, the
 partition's sign-off at 987c5fa and the top's at e324cfc, which add only
 documents and drop one unused settings procedure. Release 1.5 is commit
 e324cfc; later commits change documents, records, the picture and
-comments only. A `make signoff` from a clean clone was not run on release
-1.5.
+comments only. A `make signoff` on a clean clone of e03d4af with an empty
+build folder (runs 161 and 162, 86 minutes on 8 threads) gave SIGNOFF PASS
+at both levels (28 and 29 items, the lock check not applicable outside
+the project's folder), the same DEF and GDS checksums at both levels, and
+the same verdicts of the project's checks, the crosstalk screen failing
+with the figures below, so it ended with exit status 2.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
@@ -98,7 +102,7 @@ the calibrated estimate.
 | partition setup / hold (sign-off) | +64.1 / +9.2 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | pass |
 | top setup / hold (sign-off) | +61.8 / +14.4 ps | +72.6 / +15.1 ps | +67.2 / +13.4 ps | +37.9 / +13.4 ps | pass |
 | top SLVT share | 26.9% | 27.0% | 27.0% | 27.0% | at most 28% |
-| base layers | equal from two builds, recorded | equal from two builds, recorded | recorded from one build | recorded, the top's DEF equal from two builds | equal checksums |
+| base layers | equal from two builds, recorded | equal from two builds, recorded | recorded from one build | equal from two builds, recorded | equal checksums |
 
 **Closed**
 
