@@ -61,7 +61,7 @@ router's crosstalk terms and on the glitch bound, and at the partition on
 the glitch bound, and stands on the pending list (below). CI (`.ci/run`)
 passed with an empty HOME on a clean clone of cd03af7, which holds
 release 1.5's code, in 21 minutes while the top's release run shared the
-machine.
+machine, and on b9f0435 in 20 minutes.
 
 Crosstalk is judged by the project's own screen (`make crosstalk`,
 specification section 8.4), since sign-off has no crosstalk term. The
