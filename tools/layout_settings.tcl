@@ -46,3 +46,8 @@ proc crosstalk_terms {state} {
 if {[info exists ::crosstalk_repair] && $::crosstalk_repair} {
   crosstalk_terms [expr {$layout_stage in $::crosstalk_repair_stages ? "on" : "off"}]
 }
+
+# Routing layers of one net, which the router and the repairs keep to
+proc keep_net_layers {name layers} {
+  set_net_routing -layers $layers [get_nets $name]
+}
