@@ -63,8 +63,7 @@
       "+test=apb_reset",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=filters",
-      "+test=reset_cuts"
+      "+test=filters"
     ]
   },
   "spec": "doc/specification.rst",

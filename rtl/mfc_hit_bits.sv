@@ -15,11 +15,7 @@ module mfc_hit_bits
   // Snapshot and clear of one word
   input  logic                  snapshot_request,
   input  logic [7:0]            snapshot_word,
-  output logic [63:0]           snapshot,
-
-  // Return of a snapshot whose answer was discarded
-  input  logic                  restore_request,
-  output logic                  restore_busy
+  output logic [63:0]           snapshot
 );
 
   // --------------------------------------------------------------------------
@@ -34,8 +30,6 @@ module mfc_hit_bits
   logic         read_valid;
   logic [7:0]   read_word;
   logic         snapshot_hit;
-  logic         restore_pending;
-  logic         restore_issue;
 
   assign snapshot_hit = read_valid && hit_valid && hit_index[13:6] == read_word;
 
@@ -46,8 +40,6 @@ module mfc_hit_bits
       for (int word = 0; word < 256; word++) begin
         if (hit_valid && hit_index[13:6] == 8'(word)) begin
           cleared[word] <= 1'b0;
-        end else if (restore_issue && read_word == 8'(word)) begin
-          cleared[word] <= 1'b0;
         end else if (read_valid && read_word == 8'(word)) begin
           cleared[word] <= 1'b1;
         end
@@ -56,58 +48,27 @@ module mfc_hit_bits
   end
 
   // --------------------------------------------------------------------------
-  // Snapshot return
-  // --------------------------------------------------------------------------
-
-  // The snapshot register and the read word still hold the cut snapshot,
-  // because no snapshot is taken while a return is busy. The return takes the
-  // write register in a cycle without a hit, or merges with a hit to the same
-  // word.
-  assign restore_issue = restore_pending && (!hit_valid || hit_index[13:6] == read_word);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      restore_pending <= 1'b0;
-    end else if (restore_request) begin
-      restore_pending <= 1'b1;
-    end else if (restore_issue) begin
-      restore_pending <= 1'b0;
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Write register
   // --------------------------------------------------------------------------
 
   logic       write_valid;
-  logic       write_hit;
-  logic       write_restore;
   logic [7:0] write_word;
   logic [5:0] write_bit;
   logic       write_full;
-  logic       restore_full;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_valid   <= 1'b0;
-      write_restore <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
-      write_valid   <= hit_valid || restore_issue;
-      write_restore <= restore_issue;
+      write_valid <= hit_valid;
     end
   end
 
-  // A return merged with a hit has the hit's word, so the hit's fields serve
-  // both
   always_ff @(posedge clk) begin
-    write_hit    <= hit_valid;
-    write_word   <= hit_valid ? hit_index[13:6] : read_word;
-    write_bit    <= hit_index[5:0];
-    write_full   <= cleared[hit_index[13:6]] || snapshot_hit;
-    restore_full <= cleared[read_word];
+    write_word <= hit_index[13:6];
+    write_bit  <= hit_index[5:0];
+    write_full <= cleared[hit_index[13:6]] || snapshot_hit;
   end
-
-  assign restore_busy = restore_pending || write_restore;
 
   // --------------------------------------------------------------------------
   // Read register
@@ -133,13 +94,11 @@ module mfc_hit_bits
 
   // Index bit 13 picks the macro, bits 12:6 the word and bits 5:0 the bit
   logic [63:0]      write_onehot;
-  logic [63:0]      write_data;
   logic [63:0]      write_mask;
   logic [1:0][63:0] read_data;
 
-  assign write_onehot = write_hit ? 64'd1 << write_bit : '0;
-  assign write_data   = write_onehot | (write_restore ? snapshot : '0);
-  assign write_mask   = (write_restore ? restore_full : write_full) ? '1 : write_data;
+  assign write_onehot = 64'd1 << write_bit;
+  assign write_mask   = write_full ? '1 : write_onehot;
 
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
     mfc_regfile_128x64 u_regfile (
@@ -149,7 +108,7 @@ module mfc_hit_bits
       .rdata (read_data[bank]),
       .wen   (write_valid && write_word[7] == 1'(bank)),
       .waddr (write_word[6:0]),
-      .wdata (write_data),
+      .wdata (write_onehot),
       .wmask (write_mask)
     );
   end

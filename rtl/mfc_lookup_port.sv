@@ -17,7 +17,6 @@ module mfc_lookup_port
   input  logic                sweep_done,
   input  logic                credit_ok,
   input  logic                install_block,
-  input  logic                restore_block,
 
   output logic                request_valid,
   output logic [KEY_BITS-1:0] request_key,
@@ -64,14 +63,11 @@ module mfc_lookup_port
   // Ready
   // --------------------------------------------------------------------------
 
-  // A hit-bit snapshot given back after an APB reset takes one slot, so that
-  // its write finds a cycle without a result within the pipeline's depth.
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lkp_ready <= 1'b0;
     end else begin
-      lkp_ready <= sweep_done & credit_ok & ~install_block & ~restore_block;
+      lkp_ready <= sweep_done & credit_ok & ~install_block;
     end
   end
 

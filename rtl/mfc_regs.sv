@@ -13,9 +13,7 @@ module mfc_regs
   input  logic                       request_write,
   input  logic [11:0]                request_address,
   input  logic [31:0]                request_wdata,
-  input  logic                       answer_taken,
   output logic                       acknowledge,
-  output logic                       access_busy,
   output logic [31:0]                response_rdata,
   output logic                       response_error,
 
@@ -39,8 +37,6 @@ module mfc_regs
   output logic                       snapshot_request,
   output logic [7:0]                 snapshot_word,
   input  logic [63:0]                snapshot,
-  output logic                       restore_request,
-  input  logic                       restore_busy,
 
   // Partition configuration
   output logic                       cfg_valid,
@@ -175,50 +171,37 @@ module mfc_regs
   logic        flush_conflict;
   logic [1:0]  wait_count;
   logic        read_from_config;
-  logic        snapshot_access;
   logic        own_cfg;
-  logic        hold_answer;
 
   assign enable_written = access_wdata[15:0] & present;
   assign step_change    = enable_target[step] != enable[step];
   assign flush_conflict = flush_active && enable_written[flush_subtable];
   assign own_cfg        = (state == ENABLE_STEP && step_change) || state == CONFIG_ISSUE;
 
-  assign snapshot_request = state == DECODE && sweep_done && hit_access && !access_write && !hit_high && !restore_busy;
+  assign snapshot_request = state == DECODE && sweep_done && hit_access && !access_write && !hit_high;
   assign snapshot_word    = hit_word;
 
-  // A core reset keeps an answer that the core has already raised, so that
-  // the slave reads it with its data, and clears everything else.
-  assign hold_answer = state == RESPOND && request_sync;
-
   always_ff @(posedge clk) begin
-    if (!reset_n && !hold_answer) begin
-      acknowledge <= 1'b0;
-      access_busy <= 1'b0;
-    end else begin
-      acknowledge <= state == RESPOND;
-      access_busy <= state != IDLE;
-    end
-  end
-
-  // The response words are loaded on the way into RESPOND, one edge before
-  // the acknowledge rises, and kept until the next answer.
-  always_ff @(posedge clk) begin
-    restore_request <= 1'b0;
-    if (!reset_n && !hold_answer) begin
-      state <= IDLE;
+    if (!reset_n) begin
+      state                 <= IDLE;
+      acknowledge           <= 1'b0;
+      response_error        <= 1'b0;
+      response_rdata        <= '0;
+      enable                <= '0;
+      enable_update_request <= 1'b0;
+      snapshot_taken        <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
-            state           <= DECODE;
-            snapshot_access <= 1'b0;
+            state <= DECODE;
           end
         end
 
         DECODE: begin
           if (!sweep_done) begin
             state          <= RESPOND;
+            acknowledge    <= 1'b1;
             response_error <= 1'b1;
             response_rdata <= '0;
           end else if (local_access && local_word == 8'd2 && access_write) begin
@@ -226,26 +209,25 @@ module mfc_regs
             enable_update_request <= 1'b1;
           end else if (local_access) begin
             state          <= RESPOND;
+            acknowledge    <= 1'b1;
             response_error <= !local_legal;
             response_rdata <= local_legal ? local_data : '0;
           end else if (config_access && config_legal) begin
             state <= CONFIG_ISSUE;
           end else if (hit_access && !access_write && !hit_high) begin
-            // A restore of a cut snapshot must reach the macro first
-            if (!restore_busy) begin
-              state            <= READ_WAIT;
-              snapshot_taken   <= 1'b1;
-              snapshot_last    <= hit_word;
-              snapshot_access  <= 1'b1;
-              read_from_config <= 1'b0;
-              wait_count       <= 2'd2;
-            end
+            state            <= READ_WAIT;
+            snapshot_taken   <= 1'b1;
+            snapshot_last    <= hit_word;
+            read_from_config <= 1'b0;
+            wait_count       <= 2'd2;
           end else if (hit_access && !access_write && high_legal) begin
             state          <= RESPOND;
+            acknowledge    <= 1'b1;
             response_error <= 1'b0;
             response_rdata <= snapshot[63:32];
           end else begin
             state          <= RESPOND;
+            acknowledge    <= 1'b1;
             response_error <= 1'b1;
             response_rdata <= '0;
           end
@@ -257,6 +239,7 @@ module mfc_regs
           if (!ins_ready && !busy && flush_conflict) begin
             state                 <= RESPOND;
             enable_update_request <= 1'b0;
+            acknowledge           <= 1'b1;
             response_error        <= 1'b1;
             response_rdata        <= '0;
           end else if (!ins_ready && !busy) begin
@@ -273,16 +256,16 @@ module mfc_regs
           if (step == 4'd15) begin
             state                 <= RESPOND;
             enable_update_request <= 1'b0;
+            acknowledge           <= 1'b1;
             response_error        <= 1'b0;
             response_rdata        <= '0;
           end
         end
 
-        // A write is answered as it leaves for the partition, so a core reset
-        // either stops both or lets both through.
         CONFIG_ISSUE: begin
           if (!flush_request && access_write) begin
             state          <= RESPOND;
+            acknowledge    <= 1'b1;
             response_error <= 1'b0;
             response_rdata <= '0;
           end else if (!flush_request) begin
@@ -296,21 +279,16 @@ module mfc_regs
           wait_count <= wait_count - 2'd1;
           if (wait_count == 2'd0) begin
             state          <= RESPOND;
+            acknowledge    <= 1'b1;
             response_error <= 1'b0;
             response_rdata <= read_from_config ? cfg_rdata[config_partition] : snapshot[31:0];
           end
         end
 
-        // A low-half read whose answer the master did not take gives its
-        // snapshot back to the word and leaves no high half to read. The
-        // slave's taken flag is final one APB edge before the request falls.
         RESPOND: begin
           if (!request_sync) begin
-            state <= IDLE;
-            if (snapshot_access && !answer_taken) begin
-              restore_request <= 1'b1;
-              snapshot_taken  <= 1'b0;
-            end
+            state       <= IDLE;
+            acknowledge <= 1'b0;
           end
         end
 
@@ -318,14 +296,6 @@ module mfc_regs
           state <= IDLE;
         end
       endcase
-    end
-
-    if (!reset_n) begin
-      enable                <= '0;
-      enable_update_request <= 1'b0;
-      snapshot_taken        <= 1'b0;
-      snapshot_access       <= 1'b0;
-      restore_request       <= 1'b0;
     end
   end
 

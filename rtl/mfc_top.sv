@@ -88,7 +88,6 @@ module mfc_top
   logic                sweep_done;
   logic                credit_ok;
   logic                lookup_block;
-  logic                restore_request;
 
   mfc_lookup_port u_lookup_port (
     .clk           (clk),
@@ -101,7 +100,6 @@ module mfc_top
     .sweep_done    (sweep_done),
     .credit_ok     (credit_ok),
     .install_block (lookup_block),
-    .restore_block (restore_request),
     .request_valid (request_valid),
     .request_key   (request_key),
     .request_tag   (request_tag)
@@ -383,7 +381,6 @@ module mfc_top
   logic        snapshot_request;
   logic [7:0]  snapshot_word;
   logic [63:0] snapshot;
-  logic        restore_busy;
   logic        result_hit;
 
   assign result_hit = merged_valid & merged_hit;
@@ -395,9 +392,7 @@ module mfc_top
     .hit_index        (merged_index),
     .snapshot_request (snapshot_request),
     .snapshot_word    (snapshot_word),
-    .snapshot         (snapshot),
-    .restore_request  (restore_request),
-    .restore_busy     (restore_busy)
+    .snapshot         (snapshot)
   );
 
   // --------------------------------------------------------------------------
@@ -408,9 +403,7 @@ module mfc_top
   logic        apb_request_write;
   logic [11:0] apb_request_address;
   logic [31:0] apb_request_wdata;
-  logic        apb_answer_taken;
   logic        core_acknowledge;
-  logic        core_access_busy;
   logic [31:0] core_response_rdata;
   logic        core_response_error;
 
@@ -426,12 +419,10 @@ module mfc_top
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
     .core_reset_n    (core_reset_n),
-    .access_busy     (core_access_busy),
     .request         (apb_request),
     .request_write   (apb_request_write),
     .request_address (apb_request_address),
     .request_wdata   (apb_request_wdata),
-    .answer_taken    (apb_answer_taken),
     .acknowledge     (core_acknowledge),
     .response_rdata  (core_response_rdata),
     .response_error  (core_response_error)
@@ -444,9 +435,7 @@ module mfc_top
     .request_write         (apb_request_write),
     .request_address       (apb_request_address),
     .request_wdata         (apb_request_wdata),
-    .answer_taken          (apb_answer_taken),
     .acknowledge           (core_acknowledge),
-    .access_busy           (core_access_busy),
     .response_rdata        (core_response_rdata),
     .response_error        (core_response_error),
     .sweep_done            (sweep_done),
@@ -464,8 +453,6 @@ module mfc_top
     .snapshot_request      (snapshot_request),
     .snapshot_word         (snapshot_word),
     .snapshot              (snapshot),
-    .restore_request       (restore_request),
-    .restore_busy          (restore_busy),
     .cfg_valid             (cfg_valid),
     .cfg_select            (cfg_select),
     .cfg_write             (cfg_write),

@@ -59,13 +59,13 @@ reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in it
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_slave.request", "u_regs.acknowledge", "u_regs.access_busy", "core_reset_n"]
-reason = "APB request, core acknowledge and core busy levels of the four-phase handshake and the core reset state seen by the APB slave, each into a two-flop synchronizer"
+from   = ["u_apb_slave.request", "u_regs.acknowledge", "core_reset_n"]
+reason = "APB request and core acknowledge levels of the four-phase handshake, and the core reset state seen by the APB slave, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_slave.request_write", "u_apb_slave.request_address", "u_apb_slave.request_wdata", "u_apb_slave.answer_taken", "u_regs.response_rdata", "u_regs.response_error"]
-reason = "request words: loaded from the setup phase's port registers one apb_clk edge before the request rises and again only at a later setup phase, which the slave takes one apb_clk edge or more after the request falls, and the core takes them only at the start of an access, while its synchronized request is high, which ends within three clk cycles of the fall; they have no reset, so apb_rst_n leaves them, and rst_n does not reach them. Taken flag: set at the edge of the master's transfer, which is at the latest the first edge at which the slave's reset acts, and cleared only as the next request rises; the request falls one apb_clk edge or more after its last change, the core reads it only while its synchronized request is low in its answer state, and it keeps its busy level high until it leaves that state, which the slave waits for before the next rise; it has no reset. Response words: loaded one clk edge before the acknowledge rises and again only at the next answer, which follows the fall of the request that the slave drops after taking them; they have no reset, rst_n keeps a raised acknowledge while the request is high, and apb_rst_n does not reach them"
+from   = ["u_apb_slave.request_write", "u_apb_slave.request_address", "u_apb_slave.request_wdata", "u_regs.response_rdata", "u_regs.response_error"]
+reason = "APB access and response words, held while the synchronized request or acknowledge that qualifies them is high"
 
 [[crossing]]
 scheme = "static"

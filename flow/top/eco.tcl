@@ -27,7 +27,7 @@ set ::clock_tree_built 1
 open_stage $from {SS FF}
 set block [ord::get_db_block]
 
-extract_routed $results/${to}_before.spef
+extract_to_spef $results/${to}_before.spef
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
 puts [format "eco: %s before, setup %.1f ps, hold %.1f ps" $mode $setup_before $hold_before]
@@ -52,33 +52,38 @@ proc net_pins {} {
 }
 
 # Legalizes the changed cells and takes out the wires of the nets whose pins
-# changed or moved, before the incremental global route ends.
-proc reroute_changes {before} {
+# changed or moved, before the incremental global route ends. Port cells
+# stand FIRM at their pins: a cell of the dict of sized cells is legalized
+# like any other cell and held again, and a long net that such a change
+# routes again is held to the span of layers that it used.
+proc reroute_changes {before sized} {
   set block [ord::get_db_block]
+  set unheld {}
+  foreach name [dict keys $sized] {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend unheld $inst
+    }
+  }
   detailed_placement
+  foreach inst $unheld { $inst setPlacementStatus FIRM }
   set names {}
   dict for {name pins} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     dict set names $name 1
   }
+  set held 0
   foreach name [dict keys $names] {
     set net [$block findNet $name]
     if {[$net getWire] eq "NULL"} continue
+    if {[dict size $sized]} { incr held [port_window_hold_layers $net] }
     odb::dbWire_destroy [$net getWire]
   }
-  puts "eco: [dict size $names] nets routed again"
+  puts "eco: [dict size $names] nets routed again, $held long nets held to their layers"
 }
 
-# The route after a repair moves the wires near the changed nets, and the
-# crosstalk terms follow them, so a second pass repairs what the first
-# pass's route left. Hold cells are trimmed in the first pass alone.
-set setup_now $setup_before
-set hold_now  $hold_before
-for {set pass 1} {$pass <= $eco_passes} {incr pass} {
-  if {!(($mode eq "func" && $setup_now < 0) || $hold_now < $port_hold_margin)} {
-    puts "eco: $mode timing is met, nothing to repair"
-    break
-  }
+if {($mode eq "func" && $setup_before < 0) || $hold_before < $port_hold_margin} {
   set before [net_pins]
   global_route -start_incremental
   unset_dont_use $hold_cells
@@ -90,7 +95,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     # margins on sign-off's own timing. Hold cells that no path needs any
     # more go first, with the shift paths timed too.
     unset_case_analysis [get_ports scan_en]
-    if {$pass == 1} { hold_trim $hold_trim_margin {SS FF} }
+    hold_trim $hold_trim_margin {SS FF}
     repair_timing -hold -hold_margin $crosstalk_hold_margin {*}$hold_repair_options
     crosstalk_terms off
     repair_timing -hold -hold_margin $hold_margin_routed {*}$hold_repair_options
@@ -125,22 +130,11 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     unset_path_exceptions -hold -to $data_pins
   }
 
-  # A hold cell can be left driving a long net to two macros, as on the
-  # hit-bit write address, and sign-off holds every slew to the limit. The
-  # delay cells are barred again first, because as slew buffers they drive
-  # long wires so weakly that the crosstalk terms take a scan input far over
-  # its functional bound.
-  set_dont_use $hold_cells
-  repair_design
-
-  reroute_changes $before
+  reroute_changes $before {}
   global_route -end_incremental
   route_to_clean $reports/${to}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-
-  extract_routed $results/${to}_pass$pass.spef
-  set setup_now [sta::worst_slack -max]
-  set hold_now  [sta::worst_slack -min]
-  puts [format "eco: %s pass %d routed, setup %.1f ps, hold %.1f ps" $mode $pass $setup_now $hold_now]
+} else {
+  puts "eco: $mode timing is met, nothing to repair"
 }
 
 # ----------------------------------------------------------------------------
@@ -148,38 +142,31 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 # ----------------------------------------------------------------------------
 
 # On the routed extraction, the input port paths that the padding left short
-# of SS setup or FF hold with the terms are balanced for both corners by
-# threshold voltage (flow/top/port_window.tcl), which moves no wire.
-set windowed 0
+# of SS setup or FF hold with the terms are sized for both corners
+# (flow/top/port_window.tcl), and the nets that this changes are routed
+# again.
 if {$mode eq "func" && $port_window_rounds > 0} {
-  extract_routed $results/${to}_window.spef
-  set setup_routed [sta::worst_slack -max]
-  set hold_routed  [sta::worst_slack -min]
-  puts [format "eco: routed, setup %.1f ps, hold %.1f ps" $setup_routed $hold_routed]
-  save_stage ${to}_routed
-  set windowed 1
+  extract_to_spef $results/${to}_window.spef
+  puts [format "eco: routed, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+  set before [net_pins]
+  global_route -start_incremental
   unset_dont_use $hold_cells
-  port_window_repair $port_window_groups
-  set_dont_use $hold_cells
+  set sized [port_window_repair $port_window_groups]
+  if {[dict size $sized]} {
+    reroute_changes $before $sized
+    global_route -end_incremental
+    route_to_clean $reports/${to}_window_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+  } else {
+    global_route -end_incremental
+  }
 }
+
+save_stage $to
 
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
-# A swapped cell can also lie on paths that the round did not score. Where
-# the result is worse on either side than before the round, the layout
-# before it is kept.
-extract_routed $results/$to.spef
-set setup_after [sta::worst_slack -max]
-set hold_after  [sta::worst_slack -min]
-puts [format "eco: %s after, setup %.1f ps, hold %.1f ps" $mode $setup_after $hold_after]
+extract_to_spef $results/$to.spef
+puts [format "eco: %s after, setup %.1f ps, hold %.1f ps" $mode [sta::worst_slack -max] [sta::worst_slack -min]]
 report_tns
-if {$windowed && ($setup_after < $setup_routed || $hold_after < $hold_routed)} {
-  puts "eco: the port window round left the layout worse, the routed layout before it is kept"
-  file copy -force $results/${to}_routed.odb $results/$to.odb
-  file copy -force $results/${to}_window.spef $results/$to.spef
-} else {
-  save_stage $to
-}
-file delete -force $results/${to}_routed.odb

@@ -134,51 +134,6 @@ foreach pin $reset_pins {
 }
 
 # ----------------------------------------------------------------------------
-# Credit register
-# ----------------------------------------------------------------------------
-
-# The register of res_credit, and the gate before it, are held in a box at
-# the east edge beside the pin. With the result port, 186 um into the spine,
-# the input would cross the spine inside its budget, where the crosstalk
-# terms take 40 ps of its setup at SS and leave no window for hold at FF
-# (run record 033).
-set credit_port [$block findBTerm res_credit]
-set credit_cells {}
-set credit_register {}
-set credit_port_cell [[lindex [[$credit_port getNet] getITerms] 0] getInst]
-set frontier [list [[$credit_port_cell findITerm Y] getNet]]
-for {set depth 0} {$depth < 3 && $credit_register eq {}} {incr depth} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential]} {
-        set credit_register $inst
-      } else {
-        lappend credit_cells $inst
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-        }
-      }
-    }
-  }
-  set frontier $next
-}
-if {$credit_register eq {} || [llength $credit_cells] > 2} {
-  error "global_place: no register within two gates of res_credit"
-}
-set pin_box [$credit_port getBBox]
-set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set core    [ord::get_db_core]
-set credit_region [odb::dbRegion_create $block credit_register]
-$credit_region setRegionType INCLUSIVE
-odb::dbBox_create $credit_region [expr {[$core xMax] - [ord::microns_to_dbu 8.0]}] \
-  [expr {$pin_y - [ord::microns_to_dbu 4.0]}] [$core xMax] [expr {$pin_y + [ord::microns_to_dbu 4.0]}]
-foreach inst [concat $credit_cells [list $credit_register]] { $credit_region addInst $inst }
-puts "global_place: [$credit_register getName] and [llength $credit_cells] cells held beside res_credit"
-
-# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

@@ -88,16 +88,20 @@ set port_hold_margin      12
 set crosstalk_hold_margin 4
 
 # Input port paths (flow/top/port_window.tcl): once the functional ECO has
-# routed, the combinational cells on the paths of each group's first
-# registers take the threshold voltage that best meets, with both corners
-# and the crosstalk terms on, its setup and hold slacks (ps), for at most so
-# many rounds. No wire moves and the routed extraction is sign-off's, so the
-# targets are small margins.
+# routed, the cells on the paths of each group's first registers are sized,
+# with both corners and the crosstalk terms on, towards its setup and hold
+# slacks (ps), for at most so many rounds, and its port cells among its
+# sizes. The north inputs' setup target covers the 32 ps by which the
+# sign-off extraction reads their strips' paths slower than the flow's own,
+# and the hold target the 7 ps by which it reads the lookup inputs' hold
+# lower (run record 031). Nets of at least the length (um) that the round
+# routes again are held to the span of layers that they used.
 set port_window_groups {
-  {ins_*}        1 1
-  {lkp_* res_*}  1 1
+  {ins_*}        40 10 {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
+  {lkp_* res_*}   5 10 {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
 }
-set port_window_rounds 3
+set port_window_rounds       3
+set port_window_layer_length 50
 
 # Hold cells of the repairs before routing that the routed layout no longer
 # needs are removed in the functional ECO, after its setup repair, where
@@ -105,9 +109,6 @@ set port_window_rounds 3
 # (flow/hold_trim.tcl). It stands above the port margin, so that the hold
 # repairs that follow seldom pad the same paths again.
 set hold_trim_margin      20
-
-# Repair passes of each ECO round, each with its own route
-set eco_passes 2
 
 # SLVT share of the placed cells that the fill stage brings the top down to,
 # by cells with at least this setup slack (ps) with the terms on
@@ -147,41 +148,6 @@ proc read_physical_views {} {
   }
   read_lef $kit/lef/fakeregfile_128x64.lef
   read_lef $partition/mfc_partition.lef
-}
-
-# ----------------------------------------------------------------------------
-# Routed extraction
-# ----------------------------------------------------------------------------
-
-# The place and route tool's own extraction reads 7.8% more capacitance than
-# sign-off's on the median net of the routed top, and moves the crosstalk
-# terms of single port paths by up to 108 ps either way, so the repairs
-# would chase other paths than those that fail. The routed top is extracted by
-# the open tool, with the rules and cut resistances that sign-off uses, from
-# a DEF of the session. The constraints are read again on the new wires, as
-# sign-off reads them, so that the port budgets count from the routed clock
-# arrivals.
-set extract_script [file normalize [file join [file dirname [info script]] extract.tcl]]
-
-proc extract_routed {spef} {
-  global kit partition extract_script
-  set def [file rootname $spef].def
-  write_def $def
-  set lefs [list $kit/lef/asap7_tech_1x_201209.lef]
-  foreach vt {R L SL} { lappend lefs $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-  lappend lefs $kit/lef/fakeregfile_128x64.lef $partition/mfc_partition.lef
-  set ::env(EXTRACT_LEFS)  [lmap file $lefs { file normalize $file }]
-  set ::env(EXTRACT_DEF)   [file normalize $def]
-  set ::env(EXTRACT_RC)    [file normalize $kit/setRC.tcl]
-  set ::env(EXTRACT_RULES) [file normalize $kit/rcx_patterns.rules]
-  set ::env(EXTRACT_SPEF)  [file normalize $spef]
-  set log [file rootname $spef].extract.log
-  if {[catch {exec openroad -no_splash -threads 4 -exit $extract_script > $log 2>@1}]} {
-    error "top flow: extraction of $def failed, see $log"
-  }
-  file delete $def
-  read_spef $spef
-  read_constraints
 }
 
 # ----------------------------------------------------------------------------

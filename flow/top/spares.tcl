@@ -26,7 +26,7 @@ set spare_port_offset    10.0
 # a fix in that domain finds a flop on its own clock.
 set spare_units {
   install_sequencer clk     {^u_install_seq\.(?!install_key|install_index)}
-  core_registers    clk     {^u_regs\.(?!u_\w+_sync)}
+  core_registers    clk     {^u_regs\.(?!u_request_sync)}
   apb_slave         apb_clk {^u_apb_slave\.(?!u_\w+_sync)}
   synchronizers     clk     {_sync\.}
   merge             clk     {^u_merge\.}

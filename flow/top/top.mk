@@ -90,7 +90,7 @@ $(TOP_BUILD)/11_route_global.odb: $(TOP_BUILD)/10_clock.odb flow/crosstalk_rules
 $(TOP_BUILD)/12_route_detail.odb: $(TOP_BUILD)/11_route_global.odb
 $(TOP_BUILD)/13_eco.odb:      $(TOP_BUILD)/12_route_detail.odb
 $(TOP_BUILD)/14_eco_shift.odb: $(TOP_BUILD)/13_eco.odb $(TOP_SHIFT_SDC)
-$(TOP_BUILD)/13_eco.odb $(TOP_BUILD)/14_eco_shift.odb: flow/hold_trim.tcl flow/top/extract.tcl flow/top/port_window.tcl
+$(TOP_BUILD)/13_eco.odb $(TOP_BUILD)/14_eco_shift.odb: flow/hold_trim.tcl
 $(TOP_BUILD)/15_fill.odb:     $(TOP_BUILD)/14_eco_shift.odb
 
 # The ECO runs once for each mode.
