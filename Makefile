@@ -185,6 +185,7 @@ $(TOP_SYNTH): $(KIT_STAMP) $(TOP_FILES) $(TOP_SDC) tools/synth.tcl designs/$(TOP
 	$(call synthesize,$(TOP),$(TOP_FILES),$(TOP_SDC),$(TOP_DIR),$(TOP_MACROS),$(PARTITION),)
 
 -include flow/top/top.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Bench

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# eco.mk  patched sources, synthesis and checks of the top ECO
+# ----------------------------------------------------------------------------
+
+ECO_BUILD     := $(BUILD)/eco
+ECO_SRC       := $(ECO_BUILD)/src
+ECO_RTL_PATCH := eco/crossing.patch
+ECO_SOURCE    := $(ECO_SRC)/.patched
+ECO_CONFIG    := signoff/$(TOP)_eco.toml
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth/$(TOP)
+ECO_SYNTH     := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_TOP_DIR   := $(ECO_BUILD)/top
+ECO_SIGNOFF   := $(BUILD)/signoff/$(TOP)_eco
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# The frozen RTL, bench and design descriptions are copied and patched, and
+# the copied descriptions are pointed at the copy's RTL and bench. Macros,
+# models and documents are read from the root.
+ECO_SOURCE_INPUTS := $(ECO_RTL_PATCH) rtl tb designs $(wildcard rtl/* tb/* designs/*)
+ECO_DESIGNS       := $(ECO_SRC)/designs/$(PARTITION).json $(ECO_SRC)/designs/$(TOP).json
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)
+
+# Fuzz is refused, so a hunk that no longer fits the frozen sources fails.
+$(ECO_SOURCE): $(ECO_SOURCE_INPUTS)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -a rtl tb designs $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) --fuzz=0 --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $(ECO_DESIGNS)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Read when the recipe runs, after the copy is made
+ECO_TOP_FILES = $(call design_files,$(ECO_SRC)/designs/$(TOP).json)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_SYNTH): $(ECO_SOURCE) $(KIT_STAMP) $(TOP_SDC) tools/synth.tcl
+	$(call synthesize,$(TOP),$(ECO_TOP_FILES),$(TOP_SDC),$(ECO_SYNTH_DIR),$(TOP_MACROS),$(PARTITION),)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+include eco/layout.mk

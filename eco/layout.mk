@@ -1,0 +1,3 @@
+# ----------------------------------------------------------------------------
+# layout.mk  functional ECO on the routed frozen top
+# ----------------------------------------------------------------------------
