@@ -33,6 +33,9 @@ $(ECO_SOURCE): $(ECO_SOURCE_INPUTS)
 	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $(ECO_DESIGNS)
 	touch $@
 
+# The partition's sign-off configuration names the copy's description.
+early-partition: $(ECO_SOURCE)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------

@@ -2,8 +2,10 @@
 # mfc_partition.toml  sign-off configuration of the partition
 # ----------------------------------------------------------------------------
 
+# The ECO leaves the partition's RTL as it is. Its description is the
+# patched copy's, so that its bench is the one delivered with the ECO.
 include = "signoff/mfc_partition.limits.toml"
-design  = "designs/mfc_partition.json"
+design  = "build/eco/src/designs/mfc_partition.json"
 
 [files]
 synth = "build/partition/synth/mfc_partition.v"
