@@ -229,13 +229,14 @@ include checks/checks.mk
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early-top
-ci-function:
+ci-function: $(ECO_SOURCE)
 	signoff run signoff/$(PARTITION).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_$(PARTITION)
-	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_$(TOP)
+	signoff run $(ECO_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_$(TOP)_eco
 
-# The top is not placed in CI, so its early run reads the synthesized netlist.
-ci-early-top: $(TOP_SYNTH)
-	signoff run signoff/$(TOP).toml --early $(TOP_SYNTH) --out $(BUILD)/signoff/ci_$(TOP).early
+# The ECO top is not placed in CI, so its early run reads the synthesized
+# netlist.
+ci-early-top: $(ECO_SYNTH)
+	signoff run $(ECO_CONFIG) --early $(ECO_SYNTH) --out $(BUILD)/signoff/ci_$(TOP)_eco.early
 
 ci:
 	$(MAKE) ci-flow
