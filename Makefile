@@ -247,26 +247,28 @@ ci:
 # Sign-off of every level from a clean checkout
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS, the sign-off command on each, and the project's own
-# checks, flat timing on the sign-off extraction of each corner. Every step
-# runs and the target fails at the end if any step failed.
+# The partition and the ECO of the frozen top to GDS, the sign-off command
+# on each, and the project's own checks with the ECO top in place of the
+# frozen one, flat timing on the sign-off extraction of each corner. Every
+# step runs and the target fails at the end if any step failed.
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: signoff
+.PHONY: signoff signoff-partition signoff-top-eco
 signoff:
 	$(MAKE) final-partition
 	$(MAKE) route-top
+	$(MAKE) eco-synth
+	$(MAKE) eco-top
 	status=0; \
-	signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_DIR)/$(PARTITION) || status=1; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
-	$(MAKE) check-targets || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) four-state || status=1; \
-	$(MAKE) port-cells || status=1; \
-	$(MAKE) pin-loads || status=1; \
-	$(MAKE) macro-clocks || status=1; \
-	$(MAKE) spare-reach || status=1; \
-	$(MAKE) crosstalk || status=1; \
-	$(MAKE) flat-timing FLAT_TOP_SPEF=$(SIGNOFF_DIR)/$(TOP)/parasitics/@CORNER@.spef \
-	  FLAT_PARTITION_SPEF=$(SIGNOFF_DIR)/$(PARTITION)/parasitics/@CORNER@.spef || status=1; \
+	$(MAKE) signoff-partition || status=1; \
+	$(MAKE) signoff-top-eco || status=1; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) $$check-eco || status=1; \
+	done; \
 	exit $$status
+
+signoff-partition: $(ECO_SOURCE)
+	signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_DIR)/$(PARTITION)
+
+signoff-top-eco: $(ECO_SOURCE)
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF)

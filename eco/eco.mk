@@ -54,3 +54,38 @@ $(ECO_SYNTH): $(ECO_SOURCE) $(KIT_STAMP) $(TOP_SDC) tools/synth.tcl
 # ----------------------------------------------------------------------------
 
 include eco/layout.mk
+
+# Routed database of the ECO, unless the layout names its own
+ECO_TOP_DB ?= $(ECO_TOP_DIR)/2_fill.odb
+
+# ----------------------------------------------------------------------------
+# Project checks on the ECO top
+# ----------------------------------------------------------------------------
+
+# Each check of checks.mk runs in a make of its own, with the top's inputs
+# taken from the ECO: its routed database and netlist, synthesized netlist,
+# RTL, configuration and sign-off extraction. The partition's inputs and
+# abstract stay as they are, and a check that covers both levels still
+# does (XTALK_LEVELS=mfc_top on the command line narrows the screen).
+ECO_CHECK_SETTINGS := \
+  CHECK_TOP_DB=$(ECO_TOP_DB) \
+  CHECK_TOP_SYNTH=$(ECO_SYNTH) \
+  CHECK_TOP_CONFIG=$(ECO_CONFIG) \
+  CHECK_TOP_SPEF=$(ECO_SIGNOFF)/parasitics/@CORNER@.spef \
+  FOUR_STATE_RTL='$$(ECO_TOP_FILES)' \
+  XTALK_TOP_DB=$(ECO_TOP_DB) \
+  XTALK_TOP_SIGNOFF=$(ECO_SIGNOFF) \
+  COUNT_TOP_PLACED=$(ECO_TOP_DIR)/final.v \
+  FLAT_TOP_SPEF=$(ECO_SIGNOFF)/parasitics/@CORNER@.spef \
+  FLAT_PARTITION_SPEF=$(BUILD)/signoff/$(PARTITION)/parasitics/@CORNER@.spef \
+  HANDOFF_CHECK_TOP_GDS=$(ECO_TOP_DIR)/final.gds
+
+# Checks of make signoff, and the cell count
+ECO_CHECKS        := check-targets scan-shift four-state port-cells pin-loads macro-clocks spare-reach crosstalk flat-timing
+ECO_CHECK_TARGETS := $(addsuffix -eco,$(ECO_CHECKS) cell-count)
+
+.PHONY: $(ECO_CHECK_TARGETS)
+$(ECO_CHECK_TARGETS):
+	$(MAKE) $(@:-eco=) $(ECO_CHECK_SETTINGS)
+
+four-state-eco: $(ECO_SOURCE)
