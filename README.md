@@ -272,8 +272,10 @@ without the withdrawn 256x128 views and fails if any remain.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | partition synthesis and placement with the flow's checks, the floorplan check, equivalence, early sign-off of both levels, and the testbench, coverage and mutants of both levels |
-| `make signoff` | both levels to GDS, sign-off of each level, and the project's own checks |
+| `make ci` | partition synthesis and placement with the flow's checks, the floorplan check, equivalence, early sign-off of the partition and of the top ECO's synthesized netlist, and the testbench, coverage and mutants of the partition and the top ECO |
+| `make signoff` | the partition and the ECO of the frozen top to GDS, sign-off of each, and the project's own checks with the ECO top in place of the frozen one |
+| `make eco-source`, `make eco-synth` | the frozen RTL, bench and design descriptions copied to `build/eco/src` with `eco/crossing.patch` applied, and the top synthesized from that copy |
+| `make check-targets-eco`, `make crosstalk-eco`, `make cell-count-eco` | a project check with the ECO top in place of the frozen one (also `scan-shift-eco`, `four-state-eco`, `port-cells-eco`, `pin-loads-eco`, `macro-clocks-eco`, `spare-reach-eco`, `flat-timing-eco`) |
 | `make final-partition`, `make route-top` | the partition, then the top on the partition's views, to routed database and GDS |
 | `make check-targets scan-shift four-state flat-timing` | the project's checks of what sign-off does not measure (`make signoff` also runs port-cells, pin-loads, macro-clocks, spare-reach and crosstalk) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session, with each GDS held to its checksum in the manifest and in the build |
