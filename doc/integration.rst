@@ -155,16 +155,15 @@ running.
 
 A core reset alone drops every lookup and install in flight without an
 answer, restarts the credit count and clears the table in the
-initialization sweep. Installs are accepted from the cycle in which
-``ins_ready`` rises at the end of the sweep, and lookups from the cycle
-after, in which ``lkp_ready`` rises. An APB
+initialization sweep. After ``rst_n`` rises, the first install and the
+first lookup are governed by ``ins_ready`` and ``lkp_ready`` alone, and each
+can transfer at the first edge at which its ready is sampled high. An APB
 reset alone returns the APB slave to idle and leaves the core, its
 registers and the traffic as they are, except that a low-half hit-bit read
 whose answer the master did not take returns its snapshot and takes one
-lookup slot. An APB access whose setup phase
-starts at the third rising edge of ``apb_clk`` after ``apb_rst_n`` rises
-completes normally. The outcomes at every port are given in the Interface
-and Register Reference, section 5.
+lookup slot. After ``apb_rst_n`` rises, ``apb_psel`` may first be sampled
+high at the fourth rising edge of ``apb_clk``. The outcomes at every port
+are given in the Interface and Register Reference, section 5.
 
 The result link resets as a pair. The action stage's receive buffer must be
 reset by the same ``rst_n`` assertion as the block, because the block

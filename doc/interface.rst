@@ -400,11 +400,13 @@ until the edge at which the slave's reset acts, the third or fourth rising
 edge of ``apb_clk`` after the pin falls, and an access that the master
 completes at any of them is delivered with its answer. Each reset applied
 alone must be held low for at least two cycles of its own clock, so that
-its synchronizer is sure to see it. The first access after a reset can be
-made in the first cycle after the release is seen. An APB access whose
-setup phase starts at the third rising edge of ``apb_clk`` after
-``apb_rst_n`` rises completes normally, and the core port accepts its first
-lookup in the cycle in which ``lkp_ready`` rises.
+its synchronizer is sure to see it. After ``apb_rst_n`` rises,
+``apb_psel`` may first be sampled high at the fourth rising edge of
+``apb_clk``. An access whose ``apb_psel`` is sampled high at an earlier edge
+can be lost, and ``apb_pready`` is then not raised for it. After ``rst_n``
+rises, the first install and the first lookup are governed by ``ins_ready``
+and ``lkp_ready`` alone, and each can transfer at the first edge at which
+its ready is sampled high.
 
 6 Registers
 ===========

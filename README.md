@@ -226,10 +226,7 @@ the calibrated estimate.
   the synchronizers' one-cycle uncertainty is covered only by the APB
   clock's phase against `clk`, which the bench holds fixed, and the bench
   checks that a cut read takes at most one lookup slot, not that it takes
-  one. An access whose setup phase the slave first samples at the third
-  edge after `apb_rst_n` rises can be lost when the release is seen one
-  edge late, which the interface reference's statement of that edge does
-  not allow for.
+  one.
 - Every path through an SRAM, and the SRAMs' power and drop, rest on the
   kit's typical-only views. The SRAM and register file cells are empty in
   the GDS and must be replaced at the chip (integration notes, section 13).
