@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# frozen_netlist.tcl  netlist and places of the frozen top's clock stage
+# ----------------------------------------------------------------------------
+
+foreach name {ECO_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco: environment variable $name is not set"
+  }
+}
+source flow/top/load.tcl
+set eco_dir $::env(ECO_DIR)
+file mkdir $eco_dir
+
+set ::clock_tree_built 1
+open_stage 10_clock
+write_verilog $eco_dir/frozen.v
+write_def $eco_dir/frozen.def

@@ -1,0 +1,254 @@
+# ----------------------------------------------------------------------------
+# functional.tcl  netlist patch on the frozen top's clock stage
+# ----------------------------------------------------------------------------
+
+foreach name {ECO_PATCH ECO_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco: environment variable $name is not set"
+  }
+}
+source flow/top/load.tcl
+source $::env(ECO_PATCH)
+set eco_dir $::env(ECO_DIR)
+file mkdir $eco_dir
+
+# Bins (um) in which new cells may fill the area to this share
+set eco_bin      3.0
+set eco_bin_fill 0.45
+
+set ::clock_tree_built 1
+open_stage 10_clock
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Netlist edits
+# ----------------------------------------------------------------------------
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "eco: no instance $name" }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { error "eco: no net $name" }
+  return $net
+}
+
+proc pin_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+  return $iterm
+}
+
+set added   {}
+set clocked {}
+foreach edit $eco_edits {
+  set kind [lindex $edit 0]
+  switch -- $kind {
+    make_net {
+      odb::dbNet_create $block [lindex $edit 1]
+    }
+    make_inst {
+      lassign $edit kind name cell
+      set master [$db findMaster $cell]
+      if {$master eq "NULL"} { error "eco: no master $cell" }
+      lappend added [odb::dbInst_create $block $master $name]
+    }
+    connect -
+    reconnect {
+      lassign $edit kind name pin nets
+      set iterm [pin_of [find_inst $name] $pin]
+      set target ""
+      foreach candidate $nets {
+        set net [find_net $candidate]
+        if {![$net isDoNotTouch]} {
+          set target $net
+          break
+        }
+      }
+      if {$target eq ""} { error "eco: every net for $name/$pin is dont_touch: $nets" }
+      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+      $iterm connect $target
+    }
+    clock {
+      lappend clocked [lrange $edit 1 end]
+    }
+    default { error "eco: unknown edit $kind" }
+  }
+}
+
+set removed 0
+foreach name $eco_removed {
+  set inst [find_inst $name]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+# Registers whose kind of synthesis changed take their new names.
+foreach {old new} $eco_renamed {
+  [find_inst $old] rename $new
+}
+puts "eco: [expr {[llength $eco_renamed] / 2}] registers renamed, [llength $added] cells added, $removed removed"
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the mean place of the placed cells that share its
+# nets, over a few passes so that chains of new cells settle between their
+# ends. The old cells are locked while the new ones are legalized.
+array set is_added {}
+foreach inst $added { set is_added([$inst getName]) 1 }
+set old_insts [lmap inst [$block getInsts] {
+  if {[info exists is_added([$inst getName])]} continue
+  set inst
+}]
+array set placed {}
+foreach inst $old_insts {
+  if {[$inst getPlacementStatus] ne "NONE" && [$inst getPlacementStatus] ne "UNPLACED"} {
+    set placed([$inst getName]) [$inst getLocation]
+  }
+}
+# A cell is drawn to the loads of its output, three times as strongly as to
+# the driver of each input. A net of many pins, which the cell only taps,
+# does not draw it.
+proc pull {inst net output} {
+  set xs {}
+  set ys {}
+  foreach other [$net getITerms] {
+    if {$output == [$other isOutputSignal]} continue
+    set name [[$other getInst] getName]
+    if {$name eq [$inst getName] || ![info exists ::placed($name)]} continue
+    lassign $::placed($name) x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} { return {} }
+  list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+}
+
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach inst $added {
+    set sum_x 0.0
+    set sum_y 0.0
+    set weight 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set output [$iterm isOutputSignal]
+      if {!$output && [llength [$net getITerms]] > 12} continue
+      set point [pull $inst $net $output]
+      if {$point eq ""} continue
+      set share [expr {$output ? 3 : 1}]
+      set sum_x [expr {$sum_x + $share * [lindex $point 0]}]
+      set sum_y [expr {$sum_y + $share * [lindex $point 1]}]
+      incr weight $share
+    }
+    if {$weight == 0} continue
+    set placed([$inst getName]) [list [expr {round($sum_x / $weight)}] [expr {round($sum_y / $weight)}]]
+  }
+}
+
+# A new cell whose place falls in a crowded bin goes to the nearest bin
+# with room, so that the router finds tracks for its pins.
+set bin  [ord::microns_to_dbu $eco_bin]
+array set used {}
+foreach inst $old_insts {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  set key [expr {$x / $bin}],[expr {$y / $bin}]
+  set used($key) [expr {([info exists used($key)] ? $used($key) : 0) + [$master getWidth] * double([$master getHeight])}]
+}
+set room [expr {$eco_bin_fill * $bin * double($bin)}]
+set moved 0
+foreach inst $added {
+  if {![info exists placed([$inst getName])]} { error "eco: no place found for [$inst getName]" }
+  lassign $placed([$inst getName]) x y
+  set master [$inst getMaster]
+  set size [expr {[$master getWidth] * double([$master getHeight])}]
+  set column [expr {$x / $bin}]
+  set row    [expr {$y / $bin}]
+  set found 0
+  for {set ring 0} {$ring <= 6 && !$found} {incr ring} {
+    set best ""
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring} continue
+        set key [expr {$column + $dx}],[expr {$row + $dy}]
+        set fill [expr {[info exists used($key)] ? $used($key) : 0}]
+        if {$fill + $size > $room} continue
+        if {$best eq "" || $fill < [lindex $best 1]} { set best [list $key $fill $dx $dy] }
+      }
+    }
+    if {$best ne ""} {
+      lassign $best key fill dx dy
+      set used($key) [expr {$fill + $size}]
+      if {$ring > 0} {
+        set x [expr {($column + $dx) * $bin + $bin / 2}]
+        set y [expr {($row + $dy) * $bin + $bin / 2}]
+        incr moved
+      }
+      set found 1
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+puts "eco: $moved new cells start away from crowded bins"
+
+set statuses {}
+foreach inst $old_insts {
+  set status [$inst getPlacementStatus]
+  if {$status eq "PLACED"} {
+    lappend statuses $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $statuses { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Clocks of the new registers
+# ----------------------------------------------------------------------------
+
+# A new register takes the leaf net of its clock whose driver is nearest.
+foreach entry $clocked {
+  lassign $entry name pin candidates
+  set inst [find_inst $name]
+  lassign [$inst getLocation] x y
+  set best ""
+  set distance 1e18
+  foreach candidate $candidates {
+    set net [find_net $candidate]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] cx cy
+      set d [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set best $net
+      }
+    }
+  }
+  if {$best eq ""} { error "eco: no clock leaf for $name" }
+  [pin_of $inst $pin] connect $best
+  puts [format "eco: %s clocked by %s at %.1f um" $name [$best getName] [ord::dbu_to_microns $distance]]
+}
+
+set stage_dir $eco_dir
+save_stage 10_clock
