@@ -256,10 +256,14 @@ layout-picture-partition: $(PARTITION_DIR)/6_final.gds flow/layout_picture.py
 
 # GDS, LEF abstract, Liberty and extracted parasitics at SS, TT and FF, final
 # netlist and the SDC of each mode, for each level. Each Liberty view is
-# written in a session of its own corner.
-HANDOFF_DIR    := $(BUILD)/handoff
-TOP_VIEWS_DIR  := $(TOP_BUILD)/views
-TOP_VIEW_LIBS  := $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/mfc_top_$(corner).lib)
+# written in a session of its own corner. The top's final layout defaults to
+# the frozen top's, and the ECO's make points it at the ECO top.
+HANDOFF_DIR       := $(BUILD)/handoff
+TOP_FINAL_DB      ?= $(TOP_BUILD)/15_fill.odb
+TOP_FINAL_NETLIST ?= $(TOP_BUILD)/final.v
+TOP_FINAL_GDS     ?= $(TOP_BUILD)/final.gds
+TOP_VIEWS_DIR     ?= $(TOP_BUILD)/views
+TOP_VIEW_LIBS     := $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/mfc_top_$(corner).lib)
 
 $(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export ABSTRACT_DIR := $(ABSTRACT_DIR)
 $(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export TOP_NETLIST  := $(TOP_SYNTH)
@@ -267,17 +271,18 @@ $(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export TOP_SDC      := $(TOP_SDC)
 $(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export RESULTS_DIR  := $(TOP_BUILD)
 $(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export REPORTS_DIR  := $(TOP_REPORTS)
 $(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export VIEWS_DIR    := $(TOP_VIEWS_DIR)
+$(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS): export VIEWS_DB     := $(TOP_FINAL_DB)
 
 $(TOP_VIEWS_DIR)/mfc_top.lef: export VIEW   := lef
 $(TOP_VIEWS_DIR)/mfc_top.lef: export CORNER := SS
-$(TOP_VIEWS_DIR)/mfc_top.lef: $(TOP_BUILD)/15_fill.odb flow/top/views.tcl $(TOP_FLOW)
+$(TOP_VIEWS_DIR)/mfc_top.lef: $(TOP_FINAL_DB) flow/top/views.tcl $(TOP_FLOW)
 	mkdir -p $(TOP_VIEWS_DIR)
 	$(call layout,flow/top/views.tcl,$(TOP_VIEWS_DIR)/lef.log)
 	test -s $@
 
 $(TOP_VIEWS_DIR)/mfc_top_%.lib: export VIEW   := liberty
 $(TOP_VIEWS_DIR)/mfc_top_%.lib: export CORNER  = $*
-$(TOP_VIEWS_DIR)/mfc_top_%.lib: $(TOP_BUILD)/15_fill.odb $(TOP_SDC) flow/top/views.tcl $(TOP_FLOW)
+$(TOP_VIEWS_DIR)/mfc_top_%.lib: $(TOP_FINAL_DB) $(TOP_SDC) flow/top/views.tcl $(TOP_FLOW)
 	mkdir -p $(TOP_VIEWS_DIR)
 	$(call layout,flow/top/views.tcl,$(TOP_VIEWS_DIR)/liberty_$*.log)
 	test -s $@
@@ -287,7 +292,7 @@ $(TOP_VIEWS_DIR)/mfc_top_%.lib: $(TOP_BUILD)/15_fill.odb $(TOP_SDC) flow/top/vie
 # manifest holds the checksum of every file. It also names the built GDS of
 # each level with its checksum. The GDS carries no write time, so a GDS
 # written again from the same DEF matches it.
-HANDOFF_LOGS    := $(TOP_LOGS)/handoff
+HANDOFF_LOGS    ?= $(TOP_LOGS)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 handoff_header   = $(HANDOFF_LOGS)/$(1).header
@@ -324,16 +329,15 @@ define handoff_sdc
 endef
 
 PARTITION_FINAL := $(PARTITION_DIR)/6_final
-TOP_FINAL       := $(TOP_BUILD)/15_fill
 
 .PHONY: handoff
-handoff: route-top $(PARTITION_FINAL).gds $(ABSTRACT_VIEWS) $(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS)
+handoff: $(TOP_FINAL_NETLIST) $(TOP_FINAL_GDS) $(PARTITION_FINAL).gds $(ABSTRACT_VIEWS) $(TOP_VIEWS_DIR)/mfc_top.lef $(TOP_VIEW_LIBS)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR)/$(PARTITION) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_LOGS)
 	git rev-parse HEAD > $(HANDOFF_LOGS)/commit
 	if [ -z "$$(git status --porcelain)" ]; then echo clean; else echo "with local changes"; fi > $(HANDOFF_LOGS)/tree
 	$(call handoff_run,$(PARTITION),$(PARTITION_FINAL).odb)
-	$(call handoff_run,$(TOP),$(TOP_FINAL).odb)
+	$(call handoff_run,$(TOP),$(TOP_FINAL_DB))
 
 # Partition
 	cp $(PARTITION_FINAL).gds $(HANDOFF_DIR)/$(PARTITION)/$(PARTITION).gds
@@ -346,14 +350,14 @@ handoff: route-top $(PARTITION_FINAL).gds $(ABSTRACT_VIEWS) $(TOP_VIEWS_DIR)/mfc
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(PARTITION),$(mode),$(PARTITION_FINAL).odb,$(ABSTRACT_DIR)/$(PARTITION)_@CORNER@.spef))
 
 # Top
-	cp $(TOP_BUILD)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
-	$(call handoff_copy,$(TOP),$(TOP_BUILD)/final.v,$(HANDOFF_DIR)/$(TOP)/$(TOP).v,$(slash_comment))
+	cp $(TOP_FINAL_GDS) $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
+	$(call handoff_copy,$(TOP),$(TOP_FINAL_NETLIST),$(HANDOFF_DIR)/$(TOP)/$(TOP).v,$(slash_comment))
 	$(call handoff_copy,$(TOP),$(TOP_VIEWS_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)/$(TOP).lef,$(hash_comment))
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_copy,$(TOP),$(TOP_VIEWS_DIR)/$(TOP)_$$corner.lib,$(HANDOFF_DIR)/$(TOP)/$(TOP)_$$corner.lib,$(liberty_comment)) || exit 1; \
 	  $(call handoff_copy,$(TOP),$(TOP_VIEWS_DIR)/$(TOP)_$$corner.spef,$(HANDOFF_DIR)/$(TOP)/$(TOP)_$$corner.spef,$(slash_comment)) || exit 1; \
 	done
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(TOP),$(mode),$(TOP_FINAL).odb,$(TOP_VIEWS_DIR)/$(TOP)_@CORNER@.spef))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(TOP),$(mode),$(TOP_FINAL_DB),$(TOP_VIEWS_DIR)/$(TOP)_@CORNER@.spef))
 
 # Manifest
 	{ echo "# Maipo-MFC hand-off views, written by make handoff"; \
@@ -361,7 +365,7 @@ handoff: route-top $(PARTITION_FINAL).gds $(ABSTRACT_VIEWS) $(TOP_VIEWS_DIR)/mfc
 	  echo "# tree    $$(cat $(HANDOFF_LOGS)/tree)"; \
 	  sed -n 's|^run  *|# run     |p' $(call handoff_header,$(PARTITION)) $(call handoff_header,$(TOP)); \
 	  echo "# gds     $(PARTITION) $$(sha256sum < $(PARTITION_FINAL).gds | cut -c1-64) $(PARTITION_FINAL).gds"; \
-	  echo "# gds     $(TOP) $$(sha256sum < $(TOP_BUILD)/final.gds | cut -c1-64) $(TOP_BUILD)/final.gds"; \
+	  echo "# gds     $(TOP) $$(sha256sum < $(TOP_FINAL_GDS) | cut -c1-64) $(TOP_FINAL_GDS)"; \
 	  cd $(HANDOFF_DIR) && sha256sum $(PARTITION)/* $(TOP)/*; } > $(HANDOFF_DIR)/MANIFEST.part
 	mv $(HANDOFF_DIR)/MANIFEST.part $(HANDOFF_DIR)/MANIFEST
 	ls -l $(HANDOFF_DIR)/$(PARTITION) $(HANDOFF_DIR)/$(TOP)

@@ -20,7 +20,9 @@ file mkdir $directory
 # One session holds one corner. With several loaded, every view takes the
 # slow corner's clock-to-output, which hides hold misses above the block.
 read_libraries $corner
-read_db $results/15_fill.odb
+set database $results/15_fill.odb
+if {[info exists ::env(VIEWS_DB)] && $::env(VIEWS_DB) ne ""} { set database $::env(VIEWS_DB) }
+read_db $database
 set block [ord::get_db_block]
 if {[$block getName] ne "mfc_top"} { error "views: the database holds [$block getName], not mfc_top" }
 
