@@ -55,8 +55,10 @@ $(ECO_SYNTH): $(ECO_SOURCE) $(KIT_STAMP) $(TOP_SDC) tools/synth.tcl
 
 include eco/layout.mk
 
-# Routed database of the ECO, unless the layout names its own
-ECO_TOP_DB ?= $(ECO_TOP_DIR)/2_fill.odb
+# Routed database, netlist and GDS of the ECO, unless the layout names its own
+ECO_TOP_DB      ?= $(ECO_TOP_DIR)/2_fill.odb
+ECO_TOP_NETLIST ?= $(ECO_TOP_DIR)/final.v
+ECO_TOP_GDS     ?= $(ECO_TOP_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Project checks on the ECO top
@@ -75,17 +77,37 @@ ECO_CHECK_SETTINGS := \
   FOUR_STATE_RTL='$$(ECO_TOP_FILES)' \
   XTALK_TOP_DB=$(ECO_TOP_DB) \
   XTALK_TOP_SIGNOFF=$(ECO_SIGNOFF) \
-  COUNT_TOP_PLACED=$(ECO_TOP_DIR)/final.v \
+  COUNT_TOP_PLACED=$(ECO_TOP_NETLIST) \
   FLAT_TOP_SPEF=$(ECO_SIGNOFF)/parasitics/@CORNER@.spef \
   FLAT_PARTITION_SPEF=$(BUILD)/signoff/$(PARTITION)/parasitics/@CORNER@.spef \
-  HANDOFF_CHECK_TOP_GDS=$(ECO_TOP_DIR)/final.gds
+  HANDOFF_CHECK_TOP_GDS=$(ECO_TOP_GDS)
 
-# Checks of make signoff, and the cell count
+# Checks of make signoff, the cell count and the hand-off check
 ECO_CHECKS        := check-targets scan-shift four-state port-cells pin-loads macro-clocks spare-reach crosstalk flat-timing
-ECO_CHECK_TARGETS := $(addsuffix -eco,$(ECO_CHECKS) cell-count)
+ECO_CHECK_TARGETS := $(addsuffix -eco,$(ECO_CHECKS) cell-count handoff-check)
 
 .PHONY: $(ECO_CHECK_TARGETS)
 $(ECO_CHECK_TARGETS):
 	$(MAKE) $(@:-eco=) $(ECO_CHECK_SETTINGS)
 
 four-state-eco: $(ECO_SOURCE)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The partition's views as make handoff gives them, and the top's from the
+# ECO's database, netlist and GDS, with its LEF, Liberty and parasitics
+# written in a views folder of the ECO's own.
+ECO_TOP_VIEWS := $(ECO_TOP_DIR)/views
+
+ECO_HANDOFF_SETTINGS := \
+  TOP_FINAL_DB=$(ECO_TOP_DB) \
+  TOP_FINAL_NETLIST=$(ECO_TOP_NETLIST) \
+  TOP_FINAL_GDS=$(ECO_TOP_GDS) \
+  TOP_VIEWS_DIR=$(ECO_TOP_VIEWS) \
+  HANDOFF_LOGS=$(ECO_TOP_VIEWS)/handoff
+
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) handoff $(ECO_HANDOFF_SETTINGS)

@@ -275,7 +275,8 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make check-targets-eco`, `make crosstalk-eco`, `make cell-count-eco` | a project check with the ECO top in place of the frozen one (also `scan-shift-eco`, `four-state-eco`, `port-cells-eco`, `pin-loads-eco`, `macro-clocks-eco`, `spare-reach-eco`, `flat-timing-eco`) |
 | `make final-partition`, `make route-top` | the partition, then the top on the partition's views, to routed database and GDS |
 | `make check-targets scan-shift four-state flat-timing` | the project's checks of what sign-off does not measure (`make signoff` also runs port-cells, pin-loads, macro-clocks, spare-reach and crosstalk) |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their check in a fresh timing session, with each GDS held to its checksum in the manifest and in the build |
+| `make handoff-eco`, `make handoff-check-eco` | the delivered hand-off views in `build/handoff`, the partition's and the ECO top's (its LEF, Liberty and parasitics written in `build/eco/top/views`), and their check in a fresh timing session, with each GDS held to its checksum in the manifest and in the build |
+| `make handoff`, `make handoff-check` | the same for the partition and the frozen top of release 1.3.3 |
 | `make crosstalk` | crosstalk delay and glitch of both routed levels on their sign-off extraction, by the rules of specification section 8.4, with the nets and ends that fail counted by cause |
 | `make noise-margin` | DC noise margins of the kit's small gates at SS and FF, from which the crosstalk bound is chosen |
 | `make crosstalk-calibrate` | circuit simulation of the worst glitch nets and crosstalk delay stages of both routed levels against the screen's estimates (specification section 8.4.1, 18 minutes on 8 threads in run record 030), failing a delay stage whose aggressor sweep ends at its worst |
