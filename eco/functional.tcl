@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# functional.tcl  netlist patch on the frozen top's clock stage
+# functional.tcl  netlist patch on a stage of the frozen top
 # ----------------------------------------------------------------------------
 
-foreach name {ECO_PATCH ECO_DIR} {
+foreach name {ECO_PATCH ECO_DIR ECO_FROM} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: environment variable $name is not set"
   }
@@ -17,9 +17,32 @@ set eco_bin      3.0
 set eco_bin_fill 0.45
 
 set ::clock_tree_built 1
-open_stage 10_clock
+set stage $::env(ECO_FROM)
+open_stage $stage
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+# On a routed stage the wires of the unchanged nets are kept, and those of
+# the nets that the patch touches are routed again.
+set routed [expr {$stage eq "15_fill"}]
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set list [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getId] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]
+    }]
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+if {$routed} {
+  remove_fillers
+  set before [net_pins]
+}
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Netlist edits
@@ -250,5 +273,25 @@ foreach entry $clocked {
   puts [format "eco: %s clocked by %s at %.1f um" $name [$best getName] [ord::dbu_to_microns $distance]]
 }
 
+if {$routed} {
+  set changed {}
+  dict for {name pins} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    lappend changed $name
+  }
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: [llength $changed] nets routed again"
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
 set stage_dir $eco_dir
-save_stage 10_clock
+if {$routed} {
+  route_to_clean $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+  save_stage 14_eco_shift
+  extract_to_spef $eco_dir/14_eco_shift.spef
+} else {
+  save_stage $stage
+}

@@ -39,26 +39,45 @@ class Library:
         self.outputs = {}
         self.inputs = {}
         self.sequential = set()
+        self.buses = {}
         for path in paths:
             opener = gzip.open if str(path).endswith(".gz") else open
             with opener(path, "rt") as handle:
                 self.read(handle.read())
 
     def read(self, text):
+        # Bus types give the bits of each bus, most significant first.
+        ranges = {}
+        for type_match in re.finditer(r"\btype\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+            body = self.group(text, type_match.end() - 1)
+            first = re.search(r"bit_from\s*:\s*(\d+)", body)
+            last = re.search(r"bit_to\s*:\s*(\d+)", body)
+            if first and last:
+                ranges[type_match.group(1)] = (int(first.group(1)), int(last.group(1)))
         for cell_match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
             name = cell_match.group(1)
             body = self.group(text, cell_match.end() - 1)
             if re.search(r"\b(ff|latch|statetable|clock_gating_integrated_cell)\b\s*[\(:]", body):
                 self.sequential.add(name)
             outputs, inputs = {}, []
-            for pin_match in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+            for pin_match in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", body):
                 pin_body = self.group(body, pin_match.end() - 1)
                 direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
                 function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
-                if direction and direction.group(1) == "output":
-                    outputs[pin_match.group(1)] = function.group(1) if function else None
-                elif direction and direction.group(1) == "input":
-                    inputs.append(pin_match.group(1))
+                names = [pin_match.group(2)]
+                if pin_match.group(1) == "bus":
+                    bus_type = re.search(r"bus_type\s*:\s*\"?(\w+)", pin_body)
+                    if not bus_type or bus_type.group(1) not in ranges:
+                        raise ValueError(f"bus {pin_match.group(2)} of {name} has no known bus type")
+                    first, last = ranges[bus_type.group(1)]
+                    step = -1 if first >= last else 1
+                    names = [f"{pin_match.group(2)}[{index}]" for index in range(first, last + step, step)]
+                    self.buses.setdefault(name, {})[pin_match.group(2)] = names
+                for pin in names:
+                    if direction and direction.group(1) == "output":
+                        outputs.setdefault(pin, function.group(1) if function else None)
+                    elif direction and direction.group(1) == "input":
+                        inputs.append(pin)
             self.outputs[name] = outputs
             self.inputs[name] = inputs
 
@@ -116,14 +135,18 @@ class Flat:
             for pin, expression in pins.items():
                 bits = [f"const:{part[1]}" if part[0] == "const" else part[1] if part[2] is None else f"{part[1]}[{part[2]}]"
                         for part in expression or []]
-                if len(bits) != 1:
-                    continue
-                net = bits[0]
-                self.pins[name][pin] = net
-                if pin in outputs:
-                    self.driver[net] = (name, pin)
+                if len(bits) == 1 and pin not in library.buses.get(cell, {}):
+                    pairs = [(pin, bits[0])]
+                elif len(bits) == len(library.buses.get(cell, {}).get(pin, [])):
+                    pairs = list(zip(library.buses[cell][pin], bits))
                 else:
-                    self.loads[net].append((name, pin))
+                    raise netlist.NetlistError(f"{name}: pin {pin} of {cell} has {len(bits)} bits, which its Liberty does not give")
+                for bit_pin, net in pairs:
+                    self.pins[name][bit_pin] = net
+                    if bit_pin in outputs:
+                        self.driver[net] = (name, bit_pin)
+                    else:
+                        self.loads[net].append((name, bit_pin))
         for bit in self.outputs:
             self.loads[bit].append(("port", bit))
 
@@ -161,6 +184,44 @@ class Flat:
             if net not in net_value:
                 visit(net)
         return net_value
+
+    def supports(self, rename=lambda name: name, limit=10):
+        """The sources that each net depends on, as a set, or None past the limit."""
+        found = {}
+        for net in self.driver:
+            if net in found:
+                continue
+            stack = [(net, False)]
+            while stack:
+                current, done = stack.pop()
+                if current in found:
+                    continue
+                driver = self.driver.get(current)
+                if driver is None:
+                    found[current] = frozenset()
+                    continue
+                name, pin = driver
+                if name == "port":
+                    found[current] = frozenset([("port", pin)])
+                    continue
+                if self.is_source(name):
+                    found[current] = frozenset([("source", f"{rename(name)}/{pin}")])
+                    continue
+                inputs = [input_net for input_pin, input_net in self.pins[name].items()
+                          if input_pin not in self.library.outputs[self.cells[name]]]
+                if not done:
+                    stack.append((current, True))
+                    stack.extend((input_net, False) for input_net in inputs if input_net not in found)
+                    continue
+                union = set()
+                for input_net in inputs:
+                    part = found.get(input_net)
+                    if part is None or union is None:
+                        union = None
+                        continue
+                    union |= part
+                found[current] = frozenset(union) if union is not None and len(union) <= limit else None
+        return found
 
     def evaluate(self, net, net_value, values):
         if net.startswith("const:"):
@@ -226,6 +287,8 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="input ports held at a value")
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"], help="output ports that the layout adds or rewires")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the places of the cells")
+    parser.add_argument("--copy", help="file of registers and macro pins whose logic is always copied")
+    parser.add_argument("--exact", type=int, default=10, help="most sources of a net that a net of the layout can stand in for")
     parser.add_argument("--radius", type=float, default=40.0, help="um round an end in which nets can mend it")
     parser.add_argument("--tcl", required=True, help="edits for the layout tool")
     parser.add_argument("--report", required=True)
@@ -275,6 +338,12 @@ def main():
 
     new_net_value = new.simulate(new_values)
     routed_net_value = routed.simulate(routed_values)
+
+    # A net of the layout stands in for one of the new netlist only where
+    # both depend on the same few sources, all of whose values the random
+    # ones then cover, so that the match is exact.
+    new_support = new.supports(lambda name: match.get(name, name), arguments.exact)
+    routed_support = routed.supports(limit=arguments.exact)
 
     # Routed nets by value. A net that logic drives is preferred to one that
     # a buffer or inverter drives, and then the one with fewer loads.
@@ -340,6 +409,7 @@ def main():
 
     added_sources = []
     near_of = {}
+    created_support = {}
 
     def routed_net_for(net, near):
         """A routed net that carries the new netlist's net, copying logic where none does."""
@@ -360,9 +430,12 @@ def main():
             edits.append(("make_inst", name, new.cells[name]))
             edits.append(("connect", name, driver[1], net_name))
             return net_name
-        if value in by_value:
+        support = new_support.get(net)
+        exact = [candidate for candidate in by_value.get(value, [])
+                 if support is not None and routed_support.get(candidate) == support]
+        if exact:
             # The layout tool takes the first of these nets that it may touch.
-            copied[net] = tuple(sorted(by_value[value], key=lambda candidate: distance(candidate, near))[:8])
+            copied[net] = tuple(sorted(exact, key=lambda candidate: distance(candidate, near))[:8])
             return copied[net]
         if driver is None or driver[0] == "port" or new.is_source(driver[0]):
             raise SystemExit(f"netlist_patch: FAIL no routed net carries {net}, driven by {driver}")
@@ -372,6 +445,7 @@ def main():
         net_name = new_name("net")
         copied[net] = net_name
         created_nets[net_name] = value
+        created_support[net_name] = new_support.get(net)
         created_cells.append((instance, cell))
         edits.append(("make_net", net_name))
         edits.append(("make_inst", instance, cell))
@@ -457,7 +531,18 @@ def main():
             return "or"
         return None
 
-    narrow = [end for end in changed_ends if kind_of(end) and arguments.radius > 0]
+    # Ends that the equivalence check found wrongly mended get the new
+    # netlist's logic, since a gate chosen on random values alone can miss
+    # a rare case.
+    copied_ends = set()
+    if arguments.copy:
+        copied_ends = {line.split()[0] for line in open(arguments.copy) if line.strip() and not line.startswith("#")}
+
+    def forced(end):
+        name, pin, routed_name, routed_net = end
+        return register_key(routed_name) in copied_ends or f"{routed_name}/{pin}" in copied_ends
+
+    narrow = [end for end in changed_ends if kind_of(end) and arguments.radius > 0 and not forced(end)]
     copy_ends([end for end in changed_ends if end not in narrow])
 
     representatives = []
@@ -501,22 +586,22 @@ def main():
         # Cost in um of new wire: none for the nets of the end's own logic,
         # the driver's distance for others, and more for an inverse.
         cone = fanin(routed_net, 6)
-        pool = [(net, value, 0 if net in cone else (abs(px - x) + abs(py - y)) / 1000)
+        pool = [(net, value, 0 if net in cone else (abs(px - x) + abs(py - y)) / 1000, False)
                 for net, value, (px, py) in representatives
                 if abs(px - x) + abs(py - y) <= radius and net != routed_net]
-        pool += [(net, value, 10) for net, value in created_nets.items()]
-        pool += [(net, ~value & MASK, cost + (0 if net in inverted else 20)) for net, value, cost in list(pool)]
+        pool += [(net, value, 10, False) for net, value in created_nets.items()]
+        pool += [(net, ~value & MASK, cost + (0 if net in inverted else 20), True) for net, value, cost, _ in list(pool)]
         if kind == "and":
             # new = old & (x1 | x2 | x3): each x is low wherever old is high
             # and new is low, and together they cover new.
             bad, need = old_value & ~new_value & MASK, new_value
-            usable = [(net, value, cost) for net, value, cost in pool if value & bad == 0 and value & need]
+            usable = [item for item in pool if item[1] & bad == 0 and item[1] & need]
             cover = lambda value: value
         else:
             # new = old | (y1 & y2 & y3): each y is high wherever new is high
             # and old is low, and together their lows cover new's lows.
             bad, need = new_value & ~old_value & MASK, ~new_value & MASK
-            usable = [(net, value, cost) for net, value, cost in pool if bad & ~value & MASK == 0 and ~value & need]
+            usable = [item for item in pool if bad & ~item[1] & MASK == 0 and ~item[1] & need]
             cover = lambda value: ~value & MASK
         chosen = []
         remaining = need
@@ -527,12 +612,18 @@ def main():
                 break
             chosen.append(best)
             remaining &= ~gained
-        if remaining:
+        # The mend stands only where all its nets depend on few enough
+        # sources for the random values to cover every case.
+        union = set()
+        for part in [routed_support.get(routed_net), new_support.get(new.pins[name][pin])] + \
+                [routed_support.get(net) if net in routed_support else created_support.get(net) for net, _, _, _ in chosen]:
+            union = None if part is None or union is None else union | part
+        if remaining or union is None or len(union) > arguments.exact:
             unmended.append(end)
             continue
         inputs = []
-        for net, value, cost in chosen:
-            if cost:
+        for net, value, cost, inverse in chosen:
+            if inverse:
                 if net not in inverted:
                     instance, output = new_name("cell"), new_name("net")
                     created_cells.append((instance, "INVx1_ASAP7_75t_R"))
