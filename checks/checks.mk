@@ -545,8 +545,10 @@ base-netlist-compare:
 
 # The routed DEF and GDS of both levels against the checksums of the
 # release whose base layers they are, recorded from its make signoff run.
+# The frozen top is held to its release's layers too, which the ECO reads.
 BASE_LAYERS_RECORD ?= designs/base_layers.sha256
-BASE_LAYERS_FILES  := partition/6_final.def partition/6_final.gds top/final.def top/final.gds
+BASE_LAYERS_FILES  := partition/6_final.def partition/6_final.gds top/final.def top/final.gds \
+                      eco/top/final.def eco/top/final.gds
 
 .PHONY: base-layers-check base-layers-record base-layers-check-bad
 base-layers-check:

@@ -233,18 +233,6 @@ foreach inst $added {
 }
 puts "eco: $moved new cells start away from crowded bins"
 
-set statuses {}
-foreach inst $old_insts {
-  set status [$inst getPlacementStatus]
-  if {$status eq "PLACED"} {
-    lappend statuses $inst
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst $statuses { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
 # ----------------------------------------------------------------------------
 # Clocks of the new registers
 # ----------------------------------------------------------------------------
@@ -272,6 +260,76 @@ foreach entry $clocked {
   [pin_of $inst $pin] connect $best
   puts [format "eco: %s clocked by %s at %.1f um" $name [$best getName] [ord::dbu_to_microns $distance]]
 }
+
+# ----------------------------------------------------------------------------
+# Scan of the new registers
+# ----------------------------------------------------------------------------
+
+# Each new register becomes the scan flop of its drive, as the scan swap
+# makes them, and enters the chain just ahead of the nearest scan flop of
+# its own clock, taking that flop's scan input and enable. A register so
+# placed never ends a chain.
+# The scan enable tree and the chain nets are held against repair, so the
+# hold is lifted for the connection alone.
+proc connect_held {iterm net} {
+  set held [$net isDoNotTouch]
+  if {$held} { $net setDoNotTouch 0 }
+  $iterm connect $net
+  if {$held} { $net setDoNotTouch 1 }
+}
+
+foreach entry $clocked {
+  set name [lindex $entry 0]
+  set inst [find_inst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([123])_(ASAP7_75t_\w+)$} $master -> drive suffix]} {
+    error "eco: new register $name ($master) has no scan twin"
+  }
+  lassign [$inst getLocation] x y
+  set next ""
+  set distance 1e18
+  set leaves [lmap candidate [lindex $entry 2] { find_net $candidate }]
+  foreach iterm [concat {*}[lmap leaf $leaves { $leaf getITerms }]] {
+    set other [$iterm getInst]
+    if {![string match SDFH* [[$other getMaster] getName]] || [string match spare_* [$other getName]]} continue
+    if {[[$other findITerm SI] getNet] eq "NULL" || [[[$other findITerm SI] getNet] isDoNotTouch]} continue
+    lassign [$other getLocation] ox oy
+    set d [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set next $other
+    }
+  }
+  if {$next eq ""} { error "eco: no scan flop on the clock of $name" }
+
+  set nets {}
+  foreach pin {CLK D QN} { dict set nets $pin [[pin_of $inst $pin] getNet] }
+  set location [$inst getLocation]
+  set status [$inst getPlacementStatus]
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_$suffix] $name]
+  $flop setLocation {*}$location
+  $flop setPlacementStatus $status
+  dict for {pin net} $nets { [pin_of $flop $pin] connect $net }
+  set chain [[pin_of $next SI] getNet]
+  [pin_of $next SI] disconnect
+  connect_held [pin_of $flop SE] [[pin_of $next SE] getNet]
+  connect_held [pin_of $flop SI] $chain
+  [pin_of $next SI] connect [dict get $nets QN]
+  puts "eco: $name enters the scan chain ahead of [$next getName]"
+}
+
+set statuses {}
+foreach inst $old_insts {
+  set status [$inst getPlacementStatus]
+  if {$status eq "PLACED"} {
+    lappend statuses $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $statuses { $inst setPlacementStatus PLACED }
+check_placement -verbose
 
 if {$routed} {
   set changed {}
