@@ -1152,35 +1152,33 @@ keep the router's layout parts and noise cures off (run record 017).
 Port windows. The top's input port paths must meet setup at SS and hold
 at FF with the crosstalk terms together, and the ECO's last hold padding
 runs on sign-off's own timing, where such a path keeps 130 to 190 ps of
-setup. Once the functional ECO has routed, a round therefore gives each
-combinational cell on the worst setup and hold paths from an input port
-to its first register the threshold voltage (RVT, LVT or SLVT) that best
-meets both targets, 1 ps each, with both corners and the terms on
-(``flow/top/port_window.tcl``). The voltages of a cell share its
-footprint and pins, so no wire moves and the round's timing is final. A
-swap is kept where it raises the lesser of the cell's two margins by more
-than 0.5 ps and takes neither slack below its target, or below its own
-value where it already missed, and of the voltages that meet both targets
-the slowest is taken. The ECO keeps the routed layout before the round
-where the round leaves either worst slack lower. Resized cells would need
-their nets routed again, which moves the port paths by more than the sizes
-gain (Maipo-MFC Design Review, section 4.8).
+setup. Once the functional ECO has routed, a round on its routed extraction
+therefore sizes the buffers, inverters and delay cells on the worst setup
+and hold paths of each input port's first register, with both corners and
+the terms on (``flow/top/port_window.tcl``). For each cell it takes the
+narrowest size of the cell's own threshold voltage that brings both slacks
+through the cell to their targets, or else the size that comes nearest,
+with buffers and delay cells taking each other's sizes and inverters only
+inverters. The targets are given in the following table, in ps of the
+flow's extraction. They cover the difference between that extraction and
+sign-off's on the north strips (32 ps of setup) and on the lookup inputs
+(7 ps of hold), read on release 1.3.2.
 
-Routed extraction. The top's ECO stages extract the routed layout with
-the open tool, the kit's rules and its cut resistances from a DEF of the
-session, as sign-off does, and read the constraints again on it, so that
-the port budgets count from the routed clock arrivals. The router's own
-extraction reads 7.8% more capacitance on the median net and moves the
-crosstalk terms of single port paths by up to 108 ps.
-The ECO repairs in two passes, each routed and extracted, because the
-route after a repair moves the wires near the changed nets and the terms
-follow them.
+====================== ============ =========== ==================
+Ports                  Setup target Hold target Port cell sizes
+====================== ============ =========== ==================
+``ins_*``              40 ps        10 ps       BUFx3 to BUFx6f
+``lkp_*``, ``res_*``   5 ps         10 ps       BUFx3 to BUFx12f
+====================== ============ =========== ==================
 
-Credit register. The register of ``res_credit`` and the gate before it
-are placed in a box of 8 by 8 um at the east edge beside the pin. With the
-result port, 186 um into the spine, the input would cross the spine inside
-its budget, where the terms take up to 40 ps of its setup at SS and leave
-no window for hold at FF.
+A port cell stays a buffer no weaker than its own and grows only into the
+free sites beside it, so that it stays at its pin. The changed cells are
+legalized, and the nets whose pins changed or moved are routed again. A
+net of 50 um or more is held to the span of layers that its wire used,
+which for every strip is M2 to M7, so the hold keeps nothing (Maipo-MFC
+Design Review, section 4.8, H1). A first trial that let
+the port cells grow without that bound moved 30 of them beyond 10 um from
+their pins (run record 031).
 
 Drive floor. After the setup repair on the global routes, every signal net
 whose pins span more than 30 um, or whose load on the global routes is
@@ -1803,6 +1801,89 @@ flop keeps its clock, and its scan input and enable stay tied, so it stays
 off the chains. An ECO's own sign-off configuration holds the base layers
 frozen and names the spares that it connects under the exceptions of its
 ``[frozen]`` table.
+
+10.5 Crossing ECO on the frozen top
+-----------------------------------
+
+Release 1.6 carries the APB crossing of section 2.3 as a functional ECO on
+the routed top of release 1.3.3, because the top that release 1.5 laid out
+again with the crossing fell behind release 1.3.3's on the crosstalk screen
+and the cell count (run record 033). The top's RTL, testbench, design
+descriptions, layout flow and router settings are frozen at release 1.3.3,
+and ``make route-top`` rebuilds its routed database byte for byte. The
+partition is unchanged. The RTL and testbench changes of releases 1.4 and
+1.5 are kept as the patch ``eco/crossing.patch``, which ``make eco-source``
+applies to a copy of the sources in ``build/eco/src``, and ``make
+eco-synth`` synthesizes the top from that copy. The layout changes of
+release 1.5 (sign-off's extraction in the ECO stages, two repair passes, a
+port window round by threshold voltage and the credit register at its pin)
+are not in the frozen flow.
+
+Netlist patch. ``eco/netlist_patch.py`` compares the frozen top's netlist
+after its clock tree (stage ``10_clock``) with the synthesized ECO netlist.
+Both are simulated on the same 32,768 random values at every register
+output, macro and partition output and input port, drawn from a fixed seed
+by source name. Every register input, macro and register file input and
+output port whose values differ is an end. The logic that drives an end in
+the ECO netlist is copied gate by gate down to registers, ports and macro
+outputs. A net of the frozen layout with the same values stands in for a
+copied net only where both depend on the same ten or fewer sources. The
+random values then miss one of their at most 1,024 cases with a chance of
+about one in 10^11, so equal values mean equal functions. Frozen cells that
+drive nothing afterwards are removed. The sign-off equivalence check proves
+the patched netlist equal to the ECO netlist. The patch of release 1.6 is
+summarized in the following table.
+
+=============== ===== ===============================================
+Item            Count Of which
+=============== ===== ===============================================
+ends            659   256 hit-bit cleared flags, 256 register file
+                      write data and write mask pins
+cells added     1,886 55 registers
+cells removed   1,173
+=============== ===== ===============================================
+
+Layout. ``eco/functional.tcl`` applies the patch to the frozen top's
+``10_clock`` database, whose placement and clock tree stay. Each new cell
+starts at the mean place of the cells that share its nets, drawn three
+times as strongly to its loads as to its drivers, and a cell that lands in
+a 3 um bin already filled above 45% goes to the nearest bin with room. The
+new cells are then legalized with every old cell locked. The top flow's
+own stages ``11_route_global`` to ``15_fill`` run unchanged on the patched
+database in ``build/eco/top`` (``make eco-top``), so every wire of the top
+is routed anew, with the rules and repairs of section 8.4.
+
+The patch was tried on three stages of the frozen top, with the results
+given in the following table (run record 034).
+
+=================== ================================= =========================
+Stage patched       Stages after the patch            Result
+=================== ================================= =========================
+``15_fill``         the nets that the patch changed   not closed, 7,770
+                    routed again                      violations left in the
+                                                      hit-bit register column
+                                                      and the APB block
+``11_route_global`` ``12_route_detail`` to            closed, crosstalk screen
+                    ``15_fill``                       much worse than release
+                                                      1.3.3
+``10_clock``        ``11_route_global`` to            closed, used
+                    ``15_fill``
+=================== ================================= =========================
+
+On the routed top the new cells crowd the hit-bit register column and the
+APB block, where the frozen wires leave no tracks for them.
+
+Clocks and scan. Each new register is clocked from the leaf net of its
+clock whose driver is nearest. It is then made the scan flop of its drive
+(``SDFHx1`` to ``SDFHx3`` for ``DFFHQNx1`` to ``DFFHQNx3``) and enters its
+chain just ahead of the nearest scan flop on the leaves of its clock,
+taking that flop's scan input and enable. A new register therefore never
+ends a chain, and the 40 chains keep their ports.
+
+Sign-off. The ECO has its own sign-off configuration,
+``signoff/mfc_top_eco.toml`` (``mfc_top-eco``), with the top's locked
+limits and a ``[frozen]`` table that holds its ports, pin shapes, pin order
+and outline to release 1.3.3's DEF.
 
 11 Sign-off Figures
 ===================
