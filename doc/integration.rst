@@ -22,6 +22,12 @@ ASAP7 for 1.0 GHz. Its ports, registers and the outcome of each request are
 specified in the Maipo-MFC Interface and Register Reference, and its design
 in the Maipo-MFC Specification.
 
+In release 1.6 the top is the routed top of release 1.3.3 with a functional
+ECO that carries the APB crossing of releases 1.4 and 1.5 (Maipo-MFC
+Specification, section 10.5). The ECO keeps the top's outline, ports, pin
+shapes and pin order, and the placement and clock tree of every cell that
+it does not remove. The partition is unchanged.
+
 2 Placement
 ===========
 
@@ -89,13 +95,14 @@ cannot be routed across the block.
 
 Every input port of ``mfc_top`` meets a buffer within 10 um of its pin, and
 every output leaves a buffer within 10 um of its pin (4.79 um at most in
-release 1.5), so a pin carries one short wire and one cell input. Hold
-delay cells stand behind those buffers. The install and APB buffers stand
+release 1.3.3, and the README gives release 1.6's figure), so a pin
+carries one short wire and one cell input. Hold delay cells stand behind
+those buffers. The install and APB buffers stand
 in a strip of three rows along the north edge, above the north partitions
 (Maipo-MFC Specification, section 7.6). The two low address bits
 ``apb_paddr[1:0]`` drive nothing. A chip driver must meet the pin
 capacitance that the Liberty view gives, at most 10 fF at SS on every
-input (``make handoff-check``).
+input (``make handoff-check-eco``).
 
 4 Clocks
 ========
@@ -115,27 +122,30 @@ clocks its SRAMs ahead of its registers, within 5 to 60 ps at FF and 30 to
 ``min_clock_tree_path`` is that of an SRAM and ``max_clock_tree_path`` that
 of its latest register (in release 1.2 a spare flop about 4 ps after the
 latest functional register at SS; not traced again since). The figures at
-zero input slew follow, from the hand-off set of release 1.5 (``make
-handoff`` on the build of runs 146 and 160, run record 033). The
-partition's equal release 1.3.2's.
+zero input slew are given in the following table. The partition's are
+read from its timing views of release 1.6, which equal release 1.3.2's.
+The top's are those of release 1.5, from its hand-off set (``make
+handoff`` on the build of runs 146 and 160, run record 033). The README
+gives release 1.6's, from the hand-off set of ``make handoff-eco``.
 
-========================= ============= ==============
-Clock pin                 SS            FF
-========================= ============= ==============
-``mfc_partition`` ``clk`` 193 to 335 ps 109 to 180 ps
-``mfc_top`` ``clk``       389 to 589 ps 222 to 335 ps
-``mfc_top`` ``apb_clk``   109 to 121 ps 71 to 83 ps
-========================= ============= ==============
+========================= ======= ============= ==============
+Clock pin                 Release SS            FF
+========================= ======= ============= ==============
+``mfc_partition`` ``clk`` 1.6     193 to 335 ps 109 to 180 ps
+``mfc_top`` ``clk``       1.5     389 to 589 ps 222 to 335 ps
+``mfc_top`` ``apb_clk``   1.5     109 to 121 ps 71 to 83 ps
+========================= ======= ============= ==============
 
 Release 1.4 gave 411 to 601 ps and 243 to 340 ps at the top's ``clk``
 and 112 to 122 ps and 73 to 79 ps at its ``apb_clk``. Release 1.3.2 gave
 379 to 554 ps and 220 to 309 ps at the top's ``clk``
-and 96 to 104 ps and 62 to 68 ps at its ``apb_clk``. Release 1.2 gave 165 to 298 ps and 99 to 169 ps at the partition's pin,
-359 to 510 ps and 216 to 298 ps at the top's ``clk`` and 94 to 103 ps and
-62 to 69 ps at its ``apb_clk`` (runs 79 and 80), and release 1.1 173 to
-323 ps, 100 to 181 ps, 375 to 545 ps, 220 to 308 ps, 75 to 83 ps and 48 to
-53 ps. The top's clock roots stand beside their pins, 120 um from the
-spine, which adds their wire to ``apb_clk``.
+and 96 to 104 ps and 62 to 68 ps at its ``apb_clk``. Release 1.2 gave
+165 to 298 ps and 99 to 169 ps at the partition's pin, 359 to 510 ps and
+216 to 298 ps at the top's ``clk`` and 94 to 103 ps and 62 to 69 ps at its
+``apb_clk`` (runs 79 and 80), and release 1.1 173 to 323 ps, 100 to
+181 ps, 375 to 545 ps, 220 to 308 ps, 75 to 83 ps and 48 to 53 ps. The
+top's clock roots stand beside their pins, 120 um from the spine, which
+adds their wire to ``apb_clk``.
 
 The port budgets of the Maipo-MFC Specification, section 8.1, count from
 the mean clock arrival at the port registers of each level.
@@ -250,9 +260,11 @@ analysis takes the macro powers of the Specification, section 6.1, and the
 cells' power from the testbench's workload run.
 
 The drops in the sign-off runs of release 1.5 (partition on run 146, top
-on run 160) are listed in the following table. Releases 1.1 to 1.4 gave
-the same figures within 0.01%. Both levels' figures rest on the typical-only
-SRAM views for the macros' currents.
+on run 160) are listed in the following table, and releases 1.1 to 1.4
+gave the same figures within 0.01%. The README gives release 1.6's
+figures. The partition is unchanged, and its sign-off on the release 1.6
+build reads 0.36% again. Both levels' figures rest on the typical-only SRAM
+views for the macros' currents.
 
 ====== ========= ========= =========== ================
 Rail   Partition Top       Sum         Limit per rail
@@ -303,10 +315,14 @@ the Maipo-MFC Specification, section 6.6.
 12.1 Views
 ----------
 
-``make handoff`` builds the views of both levels from the routed databases
-and collects them in ``build/handoff/mfc_top`` and
+``make handoff-eco`` builds the delivered views of both levels, the
+partition's from its routed database and the top's from the ECO's
+(``build/eco/top``, whose LEF, Liberty and parasitics are written in
+``build/eco/top/views``). It collects them in ``build/handoff/mfc_top`` and
 ``build/handoff/mfc_partition``, with ``build/handoff/MANIFEST`` listing the
-checksum of every file. The views are listed in the following table.
+checksum of every file. ``make handoff`` builds the same set with the frozen
+top of release 1.3.3 in place of the ECO top, in the same folder. The views
+are listed in the following table.
 
 ========== ==================================================================
 View       Contents
@@ -330,65 +346,74 @@ nearest the mean clock arrival at the port registers at SS, TT and FF.
 
 The GDS of both levels is written without time stamps, so a GDS written
 again from the same DEF has the same checksum. The manifest gives the
-checksum of each level's built GDS, and ``make handoff-check`` fails unless
-the hand-off GDS, the manifest and the GDS in the build folder agree. The
-SRAM and register file cells are empty structures in the GDS of both
-levels, because the kit has no layout for them.
+checksum of each level's built GDS, and ``make handoff-check-eco`` fails
+unless the hand-off GDS, the manifest and the GDS in the build folder
+agree, with the ECO's GDS standing for the top. ``make handoff-check``
+holds the top to the frozen top's GDS instead. The SRAM and register file
+cells are empty structures in the GDS of both levels, because the kit has
+no layout for them.
 
 The current memory release withdraws ``fakeram_256x128``, and the kit
 set-up script removes its views from the build's copy of the ASAP7 platform
 and fails if any remain. A chip build that reads the block's views should
 run the same script, so that no view of the withdrawn shape is picked up.
 
-12.2 Rebuilding the Base Layers of Release 1.5
+12.2 Rebuilding the Base Layers of Release 1.6
 ----------------------------------------------
 
-The base layers of release 1.5 are the synthesized netlists, the routed
-DEFs and the GDS of both levels built from the 1.5 commit (e324cfc).
-After a later RTL change they can still be rebuilt exactly. The 1.5
-commit is checked out
-on its own and built into an empty build folder with the tool versions that
-Build Tools, section 1, lists::
+The base layers of release 1.6 are the routed DEF and GDS of the partition,
+of the frozen top of release 1.3.3 and of the ECO top, built from the 1.6
+commit that the README names, with the synthesized netlists from which they
+are built. After a later RTL change they can still be rebuilt exactly. The
+1.6 commit is checked out on its own and built into an empty build folder
+with the tool versions that Build Tools, section 1, lists::
 
-  make BUILD=/path/to/base-1.5 base-netlist-check
-  make BUILD=/path/to/base-1.5 final-partition
-  make BUILD=/path/to/base-1.5 route-top
-  make BUILD=/path/to/base-1.5 base-layers-check
-  make BUILD=/path/to/base-1.5 handoff
-  make BUILD=/path/to/base-1.5 handoff-check
+  make BUILD=/path/to/base-1.6 base-netlist-check
+  make BUILD=/path/to/base-1.6 final-partition
+  make BUILD=/path/to/base-1.6 route-top
+  make BUILD=/path/to/base-1.6 eco-top
+  make BUILD=/path/to/base-1.6 base-layers-check
+  make BUILD=/path/to/base-1.6 handoff-eco
+  make BUILD=/path/to/base-1.6 handoff-check-eco
 
 The partition and the top must be built in separate calls, because a call
 takes the routed partition's views and GDS only if they exist when it
-starts.
+starts. ``make route-top`` rebuilds the frozen top, and ``make eco-top``
+patches the sources, synthesizes the ECO netlist, applies the netlist patch
+to the frozen top's clock stage and runs the top flow's route, ECO and fill
+stages on it.
 
-``base-netlist-check`` synthesizes both levels afresh and fails unless each
-netlist has the checksum that ``designs/base_netlists.sha256`` records for
-it. The netlists are not committed, as the project commits no netlist,
-database or GDS. Synthesis gave the same netlists at 1, 4 and 8 threads and
-in every folder tried (run record 016), and the netlist header holds only
-the synthesis tool's version, so the whole file is compared.
-``base-layers-check`` then compares the rebuilt DEF and GDS of each level
-with the checksums of the release 1.5 build in ``designs/base_layers.sha256``.
-The layout flow runs at the Makefile's 8 threads, and its stages are exact
-at a fixed thread count. The partition's DEF and GDS equal releases 1.3.2
-to 1.4's, built twice in the release 1.4 build (runs 140 and 146). The
-top's DEF was built three times with equal checksums (runs 157, 160 and
-162, the last from a clean clone) and its GDS twice (runs 160 and 162, run
-record 033).
+``base-netlist-check`` synthesizes the partition and the frozen top afresh
+and fails unless each netlist has the checksum that
+``designs/base_netlists.sha256`` records for it. The netlists are not
+committed, as the project commits no netlist, database or GDS. Synthesis
+gave the same netlists at 1, 4 and 8 threads and in every folder tried (run
+record 016), and the netlist header holds only the synthesis tool's
+version, so the whole file is compared. The ECO netlist is not in that
+record. It equals release 1.5's top netlist (sha256 cc1214b1), and the ECO
+top is held by its DEF and GDS. ``base-layers-check`` compares the rebuilt
+DEF and GDS of the partition, the frozen top and the ECO top, six files,
+with the checksums of the release build in ``designs/base_layers.sha256``.
+The layout flow and the ECO run at the Makefile's 8 threads, the flow's
+stages are exact at a fixed thread count, and the patch draws its random
+values from a fixed seed. The frozen top's DEF and GDS equal release
+1.3.3's (run 163), and the partition's equal those of releases 1.3.2 to 1.5
+(runs 140 and 146).
 
 13 Metal-Only Changes
 =====================
 
-Release 1.5 is the base for later changes made in metal alone. Both levels
-carry clusters of spare gates and scan flops with their tie cells, every
-spare named ``spare_`` and its cluster number, placed so that no logic
-cell lies farther than 40 um from a spare (Maipo-MFC Specification,
-section 10.4). A change keeps every placement and every layer below V1,
-takes its spares off their tie nets and wires them in, and is signed off
-with its own configuration that holds the base layers frozen. The base
-layers are rebuilt from the 1.5 commit as section 12.2 gives, and
-``make base-layers-check`` holds a rebuild's routed DEFs and GDS to the
-checksums that ``designs/base_layers.sha256`` records from the release run.
+The ECO top and the partition of release 1.6 are the base for later
+changes made in metal alone. Both levels carry clusters of spare gates and
+scan flops with their tie cells, every spare named ``spare_`` and its
+cluster number, placed so that no logic cell lies farther than 40 um from a
+spare (Maipo-MFC Specification, section 10.4). A change keeps every
+placement and every layer below V1, takes its spares off their tie nets
+and wires them in, and is signed off with its own configuration that holds
+the layers of the ECO top and the partition frozen. The base layers are
+rebuilt from the 1.6 commit as section 12.2 gives, and ``make
+base-layers-check`` holds a rebuild's routed DEFs and GDS to the checksums
+that ``designs/base_layers.sha256`` records from the release build.
 
 The SRAM and register file cells are empty structures in the GDS of both
 levels, because the kit has no layout for them, and the chip's GDS merge
@@ -399,21 +424,25 @@ must replace them with the memories' own layouts.
 
 Sign-off has no crosstalk term. Crosstalk delay and glitch are judged by
 the project's own screen (``make crosstalk``, Maipo-MFC Specification,
-section 8.4), which release 1.5 does not pass (run records 029 to 033
-and the README): the top misses setup and hold with the router's
-crosstalk terms at some port path ends, and nets of both levels whose
-simulated glitch exceeds a receiver's DC noise margin are listed by net
-in run records 028 to 030. Its glitch estimate is held above circuit
-simulation of the layouts' worst nets (run records 025 and 030). The clock nets above the registers are routed at double spacing.
-A chip that routes over the block is kept off it by the LEF's blockages.
+section 8.4). Releases 1.3 to 1.5 do not pass it (run records 029 to
+033). Their tops miss setup and hold with the router's crosstalk terms at
+some port path ends, and the nets of both levels whose simulated glitch
+exceeds a receiver's DC noise margin are listed by net in run records 028
+to 030. The README gives release 1.6's figures. The screen's glitch
+estimate is held above circuit simulation of the layouts' worst nets (run
+records 025 and 030). The clock nets above the registers are routed at
+double spacing. A chip that routes over the block is kept off it by the
+LEF's blockages.
 
 15 Sign-off Status
 ==================
 
-Both levels end SIGNOFF PASS in the sign-off command on the layouts of
-runs 146 (partition) and 160 (top) of release 1.5 (run record 033).
-``signoff run --release`` passes on both levels of the same build. The README names the
-release commit, the verdicts, the project's checks that fail (the
-crosstalk screen), and the known weaknesses that the checks leave. The
-hand-off views are built from that build's databases by ``make handoff``,
-and ``make handoff-check`` passes on them.
+Release 1.6 is not signed off while the crosstalk screen fails. The
+sign-off command runs on the partition with ``signoff/mfc_partition.toml``
+and on the ECO top with its own configuration, ``signoff/mfc_top_eco.toml``,
+which keeps the top's locked limits and holds its ports, pins, pin order
+and outline to release 1.3.3's DEF. The README names the release commit
+and gives the verdicts, the figures, the project's checks that fail and the
+known weaknesses that the checks leave. The hand-off views are built from
+the release build's databases by ``make handoff-eco`` and checked by
+``make handoff-check-eco``, whose result the README gives.
