@@ -1208,9 +1208,11 @@ the layout stay open in release 1.3.3. A trial of the fixes of H1, H3, H5
 and H6 together (run 139) read the top's screen worse than release 1.3.3,
 since the reroute after the round (H2) moved the paths by more than the
 fixes gained, and they were not kept (run record 031). Release 1.5
-replaces the round by one that changes threshold voltages alone, so that
+replaced the round by one that changes threshold voltages alone, so that
 no wire moves, on an extraction equal to sign-off's (commit ab8fd7b, run
-record 033), which closes H1 to H10.
+record 033), which closed H1 to H10 there. Release 1.6 freezes the top at
+release 1.3.3 and runs its flow, this round included, on the ECO top (run
+record 034), so H1 to H10 are open in release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -1231,7 +1233,7 @@ record 033), which closes H1 to H10.
      - Hold the layers that carry most of the length, or leave in place
        the wires of nets whose only change is a cell swapped in place.
      - reading of the routed databases
-     - fixed in release 1.5: no net is held, as no wire moves
+     - open in release 1.6; fixed in release 1.5: no net is held, as no wire moves
    * - H2
      - The script's list of changed nets leaves out cells swapped in
        place and sizes tried and put back, and the router took out 185
@@ -1243,7 +1245,7 @@ record 033), which closes H1 to H10.
        chosen ones, count the master in the list, and time the port ends
        after the route, undoing a change that made an end worse.
      - ECO log, routed databases
-     - fixed in release 1.5: the round moves no wire, and the ECO keeps
+     - open in release 1.6; fixed in release 1.5: the round moves no wire, and the ECO keeps
        the layout before it where it leaves either worst slack lower
    * - H3
      - The score takes any change that raises the smaller of the two
@@ -1255,7 +1257,7 @@ record 033), which closes H1 to H10.
      - Refuse a change that takes either slack below its target where it
        met it, and judge the ends on the route that follows (H2).
      - screen of run 136
-     - fixed in release 1.5: a swap takes neither slack below its
+     - open in release 1.6; fixed in release 1.5: a swap takes neither slack below its
        target, or below its own value where it missed
    * - H4
      - The gap between the flow's extraction and sign-off's is no
@@ -1266,7 +1268,7 @@ record 033), which closes H1 to H10.
      - Fix H2 first, then measure the gap again by group. The texts no
        longer call it fixed.
      - screen of run 136
-     - fixed in release 1.5: the top is extracted as sign-off extracts
+     - open in release 1.6; fixed in release 1.5: the top is extracted as sign-off extracts
        it
    * - H5
      - The cells to size are taken from the worst path to an end from any
@@ -1276,7 +1278,7 @@ record 033), which closes H1 to H10.
      - medium
      - Take paths from the group's ports and skip an empty result.
      - reading
-     - fixed in release 1.5: paths from the group's ports, an empty
+     - open in release 1.6; fixed in release 1.5: paths from the group's ports, an empty
        result skipped
    * - H6
      - The north inputs' repeaters are dont-touch, so the round takes
@@ -1286,7 +1288,7 @@ record 033), which closes H1 to H10.
      - medium
      - Take a port cell by its connection to a port.
      - ECO log
-     - closed in release 1.5: the round no longer sizes
+     - open in release 1.6; closed in release 1.5: the round no longer sizes
    * - H7
      - 138 lookup ends whose only sizeable cell is the port cell stay
        under the hold target in every round, although the screen passes
@@ -1295,7 +1297,7 @@ record 033), which closes H1 to H10.
      - Report such ends once and set the lookup hold target to what the
        ECO's padding leaves.
      - ECO log
-     - fixed in release 1.5: targets of 1 ps on sign-off's extraction,
+     - open in release 1.6; fixed in release 1.5: targets of 1 ps on sign-off's extraction,
        the ends left reported once
    * - H8
      - Held nets stay held in the final database, 115 of them, some to M2
@@ -1304,7 +1306,7 @@ record 033), which closes H1 to H10.
      - Hold only nets that are routed again, and release the holds after
        the route.
      - routed databases
-     - fixed in release 1.5: no net is held
+     - open in release 1.6; fixed in release 1.5: no net is held
    * - H9
      - The free room beside a port cell ignores a neighbour that already
        overlaps it, blocks, blockages and the strip's edge, and takes 2
@@ -1313,7 +1315,7 @@ record 033), which closes H1 to H10.
      - low
      - Take the room from the row's extent and any overlap as none.
      - reading, run 136
-     - closed in release 1.5: the round no longer sizes
+     - open in release 1.6; closed in release 1.5: the round no longer sizes
    * - H10
      - Candidates include cells of about 21 kOhm at SS, above the drive
        floor's 7.5 kOhm. In run 136 they drive nets of 3 um or less and
@@ -1321,7 +1323,7 @@ record 033), which closes H1 to H10.
      - low
      - Leave out candidates above the floor on nets that it covers.
      - run 136
-     - closed in release 1.5: a swap keeps the cell's size
+     - open in release 1.6; closed in release 1.5: a swap keeps the cell's size
    * - H11
      - The delay cells are free for the round only because the repair
        branch before it frees them. If that branch were skipped the round
