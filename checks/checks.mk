@@ -566,7 +566,7 @@ base-layers-check:
 	echo "base_layers: PASS"
 
 base-layers-record:
-	{ echo "# Maipo-MFC routed base layers, written by make base-layers-record from a make signoff build"; \
+	{ echo "# Maipo-MFC routed base layers, written by make base-layers-record from the release build"; \
 	  echo "# commit $$(git rev-parse HEAD)"; \
 	  cd $(BUILD) && sha256sum $(BASE_LAYERS_FILES); } > $(BASE_LAYERS_RECORD)
 	cat $(BASE_LAYERS_RECORD)

@@ -122,21 +122,23 @@ clocks its SRAMs ahead of its registers, within 5 to 60 ps at FF and 30 to
 ``min_clock_tree_path`` is that of an SRAM and ``max_clock_tree_path`` that
 of its latest register (in release 1.2 a spare flop about 4 ps after the
 latest functional register at SS; not traced again since). The figures at
-zero input slew are given in the following table. The partition's are
-read from its timing views of release 1.6, which equal release 1.3.2's.
-The top's are those of release 1.5, from its hand-off set (``make
-handoff`` on the build of runs 146 and 160, run record 033). The README
-gives release 1.6's, from the hand-off set of ``make handoff-eco``.
+zero input slew are given in the following table, read from the
+hand-off set of release 1.6 (``make handoff-eco`` on the build of runs 146
+and 172). The partition's equal release 1.3.2's. The top's
+``min_clock_tree_path`` at ``clk`` is that of ``write_restore``, a
+register of the ECO on the leaf that clocks a partition's ``clk`` pin,
+which runs about 350 ps ahead of the top's other registers.
 
 ========================= ======= ============= ==============
 Clock pin                 Release SS            FF
 ========================= ======= ============= ==============
 ``mfc_partition`` ``clk`` 1.6     193 to 335 ps 109 to 180 ps
-``mfc_top`` ``clk``       1.5     389 to 589 ps 222 to 335 ps
-``mfc_top`` ``apb_clk``   1.5     109 to 121 ps 71 to 83 ps
+``mfc_top`` ``clk``       1.6     188 to 557 ps 113 to 309 ps
+``mfc_top`` ``apb_clk``   1.6     99 to 124 ps  65 to 78 ps
 ========================= ======= ============= ==============
 
-Release 1.4 gave 411 to 601 ps and 243 to 340 ps at the top's ``clk``
+Release 1.5 gave 389 to 589 ps and 222 to 335 ps at the top's ``clk``
+and 109 to 121 ps and 71 to 83 ps at its ``apb_clk``. Release 1.4 gave 411 to 601 ps and 243 to 340 ps at the top's ``clk``
 and 112 to 122 ps and 73 to 79 ps at its ``apb_clk``. Release 1.3.2 gave
 379 to 554 ps and 220 to 309 ps at the top's ``clk``
 and 96 to 104 ps and 62 to 68 ps at its ``apb_clk``. Release 1.2 gave

@@ -1882,8 +1882,10 @@ ends a chain, and the 40 chains keep their ports.
 
 Sign-off. The ECO has its own sign-off configuration,
 ``signoff/mfc_top_eco.toml`` (``mfc_top-eco``), with the top's locked
-limits and a ``[frozen]`` table that holds its ports, pin shapes, pin order
-and outline to release 1.3.3's DEF.
+limits, a ``[frozen]`` table that holds its ports, pin shapes, pin order
+and outline to release 1.3.3's DEF, and targets of its own, at least
+10 ps of setup and 5 ps of hold slack at sign-off, so that later changes
+in metal alone start from a met layout.
 
 11 Sign-off Figures
 ===================

@@ -111,3 +111,13 @@ ECO_HANDOFF_SETTINGS := \
 .PHONY: handoff-eco
 handoff-eco:
 	$(MAKE) handoff $(ECO_HANDOFF_SETTINGS)
+
+# ----------------------------------------------------------------------------
+# Picture of the delivered top
+# ----------------------------------------------------------------------------
+
+.PHONY: layout-picture-eco
+layout-picture-eco: $(ECO_TOP_DIR)/final.gds flow/layout_picture.py
+	mkdir -p doc/images
+	klayout -zz -r flow/layout_picture.py -rd gds=$< -rd out=doc/images/layout.png -rd width=1200 \
+	  -rd lefs="$(PICTURE_LEFS)"

@@ -118,6 +118,17 @@ DEF. Runs 161 and 162 are ``make signoff`` of commit e03d4af on a clean
 clone with an empty build folder, whose DEFs and GDS equal runs 146 and
 160.
 
+Runs 163 to 174 are release 1.6 on 8 threads in one build folder (record
+034). Run 163 rebuilds the frozen top of release 1.3.3 from synthesis,
+with its DEF and GDS. Runs 164 to 167 put a first netlist patch into run
+163's routed top and route the changed nets again, and stop with the
+violations given in the DRC column. Runs 168 to 172 put the patch into
+run 163's clock stage (run 169 into its global route) and run the top
+flow's later stages. The slacks of runs 164 to 172 were not read by the
+sign-off command, and their screen timing is given in the record. Runs 173
+and 174 are the sign-off runs of the partition, unchanged since run 146,
+and of run 172's top.
+
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
 Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Cells    Record
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================
@@ -283,4 +294,16 @@ Run   Level       Stage reached      WNS ps   TNS ps    Hold ps  Overflow  DRC  
 160   top         GDS                +37.9    0         +13.4    n/a       0       n/a         16,215   033-taken-answers-top-extraction
 161   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   033-taken-answers-top-extraction
 162   top         GDS                +37.9    0         +13.4    n/a       0       n/a         16,215   033-taken-answers-top-extraction
+163   top         GDS                n/a      n/a       n/a      n/a       0       n/a         14,819   034-crossing-eco-on-frozen-top
+164   top         ECO                n/a      n/a       n/a      n/a       30,932  n/a         n/a      034-crossing-eco-on-frozen-top
+165   top         ECO                n/a      n/a       n/a      n/a       11,062  n/a         n/a      034-crossing-eco-on-frozen-top
+166   top         ECO                n/a      n/a       n/a      n/a       stopped n/a         n/a      034-crossing-eco-on-frozen-top
+167   top         ECO                n/a      n/a       n/a      n/a       7,770   n/a         n/a      034-crossing-eco-on-frozen-top
+168   top         GDS                n/a      n/a       n/a      n/a       0       n/a         15,675   034-crossing-eco-on-frozen-top
+169   top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      034-crossing-eco-on-frozen-top
+170   top         GDS                n/a      n/a       n/a      n/a       0       n/a         15,888   034-crossing-eco-on-frozen-top
+171   top         GDS                n/a      n/a       n/a      n/a       0       n/a         n/a      034-crossing-eco-on-frozen-top
+172   top         GDS                n/a      n/a       n/a      n/a       0       n/a         15,843   034-crossing-eco-on-frozen-top
+173   partition   GDS                +64.1    0         +9.2     n/a       0       n/a         29,070   034-crossing-eco-on-frozen-top
+174   top         GDS                +77.7    0         +15.1    n/a       0       n/a         15,843   034-crossing-eco-on-frozen-top
 ===== =========== ================== ======== ========= ======== ========= ======= =========== ======== ========================

@@ -34,3 +34,21 @@ mfc_top,setup_slack_ns,0.037949
 mfc_top,synth_cells,7664
 mfc_top,timed_endpoints,15398
 mfc_top,wire_length_um,436265
+mfc_top-eco,bench_capacity_entries,16384
+mfc_top-eco,bench_latency_max_cycles,13
+mfc_top-eco,bench_lookups_per_us,998
+mfc_top-eco,bench_window_end_ns,33026
+mfc_top-eco,bench_window_start_ns,12026
+mfc_top-eco,cell_area_um2,2249.02
+mfc_top-eco,core_area_um2,72697
+mfc_top-eco,die_area_um2,128166
+mfc_top-eco,excepted_endpoints,492
+mfc_top-eco,exceptions,18
+mfc_top-eco,hold_slack_ns,0.015077
+mfc_top-eco,max_delays_ns,6
+mfc_top-eco,period_ns,1
+mfc_top-eco,power_mw,339.226
+mfc_top-eco,setup_slack_ns,0.077658
+mfc_top-eco,synth_cells,7664
+mfc_top-eco,timed_endpoints,15398
+mfc_top-eco,wire_length_um,458568

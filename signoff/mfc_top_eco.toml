@@ -26,6 +26,21 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the APB crossing mends are an ECO on the routed top of release 1.3.3, so its ports, pin shapes, pin order and outline must stay as they are for chip integration"
 
 # ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+
+# The ECO keeps sign-off slack in hand at both checks, as the frozen top
+# did (+72.6 and +15.1 ps), so that later changes in metal alone start
+# from a met layout.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -21,47 +21,48 @@ The partition is drawn in [doc/images/partition.png](doc/images/partition.png).
 
 ## Status
 
-Release 1.5 mends the delivery of an APB answer when `apb_rst_n` falls in
-mid-access: an answer counts as delivered when its transfer takes place on
-the bus, whichever edge the master leaves at, so a low-half hit-bit read
-that a resetting master completes late no longer reports its hits twice
-(Maipo-MFC Specification, section 2.3, and Maipo-MFC Design Review, section
-4.9, A9). The top was laid out again, with an ECO that extracts the routed
-top as sign-off does, a port window round that changes threshold voltages
-alone so that no wire moves, two repair passes, and the `res_credit`
-register placed at its pin (run record 033). The partition is not changed:
-its netlist, DEF and GDS equal release 1.4's.
+**The design is not signed off.** Both levels give SIGNOFF PASS, but the
+project's crosstalk screen fails at both levels, and the top misses
+release 1.3.3's screen figures and the cell count (tables below and
+`tb/pending`).
+
+Release 1.6 carries the APB crossing mends of releases 1.4 and 1.5 as an
+ECO on the top of release 1.3.3 (run record 034). The top's RTL, bench,
+design descriptions, flow and router settings are release 1.3.3's, so
+`make route-top` rebuilds its routed top byte for byte, and the mends of
+the RTL and the bench are `eco/crossing.patch`, which make applies to a
+copy. `eco/netlist_patch.py` writes the netlist patch from the frozen top
+and the patched top's synthesis, `eco/functional.tcl` applies it to the
+frozen top after its clock tree, and the top flow's own route, ECO and
+fill stages run unchanged on it (`make eco-top`), so placement and clock
+tree are release 1.3.3's and every wire is routed anew. The ECO is signed
+off by its own configuration, `signoff/mfc_top_eco.toml`, with the top's
+locked limits, a frozen table against release 1.3.3's layout and targets
+of its own. The partition is not changed, and its sign-off now runs the
+delivered bench. Release 1.5's layout scripts run at its commit e324cfc.
 
 The figures below come from one build folder on this machine: the
-partition of runs 140 and 146 (release 1.4's, unchanged), and the top
-built by `make route-top` from an empty top folder with the scripts of
-commit ab8fd7b (run 160), whose DEF equals run 157's from another folder.
-The sign-off command and the project's checks ran on that build, the
-partition's sign-off at 987c5fa and the top's at e324cfc, which add only
-documents and drop one unused settings procedure. Release 1.5 is commit
-e324cfc; later commits change documents, records, the picture and
-comments only. A `make signoff` on a clean clone of e03d4af with an empty
-build folder (runs 161 and 162, 86 minutes on 8 threads) gave SIGNOFF PASS
-at both levels (28 and 29 items, the lock check not applicable outside
-the project's folder), the same DEF and GDS checksums at both levels, and
-the same verdicts of the project's checks, the crosstalk screen failing
-with the figures below, so it ended with exit status 2.
+partition of runs 140 and 146 (unchanged since release 1.4), the frozen
+top rebuilt by `make route-top` (run 163, release 1.3.3's DEF and GDS)
+and the ECO top of run 172 built by `make eco-top` from it, both with the
+scripts of commit 6c20ae4. The partition's sign-off (run 173) and the
+top's (run 174) ran on that build, the top's with `--record`.
 
-| Level | `signoff run` | `signoff run --release` |
-|---|---|---|
-| `mfc_partition` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
-| `mfc_top` | SIGNOFF PASS (29 passed, the record check not applicable in the run that wrote `runs/signoff.csv`) | SIGNOFF PASS (30 passed) |
+| Level | `signoff run` |
+|---|---|
+| `mfc_partition` | SIGNOFF PASS (29 passed) |
+| `mfc_top-eco` (`signoff/mfc_top_eco.toml`) | SIGNOFF PASS (30 passed, the record check not applicable in the run that wrote `runs/signoff.csv`) |
 
-In the same build every project check passes but the crosstalk screen: the
-target check, scan shift through every chain, the four-state simulation,
-the port cell, pin load, macro clock and spare checks, flat timing of both
-levels at SS and FF in both modes, and `make handoff` with `make
-handoff-check`. The crosstalk screen fails at the top, on timing with the
+In the same build every project check passes but the crosstalk screen:
+the target check, scan shift through every chain, the four-state
+simulation, the port cell, pin load, macro clock and spare checks, flat
+timing of both levels at SS and FF in both modes, and `make handoff-eco`
+with `make handoff-check-eco` (the project's checks through their `-eco`
+targets). The crosstalk screen fails at the top, on timing with the
 router's crosstalk terms and on the glitch bound, and at the partition on
-the glitch bound, and stands on the pending list (below). CI (`.ci/run`)
-passed with an empty HOME on a clean clone of cd03af7, which holds
-release 1.5's code, in 21 minutes while the top's release run shared the
-machine, and on b9f0435 in 20 minutes.
+the glitch bound, and stands on the pending list (below). Release 1.6 is
+commit {{REL}}. CI (`.ci/run`) passed with an empty HOME on a clean clone
+of {{CI_COMMIT}} in {{CI_MINUTES}} minutes.
 
 Crosstalk is judged by the project's own screen (`make crosstalk`,
 specification section 8.4), since sign-off has no crosstalk term. The
@@ -74,42 +75,42 @@ crosstalk terms follow each net's own wire and driver far more than the
 neighbours that the extraction gives it (run record 026).
 
 Releases 1.0 (cd4b476), 1.1 (29fa7b3), 1.2 (9ee44dc), 1.3 (8d309f8),
-1.3.1 (0fdcf35), 1.3.2 (da4a58d), 1.3.3 (511bbe4) and 1.4 (a329b5b) stay
-buildable from their commits. Release 1.5 is the base for later changes in
-metal alone. No ECO patch or metal-only script was written on releases
-1.3.3 or 1.4, so none is left behind by the new layout. The figures of
-releases 1.3 to 1.5 compare as follows, with the nets over the bound by
-the calibrated estimate.
+1.3.1 (0fdcf35), 1.3.2 (da4a58d), 1.3.3 (511bbe4), 1.4 (a329b5b) and 1.5
+(e324cfc) stay buildable from their commits. Release 1.6 is the base for
+later changes in metal alone. The ECO's scripts are in `eco/`, and the
+netlist patch can also go into the routed top, where only the changed nets
+are routed again, which did not close on this patch (run record 034). The
+figures of releases 1.3.3 to 1.6 compare as follows, with the nets over
+the bound by the calibrated estimate.
 
-| Figure | 1.3 | 1.3.3 | 1.4 | 1.5 | Goal |
+| Figure | 1.3.3 | 1.4 | 1.5 | 1.6 | Goal |
 | --- | --- | --- | --- | --- | --- |
 | sign-off, both levels | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, the crosstalk screen failing | PASS, with the crosstalk screen passing |
-| crosstalk screen, SS setup / SS hold / FF hold with the terms, partition | +4.8 / +18.5 / -0.2 ps (1 end) | +4.7 / +18.5 / +3.4 ps | +4.7 / +18.5 / +3.4 ps | +4.7 / +18.5 / +3.4 ps | at least 0 |
-| crosstalk screen, SS setup / SS hold / FF hold with the terms, top (worst of both modes) | -41.7 (42 ends) / +7.3 / -14.8 ps (17 ends) | -16.9 (5 ends) / +1.9 / -10.6 ps (3 ends) | -40.9 (14 ends) / -7.4 (1 end) / -9.5 ps (3 ends) | -26.7 (6 ends) / -22.7 (1 end) / -8.0 ps (2 ends) | at least 0 |
-| nets over the glitch bound, SS / FF, partition and top | 2,176 / 1,794 and 2,043 / 2,062 | 2,193 / 1,814 and 1,879 / 1,907 | 2,193 / 1,814 and 1,944 / 1,967 | 2,193 / 1,814 and 1,865 / 1,865 | none, any left listed with its simulated peak |
-| placed cells, block (`make cell-count`) | 131,724 | 131,099 | 131,819 | 132,495 | at most 130,000 |
-| hold buffers, partition / top's own | 1,654 / 3,059 | 1,746 / 2,101 | 1,746 / 2,345 | 1,746 / 2,640 | at most 2,460 / 2,370 |
-| repair buffers, top's own | 3,686 | 3,542 | 3,595 | 3,883 | at most 4,270 |
+| crosstalk screen, SS setup / SS hold / FF hold with the terms, partition | +4.7 / +18.5 / +3.4 ps | +4.7 / +18.5 / +3.4 ps | +4.7 / +18.5 / +3.4 ps | +4.7 / +18.5 / +3.4 ps | at least 0 |
+| crosstalk screen, SS setup / SS hold / FF hold with the terms, top (worst of both modes) | -16.9 (5 ends) / +1.9 / -10.6 ps (3 ends) | -40.9 (14 ends) / -7.4 (1 end) / -9.5 ps (3 ends) | -26.7 (6 ends) / -22.7 (1 end) / -8.0 ps (2 ends) | -18.0 (13 ends) / -16.5 (1 end) / -22.3 ps (2 ends) | at least 0 |
+| nets over the glitch bound, SS / FF, partition and top | 2,193 / 1,814 and 1,879 / 1,907 | 2,193 / 1,814 and 1,944 / 1,967 | 2,193 / 1,814 and 1,865 / 1,865 | 2,193 / 1,814 and 2,080 / 2,092 | none, any left listed with its simulated peak |
+| placed cells, block (`make cell-count`) | 131,099 | 131,819 | 132,495 | 132,123 | at most 130,000 |
+| hold buffers, partition / top's own | 1,746 / 2,101 | 1,746 / 2,345 | 1,746 / 2,640 | 1,746 / 2,232 | at most 2,460 / 2,370 |
+| repair buffers, top's own | 3,542 | 3,595 | 3,883 | 3,718 | at most 4,270 |
 | partition port cells from their pins | at most 2.30 um | at most 2.30 um | at most 2.30 um | at most 2.30 um | at most 10 um |
 | partition input pin load (timing views) | at most 1.68 fF | at most 1.68 fF | at most 1.68 fF | at most 1.68 fF | none above 10 fF |
 | top port cells from their pins | up to 4.79 um | up to 4.79 um | up to 4.79 um | up to 4.79 um | at most 10 um |
-| spares, partition / top's own | 2.34% / 1.92% | 2.34% / 2.05% | 2.34% / 1.74% | 2.34% / 1.94% | 1.5 to 3% |
+| spares, partition / top's own | 2.34% / 2.05% | 2.34% / 1.74% | 2.34% / 1.94% | 2.34% / 1.92% | 1.5 to 3% |
 | SRAM clock lead, FF / SS | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | 14.5 to 36.7 / 33.7 to 84.9 ps | within 5 to 60 / 30 to 120 ps |
-| register file clock lead, FF / SS | 28.3 to 30.1 / 53.8 to 55.8 ps | 14.9 to 16.3 / 38.8 to 40.2 ps | 19.9 to 23.9 / 32.6 to 38.8 ps | 6.3 to 34.2 / 10.3 to 68.2 ps | within 5 to 50 / 10 to 90 ps |
-| top's share of the partition's paths, in / out | 0.362 / 0.565 ns | 0.368 / 0.411 ns | 0.324 / 0.550 ns | 0.361 / 0.563 ns | at most 0.600 ns each |
+| register file clock lead, FF / SS | 14.9 to 16.3 / 38.8 to 40.2 ps | 19.9 to 23.9 / 32.6 to 38.8 ps | 6.3 to 34.2 / 10.3 to 68.2 ps | 20.5 to 22.0 / 45.1 to 46.7 ps | within 5 to 50 / 10 to 90 ps |
+| top's share of the partition's paths, in / out | 0.368 / 0.411 ns | 0.324 / 0.550 ns | 0.361 / 0.563 ns | 0.374 / 0.444 ns | at most 0.600 ns each |
 | partition port skew | 38.6 ps | 38.6 ps | 38.6 ps | 38.6 ps | at most 50 ps |
-| flat timing, SS setup / SS hold / FF hold | +62 / +36 / +9 ps | +73 / +36 / +9 ps | +68 / +36 / +9 ps | +38 / +36 / +9 ps | pass |
+| flat timing, SS setup / SS hold / FF hold | +73 / +36 / +9 ps | +68 / +36 / +9 ps | +38 / +36 / +9 ps | +70 / +36 / +9 ps | pass |
 | partition setup / hold (sign-off) | +64.1 / +9.2 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | +64.1 / +9.2 ps | pass |
-| top setup / hold (sign-off) | +61.8 / +14.4 ps | +72.6 / +15.1 ps | +67.2 / +13.4 ps | +37.9 / +13.4 ps | pass |
-| top SLVT share | 26.9% | 27.0% | 27.0% | 27.0% | at most 28% |
-| base layers | equal from two builds, recorded | equal from two builds, recorded | recorded from one build | equal from two builds, recorded | equal checksums |
+| top setup / hold (sign-off) | +72.6 / +15.1 ps | +67.2 / +13.4 ps | +37.9 / +13.4 ps | +77.7 / +15.1 ps | pass |
+| top SLVT share | 27.0% | 27.0% | 27.0% | 27.0% | at most 28% |
+| base layers | equal from two builds, recorded | recorded from one build | equal from two builds, recorded | recorded from one build, the frozen top's equal to release 1.3.3's | equal checksums |
 
 **Closed**
 
 - Full-size RTL, reference model and testbench at both levels: every bench
-  run passes, coverage at the top 99.3% of lines and 98.6% of branches,
-  mutants 26 of 30 caught at the partition (19 of 20 in control logic)
-  and 30 of 30 (18 of 20 in control logic) at the top.
+  run passes, coverage at the top 99.3% of lines and 98.6% of branches, mutants 26 of 30 caught at the
+  partition (19 of 20 in control logic) and 30 of 30 (18 of 20 in control logic) at the top.
 - APB crossing under a reset of one domain (Interface and Register
   Reference, section 5, and Maipo-MFC Specification, section 2.3): after
   an APB reset the first access gets its own answer, an APB reset between
@@ -121,22 +122,26 @@ the calibrated estimate.
   by exactly one snapshot that the master took. The run `reset_cuts`
   places each reset alone at every core cycle of each kind of access; its
   part `apb_late_master`, with masters leaving after the first, second or
-  third edge, fails on release 1.4 and passes on 1.5 (run record 033). The
-  sign-off configuration's reason for the qualified APB words, the taken
-  flag among them, names what holds each word and what each reset does,
-  and the crossing check passes.
-- Both levels routed to GDS by make from committed files, and signed off
-  (tables above).
+  third edge, fails on release 1.4's RTL and passes on the mended RTL (run
+  record 033). The sign-off configuration's reason for the qualified APB
+  words, the taken flag among them, names what holds each word and what
+  each reset does, and the crossing check passes on the ECO top.
+- The mends as an ECO of release 1.3.3's top: the frozen top rebuilds
+  byte for byte, the patched netlist is proved equal to the mended RTL's
+  synthesis and to the RTL by the sign-off command, every new register is
+  a scan flop on a chain, and the gate-level simulation of the routed ECO
+  top runs the whole bench, `apb_late_master` included (run record 034).
+- Both levels routed to GDS by make from committed files, each with SIGNOFF
+  PASS (tables above), but not signed off while the crosstalk screen
+  fails.
 - Crosstalk repairs: the route stages of both levels repair setup and hold
   with the router's crosstalk terms on, and pad hold to 4 ps on the terms
   (8 ps at the partition's SRAM inputs) before the routed margin on
   sign-off's own timing; a drive floor of 7.5 kOhm at SS on nets over
   30 um or 10 fF; double spacing on the top's key broadcast; SLVT north
-  port cells; at the top, an extraction equal to sign-off's in the ECO,
-  two repair passes, a round after them that gives the input port paths'
-  cells the threshold voltage that best meets SS setup and FF hold
-  together without moving a wire, and the `res_credit` register at its
-  pin (specification section 8.4, run records 023, 026, 031 and 033).
+  port cells; at the top, a port window round that sizes the input port
+  paths' cells for SS setup and FF hold with the terms together
+  (specification section 8.4, run records 023, 026 and 031).
 - The partition meets setup and hold with the crosstalk terms at SS and FF
   in both modes (run record 027).
 - The screen counts its failures by cause (run record 020), and its glitch
@@ -151,68 +156,73 @@ the calibrated estimate.
 - Spare cells, top port cells, SRAM and register file clock leads,
   boundary, hash, IR drop and hand-off within their bounds, at the figures
   above. The clock insertion delays in the integration notes are release
-  1.5's, read from its hand-off set (`make handoff` and `make
-  handoff-check` on the build of runs 146 and 160).
+  1.6's, read from its hand-off set (`make handoff-eco` and `make
+  handoff-check-eco`).
 - Independent readings of the changes up to release 1.5: Maipo-MFC
   Design Review, sections 4.3 to 4.9 (findings D1 to D10, F1 to F9, G1
   to G10, H1 to H14 and A1 to A9). Every finding of sections 4.6, 4.8
   and 4.9 is closed; of section 4.7, G5 and G10 stay open.
-- `runs/signoff.csv` holds release 1.5's figures, written by the sign-off
-  command (run record 033).
+- `runs/signoff.csv` holds release 1.6's figures of both levels, written
+  by the sign-off command (run record 034).
 
 **Open and known weaknesses**
 
-- Crosstalk timing at the top is not closed, and release 1.5's top misses
-  release 1.3.3's figures on SS setup and SS hold. With the router's
-  crosstalk terms it misses SS setup by up to 26.7 ps at 6 ends
-  (`request_key[183]` -26.7 ps, `credit_return` -24.5 ps,
-  `install_key[340]` -14.7 ps, three more within 4 ps), SS hold by
-  22.7 ps at 1 end (`install_key[141]`) and FF hold by up to 8.0 ps at 2,
-  where release 1.3.3 gave -16.9 ps at 5 ends, +1.9 ps and -10.6 ps at 3,
-  and release 1.4 -40.9 ps at 14, -7.4 ps and -9.5 ps at 3. Release 1.5
-  is better than 1.3.3 on FF hold and on the nets over the glitch bound.
-  Three attempts at the ECO's causes (sign-off's extraction, a round that
-  moves no wire, repairs in two passes) and one at the placement (the
-  credit register at its pin) were made on this netlist, with eleven
-  layouts (run record 033). The ends left are port paths whose window
-  between SS setup and hold with the terms is too narrow for a swap: the
-  north strip of `install_key[340]` and `[141]` carries about 42 fF from a
-  BUFx3 port cell, whose slow edge with the terms raises the register's
-  hold time from 5 to 39 ps, and the strip has no room for a stronger
-  cell; the lookup registers stand far from their pins. Earlier fixes at
-  five causes are in run records 022, 023, 026 and 031. The miss stands
-  on the pending list (`tb/pending`).
+- Crosstalk timing at the top is not closed, and the ECO top misses
+  release 1.3.3's figures. With the router's crosstalk terms it misses SS
+  setup by up to 18.0 ps at 13 ends (`write_restore`, a new hit-bit register, -18.0 ps from `held_rank`, `install_op[1]` and `credit_return` -17.5 ps, `res_tag[1]` -15.7 ps, `install_key[36]` -15.0 ps and eight more), SS hold by 16.5 ps at 1 end (`credit_return`) and FF hold by up to
+  22.3 ps at 2 ends (`request_key[311]` -22.3 ps, `credit_return` -13.4 ps), where release 1.3.3 gave -16.9 ps at 5 ends, +1.9 ps and
+  -10.6 ps at 3 (release 1.5: -26.7 ps at 6, -22.7 ps at 1 and -8.0 ps at
+  2). Three places for the patch were tried (run record 034): the routed
+  top, which keeps release 1.3.3's wires but did not route clean around
+  the crowded hit-bit register column and APB block (7,770 violations
+  left), its global route, which closed far worse (-35.6 ps at 11 SS
+  setup ends), and its clock stage, which closed as above. The ends left
+  are port paths whose wires a new route of the same placement moves by a
+  few picoseconds either way, `credit_return` and the result ports at the
+  east edge, and install and lookup inputs whose north strips carry about
+  42 fF from BUFx3 port cells without room for a stronger cell (run
+  records 031 and 033), and one new path into the hit-bit return. The
+  miss stands on the pending list.
 - Nets over the glitch bound remain: 2,193 partition nets at SS and 1,814
-  at FF (unchanged since release 1.3.3), and 1,865 and 1,865 top nets
-  (1,879 and 1,907 in release 1.3.3). Simulated against their receivers'
+  at FF (unchanged since release 1.3.3), and 2,080 and 2,092 top nets,
+  more than release 1.3.3's 1,879 and 1,907 and release 1.5's 1,865 and
+  1,865, most of them on port wires and weak drivers. Simulated against their receivers'
   DC noise margins on release 1.3.2, 17 partition nets exceed a margin at
   SS and 9 at FF (by up to 99 and 19 mV), and 59 top nets at SS and 116
   at FF (by up to 79 and 155 mV, run records 028 to 030). The listing was
-  not run again on releases 1.3.3 to 1.5, whose tops were laid out again.
+  not run again on releases 1.3.3 to 1.6, whose tops were routed anew.
 - The screen's calibration (`make crosstalk-calibrate`) fails on the top
   of release 1.3.2 (run record 030), and was not run on releases 1.3.3 to
-  1.5. On the top's worst setup stage of release 1.3.2 the aggressors pull
+  1.6. On the top's worst setup stage of release 1.3.2 the aggressors pull
   a slowly settling strip back across mid-supply at its receiver, so no
   delay bounds the stage and the check calls it undecided, and simulation
   read the screen's figure at that end at least 10.8 ps too good. On the
   other seven stages of both levels the router's terms give more change
   than simulation, by 3.9 to 50.5 ps (Maipo-MFC Design Review, section
   4.7, G5 and G10).
-- Placed cells are 132,495 against 130,000 (131,099 in release 1.3.3 and
-  131,819 in 1.4), and the top's hold buffers 2,640 against 2,370. The
-  crossing mend of release 1.4 added about 500 cells at synthesis, and the
-  new layout pads the lookup and install inputs with about three delay
-  cells each for FF hold with the terms (914 and 779 hold buffers). Both
-  targets are listed as missed.
-- The top's setup slack fell from +67.2 to +37.9 ps at sign-off, on the
-  path from `res_credit` to its register, which is now clocked from a leaf
-  at the east edge. The register files' clock lead is 6.3 ps at FF and
-  10.3 ps at SS on one macro, within windows that start at 5 and 10 ps.
-- Both ECO stages end with the crosstalk terms on in their own reports
-  (D4), the flow's terms leave four parts of the router's estimate off
-  that the screen keeps on (D6), which gave the screen's worst slacks on
-  release 1.4's top all the same, and the spacing rule is lost on nets
-  that later repairs split (D9).
+- Placed cells are 132,123 against 130,000 and against 131,618, release
+  1.3.3's 131,099 and the 519 cells by which the mends grow the
+  synthesized top. The patch adds 713 cells, since the copied
+  logic of the hit-bit and APB registers stands beside frozen logic that
+  other registers still use, where only a net of ten or fewer sources can
+  be shared exactly, and the new route pads 131 more hold cells
+  than release 1.3.3's. The top's hold buffers, 2,232, are within
+  their limit of 2,370. The count stands on the pending list.
+- The netlist patch finds its ends by simulation on 32,768 random values,
+  so an end whose function changed only in a case that needs more than
+  about fifteen sources to match could be missed. The sign-off command's
+  equivalence and RTL checks are what prove the ECO top, and both pass.
+  The ECO's scripts have had no independent reading.
+- The ECO's new register `write_restore` takes its clock from the leaf
+  nearest it, which clocks a partition's `clk` pin and runs about 350 ps
+  ahead of the top's other registers, so it sets the top's
+  `min_clock_tree_path` (integration notes, section 4) and launches its
+  paths into the register files early. Its SS setup path with the
+  crosstalk terms is among the ends that miss.
+- Both ECO stages of the top flow end with the crosstalk terms on in their
+  own reports (D4), the flow's terms leave four parts of the router's
+  estimate off that the screen keeps on (D6), and the spacing rule is lost
+  on nets that later repairs split (D9).
 - The partition's mutant check passes with 26 of 30, the least it accepts.
   Of the survivors, the inverted bit of an L3 index register moves each
   entry's bit within its filter word for every access alike and is not
@@ -233,27 +243,27 @@ the calibrated estimate.
 
 ## Targets and Results
 
-The specification's targets are listed below against release 1.5's
-results (runs 146 and 160). Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps
-setup uncertainty, hold also at FF.
+The specification's targets are listed below against release 1.6's
+results (runs 146, 172 to 174). Timing is at SS (0.63 V, 100 C) with 5%
+derates and 30 ps setup uncertainty, hold also at FF.
 
 | Target (specification) | Result | Source |
 |---|---|---|
 | 1.0 GHz: partition setup / hold | +64.1 ps / +9.2 ps | sign-off, mfc_partition |
-| 1.0 GHz: top setup / hold, func and shift | +37.9 ps / +13.4 ps | sign-off, mfc_top |
-| top and partitions timed flat (SS setup / SS hold / FF hold) | +38 ps / +36 ps / +9 ps | make flat-timing |
+| 1.0 GHz: top setup / hold, func and shift | +77.7 ps / +15.1 ps | sign-off, mfc_top-eco |
+| top and partitions timed flat (SS setup / SS hold / FF hold) | +70 ps / +36 ps / +9 ps | make flat-timing-eco |
 | one lookup per cycle | 998 lookups/us | bench workload run |
 | latency at most 17 cycles | 13 cycles | bench workload run |
 | 16,384 entries | 16,384 | bench capacity run |
 | 66 SRAM macros | 64 in the partitions, 2 at the top | check-targets |
 | IR drop within 3% per rail (partition + top) | VDD 0.36% + 1.83% = 2.19%, VSS 0.36% + 1.94% = 2.30% | sign-off ir, both levels |
-| power | 78.5 mW a partition, 339.5 mW the top | sign-off power |
-| cells, about 111,000 as placed | 132,495 (29,070 a partition, 16,215 of the top's own, spares included; 23,980 and 7,664 at synthesis) | make cell-count |
+| power | 78.5 mW a partition, 339.2 mW the top | sign-off power |
+| cells, about 111,000 as placed | 132,123 (29,070 a partition, 15,843 of the top's own, spares included; 23,980 and 7,664 at synthesis) | make cell-count-eco |
 | SLVT cells at most 28% | partition 0.0%, top 27.0% of placed cells | check-targets |
 | partition outline at 54% starting utilization, at most 24,000 um2 | 53.5% at the floorplan, 23,800 um2 | check-targets, sign-off goals |
 | top outline about 1.6:1, at most 129,500 um2, channels at most 12 um | 1.592:1, 128,170 um2, widest channel 11.02 um | check-targets, sign-off goals |
-| partition port budget 60% (0.600 ns for the top) | outputs 0.563 ns, inputs 0.361 ns | check-targets |
-| coverage at least 90% | 99.3% lines, 98.6% branches | sign-off coverage, mfc_top |
+| partition port budget 60% (0.600 ns for the top) | outputs 0.445 ns, inputs 0.357 ns | check-targets |
+| coverage at least 90% | 99.3% lines, 98.6% branches | sign-off coverage, mfc_top-eco |
 
 ## Building
 
@@ -289,4 +299,4 @@ without the withdrawn 256x128 views and fails if any remain.
 | `make buffer-census` | every hold and repair buffer of both routed levels, by path, stage and slack without it, on the sign-off extraction |
 | `make grid-drop-top`, `make bumps-top` | the project's own drop estimate of the top's grid, and the bump feed points of the sign-off configuration |
 | `make check-targets-bad scan-shift-bad four-state-bad flat-timing-bad handoff-check-bad kit-setup-bad base-netlist-check-bad base-layers-check-bad spare-reach-bad crosstalk-bad crosstalk-calibrate-bad crosstalk-calibrate-sweep-bad crosstalk-leftovers-bad crosstalk-leftovers-spread-bad port-cells-bad pin-loads-bad macro-clocks-bad handoff-pin-loads-bad` | each of the project's checks on a bad input, which it must fail |
-| `make layout-picture layout-picture-partition` | the pictures, from the routed GDS |
+| `make layout-picture-eco`, `make layout-picture layout-picture-partition` | the pictures, from the routed GDS of the ECO top, the frozen top and the partition |
