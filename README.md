@@ -61,8 +61,8 @@ with `make handoff-check-eco` (the project's checks through their `-eco`
 targets). The crosstalk screen fails at the top, on timing with the
 router's crosstalk terms and on the glitch bound, and at the partition on
 the glitch bound, and stands on the pending list (below). Release 1.6 is
-commit {{REL}}. CI (`.ci/run`) passed with an empty HOME on a clean clone
-of {{CI_COMMIT}} in {{CI_MINUTES}} minutes.
+commit 1862459; later commits change the README only. CI (`.ci/run`) passed with an empty HOME on a clean clone
+of 1862459 in 19 minutes.
 
 Crosstalk is judged by the project's own screen (`make crosstalk`,
 specification section 8.4), since sign-off has no crosstalk term. The
@@ -160,10 +160,13 @@ the bound by the calibrated estimate.
   handoff-check-eco`).
 - Independent readings of the changes up to release 1.5: Maipo-MFC
   Design Review, sections 4.3 to 4.9 (findings D1 to D10, F1 to F9, G1
-  to G10, H1 to H14 and A1 to A9). Every finding of sections 4.6, 4.8
-  and 4.9 is closed; of section 4.7, G5 and G10 stay open.
-- `runs/signoff.csv` holds release 1.6's figures of both levels, written
-  by the sign-off command (run record 034).
+  to G10, H1 to H14 and A1 to A9). Every finding of sections 4.6 and 4.9
+  is closed; of section 4.7, G5 and G10 stay open, and of section 4.8, H1
+  to H10 are open again, as the ECO top runs release 1.3.3's port window
+  round.
+- `runs/signoff.csv` holds the ECO top's figures, written by the sign-off
+  command's record run (run 174), and the partition's, which its run 173
+  matched (run record 034).
 
 **Open and known weaknesses**
 
@@ -219,6 +222,11 @@ the bound by the calibrated estimate.
   `min_clock_tree_path` (integration notes, section 4) and launches its
   paths into the register files early. Its SS setup path with the
   crosstalk terms is among the ends that miss.
+- The frozen top flow's port window round, which the ECO top runs, holds
+  long rerouted nets to the span of layers that they used, times the port
+  ends before its final route and not after, and can spend a passing side
+  of an end (Maipo-MFC Design Review, section 4.8, H1 to H10, fixed in
+  release 1.5's flow and open in release 1.6).
 - Both ECO stages of the top flow end with the crosstalk terms on in their
   own reports (D4), the flow's terms leave four parts of the router's
   estimate off that the screen keeps on (D6), and the spacing rule is lost
